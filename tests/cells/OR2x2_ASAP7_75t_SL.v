@@ -1,0 +1,10 @@
+// Simulation model of a kit cell that the RTL instantiates.
+module OR2x2_ASAP7_75t_SL (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A | B;
+
+endmodule
