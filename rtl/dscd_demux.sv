@@ -1,0 +1,274 @@
+// Cuts the compressed input into chunks and writes them into the two rate buffers.
+module dscd_demux
+  import dscd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [767:0] pps,
+  input  logic         cfg_valid,
+
+  input  logic [127:0] din_data,
+  input  logic         din_valid,
+  input  logic         din_sop,
+  output logic         din_ready,
+
+  output logic [2:0]   rb0_we,
+  output logic [17:0]  rb0_waddr,
+  output logic [191:0] rb0_wdata,
+  output logic [2:0]   rb1_we,
+  output logic [17:0]  rb1_waddr,
+  output logic [191:0] rb1_wdata,
+
+  output logic [15:0]  rb0_wr_count,
+  input  logic [15:0]  rb0_rd_count,
+  output logic [15:0]  rb1_wr_count,
+  input  logic [15:0]  rb1_rd_count,
+
+  output logic         idle,
+  output logic         err_sop
+);
+
+  // Words in flight when din_ready is decided: the registered word, the word
+  // taken in the same cycle and the next one, up to two units each.
+  localparam logic [15:0] ROOM_LIMIT = 16'(RATE_BUFFER_UNITS - 6);
+
+  // SETTINGS
+  logic [15:0] chunk_size;
+  logic [15:0] pic_width;
+  logic [15:0] pic_height;
+  logic [15:0] slice_width;
+
+  assign chunk_size = pps_chunk_size(pps);
+  assign pic_width = pps_pic_width(pps);
+  assign pic_height = pps_pic_height(pps);
+  assign slice_width = pps_slice_width(pps);
+
+  // INPUT REGISTER
+  logic [127:0] word_data;
+  logic         word_valid;
+  logic         word_sop;
+  logic         ready;
+
+  always_ff @(posedge clk) begin
+    word_data <= din_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_sop <= 1'b0;
+    end else begin
+      word_valid <= din_valid & ready;
+      word_sop <= din_sop;
+    end
+  end
+
+  // CHUNK STATE
+  // The state describes the registered word: chunk A holds its first byte,
+  // rest counts the bytes of A from there, chunk B follows A.
+  logic        in_picture;
+  logic [15:0] rest;
+  logic        a_decoder;
+  logic [15:0] a_x_end;                  // first pixel after the slice of A
+  logic [15:0] a_lines_left;             // picture lines below the line of A
+
+  logic a_wrap;
+  logic a_last;
+  logic b_decoder;
+
+  assign a_wrap = a_x_end == pic_width;
+  assign a_last = a_wrap & (a_lines_left == 16'd0);
+  assign b_decoder = a_wrap ? 1'b0 : ~a_decoder;
+
+  // WORD CLASSIFICATION
+  logic take;
+  logic start;
+  logic drop;
+  logic stray_sop;
+
+  assign take = word_valid & (in_picture | word_sop);
+  assign start = word_valid & ~in_picture & word_sop;
+  assign drop = word_valid & ~in_picture & ~word_sop;
+  assign stray_sop = word_valid & in_picture & word_sop;
+
+  // HALF OWNERSHIP
+  // A chunk is at least 16 bytes long, so the first word of a picture belongs
+  // to decoder 0 alone and a word holds bytes of at most two chunks.
+  logic       rest_below_8;
+  logic       rest_above_8;
+  logic       rest_below_16;
+  logic       low_has_b;
+  logic       high_has_a;
+  logic       high_has_b;
+  logic [1:0] need_low;
+  logic [1:0] need_high;
+
+  assign rest_below_8 = rest < 16'd8;
+  assign rest_above_8 = rest > 16'd8;
+  assign rest_below_16 = rest < 16'd16;
+
+  assign low_has_b = ~a_last & rest_below_8;
+  assign high_has_a = rest_above_8;
+  assign high_has_b = ~a_last & rest_below_16;
+
+  always_comb begin
+    if (!in_picture) begin
+      need_low = 2'b01;
+      need_high = 2'b01;
+    end else begin
+      for (int decoder = 0; decoder < 2; decoder++) begin
+        need_low[decoder] = (a_decoder == decoder[0]) | (low_has_b & (b_decoder == decoder[0]));
+        need_high[decoder] = (high_has_a & (a_decoder == decoder[0])) | (high_has_b & (b_decoder == decoder[0]));
+      end
+    end
+  end
+
+  // NEXT CHUNK STATE
+  logic [15:0] base_rest;
+  logic        base_decoder;
+  logic [15:0] base_x_end;
+  logic [15:0] base_lines_left;
+  logic        base_wrap;
+  logic        base_last;
+
+  always_comb begin
+    if (in_picture) begin
+      base_rest = rest;
+      base_decoder = a_decoder;
+      base_x_end = a_x_end;
+      base_lines_left = a_lines_left;
+    end else begin
+      base_rest = chunk_size;
+      base_decoder = 1'b0;
+      base_x_end = slice_width;
+      base_lines_left = pic_height - 16'd1;
+    end
+  end
+
+  assign base_wrap = base_x_end == pic_width;
+  assign base_last = base_wrap & (base_lines_left == 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_picture <= 1'b0;
+      rest <= '0;
+      a_decoder <= 1'b0;
+      a_x_end <= '0;
+      a_lines_left <= '0;
+    end else if (take) begin
+      if (base_rest > 16'd16) begin
+        in_picture <= 1'b1;
+        rest <= base_rest - 16'd16;
+        a_decoder <= base_decoder;
+        a_x_end <= base_x_end;
+        a_lines_left <= base_lines_left;
+      end else if (base_last) begin
+        in_picture <= 1'b0;
+      end else begin
+        in_picture <= 1'b1;
+        rest <= base_rest + chunk_size - 16'd16;
+        a_decoder <= base_wrap ? 1'b0 : ~base_decoder;
+        a_x_end <= base_wrap ? slice_width : base_x_end + slice_width;
+        a_lines_left <= base_wrap ? base_lines_left - 16'd1 : base_lines_left;
+      end
+    end
+  end
+
+  // RATE BUFFER WRITE
+  // Unit i of a decoder goes to macro i mod 3, so each macro keeps its own row
+  // counter and the next unit's macro is kept one-hot.
+  logic [2:0]   next_macro    [2];
+  logic [5:0]   macro_row     [2][3];
+  logic [15:0]  written       [2];
+  logic [2:0]   write_enable  [2];
+  logic [191:0] write_data    [2];
+  logic [17:0]  write_address [2];
+  logic [1:0]   units         [2];
+
+  for (genvar decoder = 0; decoder < 2; decoder++) begin : g_decoder
+
+    logic low;
+    logic high;
+
+    assign low = take & need_low[decoder];
+    assign high = take & need_high[decoder];
+    assign units[decoder] = {1'b0, low} + {1'b0, high};
+
+    for (genvar macro = 0; macro < 3; macro++) begin : g_macro
+      logic first;
+      logic second;
+
+      assign first = next_macro[decoder][macro];
+      assign second = next_macro[decoder][(macro + 2) % 3];
+
+      assign write_enable[decoder][macro] = (first & (low | high)) | (second & low & high);
+      assign write_data[decoder][64 * macro +: 64] = (first & low) ? word_data[63:0] : word_data[127:64];
+      assign write_address[decoder][6 * macro +: 6] = macro_row[decoder][macro];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_macro[decoder] <= 3'b001;
+        written[decoder] <= '0;
+        for (int macro = 0; macro < 3; macro++) begin
+          macro_row[decoder][macro] <= '0;
+        end
+      end else begin
+        case (units[decoder])
+          2'd1: next_macro[decoder] <= {next_macro[decoder][1:0], next_macro[decoder][2]};
+          2'd2: next_macro[decoder] <= {next_macro[decoder][0], next_macro[decoder][2:1]};
+          default: next_macro[decoder] <= next_macro[decoder];
+        endcase
+        written[decoder] <= written[decoder] + 16'(units[decoder]);
+        for (int macro = 0; macro < 3; macro++) begin
+          if (write_enable[decoder][macro]) begin
+            macro_row[decoder][macro] <= macro_row[decoder][macro] + 6'd1;
+          end
+        end
+      end
+    end
+
+  end
+
+  assign rb0_we = write_enable[0];
+  assign rb0_waddr = write_address[0];
+  assign rb0_wdata = write_data[0];
+  assign rb1_we = write_enable[1];
+  assign rb1_waddr = write_address[1];
+  assign rb1_wdata = write_data[1];
+  assign rb0_wr_count = written[0];
+  assign rb1_wr_count = written[1];
+
+  // FLOW CONTROL
+  logic [15:0] used0;
+  logic [15:0] used1;
+
+  assign used0 = written[0] - rb0_rd_count;
+  assign used1 = written[1] - rb1_rd_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= cfg_valid & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT);
+    end
+  end
+
+  assign din_ready = ready;
+
+  // STATUS
+  logic sop_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sop_error <= 1'b0;
+    end else begin
+      sop_error <= drop | stray_sop;
+    end
+  end
+
+  assign err_sop = sop_error;
+  assign idle = ~in_picture & ~start;
+
+endmodule

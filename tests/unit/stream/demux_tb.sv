@@ -1,0 +1,371 @@
+// Unit testbench of the chunk demultiplexer against a byte-level model of the rate buffers.
+`timescale 1ns / 1ps
+
+module demux_tb;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  always #0.625 clk = ~clk;
+
+  logic         rst_n;
+  logic [767:0] pps;
+  logic         cfg_valid;
+  logic [127:0] din_data;
+  logic         din_valid;
+  logic         din_sop;
+  logic         din_ready;
+  logic [2:0]   rb_we    [2];
+  logic [17:0]  rb_waddr [2];
+  logic [191:0] rb_wdata [2];
+  logic [15:0]  wr_count [2];
+  logic [15:0]  rd_count [2];
+  logic         idle;
+  logic         err_sop;
+
+  dscd_demux u_dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pps          (pps),
+    .cfg_valid    (cfg_valid),
+    .din_data     (din_data),
+    .din_valid    (din_valid),
+    .din_sop      (din_sop),
+    .din_ready    (din_ready),
+    .rb0_we       (rb_we[0]),
+    .rb0_waddr    (rb_waddr[0]),
+    .rb0_wdata    (rb_wdata[0]),
+    .rb1_we       (rb_we[1]),
+    .rb1_waddr    (rb_waddr[1]),
+    .rb1_wdata    (rb_wdata[1]),
+    .rb0_wr_count (wr_count[0]),
+    .rb0_rd_count (rd_count[0]),
+    .rb1_wr_count (wr_count[1]),
+    .rb1_rd_count (rd_count[1]),
+    .idle         (idle),
+    .err_sop      (err_sop)
+  );
+
+  // RATE BUFFER MACROS
+  logic [2:0]  rb_re    [2];
+  logic [5:0]  rb_raddr [2];
+  logic [63:0] rb_rdata [2][3];
+
+  for (genvar decoder = 0; decoder < 2; decoder++) begin : g_decoder
+    for (genvar macro = 0; macro < 3; macro++) begin : g_macro
+      dscd_fifo_ram u_ram (
+        .wclk  (clk),
+        .we    (rb_we[decoder][macro]),
+        .waddr (rb_waddr[decoder][6 * macro +: 6]),
+        .wdata (rb_wdata[decoder][64 * macro +: 64]),
+        .rclk  (clk),
+        .re    (rb_re[decoder][macro]),
+        .raddr (rb_raddr[decoder]),
+        .rdata (rb_rdata[decoder][macro])
+      );
+    end
+  end
+
+  // EXPECTED UNITS
+  logic [63:0] expected [2][$];
+  int          errors = 0;
+  int          sop_errors = 0;
+  int          checked [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    if (rst_n && err_sop) begin
+      sop_errors++;
+    end
+  end
+
+  // Every half that holds a byte of one of its chunks goes to a decoder once.
+  task automatic add_picture(input int pic_width, input int slice_width, input int pic_height,
+                             input int chunk_size, ref byte picture[$]);
+    int slices;
+    int total;
+    int halves;
+    slices = pic_width / slice_width;
+    total = slices * pic_height * chunk_size;
+    halves = (total + 15) / 16 * 2;
+    for (int half = 0; half < halves; half++) begin
+      logic [1:0]  owners;
+      logic [63:0] value;
+      owners = 2'b00;
+      value = '0;
+      for (int index = 0; index < 8; index++) begin
+        int position;
+        position = 8 * half + index;
+        if (position < total) begin
+          owners[(position / chunk_size) % slices % 2] = 1'b1;
+          value[8 * index +: 8] = picture[position];
+        end
+      end
+      for (int decoder = 0; decoder < 2; decoder++) begin
+        if (owners[decoder]) begin
+          expected[decoder].push_back(value);
+        end
+      end
+    end
+  endtask
+
+  // CONSUMER
+  // Each decoder reads its units in order at a random pace and releases them.
+  int   read_percent = 100;
+  int   next_unit [2] = '{0, 0};
+  logic pending   [2] = '{1'b0, 1'b0};
+  int   pending_macro [2];
+
+  initial begin
+    rb_re[0] = '0;
+    rb_re[1] = '0;
+    rb_raddr[0] = '0;
+    rb_raddr[1] = '0;
+    rd_count[0] = '0;
+    rd_count[1] = '0;
+  end
+
+  always @(negedge clk) begin
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      if (!rst_n) begin
+        pending[decoder] = 1'b0;
+        next_unit[decoder] = 0;
+        rd_count[decoder] = '0;
+        rb_re[decoder] = '0;
+      end else begin
+        if (pending[decoder]) begin
+          logic [63:0] got;
+          got = rb_rdata[decoder][pending_macro[decoder]];
+          if (expected[decoder].size() == 0) begin
+            $display("ERROR decoder %0d unit %0d written beyond the expected stream", decoder, rd_count[decoder]);
+            errors++;
+          end else begin
+            logic [63:0] want;
+            want = expected[decoder].pop_front();
+            if (got !== want) begin
+              $display("ERROR decoder %0d unit %0d got %h expected %h", decoder, rd_count[decoder], got, want);
+              errors++;
+            end
+          end
+          checked[decoder]++;
+          rd_count[decoder] = rd_count[decoder] + 16'd1;
+          pending[decoder] = 1'b0;
+        end
+        rb_re[decoder] = '0;
+        if (16'(wr_count[decoder] - 16'(next_unit[decoder])) != 16'd0 && $urandom_range(99) < read_percent) begin
+          pending_macro[decoder] = next_unit[decoder] % 3;
+          rb_re[decoder][pending_macro[decoder]] = 1'b1;
+          rb_raddr[decoder] = 6'((next_unit[decoder] / 3) % 64);
+          next_unit[decoder]++;
+          pending[decoder] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Never more units in a buffer than it holds
+  always @(negedge clk) begin
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      if (rst_n && 16'(wr_count[decoder] - rd_count[decoder]) > 16'd192) begin
+        $display("ERROR decoder %0d holds %0d units", decoder, 16'(wr_count[decoder] - rd_count[decoder]));
+        errors++;
+      end
+    end
+  end
+
+  // STIMULUS
+  int gap_percent = 0;
+
+  task automatic set_pps(input int pic_width, input int slice_width, input int pic_height, input int chunk_size);
+    pps = '0;
+    pps[8 * 6 +: 8] = 8'(pic_height >> 8);
+    pps[8 * 7 +: 8] = 8'(pic_height);
+    pps[8 * 8 +: 8] = 8'(pic_width >> 8);
+    pps[8 * 9 +: 8] = 8'(pic_width);
+    pps[8 * 12 +: 8] = 8'(slice_width >> 8);
+    pps[8 * 13 +: 8] = 8'(slice_width);
+    pps[8 * 14 +: 8] = 8'(chunk_size >> 8);
+    pps[8 * 15 +: 8] = 8'(chunk_size);
+  endtask
+
+  // Called at a falling edge; returns at a falling edge after the transfer.
+  task automatic send_word(input logic [127:0] data, input logic sop);
+    while ($urandom_range(99) < gap_percent) begin
+      @(negedge clk);
+    end
+    din_data = data;
+    din_sop = sop;
+    din_valid = 1'b1;
+    while (!din_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    din_valid = 1'b0;
+    din_sop = 1'b0;
+  endtask
+
+  task automatic make_picture(input int total, ref byte picture[$]);
+    picture.delete();
+    for (int index = 0; index < total; index++) begin
+      picture.push_back(byte'($urandom_range(255)));
+    end
+  endtask
+
+  task automatic send_picture(input int pic_width, input int slice_width, input int pic_height,
+                              input int chunk_size, input int sop_at, input int word_limit = -1);
+    byte picture[$];
+    int  total;
+    int  words;
+    total = pic_width / slice_width * pic_height * chunk_size;
+    words = (total + 15) / 16;
+    make_picture(total, picture);
+    add_picture(pic_width, slice_width, pic_height, chunk_size, picture);
+    if (word_limit >= 0) begin
+      words = word_limit;
+    end
+    for (int word = 0; word < words; word++) begin
+      logic [127:0] data;
+      data = '0;
+      for (int index = 0; index < 16; index++) begin
+        if (16 * word + index < total) begin
+          data[8 * index +: 8] = picture[16 * word + index];
+        end
+      end
+      send_word(data, word == 0 || word == sop_at);
+      if (word == 0 && idle) begin
+        $display("ERROR idle high inside a picture");
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic drain(input string name);
+    int timeout;
+    timeout = 0;
+    while ((expected[0].size() != 0 || expected[1].size() != 0 || pending[0] || pending[1]) && timeout < 100000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    repeat (4) @(negedge clk);
+    if (expected[0].size() != 0 || expected[1].size() != 0) begin
+      $display("ERROR %s: %0d and %0d units never arrived", name, expected[0].size(), expected[1].size());
+      errors++;
+      expected[0].delete();
+      expected[1].delete();
+    end
+    if (!idle) begin
+      $display("ERROR %s: idle low after the picture", name);
+      errors++;
+    end
+    $display("case %s: units checked %0d and %0d, errors so far %0d", name, checked[0], checked[1], errors);
+  endtask
+
+  task automatic run_case(input string name, input int pic_width, input int slice_width,
+                          input int pic_height, input int chunk_size, input int pictures);
+    set_pps(pic_width, slice_width, pic_height, chunk_size);
+    @(negedge clk);
+    for (int picture = 0; picture < pictures; picture++) begin
+      send_picture(pic_width, slice_width, pic_height, chunk_size, -1);
+    end
+    drain(name);
+  endtask
+
+  task automatic reset_for(input int cycles);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  initial begin
+    int sop_count;
+    rst_n = 1'b0;
+    cfg_valid = 1'b0;
+    din_valid = 1'b0;
+    din_sop = 1'b0;
+    din_data = '0;
+    set_pps(1440, 480, 6, 540);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // CONFIGURATION GATES THE INPUT
+    repeat (8) @(negedge clk);
+    if (din_ready) begin
+      $display("ERROR din_ready high without settings");
+      errors++;
+    end
+    cfg_valid = 1'b1;
+    @(negedge clk);
+    if (!din_ready || !idle) begin
+      $display("ERROR din_ready or idle low with settings");
+      errors++;
+    end
+
+    // NORMAL STREAMS
+    run_case("three slices, 540-byte chunks", 1440, 480, 6, 540, 2);
+    run_case("sixteen slices, 600-byte chunks", 7680, 480, 2, 600, 1);
+    run_case("one slice, 16-byte chunks", 12, 12, 5, 16, 2);
+    run_case("five slices, 17-byte chunks", 120, 24, 4, 17, 2);
+    run_case("two slices, 1536-byte chunks", 1536, 768, 3, 1536, 1);
+
+    // FLOW CONTROL
+    read_percent = 10;
+    gap_percent = 30;
+    run_case("slow reader, three slices", 1440, 480, 4, 540, 2);
+    run_case("slow reader, two slices", 1536, 768, 2, 1536, 1);
+    read_percent = 100;
+    gap_percent = 0;
+
+    // WORDS BEFORE THE FIRST SOP
+    sop_count = sop_errors;
+    set_pps(96, 48, 2, 37);
+    send_word({4{32'hdeadbeef}}, 1'b0);
+    send_word({4{32'hfeedface}}, 1'b0);
+    send_picture(96, 48, 2, 37, -1);
+    drain("words before sop");
+    if (sop_errors - sop_count != 2) begin
+      $display("ERROR words before sop: %0d sop errors, expected 2", sop_errors - sop_count);
+      errors++;
+    end
+
+    // SOP INSIDE A PICTURE
+    sop_count = sop_errors;
+    set_pps(96, 48, 4, 37);
+    send_picture(96, 48, 4, 37, 3);
+    drain("sop inside a picture");
+    if (sop_errors - sop_count != 1) begin
+      $display("ERROR sop inside a picture: %0d sop errors, expected 1", sop_errors - sop_count);
+      errors++;
+    end
+
+    // RESET IN MID-PICTURE
+    // The reset clears the buffers too, so the words of the cut picture are forgotten
+    // and the next picture must arrive whole.
+    set_pps(1440, 480, 4, 540);
+    send_picture(1440, 480, 4, 540, -1, 40);
+    din_valid = 1'b1;
+    din_sop = 1'b1;
+    din_data = '1;
+    reset_for(3);
+    expected[0].delete();
+    expected[1].delete();
+    if (din_ready) begin
+      $display("ERROR din_ready high in the first cycle after reset");
+      errors++;
+    end
+    @(negedge clk);
+    din_valid = 1'b0;
+    din_sop = 1'b0;
+    if (!idle) begin
+      $display("ERROR idle low after reset");
+      errors++;
+    end
+    send_picture(1440, 480, 4, 540, -1);
+    drain("picture after a reset");
+
+    if (errors == 0) begin
+      $display("demux_tb: 1 passed, 0 failed");
+    end else begin
+      $display("demux_tb: 0 passed, 1 failed (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
