@@ -1,0 +1,767 @@
+==================
+dscd specification
+==================
+
+The dscd block decodes a DSC 1.2 stream from the DP receive link layer and drives four
+pixels per pix_clk cycle to the HDMI transmitter of the converter. Two slice decoders take
+alternate slices and each reconstructs one group of three pixels per dsc_clk cycle. A
+reformatter puts the slice lines back into raster order, converts them to RGB or YCbCr
+and hands them across to the pixel clock, where the output stage places every line at a
+fixed distance from the timing generator's line strobe.
+
+The block is built flat in ASAP7 as one level with about 50,000 cells and 14 SRAM macros.
+It runs on four clocks: dsc_clk at 800 MHz, pix_clk at 594 MHz, pclk at 100 MHz for APB
+and scan_clk at 100 MHz for test. The ports and registers are specified in the document
+Ports and registers, the arithmetic of the decoder in the document Coding definition, and
+the review of this plan in the document Design review.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - dscd_demux
+     - dsc_clk
+     - Takes the 128-bit input words, cuts chunks at byte granularity by chunk_size and
+       writes each 64-bit half to the rate buffer of every decoder that owns one of its
+       bytes. Slice s goes to decoder s mod 2.
+   * - dscd_slice_dec (two)
+     - dsc_clk
+     - Rate-buffer reader and substream demultiplexer, funnel shifters, entropy decode of
+       Y, Co and Cg, rate model and QP, dequantization, MMAP, block, midpoint and ICH
+       prediction, reconstruction of one group a cycle, slice contexts, line-bank and
+       reorder-bank control.
+   * - dscd_reformat
+     - dsc_clk
+     - Reads the reorder banks in raster order four pixels a cycle, converts YCoCg-R to
+       RGB, optionally to YCbCr (BT.709 or BT.601) and to 4:2:2.
+   * - dscd_pix_cdc
+     - both
+     - Asynchronous FIFO of flops with Gray-coded pointers. A word holds four pixels and
+       the start-of-line, end-of-line and start-of-frame markers.
+   * - dscd_pix_out
+     - pix_clk
+     - Places the first active pixel of each line LINE_DELAY cycles after its strobe and
+       drives data enable, horizontal and vertical sync. Detects underflow.
+   * - dscd_apb
+     - pclk
+     - APB slave with the parameter set, output format, pixel timing, control, status,
+       error flags, counters and interrupt.
+   * - dscd_cfg_sync
+     - all
+     - Commit handshake that copies the settings into the dsc and pix domains, counter
+       snapshots and error events back to pclk.
+   * - dscd_occ (two)
+     - PLL and scan
+     - On-chip clock controllers of dsc_clk and pix_clk.
+
+The compressed words enter at the west edge and the pixels leave at the east edge. Both
+wide buses therefore run from west to east through the logic band between the two macro
+rows (see `Floorplan`_).
+
+Supported streams
+-----------------
+
+The decoder implements the coding of the document Coding definition, which follows DSC
+1.2 and lists its own rules in its section Differences from DSC 1.2. A stream is
+supported when its parameter set meets all of the following:
+
+* convert_rgb = 1 (RGB coded through YCoCg-R), with 8 or 10 bits per component.
+* Native 4:2:0 and 4:2:2 coding and simple_422 are off. Block prediction may be on or off.
+* slice_width is a multiple of 12 and at most 768, and pic_width = S x slice_width with S
+  from 1 to 16 slices per line and pic_width at most 8,192.
+* The slices of one decoder fit its line store, so ceil(S/2) x ceil(slice_width/8) is at
+  most 512 words of 8 pixels. For odd S this is tighter than the 8,192-pixel width (15
+  slices of 516 do not fit).
+* pic_height is a multiple of slice_height.
+* chunk_size is at least 16 bytes.
+* With more than one slice per line, every slice line ends inside its own chunk.
+
+Chunk-end limit
+~~~~~~~~~~~~~~~
+
+The last rule is a conflict between the requirement to decode DSC 1.2 and the fixed macro
+set, not a choice of ours. A standard encoder drains its rate buffer with a delay of
+initial_xmit_delay pixels, so the bits of a slice line run on into the next chunk of the
+same slice. With more than one slice per line that chunk arrives a whole line of chunks
+later. Our decoders are time-shared between slices and read each decoder's chunks in
+arrival order from one buffer, so they would need about one compressed line in flight:
+at 8K with 12 bpp that is 7,680 x 12 = 92,160 bits. The six 64x64 macros hold 6 x 4,096 =
+24,576 bits, a factor of 3.75 short. The limit stands until the customer chooses between
+larger rate-buffer macros and a link layer that holds a line.
+
+With one slice per line no other chunk comes between two lines of a slice, and the next
+chunk is the next bytes on the input. The chunks of a slice row are then read as one
+continuous stream across chunk ends, so standard streams with carry-over decode there.
+
+Containment. With more than one slice per line, a slice line that would read past the
+end of its chunk reads zeros, its decoder raises a chunk error (ERROR.CHUNK0 or CHUNK1),
+and the next slice line of the decoder starts at its own chunk. A cut or non-conforming
+chunk therefore costs one slice line and never shifts the rest of the picture. With one
+slice per line the same holds at the end of the slice row's stream.
+
+Rate buffer
+-----------
+
+DSC hands mux words to the three substreams in the order in which the decoder's funnel
+shifters ask for them, so the split into Y, Co and Cg can only be made against the
+decoder's own requests. Each decoder therefore reads its three 64x64 macros side by side
+as one buffer of 64 rows of 192 bits, 12,288 bits, that holds its chunks in arrival order.
+That is one 768-pixel chunk at 16 bpp (768 x 16 = 12,288), so the demultiplexer can move on
+to the other decoder's chunk while this one decodes.
+
+* The buffer is a sequence of 64-bit units. Unit i (counted from reset) is stored in
+  macro i mod 3 at row (i div 3) mod 64, so 192 units are held.
+* The demultiplexer writes up to two consecutive units a cycle, which always fall into
+  two different macros.
+* A half of an input word is written once to each decoder that owns one of its bytes.
+  A half that holds bytes of chunks of both decoders is written to both in the same cycle.
+  A half that holds the end of one chunk and the start of the next chunk of the same
+  decoder is written once, and the second chunk starts at its byte offset inside it. This
+  happens with one slice per line, and at the line wrap with an odd slice count (three
+  slices of 480 at 9 bpp give 540-byte chunks, and bytes 1,619 and 1,620 of line 0's
+  slice 2 and line 1's slice 0 share the half of bytes 1,616 to 1,623).
+* The demultiplexer counts units written and the decoder counts units released, both
+  modulo 2^16. The demultiplexer lowers din_ready while either buffer has fewer than six
+  free units, which covers the words already registered or taken when the decision is
+  made.
+
+The decoder computes where each of its chunks starts with the unit formula of the
+Coding definition, section Chunks and the rate buffer, and releases the units of a chunk
+once it has moved past them, including unread bytes at the end of a chunk.
+
+No deadlock arises from the in-order writes. When the demultiplexer waits on a full
+buffer of decoder d at chunk j, the lowest slice line that is not yet complete has a chunk
+below j, so it is already in its decoder's buffer, and its decoder can take a reorder bank
+as soon as the reformatter drains the older one.
+
+Slice decoders
+--------------
+
+Slice contexts
+~~~~~~~~~~~~~~
+
+A decoder works on slice s of line y, then slice s+2 of line y, and comes back to slice s
+on line y+1. Everything that must survive that round trip is kept in flops, one context
+per slice of the decoder. The content and widths are defined in the Coding definition,
+section Slice state and contexts, and total 371 bits at 10 bpc:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Bits
+   * - buffer fullness of the rate model
+     - 27
+   * - QP of the next group
+     - 5
+   * - bit counts of the last two groups
+     - 16
+   * - size-prediction bases of the last two groups
+     - 24
+   * - pending flatness
+     - 2
+   * - funnel fullness of the three substreams
+     - 21
+   * - funnel residue bits (94 for Y, 91 each for Co and Cg)
+     - 276
+   * - total
+     - 371
+
+The ICH is not part of a context, because it is cleared at every slice-line start when a
+line holds more than one slice. Each decoder keeps one working ICH.
+
+SLICE_CONTEXTS = 8 contexts a decoder give 8 x 371 = 2,968 flops a decoder and 5,936 for
+the block. The planned range of 6 to 10 gives 4,452 to 7,420 flops. With scan flops of
+0.36 um2 and an 8-to-1 read select per bit, the 8-context store is about 2,600 um2, close
+to 28% of the estimated cell area, which is why SLICE_CONTEXTS is the parameter that sets
+the block's size.
+
+Save and load. Each context is written through its own clock gate, whose enable is a
+flop that is set one cycle before the last group of a slice line when that line belongs
+to the context. The live state is copied into the context at the edge after the last
+group. While the last groups of the line are decoded, the context of the next slice line
+is read through the 8-to-1 select into a staging register, and the first group of the next
+line takes its state from the staging register through one 2-to-1 select in front of
+every live flop. The slice start therefore costs at most two cycles, which the other
+decoder absorbs.
+
+When the next slice line of a decoder is of the same slice, nothing is loaded and the live
+state continues. This is the case with one or two slices per line, and for decoder 1 with
+three. Loading the context there would start line y+1 with the state saved after line
+y-1. The first line of a slice starts from the initial state and loads no context.
+
+Decode pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode latency, from the rate-buffer read of a group's last mux word to the write of
+its pixels into the reorder bank, is at most 10 dsc_clk cycles. Cycle 0 is the cycle in
+which the read enable is presented to the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Stage
+     - Part
+   * - 0
+     - read enable and row address to the three macros
+     - front end
+   * - 1
+     - macro read data registered into the word window
+     - front end
+   * - 2
+     - mux words handed from the window to the funnel shifters
+     - front end
+   * - 3
+     - parse, entropy decode and mux-word hand-off (single-cycle loop), QP update
+     - front end
+   * - 4
+     - group fields registered at the back-end interface
+     - front end
+   * - 5
+     - dequantization, blend of the above-line operands, ICH and block-prediction sources
+     - back end
+   * - 6
+     - prediction and reconstruction (single-cycle loop)
+     - back end
+   * - 7
+     - reconstructed pixels registered, gearbox from 3 to 4 pixels
+     - back end
+   * - 8
+     - reorder-bank write and line-bank write-back, at the edge that ends the cycle
+     - back end
+   * - 9
+     - a reorder word that needs the first pixel of the next group is written here
+     - back end
+
+Inside a slice line the back end takes one group every cycle. The latency bound holds for
+groups that follow each other without a parse stall. During a stall, the last reorder word
+of the group before it waits for the first pixel of the group after it.
+
+Single-cycle loops
+~~~~~~~~~~~~~~~~~~
+
+A dsc_clk cycle of 1,250 ps at SS leaves about 1,050 ps of logic after the 37.5 ps setup
+uncertainty, the 5% OCV derate of the path, the flop's clock-to-output and setup times and
+the local skew inside one region. At SS this is about 20 to 25 gate levels. Three loops
+must close within it, and each is kept to one region beside its operands:
+
+* Reconstruction. The last pixel of group n feeds the prediction of group n+1: an add
+  against the blended above values, a clamp to bounds computed a cycle earlier, the add
+  of the dequantized residual and a clamp to the component range. Block prediction with
+  vector -3 and midpoint prediction are selected beside it, and the ICH select is set up
+  by the parse a cycle earlier. The above-line operands come from staging registers that
+  are filled ahead from the line banks, which this logic sits beside.
+* QP update. QP of group n uses the bit count and fullness of group n-2, both registered a
+  cycle earlier, so only the add of the precomputed change, the clamp to the range limits
+  and the flatness adjustment are in the loop.
+* Parse with mux-word hand-off. The funnel position and the size of the syntax element
+  give the next position. After each group every substream whose fullness is below
+  maxSeSize takes the next 48-bit word, in the order Y, Co, Cg, and group n+1 may need
+  those bits. The three fullness compares, the select of 0 to 3 words from a window that
+  always holds the next three words, and the shift are therefore inside the loop, with the
+  leading-ones count of the prefix and the length add. This loop is the first candidate
+  for the critical path and is judged at the first placed timing. A stall there costs a
+  whole cycle and is counted in CNT_STALL0 and CNT_STALL1.
+
+Line banks
+~~~~~~~~~~
+
+Each decoder's two 256x256 macros hold the previous line of all its slices, 4,096 pixels
+in 512 words of 8 pixels. Pixel p of context c is in word c x ceil(slice_width/8) + p div 8,
+and word w lies in bank w mod 2 at address w div 2. A pixel is 32 bits, {Cg, Co, Y} with
+11, 11 and 10 bits. At three pixels a cycle each bank sees one read of line y-1 and one
+write-back of line y every 16/3 cycles, so the single port is busy about 38% of the time.
+The read of word w of line y-1 always comes before the write of word w of line y. The
+read-ahead of the next slice line's first words starts as soon as that line is known, at
+least four cycles before the current line ends.
+
+Reorder banks
+~~~~~~~~~~~~~
+
+Each decoder has two 256x128 macros used as ping-pong banks of one slice line each, 192
+words of 4 pixels at 768 pixels. A bank belongs to its decoder until the slice line in it
+is complete (rob_done), and then to the reformatter until the reformatter has read it
+(rob_release). The write side and the read side never address one bank in the same cycle,
+and the wrapper asserts this in simulation.
+
+Pixel output
+------------
+
+The reformatter reads the complete banks in raster order, slice 0 from decoder 0, slice 1
+from decoder 1, and so on, one word of four pixels a cycle, and writes the converted words
+into the pixel FIFO. At 4 pixels a dsc_clk cycle it can deliver 3.2 Gpix/s, more than the
+output's 2.376 Gpix/s, so the FIFO stays full while a complete bank waits, and a bank is
+released when its last word enters the FIFO. The output stage reads one word a pix_clk
+cycle on active lines. Line and frame timing are given in the document Ports and registers,
+section Pixel output.
+
+Line delay
+~~~~~~~~~~
+
+At 8K60 the frame is 7,680 x 4,320 active pixels in a total of 9,000 x 4,400 at 60 Hz, which
+is 2.376 Gpix/s or 594 MHz at four pixels a cycle. A line takes 9,000 / 4 = 2,250 pix_clk
+cycles (3,788 ns), of which 1,920 are active and 330 blank. Each decoder peaks at 3 pixels
+x 800 MHz = 2.4 Gpix/s, so even one decoder alone nearly keeps pace, and two decoders have
+twice the rate they need.
+
+We take the case of 10 slices of 768 pixels. A slice line is 256 groups, which a decoder
+finishes in 256 + 2 slice-start cycles, 322.5 ns, and the output sends in 192 cycles, 323.2
+ns. With T_FIFO = 16 words in the pixel FIFO, the timing is the following:
+
+* Ping-pong. Slice k is written into the bank that slice k-4 of the same decoder used. That
+  bank is released when the last word of slice k-4 enters the FIFO, which is at the latest
+  16 cycles before that word leaves the east edge. Decoding slice k then takes 258 + 10
+  cycles = 335 ns = 199 pix_clk cycles. Slice k is due 3 x 192 = 576 cycles after slice k-4
+  ends, so the margin is 576 + 16 - 199, about 390 cycles, or 250 cycles with 16 slices of
+  480. A line end adds the 330 blank cycles to it.
+* Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends, so by the end
+  of line y the reformatter fills the FIFO with the first 16 words of line y+1 within the
+  330 blank cycles.
+* Decoder start-up. On the first line of a picture, and when the stream of a line arrives
+  only with its strobe, nothing is decoded in advance. The first word then reaches the
+  output stage after the decoder start-up of 199 cycles for slice 0, about 3 dsc_clk
+  cycles in the reformatter and the FIFO write, and the 2-stage Gray-pointer
+  synchronizer with one more cycle, about 205 cycles in all. Slices 1 to 3 go into the
+  four free banks in parallel and slice 4 starts as soon as slice 0 is released.
+
+LINE_DELAY must therefore be at least 210 cycles plus the output stage's own pipeline
+(given in the section Pixel output stage of the units below) for the block to meet the
+8K60 timing without underflow from a cold start of each line. At 8K60 it must also be at
+most 330 cycles, so that a line's data enable ends before the next strobe. We set 256 in
+the 8K60 workload. The condition on the input is that the chunks of a picture line are
+fully received by its strobe, or arrive at least as fast as the decoders consume them.
+Whether the link layer meets it is part of the converter's timing and is not decided
+here.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 7 12 45
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+     - Organization
+   * - rate buffer
+     - fakeregfile_64x64, 8.36 x 28 um
+     - 6
+     - 64 bits
+     - three per decoder read as 64 rows of 192 bits, both clocks on dsc_clk
+   * - line banks
+     - fakeram7_256x256, 33.25 x 84 um
+     - 4
+     - 8 pixels
+     - two per decoder, even and odd words, one region per context
+   * - reorder banks
+     - fakeram_256x128, 16.72 x 84 um
+     - 4
+     - 4 pixels
+     - two per decoder, ping-pong, one slice line each
+
+The macros total 6 x 234.1 + 4 x 2,793 + 4 x 1,404.5 = 18,195 um2. Each sits behind its
+wrapper. The kit provides typical timing views only, so the macros take a 10% derate and
+every timing and power figure that rests on them is an estimate.
+
+Throughput figure
+-----------------
+
+The figure decode_gpix_s is the decode rate of both decoders while at least one of them
+works:
+
+decode_gpix_s = CNT_PIXELS / (CNT_ACTIVE x 1.25 ns)
+
+CNT_PIXELS counts the pixels reconstructed by both decoders, and CNT_ACTIVE the dsc_clk
+cycles in which at least one decoder advanced a group, stood in a slice start or in a
+parse stall. Cycles in which both wait for a reorder bank or for rate-buffer data are not
+counted. The specification's minimum is 2.376.
+
+The figure is taken from a throughput run whose pixel side is not the limit: pix_clk at
+1.4 ns, 1,920 active and 200 blank cycles a line. At 594 MHz the decoders are paced by the
+output. A decoder then gets a free bank every 2 x 323.2 ns and decodes a slice in 322.5 ns,
+so the two decoders alternate and never overlap. The figure would then come out near
+2.38 on a correct design, and one more stall cycle a slice or 480-pixel slices would put it
+below 2.376. At 1.4 ns a decoder gets a bank every 2 x 192 x 1.4 = 537.6 ns, the busy times
+of the two decoders overlap, and the expected figure is the output rate of about 2.86. The
+594 MHz workload keeps the power activity and the LINE_DELAY and underflow checks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 56
+
+   * - Clock
+     - Source
+     - Period
+     - Root
+   * - dsc_clk
+     - system PLL
+     - 1.25 ns
+     - OCC 0 (u_occ_dsc) at the centre of the south edge, output dsc_clk_g
+   * - pix_clk
+     - video PLL
+     - 1.6835 ns
+     - OCC 1 (u_occ_pix) at the east edge, output pix_clk_g
+   * - pclk
+     - APB
+     - 10 ns
+     - test mux u_pclk_mux at the south edge, output pclk_g
+   * - scan_clk
+     - tester
+     - 10 ns
+     - slow inputs of both OCCs and the pclk test mux
+
+The functional clocks are asynchronous to each other. The crossings are the pixel FIFO
+(Gray pointers), the settings commit (toggle synchronizer with the settings as qualified
+data), status and counters back to pclk, error events into pclk, the resets into the
+neighbouring domains, and test_mode into the OCCs. Each crossing is bounded by a maximum
+delay that ignores clock latency, with hold not checked, and never by clock groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Mode
+     - Port constants
+     - Flops clocked by
+   * - func
+     - test_mode 0, scan_en 0
+     - dsc_clk, pix_clk and pclk
+   * - shift
+     - test_mode 1, scan_en 1
+     - scan_clk, every scan flop. The OCC pulse controllers stay on their PLL clocks.
+   * - capture
+     - test_mode 1, scan_en 0
+     - dsc_clk and pix_clk at full rate through the OCC gates, pclk domain on scan_clk
+
+Every clock is created on its port under the port's name in every mode, and no generated
+clock is added. The OCC gate enables are flop outputs, so port constants alone would leave
+both clocks on each tree. Each mode's constraints therefore set case analysis 0 on the
+enable of the inactive gate of each OCC (the scan side in func and capture, the PLL side in
+shift), with that reason, and never 1 on the active one, which would stop its edges in the
+timer. The OCC pulse-gating paths, from the controller flops to the PLL-side gate enable,
+stay timed at full rate in capture. scan_in and scan_out carry nothing in func and capture
+and take false paths there, with that reason.
+
+Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and FF, in all three
+modes, with 5% OCV early and late. Setup uncertainty is 3% of the period (37.5 ps for
+dsc_clk, 50.5 ps for pix_clk), hold uncertainty 8 ps.
+
+Resets
+------
+
+dsc_rst_n, pix_rst_n and presetn are asynchronous and active low. Each is synchronized by
+a two-stage reset synchronizer (asynchronous assertion, release after two edges) into
+every clock that uses it, and test_mode holds the synchronized resets inactive.
+Functional flops use the synchronized resets synchronously, because the ASAP7 scan flops
+have no asynchronous reset. Only the reset synchronizers, the crossing synchronizers and
+the OCC flops take a reset asynchronously, and the OCC flops take the raw port reset of
+their domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Reaches
+     - Outcome of this reset alone
+   * - dsc_rst_n
+     - dsc_clk, pix_clk, pclk
+     - The demultiplexer, both decoders with their contexts and rate-buffer counts, the
+       reformatter, the write side of the pixel FIFO, the live counters and the dsc copy
+       of the settings are cleared. The read side of the pixel FIFO is cleared too, and
+       the output stage sends the rest of the current frame with its timing and zero data
+       without setting ERROR.UNDERFLOW. din_ready is low until the dsc domain has taken
+       the committed settings again. Output resumes with the first frame that starts after
+       the first word of the next picture has arrived. A snapshot or commit waiting on the
+       dsc domain is completed with the state after the reset.
+   * - pix_rst_n
+     - pix_clk, dsc_clk, pclk
+     - The output stage and the read side of the pixel FIFO are cleared, and pix_de,
+       pix_hsync and pix_vsync are low. The write side of the pixel FIFO is cleared, and
+       the reformatter's words are discarded up to the first word of the next picture.
+       Decoding goes on. The pix domain takes the committed settings again after the
+       reset, and output resumes with the first frame start after that first word.
+   * - presetn
+     - pclk, dsc_clk, pix_clk
+     - Every register returns to its reset value, including the working and committed
+       settings, ERROR, IRQ_ENABLE and the snapshot. The dsc and pix domains keep their
+       settings and keep running, and they ignore the commit toggle while presetn is
+       asserted, so no commit is seen. After presetn no commit counts as made, so a
+       later reset of the dsc or pix domain leaves it without settings until the next
+       commit.
+
+All three together clear everything. Neither domain holds settings, din_ready and the
+pixel outputs stay low, and the block waits for a commit and then a picture.
+
+Minimum length. A reset must stay asserted, with every clock that it reaches running, for
+at least 3 cycles of the slowest of those clocks, which is pclk for every reset, so 30 ns.
+One cycle makes sure that a clock edge of every receiving domain falls inside the reset and
+clears the flops that use it synchronously, including the commit toggle and the FIFO
+pointers. Two more cycles cover the two-stage synchronizers, so that a value cleared in the
+slowest domain has reached the synchronizers of the faster domains before they leave reset.
+The synchronized resets then stay asserted for two more edges of each clock after the port
+is released. Pipelines need no more, because every valid flag is reset at once and the data
+registers behind them carry no reset. At power-up the reset must last until the PLL clocks
+run, and then for the same 30 ns.
+
+On-chip clock controllers
+-------------------------
+
+Each OCC holds a PLL-side clock gate, a scan-side clock gate and an OR of the two gated
+clocks, with a pulse controller on the PLL clock.
+
+* In functional mode the PLL-side gate is open and the scan-side gate is closed. The
+  scan-side enable is cleared asynchronously while test_mode is 0, so the functional clock
+  never depends on scan_clk, which may be stopped or tied low outside test.
+* The PLL-side enable leaves and re-enters functional mode through a synchronizer on the
+  PLL clock, so entering and leaving test mode cuts no pulse short.
+* In shift the scan-side gate is open and the PLL-side gate closed.
+* In capture, once scan_en has fallen and been synchronized, the controller opens the
+  PLL-side gate for exactly two cycles (launch and capture) and then holds it closed until
+  scan_en has risen and fallen again.
+* The scan-side gates of both OCCs are closed while scan_en is low. The tester gives one
+  scan_clk pulse after the OCC pulses and before scan_en rises. That pulse reaches the
+  pclk domain through its test mux, which selects scan_clk whenever test_mode is 1, and
+  none of the dsc and pix flops.
+
+The tester protocol with its waiting times is in the document Integration notes, section
+Test. Our OCC pulse simulation shows exactly two full-rate pulses per capture on each OCC,
+the pclk capture pulse, and no stray pulse on entering or leaving test mode, with scan_clk
+stopped and running.
+
+Scan
+----
+
+The block has 32 scan chains. Each chain stays inside one clock domain, so no chain crosses
+trees:
+
+* one chain in pix_clk, which holds only about 280 flops,
+* pclk chains sized to their domain, none longer than a dsc_clk chain,
+* and the rest in dsc_clk, balanced within 10% of each other.
+
+The number of pclk chains follows from the first synthesis's flop count of each domain.
+Flops are swapped to scan flops after the floorplan and stitched by location after the
+first global placement. The OCC pulse controllers, the first stages of synchronizers and
+the reset synchronizers are not scanned. scan_en gets a buffer tree. Shift hold between the
+trees is left on the functional crossings into the unscanned synchronizer stages, which
+are timed on scan_clk in shift. Our own scripts simulate shift through every chain on the
+final netlist.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area follows from the macro area and the cell area at the starting utilization of
+53%: core area = (18,195 um2 + cell area) / 0.53, with width = 2 x height and the long side
+running east to west. With about 9,400 um2 of cells this gives 52,066 um2, so the core is
+323 x 161 um. The figures are updated when the first synthesis reports the cell area.
+
+The macros are 84 um tall, so two cannot be stacked in 161 um. They are therefore placed in
+two rows along the x axis with a logic band between them.
+
+Macro rows
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Row
+     - Macros
+     - Orientation
+     - Placement
+   * - north
+     - line banks
+     - S, FS
+     - Top edge at the core edge, y from 77 to 161 um. Decoder 0's pair at x = 30 to 116.5
+       um and decoder 1's at x = 128.5 to 215 um. The two macros of a pair face each
+       other across a 20 um channel (S on the west, FS on the east), so their pins are on
+       the channel side and their clock, control and address pins at the lower end, next
+       to the logic.
+   * - south
+     - rate buffers
+     - N, FN
+     - Three macros of each decoder in a row at the south edge under that decoder's
+       logic, decoder 0 at about x = 35 to 75 um and decoder 1 at about x = 175 to 215 um,
+       each pin edge facing a channel of at least 6 um toward the substream
+       demultiplexer. Clock and control pins at the upper end.
+   * - south
+     - reorder banks
+     - N, FN
+     - At the east end, y from 0 to 84 um, x = 222 to 323 um, in two facing pairs (FN on
+       the west, N on the east) with 14 um channels and 6 um between the pairs. Clock and
+       control pins at the upper end.
+
+Every macro has a 2 um halo, and the channel mouths carry soft blockages. Macro placement,
+pins and the power grid are scripted by query on cell and net names.
+
+Logic regions
+~~~~~~~~~~~~~
+
+* The demultiplexer sits at the west edge below y = 80 um, beside the din pins.
+* Decoder 0 lies under its line banks (x = 30 to 120 um, y = 30 to 77 um) and decoder 1
+  under its own (x = 125 to 220 um). Placement regions, not fences, keep each decoder
+  beside its line banks, because the reconstruction loop reads its above-line operands
+  from them.
+* The reorder write logic sits in the reorder channels.
+* The reformatter and the write side of the pixel FIFO lie just above the reorder banks
+  (y = 84 to 115 um), and the read side of the FIFO and the output stage north of them
+  beside the east pins.
+* APB, configuration, the OCC of dsc_clk and the pclk test mux lie at the centre of the
+  south edge, between the two groups of rate-buffer macros.
+* No dsc_clk register lies in the north-west corner (west of the line banks, above y =
+  80 um) or the north-east corner (the pix_clk region), so the dsc_clk tree spans about
+  260 um from its root (161.5, 0) to the reformatter (about 320, 110).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - din_data, din_valid, din_sop, din_ready (131)
+     - southern half, y = 4 to 80 um, beside the demultiplexer
+   * - east
+     - pix_data, pix_de, pix_hsync, pix_vsync, pix_line_start, pix_frame_start,
+       pix_clk, pix_rst_n (127)
+     - northern part, y = 90 to 158 um, beside the output stage, pix_clk in the middle
+   * - south
+     - APB (82), scan and test (67), dsc_clk, dsc_rst_n, pclk, presetn
+     - x = 80 to 172 um, dsc_clk at the centre of the edge
+
+Signal pins use M4 and M6 on the west and east edges and M5 and M7 on the south edge.
+Signals route on M1 to M7. The pin order is listed in the document Integration notes.
+
+Clock trees
+~~~~~~~~~~~
+
+Skew is at most 80 ps in each domain, and insertion at most 350 ps from each PLL clock pin
+through its OCC, at every corner. The dsc_clk budget at SS is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - ps
+     - Means
+   * - OCC
+     - 40
+     - SLVT clock gates and OR at the south-edge root
+   * - trunk
+     - 150
+     - non-default-rule trunk on M7 with SLVT buffers over about 260 um
+   * - branches
+     - 110
+     - SLVT buffers to the regions
+   * - leaf
+     - 50
+     - last buffer to the flop and SRAM clock pins
+   * - total
+     - 350
+     - the specification's insertion limit
+
+The SRAM clock pins hang on the register tree. The pix_clk tree starts at the east edge and
+covers only the north-east region, so it is far shorter. Our own script measures insertion
+and skew per domain at every corner, with the SLVT share (at most 28% of cells) and the
+utilization.
+
+Power and IR drop
+-----------------
+
+The power grid has M1 rails, M5 and M6 straps and M7 straps that are the block's supply
+pins. Ring straps around each macro join its M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Load
+     - Count
+     - mW each
+     - mW
+   * - rate buffers (64x64)
+     - 6
+     - 1.2
+     - 7.2
+   * - reorder banks (256x128)
+     - 4
+     - 3.0
+     - 12.0
+   * - line banks (256x256)
+     - 4
+     - 5.0
+     - 20.0
+   * - SRAM total
+     -
+     -
+     - 39.2
+
+The SRAM figures are the specification's at 800 MHz and are taken as they are. The cell
+power comes from the 8K60 workload's activity once the first layout exists, and until
+then it is not known. The static drop must stay within 3% of the supply on each rail.
+When the block sits in the converter's hierarchy, the chip grid above our M7 pins adds its
+own drop to ours. We therefore claim 2% of the supply (14 mV at 0.7 V) for the block's own
+grid, measured from its M7 pins, and leave 1% to the levels above. The block's sign-off
+checks the full 3% limit, and the 2% share is checked by our own IR report and stated in the
+document Integration notes.
+
+Verification
+------------
+
+The specification and a Python reference model of the decoder and of the encoder that
+makes the test streams come before the RTL. The self-checking testbench is written from the
+specification by someone other than the RTL's authors. Its runs, at most twelve and under
+40 s together, cover:
+
+* the 8K60 workload (10 slices of 768, 10 bpc, RGB, pix_clk at 594 MHz), which gives the
+  power activity and checks LINE_DELAY and the absence of underflow,
+* the throughput run at pix_clk 1.4 ns, which prints FIGURE decode_gpix_s,
+* the output formats (8 bpc, YCbCr, 4:2:2),
+* 16 slices of 480 without padding, one, two and three slices per line with unaligned
+  chunks, and a standard one-slice stream with carry-over,
+* APB access and collisions,
+* each reset alone in mid-traffic, with the pixel FIFO empty, at one word and full, and
+  after one and after two commits, with an access in the first cycle after it, and all
+  resets together from a random start state, all at the minimum length,
+* underflow with recovery, and a chunk cut short and a carry-over stream at several slices
+  a line, each costing one slice line and setting the error flag.
+
+Our own scripts add the OCC pulse simulation, the scan shift simulation through every chain
+and a four-state simulation in which no control output is unknown after reset.
+
+Risks
+-----
+
+* The parse loop with the mux-word hand-off and the QP update at 800 MHz at SS.
+* Standard DSC streams with rate-buffer carry-over are not decoded with more than one slice
+  per line, a conflict between the requirements and the macro set that the customer has to
+  settle.
+* The slice contexts set the block's size, and SLICE_CONTEXTS may have to go below 8.
+* Insertion of the dsc_clk tree over about 260 um with the OCC inside the 350 ps limit.
+* Shift hold between the dsc_clk and pix_clk trees.
+* The 1,046 signal pins of two line banks into each 20 um channel.
+* Hold into the SRAMs, whose pins all lie on one edge, at the typical-only views.
+* The line delay at 8K60 depends on when the link layer delivers each line, which is
+  outside the block.
