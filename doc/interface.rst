@@ -252,7 +252,9 @@ din_ready is low:
 * while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0),
 * between pictures while a commit waits to be taken by the dsc domain (see
   `Configuration commit`_),
-* and while the rate buffer that the next bytes go to has no room for them.
+* in the first cycle after the dsc reset ends,
+* and while either decoder's rate buffer has fewer than six free 64-bit units, which covers
+  the words already taken when din_ready is decided.
 
 Between pictures the block waits for a word with din_sop. A word taken without din_sop
 while it waits is dropped and sets ERROR.SOP. A word with din_sop taken inside a picture
@@ -323,12 +325,23 @@ Underflow
 ~~~~~~~~~
 
 An underflow is a cycle in which a word is due on an active line and the pixel FIFO holds
-none. It sets ERROR.UNDERFLOW once for that frame. The timing carries on unchanged for the
-rest of the frame, with pix_de keeping its pattern and pix_data at 0. The block discards
-words of the unfinished picture until the first word of the next picture and resumes with
-the next frame that starts after that word has arrived. The 8K60 timing does not underflow
-when LINE_DELAY is at least the minimum that the dscd specification derives in its
-section Line delay and the stream meets the condition given there.
+no word for that line and position. It sets ERROR.UNDERFLOW. The output recovers line by
+line:
+
+* pix_de keeps its pattern and pix_data is 0 for the rest of that line.
+* The late words of that line are dropped as they arrive, up to and including the line's
+  last word.
+* The next line is sent normally if its words are there in time.
+
+Every word that the FIFO delivers is therefore either shown at its own line and position
+or dropped, and a picture is never shifted. A first word of a picture that arrives after
+line 0 of the frame has started is dropped with its line, and the rest of that picture is
+shown at its own lines. A first word of a picture that arrives after the last active line
+of a frame waits for the next frame.
+
+The 8K60 timing does not underflow when LINE_DELAY is at least the minimum that the dscd
+specification derives in its section Line delay and the stream meets the condition given
+there.
 
 Register map
 ------------

@@ -127,9 +127,8 @@ to the other decoder's chunk while this one decodes.
   slices of 480 at 9 bpp give 540-byte chunks, and bytes 1,619 and 1,620 of line 0's
   slice 2 and line 1's slice 0 share the half of bytes 1,616 to 1,623).
 * The demultiplexer counts units written and the decoder counts units released, both
-  modulo 2^16. The demultiplexer lowers din_ready while either buffer has fewer than six
-  free units, which covers the words already registered or taken when the decision is
-  made.
+  modulo 2^16, and din_ready falls when either buffer is close to full (see Ports and
+  registers, section Compressed input).
 
 The decoder computes where each of its chunks starts with the unit formula of the
 Coding definition, section Chunks and the rate buffer, and releases the units of a chunk
@@ -598,7 +597,7 @@ Macro rows
      - rate buffers
      - N, FN
      - Three macros of each decoder in a row at the south edge under that decoder's
-       logic, decoder 0 at about x = 35 to 75 um and decoder 1 at about x = 175 to 215 um,
+       logic, decoder 0 at about x = 30 to 66 um and decoder 1 at about x = 175 to 215 um,
        each pin edge facing a channel of at least 6 um toward the substream
        demultiplexer. Clock and control pins at the upper end.
    * - south
@@ -632,26 +631,15 @@ Logic regions
 Pins
 ~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 48 40
+* West edge: the compressed input and din_ready, in the southern half beside the
+  demultiplexer, where the link layer meets us.
+* East edge: the pixel output, the strobes, pix_clk and pix_rst_n, in the northern part
+  beside the output stage, toward the HDMI transmitter.
+* South edge: APB, scan and test, dsc_clk at the centre above the root of its tree, pclk,
+  and the dsc and APB resets, between the two groups of rate-buffer macros.
 
-   * - Edge
-     - Ports
-     - Placement
-   * - west
-     - din_data, din_valid, din_sop, din_ready (131)
-     - southern half, y = 4 to 80 um, beside the demultiplexer
-   * - east
-     - pix_data, pix_de, pix_hsync, pix_vsync, pix_line_start, pix_frame_start,
-       pix_clk, pix_rst_n (127)
-     - northern part, y = 90 to 158 um, beside the output stage, pix_clk in the middle
-   * - south
-     - APB (82), scan and test (67), dsc_clk, dsc_rst_n, pclk, presetn
-     - x = 80 to 172 um, dsc_clk at the centre of the edge
-
-Signal pins use M4 and M6 on the west and east edges and M5 and M7 on the south edge.
-Signals route on M1 to M7. The pin order is listed in the document Integration notes.
+Signals route on M1 to M7. The pin order and spans are listed in the document Integration
+notes, section Pin order.
 
 Clock trees
 ~~~~~~~~~~~

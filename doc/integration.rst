@@ -1,0 +1,206 @@
+Integration notes
+=================
+
+These notes are for the team that places dscd in the DP-to-HDMI converter. The block is
+one flat hard macro of 323 x 161 um (core) with its compressed input on the west edge, the
+pixel output on the east edge, and APB, clocks, resets and test on the south edge. The
+ports, their budgets and the register map are specified in the document Ports and
+registers, and the architecture in the dscd specification.
+
+Pin order
+---------
+
+Pins sit on a 0.576 um pitch. West and east pins use M4 and M6, south pins M5 and M7. Bit 0
+of every bus comes first in the order given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Span
+     - Order
+   * - west
+     - y = 4 to 80 um, south to north
+     - din_data[0] to din_data[127], din_valid, din_sop, din_ready
+   * - east
+     - y = 90 to 158 um, south to north
+     - pix_data[0] to pix_data[59], pix_clk, pix_rst_n, pix_line_start, pix_frame_start,
+       pix_de, pix_hsync, pix_vsync, pix_data[60] to pix_data[119]
+   * - south
+     - x = 70 to 160 um, west to east
+     - scan_out[0] to scan_out[31], scan_in[0] to scan_in[31], scan_clk, scan_en,
+       test_mode, pclk, presetn, psel, penable, pwrite, paddr[0] to paddr[11], pwdata[0]
+       to pwdata[31], prdata[0] to prdata[31]
+   * - south
+     - x = 161.5 um
+     - dsc_clk, at the centre of the edge above the root of the dsc_clk tree
+   * - south
+     - x = 163 to 172 um, west to east
+     - dsc_rst_n, pready, pslverr, irq
+
+The supply pins are the block's M7 straps. Every port is timed with a BUFx4_ASAP7_75t_R
+driver and a 10 fF load, so the top must not drive a port more weakly or load an output
+more heavily than that.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Clock
+     - Source
+     - Period
+     - Note
+   * - dsc_clk
+     - system PLL
+     - 1.25 ns
+     - Asynchronous to the other clocks. Must run in test mode, where the OCC makes the
+       capture pulses from it.
+   * - pix_clk
+     - video PLL
+     - 1.6835 ns
+     - Asynchronous to the other clocks. Must run in test mode, as dsc_clk.
+   * - pclk
+     - APB
+     - 10 ns
+     - Asynchronous. Replaced by scan_clk inside the block while test_mode is 1.
+   * - scan_clk
+     - tester
+     - 10 ns
+     - May be stopped or tied low outside test.
+
+Insertion from each PLL clock pin through its OCC to the flops is at most 350 ps and skew
+at most 80 ps in each domain, at every corner. The top balances its interface registers
+against that insertion. The interfaces are timed against the clock at our port: the
+compressed input and din_ready on dsc_clk, the pixel output and the strobes on pix_clk,
+APB on pclk. No port uses a divided or generated clock.
+
+Constraints by mode
+-------------------
+
+The hand-off holds one constraint set per mode. Every clock is created on its port under
+the port's name in every mode, and no generated clock is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Case analysis
+     - Port timing and exceptions
+   * - func
+     - test_mode 0, scan_en 0, and 0 on the enable of each OCC's scan-side gate
+     - West, east and APB budgets of the port table. scan_in and scan_out take false
+       paths, because they carry no data in this mode.
+   * - shift
+     - test_mode 1, scan_en 1, and 0 on the enable of each OCC's PLL-side gate
+     - Every port at 4 ns input and output delay on scan_clk.
+   * - capture
+     - test_mode 1, scan_en 0, and 0 on the enable of each OCC's scan-side gate
+     - West and east budgets on dsc_clk and pix_clk at full rate, APB on scan_clk. The
+       OCC pulse-gating paths stay timed at full rate. scan_in and scan_out take false
+       paths, as in func.
+
+Case analysis 0 is set on the inactive gate's enable pin because the gate enables are
+flop outputs, so the port constants alone would leave both clocks on each tree. Case
+analysis 1 is never set on the active gate, which would stop its clock in the timer.
+
+In every mode the asynchronous crossings (the pixel FIFO pointers and storage, the settings
+commit, status, counters and error events, and the resets into their neighbouring
+domains) are bounded by a maximum delay that ignores clock latency, with hold not checked.
+The top must not add clock groups that hide these bounds. Setup uncertainty is 3% of the
+period and hold uncertainty 8 ps. Setup is checked at SS (0.63 V, 100 C) and hold at SS and
+FF, with 5% OCV early and late.
+
+OCC timing notes
+----------------
+
+Each OCC has a PLL-side clock gate, a scan-side clock gate and an OR2 of the SLVT library at
+the root of its tree, all inside the 350 ps insertion limit (40 ps budget at SS).
+
+* test_mode and scan_en are synchronized into each PLL clock by two stages. The paths from
+  the ports to those synchronizers are asynchronous and carry a maximum delay only.
+* The scan-side gate enable is test_mode AND scan_en, taken straight from the ports, so
+  the scan side closes without a scan_clk edge when either falls.
+* The pulse controller flops run on the PLL clock and take the raw port reset of their
+  domain (dsc_rst_n or pix_rst_n) asynchronously. They are not scanned.
+* In capture the paths from the controller flops to the enable of the PLL-side gate are
+  timed at full rate.
+
+Tester protocol
+~~~~~~~~~~~~~~~
+
+Both PLL clocks run throughout test, and dsc_rst_n and pix_rst_n are held high, because a
+reset on them opens the PLL-side gate.
+
+1. Entry. With scan_clk low and scan_en low, test_mode rises. The tester then waits for
+   the PLL side to close before the first scan_clk edge.
+2. Shift. scan_en rises with scan_clk low, and the chains shift on scan_clk at up to
+   100 MHz.
+3. Capture. After the last shift edge, with scan_clk low, scan_en falls. Each OCC gives
+   exactly two full-rate pulses, launch and capture, on its own clock.
+4. pclk capture. After the OCC pulses, and before scan_en rises, the tester gives one
+   scan_clk pulse. It clocks the pclk domain alone, because the scan-side gates are closed
+   while scan_en is low.
+5. With scan_clk low, scan_en rises and the next shift begins.
+6. Exit. With scan_clk low and scan_en low, test_mode falls. The scan side closes at once
+   and the PLL side reopens after the synchronizer.
+
+The minimum waits of steps 1, 3 and 6 are given in the dscd specification, section
+On-chip clock controllers, in the table of the capture sequence. After leaving test mode
+every flop holds scan data, so all three resets must be applied as for power-up before
+functional use.
+
+Resets
+------
+
+* dsc_rst_n, pix_rst_n and presetn are asynchronous, active low and glitch-free. Each may
+  be asserted alone at any time, and the outcome of each alone is given in the dscd
+  specification, section Resets.
+* Each must stay asserted for at least the minimum length given there, with every clock
+  it reaches running. At power-up it must last until the PLL clocks run.
+* Release may come at any time. It is synchronized inside the block.
+* While test_mode is 1 the synchronized resets are held inactive, and the port resets of
+  dsc_rst_n and pix_rst_n must stay high (see the tester protocol).
+* After any reset that clears the settings, firmware writes the settings and commits
+  them before a picture can start. No port accepts a transfer while the logic behind it is
+  in reset.
+
+Power and IR drop
+-----------------
+
+The static drop limit is 3% of the supply on each rail, which the block's sign-off checks
+with the SRAMs at the specification's milliwatts. In the converter the drop of the chip
+grid adds to ours. The block claims 2% of the supply (14 mV at 0.7 V) for its own grid,
+measured from its M7 supply pins, and leaves 1% for the chip grid and the package. The
+top must keep the drop at our M7 pins within that 1% at the block's power, which is 39.2 mW
+for the SRAMs plus the cell power of the 8K60 workload reported with the layout.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block with its pins, merged with the standard cells and macros
+   * - LEF
+     - the abstract with pins, obstructions and the M7 supply straps
+   * - Liberty
+     - timing views at SS and FF made from the routed layout, per mode. The SRAM timing
+       inside rests on typical-only views, so those figures are estimates.
+   * - netlist
+     - the routed netlist with scan chains, as Verilog
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - the three constraint sets of the previous section
+
+The hand-off also carries these notes and the document Ports and registers. It is built
+from the repository by make, as its top-level README describes.
