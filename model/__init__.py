@@ -1,0 +1,4 @@
+from .pps import Pps
+from .decoder import decode_picture, decode_bytes
+from .encoder import Encoder, build_stream, line_bytes_needed, LayoutError
+from .reformat import reformat_picture, output_words

@@ -1,0 +1,134 @@
+import os
+import random
+
+import pytest
+
+from model import Encoder, Pps, build_stream, decode_picture, line_bytes_needed
+from model.pps import default_ranges
+from model.reformat import RGB, YCC601, YCC709, SUB422, output_words, ycocg_to_rgb10
+
+BREAK = os.environ.get("DSCD_MODEL_BREAK") == "1"
+
+
+def synthetic(width, height, bpc, seed):
+    rnd = random.Random(seed)
+    top = (1 << bpc) - 1
+    rows = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            band = (x // 24) % 4
+            if band == 0:
+                pixel = (x * top // (width - 1), (y * 29 + x * 5) % (top + 1), top // 3)
+            elif band == 1:
+                pixel = tuple(clip(top // 2 + rnd.randint(-top // 8, top // 8), top) for _ in range(3))
+            elif band == 2:
+                pixel = (top, 0, top // 5) if (x // 3 + y) % 4 == 0 else (top // 10, top // 10, top)
+            else:
+                pixel = (top // 4, top // 4, top // 4)
+            row.append(pixel)
+        rows.append(row)
+    return rows
+
+
+def clip(value, top):
+    return max(0, min(top, value))
+
+
+def roundtrip(pps, picture, layout, corrupt=None):
+    encoder = Encoder(pps)
+    encodings = encoder.encode(picture)
+    needs = line_bytes_needed(pps, encodings)
+    if layout == "line":
+        pps.chunk_size = max(needs.values()) + 5
+    else:
+        pps.chunk_size = max(needs.values()) + 60
+    data = bytearray(build_stream(pps, encodings, layout))
+    if corrupt is not None:
+        data[corrupt] ^= 0x10
+    result = decode_picture(pps, bytes(data))
+    mismatches = [(y, x) for y in range(pps.pic_height) for x in range(pps.pic_width)
+                  if result.pixels[y][x] != encoder.reconstructed[y][x]]
+    return result, mismatches
+
+
+SETTINGS = [
+    (10, 2, 48, 4, 2, 1, "line"),
+    (8, 3, 96, 4, 4, 1, "line"),
+    (10, 1, 192, 4, 2, 1, "continuous"),
+    (8, 4, 24, 6, 3, 0, "line"),
+    (10, 5, 36, 2, 2, 1, "line"),
+]
+
+
+@pytest.mark.parametrize("bpc,slices,width,height,slice_height,bp,layout", SETTINGS)
+def test_roundtrip(bpc, slices, width, height, slice_height, bp, layout):
+    pps = Pps(bits_per_component=bpc, pic_width=slices * width, slice_width=width,
+              pic_height=height, slice_height=slice_height, block_pred_enable=bp,
+              rc_range_parameters=default_ranges(bpc))
+    picture = synthetic(slices * width, height, bpc, seed=bpc + slices)
+    corrupt = 7 if BREAK else None
+    result, mismatches = roundtrip(pps, picture, layout, corrupt)
+    assert mismatches == []
+    assert result.errors == []
+
+
+def test_corruption_is_seen():
+    pps = Pps(bits_per_component=10, pic_width=96, slice_width=48, pic_height=2, slice_height=2,
+              rc_range_parameters=default_ranges(10))
+    picture = synthetic(96, 2, 10, seed=5)
+    _, mismatches = roundtrip(pps, picture, "line", corrupt=3)
+    assert mismatches
+
+
+def test_hand_computed_group():
+    # 8 bpc, QP 5 (range 2 of the default thresholds), qlY 2, qlC 3, flatness field present
+    pps = Pps(bits_per_component=8, pic_width=24, slice_width=12, pic_height=1, slice_height=1,
+              block_pred_enable=0, bits_per_pixel=128, chunk_size=60, first_line_bpg_offset=0,
+              rc_range_parameters=default_ranges(8))
+    word_y = bytes([0x33, 0x80, 0, 0, 0, 0])     # flat 00, prefix 110, q 01 11 00
+    word_co = bytes(6)                           # prefix 0
+    word_cg = bytes([0xA8, 0, 0, 0, 0, 0])       # prefix 10, q 1 0 1
+    chunk = word_y + word_co + word_cg
+    if BREAK:
+        chunk = bytes([0x31]) + chunk[1:]
+    data = chunk.ljust(60, b"\0") + bytes(60)
+    result = decode_picture(pps, data, trace=True)
+    assert result.pixels[0][0:3] == [(132, 256, 248), (124, 256, 256), (128, 256, 248)]
+    fields = dict(item.split("=", 1) for item in result.trace[0].split())
+    assert fields["qp"] == "5" and fields["ql"] == "2,3"
+    assert fields["len"] == "11,1,5" and fields["size"] == "2,0,1"
+    assert fields["take"] == "100"
+    assert fields["F"] == str(2048 * 2048 + 17 * 2048 - 24 * 2048)
+
+
+def test_chunk_overrun_flags_one_slice_line():
+    pps = Pps(bits_per_component=10, pic_width=96, slice_width=48, pic_height=2, slice_height=2,
+              rc_range_parameters=default_ranges(10))
+    noise = random.Random(4)
+    picture = [[(300, 500, 700)] * 96 for _ in range(2)]
+    picture[1][48:] = [tuple(noise.randint(0, 1023) for _ in range(3)) for _ in range(48)]
+    encoder = Encoder(pps)
+    encodings = encoder.encode(picture)
+    needs = line_bytes_needed(pps, encodings)
+    victim = (1, 1)
+    pps.chunk_size = max(value for key, value in needs.items() if key != victim)
+    assert needs[victim] > pps.chunk_size
+    data = build_stream(pps, encodings, "line", overrun={victim})
+    result = decode_picture(pps, data)
+    assert result.errors == [victim]
+    for y in range(2):
+        for x in range(48):
+            assert result.pixels[y][x] == encoder.reconstructed[y][x]
+
+
+def test_reformat_grey_and_primaries():
+    assert ycocg_to_rgb10((512, 1024, 1024), 10) == (512, 512, 512)
+    grey = output_words([(128, 256, 256)] * 4, 8, YCC709)[0]
+    assert (grey >> 10) & 0x3FF == 64 + ((14030 * 512 + 8192) >> 14)
+    assert grey & 0x3FF == 512 and (grey >> 20) & 0x3FF == 512
+    white = output_words([(255, 256, 256)] * 4, 8, YCC601 | SUB422)[0]
+    assert (white >> 10) & 0x3FF == 64 + ((14030 * 1020 + 8192) >> 14)
+    assert (white >> 20) & 0x3FF == 0
+    red = output_words([(0, 256, 256)] * 4, 8, RGB)[0]
+    assert red == 0
