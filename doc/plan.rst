@@ -67,9 +67,13 @@ rows (see `Floorplan`_).
 Supported streams
 -----------------
 
-The decoder implements the coding of the document Coding definition, which follows DSC
-1.2 and lists its own rules in its section Differences from DSC 1.2. A stream is
-supported when its parameter set meets all of the following:
+The decoder implements the coding of the document Coding definition. It follows the
+structure of DSC 1.2, but where a rule of the standard could not be stated with confidence
+or does not close in one dsc_clk cycle it has its own, listed in its section Differences
+from DSC 1.2. Streams from a VESA-conformant encoder therefore do not decode bit-exactly,
+and conformance with the VESA reference model has not been checked. Our test streams come
+from the reference model's encoder. A stream is supported when its parameter set meets
+all of the following:
 
 * convert_rgb = 1 (RGB coded through YCoCg-R), with 8 or 10 bits per component.
 * Native 4:2:0 and 4:2:2 coding and simple_422 are off. Block prediction may be on or off.
@@ -97,7 +101,8 @@ larger rate-buffer macros and a link layer that holds a line.
 
 With one slice per line no other chunk comes between two lines of a slice, and the next
 chunk is the next bytes on the input. The chunks of a slice row are then read as one
-continuous stream across chunk ends, so standard streams with carry-over decode there.
+continuous stream across chunk ends, so streams with rate-buffer carry-over, as a
+standard encoder makes them, decode there.
 
 Containment. With more than one slice per line, a slice line that would read past the
 end of its chunk reads zeros, its decoder raises a chunk error (ERROR.CHUNK0 or CHUNK1),
@@ -743,9 +748,10 @@ Risks
 -----
 
 * The parse loop with the mux-word hand-off and the QP update at 800 MHz at SS.
-* Standard DSC streams with rate-buffer carry-over are not decoded with more than one slice
-  per line, a conflict between the requirements and the macro set that the customer has to
-  settle.
+* Streams with rate-buffer carry-over are not decoded with more than one slice per line, a
+  conflict between the requirements and the macro set that the customer has to settle.
+* The coding departs from DSC 1.2 where the standard's rules were not known to us or do not
+  close in one cycle, so streams of a VESA-conformant encoder do not decode bit-exactly.
 * The slice contexts set the block's size, and SLICE_CONTEXTS may have to go below 8.
 * Insertion of the dsc_clk tree over about 260 um with the OCC inside the 350 ps limit.
 * Shift hold between the dsc_clk and pix_clk trees.
