@@ -133,26 +133,26 @@ the root of its tree, all inside the 350 ps insertion limit (40 ps budget at SS)
 Tester protocol
 ~~~~~~~~~~~~~~~
 
-Both PLL clocks run throughout test, and dsc_rst_n and pix_rst_n are held high, because a
-reset on them opens the PLL-side gate.
+Both PLL clocks run throughout test. dsc_rst_n, pix_rst_n and presetn stay high while
+test_mode is 1, because the controller flops take the raw port reset and a reset would open
+the PLL-side gate. test_mode and scan_en change only while scan_clk is low.
 
-1. Entry. With scan_clk low and scan_en low, test_mode rises. The tester then waits for
-   the PLL side to close before the first scan_clk edge.
-2. Shift. scan_en rises with scan_clk low, and the chains shift on scan_clk at up to
-   100 MHz.
-3. Capture. After the last shift edge, with scan_clk low, scan_en falls. Each OCC gives
-   exactly two full-rate pulses, launch and capture, on its own clock.
+1. Entry. test_mode rises with scan_en low. The PLL side closes within a few PLL cycles, and
+   the first scan_clk edge comes no earlier than the wait given for it.
+2. Shift. scan_en rises, and the chains shift on scan_clk at up to 100 MHz.
+3. Capture. After the last shift edge scan_en falls. Each OCC gives exactly two full-rate
+   pulses, launch and capture, on its own clock, while scan_clk stays low.
 4. pclk capture. After the OCC pulses, and before scan_en rises, the tester gives one
    scan_clk pulse. It clocks the pclk domain alone, because the scan-side gates are closed
    while scan_en is low.
-5. With scan_clk low, scan_en rises and the next shift begins.
-6. Exit. With scan_clk low and scan_en low, test_mode falls. The scan side closes at once
-   and the PLL side reopens after the synchronizer.
+5. scan_en rises and the next shift begins.
+6. Exit. test_mode falls with scan_en low. The scan side closes at once, and the PLL side
+   reopens a few PLL cycles later with a whole first pulse.
 
-The minimum waits of steps 1, 3 and 6 are given in the dscd specification, section
-On-chip clock controllers, in the table of the capture sequence. After leaving test mode
-every flop holds scan data, so all three resets must be applied as for power-up before
-functional use.
+The waits of steps 1 and 3 and the PLL edge counts are given in the dscd specification,
+section On-chip clock controllers (the table Capture sequence and the table of pulse
+timing). After leaving test mode every flop holds scan data, so all three resets must be
+applied as for power-up before functional use.
 
 Resets
 ------
@@ -163,8 +163,8 @@ Resets
 * Each must stay asserted for at least the minimum length given there, with every clock
   it reaches running. At power-up it must last until the PLL clocks run.
 * Release may come at any time. It is synchronized inside the block.
-* While test_mode is 1 the synchronized resets are held inactive, and the port resets of
-  dsc_rst_n and pix_rst_n must stay high (see the tester protocol).
+* While test_mode is 1 the synchronized resets are held inactive, and all three port
+  resets must stay high (see the tester protocol).
 * After any reset that clears the settings, firmware writes the settings and commits
   them before a picture can start. No port accepts a transfer while the logic behind it is
   in reset.

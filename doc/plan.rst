@@ -452,13 +452,9 @@ delay that ignores clock latency, with hold not checked, and never by clock grou
      - dsc_clk and pix_clk at full rate through the OCC gates, pclk domain on scan_clk
 
 Every clock is created on its port under the port's name in every mode, and no generated
-clock is added. The OCC gate enables are flop outputs, so port constants alone would leave
-both clocks on each tree. Each mode's constraints therefore set case analysis 0 on the
-enable of the inactive gate of each OCC (the scan side in func and capture, the PLL side in
-shift), with that reason, and never 1 on the active one, which would stop its edges in the
-timer. The OCC pulse-gating paths, from the controller flops to the PLL-side gate enable,
-stay timed at full rate in capture. scan_in and scan_out carry nothing in func and capture
-and take false paths there, with that reason.
+clock is added. The case analysis that removes the inactive side of each OCC, and the timing
+of the pulse-gating paths, are given in the section On-chip clock controllers below. scan_in
+and scan_out carry nothing in func and capture and take false paths there, with that reason.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and FF, in all three
 modes, with 5% OCV early and late. Setup uncertainty is 3% of the period (37.5 ps for
@@ -522,30 +518,7 @@ is released. Pipelines need no more, because every valid flag is reset at once a
 registers behind them carry no reset. At power-up the reset must last until the PLL clocks
 run, and then for the same 30 ns.
 
-On-chip clock controllers
--------------------------
-
-Each OCC holds a PLL-side clock gate, a scan-side clock gate and an OR of the two gated
-clocks, with a pulse controller on the PLL clock.
-
-* In functional mode the PLL-side gate is open and the scan-side gate is closed. The
-  scan-side enable is cleared asynchronously while test_mode is 0, so the functional clock
-  never depends on scan_clk, which may be stopped or tied low outside test.
-* The PLL-side enable leaves and re-enters functional mode through a synchronizer on the
-  PLL clock, so entering and leaving test mode cuts no pulse short.
-* In shift the scan-side gate is open and the PLL-side gate closed.
-* In capture, once scan_en has fallen and been synchronized, the controller opens the
-  PLL-side gate for exactly two cycles (launch and capture) and then holds it closed until
-  scan_en has risen and fallen again.
-* The scan-side gates of both OCCs are closed while scan_en is low. The tester gives one
-  scan_clk pulse after the OCC pulses and before scan_en rises. That pulse reaches the
-  pclk domain through its test mux, which selects scan_clk whenever test_mode is 1, and
-  none of the dsc and pix flops.
-
-The tester protocol with its waiting times is in the document Integration notes, section
-Test. Our OCC pulse simulation shows exactly two full-rate pulses per capture on each OCC,
-the pclk capture pulse, and no stray pulse on entering or leaving test mode, with scan_clk
-stopped and running.
+.. include:: units/occ.rst
 
 Scan
 ----
