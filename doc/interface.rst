@@ -318,8 +318,10 @@ rising pix_clk edge n. Then:
 The first active line of a frame carries line 0 of the next picture in the pixel FIFO.
 When the last active word of a frame has been sent, ERROR.FRAME_DONE is set.
 
-While the pix domain is in reset or holds no settings (STATUS.PIX_CFG_VALID is 0), pix_de,
-pix_hsync and pix_vsync are low, pix_data is 0 and the strobes are ignored.
+While the pix or dsc domain is in reset, or the pix domain holds no settings
+(STATUS.PIX_CFG_VALID is 0), pix_de, pix_hsync and pix_vsync are low, pix_data is 0 and
+the strobes are ignored. Afterwards the output starts with the next frame start strobe,
+and line strobes before it are ignored.
 
 Underflow
 ~~~~~~~~~
@@ -573,7 +575,7 @@ its next boundary:
   handed to the pixel FIFO. Until then no word with din_sop is accepted, so the next
   picture is the first with the new settings.
 * The pix domain takes it between frames, after the last active line of a frame and
-  before the first active line of the next.
+  before the next frame start strobe, or at once when it has no frame running.
 
 COMMIT_BUSY falls when both have taken it. Before the first commit after presetn or after
 its own reset, a domain holds no settings. The pix domain takes pic_width and

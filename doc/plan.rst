@@ -482,19 +482,19 @@ their domain.
      - dsc_clk, pix_clk, pclk
      - The demultiplexer, both decoders with their contexts and rate-buffer counts, the
        reformatter, the write side of the pixel FIFO, the live counters and the dsc copy
-       of the settings are cleared. The read side of the pixel FIFO is cleared too, and
-       the output stage sends the rest of the current frame with its timing and zero data
-       without setting ERROR.UNDERFLOW. din_ready is low until the dsc domain has taken
-       the committed settings again. Output resumes with the first frame that starts after
-       the first word of the next picture has arrived. A snapshot or commit waiting on the
-       dsc domain is completed with the state after the reset.
+       of the settings are cleared. The read side of the pixel FIFO and the output stage
+       are cleared too, so pix_de, pix_hsync and pix_vsync are low while the reset lasts,
+       and the output waits for the next frame start strobe. din_ready is low until the dsc
+       domain has taken the committed settings again, and the next picture starts with its
+       din_sop word. A snapshot or commit waiting on the dsc domain is completed with the
+       state after the reset.
    * - pix_rst_n
      - pix_clk, dsc_clk, pclk
      - The output stage and the read side of the pixel FIFO are cleared, and pix_de,
-       pix_hsync and pix_vsync are low. The write side of the pixel FIFO is cleared, and
-       the reformatter's words are discarded up to the first word of the next picture.
-       Decoding goes on. The pix domain takes the committed settings again after the
-       reset, and output resumes with the first frame start after that first word.
+       pix_hsync and pix_vsync are low. The write side of the pixel FIFO is cleared too, and
+       it takes and drops the reformatter's words up to the first word of the next
+       picture. Decoding goes on. After the reset the pix domain takes the committed
+       settings again and waits for the next frame start strobe.
    * - presetn
      - pclk, dsc_clk, pix_clk
      - Every register returns to its reset value, including the working and committed
