@@ -131,9 +131,11 @@ One slice per line (``S = 1``). The chunks of slice row ``r`` (lines ``r*H .. r*
 ``H = slice_height``) are read as one continuous slice stream of ``H*C`` bytes. The
 ``m``-th word requested in the slice (counted from the slice start) is bytes ``6m ..
 6m+5`` of that stream. A word of one line may come from the next line's chunk, so a
-standard DSC encoder's rate-buffer carry-over decodes. Bytes beyond the end of the slice
-stream read as zero and mark the requesting slice line with a chunk error. The next
-slice row starts at its own first chunk.
+standard DSC encoder's rate-buffer carry-over decodes, and a chunk end alone is never
+an error. Only bytes beyond the end of the slice stream (the end of the slice row's last
+chunk, which for the last slice row is the end of the picture) read as zero and mark the
+requesting slice line with a chunk error. The next slice row starts at its own first
+chunk.
 
 Group syntax
 ------------
@@ -330,10 +332,11 @@ Slice state and contexts
 ------------------------
 
 When a decoder goes from slice line ``(y, s)`` to ``(y, s+2)`` it saves the state of
-slice ``s`` in context ``s div 2`` and loads that of ``s+2``. When the next slice line is
-of the same slice (``S = 1`` or ``S = 2``) the live state continues and no context is
+slice ``s`` in context ``s div 2`` and loads that of ``s+2``. When the decoder's next
+slice line is of the same slice, because the decoder owns a single slice of each line
+(``S <= 2``, and decoder 1 for ``S = 3``), the live state continues and no context is
 saved or loaded. At the first line of a slice the state is initialized as given above
-and no context is loaded.
+and no context is loaded. The decoded result does not depend on this choice.
 
 State that survives from the last group ``n-1`` of a slice line to group ``n``, at 10
 bpc:
