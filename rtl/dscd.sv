@@ -110,6 +110,7 @@ module dscd
   logic [2:0]          dsc_format;
   logic                dsc_cfg_valid;
   logic                dsc_idle;
+  logic                dsc_commit_pending;
 
   logic [15:0]         pix_line_delay;
   logic [11:0]         pix_hsync_width;
@@ -183,6 +184,7 @@ module dscd
     .dsc_format        (dsc_format),
     .dsc_cfg_valid     (dsc_cfg_valid),
     .dsc_idle          (dsc_idle),
+    .dsc_commit_pending(dsc_commit_pending),
     .dec_group         (dec_group),
     .dec_slice_start   (dec_slice_start),
     .dec_parse_stall   (dec_parse_stall),
@@ -220,6 +222,7 @@ module dscd
     .rst_n        (dsc_rst_dsc_n),
     .pps          (dsc_pps),
     .cfg_valid    (dsc_cfg_valid),
+    .hold_sop     (dsc_commit_pending),
     .din_data     (din_data),
     .din_valid    (din_valid),
     .din_sop      (din_sop),
