@@ -10,7 +10,7 @@ the standard with confidence, or where the standard's rule does not close in one
 dsc_clk cycle, we define our own rule. Those rules are collected in "Differences from
 DSC 1.2" at the end. Bit-exact conformance with the VESA reference model is not
 claimed and has not been checked. The Python reference model (model/) implements this
-note and is the tie-breaker only where it agrees with it.
+note. Where the two disagree, this note decides and the model is corrected.
 
 Notation: ``>>`` is an arithmetic shift (floor), ``clamp(x, lo, hi) = min(max(x, lo), hi)``,
 ``bpc`` is ``bits_per_component``, PPS fields are named as in the PPS layout of the
@@ -79,8 +79,9 @@ where ``k_prev`` is the decoder's previous chunk. For the first chunk of a pictu
 ``u_first`` is the decoder's unit count at the picture start, because every picture
 starts in a new 128-bit word. The chunk's byte ``m`` is in unit ``u_first(k) + ((k*C mod
 8) + m) div 8``, lane ``(k*C + m) mod 8``. Two consecutive chunks of one decoder share a
-half only when they are consecutive in the picture, which happens for ``S = 1`` and at
-the line wrap for odd ``S`` (slice ``S-1`` of line ``y`` and slice 0 of line ``y+1``).
+half only when they are consecutive in the picture (for ``C >= 8``), which happens for
+``S = 1`` and at the line wrap for odd ``S`` (slice ``S-1`` of line ``y`` and slice 0 of
+line ``y+1``).
 
 Mux words and substreams
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,8 +301,9 @@ Block prediction
 
 With ``bp_flag = 1`` and vector ``vec``, ``P_k = rec(x0 + k + vec)``, the reconstructed
 pixel of the current slice line ``|vec|`` positions to the left. Because ``j >= 4``, the
-source is inside the line. For ``vec = -3`` pixel ``k`` takes pixel ``k`` of the previous
-group, which is the only way the current group reaches the previous one.
+source is inside the line. Sources at ``x0-3 .. x0-1`` are pixels of the previous group
+(vectors -3 to -5), so block prediction is also in the reconstruction loop, as a select
+of one of the previous group's pixels followed by the add and clamp.
 
 Midpoint prediction
 ~~~~~~~~~~~~~~~~~~~
@@ -426,6 +428,25 @@ RGB        R10              G10              B10
 YCbCr      Cr               Y                Cb
 4:2:2      0                Y                Cb_pair (p even), Cr_pair (p odd)
 ========== ================ ================ ==================================
+
+Worked example
+--------------
+
+Slice 0, line 0, group 0 of a picture with 8 bpc, ``block_pred_enable = 0``,
+``bits_per_pixel = 128`` (8 bpp), ``first_line_bpg_offset = 0``, ``rc_model_size = 8192``,
+``initial_offset = 6144``, ``flatness_min_qp = 3``, ``flatness_max_qp = 12``,
+``rc_buf_thresh`` = 14, 28, 42, ... and ``maxQP`` of range 2 equal to 5:
+
+- ``F_(-1) = 2048 * 2048``, ``F >> 17 = 32``, range 2, ``QP_0 = 5``, ``qlY = 2``,
+  ``qlC = 3``, ``maxSize = 6, 6, 6``, ``pred = 0, 0, 0``, flatness field present.
+- Chunk bytes ``33 80 00 00 00 00`` (Y word), ``00 ...`` (Co word), ``a8 00 ...`` (Cg
+  word). Y: ``00`` no flatness, prefix ``110`` (size 2), residuals ``01 11 00`` (1, -1, 0),
+  11 bits. Co: prefix ``0`` (size 0), 1 bit. Cg: prefix ``10`` (size 1), residuals ``1 0 1``
+  (-1, 0, -1), 5 bits. ``bits_0 = 17``.
+- ``a`` is the midpoint (128, 256, 256). First line, so ``P = a``. Pixels (Y, Co, Cg):
+  (132, 256, 248), (124, 256, 256), (128, 256, 248).
+- After the group the fullness is 37, 47, 43; only Y is below its maxSeSize (39, 36, 36)
+  and takes a word. ``F_0 = (2048 + 17 - 24) * 2048``.
 
 Differences from DSC 1.2
 ------------------------
