@@ -22,6 +22,7 @@ class WordSource:
 
     def take(self):
         first = self.start + WORD_BYTES * self.count
+        self.last = (self.count, first)
         self.count += 1
         word = 0
         for offset in range(first, first + WORD_BYTES):
@@ -76,6 +77,7 @@ class DecodeResult:
         self.pixels = [[None] * pps.pic_width for _ in range(pps.pic_height)]
         self.errors = []
         self.trace = []
+        self.words = []         # (line, slice, substream, word number, picture byte)
 
 
 def parse_group(funnels, setup, state):
@@ -164,6 +166,7 @@ def decode_picture(pps, data, trace=False):
             if line_in_slice == 0:
                 for c in range(3):
                     funnel[c].push(source.take())
+                    result.words.append((y, s, c) + source.last)
 
             first_line = line_in_slice == 0
             line = [[0] * pps.slice_width for _ in range(3)]
@@ -185,6 +188,7 @@ def decode_picture(pps, data, trace=False):
                     for c in range(3):
                         if funnel[c].fill < limits[c]:
                             funnel[c].push(source.take())
+                            result.words.append((y, s, c) + source.last)
                             takes += "1"
                         else:
                             takes += "0"
@@ -200,6 +204,24 @@ def decode_picture(pps, data, trace=False):
             if source.overrun:
                 result.errors.append((y, s))
     return result
+
+
+def rate_buffer_units(pps):
+    """Decoder and unit number of every picture half (64 bits) written to a rate buffer,
+    counted from the start of the picture."""
+    units = {}
+    counts = [0, 0]
+    chunk = pps.chunk_size
+    slices = pps.slices_per_line
+    for y in range(pps.pic_height):
+        for s in range(slices):
+            decoder = s % 2
+            start = (y * slices + s) * chunk
+            for half in range(start // 8, (start + chunk - 1) // 8 + 1):
+                if (decoder, half) not in units:
+                    units[(decoder, half)] = counts[decoder]
+                    counts[decoder] += 1
+    return units
 
 
 def decode_bytes(pps_bytes, data, trace=False):

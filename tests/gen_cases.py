@@ -10,6 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 
 from model import Encoder, Pps, build_stream, decode_picture, line_bytes_needed  # noqa: E402
+from model.decoder import rate_buffer_units  # noqa: E402
 from model.common import pack_pixel  # noqa: E402
 from model.pps import DEFAULT_THRESH, default_ranges  # noqa: E402
 from model.reformat import FORMAT_NAMES, RGB, YCC601, YCC709, SUB422, reformat_picture  # noqa: E402
@@ -313,10 +314,21 @@ def write_case(case, root, trace_all):
     write_lines(os.path.join(folder, "settings.hex"), ["%08x" % value for value in settings])
 
     trace_path = os.path.join(folder, "trace.txt")
+    words_path = os.path.join(folder, "words.txt")
     if want_trace:
         write_lines(trace_path, result.trace)
-    elif os.path.exists(trace_path):
-        os.remove(trace_path)
+        units = rate_buffer_units(pps)
+        lines = []
+        for y, s, substream, number, offset in result.words:
+            half = offset // 8
+            unit = units.get((s % 2, half), -1)
+            lines.append("y=%d s=%d sub=%d m=%d byte=%d unit=%d lane=%d" % (
+                y, s, substream, number, offset, unit, offset % 8))
+        write_lines(words_path, lines)
+    else:
+        for path in (trace_path, words_path):
+            if os.path.exists(path):
+                os.remove(path)
 
     lost_lines = [(y, s) for y in range(pps.pic_height) for s in range(pps.slices_per_line)
                   if lost[y] >> s & 1]
