@@ -1,4 +1,4 @@
-// Above-line staging: reads the previous line ahead of the groups and forms each group's seven-pixel window.
+// Above-line staging: reads the previous line ahead of the groups and forms each group's six-pixel window.
 module dscd_rec_above
   import dscd_pkg::*;
 #(
@@ -19,8 +19,9 @@ module dscd_rec_above
   input  logic                    take_line_start,
   input  logic                    take_line_end,
   input  logic                    take_first_line,
+  input  logic [CONTEXT_BITS-1:0] take_context,
   output logic                    start_ready,           // a line start can be taken next cycle
-  output logic [223:0]            window,                // pixels x-2 .. x+4 above the group at x
+  output logic [191:0]            window,                // pixels x-2 .. x+3 above the group at x
 
   // LINE-BANK READS
   output logic                    read_request,
@@ -134,8 +135,8 @@ module dscd_rec_above
   // PIXEL QUEUE
   // queue[0] is the pixel above x-2 for the next group. The first word of the next line is put in
   // as soon as the current line has taken its last group, so a line start needs no special window.
-  // After that a word is appended whenever fewer than seven pixels would remain after the group.
-  logic [31:0] queue [14];
+  // After that a word is appended whenever fewer than six pixels would remain after the group.
+  logic [31:0] queue [13];
   logic [3:0]  queue_count;
   logic [6:0]  words_loaded;
   logic [3:0]  remain;
@@ -147,7 +148,7 @@ module dscd_rec_above
 
   assign step = take && !take_first_line;
   assign remain = queue_count - 4'd3;
-  assign load = step && remain < 4'd7 && words_loaded < line_words;
+  assign load = step && remain < 4'd6 && words_loaded < line_words;
   assign prime = (!line_open || (take && take_line_end)) && !primed && target_valid && target_ahead
                  && !target_first && slot_valid[slot_read];
   assign pop = prime || load;
@@ -177,7 +178,7 @@ module dscd_rec_above
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 14; j++) begin
+    for (int j = 0; j < 13; j++) begin
       if (prime) begin
         if (j < 2) begin
           queue[j] <= head[0];
@@ -187,7 +188,7 @@ module dscd_rec_above
       end else if (step) begin
         if (load && 4'(j) >= remain && 4'(j) < remain + 4'd8) begin
           queue[j] <= head[3'(4'(j) - remain)];
-        end else if (j < 11) begin
+        end else if (j < 10) begin
           queue[j] <= queue[j + 3];
         end
       end
@@ -197,9 +198,9 @@ module dscd_rec_above
   // WINDOW
   // Pixels left of the slice repeat its first pixel, pixels right of it repeat its last one.
   always_comb begin
-    window = {queue[6], queue[5], queue[4], queue[3], queue[2], queue[1], queue[0]};
+    window = {queue[5], queue[4], queue[3], queue[2], queue[1], queue[0]};
     if (take_line_end) begin
-      window[223:160] = {queue[4], queue[4]};
+      window[191:160] = queue[4];
     end
   end
 
@@ -215,12 +216,15 @@ module dscd_rec_above
     if (rst_n && !clear) begin
       assert (!(pop && !slot_valid[slot_read]))
         else $error("above-line word used before it arrived");
-      assert (!(load && remain < 4'd4))
+      assert (!(load && remain < 4'd3))
         else $error("above-line queue ran short");
-      assert (!(step && !take_line_end && queue_count < 4'd7))
+      assert (!(step && !take_line_end && queue_count < 4'd6))
         else $error("above-line window incomplete");
       assert (!(step && take_line_start && !primed))
         else $error("line start without its above-line words");
+      assert (!(take && take_line_start) || (target_valid && target_ahead && target_context == take_context
+                                              && target_first == take_first_line))
+        else $error("line start does not match the line read ahead");
     end
   end
 

@@ -40,7 +40,7 @@ module tb_rec_lines;
   logic                    take_first_line;
   logic [CONTEXT_BITS-1:0] take_context;
   logic                    start_ready;
-  logic [223:0]            window;
+  logic [191:0]            window;
   logic                    read_request;
   logic                    read_ahead;
   logic [CONTEXT_BITS-1:0] read_context;
@@ -73,7 +73,7 @@ module tb_rec_lines;
   dscd_rec_above u_above (
     .clk, .rst_n, .clear, .line_words,
     .line_valid, .line_context, .line_first,
-    .take, .take_line_start, .take_line_end, .take_first_line,
+    .take, .take_line_start, .take_line_end, .take_first_line, .take_context,
     .start_ready, .window,
     .read_request, .read_ahead, .read_context, .read_word, .read_address, .read_grant,
     .lb_rdata, .idle(above_idle)
@@ -182,7 +182,7 @@ module tb_rec_lines;
       start_waits <= start_waits + 1;
     end
     if (rst_n && take && !take_first_line) begin
-      for (int j = 0; j < 7; j++) begin
+      for (int j = 0; j < 6; j++) begin
         int x;
         logic [31:0] expected;
         x = 3 * group_index - 2 + j;
