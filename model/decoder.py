@@ -130,6 +130,7 @@ def format_trace(y, s, j, state, setup, syntax, positions, fills, takes, bits, p
 def decode_picture(pps, data, trace=False):
     """Decode a picture stream (bytes of all chunks in order) into YCoCg-R pixels."""
     pps.check()
+    assert pps.chunk_size >= 16
     result = DecodeResult(pps)
     slices = pps.slices_per_line
     groups = pps.groups_per_line

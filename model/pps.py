@@ -63,6 +63,7 @@ class Pps:
         assert self.pic_width % self.slice_width == 0
         assert 1 <= self.slices_per_line <= 16
         assert self.pic_height % self.slice_height == 0
+        assert (self.slices_per_line + 1) // 2 * ((self.slice_width + 7) // 8) <= 512
         assert len(self.rc_buf_thresh) == 14 and len(self.rc_range_parameters) == 15
 
     def to_bytes(self):

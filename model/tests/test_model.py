@@ -132,3 +132,37 @@ def test_reformat_grey_and_primaries():
     assert (white >> 20) & 0x3FF == 0
     red = output_words([(0, 256, 256)] * 4, 8, RGB)[0]
     assert red == 0
+
+
+def test_history_update_by_index():
+    from model.common import ich_update
+    history = list(range(32))
+    assert ich_update(history, None, (2, 2, 5))[:4] == [5, 2, 0, 1]
+    assert ich_update(history, None, (7, 3, 1))[:5] == [1, 3, 7, 0, 2]
+    assert ich_update(history, ["a", "b", "c"])[:4] == ["c", "b", "a", 0]
+    assert len(ich_update(history, None, (0, 0, 0))) == 32
+
+
+def test_mmap_hand_values():
+    from model.common import mmap_blend, mmap_predict
+    above = [100, 104, 120, 90, 90, 90]
+    # ql 2, so the blend moves each above value by at most 2 towards its filtered value
+    assert mmap_blend(above, 3, 2, 6) == [118, 92, 90, 90]
+    blend = mmap_blend(above, 3, 2, 6)
+    assert mmap_predict(95, blend, 0, 0, 0) == 92       # clamp(95 + 92 - 118) to [92, 95]
+    assert mmap_predict(95, blend, 1, 8, 0) == 90       # clamp(95 + 90 - 118 + 8) to [90, 95]
+    assert mmap_predict(95, None, 2, 8, 4) == 95
+
+
+def test_rate_model_hand_values():
+    from model.common import RateModel
+    pps = Pps(bits_per_component=10, bits_per_pixel=192, first_line_bpg_offset=0,
+              rc_range_parameters=default_ranges(10))
+    rate = RateModel(pps)
+    assert rate.qp == 9
+    seen = []
+    for bits in (60, 20, 36):
+        rate.finish_group(bits, 0)
+        seen.append(rate.qp)
+    assert seen == [9, 9, 8]
+    assert rate.fullness == (2048 + 24 - 16 + 0) * 2048
