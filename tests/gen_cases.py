@@ -4,7 +4,9 @@
 import argparse
 import os
 import random
+import shutil
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
@@ -351,14 +353,38 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
     parser.add_argument("--trace", action="store_true", help="write trace.txt for large cases too")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with --out")
     arguments = parser.parse_args()
+    target = arguments.out
+    if arguments.check:
+        target = tempfile.mkdtemp(prefix="gen_cases_")
+    names = []
     for case in define_cases():
         if arguments.names and case.name not in arguments.names:
             continue
-        for line in write_case(case, arguments.out, arguments.trace):
+        names.append(case.name)
+        for line in write_case(case, target, arguments.trace):
             print(line)
         print()
+    if not arguments.check:
+        return 0
+    stale = []
+    for name in names:
+        fresh = os.path.join(target, name)
+        for file_name in sorted(os.listdir(fresh)):
+            committed = os.path.join(arguments.out, name, file_name)
+            with open(os.path.join(fresh, file_name), "rb") as handle:
+                data = handle.read()
+            if not os.path.exists(committed) or open(committed, "rb").read() != data:
+                stale.append(os.path.join(name, file_name))
+    shutil.rmtree(target)
+    for path in stale:
+        print("differs from the generator: %s" % path)
+    print("%d passed, %d failed" % (len(names) - len({path.split(os.sep)[0] for path in stale}),
+                                    len({path.split(os.sep)[0] for path in stale})))
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
