@@ -1,0 +1,1135 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of the DSC decoder and reformatter, one run per +test.
+module dscd_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] OUT_FORMAT = 12'h080;
+  localparam logic [11:0] PIX_TIMING0 = 12'h084;
+  localparam logic [11:0] PIX_TIMING1 = 12'h088;
+  localparam logic [11:0] PIX_TIMING2 = 12'h08C;
+  localparam logic [11:0] CTRL = 12'h100;
+  localparam logic [11:0] STATUS = 12'h104;
+  localparam logic [11:0] ERROR = 12'h108;
+  localparam logic [11:0] IRQ_ENABLE = 12'h10C;
+  localparam logic [11:0] CNT_PIXELS = 12'h110;
+  localparam logic [11:0] CNT_ACTIVE = 12'h114;
+  localparam logic [11:0] ID = 12'h140;
+  localparam logic [11:0] CAPS = 12'h144;
+
+  localparam logic [31:0] COMMIT = 32'h1;
+  localparam logic [31:0] SNAPSHOT = 32'h2;
+  localparam logic [31:0] CLEAR_COUNTERS = 32'h4;
+  localparam logic [31:0] COMMIT_BUSY = 32'h1;
+  localparam logic [31:0] SNAPSHOT_BUSY = 32'h2;
+  localparam logic [31:0] CFG_VALID = 32'hC;
+  localparam logic [31:0] CHUNK0 = 32'h1;
+  localparam logic [31:0] CHUNK1 = 32'h2;
+  localparam logic [31:0] UNDERFLOW = 32'h4;
+  localparam logic [31:0] SOP = 32'h8;
+  localparam logic [31:0] FRAME_DONE = 32'h10;
+
+  // OUTPUT FORMATS
+  localparam int RGB = 0;
+  localparam int YCC709 = 1;
+  localparam int YCC601 = 2;
+  localparam int YCC709_422 = 3;
+  localparam int YCC601_422 = 4;
+  localparam int FORMATS = 5;
+
+  // FRAME MODES OF THE PIXEL MONITOR
+  localparam int CHECK = 0;
+  localparam int RECOVER = 3;
+
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real RESET_NS = 30.0;          // shortest reset, three cycles of pclk
+  localparam real THROUGHPUT_GOAL = 2.376;
+  localparam string CASES = "tests/cases";
+  localparam int MAX_CASES = 8;
+
+  // CLOCKS AND RESETS
+  real  dsc_period;
+  real  pix_period;
+  logic dsc_clk;
+  logic pix_clk;
+  logic pclk;
+  logic scan_clk;
+  logic dsc_rst_n;
+  logic pix_rst_n;
+  logic presetn;
+
+  // DUT PORTS
+  logic [31:0]  scan_out;
+  logic [127:0] din_data;
+  logic         din_valid;
+  logic         din_sop;
+  logic         din_ready;
+  logic [119:0] pix_data;
+  logic         pix_de;
+  logic         pix_hsync;
+  logic         pix_vsync;
+  logic         pix_line_start;
+  logic         pix_frame_start;
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         irq;
+
+  // RUN STATE
+  string test_name;
+  int    seed;
+  int    errors;
+  real   watchdog_ns;
+
+  dscd dut (
+    .dsc_clk         (dsc_clk),
+    .dsc_rst_n       (dsc_rst_n),
+    .pix_clk         (pix_clk),
+    .pix_rst_n       (pix_rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .scan_clk        (scan_clk),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (32'h0),
+    .scan_out        (scan_out),
+    .din_data        (din_data),
+    .din_valid       (din_valid),
+    .din_sop         (din_sop),
+    .din_ready       (din_ready),
+    .pix_data        (pix_data),
+    .pix_de          (pix_de),
+    .pix_hsync       (pix_hsync),
+    .pix_vsync       (pix_vsync),
+    .pix_line_start  (pix_line_start),
+    .pix_frame_start (pix_frame_start),
+    .paddr           (paddr),
+    .psel            (psel),
+    .penable         (penable),
+    .pwrite          (pwrite),
+    .pwdata          (pwdata),
+    .prdata          (prdata),
+    .pready          (pready),
+    .pslverr         (pslverr),
+    .irq             (irq)
+  );
+
+  dscd_tb_stream u_stream (
+    .clk       (dsc_clk),
+    .rst_n     (dsc_rst_n),
+    .din_data  (din_data),
+    .din_valid (din_valid),
+    .din_sop   (din_sop),
+    .din_ready (din_ready)
+  );
+
+  // Either reset clears the output stage, which then waits for a frame start.
+  dscd_tb_pixel u_pixel (
+    .clk         (pix_clk),
+    .rst_n       (pix_rst_n && dsc_rst_n),
+    .line_start  (pix_line_start),
+    .frame_start (pix_frame_start),
+    .pix_data    (pix_data),
+    .pix_de      (pix_de),
+    .pix_hsync   (pix_hsync),
+    .pix_vsync   (pix_vsync)
+  );
+
+  // REPORTING
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL %s at %0t", message, $realtime);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_stream.errors + u_pixel.errors + u_pixel.words_wrong + u_pixel.de_errors
+          + u_pixel.sync_errors + u_pixel.data_errors;
+    $display("run %s: %0d frames, %0d words compared, %0d wrong, %0d din words taken",
+             test_name, u_pixel.frames_done, u_pixel.words_checked, u_pixel.words_wrong, u_stream.accepted);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    watchdog_ns = 1.0e6;
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // APB MASTER
+  // Inputs change at the falling edge of pclk, and read data is taken a quarter
+  // period before the rising edge that ends the access phase.
+  task automatic apb_phases(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit refused);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write_data;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(PCLK_PERIOD / 4.0);
+    read_data = prdata;
+    refused = pslverr;
+    if (pready !== 1'b1)
+      fail($sformatf("pready %b at offset %h", pready, address));
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'($urandom);
+    pwdata = $urandom;
+  endtask
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                     output logic [31:0] read_data, output bit refused);
+    @(negedge pclk);
+    apb_phases(write, address, write_data, read_data, refused);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit refused;
+    apb(1'b1, address, value, data, refused);
+    if (refused)
+      fail($sformatf("write of %h to offset %h refused", value, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    bit refused;
+    apb(1'b0, address, 32'h0, value, refused);
+    if (refused)
+      fail($sformatf("read of offset %h refused", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("offset %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic expect_refused(input bit write, input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit refused;
+    apb(write, address, value, data, refused);
+    if (!refused)
+      fail($sformatf("%s of offset %h not refused", write ? "write" : "read", address));
+    if (!write && data !== 32'h0)
+      fail($sformatf("refused read of offset %h returns %h", address, data));
+  endtask
+
+  // CASES
+  // A case folder holds pps.hex (PPS0 to PPS23), stream.hex (din words), settings.hex
+  // (sizes and the expected chunk errors) and one file of expected pix_data words for
+  // each output format.
+  logic [31:0] pps_words [MAX_CASES * 24];
+  logic [31:0] case_settings [MAX_CASES * 12];
+  string case_name [MAX_CASES];
+  int    case_width [MAX_CASES];
+  int    case_height [MAX_CASES];
+  int    case_slice_width [MAX_CASES];
+  int    case_slice_height [MAX_CASES];
+  int    case_chunk [MAX_CASES];
+  int    case_bpc [MAX_CASES];
+  int    case_stream_base [MAX_CASES];
+  int    case_stream_words [MAX_CASES];
+  int    case_expected [MAX_CASES * FORMATS];
+  int    case_count;
+  int    stream_next;
+  int    expected_next;
+
+  function automatic string format_name(input int format);
+    case (format)
+      RGB:        return "rgb";
+      YCC709:     return "ycc709";
+      YCC601:     return "ycc601";
+      YCC709_422: return "ycc709_422";
+      default:    return "ycc601_422";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] format_code(input int format);
+    case (format)
+      RGB:        return 32'h0;
+      YCC709:     return 32'h1;
+      YCC601:     return 32'h2;
+      YCC709_422: return 32'h5;
+      default:    return 32'h6;
+    endcase
+  endfunction
+
+  function automatic int pps_byte(input int id, input int k);
+    return int'(pps_words[id * 24 + k / 4][8 * (k % 4) +: 8]);
+  endfunction
+
+  function automatic int pps_field(input int id, input int k);
+    return pps_byte(id, k) * 256 + pps_byte(id, k + 1);
+  endfunction
+
+  function automatic int slices(input int id);
+    return case_width[id] / case_slice_width[id];
+  endfunction
+
+  function automatic int picture_words(input int id);
+    return case_width[id] / 4 * case_height[id];
+  endfunction
+
+  task automatic load_case(input string name, input int formats, output int id);
+    string folder;
+    id = case_count;
+    case_count++;
+    folder = {CASES, "/", name};
+    case_name[id] = name;
+    for (int n = 0; n < 24; n++)
+      pps_words[id * 24 + n] = 32'hDEAD_BEEF;
+    $readmemh({folder, "/pps.hex"}, pps_words, id * 24);
+    if (pps_words[id * 24 + 23] === 32'hDEAD_BEEF)
+      fail($sformatf("%s/pps.hex holds fewer than 24 words", folder));
+
+    case_bpc[id] = pps_byte(id, 3) >> 4;
+    case_height[id] = pps_field(id, 6);
+    case_width[id] = pps_field(id, 8);
+    case_slice_height[id] = pps_field(id, 10);
+    case_slice_width[id] = pps_field(id, 12);
+    case_chunk[id] = pps_field(id, 14);
+    if (case_slice_width[id] == 0 || case_width[id] % case_slice_width[id] != 0 || case_width[id] % 4 != 0) begin
+      fail($sformatf("case %s: picture width %0d and slice width %0d do not fit", name, case_width[id], case_slice_width[id]));
+      finish_run();
+    end
+
+    for (int n = 0; n < 12; n++)
+      case_settings[id * 12 + n] = 32'hDEAD_BEEF;
+    $readmemh({folder, "/settings.hex"}, case_settings, id * 12);
+
+    case_stream_base[id] = stream_next;
+    case_stream_words[id] = (case_chunk[id] * slices(id) * case_height[id] + 15) / 16;
+    if (case_settings[id * 12 + 4] != 32'(case_stream_words[id]) || case_settings[id * 12 + 5] != 32'(case_width[id] / 4)
+        || case_settings[id * 12 + 6] != 32'(case_height[id]) || case_settings[id * 12 + 11] != 32'(case_width[id] * case_height[id]))
+      fail($sformatf("case %s: settings.hex does not match the parameter set", name));
+    u_stream.load({folder, "/stream.hex"}, stream_next, case_stream_words[id]);
+    stream_next += case_stream_words[id];
+
+    for (int format = 0; format < FORMATS; format++) begin
+      case_expected[id * FORMATS + format] = -1;
+      if (formats[format]) begin
+        case_expected[id * FORMATS + format] = expected_next;
+        u_pixel.load({folder, "/", format_name(format), ".hex"}, expected_next, picture_words(id));
+        expected_next += picture_words(id);
+      end
+    end
+
+    $display("case %s: %0dx%0d, %0d slices of %0dx%0d, chunk %0d bytes, %0d bpc, %0d words",
+             name, case_width[id], case_height[id], slices(id), case_slice_width[id],
+             case_slice_height[id], case_chunk[id], case_bpc[id], case_stream_words[id]);
+  endtask
+
+  // PIXEL TIMING OF THE RUN
+  int line_cycles;
+  int line_delay;
+  int hsync_width;
+  int v_start;
+  int vsync_lines;
+  int bottom_lines;
+
+  task automatic set_timing(input int cycles, input int delay, input int hsync, input int start,
+                            input int vsync, input int bottom);
+    line_cycles = cycles;
+    line_delay = delay;
+    hsync_width = hsync;
+    v_start = start;
+    vsync_lines = vsync;
+    bottom_lines = bottom;
+  endtask
+
+  // SETTINGS AND COMMIT
+  task automatic write_settings(input int id, input int format);
+    for (int n = 0; n < 24; n++)
+      write_register(12'(4 * n), pps_words[id * 24 + n]);
+    write_register(OUT_FORMAT, format_code(format));
+    write_register(PIX_TIMING0, 32'(line_delay));
+    write_register(PIX_TIMING1, 32'(v_start) << 16 | 32'(hsync_width));
+    write_register(PIX_TIMING2, 32'(vsync_lines));
+    u_pixel.set_timing(line_cycles, v_start + case_height[id] + bottom_lines, line_delay, hsync_width,
+                       v_start, vsync_lines, case_width[id] / 4, case_height[id]);
+  endtask
+
+  task automatic wait_commit();
+    logic [31:0] status;
+    status = COMMIT_BUSY;
+    while (status & COMMIT_BUSY)
+      read_register(STATUS, status);
+    if ((status & CFG_VALID) != CFG_VALID)
+      fail($sformatf("STATUS %h after the commit, settings not valid", status));
+  endtask
+
+  task automatic commit();
+    write_register(CTRL, COMMIT);
+    wait_commit();
+  endtask
+
+  task automatic configure(input int id, input int format);
+    write_settings(id, format);
+    commit();
+  endtask
+
+  // PICTURES
+  task automatic send_picture(input int id, input int format, input int mode);
+    int base;
+    base = case_expected[id * FORMATS + format];
+    if (base < 0) begin
+      fail($sformatf("case %s has no %s pixels loaded", case_name[id], format_name(format)));
+      finish_run();
+    end
+    u_pixel.push(base, mode);
+    u_stream.push(case_stream_base[id], case_stream_words[id]);
+  endtask
+
+  task automatic wait_frames(input int count);
+    while (u_pixel.frames_done < count)
+      @(negedge pix_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (!u_pixel.idle() || u_stream.busy())
+      @(negedge pix_clk);
+  endtask
+
+  task automatic wait_stream(input int words);
+    while (u_stream.accepted < words)
+      @(negedge dsc_clk);
+  endtask
+
+  task automatic expect_error(input logic [31:0] flags, input logic [31:0] mask);
+    logic [31:0] value;
+    read_register(ERROR, value);
+    if ((value & mask) !== (flags & mask))
+      fail($sformatf("ERROR reads %h, expected %h in mask %h", value, flags, mask));
+  endtask
+
+  task automatic clear_error();
+    write_register(ERROR, 32'h1F);
+  endtask
+
+  // COUNTERS
+  logic [31:0] counters [8];
+
+  task automatic snapshot();
+    logic [31:0] status;
+    write_register(CTRL, SNAPSHOT);
+    status = SNAPSHOT_BUSY;
+    while (status & SNAPSHOT_BUSY)
+      read_register(STATUS, status);
+    for (int n = 0; n < 8; n++)
+      read_register(12'(CNT_PIXELS + 4 * n), counters[n]);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    dsc_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(2.0 * RESET_NS);
+    u_pixel.started = 1'b1;
+    #(RESET_NS);
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        @(negedge dsc_clk);
+        dsc_rst_n = 1'b1;
+      end
+      begin
+        @(negedge pix_clk);
+        pix_rst_n = 1'b1;
+      end
+    join
+    repeat (4)
+      @(negedge pclk);
+  endtask
+
+  // PICTURE FEEDER
+  // Keeps one picture queued at the input, each with its frame, for the reset runs.
+  bit feeding;
+  int feed_id;
+  int feed_format;
+
+  initial
+    feeding = 1'b0;
+
+  always @(negedge dsc_clk)
+    if (feeding && !u_stream.busy())
+      send_picture(feed_id, feed_format, CHECK);
+
+  // Pictures without frames, so that a frame never waits on a picture a reset has lost.
+  task automatic stop_feeding(input int spare);
+    feeding = 1'b0;
+    for (int n = 0; n < spare; n++)
+      u_stream.push(case_stream_base[feed_id], case_stream_words[feed_id]);
+  endtask
+
+  // TIMING HELPERS
+  task automatic small_timing(input int id);
+    set_timing(case_width[id] / 4 + 256, 128, 16, 2, 1, 1);
+  endtask
+
+  task automatic wait_line(input int frame, input int line, input int offset);
+    while (!(u_pixel.frames_started == frame && u_pixel.line_number == line
+             && u_pixel.cycle - u_pixel.strobe_cycle >= offset))
+      @(negedge pix_clk);
+  endtask
+
+  task automatic wait_recovered();
+    while (u_pixel.recovering)
+      @(negedge pix_clk);
+  endtask
+
+  // Stream first, frame once the first word has had time to reach the pixel FIFO.
+  task automatic send_picture_late(input int id, input int format);
+    int words;
+    words = u_stream.accepted + (case_chunk[id] * slices(id) + 15) / 16;
+    u_stream.push(case_stream_base[id], case_stream_words[id]);
+    wait_stream(words);
+    #2000;
+    u_pixel.push(case_expected[id * FORMATS + format], CHECK);
+  endtask
+
+  // RESETS IN MID-RUN
+  localparam int DSC = 1;
+  localparam int PIX = 2;
+  localparam int APB = 4;
+
+  task automatic assert_resets(input int domains);
+    if (domains & DSC) begin
+      dsc_rst_n = 1'b0;
+      u_stream.flush();
+      u_pixel.drop_queue();
+      u_pixel.recover();
+    end
+    if (domains & PIX) begin
+      pix_rst_n = 1'b0;
+      u_pixel.recover();
+    end
+    if (domains & APB)
+      presetn = 1'b0;
+  endtask
+
+  // The din word and the APB access wait at the port while the reset ends.
+  task automatic release_resets(input int domains);
+    fork
+      if (domains & DSC) begin
+        dsc_rst_n = 1'b1;
+        repeat (2) begin
+          @(negedge dsc_clk);
+          if (din_ready)
+            fail("din_ready high in the first cycles after dsc reset");
+        end
+      end
+      if (domains & PIX)
+        pix_rst_n = 1'b1;
+      if (domains & APB) begin
+        logic [31:0] data;
+        bit refused;
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_phases(1'b1, IRQ_ENABLE, UNDERFLOW | SOP, data, refused);
+        if (refused)
+          fail("write in the first cycle after presetn refused");
+      end
+    join
+  endtask
+
+  task automatic pulse_resets(input int domains);
+    assert_resets(domains);
+    #(RESET_NS);
+    release_resets(domains);
+  endtask
+
+  //==========================================================================
+  // WORKLOAD: 8K60, 10 slices of 768, 10 bpc, RGB, 594 MHz pixel clock
+  //==========================================================================
+  task automatic run_workload();
+    int id;
+    watchdog_ns = 400.0e3;
+    load_case("k8", 1 << RGB, id);
+    set_timing(2250, 256, 44, 2, 1, 1);
+    configure(id, RGB);
+    u_stream.gap_percent = 10;
+    send_picture(id, RGB, CHECK);
+    send_picture(id, RGB, CHECK);
+    wait_frames(2);
+
+    expect_error(FRAME_DONE, 32'h1F);
+    snapshot();
+    if (counters[0] != 32'(2 * case_width[id] * case_height[id]))
+      fail($sformatf("CNT_PIXELS %0d, expected %0d", counters[0], 2 * case_width[id] * case_height[id]));
+    $display("workload counters: pixels %0d active %0d groups %0d %0d stalls %0d %0d waits %0d %0d",
+             counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6], counters[7]);
+  endtask
+
+  //==========================================================================
+  // THROUGHPUT: same stream, pixel side at 1.4 ns so that it never paces the decoders
+  //==========================================================================
+  task automatic run_throughput();
+    int id;
+    int pixels;
+    real figure;
+    logic [31:0] value;
+    watchdog_ns = 400.0e3;
+    load_case("thru", 1 << RGB, id);
+    set_timing(2120, 150, 44, 2, 1, 1);
+    configure(id, RGB);
+    write_register(CTRL, CLEAR_COUNTERS);
+    value = SNAPSHOT_BUSY;
+    while (value & SNAPSHOT_BUSY)
+      read_register(STATUS, value);
+    send_picture(id, RGB, CHECK);
+    send_picture(id, RGB, CHECK);
+    wait_frames(2);
+
+    snapshot();
+    pixels = 2 * case_width[id] * case_height[id];
+    if (counters[0] != 32'(pixels))
+      fail($sformatf("CNT_PIXELS %0d, expected %0d", counters[0], pixels));
+    if (counters[2] + counters[3] != 32'(pixels / 3))
+      fail($sformatf("CNT_GROUPS0 + CNT_GROUPS1 = %0d, expected %0d", counters[2] + counters[3], pixels / 3));
+    if (counters[1] == 0) begin
+      fail("CNT_ACTIVE is 0");
+      return;
+    end
+    figure = real'(counters[0]) / (real'(counters[1]) * 1.25);
+    $display("decoder 0: groups %0d, stalls %0d, waits %0d", counters[2], counters[4], counters[6]);
+    $display("decoder 1: groups %0d, stalls %0d, waits %0d", counters[3], counters[5], counters[7]);
+    $display("pixels %0d in %0d active cycles", counters[0], counters[1]);
+    $display("FIGURE decode_gpix_s %0.4f", figure);
+    if (figure < THROUGHPUT_GOAL)
+      fail($sformatf("decode_gpix_s %0.4f below %0.3f", figure, THROUGHPUT_GOAL));
+    expect_error(FRAME_DONE, 32'h1F);
+  endtask
+
+  //==========================================================================
+  // FORMATS: 8 bpc in every output format, with a commit between pictures
+  //==========================================================================
+  task automatic run_formats();
+    int id;
+    watchdog_ns = 600.0e3;
+    load_case("fmt8", 5'b11111, id);
+    small_timing(id);
+    configure(id, RGB);
+    u_stream.gap_percent = 20;
+    send_picture(id, RGB, CHECK);
+    for (int format = YCC709; format < FORMATS; format++) begin
+      wait_stream(u_stream.accepted + 1);
+      write_register(OUT_FORMAT, format_code(format));
+      write_register(CTRL, COMMIT);
+      send_picture(id, format, CHECK);
+      wait_commit();
+    end
+    wait_frames(FORMATS);
+    expect_error(FRAME_DONE, 32'h1F);
+  endtask
+
+  //==========================================================================
+  // SLICES16: 16 slices of 480, chunks start in mid-word
+  //==========================================================================
+  task automatic run_slices16();
+    int id;
+    watchdog_ns = 400.0e3;
+    load_case("s16", 1 << RGB, id);
+    set_timing(2250, 256, 44, 2, 1, 1);
+    configure(id, RGB);
+    u_stream.gap_percent = 10;
+    send_picture(id, RGB, CHECK);
+    wait_frames(1);
+    expect_error(FRAME_DONE, 32'h1F);
+
+    // screen content in ten slices of 96, mostly ICH groups
+    load_case("ich", 1 << YCC709, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, YCC709);
+    send_picture(id, YCC709, CHECK);
+    wait_frames(2);
+    expect_error(FRAME_DONE, 32'h1F);
+  endtask
+
+  //==========================================================================
+  // FEWSLICES: one, two and three slices a line, and a one-slice stream with carry-over
+  //==========================================================================
+  task automatic run_fewslices();
+    int id [4];
+    watchdog_ns = 800.0e3;
+    load_case("one", 1 << RGB, id[0]);
+    load_case("two", 1 << RGB, id[1]);
+    load_case("three", 1 << RGB, id[2]);
+    load_case("carry1", 1 << RGB, id[3]);
+    u_stream.gap_percent = 10;
+    for (int n = 0; n < 4; n++) begin
+      wait_idle();
+      small_timing(id[n]);
+      configure(id[n], RGB);
+      send_picture(id[n], RGB, CHECK);
+      wait_frames(n + 1);
+      expect_error(FRAME_DONE, 32'h1F);
+    end
+  endtask
+
+  //==========================================================================
+  // APB: reset values, access types, refusals, commit in mid-picture, snapshot, irq
+  //==========================================================================
+  task automatic run_apb();
+    int id;
+    int pixels;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [11:0] unmapped [8];
+    logic [11:0] read_only [11];
+    logic [31:0] read_only_value [11];
+    watchdog_ns = 800.0e3;
+    load_case("fmt8", 1 << RGB | 1 << YCC709, id);
+    small_timing(id);
+    pixels = case_width[id] * case_height[id];
+
+    // reset values, with a picture waiting at din
+    u_stream.expect_not_ready = 1'b1;
+    u_stream.push(case_stream_base[id], case_stream_words[id]);
+    for (int n = 0; n < 24; n++)
+      expect_register(12'(4 * n), 32'h0, 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING0, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING1, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING2, 32'h0, 32'hFFFF_FFFF);
+    expect_register(CTRL, 32'h0, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+    for (int n = 0; n < 8; n++)
+      expect_register(12'(CNT_PIXELS + 4 * n), 32'h0, 32'hFFFF_FFFF);
+    expect_register(ID, 32'h4453_4344, 32'hFFFF_FFFF);
+    expect_register(CAPS, 32'h28, 32'hFFFF_FFFF);
+    expect_register(12'h143, 32'h4453_4344, 32'hFFFF_FFFF);
+    if (irq)
+      fail("irq high after reset");
+
+    // read-write registers and their reserved bits
+    for (int n = 0; n < 24; n++) begin
+      write_register(12'(4 * n), 32'hFFFF_FFFF);
+      expect_register(12'(4 * n), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      write_register(12'(4 * n), 32'hA5C3_0F00 ^ 32'(n));
+    end
+    for (int n = 0; n < 24; n++)
+      expect_register(12'(4 * n), 32'hA5C3_0F00 ^ 32'(n), 32'hFFFF_FFFF);
+    write_register(OUT_FORMAT, 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, 32'h7, 32'hFFFF_FFFF);
+    write_register(PIX_TIMING0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING0, 32'hFFFF, 32'hFFFF_FFFF);
+    write_register(PIX_TIMING1, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING1, 32'h0FFF_0FFF, 32'hFFFF_FFFF);
+    write_register(PIX_TIMING2, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING2, 32'hFFF, 32'hFFFF_FFFF);
+    write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF);
+    write_register(IRQ_ENABLE, 32'h0);
+    write_register(ERROR, 32'hFFFF_FFFF);
+    expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
+
+    // read-only registers
+    read_only = '{STATUS, CNT_PIXELS, 12'h114, 12'h118, 12'h11C, 12'h120, 12'h124, 12'h128, 12'h12C, ID, CAPS};
+    read_only_value = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h4453_4344, 32'h28};
+    for (int n = 0; n < 11; n++) begin
+      expect_refused(1'b1, read_only[n], 32'hFFFF_FFFF);
+      expect_register(read_only[n], read_only_value[n], 32'hFFFF_FFFF);
+    end
+
+    // unmapped offsets
+    unmapped = '{12'h060, 12'h07C, 12'h090, 12'h0FC, 12'h130, 12'h13C, 12'h148, 12'hFFC};
+    for (int n = 0; n < 8; n++) begin
+      expect_refused(1'b0, unmapped[n], 32'h0);
+      expect_refused(1'b1, unmapped[n], 32'hFFFF_FFFF);
+    end
+    expect_register(12'h05C, 32'hA5C3_0F00 ^ 32'd23, 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, 32'h7, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+    if (u_stream.accepted != 0)
+      fail($sformatf("%0d din words taken before the first commit", u_stream.accepted));
+
+    // first commit lets the waiting picture in
+    write_settings(id, RGB);
+    u_stream.expect_not_ready = 1'b0;
+    commit();
+    u_pixel.push(case_expected[id * FORMATS + RGB], CHECK);
+
+    // commit in mid-picture takes effect with the next picture
+    wait_line(1, v_start + 1, 0);
+    write_register(OUT_FORMAT, format_code(YCC709));
+    write_register(CTRL, COMMIT);
+    read_register(STATUS, value);
+    if (!(value & COMMIT_BUSY))
+      fail($sformatf("STATUS %h, COMMIT_BUSY low in mid-picture", value));
+    expect_refused(1'b1, PIX_TIMING0, 32'h1234);
+    expect_refused(1'b1, 12'h000, 32'h0);
+    expect_refused(1'b1, CTRL, COMMIT);
+    expect_register(PIX_TIMING0, 32'(line_delay), 32'hFFFF_FFFF);
+    expect_register(12'h000, pps_words[id * 24], 32'hFFFF_FFFF);
+    send_picture(id, YCC709, CHECK);
+    wait_commit();
+
+    // snapshot in mid-picture holds still while the counters run
+    wait_line(2, v_start + case_height[id] / 2, 0);
+    snapshot();
+    held = counters[0];
+    if (held <= 32'(pixels) || held >= 32'(2 * pixels))
+      fail($sformatf("CNT_PIXELS %0d in mid-picture, expected between %0d and %0d", held, pixels, 2 * pixels));
+    wait_line(2, v_start + case_height[id] - 1, 0);
+    expect_register(CNT_PIXELS, held, 32'hFFFF_FFFF);
+    wait_frames(2);
+    snapshot();
+    if (counters[0] != 32'(2 * pixels))
+      fail($sformatf("CNT_PIXELS %0d after two pictures, expected %0d", counters[0], 2 * pixels));
+    if (counters[2] + counters[3] != 32'(2 * pixels / 3))
+      fail($sformatf("CNT_GROUPS0 + CNT_GROUPS1 = %0d, expected %0d", counters[2] + counters[3], 2 * pixels / 3));
+    if (counters[1] < counters[2] || counters[1] < counters[3])
+      fail($sformatf("CNT_ACTIVE %0d below a decoder's group count", counters[1]));
+
+    // snapshot with clear keeps the counts from before the clear
+    write_register(CTRL, SNAPSHOT | CLEAR_COUNTERS);
+    value = SNAPSHOT_BUSY;
+    while (value & SNAPSHOT_BUSY)
+      read_register(STATUS, value);
+    expect_register(CNT_PIXELS, 32'(2 * pixels), 32'hFFFF_FFFF);
+    snapshot();
+    for (int n = 0; n < 8; n++)
+      if (counters[n] != 0)
+        fail($sformatf("counter %0d reads %0d after the clear", n, counters[n]));
+
+    // interrupt
+    expect_register(ERROR, FRAME_DONE, 32'hFFFF_FFFF);
+    @(negedge pclk);
+    if (irq)
+      fail("irq high with IRQ_ENABLE 0");
+    write_register(IRQ_ENABLE, UNDERFLOW | SOP);
+    @(negedge pclk);
+    if (irq)
+      fail("irq high for a disabled flag");
+    write_register(IRQ_ENABLE, FRAME_DONE);
+    @(negedge pclk);
+    if (!irq)
+      fail("irq low with FRAME_DONE set and enabled");
+    write_register(ERROR, ~FRAME_DONE);
+    @(negedge pclk);
+    if (!irq)
+      fail("ERROR bit cleared by a write of 0");
+    write_register(ERROR, FRAME_DONE);
+    @(negedge pclk);
+    if (irq)
+      fail("irq high after FRAME_DONE was cleared");
+    expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  //==========================================================================
+  // RESETS OF ONE DOMAIN: pixel FIFO full, about one word, empty, and after a second commit
+  //==========================================================================
+  task automatic reset_sequence(input int domain);
+    int id;
+    int frames;
+    watchdog_ns = 1.5e6;
+    load_case("fmt8", 1 << RGB | 1 << YCC709, id);
+    small_timing(id);
+    configure(id, RGB);
+    u_stream.gap_percent = 5;
+    feed_id = id;
+    feed_format = RGB;
+    feeding = 1'b1;
+
+    // FIFO full: the decoders are ahead during the first blanking lines
+    wait_line(2, 1, line_cycles / 2);
+    $display("%s reset with the pixel FIFO full at %0t", domain == DSC ? "dsc" : domain == PIX ? "pix" : "APB", $realtime);
+    pulse_resets(domain);
+    if (domain == APB)
+      check_apb_after_reset();
+    wait_recovered();
+    wait_frames(u_pixel.frames_done + 1);
+
+    // about one word left: the last word of the last frame is on its way out
+    stop_feeding(0);
+    frames = u_pixel.frames_started + u_pixel.queue_base.size();
+    wait_line(frames, v_start + case_height[id] - 1, line_delay + case_width[id] / 4 - 3);
+    $display("reset with about one word in the pixel FIFO at %0t", $realtime);
+    pulse_resets(domain);
+    wait_idle();
+
+    // FIFO empty, nothing in flight
+    #500;
+    $display("reset with the pixel FIFO empty at %0t", $realtime);
+    pulse_resets(domain);
+    u_pixel.recovering = 1'b0;
+    #500;
+    send_picture(id, RGB, CHECK);
+    wait_idle_pixels();
+
+    // second commit, then the reset in mid-traffic again
+    set_timing(line_cycles, line_delay + 7, hsync_width + 3, v_start, vsync_lines + 1, 1);
+    configure(id, YCC709);
+    feed_format = YCC709;
+    feeding = 1'b1;
+    wait_line(u_pixel.frames_started + 1, v_start + 1, 5);
+    $display("reset after the second commit at %0t", $realtime);
+    pulse_resets(domain);
+    wait_recovered();
+    wait_frames(u_pixel.frames_done + 2);
+    stop_feeding(2);
+    wait_idle_pixels();
+  endtask
+
+  // Registers are back at their reset values, and the domains kept their settings.
+  task automatic check_apb_after_reset();
+    expect_register(IRQ_ENABLE, UNDERFLOW | SOP, 32'hFFFF_FFFF);
+    write_register(IRQ_ENABLE, 32'h0);
+    expect_register(12'h000, 32'h0, 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, 32'h0, 32'hFFFF_FFFF);
+    expect_register(CNT_PIXELS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(STATUS, CFG_VALID, 32'hFFFF_FFFF);
+    if (irq)
+      fail("irq high after presetn");
+  endtask
+
+  task automatic run_reset_dsc();
+    reset_sequence(DSC);
+  endtask
+
+  task automatic run_reset_pix();
+    reset_sequence(PIX);
+  endtask
+
+  task automatic run_reset_apb();
+    reset_sequence(APB);
+  endtask
+
+  //==========================================================================
+  // RESET_ALL: every reset at its shortest, in each cycle of the commit crossing
+  //==========================================================================
+  task automatic reset_everything();
+    assert_resets(DSC | PIX | APB);
+    #(RESET_NS);
+    dsc_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    presetn = 1'b1;
+    u_stream.push(0, 1);
+    u_stream.expect_not_ready = 1'b1;
+    repeat (3)
+      @(negedge pclk);
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(12'h000, 32'h0, 32'hFFFF_FFFF);
+    wait_idle_pixels();
+    u_stream.flush();
+    u_stream.expect_not_ready = 1'b0;
+    u_pixel.recovering = 1'b0;
+  endtask
+
+  task automatic wait_idle_pixels();
+    while (!u_pixel.idle())
+      @(negedge pix_clk);
+  endtask
+
+  task automatic run_reset_all();
+    int id;
+    watchdog_ns = 1.5e6;
+    load_case("fmt8", 1 << RGB, id);
+    small_timing(id);
+    u_stream.gap_percent = 5;
+
+    // resets at each pclk cycle after COMMIT, while the request and its answer cross
+    for (int k = 0; k < 8; k++) begin
+      write_settings(id, RGB);
+      write_register(CTRL, COMMIT);
+      repeat (k)
+        @(posedge pclk);
+      #(1.3 * k);
+      reset_everything();
+    end
+
+    // resets at several points of a picture in flight, with the pixel FIFO in use
+    for (int k = 0; k < 4; k++) begin
+      configure(id, RGB);
+      send_picture(id, RGB, CHECK);
+      wait_line(u_pixel.frames_started + 1, v_start - 1 + k, 37 * k);
+      reset_everything();
+    end
+
+    // back to work
+    configure(id, RGB);
+    send_picture(id, RGB, CHECK);
+    send_picture(id, RGB, CHECK);
+    wait_frames(u_pixel.frames_done + 2);
+    expect_error(FRAME_DONE, 32'h1F);
+  endtask
+
+  //==========================================================================
+  // UNDERFLOW: LINE_DELAY too short, then the input starved in mid-picture
+  //==========================================================================
+  task automatic run_underflow();
+    int id;
+    int start;
+    watchdog_ns = 1.0e6;
+    load_case("fmt8", 1 << RGB, id);
+
+    // no blanking lines and a line delay of 2: the first word cannot be there
+    set_timing(case_width[id] / 2 + 128, 2, 16, 0, 1, 1);
+    configure(id, RGB);
+    send_picture(id, RGB, RECOVER);
+    wait_frames(1);
+    expect_error(UNDERFLOW, UNDERFLOW);
+    clear_error();
+    expect_error(32'h0, 32'h1F);
+
+    // proper timing, stream ahead of the frame
+    small_timing(id);
+    configure(id, RGB);
+    send_picture_late(id, RGB);
+    wait_frames(2);
+    expect_error(FRAME_DONE, 32'h1F);
+    clear_error();
+
+    // input held for four lines in mid-picture
+    start = u_stream.accepted;
+    send_picture(id, RGB, RECOVER);
+    wait_stream(start + case_stream_words[id] / 2);
+    u_stream.hold = 1'b1;
+    #(4.0 * line_cycles * pix_period);
+    u_stream.hold = 1'b0;
+    wait_frames(3);
+    expect_error(UNDERFLOW, UNDERFLOW);
+    clear_error();
+
+    // the next frame is whole again
+    wait_idle();
+    send_picture_late(id, RGB);
+    wait_frames(4);
+    expect_error(FRAME_DONE, 32'h1F);
+  endtask
+
+  //==========================================================================
+  // ERRORS: chunk cut short and carry-over at several slices a line, stray words
+  //==========================================================================
+  // The expected words hold the lost slice lines as decoded, so every word is compared.
+  task automatic lost_slice_lines(input string name);
+    int id;
+    load_case(name, 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    clear_error();
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    if (case_settings[id * 12 + 7] == 0)
+      fail($sformatf("case %s expects no chunk error", name));
+    expect_error(case_settings[id * 12 + 7], CHUNK0 | CHUNK1 | UNDERFLOW | SOP);
+  endtask
+
+  task automatic run_errors();
+    int id;
+    watchdog_ns = 1.0e6;
+    lost_slice_lines("cut");
+    lost_slice_lines("carry");
+
+    // a word without din_sop between pictures is dropped
+    load_case("fmt8", 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    clear_error();
+    u_stream.push(case_stream_base[id] + 1, 1, 1'b0);
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    expect_error(SOP | FRAME_DONE, 32'h1F);
+  endtask
+
+  // MAIN
+  initial begin
+    dsc_clk = 1'b0;
+    pix_clk = 1'b0;
+    pclk = 1'b0;
+    scan_clk = 1'b0;
+    dsc_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    presetn = 1'b0;
+    paddr = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pwdata = '0;
+    errors = 0;
+    case_count = 0;
+    stream_next = 0;
+    expected_next = 0;
+    line_cycles = 2250;
+    line_delay = 193;
+    hsync_width = 44;
+    v_start = 2;
+    vsync_lines = 1;
+    bottom_lines = 1;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    dsc_period = 1.25;
+    void'($value$plusargs("period_ns=%f", dsc_period));
+    pix_period = test_name == "throughput" ? 1.4 : 1.6835;
+    u_stream.random_state = 32'h9E37_79B9 ^ 32'(seed);
+    void'($urandom(seed));
+
+    fork
+      forever #(dsc_period / 2.0) dsc_clk = ~dsc_clk;
+      begin
+        #0.37;
+        forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+      end
+      begin
+        #1.9;
+        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      end
+    join_none
+
+    $display("run %s: dsc_clk %0.4f ns, pix_clk %0.4f ns, pclk %0.1f ns, seed %0d",
+             test_name, dsc_period, pix_period, PCLK_PERIOD, seed);
+    power_on();
+
+    case (test_name)
+      "workload":   run_workload();
+      "throughput": run_throughput();
+      "formats":    run_formats();
+      "slices16":   run_slices16();
+      "fewslices":  run_fewslices();
+      "apb":        run_apb();
+      "reset_dsc":  run_reset_dsc();
+      "reset_pix":  run_reset_pix();
+      "reset_apb":  run_reset_apb();
+      "reset_all":  run_reset_all();
+      "underflow":  run_underflow();
+      "errors":     run_errors();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
