@@ -1,0 +1,322 @@
+// Reads chunks from the rate buffer and stages them as 48-bit mux words.
+module dscd_dec_reader
+  import dscd_dec_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // rate buffer
+  output logic [2:0]    rb_re,
+  output logic [17:0]   rb_raddr,
+  input  logic [191:0]  rb_rdata,
+  input  logic [15:0]   rb_wr_count,
+  output logic [15:0]   rb_rd_count,
+
+  // slice lines
+  input  logic [1:0]    line_count,
+  input  line_t         line_current,
+  input  line_t         line_next,
+  input  logic          line_pop,                 // no take in this cycle
+
+  // window of the next three words
+  output logic [143:0]  window,                   // word j at [48j+47:48j]
+  output logic [2:0]    window_beyond,            // word j lies past the end of its chunk
+  output logic          window_ready,             // three words, or the chunk is exhausted
+  output logic          window_starved,           // not ready because units are not written yet
+  input  logic [1:0]    take,                     // words taken this cycle
+  output logic          idle
+);
+
+  // READ STATE
+  logic           active;                         // a segment is being read
+  logic [1:0]     absorbed;                       // listed lines the reader has taken on
+  logic [1:0]     read_sequence;
+  logic [1:0]     parse_sequence;
+  unit_position_t position;
+  logic [15:0]    end_count;
+  logic [2:0]     end_byte;
+  logic           stream_end;
+  logic [2:0]     start_byte;
+  logic           primed;
+  logic [16:0]    bytes_left;                     // segment bytes not yet staged as words
+  logic           emit_done;
+
+  // STEP DECISION
+  logic        absorb_current;
+  logic        absorb_next;
+  logic [15:0] distance;                          // units of the extent left after the step start
+  logic [2:0]  unit_enable;
+  logic [2:0]  unit_last;
+  logic [15:0] need_count;
+  logic        written;
+  logic        units_left;
+  logic        waiting_extension;
+  logic        emitting;
+  logic [2:0]  emit_words;
+  logic        emit_partial;
+  logic        emit_final;
+  logic [3:0]  queue_count;
+  logic [2:0]  flight_words;
+  logic        room;
+  logic        issue;
+
+  assign distance = end_count - position.count;
+  assign units_left = active & ~distance[15];
+
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++) begin
+      unit_enable[unit] = units_left & ($signed(distance - 16'(unit)) >= 0);
+      unit_last[unit] = stream_end & (distance == 16'(unit));
+    end
+  end
+
+  // Inside a continuous stream the extent's last unit may hold the next
+  // chunk's first bytes, so it is read only once the next chunk is known.
+  assign waiting_extension = active & ~stream_end & ($signed(distance) < 16'sd3);
+
+  assign need_count = unit_enable[2] ? position.count + 16'd2 : unit_enable[1] ? position.count + 16'd1 : position.count;
+  assign written = ~units_left | ($signed(rb_wr_count - need_count - 16'd1) >= 0);
+
+  assign emitting = primed | (start_byte == 3'd0);
+  assign emit_final = stream_end & (bytes_left <= 17'd24);
+  assign emit_partial = emit_final & (bytes_left % 17'd6 != 17'd0);
+
+  always_comb begin
+    if (!emitting) begin
+      emit_words = 3'd0;
+    end else if (emit_final) begin
+      emit_words = 3'((bytes_left + 17'd5) / 17'd6);
+    end else begin
+      emit_words = 3'd4;
+    end
+  end
+
+  assign room = (5'(queue_count) + 5'(flight ? flight_words : 3'd0) + 5'(emit_words)) <= 5'(QUEUE_WORDS);
+  assign issue = active & ~emit_done & ~waiting_extension & written & room & ~absorb_current
+               & ~(line_pop & (absorbed == 2'd1));
+
+  // ADDRESSES
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      logic [1:0] offset;
+      offset = 2'((macro + 3 - position.macro) % 3);
+      rb_re[macro] = issue & unit_enable[offset];
+      rb_raddr[6 * macro +: 6] = (2'(macro) < position.macro) ? position.row + 6'd1 : position.row;
+    end
+  end
+
+  // STAGE B
+  logic        flight;
+  logic [1:0]  flight_macro;
+  logic [2:0]  flight_enable;
+  logic [2:0]  flight_last;
+  logic [2:0]  flight_end_byte;
+  logic [2:0]  flight_start_byte;
+  logic        flight_partial;
+  logic [1:0]  flight_sequence;
+  logic [191:0] held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight <= 1'b0;
+    end else begin
+      flight <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      flight_macro <= position.macro;
+      flight_enable <= unit_enable;
+      flight_last <= unit_last;
+      flight_end_byte <= end_byte;
+      flight_start_byte <= start_byte;
+      flight_words <= emit_words;
+      flight_partial <= emit_partial;
+      flight_sequence <= read_sequence;
+    end
+  end
+
+  // UNIT ORDER AND MASK
+  logic [191:0] step_data;
+  logic [383:0] joined;
+  logic [191:0] aligned;
+
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++) begin
+      logic [1:0]  macro;
+      logic [63:0] data;
+      macro = 2'((flight_macro + 2'(unit)) % 3);
+      data = flight_enable[unit] ? rb_rdata[64 * macro +: 64] : 64'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (flight_last[unit] && 3'(lane) > flight_end_byte) begin
+          data[8 * lane +: 8] = 8'd0;
+        end
+      end
+      step_data[64 * unit +: 64] = data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight) begin
+      held <= step_data;
+    end
+  end
+
+  // Stream byte b of the step sits at [8b+7:8b]; the words start at the
+  // segment's first byte, in the held step unless that byte is lane 0.
+  assign joined = {step_data, held};
+  assign aligned = (flight_start_byte == 3'd0) ? step_data : joined[8 * flight_start_byte +: 192];
+
+  logic [47:0] arrival [4];
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      for (int byte_index = 0; byte_index < 6; byte_index++) begin
+        arrival[word][47 - 8 * byte_index -: 8] = aligned[8 * (6 * word + byte_index) +: 8];
+      end
+    end
+  end
+
+  // QUEUE
+  // Words of the parse's line come first, then those of the next segment.
+  logic [47:0] queue_word   [QUEUE_WORDS];
+  logic        queue_beyond [QUEUE_WORDS];
+  logic [3:0]  current_count;
+  logic        arrival_current;
+  logic        arrival_next;
+  logic [2:0]  arrival_words;
+  logic        new_segment;
+  logic [1:0]  drop;
+  logic [3:0]  shift;
+  logic [1:0]  next_parse_sequence;
+
+  assign new_segment = line_pop & ((line_count != 2'd2) | ~line_next.extend);
+  assign next_parse_sequence = new_segment ? parse_sequence + 2'd1 : parse_sequence;
+  assign arrival_words = flight ? flight_words : 3'd0;
+  assign arrival_current = flight_sequence == next_parse_sequence;
+  assign arrival_next = flight_sequence == next_parse_sequence + 2'd1;
+
+  always_comb begin
+    drop = (4'(take) > current_count) ? 2'(current_count) : take;
+    shift = new_segment ? current_count : 4'(drop);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      int index;
+      index = entry + int'(shift);
+      if (index < int'(queue_count)) begin
+        queue_word[entry] <= queue_word[index];
+        queue_beyond[entry] <= queue_beyond[index];
+      end else if (index - int'(queue_count) < int'(arrival_words)) begin
+        queue_word[entry] <= arrival[index - int'(queue_count)];
+        queue_beyond[entry] <= flight_partial & (index - int'(queue_count) == int'(arrival_words) - 1);
+      end
+    end
+  end
+
+  logic [3:0] kept;
+  logic [3:0] accepted;
+
+  assign kept = queue_count - shift;
+  assign accepted = (arrival_current | arrival_next) ? 4'(arrival_words) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      current_count <= '0;
+      parse_sequence <= 2'd1;
+    end else begin
+      queue_count <= kept + accepted;
+      if (new_segment) begin
+        current_count <= kept + (arrival_current ? 4'(arrival_words) : 4'd0);
+      end else begin
+        current_count <= current_count - 4'(drop) + (arrival_current ? 4'(arrival_words) : 4'd0);
+      end
+      parse_sequence <= next_parse_sequence;
+    end
+  end
+
+  // WINDOW
+  logic parse_delivered;
+
+  assign parse_delivered = (read_sequence == parse_sequence + 2'd1)
+                         | ((read_sequence == parse_sequence) & active & emit_done & ~flight);
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      if (4'(word) < current_count) begin
+        window[48 * word +: 48] = queue_word[word];
+        window_beyond[word] = queue_beyond[word];
+      end else begin
+        window[48 * word +: 48] = 48'd0;
+        window_beyond[word] = 1'b1;
+      end
+    end
+  end
+
+  assign window_ready = (current_count >= 4'd3) | parse_delivered;
+  assign window_starved = ~window_ready & ~written;
+
+  // SEGMENT CONTROL
+  line_t incoming;
+  logic  extension;
+
+  assign absorb_current = (absorbed == 2'd0) & (line_count != 2'd0) & ~line_pop;
+  assign absorb_next = (absorbed == 2'd1) & (line_count == 2'd2) & ~line_pop
+                     & (line_next.extend ? waiting_extension : (emit_done & ~flight));
+  assign incoming = absorb_current ? line_current : line_next;
+  assign extension = incoming.extend & active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      absorbed <= '0;
+      read_sequence <= '0;
+      position <= '0;
+      emit_done <= 1'b0;
+      primed <= 1'b0;
+      rb_rd_count <= '0;
+    end else begin
+      absorbed <= absorbed - 2'(line_pop & (absorbed != 2'd0)) + 2'(absorb_current | absorb_next);
+
+      if (absorb_current | absorb_next) begin
+        if (extension) begin
+          end_count <= incoming.end_count;
+          end_byte <= incoming.end_byte;
+          stream_end <= incoming.stream_end;
+          bytes_left <= bytes_left + 17'(incoming.bytes);
+        end else begin
+          active <= 1'b1;
+          read_sequence <= read_sequence + 2'd1;
+          position <= incoming.start;
+          end_count <= incoming.end_count;
+          end_byte <= incoming.end_byte;
+          stream_end <= incoming.stream_end;
+          start_byte <= incoming.start_byte;
+          bytes_left <= 17'(incoming.bytes);
+          primed <= 1'b0;
+          emit_done <= 1'b0;
+          rb_rd_count <= incoming.start.count;
+        end
+      end else if (issue) begin
+        position.count <= position.count + 16'd3;
+        position.row <= position.row + 6'd1;
+        primed <= 1'b1;
+        if (emitting) begin
+          bytes_left <= emit_final ? 17'd0 : bytes_left - 17'd24;
+          emit_done <= emit_final;
+        end
+        rb_rd_count <= ($signed(distance) > 16'sd3) ? position.count + 16'd3 : end_count;
+      end
+
+      if (line_pop & (absorbed == 2'd1) & ~(line_count == 2'd2 & line_next.extend)) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  assign idle = ~active & ~flight & (queue_count == 4'd0) & (absorbed == 2'd0);
+
+endmodule
