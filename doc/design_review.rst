@@ -55,9 +55,9 @@ coverage or a check but leaves the function right.
        touches. Both FIFO sides restart at the next frame start. A destination
        ignores the commit toggle while presetn is asserted and takes the last commit
        again when its own reset ends.
-     - Bench runs of each reset alone in mid-traffic, with the FIFO empty, at one
-       word and full, and after one and after two commits. All resets together from
-       a random start state.
+     - Bench runs reset_dsc, reset_pix and reset_apb (each reset alone in
+       mid-traffic, with the FIFO empty, at one word and full, after one and after two
+       commits) and reset_all (all resets together from a random start state).
    * - 4
      - At 8K60 with 10 slices of 768 at 12 bpp a standard encoder drains with
        initial_xmit_delay = 341 pixels, so a slice line runs into the next chunk of
@@ -72,9 +72,8 @@ coverage or a check but leaves the function right.
        of the line gets zeros, a sticky flag is set and the next slice line starts
        at its own chunk. Finding 15 narrows the limit to lines of more than one
        slice.
-     - Bench runs with a chunk cut short by one word and with a carry-over stream
-       at ten slices, each costing one slice line and setting ERROR.CHUNK0 or
-       ERROR.CHUNK1.
+     - Bench run errors (cases cut and carry), each costing one slice line and
+       setting ERROR.CHUNK0 or ERROR.CHUNK1.
    * - 5
      - At 594 MHz a decoder gets a free reorder bank every 2 x 323.2 ns and decodes a
        slice in 322.5 ns, so the decoders alternate. Counting bank waits gives
@@ -85,8 +84,8 @@ coverage or a check but leaves the function right.
        slice start or in a parse stall. The figure is taken from a throughput run
        whose pixel side is not the limit (pix_clk 1.4 ns). The 594 MHz workload
        keeps the power activity, LINE_DELAY and underflow checks.
-     - Throughput run printing FIGURE decode_gpix_s with the busy and stall
-       counts of each decoder.
+     - Bench run throughput, printing FIGURE decode_gpix_s with the group, stall and
+       wait counts of each decoder.
    * - 6
      - Which substream takes the next 48-bit mux word is decided by group g's parse,
        and group g+1 may need up to 44 of its bits. With delivery registered ahead
@@ -95,7 +94,8 @@ coverage or a check but leaves the function right.
      - serious
      - The three fullness compares, the select of 0 to 3 words from an always-filled
        window and the shift lie inside the one-cycle parse and QP loop.
-     - Parse-stall counts of a 12 bpp run, and the first placed timing of that loop.
+     - Stall counts of the 12 bpp bench run throughput, and the first placed timing of
+       that loop.
    * - 7
      - From a south-centre root to the north-east corner is about 322 um. At SS an
        LVT OCC costs about 64 ps and a repeated M5 trunk 0.55 ps/um, so insertion
@@ -113,15 +113,15 @@ coverage or a check but leaves the function right.
        holds more than one slice.
      - moderate
      - One working ICH per decoder. Contexts are sized from their bit count.
-     - Screen-content stream at 10 slices against the reference model, and the cell
-       count of each unit at the first synthesis.
+     - Bench run slices16 (case ich, screen content in ten slices of 96) against the
+       reference model, and the cell count of each unit at the first synthesis.
    * - 9
      - 16 slices of 480 at 10 bpp give 600-byte chunks of 37.5 words, so every second
        chunk starts in mid-word and its first 64 bits would reach the wrong decoder.
      - moderate
      - Chunks are cut at byte granularity. A 64-bit half holding bytes of chunks of
        both decoders is written to both in the same cycle.
-     - Bench run of 16 slices of 480 fed without padding.
+     - Bench run slices16 (case s16, 16 slices of 480 fed without padding).
    * - 10
      - A limit binding the scan ports in func and capture at 4 ns would fail
        (scan_out launched by dsc_clk against a 4 ns output delay, scan-in setup
@@ -146,7 +146,7 @@ coverage or a check but leaves the function right.
      - serious
      - When the next slice line is of the same slice, the live state continues and
        no context is loaded.
-     - Bench runs with one and with two slices per line over several lines.
+     - Bench run fewslices (cases one and two, several lines each).
    * - 13
      - Three slices of 480 at 9 bpp give 540-byte chunks. Slice 2 of line 0 ends at
        byte 1619 and slice 0 of line 1 starts at byte 1620, both in decoder 0 and in
@@ -155,8 +155,7 @@ coverage or a check but leaves the function right.
      - serious
      - A half shared by two chunks of the same decoder is written once, to that
        decoder only, and the second chunk starts at its byte offset inside it.
-     - Bench runs with three slices per line and unaligned chunks, and with one
-       slice per line.
+     - Bench run fewslices (case three with unaligned chunks, and case one).
    * - 14
      - The pclk domain runs on scan_clk in test mode, but the tester protocol kept
        scan_clk low from scan_en falling to scan_en rising. The pclk logic never got
@@ -175,5 +174,5 @@ coverage or a check but leaves the function right.
      - With one slice per line the chunks are read as one continuous stream across
        chunk ends. The chunk-end rule applies only where chunks of other slices
        intervene, that is with more than one slice per line.
-     - Bench run of a standard one-slice stream with carry-over, checked against
-       the reference model with no error flag.
+     - Bench run fewslices (case carry1, a one-slice stream with carry-over), checked
+       against the reference model with no error flag.
