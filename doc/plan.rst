@@ -152,54 +152,53 @@ Slice contexts
 
 A decoder works on slice s of line y, then slice s+2 of line y, and comes back to slice s
 on line y+1. Everything that must survive that round trip is kept in flops, one context
-per slice of the decoder. The content and widths are defined in the Coding definition,
-section Slice state and contexts, and total 371 bits at 10 bpc:
+per slice of the decoder. The content is defined in the Coding definition, section Slice
+state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as three full
+96-bit registers and the rate state as 50 bits, so a context is 385 bits in the RTL:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
    * - Item
-     - Bits
-   * - buffer fullness of the rate model
-     - 27
-   * - QP of the next group
-     - 5
-   * - bit counts of the last two groups
-     - 16
+     - Coding definition
+     - RTL
+   * - rate model: fullness, QP, bit counts of the last two groups
+     - 48
+     - 50
    * - size-prediction bases of the last two groups
+     - 24
      - 24
    * - pending flatness
      - 2
+     - 2
    * - funnel fullness of the three substreams
      - 21
-   * - funnel residue bits (94 for Y, 91 each for Co and Cg)
+     - 21
+   * - funnel residue bits
      - 276
+     - 288
    * - total
      - 371
+     - 385
 
 The ICH is not part of a context, because it is cleared at every slice-line start when a
 line holds more than one slice. Each decoder keeps one working ICH.
 
-SLICE_CONTEXTS = 8 contexts a decoder give 8 x 371 = 2,968 flops a decoder and 5,936 for
-the block. The planned range of 6 to 10 gives 4,452 to 7,420 flops. With scan flops of
-0.36 um2 and an 8-to-1 read select per bit, the 8-context store is about 2,600 um2, close
-to 28% of the estimated cell area, which is why SLICE_CONTEXTS is the parameter that sets
-the block's size.
+SLICE_CONTEXTS = 8 gives 8 x 385 = 3,080 flops a decoder and 6,160 for the block. The
+planned range of 6 to 10 gives 4,620 to 7,700 flops. With scan flops of 0.36 um2, an
+enable select in front of every flop and a 385-bit 8-to-1 read select in each decoder, the
+8-context store comes to about 3,200 um2, a third of the estimated cell area. This is why
+SLICE_CONTEXTS is the parameter that sets the block's size.
 
-Save and load. Each context is written through its own clock gate, whose enable is a
-flop that is set one cycle before the last group of a slice line when that line belongs
-to the context. The live state is copied into the context at the edge after the last
-group. While the last groups of the line are decoded, the context of the next slice line
-is read through the 8-to-1 select into a staging register, and the first group of the next
-line takes its state from the staging register through one 2-to-1 select in front of
-every live flop. The slice start therefore costs at most two cycles, which the other
-decoder absorbs.
-
-When the next slice line of a decoder is of the same slice, nothing is loaded and the live
-state continues. This is the case with one or two slices per line, and for decoder 1 with
-three. Loading the context there would start line y+1 with the state saved after line
-y-1. The first line of a slice starts from the initial state and loads no context.
+Save and load. Between two slice lines of different slices the decoder spends one switch
+cycle. In it the live state is written into the context of the finished slice, and the
+state of the next slice is read through the 8-to-1 select straight into the live
+registers. When the next slice line is of the same slice, nothing is saved or loaded and the
+live state continues. This is the case with one or two slices per line, and for decoder 1
+with three. Loading the context there would start line y+1 with the state saved after line
+y-1. The first line of a slice starts from the initial state and loads no context. The slice
+start costs at most two cycles, which the other decoder absorbs.
 
 Decode pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
