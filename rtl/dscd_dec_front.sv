@@ -211,6 +211,7 @@ module dscd_dec_front
   logic [1:0]   pending_flatness;
   logic [384:0] live_state;
   logic [384:0] stored_state;
+  logic [384:0] stored_context;
   logic         load;
   logic         save;
 
@@ -228,8 +229,10 @@ module dscd_dec_front
     .write_index (live_context),
     .write_data  (live_state),
     .read_index  (line_current.slice_context),
-    .read_data   (stored_state)
+    .read_data   (stored_context)
   );
+
+  assign stored_state = (save & (live_context == line_current.slice_context)) ? live_state : stored_context;
 
   // PARSE
   logic [4:0]   qp;

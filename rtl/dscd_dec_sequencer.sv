@@ -27,7 +27,7 @@ module dscd_dec_sequencer
   logic [15:0] slice_width;
   logic [15:0] slice_height;
   logic        one_slice;                         // a single slice per picture line
-  logic        own_slice;                         // this decoder has one slice per picture line
+  logic        own_slice;                         // this decoder takes one slice per picture line
 
   assign chunk_size = pps_chunk_size(pps);
   assign pic_width = pps_pic_width(pps);
@@ -35,7 +35,7 @@ module dscd_dec_sequencer
   assign slice_width = pps_slice_width(pps);
   assign slice_height = pps_slice_height(pps);
   assign one_slice = slice_width == pic_width;
-  assign own_slice = (slice_width << 1) >= pic_width;
+  assign own_slice = (DECODER == 0) ? (slice_width << 1) >= pic_width : (slice_width * 16'd3) >= pic_width;
 
   // WALK STATE
   logic [31:0]    byte_address;

@@ -267,6 +267,11 @@ module front_tb;
     $display("FRONT cycles=%0d groups=%0d,%0d parse_stalls=%0d,%0d slice_start_cycles=%0d,%0d chunk_errors=%0d,%0d timeout=%0d",
              cycles, groups[0], groups[1], stalls[0], stalls[1], starts[0], starts[1],
              chunk_errors[0], chunk_errors[1], quiet < 200);
+    if (chunk_errors[0] != int'(settings[8]) || chunk_errors[1] != int'(settings[9])) begin
+      $display("CHUNK_ERRORS mismatch: expected %0d,%0d", settings[8], settings[9]);
+    end else begin
+      $display("CHUNK_ERRORS match");
+    end
     $finish;
   end
 

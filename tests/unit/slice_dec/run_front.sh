@@ -16,8 +16,10 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
   dir="$ROOT/tests/cases/$case"
   [ -f "$dir/trace.txt" ] || continue
   for ready in 0 1; do
-    "$BUILD/Vfront_tb" +case="$dir" +log="$BUILD/$case.$ready.log" +ready=$ready | grep FRONT
-    if python3 "$HERE/compare_trace.py" "$dir/trace.txt" "$BUILD/$case.$ready.log"; then
+    "$BUILD/Vfront_tb" +case="$dir" +log="$BUILD/$case.$ready.log" +ready=$ready > "$BUILD/$case.$ready.out"
+    grep FRONT "$BUILD/$case.$ready.out"
+    if python3 "$HERE/compare_trace.py" "$dir/trace.txt" "$BUILD/$case.$ready.log" \
+       && grep -q "CHUNK_ERRORS match" "$BUILD/$case.$ready.out" && grep -q "timeout=0" "$BUILD/$case.$ready.out"; then
       echo "PASS $case ready=$ready"
     else
       echo "FAIL $case ready=$ready"
