@@ -1,9 +1,15 @@
+import copy
+
 from .common import (FLAT_NONE, FLAT_SOMEWHAT, FLAT_VERY, ICH_INDEX_BITS, MUX_WORD_BITS,
                      GroupSetup, GroupSyntax, SliceState, clamp, component_depths, finish_group,
                      max_se_sizes, mmap_blend, mmap_predict, mpp_predict, reconstruct_group,
                      residual_size, unary_length)
 
 FLAT_CODE = {FLAT_NONE: 0, FLAT_SOMEWHAT: 2, FLAT_VERY: 3}
+
+# Assumed cost of each later zero-residual group, tried in order. The last one is a bound:
+# 6 header bits and a predicted size of at most 1 for each component.
+GUARD_TAILS = (3, 8, 18)
 
 
 def rgb_to_ycocg(pixel, bpc):
@@ -112,11 +118,13 @@ class SliceEncoding:
 
 
 class Encoder:
-    def __init__(self, pps, use_ich=True, use_bp=True):
+    def __init__(self, pps, use_ich=True, use_bp=True, line_budget=None, unguarded=()):
         pps.check()
         self.pps = pps
         self.use_ich = use_ich
         self.use_bp = use_bp and pps.block_pred_enable == 1
+        self.line_budget = line_budget
+        self.unguarded = set(unguarded)
 
     def encode(self, rgb):
         """rgb: list of lines of (R, G, B). Returns {(slice, slice row): SliceEncoding}."""
@@ -132,51 +140,68 @@ class Encoder:
 
     def encode_slice(self, picture, s, row):
         pps = self.pps
-        bpc = pps.bits_per_component
-        width = pps.slice_width
-        groups = pps.groups_per_line
         height = pps.slice_height
-        limits = max_se_sizes(bpc)
         state = SliceState(pps)
         encoding = SliceEncoding()
         fill = [0, 0, 0]
         counts = [0, 0, 0]
-        x_base = s * width
         for line_in_slice in range(height):
             y = row * height + line_in_slice
-            requests = []
-            if line_in_slice == 0:
+            guarded = self.line_budget is not None and (y, s) not in self.unguarded
+            # Try the cheapest guard first and fall back to the bound that always fits.
+            for tail_bits in (GUARD_TAILS if guarded else (None,)):
+                saved = copy.deepcopy((state, encoding.writers, fill, counts))
+                requests = self.encode_line(picture, s, y, line_in_slice, state, encoding, fill,
+                                            counts, tail_bits)
+                if not guarded or 6 * len(requests) <= self.line_budget:
+                    break
+                if tail_bits != GUARD_TAILS[-1]:
+                    state, encoding.writers, fill, counts = saved
+            encoding.requests.append(requests)
+        return encoding
+
+    def encode_line(self, picture, s, y, line_in_slice, state, encoding, fill, counts, tail_bits):
+        pps = self.pps
+        width = pps.slice_width
+        groups = pps.groups_per_line
+        height = pps.slice_height
+        limits = max_se_sizes(pps.bits_per_component)
+        x_base = s * width
+        requests = []
+        if line_in_slice == 0:
+            for c in range(3):
+                requests.append((c, counts[c]))
+                counts[c] += 1
+                fill[c] += MUX_WORD_BITS
+        if line_in_slice == 0 or pps.slices_per_line > 1:
+            state.clear_history()
+        source = picture[y][x_base:x_base + width]
+        line = [[0] * width for _ in range(3)]
+        first_line = line_in_slice == 0
+        for j in range(groups):
+            setup = GroupSetup(state, j)
+            syntax = self.choose(state, setup, source, line, j, first_line, picture, y, x_base)
+            if tail_bits is not None and self.over_budget(state, setup, syntax, len(requests), fill,
+                                                          groups - j - 1, tail_bits):
+                syntax = self.zero_residuals(setup, syntax)
+            self.write(encoding.writers, setup, syntax)
+            pixels = reconstruct_group(state, setup, syntax, line, j, first_line)
+            for k in range(3):
                 for c in range(3):
+                    line[c][3 * j + k] = pixels[k][c]
+            finish_group(state, setup, syntax, pixels, line_in_slice)
+            if line_in_slice == height - 1 and j == groups - 1:
+                break
+            for c in range(3):
+                fill[c] -= syntax.length[c]
+                if fill[c] < limits[c]:
                     requests.append((c, counts[c]))
                     counts[c] += 1
                     fill[c] += MUX_WORD_BITS
-            if line_in_slice == 0 or pps.slices_per_line > 1:
-                state.clear_history()
-            source = picture[y][x_base:x_base + width]
-            line = [[0] * width for _ in range(3)]
-            first_line = line_in_slice == 0
-            for j in range(groups):
-                setup = GroupSetup(state, j)
-                syntax = self.choose(state, setup, source, line, j, first_line, picture, y, x_base)
-                self.write(encoding.writers, setup, syntax)
-                pixels = reconstruct_group(state, setup, syntax, line, j, first_line)
-                for k in range(3):
-                    for c in range(3):
-                        line[c][3 * j + k] = pixels[k][c]
-                finish_group(state, setup, syntax, pixels, line_in_slice)
-                if line_in_slice == height - 1 and j == groups - 1:
-                    break
-                for c in range(3):
-                    fill[c] -= syntax.length[c]
-                    if fill[c] < limits[c]:
-                        requests.append((c, counts[c]))
-                        counts[c] += 1
-                        fill[c] += MUX_WORD_BITS
-            state.above = line
-            encoding.requests.append(requests)
-            for x in range(width):
-                self.reconstructed[y][x_base + x] = (line[0][x], line[1][x], line[2][x])
-        return encoding
+        state.above = line
+        for x in range(width):
+            self.reconstructed[y][x_base + x] = (line[0][x], line[1][x], line[2][x])
+        return requests
 
     def next_supergroup(self, picture, y, x_base, j):
         pps = self.pps
@@ -263,6 +288,46 @@ class Encoder:
             syntax.q[c] = picks[c].q
             syntax.length[c] = picks[c].length
         syntax.length[0] += header + (3 if syntax.bp_flag else 0)
+        return syntax
+
+    def over_budget(self, state, setup, syntax, words, fill, remaining, tail_bits):
+        """True when the group as chosen could push the slice line past its chunk, if every
+        later group of the line cost tail_bits with zero residuals."""
+        bpc = self.pps.bits_per_component
+        depths = component_depths(bpc)
+        header = 6
+        if syntax.ich:
+            newest = state.basis[0]
+        else:
+            newest = [max(residual_size(value) for value in syntax.q[c]) + setup.ql[c]
+                      for c in range(3)]
+
+        def zero_cost(basis, drop):
+            # QP falls by at most one a group, so ql falls by at most one a group
+            return header + sum(1 + 3 * min(max(basis[c] - max(setup.ql[c] - drop, 0), 0), depths[c])
+                                for c in range(3))
+
+        tail = 0
+        if remaining >= 1:
+            tail += zero_cost(state.basis[0], 1)
+        if remaining >= 2:
+            tail += zero_cost(newest, 2)
+        tail += max(remaining - 2, 0) * tail_bits
+        limits = max_se_sizes(bpc)
+        slack = sum(max(limits[c] + 47 - fill[c], 0) for c in range(3))
+        future = sum(syntax.length) + tail + slack
+        return words + 3 + future // MUX_WORD_BITS > self.line_budget // 6
+
+    @staticmethod
+    def zero_residuals(setup, chosen):
+        """MMAP with all residuals zero: each component costs its predicted size."""
+        syntax = GroupSyntax()
+        syntax.flat = chosen.flat
+        header = (2 if setup.flat_present else 0) + (1 if setup.bp_present else 0)
+        for c in range(3):
+            syntax.size[c] = setup.pred[c]
+            syntax.length[c] = 1 + 3 * setup.pred[c]
+        syntax.length[0] += header
         return syntax
 
     @staticmethod

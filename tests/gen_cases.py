@@ -181,31 +181,37 @@ def define_cases():
 
 # CHUNK SIZE
 
+def line_budget(case):
+    """Chunk size that every slice line of a line-layout case must fit."""
+    if case.layout != "line":
+        return None
+    nominal = nominal_chunk(case.pps)
+    if case.chunk_rule == "exact600":
+        return 600
+    if case.chunk_rule == "odd":
+        return nominal if nominal % 2 else nominal - 1
+    return nominal
+
+
 def choose_chunk(case, needs):
     pps = case.pps
-    largest = max(needs.values())
-    nominal = nominal_chunk(pps)
-    rule = case.chunk_rule
-    if rule == "exact600":
-        if largest > 600:
-            raise RuntimeError("%s: a slice line needs %d bytes" % (case.name, largest))
-        return 600
-    if rule == "odd":
-        size = max(largest, nominal)
-        return size if size % 2 else size + 1
-    if rule == "cut":
-        others = max(value for key, value in needs.items() if key not in case.overrun)
-        if min(needs[key] for key in case.overrun) <= others:
-            raise RuntimeError("%s: the cut slice line is not the largest" % case.name)
-        return others
-    if rule == "average":
-        height = pps.slice_height
-        totals = {}
-        for (y, s), value in needs.items():
-            key = (s, y // height)
-            totals[key] = totals.get(key, 0) + value
+    budget = line_budget(case)
+    if budget is not None:
+        for key, value in needs.items():
+            if key in case.overrun:
+                if value <= budget:
+                    raise RuntimeError("%s: slice line %s is not cut" % (case.name, key))
+            elif value > budget:
+                raise RuntimeError("%s: slice line %s needs %d bytes" % (case.name, key, value))
+        return budget
+    height = pps.slice_height
+    totals = {}
+    for (y, s), value in needs.items():
+        key = (s, y // height)
+        totals[key] = totals.get(key, 0) + value
+    if case.chunk_rule == "average":
         return (max(totals.values()) + height - 1) // height + 6
-    return max(largest, nominal)
+    return max(nominal_chunk(pps), (max(totals.values()) + height - 1) // height)
 
 
 def carry_over_seen(pps, encodings):
@@ -244,7 +250,7 @@ def suggested_line_delay(pps):
 
 def write_case(case, root, trace_all):
     pps = case.pps
-    encoder = Encoder(pps)
+    encoder = Encoder(pps, line_budget=line_budget(case), unguarded=case.overrun)
     encodings = encoder.encode(case.picture)
     needs = line_bytes_needed(pps, encodings)
     pps.chunk_size = choose_chunk(case, needs)
@@ -252,7 +258,7 @@ def write_case(case, root, trace_all):
     if case.want_carry and not carry_over_seen(pps, encodings):
         raise RuntimeError("%s: no slice line runs into the next chunk" % case.name)
     want_trace = case.trace or trace_all
-    result = decode_picture(pps, data, trace=want_trace)
+    result = decode_picture(pps, data, trace=True)
 
     lost = [0] * pps.pic_height
     for y in range(pps.pic_height):
@@ -264,8 +270,8 @@ def write_case(case, root, trace_all):
     if case.layout == "continuous" and pps.slices_per_line == 1 and any(lost):
         raise RuntimeError("%s: single-slice stream does not decode" % case.name)
     ich_groups = sum(1 for line in result.trace if " mode=I " in line)
-    if case.want_ich and ich_groups == 0:
-        raise RuntimeError("%s: no ICH group" % case.name)
+    if case.want_ich and 10 * ich_groups < len(result.trace):
+        raise RuntimeError("%s: only %d ICH groups" % (case.name, ich_groups))
 
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)

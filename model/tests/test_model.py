@@ -166,3 +166,18 @@ def test_rate_model_hand_values():
         seen.append(rate.qp)
     assert seen == [9, 9, 8]
     assert rate.fullness == (2048 + 24 - 16 + 0) * 2048
+
+
+def test_budget_keeps_noise_inside_nominal_chunk():
+    pps = Pps(bits_per_component=10, pic_width=192, slice_width=96, pic_height=3, slice_height=3,
+              rc_range_parameters=default_ranges(10))
+    noise = random.Random(6)
+    picture = [[tuple(noise.randint(0, 1023) for _ in range(3)) for _ in range(192)] for _ in range(3)]
+    budget = 96 * 12 // 8
+    encoder = Encoder(pps, line_budget=budget)
+    encodings = encoder.encode(picture)
+    assert max(line_bytes_needed(pps, encodings).values()) <= budget
+    assert max(line_bytes_needed(pps, Encoder(pps).encode(picture)).values()) > budget
+    pps.chunk_size = budget
+    result = decode_picture(pps, build_stream(pps, encodings, "line"))
+    assert result.errors == [] and result.pixels == encoder.reconstructed
