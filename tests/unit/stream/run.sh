@@ -9,24 +9,32 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-run_bench() {
+build_bench() {
   local bench=$1
   shift
-  local log=$build/$bench.log
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
       --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
-      "$@" "$root/tests/unit/stream/$bench.sv" >"$build/$bench.build.log" 2>&1; then
-    echo "$bench: build failed, see $build/$bench.build.log"
+      "$@" "$root/tests/unit/stream/$bench.sv" >"$build/$bench.build.log" 2>&1
+}
+
+# run_bench NAME LABEL [plusargs]
+run_bench() {
+  local bench=$1
+  local label=$2
+  shift 2
+  local log=$build/$label.log
+  if [ ! -x "$build/$bench/$bench" ]; then
+    echo "$label: build failed, see $build/$bench.build.log"
     failed=$((failed + 1))
     return
   fi
-  "$build/$bench/$bench" >"$log" 2>&1
+  (cd "$root" && "$build/$bench/$bench" "$@") >"$log" 2>&1
   if grep -q "^$bench: 1 passed, 0 failed" "$log"; then
     passed=$((passed + 1))
-    echo "$bench: passed"
+    echo "$label: passed"
   else
     failed=$((failed + 1))
-    echo "$bench: FAILED, see $log"
+    echo "$label: FAILED, see $log"
     grep -m 10 ERROR "$log"
   fi
 }
@@ -34,18 +42,25 @@ run_bench() {
 benches=${*:-demux_tb pix_cdc_tb pix_out_tb reformat_tb}
 
 for bench in $benches; do
+  rm -rf "${build:?}/$bench"
   case $bench in
     demux_tb)
-      run_bench demux_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_demux.sv" \
-        "$root/rtl/dscd_fifo_ram.sv" "$root/rtl/models/fakeregfile_64x64.v" ;;
+      build_bench demux_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_demux.sv" \
+        "$root/rtl/dscd_fifo_ram.sv" "$root/rtl/models/fakeregfile_64x64.v"
+      run_bench demux_tb demux_tb ;;
     pix_cdc_tb)
-      run_bench pix_cdc_tb "$root/rtl/dscd_sync.sv" "$root/rtl/dscd_reset_sync.sv" \
-        "$root/rtl/dscd_pix_cdc.sv" ;;
+      build_bench pix_cdc_tb "$root/rtl/dscd_sync.sv" "$root/rtl/dscd_reset_sync.sv" \
+        "$root/rtl/dscd_pix_cdc.sv"
+      run_bench pix_cdc_tb pix_cdc_tb ;;
     pix_out_tb)
-      run_bench pix_out_tb "$root/rtl/dscd_pix_out.sv" ;;
+      build_bench pix_out_tb "$root/rtl/dscd_pix_out.sv"
+      run_bench pix_out_tb pix_out_tb ;;
     reformat_tb)
-      run_bench reformat_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_reformat.sv" \
-        "$root/rtl/dscd_reorder_ram.sv" "$root/rtl/models/fakeram_256x128.v" ;;
+      build_bench reformat_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_reformat.sv" \
+        "$root/rtl/dscd_reorder_ram.sv" "$root/rtl/models/fakeram_256x128.v"
+      for name in fmt8 one two three s16 ich; do
+        run_bench reformat_tb "reformat_tb_$name" "+case=tests/cases/$name"
+      done ;;
     *)
       echo "$bench: unknown bench"
       failed=$((failed + 1)) ;;
