@@ -1,0 +1,169 @@
+source flow/setup.tcl
+
+read_verilog $flow_dir/synth/synth.v
+link_design dscd
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {round($value * $::dbu)} }
+
+# MACROS BY ROLE
+# Instance names follow the wrappers: decoder, then macro or bank index. The database keeps the
+# brackets of these flattened names escaped.
+set line_banks {}
+set reorder_banks {}
+set fifo_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {g_dec\[(\d)\]\.g_\w+\[(\d)\]} $name -> decoder index]} continue
+  switch $master {
+    fakeram7_256x256 { dict set line_banks $decoder $index $inst }
+    fakeram_256x128 { dict set reorder_banks $decoder $index $inst }
+    fakeregfile_64x64 { dict set fifo_macros $decoder $index $inst }
+  }
+}
+
+# OUTLINE
+# The core holds the macros and the synthesized cells at the planned utilization, twice as wide
+# as high. Both sides are rounded to whole rows and sites.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
+set row_height 0.270
+set site_width 0.054
+set core_height [expr {$row_height * round(sqrt($core_area * $core_aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_height / $core_aspect / $site_width)}]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+set margin $core_margin
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# NORTH ROW: LINE BANKS
+# Each decoder's two banks face each other across a channel, so their data pins meet there.
+# S puts the pins on the east side, FS on the west; both bring clock, control and address to
+# the lower end, next to the logic band. The pairs stand back to back, halo to halo.
+set bank_width 33.25
+set bank_height 84.0
+set top [expr {$margin + $core_height - $bank_height}]
+set x [expr {$margin + $line_bank_start}]
+foreach decoder {0 1} {
+  place_macro -macro_name [[dict get $line_banks $decoder 0] getName] -location [list $x $top] -orientation R180 -exact
+  set x [expr {$x + $bank_width + $line_bank_channel}]
+  place_macro -macro_name [[dict get $line_banks $decoder 1] getName] -location [list $x $top] -orientation MX -exact
+  set x [expr {$x + $bank_width + 2 * $macro_halo}]
+}
+set north_row_end [expr {$x - 2 * $macro_halo}]
+
+# SOUTH ROW, EAST END: REORDER BANKS
+# Two facing pairs, flush with the east edge: FN puts the pins on the east side, N on the west,
+# both with clock, control and address at the upper end. The write logic sits in the channels.
+set reorder_width 16.72
+set reorder_height 84.0
+set x [expr {$margin + $core_width - (4 * $reorder_width + 2 * $reorder_channel + 2 * $macro_halo)}]
+set reorder_start $x
+foreach decoder {0 1} {
+  place_macro -macro_name [[dict get $reorder_banks $decoder 0] getName] -location [list $x $margin] -orientation MY -exact
+  set x [expr {$x + $reorder_width + $reorder_channel}]
+  place_macro -macro_name [[dict get $reorder_banks $decoder 1] getName] -location [list $x $margin] -orientation R0 -exact
+  set x [expr {$x + $reorder_width + 2 * $macro_halo}]
+}
+
+# SOUTH ROW: RATE-BUFFER FIFOS
+# Under each decoder's logic, pins facing west toward the demultiplexer that writes them, with a
+# channel on the pin side of each macro.
+set fifo_width 8.36
+foreach decoder {0 1} {
+  set x [expr {$margin + $line_bank_start + $decoder * (2 * $bank_width + $line_bank_channel + 2 * $macro_halo) + $fifo_channel}]
+  foreach index {0 1 2} {
+    place_macro -macro_name [[dict get $fifo_macros $decoder $index] getName] -location [list $x $margin] -orientation R0 -exact
+    set x [expr {$x + $fifo_width + $fifo_channel}]
+  }
+}
+
+# CHANNEL MOUTHS
+# Soft blockages at the mouths of the line-bank channels keep global placement from filling
+# the wiring's way in; detailed placement may still use them.
+set mouth_depth 8.0
+foreach decoder {0 1} {
+  set west [[dict get $line_banks $decoder 0] getBBox]
+  set east [[dict get $line_banks $decoder 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [expr {[$west yMin] - [um $mouth_depth]}] \
+    [$east xMin] [$west yMin]]
+  $blockage setSoft
+}
+
+# PLACEMENT REGIONS
+# Each decoder's logic is drawn beside its line banks; other cells may enter.
+foreach decoder {0 1} {
+  set west [[dict get $line_banks $decoder 0] getBBox]
+  set east [[dict get $line_banks $decoder 1] getBBox]
+  set region [odb::dbRegion_create $block decoder$decoder]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$west xMin] [um $margin] [$east xMax] [$west yMin]
+  set group [odb::dbGroup_create $region decoder$decoder]
+  foreach inst [$block getInsts] {
+    if {[string match "g_dec\\\[$decoder\\\].u_dec.*" [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+    }
+  }
+}
+
+# PINS
+# Compressed input in the southern half of the west edge, pixels and their strobes on the east
+# edge above the reorder banks, APB, test and the other clocks along the south edge.
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set centre [expr {$die_width / 2}]
+set reorder_top [expr {$margin + $reorder_height + $macro_halo}]
+set_io_pin_constraint -region left:[expr {$margin}]-[expr {$die_height / 2}] \
+  -pin_names {din_data[*] din_valid din_sop din_ready}
+set_io_pin_constraint -region right:${reorder_top}-[expr {$die_height - $margin}] \
+  -pin_names {pix_data[*] pix_de pix_hsync pix_vsync pix_line_start pix_frame_start pix_clk pix_rst_n}
+set_io_pin_constraint -region bottom:[expr {$centre - 45}]-[expr {$centre + 45}] \
+  -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_clk dsc_rst_n pclk presetn}
+set_io_pin_constraint -region bottom:[expr {$margin + 10}]-[expr {$centre - 46}] \
+  -pin_names {scan_in[*] scan_clk scan_en test_mode}
+set_io_pin_constraint -region bottom:[expr {$centre + 46}]-[expr {$reorder_start - $macro_halo}] \
+  -pin_names {scan_out[*]}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# ROWS AND TAPS
+# The north-west corner, west of the line banks, gets no rows, so no dsc_clk register lands there
+# and the dsc_clk tree stays within its span from the south-centre root. Halos are kept free of
+# rows by the tap step.
+set corner_east [expr {round(($margin + $line_bank_start - $macro_halo) / $site_width) * $site_width}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [um [expr {$top - $macro_halo}]]} continue
+  set site [$row getSite]
+  set sites [expr {round(([$box xMax] - [um $corner_east]) / double([$site getWidth]))}]
+  odb::dbRow_create $block [$row getName].east $site [um $corner_east] [$box yMin] [$row getOrient] HORIZONTAL $sites [$site getWidth]
+  odb::dbRow_destroy $row
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+source flow/power_grid.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+report_design_area
+save_stage floorplan

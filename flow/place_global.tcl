@@ -1,0 +1,10 @@
+set corners ss
+source flow/setup.tcl
+load_design floorplan
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_stage global

@@ -1,0 +1,23 @@
+set corners ss
+source flow/setup.tcl
+set stage $env(STAGE)
+set mode $env(MODE)
+read_db $flow_dir/$stage.odb
+read_sdc constraints/$mode.sdc
+source $platform_dir/setRC.tcl
+
+if {$stage in {placed global stitched}} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+
+set report $flow_dir/reports/${stage}_$mode
+file mkdir [file dirname $report]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report.setup.txt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $report.ends.txt
+report_failing_paths -format tsv -file $report.failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
+check_setup -verbose > $report.check_setup.txt
+puts [format "TIMING %s %s worst setup slack %.1f ps, total %.1f ps" $stage $mode \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]

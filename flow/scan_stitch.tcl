@@ -1,0 +1,105 @@
+set corners ss
+source flow/setup.tcl
+load_design global
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# FLOPS BY CLOCK DOMAIN
+# In functional mode each scan flop sees exactly one clock; chains never cross domains.
+foreach clock {dsc_clk pix_clk pclk} {
+  set flops($clock) {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops($clock) $inst
+    }
+  }
+  puts "SCAN $clock [llength $flops($clock)] flops"
+}
+
+# CHAIN COUNTS
+# One pix_clk chain; the fewest pclk chains that are no longer than the dsc_clk chains; the rest
+# in dsc_clk, balanced to one flop.
+set pclk_count [llength $flops(pclk)]
+set dsc_count [llength $flops(dsc_clk)]
+for {set pclk_chains 1} {$pclk_chains < $scan_chains - 2} {incr pclk_chains} {
+  set dsc_chains [expr {$scan_chains - 1 - $pclk_chains}]
+  if {($pclk_count + $pclk_chains - 1) / $pclk_chains <= $dsc_count / $dsc_chains} break
+}
+set chain_counts [list pix_clk 1 pclk $pclk_chains dsc_clk $dsc_chains]
+
+# ORDER BY LOCATION
+# A domain's flops are cut into strips by x, one strip a chain. Each chain runs north up the
+# west half of its strip and back south down the east half, so both ends lie near the south edge
+# where the scan pins are.
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y $inst
+}
+
+proc order_chains {insts count} {
+  set placed [lsort -integer -index 0 [lmap inst $insts { location $inst }]]
+  set total [llength $placed]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set strip [lrange $placed $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    lappend chains [lmap item [concat $north $south] { lindex $item 2 }]
+  }
+  return $chains
+}
+
+# STITCH
+# SI of each flop takes the QN net of the one before; QN inverts, so the chains do too. The first
+# flop hangs on scan_in, and the last drives the buffer that synthesis left before scan_out.
+set chain 0
+set report {}
+foreach {clock count} $chain_counts {
+  foreach insts [order_chains $flops($clock) $count] {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $insts {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName].scan_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      error "scan_out\[$chain\] has no port buffer to take the chain"
+    }
+    lappend report [format "%2d %-8s %5d" $chain $clock [llength $insts]]
+    incr chain
+  }
+}
+
+# Ties that fed the scan outputs and now drive nothing go.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+file mkdir $flow_dir/reports
+set file [open $flow_dir/reports/scan_chains.txt w]
+puts $file "chain clock    flops"
+puts $file [join $report \n]
+close $file
+puts "SCAN chains:\n[join $report \n]"
+
+save_stage stitched
