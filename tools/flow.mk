@@ -1,0 +1,18 @@
+# TOOLS
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR THREADS
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# SYNTHESIS
+# $(SYNTHESIZE) OUT_DIR SDC RTL_FILES..
+SYNTHESIZE = gatesyn --run-record $(FLOW)/synth/record.json tools/synth.tcl
+
+# LAYOUT
+# $(LAYOUT) SCRIPT runs one stage script in a fresh session; the log goes beside the stage's database.
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+# $(EQUIVALENCE) FLOW_DIR NETLIST RTL_FILES.. proves a layout's netlist against the RTL.
+EQUIVALENCE = tools/equivalence.sh
