@@ -312,3 +312,23 @@ outside the repository:
 A further copy, in which the own reset also clears the acknowledge, passes. It only makes
 the destination reload on its own when the request was 1, which the tests cannot tell apart
 from the design and which is no fault.
+
+Four-state simulation of the block
+----------------------------------
+
+tests/xprop/ runs the whole block (dscd with every unit, the macro models and the kit cell
+models) in the four-state simulator in functional mode, with test_mode, scan_en and
+scan_clk at 0. Every register starts unknown. The three resets are asserted from time 0 and
+released one after the other after 100 ns. From 40 ns on, the testbench checks at every
+change and 1 ps after every clock edge that din_ready, pix_de, pix_hsync, pix_vsync, pready,
+pslverr and irq are known, and so are both controllers' output, gated clocks and gate
+enables and pclk_g.
+
+The inputs that the block must ignore are driven unknown: din_data and din_sop while
+din_valid is 0, and paddr, pwrite and pwdata while psel is 0. After the check of the idle
+block, the testbench programs the parameter set and timing of the case tests/cases/two,
+commits, sends the picture against din_ready and gives line strobes for two frames. It
+checks only that nothing is unknown, not the pixels.
+
+A copy of dscd_cfg_dest without the reset of its valid flag (tests/xprop/faults/) makes
+din_ready unknown right after the dsc reset ends, and the run fails there.
