@@ -86,7 +86,7 @@ module dscd_apb
   assign pslverr = access & (~mapped | (pwrite & (is_read_only | setting_refused | control_refused)));
 
   // CONTROL PULSES
-  // Each CTRL bit is taken or refused on its own; a refused bit only raises pslverr.
+  // Each CTRL bit is taken or refused on its own, and a refused bit only raises pslverr.
   assign commit_pulse = write & (word == CTRL) & pwdata[0] & ~commit_busy;
   assign snapshot_pulse = write & (word == CTRL) & pwdata[1] & ~snapshot_busy;
   assign clear_pulse = write & (word == CTRL) & pwdata[2] & ~snapshot_busy;

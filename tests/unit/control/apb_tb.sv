@@ -82,8 +82,8 @@ module apb_tb;
     end
   endtask
 
-  // Setup phase after the next edge; the access phase ends at the edge after that.
-  // events are driven into the cycle of the access phase, so they act at its last edge.
+  // The setup phase starts after the next edge, and the access phase ends at the edge after that.
+  // Events are driven in the access phase, so they act at its last edge.
   task automatic access(input logic [11:0] address, input bit is_write, input logic [31:0] data,
                         input logic [4:0] events, output logic [31:0] read_data, output logic error);
     @(posedge clk);

@@ -201,7 +201,7 @@ module cfg_tb;
   end
 
   // APB ACCESS
-  // Signals change 1 ns after a pclk edge; pslverr and prdata are sampled at the edge that ends the access.
+  // Signals change 1 ns after a pclk edge, and pslverr and prdata are sampled at the edge that ends the access.
   task automatic apb_access(input logic [11:0] address, input bit is_write, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     @(posedge pclk);
@@ -264,13 +264,18 @@ module cfg_tb;
   // A set of settings is derived from a seed, so every commit is told apart.
   function automatic logic [31:0] pps_value(input int seed, input int index);
     logic [31:0] value;
+    logic [15:0] height;
+    logic [15:0] width;
     value = {8'(seed), 8'(index), 8'(seed * 7 + index), 8'(index * 13)};
+    height = 16'(64 + seed);
+    width = 16'(480 + 12 * seed);
+
     // bytes 6 to 9 carry pic_height and pic_width, big-endian
     if (index == 1) begin
-      value[31:16] = {8'(16'(64 + seed) & 8'hFF), 8'((16'(64 + seed)) >> 8)};
+      value[31:16] = {height[7:0], height[15:8]};
     end
     if (index == 2) begin
-      value[15:0] = {8'(16'(480 + 12 * seed) & 8'hFF), 8'((16'(480 + 12 * seed)) >> 8)};
+      value[15:0] = {width[7:0], width[15:8]};
     end
     return value;
   endfunction
@@ -318,7 +323,7 @@ module cfg_tb;
   endtask
 
   // COUNTER STIMULUS
-  // The model counts every cycle the decoders report; the design registers the inputs once more.
+  // The model counts every reported cycle at once, while the design registers the status first.
   bit          stimulus_on = 1'b0;
   int unsigned model [8];
 
