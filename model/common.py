@@ -2,7 +2,6 @@ MUX_WORD_BITS = 48
 ICH_SIZE = 32
 ICH_INDEX_BITS = 5
 FLAT_NONE, FLAT_SOMEWHAT, FLAT_VERY = 0, 1, 2
-MODE_MMAP, MODE_BP, MODE_ICH = "M", "B", "I"
 
 
 def clamp(value, low, high):
@@ -33,10 +32,6 @@ def residual_size(q):
 
 def unary_length(value, cmax):
     return value if value == cmax else value + 1
-
-
-def midpoints(bpc):
-    return tuple(1 << (depth - 1) for depth in component_depths(bpc))
 
 
 def black(bpc):

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the decoder test cases of tests/cases/ from synthetic pictures."""
-
 import argparse
 import os
 import random
