@@ -359,7 +359,7 @@ The total is 27 + 5 + 16 + 24 + 2 + 21 + 276 = 371 bits. The line inside the sli
 chunk position and the history are not part of a context: the line follows from the
 picture line, each slice line starts at its own chunk, and the history is cleared at
 every slice-line start when contexts are in use. An implementation may hold equivalent
-derived values instead (for example ``QP_(n+1)`` in place of ``bits_(n-1)``) if it keeps
+derived values instead (for example ``QP_(n+1)`` in place of ``bits_(n-2)``) if it keeps
 the same results.
 
 Loops in one cycle
@@ -368,10 +368,11 @@ Loops in one cycle
 The rules above keep each single-cycle loop short:
 
 - Reconstruction: ``a`` of group ``n`` to ``P_k`` of group ``n+1`` is an add, a clamp
-  against precomputed bounds, an add of ``R_k`` and a clamp. BP with vector -3 and MPP
-  are selected beside it. The ICH update after a P-mode group is a shift by three
-  entries, and the ICH read of the next group is a 32-to-1 select whose selects come
-  from the parse, a cycle earlier.
+  against precomputed bounds, an add of ``R_k`` and a clamp. BP (vectors -3 to -5 reach
+  the previous group) and MPP are selected beside it. The ICH update is a shift by three
+  entries after a P-mode group and a permutation set by the parsed indices after an ICH
+  group, and the ICH read of the next group is a 32-to-1 select whose selects come from
+  the parse, a cycle earlier.
 - QP: ``QP_n`` uses ``bits_(n-2)`` and ``F_(n-2)``, both registered a cycle before, so
   the compare against the 14 thresholds, the add and the clamp take one cycle outside
   the parse.
