@@ -39,8 +39,9 @@ gate and the OR. The scan-side enable is the AND of the test_mode and scan_en po
 whenever test_mode is 0, without a scan_clk edge. Outside test scan_clk is stopped or tied low,
 and the functional clock never depends on it.
 
-When test_mode rises, the synchronized copy closes the PLL-side gate two or three PLL edges
-later. The gate latch only takes a new enable while the PLL clock is low, so no pulse is cut.
+When test_mode rises, the PLL-side gate passes its last pulse at the third or fourth PLL
+edge and then stays closed. The gate latch only takes a new enable while the PLL clock is
+low, so no pulse is cut.
 In shift (scan_en = 1) the scan-side gate passes scan_clk to every flop of the domain.
 
 When scan_en falls, the controller sees the fall on its synchronized copy, opens the PLL-side
@@ -54,8 +55,8 @@ The pclk test mux is a plain mux, so pclk_g can show a short pulse when test_mod
 while pclk runs. Shift overwrites the pclk domain after entry, and presetn must be applied
 after exit, as for the other domains.
 
-When test_mode falls, the PLL-side gate opens again three or four PLL edges later, again only
-while the PLL clock is low, so the first functional pulse is a whole one.
+When test_mode falls, the PLL-side gate opens again while the PLL clock is low, and the
+first functional pulse, a whole one, comes at the fourth or fifth PLL edge.
 
 The choice of an OR over a clock mux follows from the insertion budget of the dsc_clk tree,
 which gives the controller 40 ps at the slow corner. The two gated clocks are low whenever
