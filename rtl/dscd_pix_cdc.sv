@@ -21,7 +21,7 @@ module dscd_pix_cdc (
   output logic         rd_sof
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int INDEX = $clog2(DEPTH);
   localparam int WORD = 123;
 

@@ -10,6 +10,7 @@ module pix_cdc_tb;
   always #842 pix_clk = ~pix_clk;
 
   localparam int PIX_PERIOD = 1684;
+  localparam int DEPTH = 8;
   localparam int RESET_LENGTH = 8 * PIX_PERIOD;
 
   logic dsc_rst_n;
@@ -255,8 +256,8 @@ module pix_cdc_tb;
     read_percent = 0;
     @(negedge pix_clk);
     fill(held);
-    if (held == 16 && wr_ready) begin
-      $display("ERROR %s: wr_ready high with 16 words held", name);
+    if (held == DEPTH && wr_ready) begin
+      $display("ERROR %s: wr_ready high with %0d words held", name, DEPTH);
       errors++;
     end
     pulse_reset(dsc, !dsc, RESET_LENGTH);
@@ -288,15 +289,34 @@ module pix_cdc_tb;
     repeat (2000) @(posedge pix_clk);
     drain("streaming, slow writer");
 
+    // FULL RATE
+    // With the writer always ready the reader takes a word every pix_clk cycle.
+    write_limit = -1;
+    write_percent = 100;
+    read_percent = 100;
+    repeat (50) @(posedge pix_clk);
+    begin
+      int start;
+      start = delivered;
+      repeat (1000) @(posedge pix_clk);
+      if (delivered - start < 999) begin
+        $display("ERROR full rate: %0d words in 1000 pix_clk cycles", delivered - start);
+        errors++;
+      end
+    end
+    drain("full rate");
+
     // ONE SIDE RESET AT FILL LEVELS
     single_reset("dsc reset, empty", 1'b1, 0, 0);
     single_reset("pix reset, empty", 1'b0, 0, 0);
     single_reset("dsc reset, one word", 1'b1, 0, 1);
     single_reset("pix reset, one word", 1'b0, 0, 1);
-    single_reset("dsc reset, full", 1'b1, 0, 16);
-    single_reset("pix reset, full", 1'b0, 0, 16);
+    single_reset("dsc reset, full", 1'b1, 0, DEPTH);
+    single_reset("pix reset, full", 1'b0, 0, DEPTH);
     single_reset("dsc reset, write 21 read 13", 1'b1, 13, 8);
     single_reset("pix reset, write 21 read 13", 1'b0, 13, 8);
+    single_reset("dsc reset, write 23 read 18", 1'b1, 18, 5);
+    single_reset("pix reset, write 23 read 18", 1'b0, 18, 5);
 
     // RESETS IN MID-TRAFFIC
     for (int trial = 0; trial < 40; trial++) begin
