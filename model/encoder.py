@@ -391,16 +391,17 @@ def line_bytes_needed(pps, encodings):
     return needs
 
 
-def build_stream(pps, encodings, layout, overrun=()):
+def build_stream(pps, encodings, layout, overrun=(), standard_slices=()):
     """Picture bytes: layout 'line' ends each slice line in its chunk, 'continuous' cuts
     each slice's words into chunks like a standard encoder with carry-over. Slice lines in
-    overrun are cut at the chunk end instead of raising."""
+    overrun are cut at the chunk end instead of raising, and the slices in standard_slices
+    are cut like 'continuous' inside a 'line' layout."""
     chunk = pps.chunk_size
     height = pps.slice_height
     slices = pps.slices_per_line
     chunks = {}
     for (s, row), encoding in encodings.items():
-        if layout == "line":
+        if layout == "line" and s not in standard_slices:
             for line in range(height):
                 y = row * height + line
                 data = words_to_bytes(encoding.line_words(line))

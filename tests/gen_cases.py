@@ -90,7 +90,7 @@ def nominal_chunk(pps):
 
 class Case:
     def __init__(self, name, pps, picture, layout, formats, note, chunk_rule=None, overrun=(),
-                 want_carry=False, want_ich=False, trace=True):
+                 want_carry=False, want_ich=False, trace=True, standard_slices=()):
         self.name = name
         self.pps = pps
         self.picture = picture
@@ -100,6 +100,7 @@ class Case:
         self.chunk_rule = chunk_rule
         self.overrun = set(overrun)
         self.want_carry = want_carry
+        self.standard_slices = set(standard_slices)
         self.want_ich = want_ich
         self.trace = trace
 
@@ -165,10 +166,11 @@ def define_cases():
     pps = base_pps(10, 3, 96, 4, 2, 12 * 16)
     pps.first_line_bpg_offset = 8
     pps.nfl_bpg_offset = 8 * 2048
-    picture = make_picture(288, 4, 96, 10, ["photo", "gradient", "photo"], 21)
-    cases.append(Case("carry", pps, picture, "continuous", [RGB],
-                      "three slices per line, standard-style stream with carry-over",
-                      chunk_rule="average", want_carry=True))
+    picture = make_picture(288, 4, 96, 10, ["gradient", "photo", "text"], 21)
+    cases.append(Case("carry", pps, picture, "line", [RGB],
+                      "three slices per line, slice 1 coded standard-style with carry-over "
+                      "from line 0 into the chunk of line 1", want_carry=True,
+                      standard_slices={1}))
 
     pps = base_pps(10, 10, 96, 4, 4, 8 * 16)
     picture = make_picture(960, 4, 96, 10, ["text"], 22)
@@ -196,6 +198,8 @@ def choose_chunk(case, needs):
     budget = line_budget(case)
     if budget is not None:
         for key, value in needs.items():
+            if key[1] in case.standard_slices:
+                continue
             if key in case.overrun:
                 if value <= budget:
                     raise RuntimeError("%s: slice line %s is not cut" % (case.name, key))
@@ -212,8 +216,10 @@ def choose_chunk(case, needs):
     return max(nominal_chunk(pps), (max(totals.values()) + height - 1) // height)
 
 
-def carry_over_seen(pps, encodings):
-    for encoding in encodings.values():
+def carry_over_seen(pps, encodings, standard_slices):
+    for (s, _), encoding in encodings.items():
+        if standard_slices and s not in standard_slices:
+            continue
         total = 0
         for line in range(pps.slice_height - 1):
             total += 6 * len(encoding.requests[line])
@@ -248,12 +254,13 @@ def suggested_line_delay(pps):
 
 def write_case(case, root, trace_all):
     pps = case.pps
-    encoder = Encoder(pps, line_budget=line_budget(case), unguarded=case.overrun)
+    standard_lines = {(y, s) for y in range(pps.pic_height) for s in case.standard_slices}
+    encoder = Encoder(pps, line_budget=line_budget(case), unguarded=case.overrun | standard_lines)
     encodings = encoder.encode(case.picture)
     needs = line_bytes_needed(pps, encodings)
     pps.chunk_size = choose_chunk(case, needs)
-    data = build_stream(pps, encodings, case.layout, case.overrun)
-    if case.want_carry and not carry_over_seen(pps, encodings):
+    data = build_stream(pps, encodings, case.layout, case.overrun, case.standard_slices)
+    if case.want_carry and not carry_over_seen(pps, encodings, case.standard_slices):
         raise RuntimeError("%s: no slice line runs into the next chunk" % case.name)
     want_trace = case.trace or trace_all
     result = decode_picture(pps, data, trace=True)
@@ -263,7 +270,7 @@ def write_case(case, root, trace_all):
         for x in range(pps.pic_width):
             if result.pixels[y][x] != encoder.reconstructed[y][x]:
                 lost[y] |= 1 << (x // pps.slice_width)
-    if case.layout == "line" and not case.overrun and any(lost):
+    if case.layout == "line" and not case.overrun and not case.standard_slices and any(lost):
         raise RuntimeError("%s: decode differs from the encoder" % case.name)
     if case.layout == "continuous" and pps.slices_per_line == 1 and any(lost):
         raise RuntimeError("%s: single-slice stream does not decode" % case.name)
