@@ -32,6 +32,8 @@ def region_pixel(kind, x, y, width, top, rnd, palette):
         return (x * top // max(1, width - 1), (x * 3 + y * 41) % (top + 1), top - x * top // max(1, width - 1))
     if kind == "noise":
         return tuple(clip(top // 2 + rnd.randint(-top // 6, top // 6), top) for _ in range(3))
+    if kind == "random":
+        return tuple(rnd.randint(0, top) for _ in range(3))
     if kind == "photo":
         base = (x * 5 + y * 7) % (top + 1)
         return (clip(base + rnd.randint(-8, 8), top), clip(top // 2 + (base >> 2), top),
@@ -172,6 +174,22 @@ def define_cases():
                       "from line 0 into the chunk of line 1", want_carry=True,
                       standard_slices={1}))
 
+    pps = base_pps(8, 2, 120, 4, 4, 6 * 16)
+    pps.block_pred_enable = 0
+    pps.first_line_bpg_offset = 3
+    pps.second_line_bpg_offset = 2
+    pps.nfl_bpg_offset = 2048
+    pps.nsl_bpg_offset = 1024
+    pps.slice_bpg_offset = 300
+    pps.rc_model_size = 1024
+    pps.initial_offset = 768
+    pps.rc_buf_thresh = list(range(1, 15))
+    picture = make_picture(240, 4, 120, 8, ["random", "flat"], 23)
+    cases.append(Case("hiqp", pps, picture, "line", [RGB, YCC601 | SUB422],
+                      "8 bpc, 6 bpp, block prediction off, noise that drives QP to its "
+                      "maximum, every line-target offset in use, chunk as large as the "
+                      "largest slice line", chunk_rule="fit"))
+
     pps = base_pps(10, 10, 96, 4, 4, 8 * 16)
     picture = make_picture(960, 4, 96, 10, ["text"], 22)
     cases.append(Case("ich", pps, picture, "line", [RGB, YCC709],
@@ -183,7 +201,7 @@ def define_cases():
 
 def line_budget(case):
     """Chunk size that every slice line of a line-layout case must fit."""
-    if case.layout != "line":
+    if case.layout != "line" or case.chunk_rule == "fit":
         return None
     nominal = nominal_chunk(case.pps)
     if case.chunk_rule == "exact600":
@@ -206,6 +224,8 @@ def choose_chunk(case, needs):
             elif value > budget:
                 raise RuntimeError("%s: slice line %s needs %d bytes" % (case.name, key, value))
         return budget
+    if case.chunk_rule == "fit":
+        return max(nominal_chunk(pps), max(needs.values()))
     height = pps.slice_height
     totals = {}
     for (y, s), value in needs.items():
