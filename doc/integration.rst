@@ -2,10 +2,11 @@ Integration notes
 =================
 
 These notes are for the team that places dscd in the DP-to-HDMI converter. The block is
-one flat hard macro of 323 x 161 um (core) with its compressed input on the west edge, the
-pixel output on the east edge, and APB, clocks, resets and test on the south edge. The
-ports, their budgets and the register map are specified in the document Ports and
-registers, and the architecture in the dscd specification.
+one flat hard macro, with its compressed input on the west edge, the pixel output on the
+east edge, and APB, clocks, resets and test on the south edge. At the first synthesis's
+area the core is 384 x 192 um, and the outline is fixed at RTL freeze. The ports, their
+budgets and the register map are specified in the document Ports and registers, and the
+architecture in the dscd specification.
 
 Pin order
 ---------
@@ -21,22 +22,22 @@ of every bus comes first in the order given.
      - Span
      - Order
    * - west
-     - y = 4 to 80 um, south to north
+     - y = 10 to 86 um, south to north
      - din_data[0] to din_data[127], din_valid, din_sop, din_ready
    * - east
-     - y = 90 to 158 um, south to north
+     - y = 115 to 189 um, south to north
      - pix_data[0] to pix_data[59], pix_clk, pix_rst_n, pix_line_start, pix_frame_start,
        pix_de, pix_hsync, pix_vsync, pix_data[60] to pix_data[119]
    * - south
-     - x = 70 to 160 um, west to east
+     - x = 100 to 190 um, west to east
      - scan_out[0] to scan_out[31], scan_in[0] to scan_in[31], scan_clk, scan_en,
        test_mode, pclk, presetn, psel, penable, pwrite, paddr[0] to paddr[11], pwdata[0]
        to pwdata[31], prdata[0] to prdata[31]
    * - south
-     - x = 161.5 um
+     - x = 192 um
      - dsc_clk, at the centre of the edge above the root of the dsc_clk tree
    * - south
-     - x = 163 to 172 um, west to east
+     - x = 194 to 203 um, west to east
      - dsc_rst_n, pready, pslverr, irq
 
 The supply pins are the block's M7 straps. Every port is timed with a BUFx4_ASAP7_75t_R

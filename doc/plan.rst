@@ -9,7 +9,8 @@ reformatter puts the slice lines back into raster order, converts them to RGB or
 and hands them across to the pixel clock, where the output stage places every line at a
 fixed distance from the timing generator's line strobe.
 
-The block is built flat in ASAP7 as one level with about 50,000 cells and 14 SRAM macros.
+The block is built flat in ASAP7 as one level with 14 SRAM macros. It was planned at about
+50,000 cells, and the first synthesis counts three times that (see `Size`_).
 It runs on four clocks: dsc_clk at 800 MHz, pix_clk at 594 MHz, pclk at 100 MHz for APB
 and scan_clk at 100 MHz for test. The ports and registers are specified in the document
 Ports and registers, the arithmetic of the decoder in the document Coding definition, and
@@ -318,16 +319,16 @@ twice the rate they need.
 
 We take the case of 10 slices of 768 pixels. A slice line is 256 groups, which a decoder
 finishes in 256 + 2 slice-start cycles, 322.5 ns, and the output sends in 192 cycles, 323.2
-ns. With T_FIFO = 16 words in the pixel FIFO, the timing is the following:
+ns. The pixel FIFO holds 8 words, and the timing is the following:
 
 * Ping-pong. Slice k is written into the bank that slice k-4 of the same decoder used. That
   bank is released when the last word of slice k-4 enters the FIFO, which is at the latest
-  16 cycles before that word leaves the east edge. Decoding slice k then takes 258 + 10
+  8 cycles before that word leaves the east edge. Decoding slice k then takes 258 + 10
   cycles = 335 ns = 199 pix_clk cycles. Slice k is due 3 x 192 = 576 cycles after slice k-4
-  ends, so the margin is 576 + 16 - 199, about 390 cycles, or 250 cycles with 16 slices of
-  480. A line end adds the 330 blank cycles to it.
+  ends, so the margin is 576 + 8 - 199 = 385 cycles, or 360 + 8 - 128 = 240 cycles with 16
+  slices of 480. A line end adds the 330 blank cycles to it.
 * Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends, so by the end
-  of line y the reformatter fills the FIFO with the first 16 words of line y+1 within the
+  of line y the reformatter fills the FIFO with the first 8 words of line y+1 within the
   330 blank cycles.
 * Decoder start-up. On the first line of a picture, and when the stream of a line arrives
   only with its strobe, nothing is decoded in advance. The first word then reaches the
@@ -376,6 +377,64 @@ Memories
 The macros total 6 x 234.1 + 4 x 2,793 + 4 x 1,404.5 = 18,195 um2. Each sits behind its
 wrapper. The kit provides typical timing views only, so the macros take a 10% derate and
 every timing and power figure that rests on them is an estimate.
+
+Size
+----
+
+The plan split about 50,000 placed cells as 19,000 for each decoder, 4,000 for the
+reformatter, 3,000 for the pixel FIFO and output stage, 2,000 for the demultiplexer and
+3,000 for APB and configuration. The first synthesis, at SS with the units kept apart and
+before every unit was finished, counts the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Unit
+     - Cells
+     - Area um2
+     - Flops
+     - Plan
+   * - dscd_slice_dec, each of two
+     - 59,700
+     - 8,220
+     - 9,700
+     - 19,000
+   * - dscd_reformat
+     - 11,186
+     - 1,623
+     - 1,862
+     - 4,000
+   * - dscd_pix_cdc and dscd_pix_out
+     - 8,308
+     - 1,205
+     - 2,235
+     - 3,000
+   * - dscd_demux
+     - 1,622
+     - 206
+     - 256
+     - 2,000
+   * - dscd_apb and dscd_cfg_sync
+     - 9,635
+     - 1,398
+     - 2,790
+     - 3,000
+   * - total with clock controllers and reset synchronizers
+     - 150,324
+     - 20,875
+     - 26,575
+     - 50,000
+
+Inside a decoder the largest flop groups are the slice contexts (3,080), the ICH (1,253),
+the above-line staging (969), MMAP (867) and the rate-buffer reader (792). Since that run
+the pixel FIFO has been cut from 16 to 8 words, which removes about a thousand flops.
+
+The count is three times the plan and half again the specification's ceiling of 100,000
+cells, so the cell limit is not met. SLICE_CONTEXTS cannot close the gap: one context less
+saves 2 x 385 flops with their selects, about 1,500 cells, and the lowest accepted value of
+6 saves about 3,000. Whether the RTL is reduced toward the plan or the planned size is
+corrected is not decided. The floorplan below follows the synthesized area.
 
 Throughput figure
 -----------------
@@ -545,11 +604,15 @@ Outline
 
 The core area follows from the macro area and the cell area at the starting utilization of
 53%: core area = (18,195 um2 + cell area) / 0.53, with width = 2 x height and the long side
-running east to west. With about 9,400 um2 of cells this gives 52,066 um2, so the core is
-323 x 161 um. The figures are updated when the first synthesis reports the cell area.
+running east to west. The plan's estimate of about 9,400 um2 of cells gave 52,066 um2 and a
+core of 323 x 161 um. The first synthesis reports 20,875 um2 of cells, so the core is now
+(18,195 + 20,875) / 0.53 = 73,717 um2, which is 384 x 192 um. The outline is fixed at RTL
+freeze from the synthesis of the finished units.
 
-The macros are 84 um tall, so two cannot be stacked in 161 um. They are therefore placed in
-two rows along the x axis with a logic band between them.
+The macros are 84 um tall, and two rows of them leave only 192 - 2 x 84 = 24 um between
+them. The line banks therefore take the north row, the reorder banks the east end of the
+south row, and only the 28 um rate-buffer macros sit under the line banks, which leaves a
+logic band of 80 um for the decoders.
 
 Macro rows
 ~~~~~~~~~~
@@ -565,8 +628,8 @@ Macro rows
    * - north
      - line banks
      - S, FS
-     - Top edge at the core edge, y from 77 to 161 um. Decoder 0's pair at x = 30 to 116.5
-       um and decoder 1's at x = 128.5 to 215 um. The two macros of a pair face each
+     - Top edge at the core edge, y from 108 to 192 um. Decoder 0's pair at x = 36 to 122.5
+       um and decoder 1's at x = 152 to 238.5 um. The two macros of a pair face each
        other across a 20 um channel (S on the west, FS on the east), so their pins are on
        the channel side and their clock, control and address pins at the lower end, next
        to the logic.
@@ -574,13 +637,13 @@ Macro rows
      - rate buffers
      - N, FN
      - Three macros of each decoder in a row at the south edge under that decoder's
-       logic, decoder 0 at about x = 30 to 66 um and decoder 1 at about x = 175 to 215 um,
+       logic, decoder 0 at about x = 36 to 72 um and decoder 1 at about x = 205 to 241 um,
        each pin edge facing a channel of at least 6 um toward the substream
        demultiplexer. Clock and control pins at the upper end.
    * - south
      - reorder banks
      - N, FN
-     - At the east end, y from 0 to 84 um, x = 222 to 323 um, in two facing pairs (FN on
+     - At the east end, y from 0 to 84 um, x = 283 to 384 um, in two facing pairs (FN on
        the west, N on the east) with 14 um channels and 6 um between the pairs. Clock and
        control pins at the upper end.
 
@@ -590,20 +653,20 @@ pins and the power grid are scripted by query on cell and net names.
 Logic regions
 ~~~~~~~~~~~~~
 
-* The demultiplexer sits at the west edge below y = 80 um, beside the din pins.
-* Decoder 0 lies under its line banks (x = 30 to 120 um, y = 30 to 77 um) and decoder 1
-  under its own (x = 125 to 220 um). Placement regions, not fences, keep each decoder
+* The demultiplexer sits at the west edge below y = 96 um, beside the din pins.
+* Decoder 0 lies under its line banks (x = 36 to 140 um, y = 28 to 108 um) and decoder 1
+  under its own (x = 148 to 245 um). Placement regions, not fences, keep each decoder
   beside its line banks, because the reconstruction loop reads its above-line operands
   from them.
 * The reorder write logic sits in the reorder channels.
 * The reformatter and the write side of the pixel FIFO lie just above the reorder banks
-  (y = 84 to 115 um), and the read side of the FIFO and the output stage north of them
+  (y = 84 to 130 um), and the read side of the FIFO and the output stage north of them
   beside the east pins.
 * APB, configuration, the OCC of dsc_clk and the pclk test mux lie at the centre of the
   south edge, between the two groups of rate-buffer macros.
 * No dsc_clk register lies in the north-west corner (west of the line banks, above y =
-  80 um) or the north-east corner (the pix_clk region), so the dsc_clk tree spans about
-  260 um from its root (161.5, 0) to the reformatter (about 320, 110).
+  96 um) or the north-east corner (the pix_clk region), so the dsc_clk tree spans about
+  310 um from its root (192, 0) to the reformatter (about 380, 125).
 
 Pins
 ~~~~
@@ -636,7 +699,7 @@ through its OCC, at every corner. The dsc_clk budget at SS is:
      - SLVT clock gates and OR at the south-edge root
    * - trunk
      - 150
-     - non-default-rule trunk on M7 with SLVT buffers over about 260 um
+     - non-default-rule trunk on M7 with SLVT buffers over about 310 um
    * - branches
      - 110
      - SLVT buffers to the regions
@@ -725,7 +788,9 @@ Risks
 * The coding departs from DSC 1.2 where the standard's rules were not known to us or do not
   close in one cycle, so streams of a VESA-conformant encoder do not decode bit-exactly.
 * The slice contexts set the block's size, and SLICE_CONTEXTS may have to go below 8.
-* Insertion of the dsc_clk tree over about 260 um with the OCC inside the 350 ps limit.
+* Insertion of the dsc_clk tree over about 310 um with the OCC inside the 350 ps limit. The
+  review's budget assumed 260 um, and the larger core leaves the trunk about 20 ps short
+  at 0.55 ps/um unless the M7 trunk does better.
 * Shift hold between the dsc_clk and pix_clk trees.
 * The 1,046 signal pins of two line banks into each 20 um channel.
 * Hold into the SRAMs, whose pins all lie on one edge, at the typical-only views.
