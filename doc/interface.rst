@@ -493,7 +493,8 @@ Fields
    * - STATUS
      - COMMIT_BUSY
      - [0]
-     - 1 from the COMMIT write until both domains have taken the settings
+     - 1 from the COMMIT write until both domains have taken the settings, and while a
+       domain takes the committed settings again after its own reset
    * -
      - SNAPSHOT_BUSY
      - [1]
@@ -629,9 +630,14 @@ Where requests meet
        is the controller's choice.
    * - din word in the first cycle after dsc_rst_n is released
      - Not taken. din_ready stays low until the dsc domain has taken the committed
-       settings again, which takes at least the two cycles of the reset synchronizer
-       and one cycle of the copy. If no commit was ever made, din_ready stays low until
-       one is.
+       settings again. That needs the reset synchronizer, a reload request from pclk and
+       the copy, about four pclk cycles. If no commit has been made since presetn,
+       din_ready stays low until one is.
+   * - Settings write or COMMIT while a domain reloads after its own reset
+     - Refused with pslverr, because COMMIT_BUSY is 1 during the reload.
+   * - COMMIT while the dsc or pix domain is in reset
+     - Accepted if COMMIT_BUSY is 0. COMMIT_BUSY stays 1 until that reset has ended and
+       the domain has taken the settings.
    * - din word after pix_rst_n or presetn alone
      - Taken as usual. These resets do not stop the dsc domain.
    * - APB access in the first cycle after presetn is released

@@ -10,7 +10,7 @@ and hands them across to the pixel clock, where the output stage places every li
 fixed distance from the timing generator's line strobe.
 
 The block is built flat in ASAP7 as one level with 14 SRAM macros. It was planned at about
-50,000 cells, and the first synthesis counts three times that (see `Size`_).
+50,000 cells, and the first synthesis counts three times that (see `Cell count`_).
 It runs on four clocks: dsc_clk at 800 MHz, pix_clk at 594 MHz, pclk at 100 MHz for APB
 and scan_clk at 100 MHz for test. The ports and registers are specified in the document
 Ports and registers, the arithmetic of the decoder in the document Coding definition, and
@@ -378,8 +378,8 @@ The macros total 6 x 234.1 + 4 x 2,793 + 4 x 1,404.5 = 18,195 um2. Each sits beh
 wrapper. The kit provides typical timing views only, so the macros take a 10% derate and
 every timing and power figure that rests on them is an estimate.
 
-Size
-----
+Cell count
+----------
 
 The plan split about 50,000 placed cells as 19,000 for each decoder, 4,000 for the
 reformatter, 3,000 for the pixel FIFO and output stage, 2,000 for the demultiplexer and
@@ -575,6 +575,8 @@ The synchronized resets then stay asserted for two more edges of each clock afte
 is released. Pipelines need no more, because every valid flag is reset at once and the data
 registers behind them carry no reset. At power-up the reset must last until the PLL clocks
 run, and then for the same 30 ns.
+
+.. include:: units/control.rst
 
 .. include:: units/occ.rst
 
