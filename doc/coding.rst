@@ -128,6 +128,11 @@ decoder always starts at its own chunk, whatever happened in this one, so an err
 never shifts the rest of the picture. The funnel contents left at the end of the slice
 line are not discarded: they belong to the slice and are used by its next line.
 
+Note that the later lines of a damaged slice still decode wrongly, because they depend on
+the damaged line through the above line, the rate state and the funnel contents. An error
+therefore costs the rest of its slice down to the end of the slice row, and exactly one
+slice line only when it hits the last line of a slice. Every other slice is unaffected.
+
 One slice per line (``S = 1``). The chunks of slice row ``r`` (lines ``r*H .. r*H+H-1``,
 ``H = slice_height``) are read as one continuous slice stream of ``H*C`` bytes. The
 ``m``-th word requested in the slice (counted from the slice start) is bytes ``6m ..
