@@ -181,3 +181,20 @@ def test_budget_keeps_noise_inside_nominal_chunk():
     pps.chunk_size = budget
     result = decode_picture(pps, build_stream(pps, encodings, "line"))
     assert result.errors == [] and result.pixels == encoder.reconstructed
+
+
+def test_chunk_overrun_costs_rest_of_slice_only():
+    pps = Pps(bits_per_component=10, pic_width=144, slice_width=48, pic_height=3, slice_height=3,
+              rc_range_parameters=default_ranges(10))
+    noise = random.Random(8)
+    picture = [[(300, 500, 700)] * 144 for _ in range(3)]
+    picture[0][48:96] = [tuple(noise.randint(0, 1023) for _ in range(3)) for _ in range(48)]
+    victim = (0, 1)
+    encoder = Encoder(pps, line_budget=72, unguarded={victim})
+    encodings = encoder.encode(picture)
+    pps.chunk_size = 72
+    result = decode_picture(pps, build_stream(pps, encodings, "line", overrun={victim}))
+    assert result.errors == [victim]
+    lost = {(y, x // 48) for y in range(3) for x in range(144)
+            if result.pixels[y][x] != encoder.reconstructed[y][x]}
+    assert lost == {(0, 1), (1, 1), (2, 1)}
