@@ -104,7 +104,8 @@ coverage or a check but leaves the function right.
      - SLVT OCC cells and clock buffers, a non-default-rule trunk on M7, line banks
        turned with their clock pins toward the logic, din pins in the southern half
        of the west edge and no dsc_clk register in the north corners (span about
-       260 um). Budget at SS: OCC 40, trunk 150, branches 110, leaf 50 ps.
+       260 um in the planned core, about 310 um in the core of the first synthesis).
+       Budget at SS: OCC 40, trunk 150, branches 110, leaf 50 ps.
      - Insertion and skew script per domain at every corner after the first clock
        tree.
    * - 8
