@@ -467,7 +467,7 @@ module dscd_tb;
   endtask
 
   // PICTURE FEEDER
-  // Keeps one picture queued at the input, each with its frame, for the reset runs.
+  // Keeps pictures coming, each with its frame, at most two frames ahead of the output.
   bit feeding;
   int feed_id;
   int feed_format;
@@ -476,7 +476,7 @@ module dscd_tb;
     feeding = 1'b0;
 
   always @(negedge dsc_clk)
-    if (feeding && !u_stream.busy())
+    if (feeding && !u_stream.busy() && u_pixel.queue_base.size() < 2)
       send_picture(feed_id, feed_format, CHECK);
 
   // Pictures without frames, so that a frame never waits on a picture a reset has lost.
@@ -500,16 +500,6 @@ module dscd_tb;
   task automatic wait_recovered();
     while (u_pixel.recovering)
       @(negedge pix_clk);
-  endtask
-
-  // Stream first, frame once the first word has had time to reach the pixel FIFO.
-  task automatic send_picture_late(input int id, input int format);
-    int words;
-    words = u_stream.accepted + (case_chunk[id] * slices(id) + 15) / 16;
-    u_stream.push(case_stream_base[id], case_stream_words[id]);
-    wait_stream(words);
-    #2000;
-    u_pixel.push(case_expected[id * FORMATS + format], CHECK);
   endtask
 
   // RESETS IN MID-RUN
@@ -563,9 +553,8 @@ module dscd_tb;
     release_resets(domains);
   endtask
 
-  //==========================================================================
-  // WORKLOAD: 8K60, 10 slices of 768, 10 bpc, RGB, 594 MHz pixel clock
-  //==========================================================================
+  // WORKLOAD RUN
+  // 8K60, 10 slices of 768, 10 bpc, RGB, 594 MHz pixel clock
   task automatic run_workload();
     int id;
     watchdog_ns = 400.0e3;
@@ -585,9 +574,8 @@ module dscd_tb;
              counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6], counters[7]);
   endtask
 
-  //==========================================================================
-  // THROUGHPUT: same stream, pixel side at 1.4 ns so that it never paces the decoders
-  //==========================================================================
+  // THROUGHPUT RUN
+  // Same stream, pixel side at 1.4 ns so that it never paces the decoders
   task automatic run_throughput();
     int id;
     int pixels;
@@ -625,9 +613,8 @@ module dscd_tb;
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
-  //==========================================================================
-  // FORMATS: 8 bpc in every output format, with a commit between pictures
-  //==========================================================================
+  // FORMATS RUN
+  // 8 bpc in every output format, with a commit between pictures
   task automatic run_formats();
     int id;
     watchdog_ns = 600.0e3;
@@ -637,7 +624,8 @@ module dscd_tb;
     u_stream.gap_percent = 20;
     send_picture(id, RGB, CHECK);
     for (int format = YCC709; format < FORMATS; format++) begin
-      wait_stream(u_stream.accepted + 1);
+      while (u_stream.pictures_started < format)
+        @(negedge dsc_clk);
       write_register(OUT_FORMAT, format_code(format));
       write_register(CTRL, COMMIT);
       send_picture(id, format, CHECK);
@@ -647,9 +635,8 @@ module dscd_tb;
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
-  //==========================================================================
-  // SLICES16: 16 slices of 480, chunks start in mid-word
-  //==========================================================================
+  // SLICES16 RUN
+  // 16 slices of 480, chunks start in mid-word
   task automatic run_slices16();
     int id;
     watchdog_ns = 400.0e3;
@@ -671,9 +658,8 @@ module dscd_tb;
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
-  //==========================================================================
-  // FEWSLICES: one, two and three slices a line, and a one-slice stream with carry-over
-  //==========================================================================
+  // FEWSLICES RUN
+  // One, two and three slices a line, and a one-slice stream with carry-over
   task automatic run_fewslices();
     int id [4];
     watchdog_ns = 800.0e3;
@@ -692,9 +678,8 @@ module dscd_tb;
     end
   endtask
 
-  //==========================================================================
-  // APB: reset values, access types, refusals, commit in mid-picture, snapshot, irq
-  //==========================================================================
+  // APB RUN
+  // Reset values, access types, refusals, commit in mid-picture, snapshot, irq
   task automatic run_apb();
     int id;
     int pixels;
@@ -844,9 +829,8 @@ module dscd_tb;
     expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
   endtask
 
-  //==========================================================================
-  // RESETS OF ONE DOMAIN: pixel FIFO full, about one word, empty, and after a second commit
-  //==========================================================================
+  // RESET_DSC, RESET_PIX AND RESET_APB RUNS
+  // One domain's reset with the pixel FIFO full, at about one word, empty, and after a second commit
   task automatic reset_sequence(input int domain);
     int id;
     int frames;
@@ -923,9 +907,8 @@ module dscd_tb;
     reset_sequence(APB);
   endtask
 
-  //==========================================================================
-  // RESET_ALL: every reset at its shortest, in each cycle of the commit crossing
-  //==========================================================================
+  // RESET_ALL RUN
+  // Every reset at its shortest, in each cycle of the commit crossing
   task automatic reset_everything();
     assert_resets(DSC | PIX | APB);
     #(RESET_NS);
@@ -982,9 +965,8 @@ module dscd_tb;
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
-  //==========================================================================
-  // UNDERFLOW: LINE_DELAY too short, then the input starved in mid-picture
-  //==========================================================================
+  // UNDERFLOW RUN
+  // LINE_DELAY too short, then the input starved in mid-picture
   task automatic run_underflow();
     int id;
     int start;
@@ -1000,10 +982,10 @@ module dscd_tb;
     clear_error();
     expect_error(32'h0, 32'h1F);
 
-    // proper timing, stream ahead of the frame
+    // proper timing again
     small_timing(id);
     configure(id, RGB);
-    send_picture_late(id, RGB);
+    send_picture(id, RGB, CHECK);
     wait_frames(2);
     expect_error(FRAME_DONE, 32'h1F);
     clear_error();
@@ -1021,14 +1003,13 @@ module dscd_tb;
 
     // the next frame is whole again
     wait_idle();
-    send_picture_late(id, RGB);
+    send_picture(id, RGB, CHECK);
     wait_frames(4);
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
-  //==========================================================================
-  // ERRORS: chunk cut short and carry-over at several slices a line, stray words
-  //==========================================================================
+  // ERRORS RUN
+  // Chunk cut short and carry-over at several slices a line, stray words
   // The expected words hold the lost slice lines as decoded, so every word is compared.
   task automatic lost_slice_lines(input string name);
     int id;

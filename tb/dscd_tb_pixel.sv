@@ -16,7 +16,7 @@ module dscd_tb_pixel #(
 
   localparam int CHECK = 0;                // DE, data and syncs
   localparam int FREE = 2;                 // syncs only
-  localparam int RECOVER = 3;              // the picture, or zeros from an underflow on
+  localparam int RECOVER = 3;              // each line the picture, or zeros from an underflow on
   localparam int REARM_CYCLES = 32;        // pix reset released this long before a frame start
 
   logic [119:0] expected [DEPTH];
@@ -67,7 +67,8 @@ module dscd_tb_pixel #(
   int data_errors;
   int recover_frames;
   bit recovering;
-  bit frame_zero;                          // an underflow has zeroed the rest of the frame
+  bit line_zero;                           // an underflow has zeroed the rest of the line
+  bit frame_short;                         // some line of the frame was not whole
 
   initial begin
     line_start = 1'b0;
@@ -107,7 +108,8 @@ module dscd_tb_pixel #(
     data_errors = 0;
     recover_frames = 0;
     recovering = 1'b0;
-    frame_zero = 1'b0;
+    line_zero = 1'b0;
+    frame_short = 1'b0;
   end
 
   task automatic fail(input string message);
@@ -136,7 +138,7 @@ module dscd_tb_pixel #(
   endtask
 
   // After a disturbance the frame in flight and the queued ones may show zeros from an
-  // underflow, until one frame shows the whole picture again.
+  // underflow on some lines, until one frame shows the whole picture again.
   task automatic recover();
     if (frame_mode == CHECK)
       frame_mode = RECOVER;
@@ -230,11 +232,13 @@ module dscd_tb_pixel #(
     want = expected[frame_base + row * active_words + word];
     frame_words++;
 
-    // Recovery frame: the picture until an underflow, zeros after it
+    // Recovery frame: on each line the picture until an underflow, zeros after it
     if (frame_mode == RECOVER) begin
-      if (!frame_zero && pix_data !== want && pix_data === '0)
-        frame_zero = 1'b1;
-      if (frame_zero ? pix_data !== '0 : pix_data !== want)
+      if (!line_zero && pix_data !== want && pix_data === '0) begin
+        line_zero = 1'b1;
+        frame_short = 1'b1;
+      end
+      if (line_zero ? pix_data !== '0 : pix_data !== want)
         frame_errors++;
       return;
     end
@@ -267,7 +271,7 @@ module dscd_tb_pixel #(
       $display("frame %0d: %0d words compared, %0d wrong", frames_started, frame_words, frame_errors);
     if (frame_mode != RECOVER)
       return;
-    if (frame_errors == 0 && !frame_zero && frame_words == active_words * active_lines) begin
+    if (frame_errors == 0 && !frame_short && frame_words == active_words * active_lines) begin
       $display("frame %0d: recovered, %0d words correct", frames_started, frame_words);
       recovering = 1'b0;
       for (int i = 0; i < queue_mode.size(); i++)
@@ -297,7 +301,8 @@ module dscd_tb_pixel #(
     frames_started++;
     frame_errors = 0;
     frame_words = 0;
-    frame_zero = 1'b0;
+    line_zero = 1'b0;
+    frame_short = 1'b0;
   endtask
 
   // STROBES
@@ -321,6 +326,7 @@ module dscd_tb_pixel #(
           line_start = 1'b1;
           line_number = line;
           strobe_cycle = cycle;
+          line_zero = 1'b0;
         end
       end
     end
@@ -333,6 +339,7 @@ module dscd_tb_pixel #(
       frame_start = 1'b1;
       line_number = 0;
       strobe_cycle = cycle;
+      line_zero = 1'b0;
       if (!armed && released_cycles >= REARM_CYCLES)
         armed = 1'b1;
       line_valid = armed;

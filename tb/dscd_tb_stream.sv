@@ -32,6 +32,7 @@ module dscd_tb_stream #(
 
   // RESULTS
   int accepted;
+  int pictures_started;
   int pictures_done;
   int errors;
   int reset_cycles;
@@ -52,6 +53,7 @@ module dscd_tb_stream #(
     active = 1'b0;
     marked = 1'b1;
     accepted = 0;
+    pictures_started = 0;
     pictures_done = 0;
     errors = 0;
     reset_cycles = 0;
@@ -119,6 +121,8 @@ module dscd_tb_stream #(
       fail("din_ready high before the settings are valid");
 
     if (transferred) begin
+      if (index == 0)
+        pictures_started++;
       accepted++;
       index++;
       if (index == count) begin
