@@ -234,21 +234,23 @@ module dscd_reformat
 
   // RGB TO YCBCR
   // Each row sums to 14030 or 0, so it is computed from G and the differences
-  // R-G and B-G. RGB runs through the same rows with unit weights.
-  localparam logic signed [27:0] ROUND = 28'sd8192;
-  localparam logic signed [27:0] LUMA_OFFSET = 28'sd64 <<< 14;
-  localparam logic signed [27:0] CHROMA_OFFSET = 28'sd512 <<< 14;
+  // R-G and B-G. The products are sums of signed powers of two, and where the
+  // two standards differ only the differing terms are selected. RGB runs
+  // through the same rows with unit weights.
+  localparam logic signed [26:0] ROUND = 27'sd8192;
+  localparam logic signed [26:0] LUMA_OFFSET = 27'sd64 <<< 14;
+  localparam logic signed [26:0] CHROMA_OFFSET = 27'sd512 <<< 14;
 
   logic [9:0]  luma_out   [4];
   logic [9:0]  blue_out   [4];
   logic [9:0]  red_out    [4];
 
-  function automatic logic [9:0] limit(input logic signed [27:0] total);
-    logic signed [13:0] shifted;
-    shifted = 14'(total >>> 14);
+  function automatic logic [9:0] limit(input logic signed [26:0] total);
+    logic signed [12:0] shifted;
+    shifted = 13'(total >>> 14);
     if (shifted < 0) begin
       limit = '0;
-    end else if (shifted > 14'sd1023) begin
+    end else if (shifted > 13'sd1023) begin
       limit = 10'd1023;
     end else begin
       limit = shifted[9:0];
@@ -259,17 +261,24 @@ module dscd_reformat
     logic        [9:0]  green_copy;
     logic signed [11:0] red_difference;
     logic signed [11:0] blue_difference;
+    logic signed [25:0] g;
+    logic signed [25:0] r;
+    logic signed [25:0] b;
     logic        [9:0]  green_term;
-    logic signed [27:0] luma_green;
-    logic signed [27:0] luma_red;
-    logic signed [27:0] luma_blue;
-    logic signed [27:0] blue_red;
-    logic signed [27:0] blue_blue;
-    logic signed [27:0] red_red;
-    logic signed [27:0] red_blue;
-    logic signed [27:0] luma_total;
-    logic signed [27:0] blue_total;
-    logic signed [27:0] red_total;
+    logic signed [25:0] luma_green;
+    logic signed [25:0] luma_red;
+    logic signed [25:0] luma_blue;
+    logic signed [25:0] blue_red;
+    logic signed [25:0] blue_blue;
+    logic signed [25:0] red_red;
+    logic signed [25:0] red_blue;
+    logic signed [26:0] luma_total;
+    logic signed [26:0] blue_total;
+    logic signed [26:0] red_total;
+
+    assign g = 26'(green_copy);
+    assign r = 26'(red_difference);
+    assign b = 26'(blue_difference);
 
     always_ff @(posedge clk) begin
       if (advance) begin
@@ -282,40 +291,35 @@ module dscd_reformat
         // products
         green_term <= green_copy;
         if (rgb_mode) begin
-          luma_green <= 28'(green_copy) <<< 14;
+          luma_green <= g <<< 14;
           luma_red <= '0;
           luma_blue <= '0;
           blue_red <= '0;
-          blue_blue <= 28'(blue_difference) <<< 14;
-          red_red <= 28'(red_difference) <<< 14;
+          blue_blue <= b <<< 14;
+          red_red <= r <<< 14;
           red_blue <= '0;
-        end else if (bt601) begin
-          luma_green <= 28'(green_copy) * 28'sd14030;
-          luma_red <= 28'(red_difference) * 28'sd4195;
-          luma_blue <= 28'(blue_difference) * 28'sd1599;
-          blue_red <= 28'(red_difference) * -28'sd2421;
-          blue_blue <= 28'(blue_difference) * 28'sd7175;
-          red_red <= 28'(red_difference) * 28'sd7175;
-          red_blue <= 28'(blue_difference) * -28'sd1167;
         end else begin
-          luma_green <= 28'(green_copy) * 28'sd14030;
-          luma_red <= 28'(red_difference) * 28'sd2983;
-          luma_blue <= 28'(blue_difference) * 28'sd1013;
-          blue_red <= 28'(red_difference) * -28'sd1644;
-          blue_blue <= 28'(blue_difference) * 28'sd7175;
-          red_red <= 28'(red_difference) * 28'sd7175;
-          red_blue <= 28'(blue_difference) * -28'sd658;
+          luma_green <= (g <<< 14) - (g <<< 11) - (g <<< 8) - (g <<< 6) + (g <<< 4) - (g <<< 1);
+          luma_red <= (r <<< 12) - r + (bt601 ? (r <<< 2) - (r <<< 5) + (r <<< 7)
+                                              : (r <<< 3) + (r <<< 5) - (r <<< 7) - (r <<< 10));
+          luma_blue <= bt601 ? (b <<< 11) - (b <<< 9) + (b <<< 6) - b
+                             : (b <<< 10) - (b <<< 4) + (b <<< 2) + b;
+          blue_red <= (r <<< 4) - (r <<< 11) + (bt601 ? (r <<< 7) - (r <<< 9) - (r <<< 2) - r
+                                                      : (r <<< 9) - (r <<< 7) + (r <<< 2));
+          blue_blue <= (b <<< 13) - (b <<< 10) + (b <<< 3) - b;
+          red_red <= (r <<< 13) - (r <<< 10) + (r <<< 3) - r;
+          red_blue <= -(b <<< 4) - (b <<< 7) + (bt601 ? b - (b <<< 10) : -(b <<< 1) - (b <<< 9));
         end
 
         // sums with rounding and offset
         if (rgb_mode) begin
-          luma_total <= luma_green + ROUND;
-          blue_total <= (28'(green_term) <<< 14) + blue_blue + ROUND;
-          red_total <= (28'(green_term) <<< 14) + red_red + ROUND;
+          luma_total <= 27'(luma_green) + ROUND;
+          blue_total <= (27'(green_term) <<< 14) + 27'(blue_blue) + ROUND;
+          red_total <= (27'(green_term) <<< 14) + 27'(red_red) + ROUND;
         end else begin
-          luma_total <= luma_green + luma_red + luma_blue + ROUND + LUMA_OFFSET;
-          blue_total <= blue_red + blue_blue + ROUND + CHROMA_OFFSET;
-          red_total <= red_red + red_blue + ROUND + CHROMA_OFFSET;
+          luma_total <= 27'(luma_green) + 27'(luma_red) + 27'(luma_blue) + ROUND + LUMA_OFFSET;
+          blue_total <= 27'(blue_red) + 27'(blue_blue) + ROUND + CHROMA_OFFSET;
+          red_total <= 27'(red_red) + 27'(red_blue) + ROUND + CHROMA_OFFSET;
         end
 
         // limits
