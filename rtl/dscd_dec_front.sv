@@ -247,16 +247,48 @@ module dscd_dec_front
   logic         parsed_ich;
   logic         parsed_bp;
   logic [2:0]   parsed_bp_vector;
-  logic [11:0]  basis_for_parse;
+  logic [4:0]   qp_upcoming;
+  logic [11:0]  basis_upcoming;
+  logic [11:0]  setup_qlevel;
+  logic [11:0]  setup_max_size;
+  logic [11:0]  setup_predicted;
+  logic [11:0]  setup_code_max;
+  logic         setup_flatness_range;
+  logic [11:0]  basis;
 
-  assign basis_for_parse = stage_valid ? basis_last : basis_before;
+  // SETUP OF THE NEXT GROUP
+  // The basis two groups back of the next parsed group is the one extracted
+  // in this cycle, or one of the two already held.
+  always_comb begin
+    if (fill_start) begin
+      basis_upcoming = '0;
+    end else if (load) begin
+      basis_upcoming = stored_state[13 -: 12];
+    end else if (parse) begin
+      basis_upcoming = stage_moves ? basis : basis_last;
+    end else begin
+      basis_upcoming = stage_valid ? basis_last : basis_before;
+    end
+  end
+
+  dscd_dec_setup u_setup (
+    .clk                (clk),
+    .bits_per_component (bits_per_component),
+    .flatness_min_qp    (pps_flatness_min_qp(pps)),
+    .flatness_max_qp    (pps_flatness_max_qp(pps)),
+    .qp                 (qp_upcoming),
+    .basis              (basis_upcoming),
+    .qlevel             (setup_qlevel),
+    .max_size           (setup_max_size),
+    .predicted          (setup_predicted),
+    .code_max           (setup_code_max),
+    .flatness_range     (setup_flatness_range)
+  );
 
   dscd_dec_parse u_parse (
     .clk                (clk),
     .bits_per_component (bits_per_component),
     .block_pred_enable  (pps_block_pred_enable(pps)),
-    .flatness_min_qp    (pps_flatness_min_qp(pps)),
-    .flatness_max_qp    (pps_flatness_max_qp(pps)),
     .parse              (parse),
     .fill_start         (fill_start),
     .load               (load),
@@ -266,8 +298,11 @@ module dscd_dec_front
     .fill_state         (fill_state),
     .group_index        (index),
     .slice_last         (slice_last),
-    .qp                 (qp),
-    .basis              (basis_for_parse),
+    .qlevel             (setup_qlevel),
+    .max_size           (setup_max_size),
+    .predicted          (setup_predicted),
+    .code_max           (setup_code_max),
+    .flatness_range     (setup_flatness_range),
     .window             (window),
     .window_beyond      (window_beyond),
     .take               (take),
@@ -303,7 +338,8 @@ module dscd_dec_front
     .next_supergroup  (index[1:0] == 2'd3),
     .pending_flatness (pending_flatness),
     .group_bits       (bits),
-    .qp               (qp)
+    .qp               (qp),
+    .qp_upcoming      (qp_upcoming)
   );
 
   // PENDING FLATNESS
@@ -357,7 +393,6 @@ module dscd_dec_front
   // EXTRACTION
   logic [107:0] residual;
   logic [14:0]  ich_index;
-  logic [11:0]  basis;
 
   dscd_dec_extract u_extract (
     .parsed_funnel  (parsed_funnel),

@@ -7,8 +7,6 @@ module dscd_dec_parse
   // settings
   input  logic [3:0]    bits_per_component,
   input  logic          block_pred_enable,
-  input  logic [4:0]    flatness_min_qp,
-  input  logic [4:0]    flatness_max_qp,
 
   // state control
   input  logic          parse,                    // parse a group this cycle
@@ -22,8 +20,11 @@ module dscd_dec_parse
   // group
   input  logic [7:0]    group_index,              // group number inside the slice line
   input  logic          slice_last,               // last group of the slice, no hand-off after it
-  input  logic [4:0]    qp,
-  input  logic [11:0]   basis,                    // component c at [4c+3:4c], group before the previous one
+  input  logic [11:0]   qlevel,                   // component c at [4c+3:4c], from the setup stage
+  input  logic [11:0]   max_size,
+  input  logic [11:0]   predicted,
+  input  logic [11:0]   code_max,
+  input  logic          flatness_range,
 
   // mux words
   input  logic [143:0]  window,
@@ -47,43 +48,13 @@ module dscd_dec_parse
   output logic [2:0]    parsed_bp_vector
 );
 
-  // QUANTIZATION
-  logic [3:0] qlevel    [3];
-  logic [3:0] depth     [3];
-  logic [3:0] max_size  [3];
-  logic [3:0] predicted [3];
-  logic [3:0] value_max [3];
-  logic [3:0] code_max  [3];
+  // MAXIMUM ELEMENT SIZES
   logic [5:0] max_element [3];
 
   always_comb begin
-    logic [4:0] half_luma;
-    logic [4:0] half_chroma;
-    half_luma = {1'b0, qp[4:1]};
-    half_chroma = 5'((6'(qp) + 6'd1) >> 1);
-    qlevel[0] = (half_luma > 5'(bits_per_component - 4'd1)) ? bits_per_component - 4'd1 : half_luma[3:0];
-    qlevel[1] = (half_chroma > 5'(bits_per_component)) ? bits_per_component : half_chroma[3:0];
-    qlevel[2] = qlevel[1];
-    depth[0] = bits_per_component;
-    depth[1] = bits_per_component + 4'd1;
-    depth[2] = depth[1];
     max_element[0] = 6'({bits_per_component, 2'b00}) + 6'd7;
     max_element[1] = 6'({bits_per_component, 2'b00}) + 6'd4;
     max_element[2] = max_element[1];
-    for (int component = 0; component < 3; component++) begin
-      logic signed [5:0] difference;
-      max_size[component] = depth[component] - qlevel[component];
-      difference = $signed({2'b00, basis[4 * component +: 4]}) - $signed({2'b00, qlevel[component]});
-      if (difference < 0) begin
-        predicted[component] = 4'd0;
-      end else if (difference[3:0] > max_size[component] - 4'd1) begin
-        predicted[component] = max_size[component] - 4'd1;
-      end else begin
-        predicted[component] = difference[3:0];
-      end
-      value_max[component] = max_size[component] - predicted[component];
-      code_max[component] = (component == 0) ? value_max[component] + 4'd1 : value_max[component];
-    end
   end
 
   // FUNNEL SHIFTERS
@@ -96,7 +67,7 @@ module dscd_dec_parse
   logic [2:0] bp_vector;
   logic [2:0] header;
 
-  assign flatness_present = (group_index[1:0] == 2'd0) & (qp >= flatness_min_qp) & (qp <= flatness_max_qp);
+  assign flatness_present = (group_index[1:0] == 2'd0) & flatness_range;
   assign flatness = flatness_present ? funnel[0][95:94] : 2'b00;
   assign bp_present = block_pred_enable & (group_index >= 8'd4);
   assign bp_flag = bp_present & (flatness_present ? funnel[0][93] : funnel[0][95]);
@@ -119,15 +90,15 @@ module dscd_dec_parse
       ones[component] = 4'd0;
       run = 1'b1;
       for (int bit_index = 0; bit_index < 12; bit_index++) begin
-        run = run & field[11 - bit_index] & (4'(bit_index) < code_max[component]);
+        run = run & field[11 - bit_index] & (4'(bit_index) < code_max[4 * component +: 4]);
         ones[component] = ones[component] + 4'(run);
       end
-      prefix[component] = (ones[component] < code_max[component]) ? ones[component] + 4'd1 : ones[component];
-      size[component] = predicted[component] + ones[component];
+      prefix[component] = (ones[component] < code_max[4 * component +: 4]) ? ones[component] + 4'd1 : ones[component];
+      size[component] = predicted[4 * component +: 4] + ones[component];
     end
   end
 
-  assign ich = ones[0] == code_max[0];
+  assign ich = ones[0] == code_max[3:0];
 
   always_comb begin
     offset[0] = 5'(header) + 5'(prefix[0]);
@@ -203,8 +174,8 @@ module dscd_dec_parse
         parsed_funnel[96 * component +: 96] <= funnel[component];
         parsed_offset[5 * component +: 5] <= offset[component];
         parsed_size[4 * component +: 4] <= size[component];
-        parsed_qlevel[4 * component +: 4] <= qlevel[component];
-        parsed_midpoint[component] <= ~ich & (size[component] == max_size[component]);
+        parsed_qlevel[4 * component +: 4] <= qlevel[4 * component +: 4];
+        parsed_midpoint[component] <= ~ich & (size[component] == max_size[4 * component +: 4]);
       end
       parsed_ich <= ich;
       parsed_bp <= bp_flag;

@@ -19,7 +19,8 @@ module dscd_dec_rate
   input  logic [1:0]   pending_flatness,          // 2 somewhat, 3 very
   input  logic [7:0]   group_bits,
 
-  output logic [4:0]   qp                         // QP of the group parsed now
+  output logic [4:0]   qp,                        // QP of the group parsed now
+  output logic [4:0]   qp_upcoming                // QP of the next group to parse
 );
 
   // SETTINGS
@@ -163,5 +164,17 @@ module dscd_dec_rate
   end
 
   assign qp = qp_now;
+
+  always_comb begin
+    if (slice_start) begin
+      qp_upcoming = qp_initial;
+    end else if (load) begin
+      qp_upcoming = load_state[4:0];
+    end else if (parse) begin
+      qp_upcoming = qp_next;
+    end else begin
+      qp_upcoming = qp_now;
+    end
+  end
 
 endmodule

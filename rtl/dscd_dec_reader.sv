@@ -41,6 +41,18 @@ module dscd_dec_reader
   logic [16:0]    bytes_left;                     // segment bytes not yet staged as words
   logic           emit_done;
 
+  // STEP IN FLIGHT
+  logic         flight;
+  logic [1:0]   flight_macro;
+  logic [2:0]   flight_enable;
+  logic [2:0]   flight_last;
+  logic [2:0]   flight_end_byte;
+  logic [2:0]   flight_start_byte;
+  logic [2:0]   flight_words;
+  logic         flight_partial;
+  logic [1:0]   flight_sequence;
+  logic [191:0] held;
+
   // STEP DECISION
   logic        absorb_current;
   logic        absorb_next;
@@ -56,7 +68,6 @@ module dscd_dec_reader
   logic        emit_partial;
   logic        emit_final;
   logic [3:0]  queue_count;
-  logic [2:0]  flight_words;
   logic        room;
   logic        issue;
 
@@ -106,15 +117,6 @@ module dscd_dec_reader
   end
 
   // STAGE B
-  logic        flight;
-  logic [1:0]  flight_macro;
-  logic [2:0]  flight_enable;
-  logic [2:0]  flight_last;
-  logic [2:0]  flight_end_byte;
-  logic [2:0]  flight_start_byte;
-  logic        flight_partial;
-  logic [1:0]  flight_sequence;
-  logic [191:0] held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
