@@ -7,6 +7,7 @@ module dscd_demux
 
   input  logic [767:0] pps,
   input  logic         cfg_valid,
+  input  logic         hold_sop,
 
   input  logic [127:0] din_data,
   input  logic         din_valid,
@@ -45,22 +46,27 @@ module dscd_demux
   assign slice_width = pps_slice_width(pps);
 
   // INPUT REGISTER
+  // A start word taken while a commit waits stays here until the commit is
+  // made, so the new picture begins with the new settings.
   logic [127:0] word_data;
   logic         word_valid;
   logic         word_sop;
+  logic         word_held;
   logic         ready;
+  logic         keep;
 
   always_ff @(posedge clk) begin
-    word_data <= din_data;
+    if (!keep) begin
+      word_data <= din_data;
+      word_sop <= din_sop;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_sop <= 1'b0;
     end else begin
-      word_valid <= din_valid & ready;
-      word_sop <= din_sop;
+      word_valid <= keep | (din_valid & ready);
     end
   end
 
@@ -87,8 +93,9 @@ module dscd_demux
   logic drop;
   logic stray_sop;
 
-  assign take = word_valid & (in_picture | word_sop);
-  assign start = word_valid & ~in_picture & word_sop;
+  assign keep = word_valid & word_held & hold_sop;
+  assign take = word_valid & (in_picture | word_sop) & ~keep;
+  assign start = word_valid & ~in_picture & word_sop & ~keep;
   assign drop = word_valid & ~in_picture & ~word_sop;
   assign stray_sop = word_valid & in_picture & word_sop;
 
@@ -125,29 +132,56 @@ module dscd_demux
   end
 
   // NEXT CHUNK STATE
-  logic [15:0] base_rest;
-  logic        base_decoder;
-  logic [15:0] base_x_end;
-  logic [15:0] base_lines_left;
-  logic        base_wrap;
-  logic        base_last;
+  // The step is built twice, from the registers and from the picture start,
+  // so the choice between them comes last on the loop path.
+  typedef struct packed {
+    logic        in_picture;
+    logic [15:0] rest;
+    logic        decoder;
+    logic [15:0] x_end;
+    logic [15:0] lines_left;
+  } chunk_state_t;
+
+  function automatic chunk_state_t step(input chunk_state_t now, input logic [15:0] chunk_bytes,
+                                        input logic [15:0] width, input logic [15:0] slice);
+    logic wrap;
+    wrap = now.x_end == width;
+    step = now;
+    if (now.rest > 16'd16) begin
+      step.rest = now.rest - 16'd16;
+    end else if (wrap && now.lines_left == 16'd0) begin
+      step.in_picture = 1'b0;
+    end else begin
+      step.rest = now.rest + chunk_bytes - 16'd16;
+      step.decoder = wrap ? 1'b0 : ~now.decoder;
+      step.x_end = wrap ? slice : now.x_end + slice;
+      step.lines_left = wrap ? now.lines_left - 16'd1 : now.lines_left;
+    end
+  endfunction
+
+  chunk_state_t running_step;
+  chunk_state_t start_step;
+
+  assign running_step = step({1'b1, rest, a_decoder, a_x_end, a_lines_left}, chunk_size, pic_width, slice_width);
+  assign start_step = step({1'b1, chunk_size, 1'b0, slice_width, pic_height - 16'd1}, chunk_size, pic_width,
+                           slice_width);
+
+  logic        next_in_picture;
+  logic [15:0] next_rest;
+  logic        next_decoder;
+  logic [15:0] next_x_end;
+  logic [15:0] next_lines_left;
 
   always_comb begin
-    if (in_picture) begin
-      base_rest = rest;
-      base_decoder = a_decoder;
-      base_x_end = a_x_end;
-      base_lines_left = a_lines_left;
+    if (!take) begin
+      {next_in_picture, next_rest, next_decoder, next_x_end, next_lines_left} =
+        {in_picture, rest, a_decoder, a_x_end, a_lines_left};
+    end else if (in_picture) begin
+      {next_in_picture, next_rest, next_decoder, next_x_end, next_lines_left} = running_step;
     end else begin
-      base_rest = chunk_size;
-      base_decoder = 1'b0;
-      base_x_end = slice_width;
-      base_lines_left = pic_height - 16'd1;
+      {next_in_picture, next_rest, next_decoder, next_x_end, next_lines_left} = start_step;
     end
   end
-
-  assign base_wrap = base_x_end == pic_width;
-  assign base_last = base_wrap & (base_lines_left == 16'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,22 +190,12 @@ module dscd_demux
       a_decoder <= 1'b0;
       a_x_end <= '0;
       a_lines_left <= '0;
-    end else if (take) begin
-      if (base_rest > 16'd16) begin
-        in_picture <= 1'b1;
-        rest <= base_rest - 16'd16;
-        a_decoder <= base_decoder;
-        a_x_end <= base_x_end;
-        a_lines_left <= base_lines_left;
-      end else if (base_last) begin
-        in_picture <= 1'b0;
-      end else begin
-        in_picture <= 1'b1;
-        rest <= base_rest + chunk_size - 16'd16;
-        a_decoder <= base_wrap ? 1'b0 : ~base_decoder;
-        a_x_end <= base_wrap ? slice_width : base_x_end + slice_width;
-        a_lines_left <= base_wrap ? base_lines_left - 16'd1 : base_lines_left;
-      end
+    end else begin
+      in_picture <= next_in_picture;
+      rest <= next_rest;
+      a_decoder <= next_decoder;
+      a_x_end <= next_x_end;
+      a_lines_left <= next_lines_left;
     end
   end
 
@@ -247,11 +271,23 @@ module dscd_demux
   assign used0 = written[0] - rb0_rd_count;
   assign used1 = written[1] - rb1_rd_count;
 
+  // While a commit waits, din_ready falls between pictures. Because it is a
+  // flop, one start word can still arrive, and that word is held.
+  logic accept;
+  logic block;
+
+  assign accept = din_valid & ready;
+  assign block = hold_sop & ~next_in_picture;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      word_held <= 1'b0;
     end else begin
-      ready <= cfg_valid & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT);
+      ready <= cfg_valid & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT) & ~block;
+      if (!keep) begin
+        word_held <= accept & din_sop & ~next_in_picture & hold_sop;
+      end
     end
   end
 

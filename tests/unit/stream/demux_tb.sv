@@ -10,6 +10,7 @@ module demux_tb;
   logic         rst_n;
   logic [767:0] pps;
   logic         cfg_valid;
+  logic         hold_sop = 1'b0;
   logic [127:0] din_data;
   logic         din_valid;
   logic         din_sop;
@@ -27,6 +28,7 @@ module demux_tb;
     .rst_n        (rst_n),
     .pps          (pps),
     .cfg_valid    (cfg_valid),
+    .hold_sop     (hold_sop),
     .din_data     (din_data),
     .din_valid    (din_valid),
     .din_sop      (din_sop),
@@ -171,6 +173,46 @@ module demux_tb;
     end
   end
 
+  // A start word taken while the hold is high waits until the hold falls
+  int   hold_cycles = 0;
+  logic armed = 1'b0;
+  logic last_word = 1'b0;
+  int   after_last = 0;
+  int   holds_seen = 0;
+  int   words_held = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && armed && hold_sop && (rb_we[0] != 3'd0 || rb_we[1] != 3'd0)) begin
+      $display("ERROR %0t: a picture started while its start word was held", $time);
+      errors++;
+    end
+    if (rst_n && hold_cycles >= 2 && idle && din_ready) begin
+      $display("ERROR %0t: din_ready high between pictures while held", $time);
+      errors++;
+    end
+    if (hold_cycles >= 2 && idle) begin
+      holds_seen++;
+    end
+    if (rst_n && after_last > 1 && hold_sop && din_valid && din_ready) begin
+      $display("ERROR %0t: two words were taken after the last word of a picture while held", $time);
+      errors++;
+    end
+    if (!hold_sop) begin
+      after_last = 0;
+    end else if (din_valid && din_ready && last_word) begin
+      after_last = 1;
+    end else if (after_last > 0) begin
+      after_last++;
+    end
+    if (!hold_sop) begin
+      armed = 1'b0;
+    end else if (din_valid && din_ready && din_sop) begin
+      armed = 1'b1;
+      words_held++;
+    end
+    hold_cycles = hold_sop ? hold_cycles + 1 : 0;
+  end
+
   // STIMULUS
   int gap_percent = 0;
 
@@ -229,8 +271,10 @@ module demux_tb;
           data[8 * index +: 8] = picture[16 * word + index];
         end
       end
+      last_word = word == words - 1;
       send_word(data, word == 0 || word == sop_at);
-      if (word == 0 && idle) begin
+      last_word = 1'b0;
+      if (word == 0 && idle && !hold_sop) begin
         $display("ERROR idle high inside a picture");
         errors++;
       end
@@ -332,6 +376,32 @@ module demux_tb;
     drain("sop inside a picture");
     if (sop_errors - sop_count != 1) begin
       $display("ERROR sop inside a picture: %0d sop errors, expected 1", sop_errors - sop_count);
+      errors++;
+    end
+
+    // HOLD OF THE START WORD
+    // The hold rises and falls at random, also right at picture ends.
+    set_pps(96, 48, 2, 37);
+    fork
+      begin
+        for (int picture = 0; picture < 24; picture++) begin
+          send_picture(96, 48, 2, 37, -1);
+        end
+      end
+      begin
+        repeat (60) begin
+          repeat ($urandom_range(1, 40)) @(negedge clk);
+          hold_sop = 1'b1;
+          repeat ($urandom_range(1, 30)) @(negedge clk);
+          hold_sop = 1'b0;
+        end
+      end
+    join
+    hold_sop = 1'b0;
+    drain("hold of the start word");
+    if (holds_seen == 0 || words_held == 0) begin
+      $display("ERROR hold of the start word: %0d boundaries and %0d start words met the hold", holds_seen,
+               words_held);
       errors++;
     end
 
