@@ -491,9 +491,12 @@ module dscd_tb;
     set_timing(case_width[id] / 4 + 256, 128, 16, 2, 1, 1);
   endtask
 
+  // Returns at the given cycle of a line, or at once when the frame is already past it.
   task automatic wait_line(input int frame, input int line, input int offset);
-    while (!(u_pixel.frames_started == frame && u_pixel.line_number == line
-             && u_pixel.cycle - u_pixel.strobe_cycle >= offset))
+    while (u_pixel.frames_started < frame
+           || (u_pixel.frames_started == frame && u_pixel.running
+               && (u_pixel.line_number < line
+                   || (u_pixel.line_number == line && u_pixel.cycle - u_pixel.strobe_cycle < offset))))
       @(negedge pix_clk);
   endtask
 
@@ -778,7 +781,7 @@ module dscd_tb;
     wait_commit();
 
     // snapshot in mid-picture holds still while the counters run
-    wait_line(2, v_start + case_height[id] / 2, 0);
+    wait_line(2, v_start, line_delay + 8);
     snapshot();
     held = counters[0];
     if (held <= 32'(pixels) || held >= 32'(2 * pixels))
@@ -973,8 +976,8 @@ module dscd_tb;
     watchdog_ns = 1.0e6;
     load_case("fmt8", 1 << RGB, id);
 
-    // no blanking lines and a line delay of 2: the first word cannot be there
-    set_timing(case_width[id] / 2 + 128, 2, 16, 0, 1, 1);
+    // no blanking lines and a line delay far below the decoder start-up
+    set_timing(case_width[id] / 4 + 256, 24, 16, 0, 1, 1);
     configure(id, RGB);
     send_picture(id, RGB, RECOVER);
     wait_frames(1);
