@@ -1,0 +1,185 @@
+Reformatter
+-----------
+
+dscd_reformat runs on dsc_clk with dsc_rst_dsc_n. It reads the complete reorder banks in
+raster order, one word of four pixels a cycle, converts the pixels to the output format and
+writes them into the pixel FIFO with the line and picture markers. The arithmetic is the one
+of the Coding definition, section Reformatter, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - pps, out_format, cfg_valid
+     - 768, 3, 1
+     - in
+     - settings; pic_width, pic_height, slice_width and bits_per_component are used
+   * - rob_re, rob_raddr
+     - 4, 8
+     - out
+     - read enable of bank 2d+b and the shared read address
+   * - rob_rdata
+     - 512
+     - in
+     - read data of bank k at [128k+127:128k], valid in the cycle after the read
+   * - rob_done
+     - 2
+     - in
+     - pulse per decoder: a slice line is complete in its bank
+   * - rob_release
+     - 2
+     - out
+     - pulse per decoder: the reformatter has finished with one bank
+   * - wr_valid, wr_ready, wr_data, wr_sol, wr_eol, wr_sof
+     - 1, 1, 120, 1, 1, 1
+     - out, in, out
+     - write side of the pixel FIFO
+   * - idle
+     - 1
+     - out
+     - no picture in progress and nothing in the pipeline
+   * - pic_done
+     - 1
+     - out
+     - pulse when the last word of a picture is handed to the pixel FIFO
+
+Read order
+~~~~~~~~~~
+
+Each decoder fills its two banks alternately, starting with bank 0 after reset or while
+cfg_valid is 0, and it fills them with its slice lines in raster order. The reformatter
+therefore keeps, for each decoder, the number of complete banks that it has not started
+(incremented by rob_done) and the bank that comes next, and it never needs to know which
+slice line a bank holds. It reads slice 0 of line 0 from decoder 0, slice 1 from decoder 1,
+and so on, returns to decoder 0 at every line start, and starts the next picture after the
+last line without a gap. With an odd slice count the last slice of a line and slice 0 of the
+next line both come from decoder 0, in its two banks one after the other.
+
+A read is issued in a cycle when the bank of the current slice is complete and the pipeline
+moves. rob_re and rob_raddr are driven from the read position and the move signal. The
+release of a bank is a flop pulse, sent once the last word of the bank has left the macro
+output for the first pipeline register, so a stall never leaves a word only in the macro's
+output latch while its decoder may write the bank again.
+
+The markers come from the read position: sol on word 0 of slice 0, eol on the last word of
+the last slice of a line, sof on the first word of line 0.
+
+Pipeline
+~~~~~~~~
+
+The pipeline has nine stages, and all of them move together when the output word is taken
+or the output is empty (advance = not wr_valid or wr_ready). This stalls the whole pipeline
+on a full FIFO and needs no skid buffer. At four pixels a cycle the reformatter can deliver
+3.2 Gpix/s, so a full FIFO is the normal case at the output rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - read issued, bank and markers registered, macro read
+   * - 1
+     - bank word selected and registered
+   * - 2
+     - YCoCg-R to R, G, B as signed sums: R = Y - (Cg >> 1) + (Co >> 1) + Co[0],
+       G = Y + (Cg >> 1) + Cg[0] - 2^(bpc-1), B = Y - (Cg >> 1) - (Co >> 1) + 2^bpc
+   * - 3
+     - clamp to 0 .. 2^bpc - 1 and shift to 10 bits
+   * - 4
+     - G and the differences R - G and B - G
+   * - 5
+     - products by the row coefficients
+   * - 6
+     - row sums with rounding (8192) and offset (64 or 512, shifted by 14)
+   * - 7
+     - shift by 14 and clamp to 0 .. 1023
+   * - 8
+     - 4:2:2 pair average and packing into wr_data
+
+The stage 2 sums are the definition's steps with the offsets of Co and Cg folded in. Every
+coefficient row of the definition sums to 14030 (Y) or to 0 (Cb, Cr), so a row equals
+14030 G + yr (R - G) + yb (B - G) for Y and br (R - G) + bb (B - G) or rr (R - G) + rb (B - G)
+for the chroma rows. This uses seven products a pixel, and bb = rr = 7175 in both standards.
+Each product is a sum of four to six signed powers of two, and where BT.709 and BT.601 differ
+only the differing terms are selected, so the product stage adds at most six operands.
+
+RGB output runs through the same rows with unit weights: the Y row gives 2^14 G, the Cb
+row 2^14 (G + (B - G)) and the Cr row 2^14 (G + (R - G)), with rounding and no offset, so
+the three fields come out as G, B and R. OUT_FORMAT colour 3 and the 4:2:2 bit together
+with RGB give RGB, as the definition says.
+
+Reset and settings
+~~~~~~~~~~~~~~~~~~
+
+dsc_rst_dsc_n or cfg_valid low clears the read position, the bank counts and the pipeline
+valid flags, and sets both next banks to 0, as the decoders do. The data registers carry no
+reset. The settings are read in every cycle. They change only while the dsc domain is idle,
+which includes this unit's idle, so a picture never sees two sets of settings. At the start
+of a picture the read position is taken from the settings of that cycle.
+
+Outcomes at one edge
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - rob_done of a decoder at the edge at which its last complete bank is read out
+     - Both are counted. The count goes up and down in the same cycle.
+   * - wr_ready falls at the edge at which a word reaches the output
+     - The word stays on wr_data with wr_valid until it is taken.
+   * - Reset ends while a decoder holds complete banks
+     - Cannot happen. The decoders are cleared by the same reset.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+A trial synthesis at SS met 1.25 ns with a few picoseconds to spare on the product stage
+and counted about 9,900 cells with 1,730 flops. Most of the logic is the 28 products and
+12 row sums of the four pixels, and about one cell in six is the hold select of the stalled
+pipeline registers. The plan's first split gave the reformatter 4,000 cells.
+
+Verification
+~~~~~~~~~~~~
+
+tests/unit/stream/reformat_tb.sv reads a generated case (pps.hex, reorder.hex and the
+expected output files), emulates both decoders writing their slice lines into four bank
+models at a random pace with the rob_done and rob_release handshake, and compares every
+word and marker that reaches the FIFO with the expected file of each output format that the
+case lists. Each format is run twice, at full pace and with writes and wr_ready at random,
+for two pictures in a row. The bank model asserts that a bank is never written and read in
+the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case
+     - Formats
+     - Result
+   * - fmt8
+     - RGB, BT.709, BT.601, both 4:2:2, 8 bpc, RGB with the 4:2:2 bit and with colour 3
+     - passed
+   * - one, two
+     - all five
+     - passed
+   * - three
+     - RGB, BT.601
+     - passed
+   * - s16
+     - RGB, BT.709
+     - passed
+   * - ich
+     - RGB, BT.709
+     - passed
+
+Changed copies of the unit (a coefficient off by one, the 4:2:2 rounding, the bank
+alternation, the decoder order with an odd slice count, the Co rounding bit) each failed.
