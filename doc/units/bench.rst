@@ -1,0 +1,197 @@
+Testbench
+---------
+
+The top-level testbench dscd_tb drives the block through its ports alone and checks every
+output against the specification and the reference model's expected words. It instantiates
+the block once, as dut, and reaches into it nowhere. Three files make it up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Module
+     - File
+     - Role
+   * - dscd_tb
+     - tb/dscd_tb.sv
+     - clocks and resets, APB master, test cases, the twelve runs, summary
+   * - dscd_tb_stream
+     - tb/dscd_tb_stream.sv
+     - din source with random idle cycles, din_ready checks
+   * - dscd_tb_pixel
+     - tb/dscd_tb_pixel.sv
+     - line and frame strobes, check of pix_data, pix_de, pix_hsync and pix_vsync
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+dsc_clk takes its period from +period_ns (1.25 ns), pix_clk runs at 1.6835 ns (1.4 ns in the
+throughput run only) and pclk at 10 ns. scan_clk, test_mode, scan_en and scan_in are held
+at 0. The clocks start at unrelated phases. All three resets are asserted at time 0 and
+released after 90 ns. Every reset applied in mid-run lasts exactly 30 ns, the minimum of the
+section Resets, and is asserted and released at times that fall on no clock edge.
+
+Every input changes at the falling edge of its clock, and every output is read at the
+falling edge, where it holds the value that the next rising edge samples. APB read data and
+pslverr are read a quarter pclk period before the rising edge that ends the access phase. A
+line strobe driven at falling edge s is therefore sampled at rising edge n = s + 1, and the
+monitor expects pix_de from falling edge s + LINE_DELAY for pic_width/4 cycles and
+pix_hsync from s + 1 to s + HSYNC_WIDTH.
+
+Test cases
+~~~~~~~~~~
+
+Each run loads its cases from tests/cases with $readmemh: pps.hex (PPS0 to PPS23),
+stream.hex (din words), settings.hex (sizes and expected chunk errors) and one file of
+expected pix_data words for each output format it uses. The bench derives the picture and
+slice sizes from the parameter set, checks them against settings.hex, and fails when a file
+is shorter than the parameter set requires. The settings are written over APB and committed
+before the first picture, exactly as firmware would.
+
+Stream source
+~~~~~~~~~~~~~
+
+dscd_tb_stream sends queued pictures word by word, with din_sop on the first word. Before a
+word it inserts an idle cycle with a chance set per run (0 to 20%), and idle cycles carry
+random data. A word is held until it is taken. It fails the run when din_ready is high:
+
+* from the second dsc_clk cycle of a dsc reset to its end, and in the first two cycles
+  after the release,
+* before the first commit, while the apb run holds a word at the port.
+
+Pixel monitor
+~~~~~~~~~~~~~
+
+dscd_tb_pixel runs a frame for each queued picture: V_START blanking lines, pic_height
+active lines and one more blanking line, each of a fixed number of cycles. The frame starts
+together with the picture's stream. In every cycle of a frame it checks:
+
+* pix_hsync and pix_vsync against the last strobe,
+* pix_de against the active window of the line,
+* every word under pix_de against the expected word of its line and position,
+* pix_data = 0 while pix_de is low.
+
+While dsc_rst_n or pix_rst_n is low (from the second pix_clk cycle), pix_de, pix_hsync and
+pix_vsync must be low. After either reset the monitor waits for the first frame start at
+least 32 cycles after the release. A mismatch is reported with its frame, line, word,
+pixel and the three components got and expected, then counted.
+
+A frame is checked in one of two modes. CHECK wants every word exact. RECOVER, used after a
+reset of another domain, an underflow or a starved input, accepts on each line the expected
+words up to an underflow and zeros from there to the end of the line, as the section
+Underflow specifies. The first RECOVER frame that is whole ends the recovery, and the frames
+after it are checked in full. More than two broken frames in a row fail the run.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Run
+     - Cases
+     - What it does and checks
+   * - workload
+     - k8
+     - 8K60 timing: 10 slices of 768, 10 bpc, RGB, two pictures, 2,250-cycle lines at 594 MHz,
+       LINE_DELAY 256, HSYNC_WIDTH 44. Every word, DE on every line, syncs, no ERROR bit but
+       FRAME_DONE, CNT_PIXELS exact. Gives the activity for power.
+   * - throughput
+     - thru
+     - pix_clk 1.4 ns, 1,920 active and 200 blank cycles a line, LINE_DELAY 150, two pictures.
+       Prints FIGURE decode_gpix_s = CNT_PIXELS / (CNT_ACTIVE x 1.25 ns) and each decoder's
+       group, stall and wait counts. Fails below 2.376, and when CNT_PIXELS or the sum of the
+       group counts (pixels / 3) is wrong.
+   * - formats
+     - fmt8
+     - 8 bpc in RGB, YCbCr BT.709, BT.601, and both in 4:2:2, five pictures. Each new format
+       is committed while the previous picture runs, so it must start exactly with the next
+       picture.
+   * - slices16
+     - s16, ich
+     - 16 slices of 480 with 600-byte chunks that start in mid-word; screen content in 10
+       slices of 96, mostly ICH groups, in BT.709.
+   * - fewslices
+     - one, two, three, carry1
+     - One slice a line over two slice rows, two slices a line, three slices with an odd
+       chunk size, and a one-slice stream with carry-over, which must decode exactly.
+   * - apb
+     - fmt8
+     - Reset values, read back and reserved bits of every read-write register, writes to
+       read-only registers and unmapped offsets (pslverr, no change, reads 0), paddr[1:0]
+       ignored, din_ready low before the first commit. A commit in mid-picture: COMMIT_BUSY,
+       refused settings writes and COMMIT, and the new format from the next picture on. A
+       snapshot in mid-picture holds while the counters run, SNAPSHOT with CLEAR_COUNTERS,
+       exact counts, irq against ERROR and IRQ_ENABLE, write-1-to-clear.
+   * - reset_dsc
+     - fmt8
+     - dsc_rst_n alone, with the pixel FIFO full (blanking line before the first active line),
+       at about one word (the last word of a frame on its way out), empty, and after a second
+       commit that changes the format and the pixel timing. A din word waits at the port
+       through the reset. The block must recover within two frames, in the second commit's
+       settings.
+   * - reset_pix
+     - fmt8
+     - The same sequence with pix_rst_n alone.
+   * - reset_apb
+     - fmt8
+     - The same sequence with presetn alone, which must not disturb a single frame. An APB
+       write in the first cycle after the release must take effect, and the registers read
+       their reset values while both domains keep their settings.
+   * - reset_all
+     - fmt8
+     - All three resets together, from a random start state. Eight times at pclk cycles 0 to
+       7 after a COMMIT, while the request and its answer cross, and four times at points of
+       a picture in flight. After each, STATUS reads 0 and din_ready stays low until the next
+       commit. Two exact pictures at the end.
+   * - underflow
+     - fmt8
+     - V_START 0 and LINE_DELAY 24, far below the decoder start-up, then the input held for
+       four lines in mid-picture. Both set ERROR.UNDERFLOW and recover line by line, and the
+       next frame is exact.
+   * - errors
+     - cut, carry, fmt8
+     - A chunk cut short and a carry-over stream at several slices a line. Every word, the
+       lost slice lines included, equals the model's decode, and ERROR.CHUNK0 and CHUNK1 are
+       as the case expects. A word without din_sop between pictures sets ERROR.SOP and is
+       dropped.
+
+A run prints BENCH PASS as its last line when nothing failed, and BENCH FAIL with the error
+count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
+with BENCH FAIL. The reset_all run is given +verilator+rand+reset+2 +verilator+seed+7 so
+that the block starts from random flop values.
+
+Build and run
+~~~~~~~~~~~~~
+
+From the repository root, with the kit cell models that the clock wrappers instantiate:
+
+.. code-block:: sh
+
+   FILES="rtl/dscd_pkg.sv rtl/dscd_dec_pkg.sv $(ls rtl/*.sv | grep -v _pkg) rtl/models/*.v tests/cells/*.v"
+   verilator --binary --timing -Wno-fatal --build-jobs 4 --top-module dscd_tb \
+     $FILES tb/dscd_tb.sv tb/dscd_tb_stream.sv tb/dscd_tb_pixel.sv -Mdir build/bench/obj -o sim
+   build/bench/obj/sim +test=workload +period_ns=1.25
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+We made each kind of check fail once on purpose, on copies outside the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Report
+   * - one bit of one expected word of k8
+     - pixel mismatch at row 2, word 1160, in both frames
+   * - expected CHUNK flags of the cut case changed
+     - ERROR reads 0x12, expected 0x01
+   * - LINE_DELAY expected one cycle later, or one earlier
+     - DE mismatch at cycle 256 (or 255) of the first active line, then wrong words
+   * - HSYNC_WIDTH expected one longer
+     - HSYNC low at cycle 45 of line 0
+   * - VSYNC_LINES expected one more
+     - VSYNC low on line 1
