@@ -640,8 +640,12 @@ Where requests meet
        the domain has taken the settings.
    * - din word after pix_rst_n or presetn alone
      - Taken as usual. These resets do not stop the dsc domain.
-   * - APB access in the first cycle after presetn is released
-     - Carried out on the reset values, and a write takes effect.
+   * - APB access right after presetn is released
+     - The pclk logic leaves reset at the second rising pclk edge after the release,
+       because the release passes a two-stage synchronizer. An access whose access phase
+       ends at one of those two edges meets the reset and changes nothing. An access
+       whose setup phase begins in the first cycle after the second edge is carried out
+       on the reset values, and a write takes effect.
    * - Line strobe in the first cycle after pix_rst_n is released
      - Ignored while the pix domain holds no settings. Once it holds them, the first
        frame start strobe begins the first frame.
