@@ -312,8 +312,10 @@ rising pix_clk edge n. Then:
 * Lines V_START to V_START+pic_height-1 are active. On an active line pix_de is first
   sampled high at edge n+LINE_DELAY and stays high for exactly pic_width/4 cycles, and
   pix_data carries that picture line from left to right.
-* The next strobe must not come before edge n+LINE_DELAY+pic_width/4, and not before
-  edge n+HSYNC_WIDTH+1. The outcome of an earlier strobe is not specified.
+* A timing generator normally gives the next strobe after edge n+LINE_DELAY+pic_width/4
+  and after edge n+HSYNC_WIDTH. A strobe that comes earlier starts the new line at once:
+  the words of the old line that are still due are not sent and are dropped from the FIFO,
+  and pix_hsync starts a new pulse.
 
 The first active line of a frame carries line 0 of the next picture in the pixel FIFO.
 When the last active word of a frame has been sent, ERROR.FRAME_DONE is set.
@@ -460,7 +462,8 @@ Fields
    * - PIX_TIMING0
      - LINE_DELAY
      - [15:0]
-     - pix_clk cycles from a line strobe to the first pix_de cycle of that line
+     - pix_clk cycles from a line strobe to the first pix_de cycle of that line, at least
+       3. Values 0 to 2 act as 3.
    * - PIX_TIMING1
      - HSYNC_WIDTH
      - [11:0]

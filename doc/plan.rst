@@ -145,6 +145,8 @@ buffer of decoder d at chunk j, the lowest slice line that is not yet complete h
 below j, so it is already in its decoder's buffer, and its decoder can take a reorder bank
 as soon as the reformatter drains the older one.
 
+.. include:: units/demux.rst
+
 Slice decoders
 --------------
 
@@ -302,11 +304,11 @@ Pixel output
 
 The reformatter reads the complete banks in raster order, slice 0 from decoder 0, slice 1
 from decoder 1, and so on, one word of four pixels a cycle, and writes the converted words
-into the pixel FIFO. At 4 pixels a dsc_clk cycle it can deliver 3.2 Gpix/s, more than the
-output's 2.376 Gpix/s, so the FIFO stays full while a complete bank waits, and a bank is
-released when its last word enters the FIFO. The output stage reads one word a pix_clk
-cycle on active lines. Line and frame timing are given in the document Ports and registers,
-section Pixel output.
+into the 8-word pixel FIFO through a 9-stage pipeline. At 4 pixels a dsc_clk cycle it can
+deliver 3.2 Gpix/s, more than the output's 2.376 Gpix/s, so the FIFO and the pipeline stay
+full while a complete bank waits. A bank is released when its last word has left the macro
+for the pipeline. The output stage takes one word a pix_clk cycle on active lines. Line and
+frame timing are given in the document Ports and registers, section Pixel output.
 
 Line delay
 ~~~~~~~~~~
@@ -314,37 +316,44 @@ Line delay
 At 8K60 the frame is 7,680 x 4,320 active pixels in a total of 9,000 x 4,400 at 60 Hz, which
 is 2.376 Gpix/s or 594 MHz at four pixels a cycle. A line takes 9,000 / 4 = 2,250 pix_clk
 cycles (3,788 ns), of which 1,920 are active and 330 blank. Each decoder peaks at 3 pixels
-x 800 MHz = 2.4 Gpix/s, so even one decoder alone nearly keeps pace, and two decoders have
-twice the rate they need.
+x 800 MHz = 2.4 Gpix/s, so one decoder alone nearly keeps pace, and two decoders have twice
+the rate they need.
 
 We take the case of 10 slices of 768 pixels. A slice line is 256 groups, which a decoder
 finishes in 256 + 2 slice-start cycles, 322.5 ns, and the output sends in 192 cycles, 323.2
-ns. The pixel FIFO holds 8 words, and the timing is the following:
+ns. The timing is the following:
 
 * Ping-pong. Slice k is written into the bank that slice k-4 of the same decoder used. That
-  bank is released when the last word of slice k-4 enters the FIFO, which is at the latest
-  8 cycles before that word leaves the east edge. Decoding slice k then takes 258 + 10
-  cycles = 335 ns = 199 pix_clk cycles. Slice k is due 3 x 192 = 576 cycles after slice k-4
-  ends, so the margin is 576 + 8 - 199 = 385 cycles, or 360 + 8 - 128 = 240 cycles with 16
-  slices of 480. A line end adds the 330 blank cycles to it.
-* Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends, so by the end
-  of line y the reformatter fills the FIFO with the first 8 words of line y+1 within the
-  330 blank cycles.
+  bank is released when the last word of slice k-4 enters the reformatter's pipeline,
+  which is at the latest 9 + 8 = 17 words before that word leaves the east edge. Decoding
+  slice k then takes 258 + 10 cycles = 335 ns = 199 pix_clk cycles until its bank is
+  complete. Slice k is due 3 x 192 = 576 cycles after slice k-4 ends, so the margin is
+  576 + 17 - 199 = 394 cycles, or 360 + 17 - 128 = 249 cycles with 16 slices of 480. A line
+  end adds the 330 blank cycles to it.
+* Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends. By the end of
+  line y the reformatter has therefore filled its pipeline and the FIFO with the first
+  words of line y+1, well within the 330 blank cycles.
 * Decoder start-up. On the first line of a picture, and when the stream of a line arrives
-  only with its strobe, nothing is decoded in advance. The first word then reaches the
-  output stage after the decoder start-up of 199 cycles for slice 0, about 3 dsc_clk
-  cycles in the reformatter and the FIFO write, and the 2-stage Gray-pointer
-  synchronizer with one more cycle, about 205 cycles in all. Slices 1 to 3 go into the
-  four free banks in parallel and slice 4 starts as soon as slice 0 is released.
+  only with its strobe, nothing is decoded in advance. Slice 0 is complete after 268
+  dsc_clk cycles. Its first word then needs the 9 pipeline stages and the FIFO write, 10
+  dsc_clk cycles, and the Gray-pointer synchronizer, about 3 pix_clk cycles. That is 278 x
+  1.25 ns = 347.5 ns = 206 pix_clk cycles plus 3, about 209 cycles after the start.
+  Slices 0 and 1 are decoded side by side, slices 2 and 3 follow into the other two banks,
+  and slice 4 starts as soon as slice 0 is released.
 
-LINE_DELAY must therefore be at least 210 cycles plus the output stage's own pipeline
-(given in the section Pixel output stage of the units below) for the block to meet the
-8K60 timing without underflow from a cold start of each line. At 8K60 it must also be at
-most 330 cycles, so that a line's data enable ends before the next strobe. We set 256 in
-the 8K60 workload. The condition on the input is that the chunks of a picture line are
-fully received by its strobe, or arrive at least as fast as the decoders consume them.
-Whether the link layer meets it is part of the converter's timing and is not decided
-here.
+The output stage takes the first word of a line at edge n + LINE_DELAY - 1 when it is at the
+FIFO head in the cycle before. LINE_DELAY must therefore be at least about 211 cycles for
+the block to meet the 8K60 timing without underflow from a cold start of each line. At 8K60
+it must also be at most 330 cycles, so that a line's data enable ends before the next
+strobe. We set 256 in the 8K60 workload. The condition on the input is that the chunks of a
+picture line are fully received by its strobe, or arrive at least as fast as the decoders
+consume them. Whether the link layer meets it is part of the converter's timing and is not
+decided here. Within a running picture the lines after the first are decoded ahead, and the
+output stage's own minimum of 3 cycles is the only bound.
+
+.. include:: units/reformat.rst
+
+.. include:: units/pixel_output.rst
 
 Memories
 --------
@@ -761,25 +770,12 @@ Verification
 ------------
 
 The specification and a Python reference model of the decoder and of the encoder that
-makes the test streams come before the RTL. The self-checking testbench is written from the
-specification by someone other than the RTL's authors. Its runs, at most twelve and under
-40 s together, cover:
+makes the test streams came before the RTL. The self-checking testbench below is written
+from the specification by someone other than the RTL's authors. Our own scripts add the OCC
+pulse simulation, the scan shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset.
 
-* the 8K60 workload (10 slices of 768, 10 bpc, RGB, pix_clk at 594 MHz), which gives the
-  power activity and checks LINE_DELAY and the absence of underflow,
-* the throughput run at pix_clk 1.4 ns, which prints FIGURE decode_gpix_s,
-* the output formats (8 bpc, YCbCr, 4:2:2),
-* 16 slices of 480 without padding, one, two and three slices per line with unaligned
-  chunks, and a standard one-slice stream with carry-over,
-* APB access and collisions,
-* each reset alone in mid-traffic, with the pixel FIFO empty, at one word and full, and
-  after one and after two commits, with an access in the first cycle after it, and all
-  resets together from a random start state, all at the minimum length,
-* underflow with recovery, and a chunk cut short and a carry-over stream at several slices
-  a line, each costing one slice line and setting the error flag.
-
-Our own scripts add the OCC pulse simulation, the scan shift simulation through every chain
-and a four-state simulation in which no control output is unknown after reset.
+.. include:: units/bench.rst
 
 Risks
 -----
