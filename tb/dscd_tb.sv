@@ -42,6 +42,7 @@ module dscd_tb;
   localparam int RECOVER = 3;
 
   localparam real PCLK_PERIOD = 10.0;
+  localparam real SCAN_CLK_PERIOD = 10.0;
   localparam real RESET_NS = 30.0;          // shortest reset, three cycles of pclk
   localparam real THROUGHPUT_GOAL = 2.376;
   localparam string CASES = "tests/cases";
@@ -1092,6 +1093,15 @@ module dscd_tb;
         forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
       end
     join_none
+
+    // scan_clk runs in the apb run only, to show that functional operation ignores it
+    if (test_name == "apb")
+      fork
+        begin
+          #4.3;
+          forever #(SCAN_CLK_PERIOD / 2.0) scan_clk = ~scan_clk;
+        end
+      join_none
 
     $display("run %s: dsc_clk %0.4f ns, pix_clk %0.4f ns, pclk %0.1f ns, seed %0d",
              test_name, dsc_period, pix_period, PCLK_PERIOD, seed);
