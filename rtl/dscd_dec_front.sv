@@ -54,17 +54,25 @@ module dscd_dec_front
 );
 
   // SETTINGS
+  // Registered, since the parameter set only changes while the decoder is
+  // idle. slice_width is a multiple of 3, so the group count is an exact
+  // product with the inverse of 3 modulo 2^16.
   logic [3:0]  bits_per_component;
+  logic        block_pred_enable;
+  logic [4:0]  flatness_min_qp;
+  logic [4:0]  flatness_max_qp;
+  logic [15:0] groups;
   logic [7:0]  last_group;                        // groups per slice line minus one
-  logic [15:0] slice_height;
+  logic [15:0] last_slice_line;
 
-  assign bits_per_component = pps_bits_per_component(pps);
-  assign slice_height = pps_slice_height(pps);
-
-  always_comb begin
-    logic [15:0] groups;
-    groups = 16'(pps_slice_width(pps) / 16'd3);
-    last_group = 8'(groups - 16'd1);
+  always_ff @(posedge clk) begin
+    bits_per_component <= pps_bits_per_component(pps);
+    block_pred_enable <= pps_block_pred_enable(pps);
+    flatness_min_qp <= pps_flatness_min_qp(pps);
+    flatness_max_qp <= pps_flatness_max_qp(pps);
+    groups <= pps_slice_width(pps) * 16'hAAAB;
+    last_group <= 8'(groups - 16'd1);
+    last_slice_line <= pps_slice_height(pps) - 16'd1;
   end
 
   // SLICE LINES
@@ -139,11 +147,13 @@ module dscd_dec_front
   logic       take_beyond;
   logic       line_last_group;
   logic       slice_last;
+  logic       last_line;                          // current line is the slice's last
+  logic [1:0] line_class;
 
   assign output_free = ~group_valid | group_ready;
   assign stage_moves = stage_valid & output_free;
   assign line_last_group = index == last_group;
-  assign slice_last = line_last_group & (line_current.line == slice_height - 16'd1);
+  assign slice_last = line_last_group & last_line;
 
   // A group is parsed only when the window holds the words it may take and
   // the parsed-group register is free.
@@ -201,6 +211,13 @@ module dscd_dec_front
   end
 
   assign err_chunk = parse & take_beyond & ~line_error;
+
+  // LINE FLAGS
+  // line_current only changes at a release, ahead of the next parse.
+  always_ff @(posedge clk) begin
+    last_line <= line_current.line == last_slice_line;
+    line_class <= (line_current.line == 16'd0) ? 2'd0 : (line_current.line == 16'd1) ? 2'd1 : 2'd2;
+  end
 
   // LIVE STATE
   logic [287:0] funnel_state;
@@ -274,8 +291,8 @@ module dscd_dec_front
   dscd_dec_setup u_setup (
     .clk                (clk),
     .bits_per_component (bits_per_component),
-    .flatness_min_qp    (pps_flatness_min_qp(pps)),
-    .flatness_max_qp    (pps_flatness_max_qp(pps)),
+    .flatness_min_qp    (flatness_min_qp),
+    .flatness_max_qp    (flatness_max_qp),
     .qp                 (qp_upcoming),
     .basis              (basis_upcoming),
     .qlevel             (setup_qlevel),
@@ -288,7 +305,7 @@ module dscd_dec_front
   dscd_dec_parse u_parse (
     .clk                (clk),
     .bits_per_component (bits_per_component),
-    .block_pred_enable  (pps_block_pred_enable(pps)),
+    .block_pred_enable  (block_pred_enable),
     .parse              (parse),
     .fill_start         (fill_start),
     .load               (load),
@@ -321,10 +338,6 @@ module dscd_dec_front
   );
 
   // RATE MODEL
-  logic [1:0] line_class;
-
-  assign line_class = (line_current.line == 16'd0) ? 2'd0 : (line_current.line == 16'd1) ? 2'd1 : 2'd2;
-
   dscd_dec_rate u_rate (
     .clk              (clk),
     .pps              (pps),

@@ -74,38 +74,83 @@ module dscd_dec_parse
   assign bp_vector = flatness_present ? funnel[0][92:90] : funnel[0][94:92];
   assign header = (flatness_present ? 3'd2 : 3'd0) + (bp_present ? (bp_flag ? 3'd4 : 3'd1) : 3'd0);
 
-  // PREFIXES
-  logic [3:0] ones      [3];
-  logic [3:0] prefix    [3];
-  logic [3:0] size      [3];
-  logic [5:0] length    [3];
-  logic [4:0] offset    [3];
-  logic       ich;
+  // PREFIX CANDIDATES
+  // The lengths and hand-off decisions of every prefix value the cap allows
+  // are formed from registers, so the leading-ones count only selects one.
+  localparam int VALUES = 12;
+
+  logic [VALUES-1:0] hit        [3];              // one-hot prefix value
+  logic [5:0]        length_of  [3][VALUES];
+  logic [4:0]        offset_of  [3][VALUES];
+  logic [3:0]        size_of    [3][VALUES];
+  logic [6:0]        left_of    [3][VALUES];
+  logic              request_of [3][VALUES];
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
       logic [11:0] field;
-      logic        run;
-      field = (component == 0) ? funnel[0][95 - header -: 12] : funnel[component][95 -: 12];
-      ones[component] = 4'd0;
-      run = 1'b1;
-      for (int bit_index = 0; bit_index < 12; bit_index++) begin
-        run = run & field[11 - bit_index] & (4'(bit_index) < code_max[4 * component +: 4]);
-        ones[component] = ones[component] + 4'(run);
+      logic        all_ones;
+      logic [3:0]  cap;
+      logic [3:0]  prediction;
+      cap = code_max[4 * component +: 4];
+      prediction = predicted[4 * component +: 4];
+      field = (component == 0) ? funnel[0][95 - 7'(header) -: 12] : funnel[component][95 -: 12];
+      all_ones = 1'b1;
+      for (int value = 0; value < VALUES; value++) begin
+        logic [3:0] prefix_length;
+        logic [3:0] size_value;
+        hit[component][value] = all_ones & ((4'(value) == cap) | ~field[11 - value]) & (4'(value) <= cap);
+        all_ones = all_ones & field[11 - value];
+        prefix_length = (4'(value) < cap) ? 4'(value + 1) : 4'(value);
+        size_value = prediction + 4'(value);
+        size_of[component][value] = size_value;
+        if (component == 0) begin
+          offset_of[component][value] = 5'(header) + 5'(prefix_length);
+          length_of[component][value] = (4'(value) == cap) ? 6'(header) + 6'(cap) + 6'd15
+                                                            : 6'(header) + 6'(prefix_length) + 6'(size_value) * 6'd3;
+        end else begin
+          offset_of[component][value] = 5'(prefix_length);
+          length_of[component][value] = 6'(prefix_length) + 6'(size_value) * 6'd3;
+        end
+        left_of[component][value] = fill[component] - 7'(length_of[component][value]);
+        request_of[component][value] = left_of[component][value] < 7'(max_element[component]);
       end
-      prefix[component] = (ones[component] < code_max[4 * component +: 4]) ? ones[component] + 4'd1 : ones[component];
-      size[component] = predicted[4 * component +: 4] + ones[component];
     end
   end
 
-  assign ich = ones[0] == code_max[3:0];
+  // SELECTION BY THE PREFIX
+  logic [5:0] length    [3];
+  logic [4:0] offset    [3];
+  logic [3:0] size      [3];
+  logic [6:0] left      [3];
+  logic       wants     [3];
+  logic       ich;
 
   always_comb begin
-    offset[0] = 5'(header) + 5'(prefix[0]);
-    length[0] = 6'(offset[0]) + (ich ? 6'd15 : 6'(size[0]) * 6'd3);
-    for (int component = 1; component < 3; component++) begin
-      offset[component] = 5'(prefix[component]);
-      length[component] = ich ? 6'd0 : 6'(prefix[component]) + 6'(size[component]) * 6'd3;
+    ich = 1'b0;
+    for (int value = 0; value < VALUES; value++) begin
+      ich = ich | (hit[0][value] & (4'(value) == code_max[3:0]));
+    end
+    for (int component = 0; component < 3; component++) begin
+      length[component] = '0;
+      offset[component] = '0;
+      size[component] = '0;
+      left[component] = '0;
+      wants[component] = 1'b0;
+      for (int value = 0; value < VALUES; value++) begin
+        length[component] = length[component] | (hit[component][value] ? length_of[component][value] : 6'd0);
+        offset[component] = offset[component] | (hit[component][value] ? offset_of[component][value] : 5'd0);
+        size[component] = size[component] | (hit[component][value] ? size_of[component][value] : 4'd0);
+        left[component] = left[component] | (hit[component][value] ? left_of[component][value] : 7'd0);
+        wants[component] = wants[component] | (hit[component][value] & request_of[component][value]);
+      end
+      // History groups carry no chroma element.
+      if (component != 0 && ich) begin
+        length[component] = '0;
+        size[component] = '0;
+        left[component] = fill[component];
+        wants[component] = fill[component] < 7'(max_element[component]);
+      end
     end
   end
 
@@ -121,17 +166,9 @@ module dscd_dec_parse
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
-      if (fill_start) begin
-        remaining[component] = 7'd0;
-        consumed[component] = 96'd0;
-      end else if (parse) begin
-        remaining[component] = fill[component] - 7'(length[component]);
-        consumed[component] = funnel[component] << length[component];
-      end else begin
-        remaining[component] = fill[component];
-        consumed[component] = funnel[component];
-      end
-      request[component] = fill_start | (parse & ~slice_last & (remaining[component] < 7'(max_element[component])));
+      remaining[component] = fill_start ? 7'd0 : left[component];
+      consumed[component] = fill_start ? 96'd0 : funnel[component] << length[component];
+      request[component] = fill_start | (parse & ~slice_last & wants[component]);
     end
     slot[0] = 2'd0;
     slot[1] = 2'(request[0]);

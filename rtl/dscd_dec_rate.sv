@@ -23,43 +23,6 @@ module dscd_dec_rate
   output logic [4:0]   qp_upcoming                // QP of the next group to parse
 );
 
-  // SETTINGS
-  logic [15:0]        rc_model_size;
-  logic signed [27:0] target_fixed [3];
-  logic signed [11:0] target       [3];
-  logic [26:0]        fullness_max;
-  logic [26:0]        fullness_initial;
-
-  assign rc_model_size = pps_rc_model_size(pps);
-  assign fullness_max = {rc_model_size, 11'd0};
-  assign fullness_initial = (rc_model_size > pps_initial_offset(pps))
-                          ? {rc_model_size - pps_initial_offset(pps), 11'd0} : 27'd0;
-
-  always_comb begin
-    logic signed [27:0] base;
-    base = 28'sd384 * $signed({18'd0, pps_bits_per_pixel(pps)}) - $signed({12'd0, pps_slice_bpg_offset(pps)});
-    target_fixed[0] = base + $signed({12'd0, pps_first_line_bpg_offset(pps), 11'd0});
-    target_fixed[1] = base + $signed({12'd0, pps_second_line_bpg_offset(pps), 11'd0})
-                    - $signed({12'd0, pps_nfl_bpg_offset(pps)});
-    target_fixed[2] = base - $signed({12'd0, pps_nfl_bpg_offset(pps)}) - $signed({12'd0, pps_nsl_bpg_offset(pps)});
-    for (int index = 0; index < 3; index++) begin
-      logic signed [27:0] rounded;
-      rounded = (target_fixed[index] + 28'sd1024) >>> 11;
-      target[index] = rounded[11:0];
-    end
-  end
-
-  // STATE
-  // At the parse of group n, fullness holds F of group n-2, bits_last and
-  // bits_before the bit counts of groups n-1 and n-2, qp_now the QP of group n.
-  logic [26:0] fullness;
-  logic [7:0]  bits_last;
-  logic [7:0]  bits_before;
-  logic [1:0]  line_last;
-  logic [4:0]  qp_now;
-
-  assign state = {fullness, bits_last, bits_before, line_last, qp_now};
-
   // RANGE OF A FULLNESS
   function automatic logic [3:0] fullness_range(input logic [26:0] value, input logic [767:0] parameters);
     logic [3:0] count;
@@ -72,20 +35,80 @@ module dscd_dec_rate
     return count;
   endfunction
 
+  // SETTINGS
+  // Derived from the parameter set in three register stages; the settings
+  // only change while the decoder is idle.
+  logic [15:0]        rc_model_size;
+  logic signed [27:0] base;
+  logic signed [27:0] offset_line   [3];
+  logic signed [17:0] initial_room;
+  logic signed [27:0] target_fixed  [3];
+  logic signed [11:0] target        [3];
+  logic signed [12:0] high          [3];
+  logic signed [12:0] low           [3];
+  logic [26:0]        fullness_max;
+  logic [26:0]        fullness_initial;
+  logic [4:0]         qp_initial;
+
+  assign rc_model_size = pps_rc_model_size(pps);
+
+  always_ff @(posedge clk) begin
+    base <= 28'sd384 * $signed({18'd0, pps_bits_per_pixel(pps)}) - $signed({12'd0, pps_slice_bpg_offset(pps)});
+    offset_line[0] <= $signed({12'd0, pps_first_line_bpg_offset(pps), 11'd0});
+    offset_line[1] <= $signed({12'd0, pps_second_line_bpg_offset(pps), 11'd0}) - $signed({12'd0, pps_nfl_bpg_offset(pps)});
+    offset_line[2] <= -$signed({12'd0, pps_nfl_bpg_offset(pps)}) - $signed({12'd0, pps_nsl_bpg_offset(pps)});
+    initial_room <= $signed({2'b00, rc_model_size}) - $signed({2'b00, pps_initial_offset(pps)});
+    fullness_max <= {rc_model_size, 11'd0};
+
+    for (int index = 0; index < 3; index++) begin
+      target_fixed[index] <= base + offset_line[index];
+    end
+    fullness_initial <= (initial_room > 0) ? {initial_room[15:0], 11'd0} : 27'd0;
+
+    for (int index = 0; index < 3; index++) begin
+      logic signed [27:0] rounded;
+      rounded = (target_fixed[index] + 28'sd1024) >>> 11;
+      target[index] <= rounded[11:0];
+      high[index] <= 13'(rounded[11:0]) + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
+      low[index] <= 13'(rounded[11:0]) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
+    end
+    qp_initial <= pps_range_max_qp(pps, int'(fullness_range(fullness_initial, pps)));
+  end
+
+  // STATE
+  // At the parse of group n, fullness holds F of group n-2, bits_last and
+  // bits_before the bit counts of groups n-1 and n-2, qp_now the QP of group n.
+  logic [26:0] fullness;
+  logic [7:0]  bits_last;
+  logic [7:0]  bits_before;
+  logic [1:0]  line_last;
+  logic [4:0]  qp_now;
+  logic [11:0] edge_product;                      // rc_edge_factor x bits_before
+
+  // The product follows bits_before, so the edge test is a compare only.
+  always_ff @(posedge clk) begin
+    if (slice_start) begin
+      edge_product <= 12'd0;
+    end else if (load) begin
+      edge_product <= 12'(pps_rc_edge_factor(pps) * load_state[14:7]);
+    end else if (parse) begin
+      edge_product <= 12'(pps_rc_edge_factor(pps) * bits_last);
+    end
+  end
+
+  assign state = {fullness, bits_last, bits_before, line_last, qp_now};
+
   // UPDATE FROM THE PREVIOUS GROUP
   logic signed [28:0] sum;
   logic [26:0]        fullness_next;
   logic [3:0]         range_index;
   logic [4:0]         range_min;
   logic [4:0]         range_max;
-  logic signed [12:0] high;
-  logic signed [12:0] low;
   logic               edge_test;
   logic signed [6:0]  delta;
   logic signed [7:0]  raw;
   logic [4:0]         clamped;
   logic [4:0]         qp_next;
-  logic [4:0]         qp_initial;
 
   always_comb begin
     sum = $signed({2'b00, fullness}) + $signed({10'd0, bits_last, 11'd0}) - 29'(target_fixed[line_last]);
@@ -100,16 +123,14 @@ module dscd_dec_rate
     range_min = pps_range_min_qp(pps, int'(range_index));
     range_max = pps_range_max_qp(pps, int'(range_index));
 
-    high = 13'(target[line_last]) + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
-    low = 13'(target[line_last]) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
-    edge_test = {bits_last, 1'b0} > 9'(pps_rc_edge_factor(pps) * bits_before);
-    if ($signed({5'd0, bits_last}) > high) begin
+    edge_test = {4'd0, bits_last, 1'b0} > edge_product;
+    if ($signed({5'd0, bits_last}) > high[line_last]) begin
       logic signed [12:0] step;
       logic [4:0]         limit;
-      step = 13'sd1 + (($signed({5'd0, bits_last}) - high) >>> 3);
+      step = 13'sd1 + (($signed({5'd0, bits_last}) - high[line_last]) >>> 3);
       limit = edge_test ? pps_rc_quant_incr_limit1(pps) : pps_rc_quant_incr_limit0(pps);
       delta = (step > $signed({8'd0, limit})) ? $signed({2'b00, limit}) : step[6:0];
-    end else if ($signed({5'd0, bits_last}) < low) begin
+    end else if ($signed({5'd0, bits_last}) < low[line_last]) begin
       delta = -7'sd1;
     end else begin
       delta = 7'sd0;
@@ -140,8 +161,6 @@ module dscd_dec_rate
       qp_next = (clamped < lowered) ? clamped : lowered;
     end
   end
-
-  assign qp_initial = pps_range_max_qp(pps, int'(fullness_range(fullness_initial, pps)));
 
   always_ff @(posedge clk) begin
     if (slice_start) begin

@@ -21,55 +21,81 @@ module dscd_dec_sequencer
 );
 
   // SETTINGS
+  // Registered from the parameter set, which only changes while idle. The
+  // unit span of a chunk is one of two values, so their macro and row steps
+  // are prepared here.
   logic [15:0] chunk_size;
   logic [15:0] pic_width;
-  logic [15:0] pic_height;
   logic [15:0] slice_width;
-  logic [15:0] slice_height;
+  logic [2:0]  chunk_low;                         // (chunk_size - 1) mod 8
+  logic [12:0] span_short;                        // units after the first, no lane carry
+  logic [1:0]  span_macro [2];
+  logic [5:0]  span_rows  [2];
+  logic [15:0] last_picture_line;
+  logic [15:0] last_slice_line;
   logic        one_slice;                         // a single slice per picture line
   logic        own_slice;                         // this decoder takes one slice per picture line
 
   assign chunk_size = pps_chunk_size(pps);
   assign pic_width = pps_pic_width(pps);
-  assign pic_height = pps_pic_height(pps);
   assign slice_width = pps_slice_width(pps);
-  assign slice_height = pps_slice_height(pps);
-  assign one_slice = slice_width == pic_width;
-  assign own_slice = (DECODER == 0) ? (slice_width << 1) >= pic_width : (slice_width * 16'd3) >= pic_width;
+
+  always_ff @(posedge clk) begin
+    logic [15:0] chunk_last;
+    chunk_last = chunk_size - 16'd1;
+    chunk_low <= chunk_last[2:0];
+    span_short <= chunk_last[15:3];
+    for (int carry = 0; carry < 2; carry++) begin
+      logic [13:0] span;
+      logic [1:0]  remainder;
+      span = 14'(span_short) + 14'(carry);
+      remainder = 2'(span % 14'd3);
+      span_macro[carry] <= remainder;
+      // Exact division by 3 modulo 64, since 3 x 43 = 1 modulo 64.
+      span_rows[carry] <= 6'((span - 14'(remainder)) * 14'd43);
+    end
+    last_picture_line <= pps_pic_height(pps) - 16'd1;
+    last_slice_line <= pps_slice_height(pps) - 16'd1;
+    one_slice <= slice_width == pic_width;
+    own_slice <= (DECODER == 0) ? (slice_width << 1) >= pic_width : (slice_width * 16'd3) >= pic_width;
+  end
 
   // WALK STATE
-  logic [31:0]    byte_address;
-  logic [15:0]    slice_x;
+  logic [2:0]     lane;                           // byte lane of the chunk start
+  logic [15:0]    slice_end;                      // first pixel after the slice
   logic [3:0]     slice;
   logic [15:0]    picture_line;
   logic [15:0]    slice_line;
-  logic [28:0]    last_half;
-  logic           have_last;
+  logic           previous_own;                   // the chunk before in the picture is this decoder's
   unit_position_t last_unit;
   unit_position_t next_unit;
 
   // CHUNK UNDER THE WALK
-  logic [31:0]    end_address;
-  logic [28:0]    first_half;
-  logic [28:0]    end_half;
+  // Two chunks of this decoder share a unit only when they are neighbours in
+  // the picture and the boundary falls inside a unit.
+  logic           carry;
   logic           shared;
-  logic [13:0]    span;
   unit_position_t chunk_start;
   unit_position_t chunk_end;
+  logic [2:0]     macro_sum;
   logic           own_chunk;
   logic           wrap;
   logic           picture_end;
 
-  assign end_address = byte_address + 32'(chunk_size) - 32'd1;
-  assign first_half = byte_address[31:3];
-  assign end_half = end_address[31:3];
-  assign shared = have_last & (first_half == last_half);
-  assign span = 14'(end_half - first_half);
+  assign carry = ({1'b0, lane} + {1'b0, chunk_low}) >= 4'd8;
+  assign shared = previous_own & (lane != 3'd0);
   assign chunk_start = shared ? last_unit : next_unit;
-  assign chunk_end = position_add(chunk_start, span);
+  assign macro_sum = {1'b0, chunk_start.macro} + {1'b0, span_macro[carry]};
+
+  always_comb begin
+    chunk_end.count = chunk_start.count + 16'(span_short) + 16'(carry);
+    chunk_end.macro = (macro_sum >= 3'd3) ? 2'(macro_sum - 3'd3) : macro_sum[1:0];
+    chunk_end.row = chunk_start.row + span_rows[carry] + 6'(macro_sum >= 3'd3);
+  end
+
   assign own_chunk = slice[0] == DECODER[0];
-  assign wrap = (slice_x + slice_width) == pic_width;
-  assign picture_end = wrap & (picture_line == pic_height - 16'd1);
+  assign wrap = slice_end == pic_width;
+  assign picture_end = wrap & (picture_line == last_picture_line);
 
   // LINE LIST
   logic  push;
@@ -83,11 +109,11 @@ module dscd_dec_sequencer
     walk_line.first_line = slice_line == 16'd0;
     walk_line.same_slice = own_slice & (picture_line != 16'd0);
     walk_line.extend = one_slice & (slice_line != 16'd0);
-    walk_line.stream_end = ~one_slice | (slice_line == slice_height - 16'd1);
+    walk_line.stream_end = ~one_slice | (slice_line == last_slice_line);
     walk_line.start = chunk_start;
-    walk_line.start_byte = byte_address[2:0];
+    walk_line.start_byte = lane;
     walk_line.end_count = chunk_end.count;
-    walk_line.end_byte = end_address[2:0];
+    walk_line.end_byte = lane + chunk_low;
     walk_line.bytes = chunk_size;
   end
 
@@ -104,19 +130,18 @@ module dscd_dec_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
-      have_last <= 1'b0;
+      previous_own <= 1'b0;
       next_unit <= '0;
       last_unit <= '0;
-      last_half <= '0;
-      byte_address <= '0;
-      slice_x <= '0;
+      lane <= '0;
+      slice_end <= '0;
       slice <= '0;
       picture_line <= '0;
       slice_line <= '0;
     end else if (!walking) begin
-      have_last <= 1'b0;
-      byte_address <= '0;
-      slice_x <= '0;
+      previous_own <= 1'b0;
+      lane <= '0;
+      slice_end <= slice_width;
       slice <= '0;
       picture_line <= '0;
       slice_line <= '0;
@@ -124,20 +149,21 @@ module dscd_dec_sequencer
         walking <= 1'b1;
       end
     end else if (step) begin
+      previous_own <= own_chunk;
       if (own_chunk) begin
-        have_last <= 1'b1;
-        last_half <= end_half;
         last_unit <= chunk_end;
-        next_unit <= position_add(chunk_end, 14'd1);
+        next_unit.count <= chunk_end.count + 16'd1;
+        next_unit.macro <= (chunk_end.macro == 2'd2) ? 2'd0 : chunk_end.macro + 2'd1;
+        next_unit.row <= (chunk_end.macro == 2'd2) ? chunk_end.row + 6'd1 : chunk_end.row;
       end
-      byte_address <= byte_address + 32'(chunk_size);
+      lane <= lane + chunk_size[2:0];
       if (wrap) begin
-        slice_x <= '0;
+        slice_end <= slice_width;
         slice <= '0;
         picture_line <= picture_line + 16'd1;
-        slice_line <= (slice_line == slice_height - 16'd1) ? 16'd0 : slice_line + 16'd1;
+        slice_line <= (slice_line == last_slice_line) ? 16'd0 : slice_line + 16'd1;
       end else begin
-        slice_x <= slice_x + slice_width;
+        slice_end <= slice_end + slice_width;
         slice <= slice + 4'd1;
       end
       if (picture_end) begin
