@@ -26,7 +26,7 @@ module dscd_reformat
   output logic         pic_done
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 7;
 
   // SETTINGS
   logic [15:0] pic_width;
@@ -191,9 +191,6 @@ module dscd_reformat
   logic signed [12:0] red   [4];
   logic signed [12:0] green [4];
   logic signed [12:0] blue  [4];
-  logic        [9:0]  red10   [4];
-  logic        [9:0]  green10 [4];
-  logic        [9:0]  blue10  [4];
 
   function automatic logic [9:0] scale(input logic signed [12:0] value, input logic eight);
     logic [9:0] limited;
@@ -225,9 +222,6 @@ module dscd_reformat
         red[pixel] <= luma - green_half + orange_half + 13'(word[32 * pixel + 10]);
         green[pixel] <= luma + green_half + 13'(word[32 * pixel + 21]) - half;
         blue[pixel] <= luma - green_half - orange_half + 2 * half;
-        red10[pixel] <= scale(red[pixel], eight_bits);
-        green10[pixel] <= scale(green[pixel], eight_bits);
-        blue10[pixel] <= scale(blue[pixel], eight_bits);
       end
     end
   end
@@ -258,6 +252,9 @@ module dscd_reformat
   endfunction
 
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_ycc
+    logic        [9:0]  red10;
+    logic        [9:0]  green10;
+    logic        [9:0]  blue10;
     logic        [9:0]  green_copy;
     logic signed [11:0] red_difference;
     logic signed [11:0] blue_difference;
@@ -272,10 +269,10 @@ module dscd_reformat
     logic signed [25:0] blue_blue;
     logic signed [25:0] red_red;
     logic signed [25:0] red_blue;
-    logic signed [26:0] luma_total;
-    logic signed [26:0] blue_total;
-    logic signed [26:0] red_total;
 
+    assign red10 = scale(red[pixel], eight_bits);
+    assign green10 = scale(green[pixel], eight_bits);
+    assign blue10 = scale(blue[pixel], eight_bits);
     assign g = 26'(green_copy);
     assign r = 26'(red_difference);
     assign b = 26'(blue_difference);
@@ -283,10 +280,10 @@ module dscd_reformat
     always_ff @(posedge clk) begin
       if (advance) begin
 
-        // differences
-        green_copy <= green10[pixel];
-        red_difference <= 12'(red10[pixel]) - 12'(green10[pixel]);
-        blue_difference <= 12'(blue10[pixel]) - 12'(green10[pixel]);
+        // limits and differences
+        green_copy <= green10;
+        red_difference <= 12'(red10) - 12'(green10);
+        blue_difference <= 12'(blue10) - 12'(green10);
 
         // products
         green_term <= green_copy;
@@ -311,21 +308,16 @@ module dscd_reformat
           red_blue <= -(b <<< 4) - (b <<< 7) + (bt601 ? b - (b <<< 10) : -(b <<< 1) - (b <<< 9));
         end
 
-        // sums with rounding and offset
+        // sums with rounding and offset, and limits
         if (rgb_mode) begin
-          luma_total <= 27'(luma_green) + ROUND;
-          blue_total <= (27'(green_term) <<< 14) + 27'(blue_blue) + ROUND;
-          red_total <= (27'(green_term) <<< 14) + 27'(red_red) + ROUND;
+          luma_out[pixel] <= limit(27'(luma_green) + ROUND);
+          blue_out[pixel] <= limit((27'(green_term) <<< 14) + 27'(blue_blue) + ROUND);
+          red_out[pixel] <= limit((27'(green_term) <<< 14) + 27'(red_red) + ROUND);
         end else begin
-          luma_total <= 27'(luma_green) + 27'(luma_red) + 27'(luma_blue) + ROUND + LUMA_OFFSET;
-          blue_total <= 27'(blue_red) + 27'(blue_blue) + ROUND + CHROMA_OFFSET;
-          red_total <= 27'(red_red) + 27'(red_blue) + ROUND + CHROMA_OFFSET;
+          luma_out[pixel] <= limit(27'(luma_green) + 27'(luma_red) + 27'(luma_blue) + ROUND + LUMA_OFFSET);
+          blue_out[pixel] <= limit(27'(blue_red) + 27'(blue_blue) + ROUND + CHROMA_OFFSET);
+          red_out[pixel] <= limit(27'(red_red) + 27'(red_blue) + ROUND + CHROMA_OFFSET);
         end
-
-        // limits
-        luma_out[pixel] <= limit(luma_total);
-        blue_out[pixel] <= limit(blue_total);
-        red_out[pixel] <= limit(red_total);
       end
     end
   end

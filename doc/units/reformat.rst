@@ -71,10 +71,13 @@ the last slice of a line, sof on the first word of line 0.
 Pipeline
 ~~~~~~~~
 
-The pipeline has nine stages, and all of them move together when the output word is taken
+The pipeline has seven stages, and all of them move together when the output word is taken
 or the output is empty (advance = not wr_valid or wr_ready). This stalls the whole pipeline
 on a full FIFO and needs no skid buffer. At four pixels a cycle the reformatter can deliver
-3.2 Gpix/s, so a full FIFO is the normal case at the output rate.
+3.2 Gpix/s, so a full FIFO is the normal case at the output rate. The first read of a bank
+is issued in the cycle after its rob_done pulse, and a word reaches wr_data six cycles after
+its read, so the first word of a slice line is offered to the FIFO eight cycles after the
+decoder's rob_done.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +93,13 @@ on a full FIFO and needs no skid buffer. At four pixels a cycle the reformatter 
      - YCoCg-R to R, G, B as signed sums: R = Y - (Cg >> 1) + (Co >> 1) + Co[0],
        G = Y + (Cg >> 1) + Cg[0] - 2^(bpc-1), B = Y - (Cg >> 1) - (Co >> 1) + 2^bpc
    * - 3
-     - clamp to 0 .. 2^bpc - 1 and shift to 10 bits
+     - clamp to 0 .. 2^bpc - 1, shift to 10 bits, then G and the differences R - G and B - G
    * - 4
-     - G and the differences R - G and B - G
-   * - 5
      - products by the row coefficients
+   * - 5
+     - row sums with rounding (8192) and offset (64 or 512, shifted by 14), shift by 14
+       and clamp to 0 .. 1023
    * - 6
-     - row sums with rounding (8192) and offset (64 or 512, shifted by 14)
-   * - 7
-     - shift by 14 and clamp to 0 .. 1023
-   * - 8
      - 4:2:2 pair average and packing into wr_data
 
 The stage 2 sums are the definition's steps with the offsets of Co and Cg folded in. Every
@@ -142,8 +142,8 @@ Outcomes at one edge
 Timing and size
 ~~~~~~~~~~~~~~~
 
-A trial synthesis at SS met 1.25 ns with a few picoseconds to spare on the product stage
-and counted about 9,900 cells with 1,730 flops. Most of the logic is the 28 products and
+A trial synthesis at SS met 1.25 ns on every stage, the product stage being the longest,
+and counted about 9,300 cells with 1,450 flops. Most of the logic is the 28 products and
 12 row sums of the four pixels, and about one cell in six is the hold select of the stalled
 pipeline registers. The plan's first split gave the reformatter 4,000 cells.
 
