@@ -129,8 +129,8 @@ coverage or a check but leaves the function right.
        checked while scan_en is 0).
      - moderate
      - The scan ports are held only by the shift entry. In func and capture
-       scan_in and scan_out take false paths with the reason that they carry no
-       data there. The cell limit stays a ceiling at twice the estimate, and the
+       scan_out takes a false path and scan_in a loose maximum delay without hold check,
+       with the reason that the scan enable holds the chains out of use there. The cell limit stays a ceiling at twice the estimate, and the
        50,000 target is tracked by the project's own count.
      - Timing sign-off in all three modes.
    * - 11

@@ -94,16 +94,16 @@ the port's name in every mode, and no generated clock is added.
      - Port timing and exceptions
    * - func
      - test_mode 0, scan_en 0, and 0 on the enable of each OCC's scan-side gate
-     - West, east and APB budgets of the port table. scan_in and scan_out take false
-       paths, because they carry no data in this mode.
+     - West, east and APB budgets of the port table. scan_out takes a false path and
+       scan_in a 10 ns maximum delay with hold not checked, because the scan enable holds
+       the chains out of use in this mode.
    * - shift
      - test_mode 1, scan_en 1, and 0 on the enable of each OCC's PLL-side gate
      - Every port at 4 ns input and output delay on scan_clk.
    * - capture
      - test_mode 1, scan_en 0, and 0 on the enable of each OCC's scan-side gate
      - West and east budgets on dsc_clk and pix_clk at full rate, APB on scan_clk. The
-       OCC pulse-gating paths stay timed at full rate. scan_in and scan_out take false
-       paths, as in func.
+       OCC pulse-gating paths stay timed at full rate. scan_in and scan_out as in func.
 
 Case analysis 0 is set on the inactive gate's enable pin because the gate enables are
 flop outputs, so the port constants alone would leave both clocks on each tree. Case
@@ -122,8 +122,9 @@ OCC timing notes
 Each OCC has a PLL-side clock gate, a scan-side clock gate and an OR2 of the SLVT library at
 the root of its tree, all inside the 350 ps insertion limit (40 ps budget at SS).
 
-* test_mode and scan_en are synchronized into each PLL clock by two stages. The paths from
-  the ports to those synchronizers are asynchronous and carry a maximum delay only.
+* test_mode and scan_en are synchronized into each PLL clock by two stages. Both are
+  constants in every mode, so the paths from the ports to those synchronizers are not
+  timed, and the top only has to keep the two ports static within a mode.
 * The scan-side gate enable is test_mode AND scan_en, taken straight from the ports, so
   the scan side closes without a scan_clk edge when either falls.
 * The pulse controller flops run on the PLL clock and take the raw port reset of their

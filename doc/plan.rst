@@ -520,8 +520,10 @@ delay that ignores clock latency, with hold not checked, and never by clock grou
 
 Every clock is created on its port under the port's name in every mode, and no generated
 clock is added. The case analysis that removes the inactive side of each OCC, and the timing
-of the pulse-gating paths, are given in the section On-chip clock controllers below. scan_in
-and scan_out carry nothing in func and capture and take false paths there, with that reason.
+of the pulse-gating paths, are given in the section On-chip clock controllers below. In func
+and capture scan_out carries nothing and takes a false path. scan_in feeds only scan inputs
+that the scan enable holds out of use, and keeps a loose maximum delay of 10 ns with hold not
+checked, so that the crossing check still sees it bounded.
 
 Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and FF, in all three
 modes, with 5% OCV early and late. Setup uncertainty is 3% of the period (37.5 ps for
@@ -553,8 +555,8 @@ their domain.
        are cleared too, so pix_de, pix_hsync and pix_vsync are low while the reset lasts,
        and the output waits for the next frame start strobe. din_ready is low until the dsc
        domain has taken the committed settings again, and the next picture starts with its
-       din_sop word. A snapshot or commit waiting on the dsc domain is completed with the
-       state after the reset.
+       din_sop word. A commit made during the reset is taken after it, and a counter
+       snapshot is answered even during the reset.
    * - pix_rst_n
      - pix_clk, dsc_clk, pclk
      - The output stage and the read side of the pixel FIFO are cleared, and pix_de,
