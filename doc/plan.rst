@@ -304,7 +304,7 @@ Pixel output
 
 The reformatter reads the complete banks in raster order, slice 0 from decoder 0, slice 1
 from decoder 1, and so on, one word of four pixels a cycle, and writes the converted words
-into the 8-word pixel FIFO through a 9-stage pipeline. At 4 pixels a dsc_clk cycle it can
+into the 8-word pixel FIFO through a 7-stage pipeline. At 4 pixels a dsc_clk cycle it can
 deliver 3.2 Gpix/s, more than the output's 2.376 Gpix/s, so the FIFO and the pipeline stay
 full while a complete bank waits. A bank is released when its last word has left the macro
 for the pipeline. The output stage takes one word a pix_clk cycle on active lines. Line and
@@ -325,24 +325,24 @@ ns. The timing is the following:
 
 * Ping-pong. Slice k is written into the bank that slice k-4 of the same decoder used. That
   bank is released when the last word of slice k-4 enters the reformatter's pipeline,
-  which is at the latest 9 + 8 = 17 words before that word leaves the east edge. Decoding
+  which is at the latest 7 + 8 = 15 words before that word leaves the east edge. Decoding
   slice k then takes 258 + 10 cycles = 335 ns = 199 pix_clk cycles until its bank is
   complete. Slice k is due 3 x 192 = 576 cycles after slice k-4 ends, so the margin is
-  576 + 17 - 199 = 394 cycles, or 360 + 17 - 128 = 249 cycles with 16 slices of 480. A line
+  576 + 15 - 199 = 392 cycles, or 360 + 15 - 128 = 247 cycles with 16 slices of 480. A line
   end adds the 330 blank cycles to it.
 * Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends. By the end of
   line y the reformatter has therefore filled its pipeline and the FIFO with the first
   words of line y+1, well within the 330 blank cycles.
 * Decoder start-up. On the first line of a picture, and when the stream of a line arrives
   only with its strobe, nothing is decoded in advance. Slice 0 is complete after 268
-  dsc_clk cycles. Its first word then needs the 9 pipeline stages and the FIFO write, 10
-  dsc_clk cycles, and the Gray-pointer synchronizer, about 3 pix_clk cycles. That is 278 x
-  1.25 ns = 347.5 ns = 206 pix_clk cycles plus 3, about 209 cycles after the start.
+  dsc_clk cycles. Its first word then needs the 7 pipeline stages and the FIFO write, 8
+  dsc_clk cycles, and the Gray-pointer synchronizer, about 3 pix_clk cycles. That is 276 x
+  1.25 ns = 345 ns = 205 pix_clk cycles plus 3, about 208 cycles after the start.
   Slices 0 and 1 are decoded side by side, slices 2 and 3 follow into the other two banks,
   and slice 4 starts as soon as slice 0 is released.
 
 The output stage takes the first word of a line at edge n + LINE_DELAY - 1 when it is at the
-FIFO head in the cycle before. LINE_DELAY must therefore be at least about 211 cycles for
+FIFO head in the cycle before. LINE_DELAY must therefore be at least about 210 cycles for
 the block to meet the 8K60 timing without underflow from a cold start of each line. At 8K60
 it must also be at most 330 cycles, so that a line's data enable ends before the next
 strobe. We set 256 in the 8K60 workload. The condition on the input is that the chunks of a
