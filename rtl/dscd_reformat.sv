@@ -326,15 +326,15 @@ module dscd_reformat
   logic [119:0] packed_word;
 
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_pack
-    logic [10:0] pair;
+    logic [9:0] pair;
 
     if (pixel % 2 == 0) begin : g_blue
-      assign pair = 11'(blue_out[pixel]) + 11'(blue_out[pixel + 1]) + 11'd1;
+      assign pair = 10'((11'(blue_out[pixel]) + 11'(blue_out[pixel + 1]) + 11'd1) >> 1);
     end else begin : g_red
-      assign pair = 11'(red_out[pixel - 1]) + 11'(red_out[pixel]) + 11'd1;
+      assign pair = 10'((11'(red_out[pixel - 1]) + 11'(red_out[pixel]) + 11'd1) >> 1);
     end
 
-    assign packed_word[30 * pixel +: 30] = sub422 ? {10'd0, luma_out[pixel], pair[10:1]}
+    assign packed_word[30 * pixel +: 30] = sub422 ? {10'd0, luma_out[pixel], pair}
                                                   : {red_out[pixel], luma_out[pixel], blue_out[pixel]};
   end
 
