@@ -58,9 +58,9 @@ Eight words is the smallest power of two that keeps the full output rate. After 
 takes a word, the write side sees the free place two or three dsc_clk cycles later, writes
 it in the next cycle, and the read side sees the new word two or three pix_clk cycles after
 that, about 10 ns or six pix_clk cycles in all. With four words the reader was measured to
-get 834 words in 1,000 cycles, with eight it gets one every cycle. A trial synthesis gave
-about 4,300 cells for 8 words against 10,000 for 16, almost all of it storage and read
-select, which is why we did not take 16.
+get 834 words in 1,000 cycles, with eight it gets one every cycle. In trial syntheses the
+FIFO took about 2,800 cells with 8 words and about 7,200 with 16, almost all of it storage
+and read select, which is why we did not take 16.
 
 Clearing both sides
 ~~~~~~~~~~~~~~~~~~~
