@@ -328,7 +328,9 @@ The inputs that the block must ignore are driven unknown: din_data and din_sop w
 din_valid is 0, and paddr, pwrite and pwdata while psel is 0. After the check of the idle
 block, the testbench programs the parameter set and timing of the case tests/cases/two,
 commits, sends the picture against din_ready and gives line strobes for two frames. It
-checks only that nothing is unknown, not the pixels.
+checks that nothing is unknown and that pix_de was high at all, not the pixels. The run
+passes, with 576 pix_de cycles (the whole 384 x 6 picture) and no bit in ERROR but
+FRAME_DONE.
 
 A copy of dscd_cfg_dest without the reset of its valid flag (tests/xprop/faults/) makes
 din_ready unknown right after the dsc reset ends, and the run fails there.

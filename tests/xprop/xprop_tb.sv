@@ -133,6 +133,15 @@ module xprop_tb;
     check_known();
   end
 
+  // The count only shows that the picture reached the output.
+  int de_cycles = 0;
+
+  always @(posedge pix_clk) begin
+    if (pix_de === 1'b1) begin
+      de_cycles++;
+    end
+  end
+
   // APB
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     @(posedge pclk);
@@ -261,7 +270,11 @@ module xprop_tb;
     send_picture();
     #(2 * FRAME_LINES * LINE_CYCLES * 2 * PIX_HALF);
     apb_read(12'h108, data);
-    $display("ERROR register 0x%08h, %0d samples, %0d errors", data, samples, errors);
+    $display("ERROR register 0x%08h, %0d pix_de cycles, %0d samples, %0d errors", data, de_cycles, samples, errors);
+    if (de_cycles == 0) begin
+      $error("the picture never reached the output");
+      errors++;
+    end
 
     if (errors != 0) begin
       $fatal(1, "four-state run failed with %0d errors", errors);
