@@ -83,7 +83,7 @@ frames) it copies the committed copy, sets valid and sets its acknowledge to the
 The acknowledge returns to pclk through a synchronizer. COMMIT_BUSY is 1 while either
 request is open, and because settings writes and commits are refused meanwhile, the
 committed copy cannot change while a destination may take it. The committed copy has no
-reset for the same reason.
+reset, because a destination copies it only after a commit has filled it.
 
 With both domains idle COMMIT_BUSY is 1 for about three pclk cycles. While a picture
 runs, the decode domain takes the settings after it, and dsc_commit_pending keeps the
