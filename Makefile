@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci signoff-design check check-floorplan-bad equivalence early clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -146,13 +146,17 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@grep "^FAIL" $(FLOW)/floorplan_bad/check.log
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
+# Every step runs, so that one run shows all that fails; the target fails if any step did.
+CI_STEPS := signoff-design place check check-floorplan-bad equivalence early
+
 ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; echo "CI PASSED"
+
+signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) check-floorplan-bad
-	$(MAKE) equivalence
-	$(MAKE) early
 
 clean:
 	rm -rf $(FLOW)

@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_verilog $flow_dir/synth/synth.v
 link_design dscd
-read_sdc constraints/func.sdc
+read_constraints func
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -56,7 +56,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # NORTH ROW: LINE BANKS
 # Each decoder's two banks face each other across a channel, so their data pins meet there.
 # S puts the pins on the east side, FS on the west; both bring clock, control and address to
-# the lower end, next to the logic band. The pairs stand back to back, halo to halo.
+# the lower end, next to the logic band. The row starts at the core's west edge, and the two
+# pairs stand apart by a gap that both decoders fill, since the decoders need more room than
+# the logic band under their banks holds.
 set bank_width 33.25
 set bank_height 84.0
 set top [expr {$margin + $core_height - $bank_height}]
@@ -65,9 +67,11 @@ foreach decoder {0 1} {
   place_macro -macro_name [[dict get $line_banks $decoder 0] getName] -location [list $x $top] -orientation R180 -exact
   set x [expr {$x + $bank_width + $line_bank_channel}]
   place_macro -macro_name [[dict get $line_banks $decoder 1] getName] -location [list $x $top] -orientation MX -exact
-  set x [expr {$x + $bank_width + 2 * $macro_halo}]
+  set x [expr {$x + $bank_width + $line_bank_gap}]
 }
-set north_row_end [expr {$x - 2 * $macro_halo}]
+set north_row_end [expr {$x - $line_bank_gap}]
+set gap_west [expr {$margin + $line_bank_start + 2 * $bank_width + $line_bank_channel}]
+set gap_middle [expr {$gap_west + $line_bank_gap / 2}]
 
 # SOUTH ROW, EAST END: REORDER BANKS
 # Two facing pairs, flush with the east edge: FN puts the pins on the east side, N on the west,
@@ -83,17 +87,29 @@ foreach decoder {0 1} {
   set x [expr {$x + $reorder_width + 2 * $macro_halo}]
 }
 
+# LOGIC BAND
+# The demultiplexer takes a strip at the west edge and the control units a block at the south
+# between the decoders; the rest of the band under the north row, west of the reorder banks, is
+# halved between the decoders, each with its half of the gap between the line-bank pairs.
+set band_top [expr {$top - $macro_halo}]
+set split [expr {($margin + $demux_width + $reorder_start - $macro_halo) / 2}]
+set control_west [expr {$split - $control_width / 2}]
+set control_east [expr {$split + $control_width / 2}]
+set control_top [expr {$margin + $control_height}]
+
 # SOUTH ROW: RATE-BUFFER FIFOS
-# Under each decoder's logic, pins facing west toward the demultiplexer that writes them, with a
-# channel on the pin side of each macro.
+# Each decoder's three at the south of its part of the band, pins facing west toward the
+# demultiplexer that writes them, with a channel on the pin side of each macro.
 set fifo_width 8.36
 foreach decoder {0 1} {
-  set x [expr {$margin + $line_bank_start + $decoder * (2 * $bank_width + $line_bank_channel + 2 * $macro_halo) + $fifo_channel}]
+  set x [expr {($decoder ? $control_east : $margin + $demux_width) + $fifo_channel}]
   foreach index {0 1 2} {
     place_macro -macro_name [[dict get $fifo_macros $decoder $index] getName] -location [list $x $margin] -orientation R0 -exact
     set x [expr {$x + $fifo_width + $fifo_channel}]
   }
 }
+
+check_macros
 
 # CHANNEL MOUTHS
 # Soft blockages at the mouths of the line-bank channels keep global placement from filling
@@ -108,20 +124,50 @@ foreach decoder {0 1} {
 }
 
 # PLACEMENT REGIONS
-# Each decoder's logic is drawn beside its line banks; other cells may enter.
-foreach decoder {0 1} {
-  set west [[dict get $line_banks $decoder 0] getBBox]
-  set east [[dict get $line_banks $decoder 1] getBBox]
-  set region [odb::dbRegion_create $block decoder$decoder]
+# Regions draw a unit's cells to their place along the data flow. Boxes in microns.
+proc unit_region {name prefixes boxes} {
+  global block
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$west xMin] [um $margin] [$east xMax] [$west yMin]
-  set group [odb::dbGroup_create $region decoder$decoder]
+  foreach {x0 y0 x1 y1} $boxes {
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[string match "g_dec\\\[$decoder\\\].u_dec.*" [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        break
+      }
     }
   }
 }
+
+set core_top [expr {$margin + $core_height}]
+set core_east [expr {$margin + $core_width}]
+set reorder_top [expr {$margin + $reorder_height + $macro_halo}]
+set demux_east [expr {$margin + $demux_width}]
+set demux_top [expr {$margin + $core_height / 2}]
+
+# Global placement keeps other cells out of a region, so the regions tile the logic band.
+unit_region demux {u_demux.} [list $margin $margin $demux_east $demux_top]
+unit_region control {u_apb. u_cfg_sync.} [list $control_west $margin $control_east $control_top]
+unit_region decoder0 {g_dec[0].u_dec.} [list \
+  $demux_east $margin $control_west $band_top \
+  $margin $demux_top $demux_east $band_top \
+  $control_west $control_top $split $band_top \
+  [expr {$gap_west + $macro_halo}] $band_top $gap_middle $core_top]
+unit_region decoder1 {g_dec[1].u_dec.} [list \
+  $control_east $margin [expr {$reorder_start - $macro_halo}] $band_top \
+  $split $control_top $control_east $band_top \
+  $gap_middle $band_top [expr {$gap_west + $line_bank_gap - $macro_halo}] $core_top]
+
+# The reformatter just above the reorder banks that it reads, the pixel FIFO and output stage
+# north of it beside the east pins.
+set reformat_top [expr {$reorder_top + $reformat_depth}]
+unit_region reformat {u_reformat.} [list $reorder_start $reorder_top $core_east $reformat_top]
+unit_region pixel {u_pix_cdc. u_pix_out.} [list [expr {$north_row_end + $macro_halo}] $reformat_top $core_east $core_top]
 
 # PINS
 # Compressed input in the southern half of the west edge, pixels and their strobes on the east
@@ -129,13 +175,14 @@ foreach decoder {0 1} {
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set centre [expr {$die_width / 2}]
-set reorder_top [expr {$margin + $reorder_height + $macro_halo}]
 set_io_pin_constraint -region left:[expr {$margin}]-[expr {$die_height / 2}] \
   -pin_names {din_data[*] din_valid din_sop din_ready}
 set_io_pin_constraint -region right:${reorder_top}-[expr {$die_height - $margin}] \
   -pin_names {pix_data[*] pix_de pix_hsync pix_vsync pix_line_start pix_frame_start pix_clk pix_rst_n}
 set_io_pin_constraint -region bottom:[expr {$centre - 45}]-[expr {$centre + 45}] \
-  -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_clk dsc_rst_n pclk presetn}
+  -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_rst_n pclk presetn}
+# The dsc_clk root at the middle of the south edge, which keeps the tree's span least.
+set_io_pin_constraint -region bottom:[expr {$centre - 1}]-[expr {$centre + 1}] -pin_names dsc_clk
 set_io_pin_constraint -region bottom:[expr {$margin + 10}]-[expr {$centre - 46}] \
   -pin_names {scan_in[*] scan_clk scan_en test_mode}
 set_io_pin_constraint -region bottom:[expr {$centre + 46}]-[expr {$reorder_start - $macro_halo}] \
@@ -143,19 +190,7 @@ set_io_pin_constraint -region bottom:[expr {$centre + 46}]-[expr {$reorder_start
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # ROWS AND TAPS
-# The north-west corner, west of the line banks, gets no rows, so no dsc_clk register lands there
-# and the dsc_clk tree stays within its span from the south-centre root. Halos are kept free of
-# rows by the tap step.
-set corner_east [expr {round(($margin + $line_bank_start - $macro_halo) / $site_width) * $site_width}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [um [expr {$top - $macro_halo}]]} continue
-  set site [$row getSite]
-  set sites [expr {round(([$box xMax] - [um $corner_east]) / double([$site getWidth]))}]
-  odb::dbRow_create $block [$row getName].east $site [um $corner_east] [$box yMin] [$row getOrient] HORIZONTAL $sites [$site getWidth]
-  odb::dbRow_destroy $row
-}
-
+# Halos are kept free of rows by the tap step.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -164,6 +199,7 @@ source flow/power_grid.tcl
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+check_supplies -floorplanning
 
 report_design_area
 save_stage floorplan

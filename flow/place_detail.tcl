@@ -14,5 +14,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+check_macros
+check_supplies
 report_design_area
 save_stage placed

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set stage $env(STAGE)
 set mode $env(MODE)
 read_db $flow_dir/$stage.odb
-read_sdc constraints/$mode.sdc
+read_constraints $mode
 source $platform_dir/setRC.tcl
 
 if {$stage in {placed global stitched}} {
@@ -19,5 +19,6 @@ report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $rep
 report_failing_paths -format tsv -file $report.failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
 check_setup -verbose > $report.check_setup.txt
+check_constrained
 puts [format "TIMING %s %s worst setup slack %.1f ps, total %.1f ps" $stage $mode \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]

@@ -102,4 +102,5 @@ puts $file [join $report \n]
 close $file
 puts "SCAN chains:\n[join $report \n]"
 
+check_supplies -floorplanning
 save_stage stitched

@@ -3,17 +3,22 @@ set core_utilization 0.53
 set core_aspect 0.5                   ;# height over width
 set core_margin 1.08                  ;# die to core, a multiple of the row height
 set macro_halo 2.0
-set line_bank_start 30.0              ;# north row, from the core's west edge
+set line_bank_start 0.0               ;# north row, from the core's west edge
+set line_bank_gap 80.0                ;# between the two decoders' pairs
 set line_bank_channel 20.0
 set reorder_channel 14.0
 set fifo_channel 20.0
+set reformat_depth 45.0               ;# band above the reorder banks
+set demux_width 14.0                  ;# strip at the west edge
+set control_width 44.0                ;# APB and configuration at the south
+set control_height 60.0
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.65
 
 # SCAN
 set scan_chains 32

@@ -35,8 +35,70 @@ foreach corner $corners {
 proc load_design {stage} {
   global flow_dir
   read_db $flow_dir/$stage.odb
-  read_sdc constraints/func.sdc
+  read_constraints func
   source $::platform_dir/setRC.tcl
+}
+
+# FLOW CHECKS
+# A constraint that matches nothing stops the flow.
+proc read_constraints {mode} {
+  with_output_to_variable messages { read_sdc constraints/$mode.sdc }
+  puts -nonewline $messages
+  if {[regexp {not found|does nothing} $messages]} {
+    error "constraints/$mode.sdc names an object that the design lacks"
+  }
+}
+
+# So does an endpoint that no constraint reaches.
+proc check_constrained {} {
+  with_output_to_variable messages { check_setup -unconstrained_endpoints }
+  puts -nonewline $messages
+  if {[regexp {unconstrained endpoints} $messages]} {
+    error "unconstrained endpoints"
+  }
+}
+
+# Every macro lies inside the core, fixed, and overlaps no other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name leaves the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [$box xMax] > [lindex $other_box 0] && \
+          [$box yMin] < [lindex $other_box 3] && [$box yMax] > [lindex $other_box 1]} {
+        error "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Every supply pin is on its net, and both nets form one grid. Before placement, give -floorplanning.
+proc check_supplies {args} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 2]"
+  }
+  check_power_grid -net VDD {*}$args
+  check_power_grid -net VSS {*}$args
 }
 
 proc save_stage {stage} {
