@@ -43,6 +43,11 @@ foreach macro {fakeregfile_64x64 fakeram7_256x256 fakeram_256x128} {
 # RTL
 read_rtl -top dscd -ignore_assertions {*}$rtl_files
 
+# UNITS
+# Each unit is built apart and written flat with its path on every cell, so that placement
+# regions can gather a unit's logic and not only its registers, and cells count by unit.
+set_keep_hierarchy {dscd_demux dscd_slice_dec dscd_reformat dscd_pix_cdc dscd_pix_out dscd_apb dscd_cfg_sync dscd_occ}
+
 # REGISTERS
 # Registers stay as written, also constant and equal ones, so that sign-off's
 # register-by-register check of the layout against the RTL can pair them.
@@ -63,7 +68,8 @@ synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
+report_cell_usage -flat > $out_dir/cell_usage_flat.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/checks.txt
-write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/synth.v
+write_register_record -flat $out_dir/registers.tsv
+write_netlist -flat -paths $out_dir/synth.v
