@@ -174,7 +174,7 @@ domain sends no false event.
 Crossings
 ~~~~~~~~~
 
-Every crossing of the control units, with its scheme. Instance paths are under
+The table lists every crossing of the control units with its scheme. Instance paths are under
 u_cfg_sync unless they start with u_apb or u_occ. The synchronizers have two stages.
 The data qualified by a toggle change with that toggle and are first used two destination
 cycles after it at the earliest, so a maximum delay of one destination period on them
