@@ -208,6 +208,10 @@ decoder. The testbench also checks that no buffer ever holds more than 192 units
      - passed
    * - reset in mid-picture with din_valid high across it, then a whole picture
      - passed
+   * - streams of the generated cases one, two, three, fmt8, ich, hiqp, cut, carry and
+       carry1: every mux word that the model's decoder takes starts at the unit and lane
+       that the model gives (words past a chunk end have none and are skipped)
+     - passed
 
 Each check was seen to fail on a changed copy of the unit (room limit, ownership compare,
 decoder of B at a line wrap, start-word hold).

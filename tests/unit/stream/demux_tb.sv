@@ -115,6 +115,7 @@ module demux_tb;
   int   next_unit [2] = '{0, 0};
   logic pending   [2] = '{1'b0, 1'b0};
   int   pending_macro [2];
+  logic [63:0] received [2][$];           // every unit read since reset, in order
 
   initial begin
     rb_re[0] = '0;
@@ -136,6 +137,7 @@ module demux_tb;
         if (pending[decoder]) begin
           logic [63:0] got;
           got = rb_rdata[decoder][pending_macro[decoder]];
+          received[decoder].push_back(got);
           if (expected[decoder].size() == 0) begin
             $display("ERROR decoder %0d unit %0d written beyond the expected stream", decoder, rd_count[decoder]);
             errors++;
@@ -312,11 +314,84 @@ module demux_tb;
     drain(name);
   endtask
 
+  // GENERATED CASE
+  // The stream of a case goes through the unit, and every mux word that the
+  // model's decoder took must start at the unit and lane that the model gives.
+  task automatic run_generated(input string case_dir);
+    logic [31:0]  pps_words [24];
+    logic [31:0]  settings [16];
+    logic [127:0] stream [0:16383];
+    byte          picture[$];
+    int           words;
+    int           file;
+    int           line_number;
+    int           checked_words;
+    string        text;
+    $readmemh({case_dir, "/pps.hex"}, pps_words);
+    $readmemh({case_dir, "/settings.hex"}, settings);
+    $readmemh({case_dir, "/stream.hex"}, stream);
+    for (int index = 0; index < 24; index++) begin
+      pps[32 * index +: 32] = pps_words[index];
+    end
+    words = settings[4];
+    for (int word = 0; word < words; word++) begin
+      for (int index = 0; index < 16; index++) begin
+        picture.push_back(byte'(stream[word][8 * index +: 8]));
+      end
+    end
+    received[0].delete();
+    received[1].delete();
+    add_picture({pps[8 * 8 +: 8], pps[8 * 9 +: 8]}, {pps[8 * 12 +: 8], pps[8 * 13 +: 8]},
+                {pps[8 * 6 +: 8], pps[8 * 7 +: 8]}, {pps[8 * 14 +: 8], pps[8 * 15 +: 8]}, picture);
+    @(negedge clk);
+    for (int word = 0; word < words; word++) begin
+      send_word(stream[word], word == 0);
+    end
+    drain(case_dir);
+    file = $fopen({case_dir, "/words.txt"}, "r");
+    if (file == 0) begin
+      $display("ERROR %s: words.txt missing", case_dir);
+      errors++;
+      return;
+    end
+    checked_words = 0;
+    line_number = 0;
+    while ($fgets(text, file) != 0) begin
+      int y;
+      int s;
+      int substream;
+      int m;
+      int position;
+      int unit;
+      int lane;
+      line_number++;
+      // A word past the end of its chunk has no unit, since the decoder reads zeros there.
+      if ($sscanf(text, "y=%d s=%d sub=%d m=%d byte=%d unit=%d lane=%d", y, s, substream, m, position, unit,
+                  lane) == 7 && unit >= 0) begin
+        if (unit >= received[s % 2].size()
+            || received[s % 2][unit][8 * lane +: 8] !== picture[position]) begin
+          $display("ERROR %s line %0d: byte %0d not at unit %0d lane %0d of decoder %0d", case_dir,
+                   line_number, position, unit, lane, s % 2);
+          errors++;
+        end
+        checked_words++;
+      end
+    end
+    $fclose(file);
+    if (checked_words == 0) begin
+      $display("ERROR %s: no mux word checked", case_dir);
+      errors++;
+    end
+    $display("case %s: %0d mux words at their unit and lane", case_dir, checked_words);
+  endtask
+
   task automatic reset_for(input int cycles);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
   endtask
+
+  string case_dir;
 
   initial begin
     int sop_count;
@@ -340,6 +415,16 @@ module demux_tb;
     if (!din_ready || !idle) begin
       $display("ERROR din_ready or idle low with settings");
       errors++;
+    end
+
+    if ($value$plusargs("case=%s", case_dir)) begin
+      run_generated(case_dir);
+      if (errors == 0) begin
+        $display("demux_tb: 1 passed, 0 failed");
+      end else begin
+        $display("demux_tb: 0 passed, 1 failed (%0d errors)", errors);
+      end
+      $finish;
     end
 
     // NORMAL STREAMS

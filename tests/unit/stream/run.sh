@@ -47,7 +47,10 @@ for bench in $benches; do
     demux_tb)
       build_bench demux_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_demux.sv" \
         "$root/rtl/dscd_fifo_ram.sv" "$root/rtl/models/fakeregfile_64x64.v"
-      run_bench demux_tb demux_tb ;;
+      run_bench demux_tb demux_tb
+      for name in one two three fmt8 ich hiqp cut carry carry1; do
+        run_bench demux_tb "demux_tb_$name" "+case=tests/cases/$name"
+      done ;;
     pix_cdc_tb)
       build_bench pix_cdc_tb "$root/rtl/dscd_sync.sv" "$root/rtl/dscd_reset_sync.sv" \
         "$root/rtl/dscd_pix_cdc.sv"
