@@ -46,23 +46,78 @@ module dscd_cfg_sync
   input  logic                pix_frame_done
 );
 
-  localparam int DSC_WIDTH = PPS_BITS + 3;
+  // PARAMETER SET FIELDS
+  // Only the bits that the decode units read are committed and copied. Each bit is
+  // probed through the package accessors that those units call.
+  function automatic logic [PPS_BITS-1:0] field_mask();
+    logic [PPS_BITS-1:0] probe;
+    logic                used;
+    for (int index = 0; index < PPS_BITS; index++) begin
+      probe = '0;
+      probe[index] = 1'b1;
+      used = |{pps_bits_per_component(probe), pps_block_pred_enable(probe), pps_bits_per_pixel(probe),
+               pps_pic_height(probe), pps_pic_width(probe), pps_slice_height(probe), pps_slice_width(probe),
+               pps_chunk_size(probe), pps_first_line_bpg_offset(probe), pps_nfl_bpg_offset(probe),
+               pps_slice_bpg_offset(probe), pps_initial_offset(probe), pps_flatness_min_qp(probe),
+               pps_flatness_max_qp(probe), pps_rc_model_size(probe), pps_rc_edge_factor(probe),
+               pps_rc_quant_incr_limit0(probe), pps_rc_quant_incr_limit1(probe), pps_rc_tgt_offset_hi(probe),
+               pps_rc_tgt_offset_lo(probe), pps_second_line_bpg_offset(probe), pps_nsl_bpg_offset(probe)};
+      for (int threshold = 0; threshold < 14; threshold++) begin
+        used = used | (|pps_rc_buf_thresh(probe, threshold));
+      end
+      for (int range = 0; range < 15; range++) begin
+        used = used | (|pps_range_min_qp(probe, range)) | (|pps_range_max_qp(probe, range));
+      end
+      field_mask[index] = used;
+    end
+  endfunction
+
+  localparam logic [PPS_BITS-1:0] FIELD_MASK = field_mask();
+  localparam int FIELD_BITS = $countones(FIELD_MASK);
+  localparam int DSC_WIDTH = FIELD_BITS + 3;
   localparam int PIX_WIDTH = 80;
 
+  function automatic logic [FIELD_BITS-1:0] pack_fields(input logic [PPS_BITS-1:0] pps);
+    int position;
+    position = 0;
+    pack_fields = '0;
+    for (int index = 0; index < PPS_BITS; index++) begin
+      if (FIELD_MASK[index]) begin
+        pack_fields[position] = pps[index];
+        position++;
+      end
+    end
+  endfunction
+
+  function automatic logic [PPS_BITS-1:0] unpack_fields(input logic [FIELD_BITS-1:0] fields);
+    int position;
+    position = 0;
+    unpack_fields = '0;
+    for (int index = 0; index < PPS_BITS; index++) begin
+      if (FIELD_MASK[index]) begin
+        unpack_fields[index] = fields[position];
+        position++;
+      end
+    end
+  endfunction
+
   // COMMITTED COPY
-  // No reset: a destination copies it only on a request, which needs a commit first.
-  logic [PPS_BITS-1:0] committed_pps;
-  logic [2:0]          committed_format;
-  logic [51:0]         committed_timing;
-  logic                committed_valid;
+  // No reset, because a destination copies it only after a commit has filled it.
+  logic [FIELD_BITS-1:0] committed_fields;
+  logic [PPS_BITS-1:0]   committed_pps;
+  logic [2:0]            committed_format;
+  logic [51:0]           committed_timing;
+  logic                  committed_valid;
 
   always_ff @(posedge pclk) begin
     if (commit_pulse) begin
-      committed_pps <= pps_work;
+      committed_fields <= pack_fields(pps_work);
       committed_format <= format_work;
       committed_timing <= timing_work[51:0];
     end
   end
+
+  assign committed_pps = unpack_fields(committed_fields);
 
   // REQUESTS
   logic dsc_request;
@@ -131,6 +186,8 @@ module dscd_cfg_sync
   end
 
   // DECODE DOMAIN DESTINATION
+  logic [FIELD_BITS-1:0] dsc_fields;
+
   dscd_cfg_dest #(
     .WIDTH (DSC_WIDTH)
   ) u_dsc_dest (
@@ -138,14 +195,16 @@ module dscd_cfg_sync
     .rst_n       (dsc_rst_n),
     .p_rst_n     (p_rst_dsc_n),
     .request     (dsc_request),
-    .committed   ({committed_format, committed_pps}),
+    .committed   ({committed_format, committed_fields}),
     .idle        (dsc_idle),
-    .settings    ({dsc_format, dsc_pps}),
+    .settings    ({dsc_format, dsc_fields}),
     .valid       (dsc_cfg_valid),
     .pending     (dsc_commit_pending),
     .acknowledge (dsc_acknowledge),
     .released    (dsc_released)
   );
+
+  assign dsc_pps = unpack_fields(dsc_fields);
 
   dscd_cfg_event u_dsc_reload_event (
     .source_clk   (dsc_clk),

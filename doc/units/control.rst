@@ -75,7 +75,11 @@ Commit
 ~~~~~~
 
 At a commit_pulse the pclk side copies the working copy into the committed copy (the same
-edge) and toggles one request per destination. Each destination is a dscd_cfg_dest. It
+edge) and toggles one request per destination. The committed copy and the decode
+destination hold only the 479 parameter set bits that the decode units read. dscd_cfg_sync
+finds them at elaboration by probing each bit through the package accessors that those
+units call, and dsc_pps is 0 in every other bit. A unit that starts to read another field
+must add its accessor to that list. Each destination is a dscd_cfg_dest. It
 synchronizes its request, and while the request is open (synchronized request differs from
 its acknowledge) it raises pending (dsc_commit_pending for the decode domain). At the
 first cycle in which its domain is idle (dsc_idle between pictures, pix_idle between
@@ -192,7 +196,7 @@ leaves a period of margin.
      - pclk, dsc
      - toggle
      - u_dsc_dest/u_request_sync
-   * - committed_pps, committed_format
+   * - committed_fields, committed_format
      - pclk, dsc
      - qualified data
      - dsc_request
@@ -204,7 +208,7 @@ leaves a period of margin.
      - pclk, pix
      - toggle
      - u_pix_dest/u_request_sync
-   * - committed_timing, committed_pps bytes 6 to 9
+   * - committed_timing, committed_fields (pic_width, pic_height)
      - pclk, pix
      - qualified data
      - pix_request
@@ -256,10 +260,10 @@ leaves a period of margin.
 Size
 ~~~~
 
-The units hold about 3,400 flops: the working copy and the committed copy (823 bits each),
-the decode destination (771), the pix destination (80), the live counters, the decode-side
-snapshot and the held snapshot (256 each), and some 90 handshake flops. Flops of parameter
-set bits that no unit reads are removed by synthesis, together with their committed bits.
+The units hold 2,791 flops: the working copy (823 bits), the committed copy (534), the
+decode destination (482), the pix destination (80), the live counters, the decode-side
+snapshot and the held snapshot (256 each), and about 90 registers of status and handshakes.
+Most flops also need an enable mux, since the kit has no enable flop.
 
 Unit tests
 ----------
@@ -268,7 +272,7 @@ Two testbenches in tests/unit/control/ run in the four-state simulator and end w
 nonzero exit on any error. apb_tb drives dscd_apb alone and checks the outcomes at one
 edge. cfg_tb joins dscd_apb and dscd_cfg_sync with the three clocks (pclk 10 ns, dsc_clk
 1.25 ns, pix_clk 1.684 ns), the reset synchronizers and models of dsc_idle and pix_idle,
-and runs these steps, with 384 checks:
+and runs these steps, with 434 checks:
 
 * reset values, ID, CAPS, unmapped and read-only accesses, reserved bits, paddr[1:0],
 * a commit with both domains idle, then a commit while a picture and a frame run, with

@@ -301,10 +301,15 @@ module cfg_tb;
   task automatic expect_dsc(input string what, input int seed);
     check($sformatf("%s: dsc_cfg_valid", what), 32'(dsc_cfg_valid), 1);
     checks++;
-    if (dsc_pps !== pps_set(seed)) begin
+    if (dsc_pps !== (pps_set(seed) & u_cfg_sync.FIELD_MASK)) begin
       $error("%s: dsc_pps differs from settings set %0d", what, seed);
       errors++;
     end
+    check($sformatf("%s: chunk_size", what), 32'(pps_chunk_size(dsc_pps)), 32'(pps_chunk_size(pps_set(seed))));
+    check($sformatf("%s: nsl_bpg_offset", what), 32'(pps_nsl_bpg_offset(dsc_pps)), 32'(pps_nsl_bpg_offset(pps_set(seed))));
+    check($sformatf("%s: rc_buf_thresh 13", what), 32'(pps_rc_buf_thresh(dsc_pps, 13)), 32'(pps_rc_buf_thresh(pps_set(seed), 13)));
+    check($sformatf("%s: range_max_qp 14", what), 32'(pps_range_max_qp(dsc_pps, 14)), 32'(pps_range_max_qp(pps_set(seed), 14)));
+    check($sformatf("%s: bits_per_pixel", what), 32'(pps_bits_per_pixel(dsc_pps)), 32'(pps_bits_per_pixel(pps_set(seed))));
     check($sformatf("%s: dsc_format", what), 32'(dsc_format), 32'(seed % 3));
   endtask
 
@@ -420,6 +425,7 @@ module cfg_tb;
     time reload_start;
 
     // reset values and map
+    $display("%0d parameter set bits reach the decode domain", u_cfg_sync.FIELD_BITS);
     #(50ns);
     presetn = 1'b1;
     dsc_rst_n = 1'b1;
