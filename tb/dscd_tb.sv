@@ -838,6 +838,7 @@ module dscd_tb;
   task automatic reset_sequence(input int domain);
     int id;
     int frames;
+    int format;
     watchdog_ns = 1.5e6;
     load_case("fmt8", 1 << RGB | 1 << YCC709, id);
     small_timing(id);
@@ -849,12 +850,20 @@ module dscd_tb;
 
     // FIFO full: the decoders are ahead during the first blanking lines
     wait_line(2, 1, line_cycles / 2);
-    $display("%s reset with the pixel FIFO full at %0t", domain == DSC ? "dsc" : domain == PIX ? "pix" : "APB", $realtime);
+    $display("reset with the pixel FIFO full at %0t", $realtime);
     pulse_resets(domain);
     if (domain == APB)
       check_apb_after_reset();
     wait_recovered();
     wait_frames(u_pixel.frames_done + 1);
+
+    // FIFO crossing in use, at five points of an active line
+    for (int k = 0; k < 5; k++) begin
+      wait_line(u_pixel.frames_started + 1, v_start + 1, line_delay + 3 * k + 1);
+      $display("reset in an active line, word %0d, at %0t", 3 * k + 1, $realtime);
+      pulse_resets(domain);
+      wait_recovered();
+    end
 
     // about one word left: the last word of the last frame is on its way out
     stop_feeding(0);
@@ -867,11 +876,30 @@ module dscd_tb;
     // FIFO empty, nothing in flight
     #500;
     $display("reset with the pixel FIFO empty at %0t", $realtime);
-    pulse_resets(domain);
-    u_pixel.recovering = 1'b0;
-    #500;
+    pulse_idle(domain);
     send_picture(id, RGB, CHECK);
     wait_idle_pixels();
+
+    // each pclk cycle of a commit's crossing; the next picture must be exact
+    for (int k = 0; k < 8; k++) begin
+      format = k % 2 ? RGB : YCC709;
+      if (domain == APB)
+        write_settings(id, format);
+      else
+        write_register(OUT_FORMAT, format_code(format));
+      write_register(CTRL, COMMIT);
+      repeat (k)
+        @(posedge pclk);
+      #(0.7 * k + 0.3);
+      $display("reset %0d pclk cycles after COMMIT at %0t", k, $realtime);
+      pulse_idle(domain);
+      if (domain == APB)
+        configure(id, format);
+      else
+        wait_commit();
+      send_picture(id, format, CHECK);
+      wait_idle_pixels();
+    end
 
     // second commit, then the reset in mid-traffic again
     set_timing(line_cycles, line_delay + 7, hsync_width + 3, v_start, vsync_lines + 1, 1);
@@ -885,6 +913,13 @@ module dscd_tb;
     wait_frames(u_pixel.frames_done + 2);
     stop_feeding(2);
     wait_idle_pixels();
+  endtask
+
+  // A reset with nothing in flight loses nothing, so the next frame is checked in full.
+  task automatic pulse_idle(input int domain);
+    pulse_resets(domain);
+    u_pixel.recovering = 1'b0;
+    #200;
   endtask
 
   // Registers are back at their reset values, and the domains kept their settings.
