@@ -1,6 +1,6 @@
 // Cuts the residuals or history indices of a parsed group out of its funnel bits.
 module dscd_dec_extract (
-  input  logic [287:0] parsed_funnel,
+  input  logic [152:0] parsed_funnel,            // first 51 bits of each funnel
   input  logic [14:0]  parsed_offset,
   input  logic [11:0]  parsed_size,
   input  logic [11:0]  parsed_qlevel,
@@ -13,30 +13,29 @@ module dscd_dec_extract (
 );
 
   // RESIDUALS
-  logic [3:0] required [3];
+  // A payload starts within the first 18 bits and spans at most 33, so the
+  // fields are cut from a 51-bit window in two short shifts.
+  logic [3:0]  required [3];
+  logic [32:0] payload  [3];
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
-      logic [95:0] bits;
-      logic [4:0]  offset;
+      logic [50:0] window;
       logic [3:0]  size;
-      bits = parsed_funnel[96 * component +: 96];
-      offset = parsed_offset[5 * component +: 5];
+      window = parsed_funnel[51 * component +: 51] << parsed_offset[5 * component +: 5];
+      payload[component] = window[50 -: 33];
       size = parsed_size[4 * component +: 4];
       required[component] = 4'd0;
       for (int pixel = 0; pixel < 3; pixel++) begin
-        logic [95:0]        aligned;
+        logic [32:0]        aligned;
         logic signed [11:0] value;
         logic [11:0]        magnitude;
         logic [3:0]         needed;
-        aligned = bits << (7'(offset) + 7'(size) * 7'(pixel));
-        value = (size == 4'd0) ? 12'sd0 : $signed(aligned[95 -: 12]) >>> (5'd12 - 5'(size));
-        if (parsed_ich) begin
-          value = 12'sd0;
-        end
+        aligned = payload[component] << (6'(size) * 6'(pixel));
+        value = (size == 4'd0 || parsed_ich) ? 12'sd0 : $signed(aligned[32 -: 12]) >>> (5'd12 - 5'(size));
         residual[36 * component + 12 * pixel +: 12] = value;
 
-        // Smallest two's complement width that holds the value
+        // smallest two's complement width holding the value
         magnitude = value[11] ? ~value : value;
         needed = 4'd0;
         for (int bit_index = 0; bit_index < 12; bit_index++) begin
@@ -44,9 +43,7 @@ module dscd_dec_extract (
             needed = 4'(bit_index + 2);
           end
         end
-        if (value == 12'sd0) begin
-          needed = 4'd0;
-        end else if (value == -12'sd1) begin
+        if (value == -12'sd1) begin
           needed = 4'd1;
         end
         if (needed > required[component]) begin
@@ -59,10 +56,6 @@ module dscd_dec_extract (
   end
 
   // HISTORY INDICES
-  always_comb begin
-    logic [95:0] aligned;
-    aligned = parsed_funnel[95:0] << parsed_offset[4:0];
-    ich_index = parsed_ich ? {aligned[85:81], aligned[90:86], aligned[95:91]} : 15'd0;
-  end
+  assign ich_index = parsed_ich ? {payload[0][22:18], payload[0][27:23], payload[0][32:28]} : 15'd0;
 
 endmodule

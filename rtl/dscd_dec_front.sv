@@ -256,7 +256,7 @@ module dscd_dec_front
   logic [7:0]   bits;
   logic         flatness_present;
   logic [1:0]   flatness;
-  logic [287:0] parsed_funnel;
+  logic [152:0] parsed_funnel;
   logic [14:0]  parsed_offset;
   logic [11:0]  parsed_size;
   logic [11:0]  parsed_qlevel;

@@ -38,7 +38,7 @@ module dscd_dec_parse
   output logic [1:0]    flatness,
 
   // parsed group, registered
-  output logic [287:0]  parsed_funnel,
+  output logic [152:0]  parsed_funnel,            // first 51 bits of each funnel at the parse
   output logic [14:0]   parsed_offset,            // payload start of component c at [5c+4:5c]
   output logic [11:0]   parsed_size,
   output logic [11:0]   parsed_qlevel,
@@ -208,7 +208,7 @@ module dscd_dec_parse
   always_ff @(posedge clk) begin
     if (parse) begin
       for (int component = 0; component < 3; component++) begin
-        parsed_funnel[96 * component +: 96] <= funnel[component];
+        parsed_funnel[51 * component +: 51] <= funnel[component][95 -: 51];
         parsed_offset[5 * component +: 5] <= offset[component];
         parsed_size[4 * component +: 4] <= size[component];
         parsed_qlevel[4 * component +: 4] <= qlevel[4 * component +: 4];
