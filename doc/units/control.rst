@@ -290,7 +290,7 @@ and runs these steps, with 434 checks:
   after a clear.
 
 Both pass with seeds 1 to 3. Each was seen to fail on a faulty copy of the design, made
-outside the repository:
+outside the repository, on the design of this revision:
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,8 @@ outside the repository:
      - a burst of two chunk0 events sets no ERROR bit
    * - settings writes not refused while COMMIT_BUSY
      - pslverr missing on the refused writes
+   * - the field nsl_bpg_offset left out of the decode destination
+     - nsl_bpg_offset reads 0 in dsc_pps
    * - a clearing write wins over an event (apb_tb)
      - ERROR bit 0 lost at the edge of its event
 
