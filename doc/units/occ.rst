@@ -122,7 +122,8 @@ The tester keeps to these rules, which the pulse simulation follows:
      - every gate closed
    * - 5 to 25 ns
      - scan_clk held low
-     - two pulses on dsc_clk_g and on pix_clk_g, finished by 16 ns
+     - two pulses on dsc_clk_g and on pix_clk_g at the fourth and fifth PLL edges after
+       the fall, finished by 16 ns
    * - 25 ns
      - one scan_clk pulse (5 ns high)
      - captures the pclk domain, both controllers closed
@@ -151,9 +152,10 @@ The enables of the two gates are flop or port outputs, so the mode ports alone d
 either clock from a tree. Each mode sets case analysis 0 on the enable pin of the gate that is
 inactive, that is u_scan_gate in func and capture and u_pll_gate in shift. The paths from the
 synchronizer and controller flops to the u_pll_gate enable are timed at the full PLL rate in
-every mode. The test_mode and scan_en inputs of u_mode_sync are asynchronous to the PLL clocks.
-In shift, the path from scan_en through the AND to the u_scan_gate enable is timed on scan_clk.
-The controller flops, the synchronizer stages and the gates are not scanned.
+every mode. test_mode and scan_en are constants within each mode, so the inputs of
+u_mode_sync and the AND in front of the u_scan_gate enable carry no timed path. Their changes
+between modes are covered by the synchronizer on the PLL side and by the tester protocol on
+the scan side. The controller flops, the synchronizer stages and the gates are not scanned.
 
 Pulse simulation
 ~~~~~~~~~~~~~~~~
