@@ -1,4 +1,3 @@
-// Pulse test of both clock controllers and the pclk test mux.
 module occ_tb;
 
   timeunit 1ps;

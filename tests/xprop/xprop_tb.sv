@@ -1,4 +1,3 @@
-// Four-state check of the whole block in functional mode: no control output or controller clock is unknown after reset.
 module xprop_tb;
 
   timeunit 1ps;

@@ -1,4 +1,3 @@
-// Edge outcomes of the APB slave: events against clearing writes, reads against events.
 module apb_tb;
 
   timeunit 1ps;

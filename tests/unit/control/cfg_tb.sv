@@ -1,4 +1,3 @@
-// Register, commit, reset, counter and error tests of the APB slave with the configuration crossing.
 module cfg_tb;
 
   timeunit 1ps;
