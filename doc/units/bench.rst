@@ -127,10 +127,12 @@ Runs
    * - reset_dsc
      - fmt8
      - dsc_rst_n alone, with the pixel FIFO full (blanking line before the first active line),
-       at about one word (the last word of a frame on its way out), empty, and after a second
-       commit that changes the format and the pixel timing. A din word waits at the port
-       through the reset. The block must recover within two frames, in the second commit's
-       settings.
+       at five points of an active line while words cross the FIFO, at about one word (the
+       last word of a frame on its way out), empty, in each of pclk cycles 0 to 7 after a
+       COMMIT, and after a second commit that changes the format and the pixel timing. A din
+       word waits at the port through the reset. After a reset in mid-traffic the block must
+       recover within two frames, and after one with nothing in flight the next picture must
+       be exact, in the last commit's settings.
    * - reset_pix
      - fmt8
      - The same sequence with pix_rst_n alone.
@@ -138,7 +140,8 @@ Runs
      - fmt8
      - The same sequence with presetn alone, which must not disturb a single frame. An APB
        write in the first cycle after the release must take effect, and the registers read
-       their reset values while both domains keep their settings.
+       their reset values while both domains keep their settings. After each reset around a
+       COMMIT the settings are written and committed again.
    * - reset_all
      - fmt8
      - All three resets together, from a random start state. Eight times at pclk cycles 0 to
@@ -195,3 +198,55 @@ We made each kind of check fail once on purpose, on copies outside the repositor
      - HSYNC low at cycle 45 of line 0
    * - VSYNC_LINES expected one more
      - VSYNC low on line 1
+
+Results
+~~~~~~~
+
+On the RTL of the repository at the time of writing, in Verilator 5.046 and in the project's
+four-state simulator alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - Result
+     - Verilator time
+   * - workload
+     - pass
+     - 0.6 s
+   * - throughput
+     - pass, decode_gpix_s 2.842
+     - 0.6 s
+   * - formats
+     - pass
+     - 0.3 s
+   * - slices16
+     - pass
+     - 0.3 s
+   * - fewslices
+     - pass
+     - 0.3 s
+   * - apb
+     - pass
+     - 0.2 s
+   * - reset_dsc
+     - pass
+     - 1.5 s
+   * - reset_pix
+     - pass
+     - 1.5 s
+   * - reset_apb
+     - fail: a write in the first cycle after presetn is lost
+     - 1.1 s
+   * - reset_all
+     - pass
+     - 0.3 s
+   * - underflow
+     - pass
+     - 0.1 s
+   * - errors
+     - pass
+     - 0.2 s
+
+The reset_apb miss stands in tb/pending until the APB slave or the specification changes.
