@@ -129,7 +129,7 @@ module occ_tb;
     end
   end
 
-  // HELPERS
+  // COMMON TASKS
   task automatic expect_count(input string what, input int seen, input int wanted);
     $display("  %-44s %4d (expected %0d)", what, seen, wanted);
     if (seen != wanted) begin

@@ -168,7 +168,7 @@ module cfg_tb;
     .pix_frame_done     (pix_frame_done)
   );
 
-  // CHECK HELPERS
+  // CHECKS
   int errors = 0;
   int checks = 0;
 
