@@ -1,53 +1,54 @@
 // Rate model: buffer fullness and the QP of the group after next.
 module dscd_dec_rate
   import dscd_pkg::*;
-(
-  input  logic         clk,
-  input  logic [767:0] pps,
+#(
+  parameter int STATE_BITS = 51
+) (
+  input  logic                  clk,
+  input  logic [767:0]          pps,
 
   // state control
-  input  logic         parse,                     // a group is parsed this cycle
-  input  logic         slice_start,               // load the slice start state
-  input  logic         load,
-  input  logic [49:0]  load_state,
-  output logic [49:0]  state,
+  input  logic                  parse,            // a group is parsed this cycle
+  input  logic                  slice_start,      // take the slice start state
+  input  logic                  load,
+  input  logic [STATE_BITS-1:0] load_state,
+  output logic [STATE_BITS-1:0] state,
 
   // group being parsed
-  input  logic         first_group,               // group 0 of the slice
-  input  logic [1:0]   line_class,                // line of the group: 0 first, 1 second, 2 later
-  input  logic         next_supergroup,           // the next group starts a supergroup
-  input  logic [1:0]   pending_flatness,          // 2 somewhat, 3 very
-  input  logic [7:0]   group_bits,
+  input  logic                  first_group,      // group 0 of the slice
+  input  logic [1:0]            line_class,       // line of the group: 0 first, 1 second, 2 later
+  input  logic                  next_supergroup,  // the next group starts a supergroup
+  input  logic [1:0]            pending_flatness, // 2 somewhat, 3 very
+  input  logic [7:0]            group_bits,
 
-  output logic [4:0]   qp,                        // QP of the group parsed now
-  output logic [4:0]   qp_upcoming                // QP of the next group to parse
+  output logic [4:0]            qp,               // QP of the group parsed now
+  output logic [4:0]            qp_upcoming       // QP of the next group to parse
 );
 
-  // RANGE OF A FULLNESS
-  function automatic logic [3:0] fullness_range(input logic [26:0] value, input logic [767:0] parameters);
-    logic [3:0] count;
-    count = 4'd0;
-    for (int index = 0; index < 14; index++) begin
-      if (value[26:17] >= 10'(pps_rc_buf_thresh(parameters, index))) begin
-        count = count + 4'd1;
-      end
-    end
-    return count;
-  endfunction
-
   // SETTINGS
-  // Derived from the parameter set in three register stages; the settings
-  // only change while the decoder is idle.
+  // Derived from the parameter set in register stages; the parameter set
+  // only changes while the decoder is idle.
   logic [15:0]        rc_model_size;
   logic signed [27:0] base;
-  logic signed [27:0] offset_line   [3];
+  logic signed [27:0] offset_line    [3];
   logic signed [17:0] initial_room;
-  logic signed [27:0] target_fixed  [3];
-  logic signed [11:0] target        [3];
-  logic signed [12:0] high          [3];
-  logic signed [12:0] low           [3];
-  logic [26:0]        fullness_max;
-  logic [26:0]        fullness_initial;
+  logic signed [27:0] target_fixed   [3];
+  logic signed [12:0] high           [3];
+  logic signed [12:0] low            [3];
+  logic signed [27:0] fullness_max;
+  logic signed [27:0] fullness_initial;
+  logic signed [27:0] start_offset;               // F at the slice start less the line 0 target
+  logic signed [27:0] floor_offset   [3];         // 0 less the target of a line
+  logic signed [27:0] ceiling_offset [3];         // rc_model_size less the target of a line
+  logic [7:0]         threshold      [14];
+  logic [13:0]        threshold_zero;
+  logic [13:0]        threshold_fits;             // threshold within the model size
+  logic [4:0]         range_min      [15];
+  logic [4:0]         range_max      [15];
+  logic [4:0]         limit_plain;
+  logic [4:0]         limit_edge;
+  logic [3:0]         edge_factor;
+  logic [4:0]         flatness_min_qp;
   logic [4:0]         qp_initial;
 
   assign rc_model_size = pps_rc_model_size(pps);
@@ -58,52 +59,83 @@ module dscd_dec_rate
     offset_line[1] <= $signed({12'd0, pps_second_line_bpg_offset(pps), 11'd0}) - $signed({12'd0, pps_nfl_bpg_offset(pps)});
     offset_line[2] <= -$signed({12'd0, pps_nfl_bpg_offset(pps)}) - $signed({12'd0, pps_nsl_bpg_offset(pps)});
     initial_room <= $signed({2'b00, rc_model_size}) - $signed({2'b00, pps_initial_offset(pps)});
-    fullness_max <= {rc_model_size, 11'd0};
+    fullness_max <= $signed({1'b0, rc_model_size, 11'd0});
+    for (int index = 0; index < 14; index++) begin
+      threshold[index] <= pps_rc_buf_thresh(pps, index);
+      threshold_zero[index] <= pps_rc_buf_thresh(pps, index) == 8'd0;
+      threshold_fits[index] <= {pps_rc_buf_thresh(pps, index), 6'd0} <= rc_model_size;
+    end
+    for (int index = 0; index < 15; index++) begin
+      range_min[index] <= pps_range_min_qp(pps, index);
+      range_max[index] <= pps_range_max_qp(pps, index);
+    end
+    limit_plain <= pps_rc_quant_incr_limit0(pps);
+    limit_edge <= pps_rc_quant_incr_limit1(pps);
+    edge_factor <= pps_rc_edge_factor(pps);
+    flatness_min_qp <= pps_flatness_min_qp(pps);
 
     for (int index = 0; index < 3; index++) begin
       target_fixed[index] <= base + offset_line[index];
     end
-    fullness_initial <= (initial_room > 0) ? {initial_room[15:0], 11'd0} : 27'd0;
+    fullness_initial <= (initial_room > 0) ? $signed({1'b0, initial_room[15:0], 11'd0}) : 28'sd0;
 
     for (int index = 0; index < 3; index++) begin
       logic signed [27:0] rounded;
       rounded = (target_fixed[index] + 28'sd1024) >>> 11;
-      target[index] <= rounded[11:0];
-      high[index] <= 13'(rounded[11:0]) + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
-      low[index] <= 13'(rounded[11:0]) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
+      high[index] <= rounded[12:0] + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
+      low[index] <= rounded[12:0] - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
+      floor_offset[index] <= -target_fixed[index];
+      ceiling_offset[index] <= fullness_max - target_fixed[index];
     end
-    qp_initial <= pps_range_max_qp(pps, int'(fullness_range(fullness_initial, pps)));
+    start_offset <= fullness_initial - target_fixed[0];
+    qp_initial <= range_max[fullness_range(fullness_initial[27:17])];
   end
+
+  // RANGE OF A FULLNESS
+  // level is the fullness in units of 2^17; thresholds at 0 always count, and
+  // those above the model size never do, so the clamp of F needs no compare.
+  function automatic logic [3:0] fullness_range(input logic signed [10:0] level);
+    logic [3:0] count;
+    count = 4'd0;
+    for (int index = 0; index < 14; index++) begin
+      if (threshold_zero[index] || (threshold_fits[index] && level >= $signed({3'b000, threshold[index]}))) begin
+        count = count + 4'd1;
+      end
+    end
+    return count;
+  endfunction
 
   // STATE
-  // At the parse of group n, fullness holds F of group n-2, bits_last and
-  // bits_before the bit counts of groups n-1 and n-2, qp_now the QP of group n.
-  logic [26:0] fullness;
-  logic [7:0]  bits_last;
-  logic [7:0]  bits_before;
-  logic [1:0]  line_last;
-  logic [4:0]  qp_now;
-  logic [11:0] edge_product;                      // rc_edge_factor x bits_before
+  // At the parse of group n, offset holds F of group n-2 less the target of
+  // line n-1, bits_last and bits_before the bit counts of groups n-1 and n-2,
+  // qp_now the QP of group n, edge_product rc_edge_factor x bits_before.
+  logic signed [27:0] offset;
+  logic [7:0]         bits_last;
+  logic [7:0]         bits_before;
+  logic [1:0]         line_last;
+  logic [4:0]         qp_now;
+  logic [11:0]        edge_product;
 
-  // The product follows bits_before, so the edge test is a compare only.
-  always_ff @(posedge clk) begin
-    if (slice_start) begin
-      edge_product <= 12'd0;
-    end else if (load) begin
-      edge_product <= 12'(pps_rc_edge_factor(pps) * load_state[14:7]);
-    end else if (parse) begin
-      edge_product <= 12'(pps_rc_edge_factor(pps) * bits_last);
+  assign state = {offset[26:0], bits_last, bits_before, line_last, qp_now, offset[27]};
+
+  // FULLNESS OF THE PREVIOUS GROUP
+  logic signed [27:0] unclamped;
+  logic signed [27:0] offset_next;
+  logic [3:0]         range_index;
+
+  always_comb begin
+    unclamped = offset + $signed({9'd0, bits_last, 11'd0});
+    if (unclamped < 0) begin
+      offset_next = floor_offset[line_class];
+    end else if (unclamped > fullness_max) begin
+      offset_next = ceiling_offset[line_class];
+    end else begin
+      offset_next = unclamped - target_fixed[line_class];
     end
+    range_index = fullness_range(unclamped[27:17]);
   end
 
-  assign state = {fullness, bits_last, bits_before, line_last, qp_now};
-
-  // UPDATE FROM THE PREVIOUS GROUP
-  logic signed [28:0] sum;
-  logic [26:0]        fullness_next;
-  logic [3:0]         range_index;
-  logic [4:0]         range_min;
-  logic [4:0]         range_max;
+  // QP CHANGE
   logic               edge_test;
   logic signed [6:0]  delta;
   logic signed [7:0]  raw;
@@ -111,24 +143,14 @@ module dscd_dec_rate
   logic [4:0]         qp_next;
 
   always_comb begin
-    sum = $signed({2'b00, fullness}) + $signed({10'd0, bits_last, 11'd0}) - 29'(target_fixed[line_last]);
-    if (sum < 0) begin
-      fullness_next = 27'd0;
-    end else if (sum > $signed({2'b00, fullness_max})) begin
-      fullness_next = fullness_max;
-    end else begin
-      fullness_next = sum[26:0];
-    end
-    range_index = fullness_range(fullness_next, pps);
-    range_min = pps_range_min_qp(pps, int'(range_index));
-    range_max = pps_range_max_qp(pps, int'(range_index));
+    logic signed [12:0] step;
+    logic [4:0]         limit;
+    logic [4:0]         lowered;
 
-    edge_test = {4'd0, bits_last, 1'b0} > edge_product;
+    edge_test = {4'd0, bits_last, 1'b0} > {1'b0, edge_product};
+    step = 13'sd1 + (($signed({5'd0, bits_last}) - high[line_last]) >>> 3);
+    limit = edge_test ? limit_edge : limit_plain;
     if ($signed({5'd0, bits_last}) > high[line_last]) begin
-      logic signed [12:0] step;
-      logic [4:0]         limit;
-      step = 13'sd1 + (($signed({5'd0, bits_last}) - high[line_last]) >>> 3);
-      limit = edge_test ? pps_rc_quant_incr_limit1(pps) : pps_rc_quant_incr_limit0(pps);
       delta = (step > $signed({8'd0, limit})) ? $signed({2'b00, limit}) : step[6:0];
     end else if ($signed({5'd0, bits_last}) < low[line_last]) begin
       delta = -7'sd1;
@@ -137,48 +159,49 @@ module dscd_dec_rate
     end
 
     raw = $signed({3'b000, qp_now}) + 8'(delta);
-    if (raw > $signed({3'b000, range_max})) begin
-      raw = $signed({3'b000, range_max});
+    if (raw > $signed({3'b000, range_max[range_index]})) begin
+      raw = $signed({3'b000, range_max[range_index]});
     end
-    if (raw < $signed({3'b000, range_min})) begin
-      raw = $signed({3'b000, range_min});
+    if (raw < $signed({3'b000, range_min[range_index]})) begin
+      raw = $signed({3'b000, range_min[range_index]});
     end
-    clamped = raw[4:0];
-    if (first_group) begin
-      clamped = qp_now;
-    end
+    clamped = first_group ? qp_now : raw[4:0];
 
     // flatness of the next group
+    lowered = (clamped > 5'd4) ? clamped - 5'd4 : 5'd0;
+    if (lowered < flatness_min_qp) begin
+      lowered = flatness_min_qp;
+    end
     qp_next = clamped;
-    if (next_supergroup && pending_flatness == 2'd3) begin
-      qp_next = (clamped < pps_flatness_min_qp(pps)) ? clamped : pps_flatness_min_qp(pps);
-    end else if (next_supergroup && pending_flatness == 2'd2) begin
-      logic [4:0] lowered;
-      lowered = (clamped > 5'd4) ? clamped - 5'd4 : 5'd0;
-      if (lowered < pps_flatness_min_qp(pps)) begin
-        lowered = pps_flatness_min_qp(pps);
-      end
-      qp_next = (clamped < lowered) ? clamped : lowered;
+    if (next_supergroup && pending_flatness == 2'd3 && flatness_min_qp < clamped) begin
+      qp_next = flatness_min_qp;
+    end else if (next_supergroup && pending_flatness == 2'd2 && lowered < clamped) begin
+      qp_next = lowered;
     end
   end
 
+  // UPDATE
   always_ff @(posedge clk) begin
     if (slice_start) begin
-      fullness <= fullness_initial;
+      offset <= start_offset;
       bits_last <= 8'd0;
       bits_before <= 8'd0;
       line_last <= 2'd0;
       qp_now <= qp_initial;
+      edge_product <= 12'd0;
     end else if (load) begin
-      {fullness, bits_last, bits_before, line_last, qp_now} <= load_state;
+      offset <= {load_state[0], load_state[STATE_BITS-1 -: 27]};
+      {bits_last, bits_before, line_last, qp_now} <= load_state[23:1];
+      edge_product <= 12'(edge_factor * load_state[15:8]);
     end else if (parse) begin
       if (!first_group) begin
-        fullness <= fullness_next;
+        offset <= offset_next;
       end
       bits_before <= bits_last;
       bits_last <= group_bits;
       line_last <= line_class;
       qp_now <= qp_next;
+      edge_product <= 12'(edge_factor * bits_last);
     end
   end
 
@@ -188,7 +211,7 @@ module dscd_dec_rate
     if (slice_start) begin
       qp_upcoming = qp_initial;
     end else if (load) begin
-      qp_upcoming = load_state[4:0];
+      qp_upcoming = load_state[5:1];
     end else if (parse) begin
       qp_upcoming = qp_next;
     end else begin
