@@ -155,8 +155,9 @@ expected output files), emulates both decoders writing their slice lines into fo
 models at a random pace with the rob_done and rob_release handshake, and compares every
 word and marker that reaches the FIFO with the expected file of each output format that the
 case lists. Each format is run twice, at full pace and with writes and wr_ready at random,
-for two pictures in a row. The bank model asserts that a bank is never written and read in
-the same cycle.
+for two pictures in a row. A reset in the second line of a picture, with the emulated
+decoders stopped by it, is followed by two whole pictures without a change of settings. The
+bank model asserts that a bank is never written and read in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -182,4 +183,5 @@ the same cycle.
      - passed
 
 Changed copies of the unit (a coefficient off by one, the 4:2:2 rounding, the bank
-alternation, the decoder order with an odd slice count, the Co rounding bit) each failed.
+alternation, the decoder order with an odd slice count, the Co rounding bit, a reset that
+does not clear) each failed.

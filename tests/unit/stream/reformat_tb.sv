@@ -85,6 +85,7 @@ module reformat_tb;
   int write_percent = 100;
   int pictures = 2;
   int held [2];
+  bit abort = 1'b0;                       // a reset ends the decoders' work
 
   initial begin
     for (int decoder = 0; decoder < 2; decoder++) begin
@@ -113,13 +114,20 @@ module reformat_tb;
     for (int picture = 0; picture < pictures; picture++) begin
       for (int line = 0; line < pic_height; line++) begin
         for (int slice = decoder; slice < slices; slice += 2) begin
-          while (held[decoder] == 2) begin
+          while (held[decoder] == 2 && !abort) begin
             @(negedge clk);
+          end
+          if (abort) begin
+            return;
           end
           held[decoder]++;
           for (int word = 0; word < slice_words; word++) begin
             while ($urandom_range(99) >= write_percent) begin
               @(negedge clk);
+            end
+            if (abort) begin
+              bank_we[decoder] = '0;
+              return;
             end
             bank_we[decoder][bank] = 1'b1;
             bank_addr[decoder] = 8'(word);
@@ -165,17 +173,19 @@ module reformat_tb;
   end
 
   // FORMATS
-  task automatic run_format(input string name, input logic [2:0] format);
+  task automatic run_format(input string name, input logic [2:0] format, input bit clear = 1'b1);
     int done_before;
     $readmemh({case_dir, "/", name, ".hex"}, expected);
-    cfg_valid = 1'b0;
-    out_format = format;
-    repeat (4) @(negedge clk);
-    if (!idle) begin
-      $display("ERROR idle low without settings");
-      errors++;
+    if (clear) begin
+      cfg_valid = 1'b0;
+      out_format = format;
+      repeat (4) @(negedge clk);
+      if (!idle) begin
+        $display("ERROR idle low without settings");
+        errors++;
+      end
+      cfg_valid = 1'b1;
     end
-    cfg_valid = 1'b1;
     held[0] = 0;
     held[1] = 0;
     checked = 0;
@@ -236,6 +246,36 @@ module reformat_tb;
       if (settings[10][3]) run_format("ycc709_422", 3'd5);
       if (settings[10][4]) run_format("ycc601_422", 3'd6);
     end
+
+    // RESET IN MID-PICTURE
+    // The decoders are reset with the unit, so they stop too and the next
+    // pictures must come out whole.
+    write_percent = 70;
+    ready_percent = 70;
+    $readmemh({case_dir, "/rgb.hex"}, expected);
+    out_format = 3'd0;
+    held[0] = 0;
+    held[1] = 0;
+    checked = 0;
+    fork
+      run_decoder(0);
+      run_decoder(1);
+      begin
+        while (checked < line_words + 3) begin
+          @(negedge clk);
+        end
+        abort = 1'b1;
+        rst_n = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    if (wr_valid || rob_release != 2'b00 || rob_re != 4'b0000) begin
+      $display("ERROR wr_valid, rob_release or rob_re high in reset");
+      errors++;
+    end
+    rst_n = 1'b1;
+    abort = 1'b0;
+    run_format("rgb", 3'd0, 1'b0);
 
     // RGB with the 4:2:2 bit and code 3 gives RGB
     if (settings[10][0]) begin
