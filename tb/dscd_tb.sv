@@ -1048,7 +1048,7 @@ module dscd_tb;
   endtask
 
   // ERRORS RUN
-  // Chunk cut short and carry-over at several slices a line, stray words
+  // Chunk cut short and carry-over at several slices a line, din_sop missing or out of place
   // The expected words hold the lost slice lines as decoded, so every word is compared.
   task automatic lost_slice_lines(input string name);
     int id;
@@ -1080,6 +1080,17 @@ module dscd_tb;
     send_picture(id, RGB, CHECK);
     wait_idle();
     expect_error(SOP | FRAME_DONE, 32'h1F);
+
+    // a din_sop inside a picture is taken as data of that picture
+    clear_error();
+    u_pixel.push(case_expected[id * FORMATS + RGB], CHECK);
+    u_stream.push(case_stream_base[id], case_stream_words[id], 1'b1, case_stream_words[id] / 2);
+    wait_idle();
+    expect_error(SOP | FRAME_DONE, 32'h1F);
+    clear_error();
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    expect_error(FRAME_DONE, 32'h1F);
   endtask
 
   // MAIN

@@ -17,7 +17,7 @@ module dscd_tb_pixel #(
   localparam int CHECK = 0;                // DE, data and syncs
   localparam int FREE = 2;                 // syncs only
   localparam int RECOVER = 3;              // each line the picture, or zeros from an underflow on
-  localparam int REARM_CYCLES = 32;        // pix reset released this long before a frame start
+  localparam int REARM_CYCLES = 64;        // reset released this long before a frame start
 
   logic [119:0] expected [DEPTH];
 

@@ -24,11 +24,13 @@ module dscd_tb_stream #(
   int queue_base[$];
   int queue_count[$];
   bit queue_sop[$];
+  int queue_stray[$];
   int base;
   int count;
   int index;
   bit active;
   bit marked;                             // din_sop on the first word
+  int stray;                              // word that carries a din_sop out of place
 
   // RESULTS
   int accepted;
@@ -52,6 +54,7 @@ module dscd_tb_stream #(
     index = 0;
     active = 1'b0;
     marked = 1'b1;
+    stray = -1;
     accepted = 0;
     pictures_started = 0;
     pictures_done = 0;
@@ -84,10 +87,11 @@ module dscd_tb_stream #(
     end
   endtask
 
-  task automatic push(input int first, input int length, input bit sop = 1'b1);
+  task automatic push(input int first, input int length, input bit sop = 1'b1, input int sop_at = -1);
     queue_base.push_back(first);
     queue_count.push_back(length);
     queue_sop.push_back(sop);
+    queue_stray.push_back(sop_at);
   endtask
 
   // Drop the picture in flight and everything queued, as a source does when the link resets.
@@ -95,6 +99,7 @@ module dscd_tb_stream #(
     queue_base.delete();
     queue_count.delete();
     queue_sop.delete();
+    queue_stray.delete();
     active = 1'b0;
     din_valid = 1'b0;
     din_sop = 1'b0;
@@ -135,6 +140,7 @@ module dscd_tb_stream #(
       base = queue_base.pop_front();
       count = queue_count.pop_front();
       marked = queue_sop.pop_front();
+      stray = queue_stray.pop_front();
       index = 0;
       active = 1'b1;
     end
@@ -152,7 +158,7 @@ module dscd_tb_stream #(
       end else begin
         din_valid = 1'b1;
         din_data = words[base + index];
-        din_sop = marked && index == 0;
+        din_sop = (marked && index == 0) || index == stray;
       end
     end
   end
