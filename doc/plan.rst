@@ -157,7 +157,7 @@ A decoder works on slice s of line y, then slice s+2 of line y, and comes back t
 on line y+1. Everything that must survive that round trip is kept in flops, one context
 per slice of the decoder. The content is defined in the Coding definition, section Slice
 state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as three full
-96-bit registers and the rate state as 50 bits, so a context is 385 bits in the RTL:
+96-bit registers and the rate state as 51 bits, so a context is 386 bits in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as thr
      - RTL
    * - rate model: fullness, QP, bit counts of the last two groups
      - 48
-     - 50
+     - 51
    * - size-prediction bases of the last two groups
      - 24
      - 24
@@ -183,16 +183,17 @@ state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as thr
      - 288
    * - total
      - 371
-     - 385
+     - 386
 
 The ICH is not part of a context, because it is cleared at every slice-line start when a
 line holds more than one slice. Each decoder keeps one working ICH.
 
-SLICE_CONTEXTS = 8 gives 8 x 385 = 3,080 flops a decoder and 6,160 for the block. The
-planned range of 6 to 10 gives 4,620 to 7,700 flops. With scan flops of 0.36 um2, an
-enable select in front of every flop and a 385-bit 8-to-1 read select in each decoder, the
-8-context store comes to about 3,200 um2, a third of the estimated cell area. This is why
-SLICE_CONTEXTS is the parameter that sets the block's size.
+SLICE_CONTEXTS = 8 gives 8 x 386 = 3,088 flops a decoder and 6,176 for the block. The
+planned range of 6 to 10 gives 4,632 to 7,720 flops. With scan flops of 0.36 um2, an
+enable select in front of every flop and a 386-bit 8-to-1 read select in each decoder, the
+8-context store comes to about 3,200 um2. That is a third of the planned cell area of
+9,400 um2, which is why the plan made SLICE_CONTEXTS its size parameter, but only 15% of the
+20,875 um2 of the first synthesis.
 
 Save and load. Between two slice lines of different slices the decoder spends one switch
 cycle. In it the live state is written into the context of the finished slice, and the
@@ -441,7 +442,7 @@ the pixel FIFO has been cut from 16 to 8 words, which removes about a thousand f
 
 The count is three times the plan and half again the specification's ceiling of 100,000
 cells, so the cell limit is not met. SLICE_CONTEXTS cannot close the gap: one context less
-saves 2 x 385 flops with their selects, about 1,500 cells, and the lowest accepted value of
+saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest accepted value of
 6 saves about 3,000. Whether the RTL is reduced toward the plan or the planned size is
 corrected is not decided. The floorplan below follows the synthesized area.
 
