@@ -3,7 +3,7 @@ package dscd_dec_pkg;
 
   // SIZES
   localparam int WORD_BITS = 48;              // mux word
-  localparam int QUEUE_WORDS = 10;            // mux words staged ahead of the funnels
+  localparam int QUEUE_WORDS = 8;             // mux words queued behind the window
   localparam int FUNNEL_BITS = 96;            // bits a funnel shifter holds
 
   // RATE BUFFER POSITION

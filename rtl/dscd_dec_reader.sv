@@ -180,17 +180,25 @@ module dscd_dec_reader
     end
   end
 
-  // QUEUE
-  // Words of the parse's line come first, then those of the next segment.
-  logic [47:0] queue_word   [QUEUE_WORDS];
-  logic        queue_beyond [QUEUE_WORDS];
-  logic [3:0]  current_count;
+  // WINDOW AND QUEUE
+  // The window holds the next three words of the parse's segment and is the
+  // only place the late take count selects in. Words behind it wait in a
+  // circular queue, so nothing is shifted there; a new segment skips the old
+  // words by moving the read pointer.
+  logic [47:0] window_word   [3];
+  logic [2:0]  window_flag;                       // word lies past the chunk end
+  logic [1:0]  window_count;
+  logic [47:0] queue_word    [QUEUE_WORDS];
+  logic        queue_beyond  [QUEUE_WORDS];
+  logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [3:0]  current_count;                     // words of the parse's segment in window and queue
   logic        arrival_current;
   logic        arrival_next;
   logic [2:0]  arrival_words;
+  logic [2:0]  accepted;
+  logic [2:0]  accepted_current;
   logic        new_segment;
-  logic [1:0]  drop;
-  logic [3:0]  shift;
   logic [1:0]  next_parse_sequence;
 
   assign new_segment = line_pop & ((line_count != 2'd2) | ~line_next.extend);
@@ -198,49 +206,96 @@ module dscd_dec_reader
   assign arrival_words = flight ? flight_words : 3'd0;
   assign arrival_current = flight_sequence == next_parse_sequence;
   assign arrival_next = flight_sequence == next_parse_sequence + 2'd1;
+  assign accepted = (arrival_current | arrival_next) ? arrival_words : 3'd0;
+  assign accepted_current = arrival_current ? arrival_words : 3'd0;
+
+  // SOURCES
+  // Stream word i after the window start: window, then queue, then arrivals.
+  logic [47:0] source_word [6];
+  logic        source_flag [6];
 
   always_comb begin
-    drop = (4'(take) > current_count) ? 2'(current_count) : take;
-    shift = new_segment ? current_count : 4'(drop);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-      int index;
-      index = entry + int'(shift);
-      if (index < int'(queue_count)) begin
-        queue_word[entry] <= queue_word[index];
-        queue_beyond[entry] <= queue_beyond[index];
-      end else if (index - int'(queue_count) < int'(arrival_words)) begin
-        queue_word[entry] <= arrival[index - int'(queue_count)];
-        queue_beyond[entry] <= flight_partial & (index - int'(queue_count) == int'(arrival_words) - 1);
+    for (int index = 0; index < 6; index++) begin
+      logic [3:0] queued;
+      logic [3:0] arriving;
+      logic [2:0] slot;
+      queued = 4'(index) - 4'(window_count);
+      arriving = queued - queue_count;
+      slot = read_pointer + queued[2:0];
+      if (index < int'(window_count)) begin
+        source_word[index] = window_word[index];
+        source_flag[index] = window_flag[index];
+      end else if (queued < queue_count) begin
+        source_word[index] = queue_word[slot];
+        source_flag[index] = queue_beyond[slot];
+      end else begin
+        source_word[index] = arrival[arriving[1:0]];
+        source_flag[index] = flight_partial & (arriving == 4'(arrival_words) - 4'd1);
       end
     end
   end
 
-  logic [3:0] kept;
-  logic [3:0] accepted;
+  // CANDIDATES PER TAKE COUNT
+  // Only words of the parse's segment enter the window.
+  logic [1:0]  used     [4];
+  logic [2:0]  moved    [4];
+  logic [1:0]  filled   [4];
 
-  assign kept = queue_count - shift;
-  assign accepted = (arrival_current | arrival_next) ? 4'(arrival_words) : 4'd0;
+  always_comb begin
+    for (int count = 0; count < 4; count++) begin
+      logic [3:0] eligible;
+      logic [3:0] space;
+      logic [3:0] behind;
+      used[count] = (4'(count) > current_count) ? 2'(current_count) : 2'(count);
+      space = 4'd3 - 4'(window_count) + 4'(used[count]);
+      behind = queue_count + 4'(accepted);
+      eligible = current_count + 4'(accepted_current) - 4'(window_count);
+      moved[count] = 3'((space < behind) ? ((space < eligible) ? space : eligible)
+                                         : ((behind < eligible) ? behind : eligible));
+      filled[count] = 2'(4'(window_count) - 4'(used[count]) + 4'(moved[count]));
+    end
+  end
+
+  // UPDATE
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 3; word++) begin
+      window_word[word] <= source_word[word + int'(used[take])];
+      window_flag[word] <= source_flag[word + int'(used[take])];
+    end
+    for (int word = 0; word < 4; word++) begin
+      if (word < int'(accepted)) begin
+        queue_word[write_pointer + 3'(word)] <= arrival[word];
+        queue_beyond[write_pointer + 3'(word)] <= flight_partial & (word == int'(arrival_words) - 1);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      window_count <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
       queue_count <= '0;
       current_count <= '0;
       parse_sequence <= 2'd1;
     end else begin
-      queue_count <= kept + accepted;
+      write_pointer <= write_pointer + accepted;
       if (new_segment) begin
-        current_count <= kept + (arrival_current ? 4'(arrival_words) : 4'd0);
+        window_count <= '0;
+        read_pointer <= read_pointer + 3'(current_count - 4'(window_count));
+        queue_count <= queue_count + 4'(accepted) - (current_count - 4'(window_count));
+        current_count <= queue_count - (current_count - 4'(window_count)) + 4'(accepted_current);
       end else begin
-        current_count <= current_count - 4'(drop) + (arrival_current ? 4'(arrival_words) : 4'd0);
+        window_count <= filled[take];
+        read_pointer <= read_pointer + moved[take];
+        queue_count <= queue_count + 4'(accepted) - 4'(moved[take]);
+        current_count <= current_count - 4'(used[take]) + 4'(accepted_current);
       end
       parse_sequence <= next_parse_sequence;
     end
   end
 
-  // WINDOW
+  // WINDOW OUTPUT
   logic parse_delivered;
 
   assign parse_delivered = (read_sequence == parse_sequence + 2'd1)
@@ -248,9 +303,9 @@ module dscd_dec_reader
 
   always_comb begin
     for (int word = 0; word < 3; word++) begin
-      if (4'(word) < current_count) begin
-        window[48 * word +: 48] = queue_word[word];
-        window_beyond[word] = queue_beyond[word];
+      if (word < int'(window_count)) begin
+        window[48 * word +: 48] = window_word[word];
+        window_beyond[word] = window_flag[word];
       end else begin
         window[48 * word +: 48] = 48'd0;
         window_beyond[word] = 1'b1;
@@ -258,7 +313,9 @@ module dscd_dec_reader
     end
   end
 
-  assign window_ready = (current_count >= 4'd3) | parse_delivered;
+  // The window only ever holds words of the parse's segment, so it shows all
+  // that is left once the segment is delivered and the counts agree.
+  assign window_ready = (window_count == 2'd3) | (parse_delivered & (current_count == 4'(window_count)));
   assign window_starved = ~window_ready & ~written;
 
   // SEGMENT CONTROL
@@ -319,6 +376,6 @@ module dscd_dec_reader
     end
   end
 
-  assign idle = ~active & ~flight & (queue_count == 4'd0) & (absorbed == 2'd0);
+  assign idle = ~active & ~flight & (queue_count == 4'd0) & (window_count == 2'd0) & (absorbed == 2'd0);
 
 endmodule
