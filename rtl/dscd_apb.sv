@@ -68,7 +68,7 @@ module dscd_apb
   // DECODE
   // paddr[1:0] is ignored, so every access is a whole word.
   assign word = paddr[11:2];
-  assign access = psel & penable;
+  assign access = psel & penable & rst_n;
   assign write = access & pwrite;
   assign read = psel & ~pwrite;
 
@@ -82,7 +82,8 @@ module dscd_apb
   assign setting_refused = is_setting & commit_busy;
   assign control_refused = (word == CTRL) & ((pwdata[0] & commit_busy) | (|pwdata[2:1] & snapshot_busy));
 
-  assign pready = 1'b1;
+  // Wait states while the pclk logic is in reset, so an access right after presetn is held, not lost.
+  assign pready = rst_n;
   assign pslverr = access & (~mapped | (pwrite & (is_read_only | setting_refused | control_refused)));
 
   // CONTROL PULSES
