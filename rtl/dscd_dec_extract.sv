@@ -14,44 +14,42 @@ module dscd_dec_extract (
 
   // RESIDUALS
   // A payload starts within the first 18 bits and spans at most 33, so the
-  // fields are cut from a 51-bit window in two short shifts.
-  logic [3:0]  required [3];
-  logic [32:0] payload  [3];
+  // fields are cut from a 51-bit window in two short shifts. The largest
+  // required size of the three comes from one priority search over the OR of
+  // their magnitudes.
+  logic [32:0] payload [3];
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
       logic [50:0] window;
       logic [3:0]  size;
+      logic [11:0] magnitudes;
+      logic        negative;
+      logic [3:0]  required;
       window = parsed_funnel[51 * component +: 51] << parsed_offset[5 * component +: 5];
       payload[component] = window[50 -: 33];
       size = parsed_size[4 * component +: 4];
-      required[component] = 4'd0;
+      magnitudes = 12'd0;
+      negative = 1'b0;
       for (int pixel = 0; pixel < 3; pixel++) begin
         logic [32:0]        aligned;
         logic signed [11:0] value;
-        logic [11:0]        magnitude;
-        logic [3:0]         needed;
         aligned = payload[component] << (6'(size) * 6'(pixel));
         value = (size == 4'd0 || parsed_ich) ? 12'sd0 : $signed(aligned[32 -: 12]) >>> (5'd12 - 5'(size));
         residual[36 * component + 12 * pixel +: 12] = value;
+        magnitudes = magnitudes | (value[11] ? ~value : value);
+        negative = negative | value[11];
+      end
 
-        // smallest two's complement width holding the value
-        magnitude = value[11] ? ~value : value;
-        needed = 4'd0;
-        for (int bit_index = 0; bit_index < 12; bit_index++) begin
-          if (magnitude[bit_index]) begin
-            needed = 4'(bit_index + 2);
-          end
-        end
-        if (value == -12'sd1) begin
-          needed = 4'd1;
-        end
-        if (needed > required[component]) begin
-          required[component] = needed;
+      // smallest two's complement width holding all three
+      required = negative ? 4'd1 : 4'd0;
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        if (magnitudes[bit_index]) begin
+          required = 4'(bit_index + 2);
         end
       end
       basis[4 * component +: 4] = parsed_ich ? basis_previous[4 * component +: 4]
-                                             : required[component] + parsed_qlevel[4 * component +: 4];
+                                             : required + parsed_qlevel[4 * component +: 4];
     end
   end
 
