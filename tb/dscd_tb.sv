@@ -865,6 +865,17 @@ module dscd_tb;
       wait_recovered();
     end
 
+    // frame start strobe in the first cycle after the release, which must be ignored
+    if (domain != APB) begin
+      frames = u_pixel.frames_started;
+      wait_line(frames, u_pixel.frame_lines - 1, line_cycles - 60);
+      $display("reset released just before a frame start at %0t", $realtime);
+      assert_resets(domain);
+      wait_line(frames, u_pixel.frame_lines - 1, line_cycles - 1);
+      release_resets(domain);
+      wait_recovered();
+    end
+
     // about one word left: the last word of the last frame is on its way out
     stop_feeding(0);
     frames = u_pixel.frames_started + u_pixel.queue_base.size();

@@ -53,6 +53,7 @@ module dscd_tb_pixel #(
   int frame_base;
   int reset_cycles;
   int released_cycles;
+  bit dark_frame;                          // frame start came while the reset still acted
 
   // RESULTS
   int errors;
@@ -96,6 +97,7 @@ module dscd_tb_pixel #(
     frame_base = 0;
     reset_cycles = 0;
     released_cycles = 0;
+    dark_frame = 1'b0;
     errors = 0;
     frames_started = 0;
     frames_done = 0;
@@ -190,6 +192,8 @@ module dscd_tb_pixel #(
     end
 
     if (!armed) begin
+      if (dark_frame && (pix_de || pix_hsync || pix_vsync))
+        fail("a frame start in the first cycles after a reset was not ignored");
       if (pix_de && released_cycles > REARM_CYCLES + line_cycles * frame_lines) begin
         de_errors++;
         if (de_errors <= 3)
@@ -342,6 +346,7 @@ module dscd_tb_pixel #(
       line_zero = 1'b0;
       if (!armed && released_cycles >= REARM_CYCLES)
         armed = 1'b1;
+      dark_frame = !armed && released_cycles <= 2;
       line_valid = armed;
       begin_frame();
     end
