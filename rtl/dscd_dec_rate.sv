@@ -119,8 +119,14 @@ module dscd_dec_rate
   assign state = {offset[26:0], bits_last, bits_before, line_last, qp_now, offset[27]};
 
   // FULLNESS OF THE PREVIOUS GROUP
+  // The level of the sum (units of 2^17) is the held level plus 0 to 4, from
+  // the carry of the bit count into bit 17. The range of every such level
+  // is counted from registers, and the carry only selects.
   logic signed [27:0] unclamped;
   logic signed [27:0] offset_next;
+  logic [8:0]         low_sum;
+  logic [2:0]         level_step;
+  logic [3:0]         range_of [5];
   logic [3:0]         range_index;
 
   always_comb begin
@@ -132,7 +138,13 @@ module dscd_dec_rate
     end else begin
       offset_next = unclamped - target_fixed[line_class];
     end
-    range_index = fullness_range(unclamped[27:17]);
+
+    low_sum = {3'b000, offset[16:11]} + {1'b0, bits_last};
+    level_step = low_sum[8:6];
+    for (int step = 0; step < 5; step++) begin
+      range_of[step] = fullness_range(offset[27:17] + 11'(step));
+    end
+    range_index = range_of[level_step];
   end
 
   // QP CHANGE

@@ -59,7 +59,6 @@ module dscd_dec_reader
   logic [15:0] distance;                          // units of the extent left after the step start
   logic [2:0]  unit_enable;
   logic [2:0]  unit_last;
-  logic [15:0] need_count;
   logic        written;
   logic        units_left;
   logic        waiting_extension;
@@ -71,7 +70,16 @@ module dscd_dec_reader
   logic        room;
   logic        issue;
 
-  assign distance = end_count - position.count;
+  // The write count is registered on arrival, since the demultiplexer sits
+  // far from the decoder; a count one cycle old only delays a read.
+  logic [15:0] written_count;
+  logic [15:0] available;
+  logic [1:0]  last_offset;
+
+  always_ff @(posedge clk) begin
+    written_count <= rb_wr_count;
+  end
+
   assign units_left = active & ~distance[15];
 
   always_comb begin
@@ -85,18 +93,26 @@ module dscd_dec_reader
   // chunk's first bytes, so it is read only once the next chunk is known.
   assign waiting_extension = active & ~stream_end & ($signed(distance) < 16'sd3);
 
-  assign need_count = unit_enable[2] ? position.count + 16'd2 : unit_enable[1] ? position.count + 16'd1 : position.count;
-  assign written = ~units_left | ($signed(rb_wr_count - need_count - 16'd1) >= 0);
+  assign available = written_count - position.count;
+  assign last_offset = unit_enable[2] ? 2'd2 : unit_enable[1] ? 2'd1 : 2'd0;
+  assign written = ~units_left | ($signed(available) > $signed({14'd0, last_offset}));
 
   assign emitting = primed | (start_byte == 3'd0);
   assign emit_final = stream_end & (bytes_left <= 17'd24);
-  assign emit_partial = emit_final & (bytes_left % 17'd6 != 17'd0);
+  assign emit_partial = emit_final & (bytes_left[4:0] != 5'd0) & (bytes_left[4:0] != 5'd6)
+                      & (bytes_left[4:0] != 5'd12) & (bytes_left[4:0] != 5'd18) & (bytes_left[4:0] != 5'd24);
 
   always_comb begin
     if (!emitting) begin
       emit_words = 3'd0;
     end else if (emit_final) begin
-      emit_words = 3'((bytes_left + 17'd5) / 17'd6);
+      case (bytes_left[4:0])
+        5'd0: emit_words = 3'd0;
+        5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6: emit_words = 3'd1;
+        5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12: emit_words = 3'd2;
+        5'd13, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18: emit_words = 3'd3;
+        default: emit_words = 3'd4;
+      endcase
     end else begin
       emit_words = 3'd4;
     end
@@ -334,6 +350,7 @@ module dscd_dec_reader
       absorbed <= '0;
       read_sequence <= '0;
       position <= '0;
+      distance <= '0;
       emit_done <= 1'b0;
       primed <= 1'b0;
       rb_rd_count <= '0;
@@ -342,6 +359,7 @@ module dscd_dec_reader
 
       if (absorb_current | absorb_next) begin
         if (extension) begin
+          distance <= incoming.end_count - position.count;
           end_count <= incoming.end_count;
           end_byte <= incoming.end_byte;
           stream_end <= incoming.stream_end;
@@ -350,6 +368,7 @@ module dscd_dec_reader
           active <= 1'b1;
           read_sequence <= read_sequence + 2'd1;
           position <= incoming.start;
+          distance <= incoming.end_count - incoming.start.count;
           end_count <= incoming.end_count;
           end_byte <= incoming.end_byte;
           stream_end <= incoming.stream_end;
@@ -362,6 +381,7 @@ module dscd_dec_reader
       end else if (issue) begin
         position.count <= position.count + 16'd3;
         position.row <= position.row + 6'd1;
+        distance <= distance - 16'd3;
         primed <= 1'b1;
         if (emitting) begin
           bytes_left <= emit_final ? 17'd0 : bytes_left - 17'd24;
