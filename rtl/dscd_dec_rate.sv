@@ -148,47 +148,70 @@ module dscd_dec_rate
   end
 
   // QP CHANGE
+  // The raw QP and both range bounds get their flatness step in parallel;
+  // the clamp decision then picks one of the three.
+  logic signed [12:0] high_last;
+  logic signed [12:0] low_last;
   logic               edge_test;
-  logic signed [6:0]  delta;
   logic signed [7:0]  raw;
-  logic [4:0]         clamped;
+  logic [4:0]         bound_min;
+  logic [4:0]         bound_max;
+  logic               bounds_crossed;
+  logic               take_min;
+  logic               take_max;
   logic [4:0]         qp_next;
 
+  assign high_last = high[line_last];
+  assign low_last = low[line_last];
+
+  function automatic logic [4:0] flattened(input logic [4:0] value, input logic supergroup,
+                                           input logic [1:0] pending, input logic [4:0] floor_qp);
+    logic [4:0] lowered;
+    lowered = (value > 5'd4) ? value - 5'd4 : 5'd0;
+    if (lowered < floor_qp) begin
+      lowered = floor_qp;
+    end
+    if (supergroup && pending == 2'd3 && floor_qp < value) begin
+      return floor_qp;
+    end else if (supergroup && pending == 2'd2 && lowered < value) begin
+      return lowered;
+    end
+    return value;
+  endfunction
+
   always_comb begin
-    logic signed [12:0] step;
+    logic signed [12:0] difference;
+    logic signed [7:0]  step_qp;
+    logic signed [7:0]  limit_qp;
     logic [4:0]         limit;
-    logic [4:0]         lowered;
 
     edge_test = {4'd0, bits_last, 1'b0} > {1'b0, edge_product};
-    step = 13'sd1 + (($signed({5'd0, bits_last}) - high[line_last]) >>> 3);
     limit = edge_test ? limit_edge : limit_plain;
-    if ($signed({5'd0, bits_last}) > high[line_last]) begin
-      delta = (step > $signed({8'd0, limit})) ? $signed({2'b00, limit}) : step[6:0];
-    end else if ($signed({5'd0, bits_last}) < low[line_last]) begin
-      delta = -7'sd1;
+    difference = $signed({5'd0, bits_last}) - high_last;
+    step_qp = $signed({3'b000, qp_now}) + 8'sd1 + 8'(difference >>> 3);
+    limit_qp = $signed({3'b000, qp_now}) + $signed({3'b000, limit});
+    if (difference > 0) begin
+      raw = (step_qp < limit_qp) ? step_qp : limit_qp;
+    end else if ($signed({5'd0, bits_last}) < low_last) begin
+      raw = $signed({3'b000, qp_now}) - 8'sd1;
     end else begin
-      delta = 7'sd0;
+      raw = $signed({3'b000, qp_now});
     end
 
-    raw = $signed({3'b000, qp_now}) + 8'(delta);
-    if (raw > $signed({3'b000, range_max[range_index]})) begin
-      raw = $signed({3'b000, range_max[range_index]});
-    end
-    if (raw < $signed({3'b000, range_min[range_index]})) begin
-      raw = $signed({3'b000, range_min[range_index]});
-    end
-    clamped = first_group ? qp_now : raw[4:0];
+    bound_min = range_min[range_index];
+    bound_max = range_max[range_index];
+    bounds_crossed = bound_max < bound_min;
+    take_max = (raw > $signed({3'b000, bound_max})) & ~bounds_crossed;
+    take_min = ((raw > $signed({3'b000, bound_max})) & bounds_crossed) | (raw < $signed({3'b000, bound_min}));
 
-    // flatness of the next group
-    lowered = (clamped > 5'd4) ? clamped - 5'd4 : 5'd0;
-    if (lowered < flatness_min_qp) begin
-      lowered = flatness_min_qp;
-    end
-    qp_next = clamped;
-    if (next_supergroup && pending_flatness == 2'd3 && flatness_min_qp < clamped) begin
-      qp_next = flatness_min_qp;
-    end else if (next_supergroup && pending_flatness == 2'd2 && lowered < clamped) begin
-      qp_next = lowered;
+    if (first_group) begin
+      qp_next = qp_now;
+    end else if (take_min) begin
+      qp_next = flattened(bound_min, next_supergroup, pending_flatness, flatness_min_qp);
+    end else if (take_max) begin
+      qp_next = flattened(bound_max, next_supergroup, pending_flatness, flatness_min_qp);
+    end else begin
+      qp_next = flattened(raw[4:0], next_supergroup, pending_flatness, flatness_min_qp);
     end
   end
 
