@@ -131,12 +131,26 @@ module dscd_dec_rate
 
   always_comb begin
     unclamped = offset + $signed({9'd0, bits_last, 11'd0});
-    if (unclamped < 0) begin
-      offset_next = floor_offset[line_class];
-    end else if (unclamped > fullness_max) begin
-      offset_next = ceiling_offset[line_class];
-    end else begin
-      offset_next = unclamped - target_fixed[line_class];
+
+    // The in-range result adds three terms, so it is carry-saved into one add.
+    begin
+      logic [27:0] first;
+      logic [27:0] second;
+      logic [27:0] third;
+      logic [27:0] partial;
+      logic [27:0] carries;
+      first = offset;
+      second = {9'd0, bits_last, 11'd0};
+      third = ~target_fixed[line_class];
+      partial = first ^ second ^ third;
+      carries = {(first[26:0] & second[26:0]) | (first[26:0] & third[26:0]) | (second[26:0] & third[26:0]), 1'b1};
+      if (unclamped < 0) begin
+        offset_next = floor_offset[line_class];
+      end else if (unclamped > fullness_max) begin
+        offset_next = ceiling_offset[line_class];
+      end else begin
+        offset_next = partial + carries;
+      end
     end
 
     low_sum = {3'b000, offset[16:11]} + {1'b0, bits_last};
