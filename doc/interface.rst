@@ -153,7 +153,7 @@ South edge:
      - out
      - pclk
      - output 4 ns
-     - always 1, so every access takes two cycles
+     - 0 while the pclk logic is in reset, otherwise 1, so an access takes two cycles
    * - pslverr
      - 1
      - out
@@ -350,7 +350,10 @@ there.
 Register map
 ------------
 
-The APB slave has no wait states. A write takes effect at the pclk edge that ends its
+The APB slave inserts wait states only while its logic is in reset. pready is low from the
+assertion of presetn until the second rising pclk edge after its release, when the
+two-stage reset synchronizer lets go, and an access in that time waits until pready rises.
+Otherwise every access takes two cycles. A write takes effect at the pclk edge that ends its
 access phase, and a read returns the value held before that edge. pslverr is 1 for:
 
 * any access to an offset that is not in the map (reads return 0, writes change nothing),
@@ -643,12 +646,10 @@ Where requests meet
        the domain has taken the settings.
    * - din word after pix_rst_n or presetn alone
      - Taken as usual. These resets do not stop the dsc domain.
-   * - APB access right after presetn is released
-     - The pclk logic leaves reset at the second rising pclk edge after the release,
-       because the release passes a two-stage synchronizer. An access whose access phase
-       ends at one of those two edges meets the reset and changes nothing. An access
-       whose setup phase begins in the first cycle after the second edge is carried out
-       on the reset values, and a write takes effect.
+   * - APB access during presetn or right after its release
+     - The access waits with pready low until the pclk logic leaves reset at the second
+       rising pclk edge after the release. It is then carried out on the reset values,
+       and a write takes effect.
    * - Line strobe in the first cycle after pix_rst_n is released
      - Ignored while the pix domain holds no settings. Once it holds them, the first
        frame start strobe begins the first frame.
