@@ -256,6 +256,9 @@ module dscd_dec_reader
   logic [1:0]  used     [4];
   logic [2:0]  moved    [4];
   logic [1:0]  filled   [4];
+  logic [2:0]  pointer_after [4];
+  logic [3:0]  queued_after  [4];
+  logic [3:0]  current_after [4];
 
   always_comb begin
     for (int count = 0; count < 4; count++) begin
@@ -269,6 +272,9 @@ module dscd_dec_reader
       moved[count] = 3'((space < behind) ? ((space < eligible) ? space : eligible)
                                          : ((behind < eligible) ? behind : eligible));
       filled[count] = 2'(4'(window_count) - 4'(used[count]) + 4'(moved[count]));
+      pointer_after[count] = read_pointer + moved[count];
+      queued_after[count] = queue_count + 4'(accepted) - 4'(moved[count]);
+      current_after[count] = current_count - 4'(used[count]) + 4'(accepted_current);
     end
   end
 
@@ -303,9 +309,9 @@ module dscd_dec_reader
         current_count <= queue_count - (current_count - 4'(window_count)) + 4'(accepted_current);
       end else begin
         window_count <= filled[take];
-        read_pointer <= read_pointer + moved[take];
-        queue_count <= queue_count + 4'(accepted) - 4'(moved[take]);
-        current_count <= current_count - 4'(used[take]) + 4'(accepted_current);
+        read_pointer <= pointer_after[take];
+        queue_count <= queued_after[take];
+        current_count <= current_after[take];
       end
       parse_sequence <= next_parse_sequence;
     end
