@@ -1,0 +1,256 @@
+Slice decoder front end
+-----------------------
+
+dscd_slice_dec joins a front end (dscd_dec_front) and a back end (dscd_rec_top). The front end
+reads the decoder's rate buffer, cuts the chunks into mux words, parses one group per cycle
+from the three funnel shifters, runs the rate model and keeps the slice contexts. It hands the
+back end one parsed group per cycle: quantized residuals or history indices, the quantization
+levels and the prediction choice. The back end owns the line banks, the reorder banks and
+stat_pixels. dscd_slice_dec adds no logic of its own except idle, the AND of both halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - dscd_dec_sequencer
+     - walks the chunks of a picture and lists the next two slice lines of this decoder
+   * - dscd_dec_reader
+     - reads three units a step, aligns them to the chunk's first byte, stages mux words
+   * - dscd_dec_parse
+     - funnel shifters, group syntax, mux-word hand-off
+   * - dscd_dec_setup
+     - size prediction and prefix limits of the next group, one cycle ahead of its parse
+   * - dscd_dec_rate
+     - buffer fullness and QP
+   * - dscd_dec_extract
+     - residuals, history indices and the size basis of a parsed group
+   * - dscd_dec_context
+     - SLICE_CONTEXTS slice states in flops
+
+Slice lines
+~~~~~~~~~~~
+
+The sequencer walks the chunks of a picture in stream order, one chunk a cycle, and lists
+the slice lines whose slice has the decoder's parity. For each it gives the context (slice
+div 2), the line inside the slice and the chunk's place in the rate buffer: the unit of its
+first byte, the byte lane of that byte and the unit and lane of its last byte. Only the byte
+lane of the chunk start is tracked, because the unit count of a chunk is one of two values,
+(chunk_size - 1) div 8 or one more, whose macro and row steps are prepared from the
+parameter set. Two chunks of this decoder share a unit only when they follow each other in
+the picture and the boundary falls inside a unit (one slice per line, or slice S-1 and slice
+0 of the next line for odd S). A shared unit is read again for the second chunk.
+
+A picture starts when its first unit is written. The walk therefore uses the settings that
+were committed while the decoder was idle. Each line carries three flags:
+
+* same slice: the previous line of this decoder was of the same slice (one slice per
+  decoder and line), so the live state continues and no context is touched,
+* extend: one slice per picture line, so the chunk continues the stream of the slice row,
+* stream end: no later chunk continues this stream.
+
+Rate-buffer reads
+~~~~~~~~~~~~~~~~~
+
+A read step takes three consecutive units, one from each macro, so it always yields 24 bytes.
+When the chunk starts in lane 0 every step gives four mux words. Otherwise the first step only
+primes a held copy, and each later step gives the four words that straddle the held and the
+new data. Bytes past the chunk end are masked to zero in the chunk's last unit, and units past
+it are not read. A step is issued when its units are written, the queue has room for the words
+of the step and those still in flight, and the stream does not wait for its next chunk. The
+write count is registered on entry, so a read may start one cycle late but never early.
+rb_rd_count releases every unit below the next one to be read. The last unit of a chunk is
+kept until the next chunk has started, since the two may share it.
+
+Inside a continuous stream (one slice per line) the last unit of a chunk may hold the first
+bytes of the next chunk, so it is read only when the next chunk is listed. The reader then
+extends its stream by the next chunk instead of starting over.
+
+Mux-word window
+~~~~~~~~~~~~~~~
+
+The parse sees a window of the next three words. The late take count of a group (0 to 3)
+selects only among the window's own words, up to three words of the queue behind it and the
+words arriving in the same cycle. The queue is circular, so no word is moved there. Words of a
+new chunk may be read while the current slice line still parses. They carry the next segment
+number and never enter the window before the line is released. At the release the read pointer
+skips the unread words of the old chunk, so their number costs nothing.
+
+A word that lies wholly or partly past the chunk end is shown as zero with a beyond flag.
+When the hand-off takes such a word the front end raises err_chunk, once per slice line. The
+next slice line starts at its own chunk, so the error stays inside the slice.
+
+Parse loop
+~~~~~~~~~~
+
+The group parsed in a cycle has its quantization levels, predicted sizes and prefix caps in
+registers, prepared by dscd_dec_setup in the cycle before from the QP of that group and the
+size basis of the group two before it. The prediction is formed for every quantization level
+while QP is still being computed, and QP only selects.
+
+For each component and every prefix value the cap allows, the element length, the funnel
+fill left after it and the hand-off request are formed from registers. The leading ones of
+the funnel then only select one of them. The luma header (flatness field, BP flag and vector)
+sets the offset of the luma prefix and is known within a few gates of the funnel register.
+The funnels shift out the group's bits, and each substream whose fill falls below maxSeSize
+takes the next window word, luma first. The word of Co and Cg depends on the requests before
+it, so the word select follows the requests and the shift into the funnel comes last. After
+the last group of a slice nothing is taken.
+
+The parsed group is registered with the first 51 bits of each funnel, which hold every
+payload. dscd_dec_extract cuts the residuals or history indices from that window in the next
+cycle and forms the size basis. The required size of the three residuals of a component comes
+from one priority search over the OR of their magnitudes.
+
+Rate model
+~~~~~~~~~~
+
+At the parse of group n the rate model holds the fullness of group n-2 less the target of
+line n-1, the bit counts of groups n-1 and n-2, and QP of group n. In that cycle it forms the
+fullness of group n-1, its range, the QP change from the bit count of group n-1, the clamp to
+the range and the flatness step of group n+1, so QP of group n+1 is ready for the setup stage.
+The range is counted for each of the five levels that the bit count can add to the held level
+(units of 2^17), and the carry into bit 17 selects one. The raw QP and both bounds of the range
+get their flatness step in parallel, and the clamp decision picks one of the three. Every value
+derived from the parameter set sits in registers of the unit, up to three stages deep.
+
+Slice contexts
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Field
+     - Bits
+     - Context bits
+   * - funnel contents, Y, Co, Cg
+     - 3 x 96
+     - [385:98]
+   * - funnel fill, Y, Co, Cg
+     - 3 x 7
+     - [97:77]
+   * - rate model: fullness less target, bit counts, line class, QP
+     - 51
+     - [76:26]
+   * - size basis of the last extracted group
+     - 12
+     - [25:14]
+   * - size basis of the group before it
+     - 12
+     - [13:2]
+   * - pending flatness
+     - 2
+     - [1:0]
+
+A slice line ends when its last group is parsed. In the next cycle the group is extracted and
+the line is released to the sequencer and the reader. In the switch cycle that follows, the
+live state is saved into the context of the finished slice and the next slice's context is
+loaded. If both are the same context the live state is passed straight through. On the first
+line of a slice the state is cleared instead, and each substream takes its first word in the
+same cycle. The first group of the next line is parsed in the cycle after the switch, so a
+slice start costs two cycles. The back end may hold group_ready low at a line start while it
+waits for a reorder bank or its above-line words, which is counted as waiting.
+
+Group interface
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Signal
+     - Bits
+     - Content
+   * - group_valid, group_ready
+     - 1, 1
+     - a group moves when both are high, group_ready is a back-end flop
+   * - group_line_start, group_line_end
+     - 1, 1
+     - first and last group of a slice line
+   * - group_first_line
+     - 1
+     - line 0 of the slice
+   * - group_context, group_slice
+     - 3, 4
+     - context (slice div 2) and slice in the picture line
+   * - group_index, group_line
+     - 8, 16
+     - group inside the slice line, line inside the slice
+   * - group_qp, group_qlevel
+     - 5, 15
+     - QP of the group, quantization level of component c at [5c+4:5c]
+   * - group_midpoint
+     - 3
+     - component c is predicted from the midpoint
+   * - group_ich, group_ich_index
+     - 1, 15
+     - history mode, index of pixel p at [5p+4:5p]
+   * - group_residual
+     - 108
+     - signed quantized residual of component c and pixel p at [36c+12p+11:36c+12p]
+   * - group_bp, group_bp_vector
+     - 1, 3
+     - block prediction and its vector index
+   * - next_valid, next_context, next_first_line
+     - 1, 3, 1
+     - the slice line after the current one, from the transfer of its first group
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Output
+     - High in a cycle in which
+   * - stat_group
+     - a group was parsed
+   * - stat_slice_start
+     - the front end released a slice line or switched slice state
+   * - stat_parse_stall
+     - a group could not be parsed because the window was short of words that are already
+       in the rate buffer
+   * - stat_wait
+     - a group could not be parsed for any other reason: the rate buffer lacks the units, or
+       the back end holds group_ready low
+   * - err_chunk
+     - a slice line took its first word past its chunk end
+
+Verification
+~~~~~~~~~~~~
+
+Two benches in tests/unit/slice_dec run every case of tests/cases in Verilator. Both feed the
+case's stream through dscd_demux into the rate-buffer models.
+
+* The front-end bench compares every parsed group with the model's trace (QP, quantization
+  levels, mode and BP vector, midpoint flags, residuals or history indices, bit count) for both
+  decoders. It runs once with the back end always ready and once with group_ready low every
+  seventh cycle.
+* The slice-decoder bench runs both dscd_slice_dec with line-bank models and compares every
+  reorder-bank write with the case's decoded pixels. It runs with two release delays of the
+  reorder banks.
+
+Both check the chunk-error count of each decoder and that the picture ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench
+     - Cases
+     - Result
+   * - front end against group traces
+     - 9 with traces, 2 ready patterns
+     - all groups match
+   * - slice decoder against reorder words
+     - 12, 2 release delays
+     - all words match
+
+The depth of the single-cycle paths was estimated with a generic mapping to the kit's slow
+LVT cells, per module and without placement or buffering. In that estimate the parse loop is
+26 gates, the take count into the window 28, the extraction 27 and the QP update with the setup
+of the next group 43. The QP path is therefore longer than a cycle at SS. Placed timing will
+give the real figures.
