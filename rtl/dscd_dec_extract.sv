@@ -21,21 +21,19 @@ module dscd_dec_extract (
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
-      logic [50:0] window;
       logic [3:0]  size;
       logic [11:0] magnitudes;
       logic        negative;
       logic [3:0]  required;
-      window = parsed_funnel[51 * component +: 51] << parsed_offset[5 * component +: 5];
-      payload[component] = window[50 -: 33];
+      payload[component] = 33'(parsed_funnel[51 * component +: 51] >> (5'd18 - parsed_offset[5 * component +: 5]));
       size = parsed_size[4 * component +: 4];
       magnitudes = 12'd0;
       negative = 1'b0;
       for (int pixel = 0; pixel < 3; pixel++) begin
-        logic [32:0]        aligned;
+        logic [11:0]        field;
         logic signed [11:0] value;
-        aligned = payload[component] << (6'(size) * 6'(pixel));
-        value = (size == 4'd0 || parsed_ich) ? 12'sd0 : $signed(aligned[32 -: 12]) >>> (5'd12 - 5'(size));
+        field = 12'({payload[component], 1'b0} >> (6'd22 - 6'(size) * 6'(pixel)));
+        value = (size == 4'd0 || parsed_ich) ? 12'sd0 : $signed(field) >>> (5'd12 - 5'(size));
         residual[36 * component + 12 * pixel +: 12] = value;
         magnitudes = magnitudes | (value[11] ? ~value : value);
         negative = negative | value[11];

@@ -2,9 +2,7 @@
 package dscd_dec_pkg;
 
   // SIZES
-  localparam int WORD_BITS = 48;              // mux word
   localparam int QUEUE_WORDS = 8;             // mux words queued behind the window
-  localparam int FUNNEL_BITS = 96;            // bits a funnel shifter holds
 
   // RATE BUFFER POSITION
   // The row and macro of a unit are kept beside its 16-bit count, because the

@@ -63,7 +63,7 @@ module dscd_dec_rate
     for (int index = 0; index < 14; index++) begin
       threshold[index] <= pps_rc_buf_thresh(pps, index);
       threshold_zero[index] <= pps_rc_buf_thresh(pps, index) == 8'd0;
-      threshold_fits[index] <= {pps_rc_buf_thresh(pps, index), 6'd0} <= rc_model_size;
+      threshold_fits[index] <= {2'b00, pps_rc_buf_thresh(pps, index), 6'd0} <= rc_model_size;
     end
     for (int index = 0; index < 15; index++) begin
       range_min[index] <= pps_range_min_qp(pps, index);
@@ -80,10 +80,8 @@ module dscd_dec_rate
     fullness_initial <= (initial_room > 0) ? $signed({1'b0, initial_room[15:0], 11'd0}) : 28'sd0;
 
     for (int index = 0; index < 3; index++) begin
-      logic signed [27:0] rounded;
-      rounded = (target_fixed[index] + 28'sd1024) >>> 11;
-      high[index] <= rounded[12:0] + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
-      low[index] <= rounded[12:0] - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
+      high[index] <= 13'((target_fixed[index] + 28'sd1024) >>> 11) + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
+      low[index] <= 13'((target_fixed[index] + 28'sd1024) >>> 11) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
       floor_offset[index] <= -target_fixed[index];
       ceiling_offset[index] <= fullness_max - target_fixed[index];
     end
@@ -124,7 +122,6 @@ module dscd_dec_rate
   // is counted from registers, and the carry only selects.
   logic signed [27:0] unclamped;
   logic signed [27:0] offset_next;
-  logic [8:0]         low_sum;
   logic [2:0]         level_step;
   logic [3:0]         range_of [5];
   logic [3:0]         range_index;
@@ -153,8 +150,7 @@ module dscd_dec_rate
       end
     end
 
-    low_sum = {3'b000, offset[16:11]} + {1'b0, bits_last};
-    level_step = low_sum[8:6];
+    level_step = 3'(({3'b000, offset[16:11]} + {1'b0, bits_last}) >> 6);
     for (int step = 0; step < 5; step++) begin
       range_of[step] = fullness_range(offset[27:17] + 11'(step));
     end

@@ -126,7 +126,7 @@ module dscd_dec_reader
   always_comb begin
     for (int macro = 0; macro < 3; macro++) begin
       logic [1:0] offset;
-      offset = 2'((macro + 3 - position.macro) % 3);
+      offset = 2'((macro + 3 - int'(position.macro)) % 3);
       rb_re[macro] = issue & unit_enable[offset];
       rb_raddr[6 * macro +: 6] = (2'(macro) < position.macro) ? position.row + 6'd1 : position.row;
     end
@@ -164,7 +164,7 @@ module dscd_dec_reader
     for (int unit = 0; unit < 3; unit++) begin
       logic [1:0]  macro;
       logic [63:0] data;
-      macro = 2'((flight_macro + 2'(unit)) % 3);
+      macro = 2'((int'(flight_macro) + unit) % 3);
       data = flight_enable[unit] ? rb_rdata[64 * macro +: 64] : 64'd0;
       for (int lane = 0; lane < 8; lane++) begin
         if (flight_last[unit] && 3'(lane) > flight_end_byte) begin

@@ -57,10 +57,8 @@ module dscd_slice_dec
   logic         group_ich;
   logic [14:0]  group_ich_index;
   logic [107:0] group_residual;
-  logic [1:0]   group_flatness;
   logic         group_bp;
   logic [2:0]   group_bp_vector;
-  logic [7:0]   group_bits;
   logic         next_valid;
   logic [2:0]   next_context;
   logic         next_first_line;
@@ -93,10 +91,10 @@ module dscd_slice_dec
     .group_ich        (group_ich),
     .group_ich_index  (group_ich_index),
     .group_residual   (group_residual),
-    .group_flatness   (group_flatness),
+    .group_flatness   (),
     .group_bp         (group_bp),
     .group_bp_vector  (group_bp_vector),
-    .group_bits       (group_bits),
+    .group_bits       (),
     .next_valid       (next_valid),
     .next_context     (next_context),
     .next_first_line  (next_first_line),
