@@ -102,16 +102,36 @@ $(FLOW)/sums/final.sum: $(FLOW)/routed.def flow/eco.tcl flow/report_timing.tcl $
 $(FLOW)/final.odb: $(FLOW)/sums/final.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco.tcl
 
-# GDS AND VIEWS
+# GDS
+# The layout tool writes no GDS: KLayout streams the final DEF and merges the cells' GDS, by
+# the flow scripts' own merge script. Its technology file gets our LEFs in a run-time copy.
 gds: $(FLOW)/dscd.gds
-views: $(FLOW)/views/dscd.lef
+
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x256.lef fakeram_256x128.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FLOW)/sums/gds.sum: $(FLOW)/final.def FORCE
+	$(stamp)
+
+$(FLOW)/dscd.gds: $(FLOW)/sums/gds.sum
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FLOW)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dscd -rd in_def=$(FLOW)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1
+
+# VIEWS
+# LEF, Liberty of each corner, netlist, SPEF and SDC, each corner in a session of its own.
+views: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 
 $(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW)/dscd.gds $(FLOW)/views/dscd.lef &: $(FLOW)/sums/views.sum
+$(FLOW)/views/dscd.lef: $(FLOW)/sums/views.sum
 	@mkdir -p $(FLOW)/views
-	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views.log flow/views.tcl
+	for corner in ss tt ff; do \
+	  CORNER=$$corner FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 # Each stage writes its DEF beside its database.
 $(FLOW)/%.def: $(FLOW)/%.odb ;
@@ -146,13 +166,19 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@grep "^FAIL" $(FLOW)/floorplan_bad/check.log
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
-# Every step runs, so that one run shows all that fails; the target fails if any step did.
-CI_STEPS := signoff-design place check check-floorplan-bad equivalence early
+# Every step runs, so that one run shows all that fails, but those that need the placed design
+# are left out when placement fails. The target fails if any step did.
+CI_LAYOUT_STEPS := check check-floorplan-bad equivalence early
 
 ci:
-	@failed=""; for step in $(CI_STEPS); do \
-	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	@failed=""; \
+	echo "=== signoff-design"; $(MAKE) --no-print-directory signoff-design || failed="$$failed signoff-design"; \
+	echo "=== place"; \
+	if $(MAKE) --no-print-directory place; then \
+	  for step in $(CI_LAYOUT_STEPS); do \
+	    echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else failed="$$failed place (and$(foreach step,$(CI_LAYOUT_STEPS), $(step)))"; fi; \
 	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; echo "CI PASSED"
 
 signoff-design:

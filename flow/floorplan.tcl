@@ -180,11 +180,16 @@ set_io_pin_constraint -region left:[expr {$margin}]-[expr {$die_height / 2}] \
 set_io_pin_constraint -region right:${reorder_top}-[expr {$die_height - $margin}] \
   -pin_names {pix_data[*] pix_de pix_hsync pix_vsync pix_line_start pix_frame_start pix_clk pix_rst_n}
 set_io_pin_constraint -region bottom:[expr {$centre - 45}]-[expr {$centre + 45}] \
-  -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_rst_n pclk presetn}
-# The dsc_clk root at the middle of the south edge, which keeps the tree's span least.
-set_io_pin_constraint -region bottom:[expr {$centre - 1}]-[expr {$centre + 1}] -pin_names dsc_clk
+  -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_rst_n presetn}
+# The clock roots near the middle of the south edge, which keeps the dsc_clk tree's span least:
+# dsc_clk in the channel west of decoder 1's first FIFO macro, pclk and scan_clk at the south
+# edge of the control block that they clock.
+set root [expr {$control_east + $fifo_channel / 2}]
+set_io_pin_constraint -region bottom:[expr {$root - 1}]-[expr {$root + 1}] -pin_names dsc_clk
+set_io_pin_constraint -region bottom:[expr {$root - 11}]-[expr {$root - 9}] -pin_names pclk
+set_io_pin_constraint -region bottom:[expr {$root - 16}]-[expr {$root - 14}] -pin_names scan_clk
 set_io_pin_constraint -region bottom:[expr {$margin + 10}]-[expr {$centre - 46}] \
-  -pin_names {scan_in[*] scan_clk scan_en test_mode}
+  -pin_names {scan_in[*] scan_en test_mode}
 set_io_pin_constraint -region bottom:[expr {$centre + 46}]-[expr {$reorder_start - $macro_halo}] \
   -pin_names {scan_out[*]}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
@@ -193,6 +198,60 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 # Halos are kept free of rows by the tap step.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# CLOCK ROOTS
+# Each OCC and the pclk mux stand fixed beside their clock pin, so that each tree starts where
+# its clock enters: in the row nearest the pin, from the pin's x on, clear of taps.
+proc place_at_pin {pin cells} {
+  global block
+  set box [[$block findBTerm $pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$pin_x < [$row_box xMin] - 20000 || $pin_x > [$row_box xMax] + 20000} continue
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $least} {
+      set nearest $row
+      set least $distance
+    }
+  }
+  set row_box [$nearest getBBox]
+  set site [[$nearest getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend taken [$box xMin] [$box xMax]
+    }
+  }
+  set x [expr {min(max($pin_x, [$row_box xMin] + 10 * $site), [$row_box xMax] - 200 * $site)}]
+  set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach {x0 x1} $taken {
+        if {$x0 < $x + $width && $x1 > $x} {
+          set x [expr {[$row_box xMin] + ($x1 - [$row_box xMin] + $site - 1) / $site * $site}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken $x [expr {$x + $width}]
+    incr x [expr {$width + $site}]
+  }
+}
+
+place_at_pin dsc_clk {u_occ_dsc.u_pll_gate.u_cell u_occ_dsc.u_scan_gate.u_cell u_occ_dsc.u_clock_or}
+place_at_pin pclk {u_pclk_mux.u_select_inv u_pclk_mux.u_cell}
+place_at_pin pix_clk {u_occ_pix.u_pll_gate.u_cell u_occ_pix.u_scan_gate.u_cell u_occ_pix.u_clock_or}
 
 # POWER GRID
 source flow/power_grid.tcl

@@ -22,3 +22,7 @@ set place_density 0.65
 
 # SCAN
 set scan_chains 32
+
+# CLOCK TREE
+set clock_skew 60                     ;# ps, under the specification's 80 for routing
+set hold_margin 10                    ;# ps

@@ -1,0 +1,76 @@
+source flow/setup.tcl
+load_design placed
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK WIRES
+# Trees are estimated on M5, whose resistance is well under the platform's clock figure.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked well before the
+# registers around them. Their clock pins come off the tree now and go onto register leaves
+# after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TREES
+# SLVT buffers throughout, the trunk on a double-width, double-spacing rule.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
+  -apply_ndr root_only -max_skew $clock_skew
+
+# Each SRAM clock pin joins the leaf net of the nearest register of its clock.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set dsc_registers {}
+foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend dsc_registers $inst
+  }
+}
+foreach iterm $sram_clocks {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  set nearest ""
+  set least 1e12
+  foreach register $dsc_registers {
+    lassign [centre [$register getBBox]] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set nearest $register
+    }
+  }
+  $iterm connect [[$nearest findITerm CLK] getNet]
+}
+
+# TIMING REPAIR
+# Port budgets follow the tree once it stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+# Setup repair leaves a clock that misses by over a tenth of its period to the RTL.
+repair_timing -setup -within_reach
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+# REPORTS
+file mkdir $flow_dir/reports
+report_clock_skew -digits 1 > $flow_dir/reports/clocked_skew.txt
+report_clock_latency -digits 1 > $flow_dir/reports/clocked_latency.txt
+report_design_area
+save_stage clocked

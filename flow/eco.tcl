@@ -1,0 +1,46 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design routed
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# REPAIR ON EXTRACTED WIRES
+# Cells that stand keep their place; only new and resized cells move.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net whose pins changed are rerouted.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement -verbose
+check_supplies
+save_stage final

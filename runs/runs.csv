@@ -1,0 +1,5 @@
+run,time_utc,rtl,flow,cells,cell_area_um2,core_um,placed_utilization_pct,func_wns_ps,func_tns_ns,capture_wns_ps,capture_tns_ns,note
+p1,2026-12-23 04:05,working tree (dscd.sv without hold_sop),0b6eaf2,150324,20875,383.9 x 192.0,61.3,-903.6,-1054.9,-903.6,-1054.9,flat netlist: decoder regions held only the registers; decoder logic spread over the die
+p2,2026-12-23 04:10,working tree (dscd.sv without hold_sop),0b6eaf2 + unit paths,150324,20890,383.9 x 192.0,,,,,,global placement stopped: decoder 0 region at 112%
+p3,2026-12-23 04:13,working tree (dscd.sv without hold_sop),31aac19 draft,150324,20890,383.9 x 192.0,57.6,-1043.9,-958.9,-1043.9,-958.3,80 um gap and split band; demultiplexer and control pushed into the macro channels
+p4,2026-12-23 04:17,working tree (dscd.sv without hold_sop),31aac19,150324,20890,383.9 x 192.0,57.2,-1040.6,-1502.9,-1040.6,-1430.5,regions tile the logic band; worst paths start at the committed settings
