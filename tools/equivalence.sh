@@ -13,10 +13,17 @@ work=$(readlink -f "$flow_dir")/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# LIBRARIES
+# Slow corner cells of both flavours, the RVT port driver, and the macros last.
+libraries=($lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_nldm_*.lib* \
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib* \
+  $lib_dir/{fakeregfile_64x64,fakeram7_256x256,fakeram_256x128}.lib)
+
 # REFERENCE
 # The RTL without the scan outputs, which only the layout drives.
-gatesyn ref --top dscd --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" \
-  > "$work/ref.log" 2>&1
+gatesyn ref --top dscd --remove-port scan_out ${libraries[@]/#/--lib } \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; exit 1; }
 
 # CANDIDATE
 # The layout's netlist with scan_out turned into plain wires.
@@ -33,18 +40,21 @@ EOF
 cp -r "$(dirname "$netlist")/synth/stages" "$work/in/stages"
 
 # JOB
-libraries=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_nldm_*.lib* \
-  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib* \
-  $lib_dir/{fakeregfile_64x64,fakeram7_256x256,fakeram_256x128}.lib | sed "s/.*/'&'/" | paste -sd,)
+# The reference holds x where the RTL reads past an array's end, so an x may take any value.
+library_list=$(printf "'%s'," "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'dscd'
 verilog_design2_top: 'dscd'
-liberty_files: [$libraries]
+liberty_files: [${library_list%,}]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [dsc_clk, pix_clk, pclk, scan_clk]
+reset: {dsc_rst_n: 0, pix_rst_n: 0, presetn: 0}
+reset_cycles: 4
 control_rule: off
 constants: {scan_en: 0}
 ignored_cells: [TAPCELL_ASAP7_75t_L]

@@ -7,7 +7,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 
 # SYNTHESIS
 # $(SYNTHESIZE) OUT_DIR SDC RTL_FILES..
-SYNTHESIZE = gatesyn --run-record $(FLOW)/synth/record.json tools/synth.tcl
+SYNTHESIZE = gatesyn tools/synth.tcl
 
 # LAYOUT
 # $(LAYOUT) SCRIPT runs one stage script in a fresh session; the log goes beside the stage's database.
