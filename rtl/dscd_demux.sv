@@ -31,19 +31,44 @@ module dscd_demux
 );
 
   // Words in flight when din_ready is decided: the registered word, the word
-  // taken in the same cycle and the next one, up to two units each.
+  // taken in the same cycle and the next one, up to two units each. The
+  // registered counts at both ends only make the room look smaller.
   localparam logic [15:0] ROOM_LIMIT = 16'(RATE_BUFFER_UNITS - 6);
 
-  // SETTINGS
+  // LOCAL SETTINGS
+  // The settings are copied into this unit and derived one cycle later. A
+  // picture starts only when both copies are settled: cfg_valid is delayed by
+  // two cycles and the commit hold is stretched by two.
   logic [15:0] chunk_size;
   logic [15:0] pic_width;
   logic [15:0] pic_height;
   logic [15:0] slice_width;
+  logic [15:0] last_line;
+  logic [1:0]  valid_delay;
+  logic [1:0]  hold_delay;
+  logic        settled;
+  logic        hold;
 
-  assign chunk_size = pps_chunk_size(pps);
-  assign pic_width = pps_pic_width(pps);
-  assign pic_height = pps_pic_height(pps);
-  assign slice_width = pps_slice_width(pps);
+  always_ff @(posedge clk) begin
+    chunk_size <= pps_chunk_size(pps);
+    pic_width <= pps_pic_width(pps);
+    pic_height <= pps_pic_height(pps);
+    slice_width <= pps_slice_width(pps);
+    last_line <= pic_height - 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      hold_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[0], cfg_valid};
+      hold_delay <= {hold_delay[0], hold_sop};
+    end
+  end
+
+  assign settled = cfg_valid & (valid_delay == 2'b11);
+  assign hold = hold_sop | (hold_delay != 2'b00);
 
   // INPUT REGISTER
   // A start word taken while a commit waits stays here until the commit is
@@ -93,7 +118,7 @@ module dscd_demux
   logic drop;
   logic stray_sop;
 
-  assign keep = word_valid & word_held & hold_sop;
+  assign keep = word_valid & word_held & hold;
   assign take = word_valid & (in_picture | word_sop) & ~keep;
   assign start = word_valid & ~in_picture & word_sop & ~keep;
   assign drop = word_valid & ~in_picture & ~word_sop;
@@ -163,8 +188,7 @@ module dscd_demux
   chunk_state_t start_step;
 
   assign running_step = step({1'b1, rest, a_decoder, a_x_end, a_lines_left}, chunk_size, pic_width, slice_width);
-  assign start_step = step({1'b1, chunk_size, 1'b0, slice_width, pic_height - 16'd1}, chunk_size, pic_width,
-                           slice_width);
+  assign start_step = step({1'b1, chunk_size, 1'b0, slice_width, last_line}, chunk_size, pic_width, slice_width);
 
   logic        next_in_picture;
   logic [15:0] next_rest;
@@ -255,21 +279,42 @@ module dscd_demux
 
   end
 
-  assign rb0_we = write_enable[0];
-  assign rb0_waddr = write_address[0];
-  assign rb0_wdata = write_data[0];
-  assign rb1_we = write_enable[1];
-  assign rb1_waddr = write_address[1];
-  assign rb1_wdata = write_data[1];
-  assign rb0_wr_count = written[0];
-  assign rb1_wr_count = written[1];
+  // OUTPUT AND COUNT REGISTERS
+  // Decoder 1 stands far from this unit, so the write port and both counts
+  // are registered here. The count follows its writes by the same cycle.
+  logic [15:0] read_count [2];
+
+  always_ff @(posedge clk) begin
+    rb0_waddr <= write_address[0];
+    rb0_wdata <= write_data[0];
+    rb1_waddr <= write_address[1];
+    rb1_wdata <= write_data[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rb0_we <= '0;
+      rb1_we <= '0;
+      rb0_wr_count <= '0;
+      rb1_wr_count <= '0;
+      read_count[0] <= '0;
+      read_count[1] <= '0;
+    end else begin
+      rb0_we <= write_enable[0];
+      rb1_we <= write_enable[1];
+      rb0_wr_count <= written[0];
+      rb1_wr_count <= written[1];
+      read_count[0] <= rb0_rd_count;
+      read_count[1] <= rb1_rd_count;
+    end
+  end
 
   // FLOW CONTROL
   logic [15:0] used0;
   logic [15:0] used1;
 
-  assign used0 = written[0] - rb0_rd_count;
-  assign used1 = written[1] - rb1_rd_count;
+  assign used0 = written[0] - read_count[0];
+  assign used1 = written[1] - read_count[1];
 
   // While a commit waits, din_ready falls between pictures. Because it is a
   // flop, one start word can still arrive, and that word is held.
@@ -277,16 +322,16 @@ module dscd_demux
   logic block;
 
   assign accept = din_valid & ready;
-  assign block = hold_sop & ~next_in_picture;
+  assign block = hold & ~next_in_picture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       word_held <= 1'b0;
     end else begin
-      ready <= cfg_valid & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT) & ~block;
+      ready <= settled & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT) & ~block;
       if (!keep) begin
-        word_held <= accept & din_sop & ~next_in_picture & hold_sop;
+        word_held <= accept & din_sop & ~next_in_picture & hold;
       end
     end
   end

@@ -28,29 +28,47 @@ module dscd_reformat
 
   localparam int STAGES = 7;
 
-  // SETTINGS
+  // LOCAL SETTINGS
+  // The settings are copied here and derived one cycle later. A new picture
+  // cannot reach the reorder banks within two cycles of a commit, and the
+  // first settings are used only after cfg_valid has been high for two cycles.
   logic [15:0] pic_width;
   logic [15:0] pic_height;
   logic [15:0] slice_width;
+  logic [15:0] last_line;
   logic [7:0]  last_address;
   logic        eight_bits;
   logic        rgb_mode;
   logic        bt601;
   logic        sub422;
+  logic [2:0]  format;
+  logic [1:0]  valid_delay;
 
-  assign pic_width = pps_pic_width(pps);
-  assign pic_height = pps_pic_height(pps);
-  assign slice_width = pps_slice_width(pps);
-  assign last_address = slice_width[9:2] - 8'd1;
-  assign eight_bits = pps_bits_per_component(pps) == 4'd8;
-  assign rgb_mode = (out_format[1:0] == 2'd0) | (out_format[1:0] == 2'd3);
-  assign bt601 = out_format[1:0] == 2'd2;
-  assign sub422 = out_format[2] & ~rgb_mode;
+  always_ff @(posedge clk) begin
+    pic_width <= pps_pic_width(pps);
+    pic_height <= pps_pic_height(pps);
+    slice_width <= pps_slice_width(pps);
+    eight_bits <= pps_bits_per_component(pps) == 4'd8;
+    format <= out_format;
+    last_line <= pic_height - 16'd1;
+    last_address <= slice_width[9:2] - 8'd1;
+    rgb_mode <= (format[1:0] == 2'd0) | (format[1:0] == 2'd3);
+    bt601 <= format[1:0] == 2'd2;
+    sub422 <= format[2] & (format[1:0] != 2'd0) & (format[1:0] != 2'd3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[0], cfg_valid};
+    end
+  end
 
   logic running;
   logic advance;
 
-  assign running = rst_n & cfg_valid;
+  assign running = rst_n & cfg_valid & (valid_delay == 2'b11);
 
   // BANK HANDSHAKE
   // Each decoder fills its banks alternately in raster order of its slices, so
@@ -98,7 +116,7 @@ module dscd_reformat
       base_address = '0;
       base_decoder = 1'b0;
       base_x_end = slice_width;
-      base_lines_left = pic_height - 16'd1;
+      base_lines_left = last_line;
       base_first_line = 1'b1;
     end
   end
@@ -228,20 +246,138 @@ module dscd_reformat
 
   // RGB TO YCBCR
   // Each row sums to 14030 or 0, so it is computed from G and the differences
-  // R-G and B-G. The products are sums of signed powers of two, and where the
-  // two standards differ only the differing terms are selected. RGB runs
-  // through the same rows with unit weights.
-  localparam logic signed [26:0] ROUND = 27'sd8192;
-  localparam logic signed [26:0] LUMA_OFFSET = 27'sd64 <<< 14;
-  localparam logic signed [26:0] CHROMA_OFFSET = 27'sd512 <<< 14;
+  // R-G and B-G. Every coefficient is a sum of signed powers of two, listed
+  // below for each standard, and the standard selects single terms. A term
+  // enters as a 12-bit value with its sign bit inverted, which is the value
+  // plus 2048, and a negative term as its complement, which is minus the value
+  // minus 1. The row constant takes back these offsets together with rounding
+  // and the output offset. The terms are reduced to a sum and a carry word in
+  // one cycle and added in the next. RGB passes the limited components around
+  // the rows.
+  typedef struct packed {
+    logic [1:0] source;                   // 0 none, 1 R-G, 2 B-G, 3 G
+    logic       negative;
+    logic [3:0] shift;
+  } term_t;
 
-  logic [9:0]  luma_out   [4];
-  logic [9:0]  blue_out   [4];
-  logic [9:0]  red_out    [4];
+  localparam int ROW_TERMS = 16;
+  localparam int TERMS = 18;
 
-  function automatic logic [9:0] limit(input logic signed [26:0] total);
-    logic signed [12:0] shifted;
-    shifted = 13'(total >>> 14);
+  typedef term_t       row_t   [ROW_TERMS];
+  typedef logic [26:0] terms_t [TERMS];
+
+  localparam logic [1:0] NONE = 2'd0;
+  localparam logic [1:0] RD = 2'd1;
+  localparam logic [1:0] BD = 2'd2;
+  localparam logic [1:0] GR = 2'd3;
+
+  localparam row_t LUMA_709 = '{
+    '{GR, 0, 14}, '{GR, 1, 11}, '{GR, 1, 8}, '{GR, 1, 6}, '{GR, 0, 4}, '{GR, 1, 1},
+    '{RD, 0, 12}, '{RD, 1, 0}, '{RD, 0, 3}, '{RD, 0, 5}, '{RD, 1, 7}, '{RD, 1, 10},
+    '{BD, 0, 10}, '{BD, 1, 4}, '{BD, 0, 2}, '{BD, 0, 0}};
+  localparam row_t LUMA_601 = '{
+    '{GR, 0, 14}, '{GR, 1, 11}, '{GR, 1, 8}, '{GR, 1, 6}, '{GR, 0, 4}, '{GR, 1, 1},
+    '{RD, 0, 12}, '{RD, 1, 0}, '{RD, 0, 2}, '{RD, 1, 5}, '{RD, 0, 7}, '{NONE, 0, 0},
+    '{BD, 0, 11}, '{BD, 1, 9}, '{BD, 0, 6}, '{BD, 1, 0}};
+  localparam row_t BLUE_709 = '{
+    '{RD, 0, 4}, '{RD, 1, 11}, '{RD, 0, 9}, '{RD, 1, 7}, '{RD, 0, 2}, '{NONE, 0, 0},
+    '{BD, 0, 13}, '{BD, 1, 10}, '{BD, 0, 3}, '{BD, 1, 0},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}};
+  localparam row_t BLUE_601 = '{
+    '{RD, 0, 4}, '{RD, 1, 11}, '{RD, 0, 7}, '{RD, 1, 9}, '{RD, 1, 2}, '{RD, 1, 0},
+    '{BD, 0, 13}, '{BD, 1, 10}, '{BD, 0, 3}, '{BD, 1, 0},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}};
+  localparam row_t RED_709 = '{
+    '{RD, 0, 13}, '{RD, 1, 10}, '{RD, 0, 3}, '{RD, 1, 0},
+    '{BD, 1, 4}, '{BD, 1, 7}, '{BD, 1, 1}, '{BD, 1, 9},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}};
+  localparam row_t RED_601 = '{
+    '{RD, 0, 13}, '{RD, 1, 10}, '{RD, 0, 3}, '{RD, 1, 0},
+    '{BD, 1, 4}, '{BD, 1, 7}, '{BD, 0, 0}, '{BD, 1, 10},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0},
+    '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}};
+
+  localparam logic [26:0] ROUND = 27'd8192;
+  localparam logic [26:0] LUMA_OFFSET = 27'd64 << 14;
+  localparam logic [26:0] CHROMA_OFFSET = 27'd512 << 14;
+
+  function automatic logic [26:0] row_constant(input row_t row, input logic [26:0] offset);
+    row_constant = ROUND + offset;
+    for (int index = 0; index < ROW_TERMS; index++) begin
+      if (row[index].source != NONE) begin
+        row_constant = row_constant - (27'd2048 << row[index].shift);
+        if (row[index].negative) begin
+          row_constant = row_constant + (27'd1 << row[index].shift);
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [26:0] LUMA_CONSTANT_709 = row_constant(LUMA_709, LUMA_OFFSET);
+  localparam logic [26:0] LUMA_CONSTANT_601 = row_constant(LUMA_601, LUMA_OFFSET);
+  localparam logic [26:0] BLUE_CONSTANT_709 = row_constant(BLUE_709, CHROMA_OFFSET);
+  localparam logic [26:0] BLUE_CONSTANT_601 = row_constant(BLUE_601, CHROMA_OFFSET);
+  localparam logic [26:0] RED_CONSTANT_709 = row_constant(RED_709, CHROMA_OFFSET);
+  localparam logic [26:0] RED_CONSTANT_601 = row_constant(RED_601, CHROMA_OFFSET);
+
+  function automatic logic [26:0] term_value(input term_t term, input logic [11:0] red_difference,
+                                             input logic [11:0] blue_difference, input logic [11:0] green_value);
+    logic [11:0] value;
+    case (term.source)
+      RD: value = red_difference;
+      BD: value = blue_difference;
+      GR: value = green_value;
+      default: value = '0;
+    endcase
+    if (term.negative) begin
+      value = ~value;
+    end
+    value[11] = ~value[11];
+    term_value = (term.source == NONE) ? '0 : 27'(value) << term.shift;
+  endfunction
+
+  function automatic terms_t row_terms(input row_t row_709, input row_t row_601, input logic [26:0] constant_709,
+                                       input logic [26:0] constant_601, input logic standard_601,
+                                       input logic [11:0] red_difference, input logic [11:0] blue_difference,
+                                       input logic [11:0] green_value);
+    row_terms = '{default: '0};
+    for (int index = 0; index < ROW_TERMS; index++) begin
+      row_terms[index] = standard_601 ? term_value(row_601[index], red_difference, blue_difference, green_value)
+                                      : term_value(row_709[index], red_difference, blue_difference, green_value);
+    end
+    row_terms[ROW_TERMS] = standard_601 ? constant_601 : constant_709;
+  endfunction
+
+  // One level of 3:2 compressors over the first count terms
+  function automatic terms_t reduce(input terms_t terms, input int count);
+    int groups;
+    groups = count / 3;
+    reduce = '{default: '0};
+    for (int group = 0; group < TERMS / 3; group++) begin
+      if (group < groups) begin
+        reduce[2 * group] = terms[3 * group] ^ terms[3 * group + 1] ^ terms[3 * group + 2];
+        reduce[2 * group + 1] = ((terms[3 * group] & terms[3 * group + 1]) | (terms[3 * group] & terms[3 * group + 2])
+                                 | (terms[3 * group + 1] & terms[3 * group + 2])) << 1;
+      end
+    end
+    for (int index = 0; index < TERMS; index++) begin
+      if (index >= 3 * groups && index < count) begin
+        reduce[2 * groups + index - 3 * groups] = terms[index];
+      end
+    end
+  endfunction
+
+  function automatic terms_t compress(input terms_t terms);
+    compress = reduce(terms, 18);
+    compress = reduce(compress, 12);
+    compress = reduce(compress, 8);
+    compress = reduce(compress, 6);
+    compress = reduce(compress, 4);
+    compress = reduce(compress, 3);
+  endfunction
+
+  function automatic logic [9:0] limit(input logic signed [12:0] shifted);
     if (shifted < 0) begin
       limit = '0;
     end else if (shifted > 13'sd1023) begin
@@ -251,72 +387,73 @@ module dscd_reformat
     end
   endfunction
 
+  logic [9:0] luma_out [4];
+  logic [9:0] blue_out [4];
+  logic [9:0] red_out  [4];
+
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_ycc
-    logic        [9:0]  red10;
-    logic        [9:0]  green10;
-    logic        [9:0]  blue10;
-    logic        [9:0]  green_copy;
-    logic signed [11:0] red_difference;
-    logic signed [11:0] blue_difference;
-    logic signed [25:0] g;
-    logic signed [25:0] r;
-    logic signed [25:0] b;
-    logic        [9:0]  green_term;
-    logic signed [25:0] luma_green;
-    logic signed [25:0] luma_red;
-    logic signed [25:0] luma_blue;
-    logic signed [25:0] blue_red;
-    logic signed [25:0] blue_blue;
-    logic signed [25:0] red_red;
-    logic signed [25:0] red_blue;
+    logic [9:0]  red10;
+    logic [9:0]  green10;
+    logic [9:0]  blue10;
+    logic [9:0]  red_copy;
+    logic [9:0]  green_copy;
+    logic [9:0]  blue_copy;
+    logic [11:0] red_difference;
+    logic [11:0] blue_difference;
+    terms_t      luma_pair;
+    terms_t      blue_pair;
+    terms_t      red_pair;
+    logic [9:0]  red_term;
+    logic [9:0]  green_term;
+    logic [9:0]  blue_term;
+    logic [26:0] luma_sum;
+    logic [26:0] luma_carry;
+    logic [26:0] blue_sum;
+    logic [26:0] blue_carry;
+    logic [26:0] red_sum;
+    logic [26:0] red_carry;
 
     assign red10 = scale(red[pixel], eight_bits);
     assign green10 = scale(green[pixel], eight_bits);
     assign blue10 = scale(blue[pixel], eight_bits);
-    assign g = 26'(green_copy);
-    assign r = 26'(red_difference);
-    assign b = 26'(blue_difference);
+
+    assign luma_pair = compress(row_terms(LUMA_709, LUMA_601, LUMA_CONSTANT_709, LUMA_CONSTANT_601, bt601,
+                                          red_difference, blue_difference, 12'(green_copy)));
+    assign blue_pair = compress(row_terms(BLUE_709, BLUE_601, BLUE_CONSTANT_709, BLUE_CONSTANT_601, bt601,
+                                          red_difference, blue_difference, 12'(green_copy)));
+    assign red_pair = compress(row_terms(RED_709, RED_601, RED_CONSTANT_709, RED_CONSTANT_601, bt601,
+                                         red_difference, blue_difference, 12'(green_copy)));
 
     always_ff @(posedge clk) begin
       if (advance) begin
 
         // limits and differences
+        red_copy <= red10;
         green_copy <= green10;
+        blue_copy <= blue10;
         red_difference <= 12'(red10) - 12'(green10);
         blue_difference <= 12'(blue10) - 12'(green10);
 
-        // products
+        // rows as sum and carry words
+        red_term <= red_copy;
         green_term <= green_copy;
-        if (rgb_mode) begin
-          luma_green <= g <<< 14;
-          luma_red <= '0;
-          luma_blue <= '0;
-          blue_red <= '0;
-          blue_blue <= b <<< 14;
-          red_red <= r <<< 14;
-          red_blue <= '0;
-        end else begin
-          luma_green <= (g <<< 14) - (g <<< 11) - (g <<< 8) - (g <<< 6) + (g <<< 4) - (g <<< 1);
-          luma_red <= (r <<< 12) - r + (bt601 ? (r <<< 2) - (r <<< 5) + (r <<< 7)
-                                              : (r <<< 3) + (r <<< 5) - (r <<< 7) - (r <<< 10));
-          luma_blue <= bt601 ? (b <<< 11) - (b <<< 9) + (b <<< 6) - b
-                             : (b <<< 10) - (b <<< 4) + (b <<< 2) + b;
-          blue_red <= (r <<< 4) - (r <<< 11) + (bt601 ? (r <<< 7) - (r <<< 9) - (r <<< 2) - r
-                                                      : (r <<< 9) - (r <<< 7) + (r <<< 2));
-          blue_blue <= (b <<< 13) - (b <<< 10) + (b <<< 3) - b;
-          red_red <= (r <<< 13) - (r <<< 10) + (r <<< 3) - r;
-          red_blue <= -(b <<< 4) - (b <<< 7) + (bt601 ? b - (b <<< 10) : -(b <<< 1) - (b <<< 9));
-        end
+        blue_term <= blue_copy;
+        luma_sum <= luma_pair[0];
+        luma_carry <= luma_pair[1];
+        blue_sum <= blue_pair[0];
+        blue_carry <= blue_pair[1];
+        red_sum <= red_pair[0];
+        red_carry <= red_pair[1];
 
-        // sums with rounding and offset, and limits
+        // sums and limits
         if (rgb_mode) begin
-          luma_out[pixel] <= limit(27'(luma_green) + ROUND);
-          blue_out[pixel] <= limit((27'(green_term) <<< 14) + 27'(blue_blue) + ROUND);
-          red_out[pixel] <= limit((27'(green_term) <<< 14) + 27'(red_red) + ROUND);
+          luma_out[pixel] <= green_term;
+          blue_out[pixel] <= blue_term;
+          red_out[pixel] <= red_term;
         end else begin
-          luma_out[pixel] <= limit(27'(luma_green) + 27'(luma_red) + 27'(luma_blue) + ROUND + LUMA_OFFSET);
-          blue_out[pixel] <= limit(27'(blue_red) + 27'(blue_blue) + ROUND + CHROMA_OFFSET);
-          red_out[pixel] <= limit(27'(red_red) + 27'(red_blue) + ROUND + CHROMA_OFFSET);
+          luma_out[pixel] <= limit(13'((luma_sum + luma_carry) >> 14));
+          blue_out[pixel] <= limit(13'((blue_sum + blue_carry) >> 14));
+          red_out[pixel] <= limit(13'((red_sum + red_carry) >> 14));
         end
       end
     end

@@ -183,8 +183,12 @@ module demux_tb;
   int   holds_seen = 0;
   int   words_held = 0;
 
+  // The write port is registered, so a write seen now was decided one edge earlier
+  logic armed_before = 1'b0;
+  logic hold_before = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && armed && hold_sop && (rb_we[0] != 3'd0 || rb_we[1] != 3'd0)) begin
+    if (rst_n && armed_before && hold_before && (rb_we[0] != 3'd0 || rb_we[1] != 3'd0)) begin
       $display("ERROR %0t: a picture started while its start word was held", $time);
       errors++;
     end
@@ -206,6 +210,8 @@ module demux_tb;
     end else if (after_last > 0) begin
       after_last++;
     end
+    armed_before = armed;
+    hold_before = hold_sop;
     if (!hold_sop) begin
       armed = 1'b0;
     end else if (din_valid && din_ready && din_sop) begin
@@ -218,7 +224,11 @@ module demux_tb;
   // STIMULUS
   int gap_percent = 0;
 
+  // The settings change like a commit: the hold is high up to the change.
   task automatic set_pps(input int pic_width, input int slice_width, input int pic_height, input int chunk_size);
+    hold_sop = 1'b1;
+    @(negedge clk);
+    hold_sop = 1'b0;
     pps = '0;
     pps[8 * 6 +: 8] = 8'(pic_height >> 8);
     pps[8 * 7 +: 8] = 8'(pic_height);
@@ -411,7 +421,7 @@ module demux_tb;
       errors++;
     end
     cfg_valid = 1'b1;
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     if (!din_ready || !idle) begin
       $display("ERROR din_ready or idle low with settings");
       errors++;
