@@ -9,31 +9,31 @@ module dscd_rec_loop
   input  logic                    clear,
   input  logic [3:0]              bits_per_component,
 
-  // STAGE 2: LEFT NEIGHBOUR OF A LINE START
+  // STAGE 1: LEFT NEIGHBOUR OF A LINE START
+  input  logic                    s1_valid,
+  input  logic                    s1_line_start,
+  input  logic [31:0]             s1_left,
+
+  // STAGE 2: GROUP
   input  logic                    s2_valid,
   input  logic                    s2_line_start,
-  input  logic [31:0]             s2_left,
+  input  logic                    s2_line_end,
+  input  logic                    s2_first_line,
+  input  logic [CONTEXT_BITS-1:0] s2_context,
+  input  logic                    s2_ich,
+  input  logic [2:0]              s2_midpoint,
+  input  logic                    s2_bp,
+  input  logic [2:0][2:0][12:0]   s2_dequant,
 
-  // STAGE 3: GROUP
-  input  logic                    s3_valid,
-  input  logic                    s3_line_start,
-  input  logic                    s3_line_end,
-  input  logic                    s3_first_line,
-  input  logic [CONTEXT_BITS-1:0] s3_context,
-  input  logic                    s3_ich,
-  input  logic [2:0]              s3_midpoint,
-  input  logic                    s3_bp,
-  input  logic [2:0][2:0][12:0]   s3_dequant,
-
-  // STAGE 3: PREDICTION OPERANDS
-  input  logic [2:0][2:0][13:0]   s3_offset,
-  input  logic [2:0][2:0][14:0]   s3_offset_residual,
-  input  logic [2:0][2:0][10:0]   s3_low,
-  input  logic [2:0][2:0][10:0]   s3_high,
-  input  logic [2:0][2:0][10:0]   s3_mpp_value,
-  input  logic [2:0][2:0][10:0]   s3_mpp_mask,
-  input  logic [95:0]             s3_bp_prediction,
-  input  logic [95:0]             s3_ich_lookup,
+  // STAGE 2: PREDICTION OPERANDS
+  input  logic [2:0][2:0][13:0]   s2_offset,
+  input  logic [2:0][2:0][14:0]   s2_offset_residual,
+  input  logic [2:0][2:0][10:0]   s2_low,
+  input  logic [2:0][2:0][10:0]   s2_high,
+  input  logic [2:0][2:0][10:0]   s2_mpp_value,
+  input  logic [2:0][2:0][10:0]   s2_mpp_mask,
+  input  logic [95:0]             s2_bp_prediction,
+  input  logic [95:0]             s2_ich_lookup,
 
   // RECONSTRUCTED GROUP
   output logic [95:0]             recon,          // combinational, for the history update
@@ -71,16 +71,16 @@ module dscd_rec_loop
   end
 
   // LEFT NEIGHBOUR
-  // a is loaded with u(0) or the midpoint while the line-start group waits in stage 2, so the
+  // a is loaded with u(0) or the midpoint while the line-start group waits in stage 1, so the
   // loop itself never selects it.
   logic [2:0][10:0] left;
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_line_start) begin
+    if (s1_valid && s1_line_start) begin
       for (int c = 0; c < 3; c++) begin
-        left[c] <= component(s2_left, c);
+        left[c] <= component(s1_left, c);
       end
-    end else if (s3_valid) begin
+    end else if (s2_valid) begin
       for (int c = 0; c < 3; c++) begin
         left[c] <= component(recon[64 +: 32], c);
       end
@@ -110,16 +110,16 @@ module dscd_rec_loop
         logic               below;
         logic               beyond;
 
-        residual = 16'(signed'(s3_dequant[c][k]));
-        low = signed'({5'd0, s3_low[c][k]});
-        high = signed'({5'd0, s3_high[c][k]});
-        offset = 16'(signed'(s3_offset[c][k]));
+        residual = 16'(signed'(s2_dequant[c][k]));
+        low = signed'({5'd0, s2_low[c][k]});
+        high = signed'({5'd0, s2_high[c][k]});
+        offset = 16'(signed'(s2_offset[c][k]));
 
         from_left = limit(a + residual, top[c]);
-        from_sum = limit(a + 16'(signed'(s3_offset_residual[c][k])), top[c]);
+        from_sum = limit(a + 16'(signed'(s2_offset_residual[c][k])), top[c]);
         from_low = limit(low + residual, top[c]);
         from_high = limit(high + residual, top[c]);
-        from_block = limit(signed'({5'd0, component(s3_bp_prediction[32 * k +: 32], c)}) + residual, top[c]);
+        from_block = limit(signed'({5'd0, component(s2_bp_prediction[32 * k +: 32], c)}) + residual, top[c]);
 
         // a + offset outside [min(a, low), max(a, high)] is clamped to that bound
         below = offset < 0 && a + offset < low;
@@ -132,13 +132,13 @@ module dscd_rec_loop
           mmap = from_sum;
         end
 
-        if (s3_ich) begin
-          value[c][k] = component(s3_ich_lookup[32 * k +: 32], c);
-        end else if (s3_midpoint[c]) begin
-          value[c][k] = s3_mpp_value[c][k] | (left[c] & s3_mpp_mask[c][k]);
-        end else if (s3_bp) begin
+        if (s2_ich) begin
+          value[c][k] = component(s2_ich_lookup[32 * k +: 32], c);
+        end else if (s2_midpoint[c]) begin
+          value[c][k] = s2_mpp_value[c][k] | (left[c] & s2_mpp_mask[c][k]);
+        end else if (s2_bp) begin
           value[c][k] = from_block;
-        end else if (s3_first_line) begin
+        end else if (s2_first_line) begin
           value[c][k] = from_left;
         end else begin
           value[c][k] = mmap;
@@ -158,16 +158,16 @@ module dscd_rec_loop
     if (!rst_n || clear) begin
       post_valid <= 1'b0;
     end else begin
-      post_valid <= s3_valid;
+      post_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
+    if (s2_valid) begin
       post_pixels <= recon;
-      post_line_start <= s3_line_start;
-      post_line_end <= s3_line_end;
-      post_context <= s3_context;
+      post_line_start <= s2_line_start;
+      post_line_end <= s2_line_end;
+      post_context <= s2_context;
     end
   end
 

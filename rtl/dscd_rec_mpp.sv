@@ -3,20 +3,20 @@ module dscd_rec_mpp (
   input  logic                   clk,
   input  logic [3:0]             bits_per_component,
 
-  // STAGE 2
-  input  logic                   s2_valid,
-  input  logic [2:0][3:0]        s2_qlevel,
-  input  logic [2:0][2:0][12:0]  s2_dequant,
+  // STAGE 1
+  input  logic                   s1_valid,
+  input  logic [2:0][3:0]        s1_qlevel,
+  input  logic [2:0][2:0][12:0]  s1_dequant,
 
-  // STAGE 3: reconstructed value = s3_value | (a & s3_mask)
-  output logic [2:0][2:0][10:0]  s3_value,
-  output logic [2:0][2:0][10:0]  s3_mask
+  // STAGE 2: reconstructed value = s2_value | (a & s1_mask)
+  output logic [2:0][2:0][10:0]  s2_value,
+  output logic [2:0][2:0][10:0]  s2_mask
 );
 
   // The predictor 2^(d-1) + (a mod 2^ql) plus a residual with ql zero low bits keeps the low
   // bits of a, so only the upper part and its clamp are computed here.
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
+    if (s1_valid) begin
       for (int c = 0; c < 3; c++) begin
         logic [3:0]         depth;
         logic signed [13:0] midpoint;
@@ -25,19 +25,19 @@ module dscd_rec_mpp (
         depth = c == 0 ? bits_per_component : bits_per_component + 4'd1;
         midpoint = 14'(1) <<< (depth - 4'd1);
         top = (14'(1) <<< depth) - 14'sd1;
-        low_bits = 11'((12'd1 << s2_qlevel[c]) - 12'd1);
+        low_bits = 11'((12'd1 << s1_qlevel[c]) - 12'd1);
         for (int k = 0; k < 3; k++) begin
           logic signed [13:0] upper;
-          upper = midpoint + 14'(signed'(s2_dequant[c][k]));
+          upper = midpoint + 14'(signed'(s1_dequant[c][k]));
           if (upper < 0) begin
-            s3_value[c][k] <= '0;
-            s3_mask[c][k] <= '0;
+            s2_value[c][k] <= '0;
+            s2_mask[c][k] <= '0;
           end else if (upper > top) begin
-            s3_value[c][k] <= 11'(top);
-            s3_mask[c][k] <= '0;
+            s2_value[c][k] <= 11'(top);
+            s2_mask[c][k] <= '0;
           end else begin
-            s3_value[c][k] <= 11'(upper);
-            s3_mask[c][k] <= low_bits;
+            s2_value[c][k] <= 11'(upper);
+            s2_mask[c][k] <= low_bits;
           end
         end
       end

@@ -158,53 +158,45 @@ module dscd_rec_top
   assign s0_clear = group_line_start && (group_first_line || several_slices);
 
   // STAGE REGISTERS
+  // Stage 0 is the transfer cycle, stage 1 prepares the loop operands, stage 2 is the loop.
   logic                    s1_valid;
   logic                    s2_valid;
-  logic                    s3_valid;
   logic                    s1_line_start;
   logic                    s2_line_start;
-  logic                    s3_line_start;
   logic                    s1_line_end;
   logic                    s2_line_end;
-  logic                    s3_line_end;
   logic                    s1_first_line;
   logic                    s2_first_line;
-  logic                    s3_first_line;
   logic [CONTEXT_BITS-1:0] s1_context;
   logic [CONTEXT_BITS-1:0] s2_context;
-  logic [CONTEXT_BITS-1:0] s3_context;
   logic                    s1_ich;
   logic                    s2_ich;
-  logic                    s3_ich;
   logic [2:0]              s1_midpoint;
   logic [2:0]              s2_midpoint;
-  logic [2:0]              s3_midpoint;
   logic                    s1_bp;
   logic                    s2_bp;
-  logic                    s3_bp;
   logic [2:0]              s1_bp_vector;
-  logic [2:0]              s2_bp_vector;
   logic [14:0]             s1_ich_index;
-  logic [14:0]             s2_ich_index;
   logic                    s1_clear;
-  logic                    s2_clear;
+  logic [2:0][3:0]         s0_qlevel;
   logic [2:0][3:0]         s1_qlevel;
-  logic [2:0][3:0]         s2_qlevel;
   logic [2:0][2:0][12:0]   s1_dequant;
   logic [2:0][2:0][12:0]   s2_dequant;
-  logic [2:0][2:0][12:0]   s3_dequant;
   logic [31:0]             s1_left;
-  logic [31:0]             s2_left;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      s0_qlevel[c] = group_qlevel[5 * c +: 4];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
     end else begin
       s1_valid <= take;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
     end
   end
 
@@ -220,9 +212,7 @@ module dscd_rec_top
       s1_bp_vector <= group_bp_vector;
       s1_ich_index <= group_ich_index;
       s1_clear <= s0_clear;
-      for (int c = 0; c < 3; c++) begin
-        s1_qlevel[c] <= group_qlevel[5 * c +: 4];
-      end
+      s1_qlevel <= s0_qlevel;
       s1_dequant <= s0_dequant;
       s1_left <= s0_left;
     end
@@ -234,83 +224,67 @@ module dscd_rec_top
       s2_ich <= s1_ich;
       s2_midpoint <= s1_midpoint;
       s2_bp <= s1_bp;
-      s2_bp_vector <= s1_bp_vector;
-      s2_ich_index <= s1_ich_index;
-      s2_clear <= s1_clear;
-      s2_qlevel <= s1_qlevel;
       s2_dequant <= s1_dequant;
-      s2_left <= s1_left;
-    end
-    if (s2_valid) begin
-      s3_line_start <= s2_line_start;
-      s3_line_end <= s2_line_end;
-      s3_first_line <= s2_first_line;
-      s3_context <= s2_context;
-      s3_ich <= s2_ich;
-      s3_midpoint <= s2_midpoint;
-      s3_bp <= s2_bp;
-      s3_dequant <= s2_dequant;
     end
   end
 
   // PREDICTION OPERANDS
-  logic [2:0][2:0][13:0] s3_offset;
-  logic [2:0][2:0][14:0] s3_offset_residual;
-  logic [2:0][2:0][10:0] s3_low;
-  logic [2:0][2:0][10:0] s3_high;
-  logic [2:0][2:0][10:0] s3_mpp_value;
-  logic [2:0][2:0][10:0] s3_mpp_mask;
-  logic [95:0]           s3_bp_prediction;
-  logic [95:0]           s3_ich_lookup;
-  logic [95:0]           recon;
-  logic                  post_valid;
-  logic                  post_line_start;
-  logic                  post_line_end;
+  logic [2:0][2:0][13:0]   s2_offset;
+  logic [2:0][2:0][14:0]   s2_offset_residual;
+  logic [2:0][2:0][10:0]   s2_low;
+  logic [2:0][2:0][10:0]   s2_high;
+  logic [2:0][2:0][10:0]   s2_mpp_value;
+  logic [2:0][2:0][10:0]   s2_mpp_mask;
+  logic [95:0]             s2_bp_prediction;
+  logic [95:0]             s2_ich_lookup;
+  logic [95:0]             recon;
+  logic                    post_valid;
+  logic                    post_line_start;
+  logic                    post_line_end;
   logic [CONTEXT_BITS-1:0] post_context;
-  logic [95:0]           post_pixels;
+  logic [95:0]             post_pixels;
 
   dscd_rec_mmap u_mmap (
     .clk,
     .s0_valid           (take),
     .s0_window          (window),
+    .s0_qlevel,
     .s1_valid,
-    .s1_qlevel,
-    .s2_valid,
-    .s2_dequant,
-    .s3_offset,
-    .s3_offset_residual,
-    .s3_low,
-    .s3_high
+    .s1_dequant,
+    .s2_offset,
+    .s2_offset_residual,
+    .s2_low,
+    .s2_high
   );
 
   dscd_rec_mpp u_mpp (
     .clk,
     .bits_per_component,
-    .s2_valid,
-    .s2_qlevel,
-    .s2_dequant,
-    .s3_value (s3_mpp_value),
-    .s3_mask  (s3_mpp_mask)
+    .s1_valid,
+    .s1_qlevel,
+    .s1_dequant,
+    .s2_value (s2_mpp_value),
+    .s2_mask  (s2_mpp_mask)
   );
 
   dscd_rec_bp u_bp (
     .clk,
+    .s1_valid,
+    .s1_vector     (s1_bp_vector),
     .s2_valid,
-    .s2_vector     (s2_bp_vector),
-    .s3_valid,
     .last_group    (post_pixels),
-    .s3_prediction (s3_bp_prediction)
+    .s2_prediction (s2_bp_prediction)
   );
 
   dscd_rec_ich u_ich (
     .clk,
     .bits_per_component,
+    .s1_valid,
+    .s1_ich,
+    .s1_clear,
+    .s1_index  (s1_ich_index),
     .s2_valid,
-    .s2_ich,
-    .s2_clear,
-    .s2_index  (s2_ich_index),
-    .s3_valid,
-    .s3_lookup (s3_ich_lookup),
+    .s2_lookup (s2_ich_lookup),
     .recon
   );
 
@@ -320,26 +294,26 @@ module dscd_rec_top
     .rst_n,
     .clear,
     .bits_per_component,
+    .s1_valid,
+    .s1_line_start,
+    .s1_left,
     .s2_valid,
     .s2_line_start,
-    .s2_left,
-    .s3_valid,
-    .s3_line_start,
-    .s3_line_end,
-    .s3_first_line,
-    .s3_context,
-    .s3_ich,
-    .s3_midpoint,
-    .s3_bp,
-    .s3_dequant,
-    .s3_offset,
-    .s3_offset_residual,
-    .s3_low,
-    .s3_high,
-    .s3_mpp_value,
-    .s3_mpp_mask,
-    .s3_bp_prediction,
-    .s3_ich_lookup,
+    .s2_line_end,
+    .s2_first_line,
+    .s2_context,
+    .s2_ich,
+    .s2_midpoint,
+    .s2_bp,
+    .s2_dequant,
+    .s2_offset,
+    .s2_offset_residual,
+    .s2_low,
+    .s2_high,
+    .s2_mpp_value,
+    .s2_mpp_mask,
+    .s2_bp_prediction,
+    .s2_ich_lookup,
     .recon,
     .post_valid,
     .post_line_start,
@@ -397,8 +371,8 @@ module dscd_rec_top
   );
 
   // STATUS
-  assign stat_pixels = s3_valid ? 2'd3 : 2'd0;
-  assign idle = !in_line && !s1_valid && !s2_valid && !s3_valid && !post_valid
+  assign stat_pixels = s2_valid ? 2'd3 : 2'd0;
+  assign idle = !in_line && !s1_valid && !s2_valid && !post_valid
                 && above_idle && linebank_idle && reorder_idle;
 
   // CHECKS
