@@ -150,6 +150,8 @@ module dscd_tb;
 
   task automatic finish_run();
     int total;
+    if (u_pixel.words_checked == 0)
+      fail("no pixel word was compared");
     total = errors + u_stream.errors + u_pixel.errors + u_pixel.words_wrong + u_pixel.de_errors
           + u_pixel.sync_errors + u_pixel.data_errors;
     $display("run %s: %0d frames, %0d words compared, %0d wrong, %0d din words taken",
@@ -160,6 +162,20 @@ module dscd_tb;
       $display("BENCH FAIL %0d errors", total);
     $finish;
   endtask
+
+  // PREADY
+  // Low from the assertion of presetn to the second rising edge after its release, then high.
+  int apb_edges;
+
+  initial
+    apb_edges = 0;
+
+  always @(posedge pclk)
+    apb_edges = presetn ? apb_edges + 1 : 0;
+
+  always @(negedge pclk)
+    if (u_pixel.started && pready !== (presetn && apb_edges >= 2))
+      fail($sformatf("pready %b with presetn %b, %0d edges after its release", pready, presetn, apb_edges));
 
   // WATCHDOG
   initial begin
@@ -174,10 +190,11 @@ module dscd_tb;
   end
 
   // APB MASTER
-  // Inputs change at the falling edge of pclk, and read data is taken a quarter
-  // period before the rising edge that ends the access phase.
+  // Inputs change at the falling edge of pclk, and pready, read data and pslverr are
+  // taken a quarter period before each rising edge of the access phase.
   task automatic apb_phases(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit refused);
+    int waits;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -185,11 +202,17 @@ module dscd_tb;
     pwdata = write_data;
     @(negedge pclk);
     penable = 1'b1;
+    waits = 0;
     #(PCLK_PERIOD / 4.0);
+    while (pready !== 1'b1 && waits < 8) begin
+      waits++;
+      @(negedge pclk);
+      #(PCLK_PERIOD / 4.0);
+    end
+    if (pready !== 1'b1)
+      fail($sformatf("access to offset %h still waits after %0d cycles", address, waits));
     read_data = prdata;
     refused = pslverr;
-    if (pready !== 1'b1)
-      fail($sformatf("pready %b at offset %h", pready, address));
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
@@ -805,9 +828,7 @@ module dscd_tb;
       read_register(STATUS, value);
     expect_register(CNT_PIXELS, 32'(2 * pixels), 32'hFFFF_FFFF);
     snapshot();
-    for (int n = 0; n < 8; n++)
-      if (counters[n] != 0)
-        fail($sformatf("counter %0d reads %0d after the clear", n, counters[n]));
+    expect_zero_counters();
 
     // interrupt
     expect_register(ERROR, FRAME_DONE, 32'hFFFF_FFFF);
@@ -884,12 +905,21 @@ module dscd_tb;
     pulse_resets(domain);
     wait_idle();
 
-    // FIFO empty, nothing in flight
+    // FIFO empty, nothing in flight; a dsc reset also zeroes the live counters
     #500;
     $display("reset with the pixel FIFO empty at %0t", $realtime);
     pulse_idle(domain);
+    if (domain == DSC) begin
+      snapshot();
+      expect_zero_counters();
+    end
     send_picture(id, RGB, CHECK);
     wait_idle_pixels();
+    if (domain == DSC) begin
+      snapshot();
+      if (counters[0] != 32'(case_width[id] * case_height[id]))
+        fail($sformatf("CNT_PIXELS %0d after one picture since the reset", counters[0]));
+    end
 
     // each pclk cycle of a commit's crossing; the next picture must be exact
     for (int k = 0; k < 8; k++) begin
@@ -924,6 +954,13 @@ module dscd_tb;
     wait_frames(u_pixel.frames_done + 2);
     stop_feeding(2);
     wait_idle_pixels();
+    expect_error(32'h0, CHUNK0 | CHUNK1 | SOP);
+  endtask
+
+  task automatic expect_zero_counters();
+    for (int n = 0; n < 8; n++)
+      if (counters[n] != 0)
+        fail($sformatf("counter %0d reads %0d, expected 0", n, counters[n]));
   endtask
 
   // A reset with nothing in flight loses nothing, so the next frame is checked in full.
@@ -971,6 +1008,9 @@ module dscd_tb;
       @(negedge pclk);
     expect_register(STATUS, 32'h0, 32'hFFFF_FFFF);
     expect_register(12'h000, 32'h0, 32'hFFFF_FFFF);
+    expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
+    snapshot();
+    expect_zero_counters();
     wait_idle_pixels();
     u_stream.flush();
     u_stream.expect_not_ready = 1'b0;

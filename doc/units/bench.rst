@@ -32,8 +32,10 @@ released after 90 ns. Every reset applied in mid-run lasts exactly 30 ns, the mi
 section Resets, and is asserted and released at times that fall on no clock edge.
 
 Every input changes at the falling edge of its clock, and every output is read at the
-falling edge, where it holds the value that the next rising edge samples. APB read data and
-pslverr are read a quarter pclk period before the rising edge that ends the access phase. A
+falling edge, where it holds the value that the next rising edge samples. pready, APB read
+data and pslverr are read a quarter pclk period before each rising edge of the access phase,
+and the master waits while pready is low. In every pclk cycle pready must be low from the
+assertion of presetn to the second rising edge after its release, and high otherwise. A
 line strobe driven at falling edge s is therefore sampled at rising edge n = s + 1, and the
 monitor expects pix_de from falling edge s + LINE_DELAY for pic_width/4 cycles and
 pix_hsync from s + 1 to s + HSYNC_WIDTH.
@@ -72,8 +74,9 @@ together with the picture's stream. In every cycle of a frame it checks:
 * pix_data = 0 while pix_de is low.
 
 While dsc_rst_n or pix_rst_n is low (from the second pix_clk cycle), pix_de, pix_hsync and
-pix_vsync must be low. After either reset the monitor waits for the first frame start at
-least 32 cycles after the release. A mismatch is reported with its frame, line, word,
+pix_vsync must be low. A frame start sampled in the first two cycles after the release must
+be ignored, so the three stay low for that whole frame. The monitor judges frames again from
+the first frame start at least 64 cycles after the release. A mismatch is reported with its frame, line, word,
 pixel and the three components got and expected, then counted.
 
 A frame is checked in one of two modes. CHECK wants every word exact. RECOVER, used after a
@@ -129,8 +132,9 @@ Runs
      - dsc_rst_n alone, with the pixel FIFO full (blanking line before the first active line),
        at five points of an active line while words cross the FIFO, at about one word (the
        last word of a frame on its way out), empty, in each of pclk cycles 0 to 7 after a
-       COMMIT, and after a second commit that changes the format and the pixel timing. A din
-       word waits at the port through the reset. After a reset in mid-traffic the block must
+       COMMIT, with a frame start in the first cycle after the release, and after a second
+       commit that changes the format and the pixel timing. A din word waits at the port
+       through the reset. After a reset in mid-traffic the block must
        recover within two frames, and after one with nothing in flight the next picture must
        be exact, in the last commit's settings.
    * - reset_pix
@@ -138,9 +142,10 @@ Runs
      - The same sequence with pix_rst_n alone.
    * - reset_apb
      - fmt8
-     - The same sequence with presetn alone, which must not disturb a single frame. An APB
-       write in the first cycle after the release must take effect, and the registers read
-       their reset values while both domains keep their settings. After each reset around a
+     - The same sequence with presetn alone, but for the frame start, which presetn does
+       not touch. It must not disturb a single frame. An APB write started in the first
+       cycle after the release waits for pready and must take effect, and the registers
+       read their reset values while both domains keep their settings. After each reset around a
        COMMIT the settings are written and committed again.
    * - reset_all
      - fmt8
@@ -158,10 +163,11 @@ Runs
      - A chunk cut short and a carry-over stream at several slices a line. Every word, the
        lost slice lines included, equals the model's decode, and ERROR.CHUNK0 and CHUNK1 are
        as the case expects. A word without din_sop between pictures sets ERROR.SOP and is
-       dropped.
+       dropped. A din_sop inside a picture sets ERROR.SOP, the word is taken as data, and both
+       that picture and the next are exact.
 
-A run prints BENCH PASS as its last line when nothing failed, and BENCH FAIL with the error
-count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
+A run prints BENCH PASS as its last line when nothing failed and at least one word was
+compared, and BENCH FAIL with the error count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
 with BENCH FAIL. The reset_all run is given +verilator+rand+reset+2 +verilator+seed+7 so
 that the block starts from random flop values.
 
@@ -232,16 +238,16 @@ four-state simulator alike:
      - 0.2 s
    * - reset_dsc
      - pass
-     - 1.5 s
+     - 2.5 s
    * - reset_pix
      - pass
-     - 1.5 s
+     - 2.6 s
    * - reset_apb
-     - fail: a write in the first cycle after presetn is lost
-     - 1.1 s
+     - pass
+     - 1.8 s
    * - reset_all
      - pass
-     - 0.3 s
+     - 0.6 s
    * - underflow
      - pass
      - 0.1 s
@@ -249,4 +255,4 @@ four-state simulator alike:
      - pass
      - 0.2 s
 
-The reset_apb miss stands in tb/pending until the APB slave or the specification changes.
+The twelve runs take about 11 s together.
