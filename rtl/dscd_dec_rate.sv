@@ -29,8 +29,6 @@ module dscd_dec_rate
   // Derived from the parameter set in register stages; the parameter set
   // only changes while the decoder is idle.
   logic [15:0]        rc_model_size;
-  logic signed [27:0] base;
-  logic signed [27:0] offset_line    [3];
   logic signed [17:0] initial_room;
   logic signed [27:0] target_fixed   [3];
   logic signed [12:0] high           [3];
@@ -38,8 +36,6 @@ module dscd_dec_rate
   logic signed [27:0] fullness_max;
   logic signed [27:0] fullness_initial;
   logic signed [27:0] start_offset;               // F at the slice start less the line 0 target
-  logic signed [27:0] floor_offset   [3];         // 0 less the target of a line
-  logic signed [27:0] ceiling_offset [3];         // rc_model_size less the target of a line
   logic [7:0]         threshold      [14];
   logic [13:0]        threshold_zero;
   logic [13:0]        threshold_fits;             // threshold within the model size
@@ -54,10 +50,15 @@ module dscd_dec_rate
   assign rc_model_size = pps_rc_model_size(pps);
 
   always_ff @(posedge clk) begin
-    base <= 28'sd384 * $signed({18'd0, pps_bits_per_pixel(pps)}) - $signed({12'd0, pps_slice_bpg_offset(pps)});
-    offset_line[0] <= $signed({12'd0, pps_first_line_bpg_offset(pps), 11'd0});
-    offset_line[1] <= $signed({12'd0, pps_second_line_bpg_offset(pps), 11'd0}) - $signed({12'd0, pps_nfl_bpg_offset(pps)});
-    offset_line[2] <= -$signed({12'd0, pps_nfl_bpg_offset(pps)}) - $signed({12'd0, pps_nsl_bpg_offset(pps)});
+    logic signed [27:0] base;
+    logic signed [27:0] offset_line [3];
+    base = 28'sd384 * $signed({18'd0, pps_bits_per_pixel(pps)}) - $signed({12'd0, pps_slice_bpg_offset(pps)});
+    offset_line[0] = $signed({12'd0, pps_first_line_bpg_offset(pps), 11'd0});
+    offset_line[1] = $signed({12'd0, pps_second_line_bpg_offset(pps), 11'd0}) - $signed({12'd0, pps_nfl_bpg_offset(pps)});
+    offset_line[2] = -$signed({12'd0, pps_nfl_bpg_offset(pps)}) - $signed({12'd0, pps_nsl_bpg_offset(pps)});
+    for (int index = 0; index < 3; index++) begin
+      target_fixed[index] <= base + offset_line[index];
+    end
     initial_room <= $signed({2'b00, rc_model_size}) - $signed({2'b00, pps_initial_offset(pps)});
     fullness_max <= $signed({1'b0, rc_model_size, 11'd0});
     for (int index = 0; index < 14; index++) begin
@@ -74,16 +75,11 @@ module dscd_dec_rate
     edge_factor <= pps_rc_edge_factor(pps);
     flatness_min_qp <= pps_flatness_min_qp(pps);
 
-    for (int index = 0; index < 3; index++) begin
-      target_fixed[index] <= base + offset_line[index];
-    end
     fullness_initial <= (initial_room > 0) ? $signed({1'b0, initial_room[15:0], 11'd0}) : 28'sd0;
 
     for (int index = 0; index < 3; index++) begin
       high[index] <= 13'((target_fixed[index] + 28'sd1024) >>> 11) + $signed({9'd0, pps_rc_tgt_offset_hi(pps)});
       low[index] <= 13'((target_fixed[index] + 28'sd1024) >>> 11) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
-      floor_offset[index] <= -target_fixed[index];
-      ceiling_offset[index] <= fullness_max - target_fixed[index];
     end
     start_offset <= fullness_initial - target_fixed[0];
     qp_initial <= range_max[fullness_range(fullness_initial[27:17])];
@@ -127,32 +123,41 @@ module dscd_dec_rate
   logic [3:0]         range_index;
 
   always_comb begin
+    logic signed [11:0] above [14];               // held level less threshold i
     unclamped = offset + $signed({9'd0, bits_last, 11'd0});
 
-    // The in-range result adds three terms, so it is carry-saved into one add.
+    // The three outcomes of the clamp are formed beside the compares, the
+    // in-range one carry-saved from three terms.
     begin
-      logic [27:0] first;
-      logic [27:0] second;
-      logic [27:0] third;
       logic [27:0] partial;
       logic [27:0] carries;
-      first = offset;
-      second = {9'd0, bits_last, 11'd0};
-      third = ~target_fixed[line_class];
-      partial = first ^ second ^ third;
-      carries = {(first[26:0] & second[26:0]) | (first[26:0] & third[26:0]) | (second[26:0] & third[26:0]), 1'b1};
+      logic [27:0] target;
+      target = ~target_fixed[line_class];
+      partial = offset ^ {9'd0, bits_last, 11'd0} ^ target;
+      carries = {(offset[26:0] & {8'd0, bits_last, 11'd0}) | (offset[26:0] & target[26:0])
+                 | ({8'd0, bits_last, 11'd0} & target[26:0]), 1'b1};
       if (unclamped < 0) begin
-        offset_next = floor_offset[line_class];
+        offset_next = -target_fixed[line_class];
       end else if (unclamped > fullness_max) begin
-        offset_next = ceiling_offset[line_class];
+        offset_next = fullness_max - target_fixed[line_class];
       end else begin
         offset_next = partial + carries;
       end
     end
 
     level_step = 3'(({3'b000, offset[16:11]} + {1'b0, bits_last}) >> 6);
+    for (int index = 0; index < 14; index++) begin
+      above[index] = $signed({offset[27], offset[27:17]}) - $signed({4'd0, threshold[index]});
+    end
     for (int step = 0; step < 5; step++) begin
-      range_of[step] = fullness_range(offset[27:17] + 11'(step));
+      logic signed [11:0] reach;
+      reach = -$signed(12'(step));
+      range_of[step] = 4'd0;
+      for (int index = 0; index < 14; index++) begin
+        if (threshold_zero[index] || (threshold_fits[index] && above[index] >= reach)) begin
+          range_of[step] = range_of[step] + 4'd1;
+        end
+      end
     end
     range_index = range_of[level_step];
   end
