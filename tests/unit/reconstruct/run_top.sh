@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds the back-end unit test and runs it on the model traces of the committed cases, both decoders.
+# Builds the back-end unit test and runs it on the model traces of the cases, both decoders.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/decoder-back/top
@@ -10,13 +10,18 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert -Mdir 
   rtl/dscd_line_ram.sv rtl/dscd_reorder_ram.sv rtl/dscd_rec_*.sv \
   tests/unit/reconstruct/tb_rec_top.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
-cases=${CASES:-"two three one ich fmt8 cut carry carry1"}
+# The large cases keep no trace in tests/cases, so the case generator writes one here.
+python3 tests/gen_cases.py --trace --out "$out/cases" k8 s16 thru > "$out/cases.log" 2>&1
+
+cases=${CASES:-"two three one ich fmt8 cut carry carry1 k8 s16 thru"}
 passed=0
 failed=0
 for case in $cases; do
+  source_dir=tests/cases/$case
+  [ -f "$source_dir/trace.txt" ] || source_dir=$out/cases/$case
   for decoder in 0 1; do
     prefix=$out/vectors/${case}_d$decoder
-    python3 tests/unit/reconstruct/trace_vectors.py tests/cases/$case $decoder "$prefix" > /dev/null
+    python3 tests/unit/reconstruct/trace_vectors.py "$source_dir" $decoder "$prefix" > /dev/null
     if ! grep -q -v "^//" "$prefix.groups.hex"; then
       continue
     fi

@@ -293,14 +293,17 @@ module tb_rec_top;
   // STATUS
   int cycles;
   int pixels;
+  int waits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycles <= 0;
       pixels <= 0;
+      waits <= 0;
     end else begin
       cycles <= cycles + 1;
       pixels <= pixels + int'(stat_pixels);
+      waits <= waits + ((group_valid && !group_ready) ? 1 : 0);
     end
   end
 
@@ -367,7 +370,8 @@ module tb_rec_top;
       $display("stat_pixels counted %0d pixels", pixels);
       errors = errors + 1;
     end
-    $display("%s: %0d groups, %0d cycles, %0d errors", vector_prefix, groups, cycles, errors);
+    $display("%s: %0d groups, %0d cycles, %0d cycles waiting for group_ready, %0d errors", vector_prefix,
+             groups, cycles, waits, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin
