@@ -632,8 +632,8 @@ Where requests meet
    * - Line bank read for the line above and write-back of the current line
      - Not visible at the ports. The even and odd 8-pixel words sit in different
        banks, and the read of a word of line y-1 always comes before the write of the
-       same word of line y. Which of two requests to one bank in one cycle goes first
-       is the controller's choice.
+       same word of line y. When a read and a write want one bank in the same cycle,
+       the write goes first and the read follows in the next cycle.
    * - din word in the first cycle after dsc_rst_n is released
      - Not taken. din_ready stays low until the dsc domain has taken the committed
        settings again. That needs the reset synchronizer, a reload request from pclk and

@@ -219,38 +219,38 @@ which the read enable is presented to the macros.
      - Stage
      - Part
    * - 0
-     - read enable and row address to the three macros
+     - read enable and unit addresses to the three macros
      - front end
    * - 1
-     - macro read data registered into the word window
+     - read data into the mux-word queue
      - front end
    * - 2
-     - mux words handed from the window to the funnel shifters
+     - word taken into a funnel by the hand-off after the previous group's parse
      - front end
    * - 3
-     - parse, entropy decode and mux-word hand-off (single-cycle loop), QP update
+     - parse (single-cycle loop), with the setup of the next group and its QP beside it
      - front end
    * - 4
-     - group fields registered at the back-end interface
+     - residuals or history indices extracted and registered at the back-end interface
      - front end
    * - 5
-     - dequantization, blend of the above-line operands, ICH and block-prediction sources
+     - transfer, dequantization, above-line filter and blend
      - back end
    * - 6
-     - prediction and reconstruction (single-cycle loop)
+     - MMAP sums and bounds, midpoint values, block-prediction sources, ICH selects
      - back end
    * - 7
-     - reconstructed pixels registered, gearbox from 3 to 4 pixels
+     - reconstruction (single-cycle loop), ICH read and update
      - back end
    * - 8
-     - reorder-bank write and line-bank write-back, at the edge that ends the cycle
+     - group registered, reorder-bank and line-bank writes at the edge that ends the cycle
      - back end
    * - 9
      - a reorder word that needs the first pixel of the next group is written here
      - back end
 
 Inside a slice line the back end takes one group every cycle. The latency bound holds for
-groups that follow each other without a parse stall. During a stall, the last reorder word
+groups that follow each other without a stall. During a parse stall, the last reorder word
 of the group before it waits for the first pixel of the group after it.
 
 Single-cycle loops
@@ -261,15 +261,21 @@ uncertainty, the 5% OCV derate of the path, the flop's clock-to-output and setup
 the local skew inside one region. At SS this is about 20 to 25 gate levels. Three loops
 must close within it, and each is kept to one region beside its operands:
 
-* Reconstruction. The last pixel of group n feeds the prediction of group n+1: an add
-  against the blended above values, a clamp to bounds computed a cycle earlier, the add
-  of the dequantized residual and a clamp to the component range. Block prediction with
-  vector -3 and midpoint prediction are selected beside it, and the ICH select is set up
-  by the parse a cycle earlier. The above-line operands come from staging registers that
-  are filled ahead from the line banks, which this logic sits beside.
-* QP update. QP of group n uses the bit count and fullness of group n-2, both registered a
-  cycle earlier, so only the add of the precomputed change, the clamp to the range limits
-  and the flatness adjustment are in the loop.
+* Reconstruction. The last pixel of group n, a, feeds the prediction of group n+1. The
+  MMAP clamp of a + K between bounds from the above line is rewritten as a choice among
+  four clamped sums, which are formed beside the compares of a against the precomputed
+  bounds, so the loop is one add, one clamp and a few levels of select. Block prediction
+  selects in the loop only the vectors that reach into the previous group, midpoint
+  prediction ORs the low bits of a into a value settled a cycle earlier, and the ICH is
+  read and updated with selects decoded a cycle earlier. The above-line operands come
+  from staging registers that are filled ahead from the line banks, which this logic sits
+  beside.
+* QP update. QP of group n uses the bit count and fullness of group n-2, so the update has
+  a cycle of its own beside the parse. In that cycle the fullness, its range, the QP
+  change, the clamp to the range and the flatness step of the group after next are formed,
+  with the range counted for every step the bit count can make and selected by the carry.
+  This path is the longest of the three in the first estimates and does not yet fit the
+  cycle at SS.
 * Parse with mux-word hand-off. The funnel position and the size of the syntax element
   give the next position. After each group every substream whose fullness is below
   maxSeSize takes the next 48-bit word, in the order Y, Co, Cg, and group n+1 may need
@@ -287,9 +293,11 @@ in 512 words of 8 pixels. Pixel p of context c is in word c x ceil(slice_width/8
 and word w lies in bank w mod 2 at address w div 2. A pixel is 32 bits, {Cg, Co, Y} with
 11, 11 and 10 bits. At three pixels a cycle each bank sees one read of line y-1 and one
 write-back of line y every 16/3 cycles, so the single port is busy about 38% of the time.
-The read of word w of line y-1 always comes before the write of word w of line y. The
-read-ahead of the next slice line's first words starts as soon as that line is known, at
-least four cycles before the current line ends.
+A write takes its bank at once and a read of the same bank retries in the next cycle, and
+since two writes in a row go to different banks, a read waits one cycle at most. The read
+of word w of line y-1 always comes before the write of word w of line y. The first two
+words of the next slice line are read while the current line runs, so a line start needs
+no extra cycle for them.
 
 Reorder banks
 ~~~~~~~~~~~~~
@@ -299,6 +307,10 @@ words of 4 pixels at 768 pixels. A bank belongs to its decoder until the slice l
 is complete (rob_done), and then to the reformatter until the reformatter has read it
 (rob_release). The write side and the read side never address one bank in the same cycle,
 and the wrapper asserts this in simulation.
+
+.. include:: units/slice_dec.rst
+
+.. include:: units/reconstruct.rst
 
 Pixel output
 ------------
