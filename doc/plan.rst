@@ -453,10 +453,16 @@ the above-line staging (969), MMAP (867) and the rate-buffer reader (792). Since
 the pixel FIFO has been cut from 16 to 8 words, which removes about a thousand flops.
 
 The count is three times the plan and half again the specification's ceiling of 100,000
-cells, so the cell limit is not met. SLICE_CONTEXTS cannot close the gap: one context less
-saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest accepted value of
-6 saves about 3,000. Whether the RTL is reduced toward the plan or the planned size is
-corrected is not decided. The floorplan below follows the synthesized area.
+cells, so at this synthesis the cell limit is not met. SLICE_CONTEXTS cannot close the gap:
+one context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
+accepted value of 6 saves about 3,000. It stays at 8, because 16 slices of 480 need eight
+contexts a decoder.
+
+We therefore correct the planned size. The plan's 19,000 cells a decoder did not count the
+ICH, the above-line staging and the funnel contexts at their real widths, and the back end
+alone synthesizes to about 26,000 cells. The decoders are being reduced toward at most
+35,000 cells each without cutting function or throughput, which would bring the block to
+about 100,000 cells. The floorplan below follows the synthesized area.
 
 Throughput figure
 -----------------
