@@ -254,6 +254,10 @@ module dscd_reformat
   // and the output offset. The terms are reduced to a sum and a carry word in
   // one cycle and added in the next. RGB passes the limited components around
   // the rows.
+  //
+  // With components in 0..1023 the rows stay in 64..940 (Y) and 64..960 (Cb,
+  // Cr), so the clamp of the definition never acts and the rows are computed
+  // modulo 2^24.
   typedef struct packed {
     logic [1:0] source;                   // 0 none, 1 R-G, 2 B-G, 3 G
     logic       negative;
@@ -264,7 +268,7 @@ module dscd_reformat
   localparam int TERMS = 18;
 
   typedef term_t       row_t   [ROW_TERMS];
-  typedef logic [26:0] terms_t [TERMS];
+  typedef logic [23:0] terms_t [TERMS];
 
   localparam logic [1:0] NONE = 2'd0;
   localparam logic [1:0] RD = 2'd1;
@@ -298,30 +302,30 @@ module dscd_reformat
     '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0},
     '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}, '{NONE, 0, 0}};
 
-  localparam logic [26:0] ROUND = 27'd8192;
-  localparam logic [26:0] LUMA_OFFSET = 27'd64 << 14;
-  localparam logic [26:0] CHROMA_OFFSET = 27'd512 << 14;
+  localparam logic [23:0] ROUND = 24'd8192;
+  localparam logic [23:0] LUMA_OFFSET = 24'd64 << 14;
+  localparam logic [23:0] CHROMA_OFFSET = 24'd512 << 14;
 
-  function automatic logic [26:0] row_constant(input row_t row, input logic [26:0] offset);
+  function automatic logic [23:0] row_constant(input row_t row, input logic [23:0] offset);
     row_constant = ROUND + offset;
     for (int index = 0; index < ROW_TERMS; index++) begin
       if (row[index].source != NONE) begin
-        row_constant = row_constant - (27'd2048 << row[index].shift);
+        row_constant = row_constant - (24'd2048 << row[index].shift);
         if (row[index].negative) begin
-          row_constant = row_constant + (27'd1 << row[index].shift);
+          row_constant = row_constant + (24'd1 << row[index].shift);
         end
       end
     end
   endfunction
 
-  localparam logic [26:0] LUMA_CONSTANT_709 = row_constant(LUMA_709, LUMA_OFFSET);
-  localparam logic [26:0] LUMA_CONSTANT_601 = row_constant(LUMA_601, LUMA_OFFSET);
-  localparam logic [26:0] BLUE_CONSTANT_709 = row_constant(BLUE_709, CHROMA_OFFSET);
-  localparam logic [26:0] BLUE_CONSTANT_601 = row_constant(BLUE_601, CHROMA_OFFSET);
-  localparam logic [26:0] RED_CONSTANT_709 = row_constant(RED_709, CHROMA_OFFSET);
-  localparam logic [26:0] RED_CONSTANT_601 = row_constant(RED_601, CHROMA_OFFSET);
+  localparam logic [23:0] LUMA_CONSTANT_709 = row_constant(LUMA_709, LUMA_OFFSET);
+  localparam logic [23:0] LUMA_CONSTANT_601 = row_constant(LUMA_601, LUMA_OFFSET);
+  localparam logic [23:0] BLUE_CONSTANT_709 = row_constant(BLUE_709, CHROMA_OFFSET);
+  localparam logic [23:0] BLUE_CONSTANT_601 = row_constant(BLUE_601, CHROMA_OFFSET);
+  localparam logic [23:0] RED_CONSTANT_709 = row_constant(RED_709, CHROMA_OFFSET);
+  localparam logic [23:0] RED_CONSTANT_601 = row_constant(RED_601, CHROMA_OFFSET);
 
-  function automatic logic [26:0] term_value(input term_t term, input logic [11:0] red_difference,
+  function automatic logic [23:0] term_value(input term_t term, input logic [11:0] red_difference,
                                              input logic [11:0] blue_difference, input logic [11:0] green_value);
     logic [11:0] value;
     case (term.source)
@@ -334,11 +338,11 @@ module dscd_reformat
       value = ~value;
     end
     value[11] = ~value[11];
-    term_value = (term.source == NONE) ? '0 : 27'(value) << term.shift;
+    term_value = (term.source == NONE) ? '0 : 24'(value) << term.shift;
   endfunction
 
-  function automatic terms_t row_terms(input row_t row_709, input row_t row_601, input logic [26:0] constant_709,
-                                       input logic [26:0] constant_601, input logic standard_601,
+  function automatic terms_t row_terms(input row_t row_709, input row_t row_601, input logic [23:0] constant_709,
+                                       input logic [23:0] constant_601, input logic standard_601,
                                        input logic [11:0] red_difference, input logic [11:0] blue_difference,
                                        input logic [11:0] green_value);
     row_terms = '{default: '0};
@@ -377,16 +381,6 @@ module dscd_reformat
     compress = reduce(compress, 3);
   endfunction
 
-  function automatic logic [9:0] limit(input logic signed [12:0] shifted);
-    if (shifted < 0) begin
-      limit = '0;
-    end else if (shifted > 13'sd1023) begin
-      limit = 10'd1023;
-    end else begin
-      limit = shifted[9:0];
-    end
-  endfunction
-
   logic [9:0] luma_out [4];
   logic [9:0] blue_out [4];
   logic [9:0] red_out  [4];
@@ -406,12 +400,18 @@ module dscd_reformat
     logic [9:0]  red_term;
     logic [9:0]  green_term;
     logic [9:0]  blue_term;
-    logic [26:0] luma_sum;
-    logic [26:0] luma_carry;
-    logic [26:0] blue_sum;
-    logic [26:0] blue_carry;
-    logic [26:0] red_sum;
-    logic [26:0] red_carry;
+    logic        luma_low_carry;
+    logic        blue_low_carry;
+    logic        red_low_carry;
+    logic [9:0]  luma_sum;
+    logic [9:0]  luma_carry;
+    logic        luma_round;
+    logic [9:0]  blue_sum;
+    logic [9:0]  blue_carry;
+    logic        blue_round;
+    logic [9:0]  red_sum;
+    logic [9:0]  red_carry;
+    logic        red_round;
 
     assign red10 = scale(red[pixel], eight_bits);
     assign green10 = scale(green[pixel], eight_bits);
@@ -423,6 +423,12 @@ module dscd_reformat
                                           red_difference, blue_difference, 12'(green_copy)));
     assign red_pair = compress(row_terms(RED_709, RED_601, RED_CONSTANT_709, RED_CONSTANT_601, bt601,
                                          red_difference, blue_difference, 12'(green_copy)));
+
+    // Below bit 14 only the carry into the result is kept: a + b carries
+    // exactly when a > ~b.
+    assign luma_low_carry = luma_pair[0][13:0] > ~luma_pair[1][13:0];
+    assign blue_low_carry = blue_pair[0][13:0] > ~blue_pair[1][13:0];
+    assign red_low_carry = red_pair[0][13:0] > ~red_pair[1][13:0];
 
     always_ff @(posedge clk) begin
       if (advance) begin
@@ -438,12 +444,15 @@ module dscd_reformat
         red_term <= red_copy;
         green_term <= green_copy;
         blue_term <= blue_copy;
-        luma_sum <= luma_pair[0];
-        luma_carry <= luma_pair[1];
-        blue_sum <= blue_pair[0];
-        blue_carry <= blue_pair[1];
-        red_sum <= red_pair[0];
-        red_carry <= red_pair[1];
+        luma_sum <= luma_pair[0][23:14];
+        luma_carry <= luma_pair[1][23:14];
+        luma_round <= luma_low_carry;
+        blue_sum <= blue_pair[0][23:14];
+        blue_carry <= blue_pair[1][23:14];
+        blue_round <= blue_low_carry;
+        red_sum <= red_pair[0][23:14];
+        red_carry <= red_pair[1][23:14];
+        red_round <= red_low_carry;
 
         // sums and limits
         if (rgb_mode) begin
@@ -451,9 +460,9 @@ module dscd_reformat
           blue_out[pixel] <= blue_term;
           red_out[pixel] <= red_term;
         end else begin
-          luma_out[pixel] <= limit(13'((luma_sum + luma_carry) >> 14));
-          blue_out[pixel] <= limit(13'((blue_sum + blue_carry) >> 14));
-          red_out[pixel] <= limit(13'((red_sum + red_carry) >> 14));
+          luma_out[pixel] <= luma_sum + luma_carry + 10'(luma_round);
+          blue_out[pixel] <= blue_sum + blue_carry + 10'(blue_round);
+          red_out[pixel] <= red_sum + red_carry + 10'(red_round);
         end
       end
     end

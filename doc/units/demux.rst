@@ -19,7 +19,8 @@ chunk_size alone (Coding definition, section Chunks and the rate buffer).
    * - pps, cfg_valid
      - 768, 1
      - in
-     - settings of the dsc domain; pic_width, pic_height, slice_width and chunk_size are used
+     - settings of the dsc domain; pic_width, pic_height, slice_width and chunk_size are
+       copied into registers of the unit
    * - hold_sop
      - 1
      - in
@@ -36,7 +37,7 @@ chunk_size alone (Coding definition, section Chunks and the rate buffer).
      - 3, 18, 192
      - out
      - write port of the three rate-buffer macros of decoder 0 (macro m at we[m],
-       waddr[6m+5:6m], wdata[64m+63:64m])
+       waddr[6m+5:6m], wdata[64m+63:64m]), flop outputs
    * - rb1_we, rb1_waddr, rb1_wdata
      - 3, 18, 192
      - out
@@ -44,11 +45,12 @@ chunk_size alone (Coding definition, section Chunks and the rate buffer).
    * - rb0_wr_count, rb1_wr_count
      - 16, 16
      - out
-     - units written since reset, modulo 2^16
+     - units written since reset, modulo 2^16, flop outputs that change at the edge at which
+       the macros take the last of these units
    * - rb0_rd_count, rb1_rd_count
      - 16, 16
      - in
-     - units released by the decoder, modulo 2^16
+     - units released by the decoder, modulo 2^16, registered at the input
    * - idle
      - 1
      - out
@@ -95,20 +97,31 @@ or at its end, B becomes A with rest increased by chunk_size minus 16.
 
 Each decoder gets up to two units a cycle, the low half first. Unit i goes to macro i mod 3
 at row (i div 3) mod 64. We keep the macro of the next unit one-hot and a row counter per
-macro that counts the writes to that macro, so the write pins are driven by flops through a
-two-input select.
+macro that counts the writes to that macro. The write enables, addresses and data of both
+decoders are registered at the output, together with the two unit counts, so a write
+reaches its macro one cycle after the word is cut and the count shows it at the same edge.
+Decoder 1 is placed about 250 um from the unit, and these flops leave that distance to a
+path without logic.
 
 Flow control
 ~~~~~~~~~~~~
 
 din_ready is a flop. It is high in a cycle when the dsc domain holds settings, the unit is
 out of reset, no commit blocks a new picture, and each buffer holds at most 186 units, that
-is rb_wr_count minus rb_rd_count is at most 192 minus 6. When din_ready is decided, up to
-three words can still reach a buffer before the count shows them: the word in the input
-register, the word taken in the same cycle and the next one. Each brings at most two units,
-so a buffer never holds more than 192 units. Both buffers are checked for every word,
-because the check has to be decided a cycle before the word is seen. This never deadlocks
-(see the section Rate buffer).
+is the unit's own write count minus the registered rb_rd_count is at most 192 minus 6. When
+din_ready is decided, up to three words can still reach a buffer before the count shows
+them: the word in the input register, the word taken in the same cycle and the next one.
+Each brings at most two units, so a buffer never holds more than 192 units. Both buffers are
+checked for every word, because the check has to be decided a cycle before the word is
+seen. This never deadlocks (see the section Rate buffer).
+
+The registers at both ends of the counts keep this margin. The room check uses the count of
+cut units, which runs one cycle ahead of the units in the macros, so units in the output
+register already count as held. The release count arrives one cycle late (and later still
+through the decoder's own registers), so the room looks smaller than it is and never larger.
+Neither lag can overwrite an unread unit, so the margin stays at six units. The lag only
+delays din_ready after a release by a few cycles, which the 192-unit buffer absorbs at any
+rate the decoders can read.
 
 Picture start and end
 ~~~~~~~~~~~~~~~~~~~~~
@@ -121,14 +134,18 @@ The unit counts the picture to its end by slice position and line, and the next 
 again expected to carry din_sop, so the stream realigns at the first start word after the
 running picture.
 
-A start word takes its settings from pps in the cycle in which it leaves the input register,
-so settings that change at the edge that registered the word still apply to that picture.
+The unit copies pic_width, pic_height, slice_width and chunk_size from pps into registers in
+every cycle and derives the last line number from the copy one cycle later, so no path
+starts at the settings of the dsc domain and runs through the cut logic. cfg_valid is
+delayed by two cycles, and hold_sop is stretched by two, so a picture starts only when both
+stages hold the settings of the commit. A start word is cut with the copies of the cycle in
+which it leaves the input register.
 
 A commit that waits for the dsc domain raises hold_sop. din_ready then falls between
 pictures, after the last word of the running picture has been taken. Because din_ready is a
 flop, one more word can arrive in the first cycle of the hold. If it carries din_sop, it
 stays in the input register, idle stays high so that the commit can be made, and the word is
-processed in the first cycle after hold_sop falls, with the new settings.
+processed in the third cycle after hold_sop falls, with the new settings.
 
 idle is high when no picture is in progress and the input register holds no start word that
 is about to be processed.
@@ -140,7 +157,7 @@ dsc_rst_dsc_n clears the cut state, the unit counts, the input register's valid 
 din_ready. The decoders are cleared by the same reset, so both sides of each rate buffer
 restart from unit 0. A picture cut by the reset is lost, and the next picture must start
 with its start word. din_ready is low during the reset and in the first cycle after it, and
-stays low until cfg_valid is high.
+stays low until cfg_valid has been high for three cycles.
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -159,20 +176,22 @@ Outcomes at one edge
      - Taken as data. Both halves are written to their owners as usual, and err_sop pulses.
    * - hold_sop rises in the cycle in which a start word is taken
      - The word is held in the input register until hold_sop falls.
-   * - Settings change at the edge that registers a start word
-     - The picture is cut with the new settings.
+   * - Settings change at the edge at which hold_sop falls, with a start word held
+     - The word waits two more cycles and is cut with the new settings.
    * - Release count and write count change at the same edge
-     - The order is free. The room check uses the counts of the previous cycle and is
-       always on the safe side.
+     - The order is free. The room check uses the registered release count and is always on
+       the safe side.
 
 Timing
 ~~~~~~
 
-The path from the din pins ends at the input register. The write pins of the macros are
-driven from flops through the ownership decode and one select level. The loop of the cut
-state (rest, slice position and lines) computes the step from the registers and from the
-picture start side by side and selects between them last. A trial synthesis at SS estimated
-64 ps of slack at 1.25 ns on that loop and about 1,700 cells with 257 flops.
+The path from the din pins ends at the input register. The write pins of the macros and the
+unit counts are flop outputs, and rb_rd_count ends at a flop, so the long wires to decoder 1
+carry no logic. The loop of the cut state (rest, slice position and lines) computes the step
+from the registers and from the picture start side by side and selects between them last.
+Its settings come from the unit's own copies. A generic synthesis (yosys, ASAP7 LVT SS cells
+through abc, an estimate and not the project's synthesis) gives a longest path of 12 cells
+and 2,600 cells with 831 flops, of which 426 hold the registered write ports.
 
 Verification
 ~~~~~~~~~~~~
@@ -181,7 +200,8 @@ tests/unit/stream/demux_tb.sv drives pictures of random bytes through the unit i
 six macro models and reads every unit back at a random pace, releasing it after the read.
 A byte model in the testbench computes, for each 64-bit half of the stream, the decoders
 that own one of its bytes, and every unit read must equal the next half expected for its
-decoder. The testbench also checks that no buffer ever holds more than 192 units.
+decoder. The testbench also checks that no buffer ever holds more than 192 units. Like a commit, a
+change of settings raises hold_sop for a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +209,7 @@ decoder. The testbench also checks that no buffer ever holds more than 192 units
 
    * - Case
      - Result
-   * - din_ready low without settings, high with them
+   * - din_ready low without settings, high three cycles after cfg_valid
      - passed
    * - three slices of 480 at 9 bpp, 540-byte chunks, two pictures
      - passed
