@@ -3,7 +3,6 @@ module dscd_rec_bp (
   input  logic        clk,
 
   // STAGE 1
-  input  logic        s1_valid,
   input  logic [2:0]  s1_vector,        // vector index vi, vector -(3 + vi)
 
   // STAGE 2
@@ -46,17 +45,15 @@ module dscd_rec_bp (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        logic [3:0] position;
-        position = 4'd9 + 4'(k) - {1'b0, s1_vector} + (s2_valid ? 4'd3 : 4'd0);
-        if (position > 4'd11) begin
-          position = 4'd11;
-        end
-        s2_early[k] <= recent[position];
-        s2_from_last[k] <= {1'b0, s1_vector} <= 4'(k);
-        s2_last_pixel[k] <= 2'(4'(k) - {1'b0, s1_vector});
+    for (int k = 0; k < 3; k++) begin
+      logic [3:0] position;
+      position = 4'd9 + 4'(k) - {1'b0, s1_vector} + (s2_valid ? 4'd3 : 4'd0);
+      if (position > 4'd11) begin
+        position = 4'd11;
       end
+      s2_early[k] <= recent[position];
+      s2_from_last[k] <= {1'b0, s1_vector} <= 4'(k);
+      s2_last_pixel[k] <= 2'(4'(k) - {1'b0, s1_vector});
     end
   end
 

@@ -4,7 +4,6 @@ module dscd_rec_ich (
   input  logic [3:0]  bits_per_component,
 
   // STAGE 1
-  input  logic        s1_valid,
   input  logic        s1_ich,             // group coded in ICH mode
   input  logic        s1_clear,           // history cleared before this group
   input  logic [14:0] s1_index,           // pixel k at [5k+4:5k]
@@ -32,48 +31,46 @@ module dscd_rec_ich (
   logic            s2_clear;
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      logic [4:0] index [3];
-      logic       repeat1;
-      logic       repeat0;
-      logic [1:0] moved_count;
-      logic [1:0] above [SIZE];
-      logic       used [SIZE];
+    logic [4:0] index [3];
+    logic       repeat1;
+    logic       repeat0;
+    logic [1:0] moved_count;
+    logic [1:0] above [SIZE];
+    logic       used [SIZE];
 
-      for (int k = 0; k < 3; k++) begin
-        index[k] = s1_index[5 * k +: 5];
-      end
-      repeat1 = index[1] == index[2];
-      repeat0 = index[0] == index[1] || index[0] == index[2];
-      moved_count = 2'd1 + 2'(!repeat1) + 2'(!repeat0);
+    for (int k = 0; k < 3; k++) begin
+      index[k] = s1_index[5 * k +: 5];
+    end
+    repeat1 = index[1] == index[2];
+    repeat0 = index[0] == index[1] || index[0] == index[2];
+    moved_count = 2'd1 + 2'(!repeat1) + 2'(!repeat0);
 
-      for (int m = 0; m < SIZE; m++) begin
-        used[m] = index[0] == 5'(m) || index[1] == 5'(m) || index[2] == 5'(m);
-        above[m] = 2'(index[2] > 5'(m)) + 2'(!repeat1 && index[1] > 5'(m)) + 2'(!repeat0 && index[0] > 5'(m));
-      end
+    for (int m = 0; m < SIZE; m++) begin
+      used[m] = index[0] == 5'(m) || index[1] == 5'(m) || index[2] == 5'(m);
+      above[m] = 2'(index[2] > 5'(m)) + 2'(!repeat1 && index[1] > 5'(m)) + 2'(!repeat0 && index[0] > 5'(m));
+    end
 
-      for (int k = 0; k < 3; k++) begin
-        s2_select[k] <= s1_clear ? '0 : SIZE'(1) << index[k];
-      end
+    for (int k = 0; k < 3; k++) begin
+      s2_select[k] <= s1_clear ? '0 : SIZE'(1) << index[k];
+    end
 
-      for (int j = 0; j < SIZE; j++) begin
-        for (int t = 0; t < 4; t++) begin
-          if (t > j || s1_clear) begin
-            s2_shift[j][t] <= 1'b0;
-          end else if (!s1_ich) begin
-            s2_shift[j][t] <= t == 3;
-          end else begin
-            s2_shift[j][t] <= above[j - t] == 2'(t) && !used[j - t];
-          end
+    for (int j = 0; j < SIZE; j++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (t > j || s1_clear) begin
+          s2_shift[j][t] <= 1'b0;
+        end else if (!s1_ich) begin
+          s2_shift[j][t] <= t == 3;
+        end else begin
+          s2_shift[j][t] <= above[j - t] == 2'(t) && !used[j - t];
         end
       end
-
-      s2_moved[0] <= {s1_ich, 1'b0, 1'b0};
-      s2_moved[1] <= {1'b0, s1_ich && !repeat1, s1_ich && repeat1 && !repeat0};
-      s2_moved[2] <= {1'b0, 1'b0, s1_ich && moved_count == 2'd3};
-      s2_push <= !s1_ich;
-      s2_clear <= s1_clear;
     end
+
+    s2_moved[0] <= {s1_ich, 1'b0, 1'b0};
+    s2_moved[1] <= {1'b0, s1_ich && !repeat1, s1_ich && repeat1 && !repeat0};
+    s2_moved[2] <= {1'b0, 1'b0, s1_ich && moved_count == 2'd3};
+    s2_push <= !s1_ich;
+    s2_clear <= s1_clear;
   end
 
   // HISTORY

@@ -4,7 +4,6 @@ module dscd_rec_mpp (
   input  logic [3:0]             bits_per_component,
 
   // STAGE 1
-  input  logic                   s1_valid,
   input  logic [2:0][3:0]        s1_qlevel,
   input  logic [2:0][2:0][12:0]  s1_dequant,
 
@@ -16,29 +15,27 @@ module dscd_rec_mpp (
   // The predictor 2^(d-1) + (a mod 2^ql) plus a residual with ql zero low bits keeps the low
   // bits of a, so only the upper part and its clamp are computed here.
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      for (int c = 0; c < 3; c++) begin
-        logic [3:0]         depth;
-        logic signed [13:0] midpoint;
-        logic signed [13:0] top;
-        logic [10:0]        low_bits;
-        depth = c == 0 ? bits_per_component : bits_per_component + 4'd1;
-        midpoint = 14'(1) <<< (depth - 4'd1);
-        top = (14'(1) <<< depth) - 14'sd1;
-        low_bits = 11'((12'd1 << s1_qlevel[c]) - 12'd1);
-        for (int k = 0; k < 3; k++) begin
-          logic signed [13:0] upper;
-          upper = midpoint + 14'(signed'(s1_dequant[c][k]));
-          if (upper < 0) begin
-            s2_value[c][k] <= '0;
-            s2_mask[c][k] <= '0;
-          end else if (upper > top) begin
-            s2_value[c][k] <= 11'(top);
-            s2_mask[c][k] <= '0;
-          end else begin
-            s2_value[c][k] <= 11'(upper);
-            s2_mask[c][k] <= low_bits;
-          end
+    for (int c = 0; c < 3; c++) begin
+      logic [3:0]         depth;
+      logic signed [13:0] midpoint;
+      logic signed [13:0] top;
+      logic [10:0]        low_bits;
+      depth = c == 0 ? bits_per_component : bits_per_component + 4'd1;
+      midpoint = 14'(1) <<< (depth - 4'd1);
+      top = (14'(1) <<< depth) - 14'sd1;
+      low_bits = 11'((12'd1 << s1_qlevel[c]) - 12'd1);
+      for (int k = 0; k < 3; k++) begin
+        logic signed [13:0] upper;
+        upper = midpoint + 14'(signed'(s1_dequant[c][k]));
+        if (upper < 0) begin
+          s2_value[c][k] <= '0;
+          s2_mask[c][k] <= '0;
+        end else if (upper > top) begin
+          s2_value[c][k] <= 11'(top);
+          s2_mask[c][k] <= '0;
+        end else begin
+          s2_value[c][k] <= 11'(upper);
+          s2_mask[c][k] <= low_bits;
         end
       end
     end

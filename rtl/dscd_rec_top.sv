@@ -159,6 +159,8 @@ module dscd_rec_top
 
   // STAGE REGISTERS
   // Stage 0 is the transfer cycle, stage 1 prepares the loop operands, stage 2 is the loop.
+  // The back end never stalls, so the data of a stage is used exactly one cycle later and the
+  // data registers load every cycle; only the valid bits and the loop state hold.
   logic                    s1_valid;
   logic                    s2_valid;
   logic                    s1_line_start;
@@ -201,31 +203,27 @@ module dscd_rec_top
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      s1_line_start <= group_line_start;
-      s1_line_end <= group_line_end;
-      s1_first_line <= group_first_line;
-      s1_context <= group_context;
-      s1_ich <= group_ich;
-      s1_midpoint <= group_midpoint;
-      s1_bp <= group_bp;
-      s1_bp_vector <= group_bp_vector;
-      s1_ich_index <= group_ich_index;
-      s1_clear <= s0_clear;
-      s1_qlevel <= s0_qlevel;
-      s1_dequant <= s0_dequant;
-      s1_left <= s0_left;
-    end
-    if (s1_valid) begin
-      s2_line_start <= s1_line_start;
-      s2_line_end <= s1_line_end;
-      s2_first_line <= s1_first_line;
-      s2_context <= s1_context;
-      s2_ich <= s1_ich;
-      s2_midpoint <= s1_midpoint;
-      s2_bp <= s1_bp;
-      s2_dequant <= s1_dequant;
-    end
+    s1_line_start <= group_line_start;
+    s1_line_end <= group_line_end;
+    s1_first_line <= group_first_line;
+    s1_context <= group_context;
+    s1_ich <= group_ich;
+    s1_midpoint <= group_midpoint;
+    s1_bp <= group_bp;
+    s1_bp_vector <= group_bp_vector;
+    s1_ich_index <= group_ich_index;
+    s1_clear <= s0_clear;
+    s1_qlevel <= s0_qlevel;
+    s1_dequant <= s0_dequant;
+    s1_left <= s0_left;
+    s2_line_start <= s1_line_start;
+    s2_line_end <= s1_line_end;
+    s2_first_line <= s1_first_line;
+    s2_context <= s1_context;
+    s2_ich <= s1_ich;
+    s2_midpoint <= s1_midpoint;
+    s2_bp <= s1_bp;
+    s2_dequant <= s1_dequant;
   end
 
   // PREDICTION OPERANDS
@@ -246,10 +244,8 @@ module dscd_rec_top
 
   dscd_rec_mmap u_mmap (
     .clk,
-    .s0_valid           (take),
     .s0_window          (window),
     .s0_qlevel,
-    .s1_valid,
     .s1_dequant,
     .s2_offset,
     .s2_offset_residual,
@@ -260,7 +256,6 @@ module dscd_rec_top
   dscd_rec_mpp u_mpp (
     .clk,
     .bits_per_component,
-    .s1_valid,
     .s1_qlevel,
     .s1_dequant,
     .s2_value (s2_mpp_value),
@@ -269,7 +264,6 @@ module dscd_rec_top
 
   dscd_rec_bp u_bp (
     .clk,
-    .s1_valid,
     .s1_vector     (s1_bp_vector),
     .s2_valid,
     .last_group    (post_pixels),
@@ -279,7 +273,6 @@ module dscd_rec_top
   dscd_rec_ich u_ich (
     .clk,
     .bits_per_component,
-    .s1_valid,
     .s1_ich,
     .s1_clear,
     .s1_index  (s1_ich_index),
