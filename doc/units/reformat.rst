@@ -17,7 +17,8 @@ of the Coding definition, section Reformatter, bit for bit.
    * - pps, out_format, cfg_valid
      - 768, 3, 1
      - in
-     - settings; pic_width, pic_height, slice_width and bits_per_component are used
+     - settings; pic_width, pic_height, slice_width, bits_per_component and out_format are
+       copied into registers of the unit
    * - rob_re, rob_raddr
      - 4, 8
      - out
@@ -93,35 +94,69 @@ decoder's rob_done.
      - YCoCg-R to R, G, B as signed sums: R = Y - (Cg >> 1) + (Co >> 1) + Co[0],
        G = Y + (Cg >> 1) + Cg[0] - 2^(bpc-1), B = Y - (Cg >> 1) - (Co >> 1) + 2^bpc
    * - 3
-     - clamp to 0 .. 2^bpc - 1, shift to 10 bits, then G and the differences R - G and B - G
+     - clamp to 0 .. 2^bpc - 1, shift to 10 bits, then R, G, B and the differences R - G
+       and B - G
    * - 4
-     - products by the row coefficients
+     - terms of each row reduced by 3:2 compressors to a sum and a carry word, bits 14 to
+       23 of both kept with the carry out of bits 0 to 13
    * - 5
-     - row sums with rounding (8192) and offset (64 or 512, shifted by 14), shift by 14
-       and clamp to 0 .. 1023
+     - the two words and the carry added (YCbCr), or R, G, B passed on (RGB)
    * - 6
      - 4:2:2 pair average and packing into wr_data
 
 The stage 2 sums are the definition's steps with the offsets of Co and Cg folded in. Every
 coefficient row of the definition sums to 14030 (Y) or to 0 (Cb, Cr), so a row equals
 14030 G + yr (R - G) + yb (B - G) for Y and br (R - G) + bb (B - G) or rr (R - G) + rb (B - G)
-for the chroma rows. This uses seven products a pixel, and bb = rr = 7175 in both standards.
-Each product is a sum of four to six signed powers of two, and where BT.709 and BT.601 differ
-only the differing terms are selected, so the product stage adds at most six operands.
+for the chroma rows, with bb = rr = 7175 in both standards. Every coefficient is written as
+a sum of signed powers of two, and the two standards are two tables of terms of the same
+length, so the standard selects single terms and never a finished product. A row has at most
+16 terms plus a constant:
 
-RGB output runs through the same rows with unit weights: the Y row gives 2^14 G, the Cb
-row 2^14 (G + (B - G)) and the Cr row 2^14 (G + (R - G)), with rounding and no offset, so
-the three fields come out as G, B and R. OUT_FORMAT colour 3 and the 4:2:2 bit together
-with RGB give RGB, as the definition says.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Row
+     - BT.709
+     - BT.601
+   * - Y
+     - 14030 G + 2983 (R - G) + 1013 (B - G)
+     - 14030 G + 4195 (R - G) + 1599 (B - G)
+   * - Cb
+     - -1644 (R - G) + 7175 (B - G)
+     - -2421 (R - G) + 7175 (B - G)
+   * - Cr
+     - 7175 (R - G) - 658 (B - G)
+     - 7175 (R - G) - 1167 (B - G)
+
+A term enters the compressors as its 12-bit value with the sign bit inverted, which is the
+value plus 2048, so it needs no sign extension. A negative term enters as the complement of
+the value with the sign bit inverted. The row constant takes back the 2048 of each term and
+the 1 of each complement, and adds the rounding (8192) and the offset (64 or 512, shifted by
+14). Both constants of a row are computed from the term tables when the RTL is elaborated.
+
+With R, G and B in 0 .. 1023 the rows stay in 64 .. 940 (Y) and 64 .. 960 (Cb, Cr), so the
+clamp to 0 .. 1023 of the definition never acts. We therefore compute the rows modulo 2^24,
+keep bits 14 to 23 of the sum and carry words, and keep of bits 0 to 13 only their carry
+into bit 14 (a + b carries exactly when a > ~b). The last stage adds two 10-bit words and
+that carry. Each cycle thus holds one carry chain: the 12-bit differences in stage 3, the
+14-bit carry in stage 4 and the 10-bit sum in stage 5.
+
+RGB output passes R, G and B around the rows in two registers per component. OUT_FORMAT
+colour 3 and the 4:2:2 bit together with RGB give RGB, as the definition says.
 
 Reset and settings
 ~~~~~~~~~~~~~~~~~~
 
 dsc_rst_dsc_n or cfg_valid low clears the read position, the bank counts and the pipeline
 valid flags, and sets both next banks to 0, as the decoders do. The data registers carry no
-reset. The settings are read in every cycle. They change only while the dsc domain is idle,
-which includes this unit's idle, so a picture never sees two sets of settings. At the start
-of a picture the read position is taken from the settings of that cycle.
+reset. The unit copies its settings from pps and out_format into registers in every cycle
+and derives the last line, the last word address of a slice line, the bit depth flag and
+the colour selection from the copies one cycle later, so no path starts at the settings of
+the dsc domain. The unit leaves its cleared state only when cfg_valid has been high for two
+cycles. Settings change only while the dsc domain is idle, which includes this unit's idle,
+and the first bank of a new picture is complete many cycles after the change, so a picture
+never sees two sets of settings.
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -142,10 +177,32 @@ Outcomes at one edge
 Timing and size
 ~~~~~~~~~~~~~~~
 
-A trial synthesis at SS met 1.25 ns on every stage, the product stage being the longest,
-and counted about 9,300 cells with 1,450 flops. Most of the logic is the 28 products and
-12 row sums of the four pixels, and about one cell in six is the hold select of the stalled
-pipeline registers. The plan's first split gave the reformatter 4,000 cells.
+The first placed timing showed the product stage 30 cells deep (-57 ps at SS), because a
+product was a sum of terms, then a select between the standards, then a second addition.
+The rows are now one compressor tree per row and cycle. A generic synthesis (yosys, ASAP7
+LVT SS cells through abc, an estimate and not the project's synthesis) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Version
+     - Cells
+     - Flops
+     - Longest path (cells)
+   * - products and row sums
+     - 13,463
+     - 1,414
+     - 19
+   * - compressor rows, modulo 2^24
+     - 12,564
+     - 1,263
+     - 15
+
+The longest path of the new version lies in the read order, not in the rows. Most of the
+logic is the three rows of the four pixels, and the hold select of the stalled pipeline
+registers adds one cell per flop in the kit. The plan's first split gave the reformatter
+4,000 cells.
 
 Verification
 ~~~~~~~~~~~~
