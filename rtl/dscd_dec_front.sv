@@ -228,7 +228,6 @@ module dscd_dec_front
   logic [1:0]   pending_flatness;
   logic [385:0] live_state;
   logic [385:0] stored_state;
-  logic [385:0] stored_context;
   logic         load;
   logic         save;
 
@@ -246,10 +245,9 @@ module dscd_dec_front
     .write_index (live_context),
     .write_data  (live_state),
     .read_index  (line_current.slice_context),
-    .read_data   (stored_context)
+    .read_data   (stored_state)
   );
 
-  assign stored_state = (save & (live_context == line_current.slice_context)) ? live_state : stored_context;
 
   // PARSE
   logic [4:0]   qp;

@@ -81,8 +81,6 @@ module dscd_dec_parse
 
   logic [VALUES-1:0] hit        [3];              // one-hot prefix value
   logic [5:0]        length_of  [3][VALUES];
-  logic [4:0]        offset_of  [3][VALUES];
-  logic [3:0]        size_of    [3][VALUES];
   logic [6:0]        left_of    [3][VALUES];
   logic              request_of [3][VALUES];
 
@@ -103,13 +101,10 @@ module dscd_dec_parse
         all_ones = all_ones & field[11 - value];
         prefix_length = (4'(value) < cap) ? 4'(value + 1) : 4'(value);
         size_value = prediction + 4'(value);
-        size_of[component][value] = size_value;
         if (component == 0) begin
-          offset_of[component][value] = 5'(header) + 5'(prefix_length);
           length_of[component][value] = (4'(value) == cap) ? 6'(header) + 6'(cap) + 6'd15
                                                             : 6'(header) + 6'(prefix_length) + 6'(size_value) * 6'd3;
         end else begin
-          offset_of[component][value] = 5'(prefix_length);
           length_of[component][value] = 6'(prefix_length) + 6'(size_value) * 6'd3;
         end
         left_of[component][value] = fill[component] - 7'(length_of[component][value]);
@@ -119,6 +114,9 @@ module dscd_dec_parse
   end
 
   // SELECTION BY THE PREFIX
+  // Offset and size only go to the parsed-group register, so they are formed
+  // from the selected prefix value rather than selected themselves.
+  logic [3:0] value     [3];
   logic [5:0] length    [3];
   logic [4:0] offset    [3];
   logic [3:0] size      [3];
@@ -132,17 +130,20 @@ module dscd_dec_parse
       ich = ich | (hit[0][value] & (4'(value) == code_max[3:0]));
     end
     for (int component = 0; component < 3; component++) begin
+      value[component] = '0;
       length[component] = '0;
-      offset[component] = '0;
-      size[component] = '0;
       left[component] = '0;
       wants[component] = 1'b0;
-      for (int value = 0; value < VALUES; value++) begin
-        length[component] = length[component] | (hit[component][value] ? length_of[component][value] : 6'd0);
-        offset[component] = offset[component] | (hit[component][value] ? offset_of[component][value] : 5'd0);
-        size[component] = size[component] | (hit[component][value] ? size_of[component][value] : 4'd0);
-        left[component] = left[component] | (hit[component][value] ? left_of[component][value] : 7'd0);
-        wants[component] = wants[component] | (hit[component][value] & request_of[component][value]);
+      for (int candidate = 0; candidate < VALUES; candidate++) begin
+        value[component] = value[component] | (hit[component][candidate] ? 4'(candidate) : 4'd0);
+        length[component] = length[component] | (hit[component][candidate] ? length_of[component][candidate] : 6'd0);
+        left[component] = left[component] | (hit[component][candidate] ? left_of[component][candidate] : 7'd0);
+        wants[component] = wants[component] | (hit[component][candidate] & request_of[component][candidate]);
+      end
+      size[component] = predicted[4 * component +: 4] + value[component];
+      offset[component] = 5'(value[component]) + 5'(value[component] < code_max[4 * component +: 4]);
+      if (component == 0) begin
+        offset[component] = offset[component] + 5'(header);
       end
       // History groups carry no chroma element.
       if (component != 0 && ich) begin
