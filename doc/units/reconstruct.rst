@@ -169,9 +169,15 @@ checked against the model's reorder words by the front end's testbench.
 Size
 ~~~~
 
-A synthesis of dscd_rec_top alone at 1250 ps with the LVT slow-corner cells gives about 26,000
-cells, 4,126 of them registers, and meets the loop path without wires. These figures are
+A synthesis of dscd_rec_top alone at 1250 ps with the LVT slow-corner cells gives about 25,200
+cells, 4,126 of them registers. Its latest path is the loop, from ``a`` through a P-mode pixel
+into the history, and it meets the period by the synthesis estimate of wires. These figures are
 estimates from a netlist without layout. The larger parts are the history (about 7,000 cells,
 1,247 registers), the above-line staging (about 4,700 with 969 registers), the loop (about
-4,400) and the MMAP operands (about 4,000). The back end alone is therefore larger than the
-19,000 cells planned for a whole decoder.
+4,400) and the MMAP operands (about 3,600). The back end alone is therefore larger than the
+19,000 cells first planned for a whole decoder.
+
+The stage registers have no load enable, because the back end never stalls and each stage's
+data is used exactly one cycle later. We also tried a loop that picks the predictor first and
+adds the residual once. It saved no cells, since synthesis spent the area on the longer path,
+so the loop keeps its four clamped sums.
