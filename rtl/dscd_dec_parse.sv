@@ -89,23 +89,20 @@ module dscd_dec_parse
       logic [11:0] field;
       logic        all_ones;
       logic [3:0]  cap;
-      logic [3:0]  prediction;
+      logic [5:0]  base;                          // header and three predicted sizes
       cap = code_max[4 * component +: 4];
-      prediction = predicted[4 * component +: 4];
+      base = 6'(predicted[4 * component +: 4]) * 6'd3 + ((component == 0) ? 6'(header) : 6'd0);
       field = (component == 0) ? funnel[0][95 - 7'(header) -: 12] : funnel[component][95 -: 12];
       all_ones = 1'b1;
       for (int value = 0; value < VALUES; value++) begin
-        logic [3:0] prefix_length;
-        logic [3:0] size_value;
+        logic [5:0] step;                         // prefix and three size steps of this value
         hit[component][value] = all_ones & ((4'(value) == cap) | ~field[11 - value]) & (4'(value) <= cap);
         all_ones = all_ones & field[11 - value];
-        prefix_length = (4'(value) < cap) ? 4'(value + 1) : 4'(value);
-        size_value = prediction + 4'(value);
-        if (component == 0) begin
-          length_of[component][value] = (4'(value) == cap) ? 6'(header) + 6'(cap) + 6'd15
-                                                            : 6'(header) + 6'(prefix_length) + 6'(size_value) * 6'd3;
+        step = 6'(4 * value) + 6'(4'(value) < cap);
+        if (component == 0 && 4'(value) == cap) begin
+          length_of[component][value] = 6'(header) + 6'(cap) + 6'd15;
         end else begin
-          length_of[component][value] = 6'(prefix_length) + 6'(size_value) * 6'd3;
+          length_of[component][value] = base + step;
         end
         left_of[component][value] = fill[component] - 7'(length_of[component][value]);
         request_of[component][value] = left_of[component][value] < 7'(max_element[component]);
