@@ -1,7 +1,7 @@
 // Indexed color history: 32 pixels, read and updated in the reconstruction cycle with selects decoded a cycle ahead.
 module dscd_rec_ich (
   input  logic        clk,
-  input  logic [3:0]  bits_per_component,
+  input  logic [31:0] black,              // cleared entry
 
   // STAGE 1
   input  logic        s1_ich,             // group coded in ICH mode
@@ -15,10 +15,6 @@ module dscd_rec_ich (
 );
 
   localparam int SIZE = 32;
-
-  logic [31:0] black;
-
-  assign black = {11'(12'd1 << bits_per_component), 11'(12'd1 << bits_per_component), 10'd0};
 
   // STAGE 1: SELECT DECODE
   // An ICH group moves its distinct entries to the front, newest pixel first. Entry m of the

@@ -7,7 +7,8 @@ module dscd_rec_loop
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
-  input  logic [3:0]              bits_per_component,
+  input  logic [10:0]             luma_top,
+  input  logic [10:0]             chroma_top,
 
   // STAGE 1: LEFT NEIGHBOUR OF A LINE START
   input  logic                    s1_valid,
@@ -65,8 +66,8 @@ module dscd_rec_loop
   logic [2:0][10:0] top;
 
   always_comb begin
-    top[0] = 11'((12'd1 << bits_per_component) - 12'd1);
-    top[1] = 11'((12'd1 << (bits_per_component + 4'd1)) - 12'd1);
+    top[0] = luma_top;
+    top[1] = chroma_top;
     top[2] = top[1];
   end
 

@@ -1,7 +1,10 @@
 // Midpoint prediction: everything but the low bits of a is settled a cycle ahead of the loop.
 module dscd_rec_mpp (
   input  logic                   clk,
-  input  logic [3:0]             bits_per_component,
+  input  logic [10:0]            luma_top,
+  input  logic [10:0]            chroma_top,
+  input  logic [10:0]            luma_midpoint,
+  input  logic [10:0]            chroma_midpoint,
 
   // STAGE 1
   input  logic [2:0][3:0]        s1_qlevel,
@@ -16,13 +19,11 @@ module dscd_rec_mpp (
   // bits of a, so only the upper part and its clamp are computed here.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      logic [3:0]         depth;
       logic signed [13:0] midpoint;
       logic signed [13:0] top;
       logic [10:0]        low_bits;
-      depth = c == 0 ? bits_per_component : bits_per_component + 4'd1;
-      midpoint = 14'(1) <<< (depth - 4'd1);
-      top = (14'(1) <<< depth) - 14'sd1;
+      midpoint = 14'(c == 0 ? luma_midpoint : chroma_midpoint);
+      top = 14'(c == 0 ? luma_top : chroma_top);
       low_bits = 11'((12'd1 << s1_qlevel[c]) - 12'd1);
       for (int k = 0; k < 3; k++) begin
         logic signed [13:0] upper;

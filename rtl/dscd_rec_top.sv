@@ -58,12 +58,25 @@ module dscd_rec_top
   logic [15:0] slice_width;
   logic [6:0]  line_words;
   logic        several_slices;
+  logic [10:0] luma_top;
+  logic [10:0] chroma_top;
+  logic [10:0] luma_midpoint;
+  logic [10:0] chroma_midpoint;
 
   assign clear = !cfg_valid;
   assign bits_per_component = pps_bits_per_component(pps);
   assign slice_width = pps_slice_width(pps);
-  assign line_words = slice_width[9:3] + 7'(slice_width[2:0] != 3'd0);
-  assign several_slices = pps_pic_width(pps) != slice_width;
+
+  // The settings are copied every cycle, so that no path starts at the shared parameter-set
+  // registers. The parameter set only changes while the decoder is idle.
+  always_ff @(posedge clk) begin
+    line_words <= slice_width[9:3] + 7'(slice_width[2:0] != 3'd0);
+    several_slices <= pps_pic_width(pps) != slice_width;
+    luma_top <= 11'((12'd1 << bits_per_component) - 12'd1);
+    chroma_top <= 11'((12'd1 << (bits_per_component + 4'd1)) - 12'd1);
+    luma_midpoint <= 11'(12'd1 << (bits_per_component - 4'd1));
+    chroma_midpoint <= 11'(12'd1 << bits_per_component);
+  end
 
   // TRANSFER
   logic take;
@@ -152,9 +165,7 @@ module dscd_rec_top
   );
 
   // u(0) is window pixel 2 at a line start; the first line starts from the midpoints.
-  assign s0_left = group_first_line ? {11'(12'd1 << bits_per_component), 11'(12'd1 << bits_per_component),
-                                       10'(11'd1 << (bits_per_component - 4'd1))}
-                                    : window[64 +: 32];
+  assign s0_left = group_first_line ? {chroma_midpoint, chroma_midpoint, luma_midpoint[9:0]} : window[64 +: 32];
   assign s0_clear = group_line_start && (group_first_line || several_slices);
 
   // STAGE REGISTERS
@@ -255,7 +266,10 @@ module dscd_rec_top
 
   dscd_rec_mpp u_mpp (
     .clk,
-    .bits_per_component,
+    .luma_top,
+    .chroma_top,
+    .luma_midpoint,
+    .chroma_midpoint,
     .s1_qlevel,
     .s1_dequant,
     .s2_value (s2_mpp_value),
@@ -272,7 +286,7 @@ module dscd_rec_top
 
   dscd_rec_ich u_ich (
     .clk,
-    .bits_per_component,
+    .black     ({chroma_midpoint, chroma_midpoint, 10'd0}),
     .s1_ich,
     .s1_clear,
     .s1_index  (s1_ich_index),
@@ -286,7 +300,8 @@ module dscd_rec_top
     .clk,
     .rst_n,
     .clear,
-    .bits_per_component,
+    .luma_top,
+    .chroma_top,
     .s1_valid,
     .s1_line_start,
     .s1_left,
