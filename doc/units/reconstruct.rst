@@ -160,7 +160,7 @@ Two testbenches under Verilator with assertions enabled cover the back end.
    * - tests/unit/reconstruct/run_top.sh
      - every reconstructed group, line-bank write and reorder word of dscd_rec_top against the
        model's per-group trace of each decoder, with gaps, slow release and without next_*
-     - 42 runs over the 8 traced cases, all pass
+     - 60 runs over 11 cases (the three large ones traced by the case generator), all pass
 
 Mutants of the MMAP bounds, the blend clamp, the ICH front entries, the block-prediction
 source and the midpoint low bits each fail the second testbench. The whole slice decoder is
