@@ -10,7 +10,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route eco gds views ci signoff-design check check-floorplan-bad equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
+  model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
+  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function
 .DELETE_ON_ERROR:
 
 all: views
@@ -166,23 +168,84 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@grep "^FAIL" $(FLOW)/floorplan_bad/check.log
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
-# Every step runs, so that one run shows all that fails, but those that need the placed design
-# are left out when placement fails. The target fails if any step did.
+# CONTINUOUS INTEGRATION
+# Every step runs, so that one run shows all that fails; the layout's checks need the placed
+# design and count as failed when placement fails. The last line counts the steps.
+CI_STEPS := model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse \
+  unit-lines unit-reconstruct unit-control unit-apb occ occ-faults xprop xprop-fault \
+  signoff-function place check check-floorplan-bad equivalence early
 CI_LAYOUT_STEPS := check check-floorplan-bad equivalence early
 
 ci:
-	@failed=""; \
-	echo "=== signoff-design"; $(MAKE) --no-print-directory signoff-design || failed="$$failed signoff-design"; \
-	echo "=== place"; \
-	if $(MAKE) --no-print-directory place; then \
-	  for step in $(CI_LAYOUT_STEPS); do \
-	    echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done; \
-	else failed="$$failed place (and$(foreach step,$(CI_LAYOUT_STEPS), $(step)))"; fi; \
-	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; echo "CI PASSED"
+	@passed=0; failed=0; failures=""; placed=1; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if [ $$placed = 0 ] && echo " $(CI_LAYOUT_STEPS) " | grep -q " $$step "; then \
+	    echo "$$step not run: placement failed"; ok=0; \
+	  elif $(MAKE) --no-print-directory $$step; then ok=1; else ok=0; fi; \
+	  if [ $$ok = 1 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; [ $$step = place ] && placed=0; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
-signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# $(call must_fail,NAME,COMMAND) passes only when COMMAND exits non-zero with an error of the
+# bench, not of the build.
+define must_fail
+	@mkdir -p $(FLOW)/must_fail
+	@if $(2) > $(FLOW)/must_fail/$(1).log 2>&1; then echo "$(1): the faulty design passed"; exit 1; fi
+	@grep -E "ERROR:|FATAL:" $(FLOW)/must_fail/$(1).log | head -3
+	@grep -q -E "ERROR:|FATAL:" $(FLOW)/must_fail/$(1).log || { echo "$(1): failed without an error of the bench"; exit 1; }
+endef
+
+model-tests:
+	python3 -m pytest -q model/tests
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+unit-stream:
+	sh tests/unit/stream/run.sh
+
+unit-decoder:
+	sh tests/unit/slice_dec/run_decoder.sh
+
+unit-extract:
+	sh tests/unit/slice_dec/run_extract.sh
+
+unit-front:
+	sh tests/unit/slice_dec/run_front.sh
+
+unit-parse:
+	sh tests/unit/slice_dec/run_parse.sh
+
+unit-lines:
+	sh tests/unit/reconstruct/run_lines.sh
+
+unit-reconstruct:
+	sh tests/unit/reconstruct/run_top.sh
+
+unit-control:
+	$(SIMULATE) -f tests/unit/control/cfg.f --top cfg_tb --seed 1
+
+unit-apb:
+	$(SIMULATE) -f tests/unit/control/apb.f --top apb_tb --seed 1
+
+occ:
+	$(SIMULATE) -f tests/occ/occ.f --top occ_tb --seed 1
+
+occ-faults:
+	$(call must_fail,capture_leak,$(SIMULATE) -f tests/occ/faults/capture_leak.f --top occ_tb --seed 1)
+	$(call must_fail,scan_handshake,$(SIMULATE) -f tests/occ/faults/scan_handshake.f --top occ_tb --seed 1)
+
+xprop:
+	$(SIMULATE) -f tests/xprop/xprop.f --top xprop_tb --seed 1
+
+xprop-fault:
+	$(call must_fail,missing_reset,$(SIMULATE) -f tests/xprop/faults/missing_reset.f --top xprop_tb --seed 1)
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
 
 clean:
 	rm -rf $(FLOW)

@@ -25,11 +25,12 @@ foreach inst [$block getInsts] {
 
 # TREES
 # SLVT buffers throughout, the trunk on a double-width, double-spacing rule.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -apply_ndr root_only -max_skew $clock_skew
 
-# Each SRAM clock pin joins the leaf net of the nearest register of its clock.
+# Each SRAM clock pin joins the leaf net of the nearest register of its clock, behind a buffer
+# of its own, so the leaf sees one small load.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -53,6 +54,8 @@ foreach iterm $sram_clocks {
     }
   }
   $iterm connect [[$nearest findITerm CLK] getNet]
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $pin] -buffer_name sram_clock -net_name sram_clock
 }
 
 # TIMING REPAIR

@@ -163,11 +163,11 @@ unit_region decoder1 {g_dec[1].u_dec.} [list \
   $split $control_top $control_east $band_top \
   $gap_middle $band_top [expr {$gap_west + $line_bank_gap - $macro_halo}] $core_top]
 
-# The reformatter just above the reorder banks that it reads, the pixel FIFO and output stage
-# north of it beside the east pins.
+# The reformatter and the pixel FIFO, whose storage is written in dsc_clk, just above the
+# reorder banks; the output stage north of them beside the east pins.
 set reformat_top [expr {$reorder_top + $reformat_depth}]
-unit_region reformat {u_reformat.} [list $reorder_start $reorder_top $core_east $reformat_top]
-unit_region pixel {u_pix_cdc. u_pix_out.} [list [expr {$north_row_end + $macro_halo}] $reformat_top $core_east $core_top]
+unit_region reformat {u_reformat. u_pix_cdc.} [list $reorder_start $reorder_top $core_east $reformat_top]
+unit_region pixel {u_pix_out.} [list [expr {$north_row_end + $macro_halo}] $reformat_top $core_east $core_top]
 
 # PINS
 # Compressed input in the southern half of the west edge, pixels and their strobes on the east

@@ -8,7 +8,7 @@ set line_bank_gap 80.0                ;# between the two decoders' pairs
 set line_bank_channel 20.0
 set reorder_channel 14.0
 set fifo_channel 20.0
-set reformat_depth 45.0               ;# band above the reorder banks
+set reformat_depth 60.0               ;# band above the reorder banks
 set demux_width 14.0                  ;# strip at the west edge
 set control_width 44.0                ;# APB and configuration at the south
 set control_height 60.0

@@ -3,3 +3,5 @@ p1,2026-12-23 04:05,working tree (dscd.sv without hold_sop),0b6eaf2,150324,20875
 p2,2026-12-23 04:10,working tree (dscd.sv without hold_sop),0b6eaf2 + unit paths,150324,20890,383.9 x 192.0,,,,,,global placement stopped: decoder 0 region at 112%
 p3,2026-12-23 04:13,working tree (dscd.sv without hold_sop),31aac19 draft,150324,20890,383.9 x 192.0,57.6,-1043.9,-958.9,-1043.9,-958.3,80 um gap and split band; demultiplexer and control pushed into the macro channels
 p4,2026-12-23 04:17,working tree (dscd.sv without hold_sop),31aac19,150324,20890,383.9 x 192.0,57.2,-1040.6,-1502.9,-1040.6,-1430.5,regions tile the logic band; worst paths start at the committed settings
+p5,2026-12-23 04:40,working tree (dscd.sv without hold_sop),c098b5c + regions off before repair,150324,20890,383.9 x 192.0,57.3,-867.1,-958.8,-867.1,-958.7,regions removed after global placement: repair buffers stay by their loads; worst paths are logic depth
+c1,2026-12-23 04:44,working tree (dscd.sv without hold_sop),p5 + trial tree,150324,20890,383.9 x 192.0,,,,,,trial clock tree: dsc_clk 294 to 302 ps and 7.6 ps skew; pix_clk 251 to 254; pclk 175 to 178 (SS; placement wires)
