@@ -13,6 +13,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # $(LAYOUT) SCRIPT runs one stage script in a fresh session; the log goes beside the stage's database.
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
+# SIMULATION
+# $(SIMULATE) -f FILES.f --top BENCH --seed N compiles and runs; exit 1 on an error of the bench.
+SIMULATE = poppy sim
+
 # EQUIVALENCE
 # $(EQUIVALENCE) FLOW_DIR NETLIST RTL_FILES.. proves a layout's netlist against the RTL.
 EQUIVALENCE = tools/equivalence.sh
