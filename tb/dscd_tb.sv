@@ -641,7 +641,7 @@ module dscd_tb;
   endtask
 
   // FORMATS RUN
-  // 8 bpc in every output format, with a commit between pictures
+  // 8 bpc in every output format, with a commit between pictures, and the high-QP case
   task automatic run_formats();
     int id;
     watchdog_ns = 600.0e3;
@@ -659,6 +659,21 @@ module dscd_tb;
       wait_commit();
     end
     wait_frames(FORMATS);
+    expect_error(FRAME_DONE, 32'h1F);
+
+    // noise at the highest QP, in RGB and in BT.601 4:2:2
+    load_case("hiqp", 1 << RGB | 1 << YCC601_422, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    send_picture(id, RGB, CHECK);
+    while (u_stream.pictures_started < FORMATS + 1)
+      @(negedge dsc_clk);
+    write_register(OUT_FORMAT, format_code(YCC601_422));
+    write_register(CTRL, COMMIT);
+    send_picture(id, YCC601_422, CHECK);
+    wait_commit();
+    wait_frames(FORMATS + 2);
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 

@@ -107,10 +107,11 @@ Runs
        group, stall and wait counts. Fails below 2.376, and when CNT_PIXELS or the sum of the
        group counts (pixels / 3) is wrong.
    * - formats
-     - fmt8
+     - fmt8, hiqp
      - 8 bpc in RGB, YCbCr BT.709, BT.601, and both in 4:2:2, five pictures. Each new format
        is committed while the previous picture runs, so it must start exactly with the next
-       picture.
+       picture. Then noise at the highest QP, without block prediction, in RGB and in
+       BT.601 4:2:2.
    * - slices16
      - s16, ich
      - 16 slices of 480 with 600-byte chunks that start in mid-word; screen content in 10
@@ -226,7 +227,7 @@ four-state simulator alike:
      - 0.6 s
    * - formats
      - pass
-     - 0.3 s
+     - 0.8 s
    * - slices16
      - pass
      - 0.3 s
