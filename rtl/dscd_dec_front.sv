@@ -147,6 +147,7 @@ module dscd_dec_front
   logic       take_beyond;
   logic       line_last_group;
   logic       slice_last;
+  logic       rate_ready;                         // rate settings derived
   logic       last_line;                          // current line is the slice's last
   logic [1:0] line_class;
 
@@ -177,7 +178,7 @@ module dscd_dec_front
     end else begin
       case (phase)
         WAIT_LINE: begin
-          if (cfg_valid & (line_count != 2'd0)) begin
+          if (cfg_valid & rate_ready & (line_count != 2'd0)) begin
             phase <= SWITCH;
           end
         end
@@ -349,6 +350,7 @@ module dscd_dec_front
     .next_supergroup  (index[1:0] == 2'd3),
     .pending_flatness (pending_flatness),
     .group_bits       (bits),
+    .ready            (rate_ready),
     .qp               (qp),
     .qp_upcoming      (qp_upcoming)
   );

@@ -21,6 +21,7 @@ module dscd_dec_rate
   input  logic [1:0]            pending_flatness, // 2 somewhat, 3 very
   input  logic [7:0]            group_bits,
 
+  output logic                  ready,            // settings derived and thresholds sorted
   output logic [4:0]            qp,               // QP of the group parsed now
   output logic [4:0]            qp_upcoming       // QP of the next group to parse
 );
@@ -62,9 +63,8 @@ module dscd_dec_rate
     initial_room <= $signed({2'b00, rc_model_size}) - $signed({2'b00, pps_initial_offset(pps)});
     fullness_max <= $signed({1'b0, rc_model_size, 11'd0});
     for (int index = 0; index < 14; index++) begin
-      threshold[index] <= pps_rc_buf_thresh(pps, index);
-      threshold_zero[index] <= pps_rc_buf_thresh(pps, index) == 8'd0;
-      threshold_fits[index] <= {2'b00, pps_rc_buf_thresh(pps, index), 6'd0} <= rc_model_size;
+      threshold_zero[index] <= threshold[index] == 8'd0;
+      threshold_fits[index] <= {2'b00, threshold[index], 6'd0} <= rc_model_size;
     end
     for (int index = 0; index < 15; index++) begin
       range_min[index] <= pps_range_min_qp(pps, index);
@@ -82,21 +82,74 @@ module dscd_dec_rate
       low[index] <= 13'((target_fixed[index] + 28'sd1024) >>> 11) - $signed({9'd0, pps_rc_tgt_offset_lo(pps)});
     end
     start_offset <= fullness_initial - target_fixed[0];
-    qp_initial <= range_max[fullness_range(fullness_initial[27:17])];
+    qp_initial <= table_value(range_select(counted_at({fullness_initial[27], fullness_initial[27:17]})), range_max);
   end
 
-  // RANGE OF A FULLNESS
-  // level is the fullness in units of 2^17; thresholds at 0 always count, and
-  // those above the model size never do, so the clamp of F needs no compare.
-  function automatic logic [3:0] fullness_range(input logic signed [10:0] level);
-    logic [3:0] count;
-    count = 4'd0;
+  // SORTED THRESHOLDS
+  // The range only counts thresholds at or below a level, so their order does
+  // not matter. Sorted ascending they turn the compares into a thermometer,
+  // whose edge selects the range without a count. An odd-even transposition
+  // sort runs every cycle and is restarted whenever the parameter set holds
+  // other thresholds than the ones it started from.
+  logic [7:0]  threshold_given [14];
+  logic        thresholds_changed;
+  logic [4:0]  settle;                            // cycles left until the settings are stable
+
+  always_comb begin
+    thresholds_changed = 1'b0;
     for (int index = 0; index < 14; index++) begin
-      if (threshold_zero[index] || (threshold_fits[index] && level >= $signed({3'b000, threshold[index]}))) begin
-        count = count + 4'd1;
+      thresholds_changed = thresholds_changed | (threshold_given[index] != pps_rc_buf_thresh(pps, index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (thresholds_changed) begin
+      for (int index = 0; index < 14; index++) begin
+        threshold_given[index] <= pps_rc_buf_thresh(pps, index);
+        threshold[index] <= pps_rc_buf_thresh(pps, index);
+      end
+      settle <= 5'd20;
+    end else begin
+      for (int index = int'(settle[0]); index < 13; index += 2) begin
+        if (threshold[index] > threshold[index + 1]) begin
+          threshold[index] <= threshold[index + 1];
+          threshold[index + 1] <= threshold[index];
+        end
+      end
+      if (settle != 5'd0) begin
+        settle <= settle - 5'd1;
       end
     end
-    return count;
+  end
+
+  assign ready = settle == 5'd0;
+
+  // RANGE OF A FULLNESS
+  // Thresholds at 0 always count, those above the model size never do, so the
+  // clamp of F needs no compare. The count is the edge of the thermometer.
+  function automatic logic [14:0] range_select(input logic [13:0] counted);
+    logic [14:0] select;
+    for (int index = 0; index < 15; index++) begin
+      select[index] = ((index == 0) || counted[index - 1]) && ((index == 14) || !counted[index]);
+    end
+    return select;
+  endfunction
+
+  function automatic logic [13:0] counted_at(input logic signed [11:0] level);
+    logic [13:0] counted;
+    for (int index = 0; index < 14; index++) begin
+      counted[index] = threshold_zero[index] || (threshold_fits[index] && level >= $signed({4'd0, threshold[index]}));
+    end
+    return counted;
+  endfunction
+
+  function automatic logic [4:0] table_value(input logic [14:0] select, input logic [4:0] values [15]);
+    logic [4:0] value;
+    value = 5'd0;
+    for (int index = 0; index < 15; index++) begin
+      value = value | (select[index] ? values[index] : 5'd0);
+    end
+    return value;
   endfunction
 
   // STATE
@@ -119,8 +172,8 @@ module dscd_dec_rate
   logic signed [27:0] unclamped;
   logic signed [27:0] offset_next;
   logic [2:0]         level_step;
-  logic [3:0]         range_of [5];
-  logic [3:0]         range_index;
+  logic [13:0]        counted_of [5];
+  logic [14:0]        range_one_hot;
 
   always_comb begin
     logic signed [11:0] above [14];               // held level less threshold i
@@ -152,14 +205,11 @@ module dscd_dec_rate
     for (int step = 0; step < 5; step++) begin
       logic signed [11:0] reach;
       reach = -$signed(12'(step));
-      range_of[step] = 4'd0;
       for (int index = 0; index < 14; index++) begin
-        if (threshold_zero[index] || (threshold_fits[index] && above[index] >= reach)) begin
-          range_of[step] = range_of[step] + 4'd1;
-        end
+        counted_of[step][index] = threshold_zero[index] || (threshold_fits[index] && above[index] >= reach);
       end
     end
-    range_index = range_of[level_step];
+    range_one_hot = range_select(counted_of[level_step]);
   end
 
   // QP CHANGE
@@ -213,8 +263,8 @@ module dscd_dec_rate
       raw = $signed({3'b000, qp_now});
     end
 
-    bound_min = range_min[range_index];
-    bound_max = range_max[range_index];
+    bound_min = table_value(range_one_hot, range_min);
+    bound_max = table_value(range_one_hot, range_max);
     bounds_crossed = bound_max < bound_min;
     take_max = (raw > $signed({3'b000, bound_max})) & ~bounds_crossed;
     take_min = ((raw > $signed({3'b000, bound_max})) & bounds_crossed) | (raw < $signed({3'b000, bound_min}));

@@ -19,6 +19,7 @@ module rate_tb;
   logic [50:0]  state;
   logic [4:0]   qp;
   logic [4:0]   qp_upcoming;
+  logic         ready;
 
   dscd_dec_rate u_rate (
     .clk              (clk),
@@ -33,6 +34,7 @@ module rate_tb;
     .next_supergroup  (next_supergroup),
     .pending_flatness (pending_flatness),
     .group_bits       (group_bits),
+    .ready            (ready),
     .qp               (qp),
     .qp_upcoming      (qp_upcoming)
   );
@@ -167,7 +169,11 @@ module rate_tb;
       build_pps();
 
       // settle the registered settings, then start the slice
-      repeat (5) @(posedge clk);
+      repeat (2) @(posedge clk);
+      while (!ready) begin
+        @(posedge clk);
+      end
+      repeat (2) @(posedge clk);
       #0.1;
       slice_start = 1'b1;
       @(posedge clk);
