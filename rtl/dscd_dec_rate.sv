@@ -110,8 +110,8 @@ module dscd_dec_rate
       end
       settle <= 5'd20;
     end else begin
-      for (int index = int'(settle[0]); index < 13; index += 2) begin
-        if (threshold[index] > threshold[index + 1]) begin
+      for (int index = 0; index < 13; index++) begin
+        if ((index % 2 == int'(settle[0])) && (threshold[index] > threshold[index + 1])) begin
           threshold[index] <= threshold[index + 1];
           threshold[index + 1] <= threshold[index];
         end
