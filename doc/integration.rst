@@ -11,34 +11,39 @@ architecture in the dscd specification.
 Pin order
 ---------
 
-Pins sit on a 0.576 um pitch. West and east pins use M4 and M6, south pins M5 and M7. Bit 0
-of every bus comes first in the order given.
+The die is the core plus 1.08 um on each side, 386.1 x 194.1 um at the first synthesis's
+area, and the coordinates below are in um from its south-west corner. Each group of pins is
+held to its span, and inside a span the pin placer orders the pins by their connections.
+The final order and coordinates are those of the hand-off LEF. Pins use M4 on the west and
+east edges and M5 on the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 68
+   :widths: 10 24 66
 
    * - Edge
      - Span
-     - Order
+     - Pins
    * - west
-     - y = 10 to 86 um, south to north
-     - din_data[0] to din_data[127], din_valid, din_sop, din_ready
+     - y = 1 to 97
+     - din_data, din_valid, din_sop, din_ready
    * - east
-     - y = 115 to 189 um, south to north
-     - pix_data[0] to pix_data[59], pix_clk, pix_rst_n, pix_line_start, pix_frame_start,
-       pix_de, pix_hsync, pix_vsync, pix_data[60] to pix_data[119]
+     - y = 87 to 193
+     - pix_data, pix_de, pix_hsync, pix_vsync, pix_line_start, pix_frame_start, pix_clk,
+       pix_rst_n
    * - south
-     - x = 100 to 190 um, west to east
-     - scan_out[0] to scan_out[31], scan_in[0] to scan_in[31], scan_clk, scan_en,
-       test_mode, pclk, presetn, psel, penable, pwrite, paddr[0] to paddr[11], pwdata[0]
-       to pwdata[31], prdata[0] to prdata[31]
+     - x = 11 to 147
+     - scan_in, scan_en, test_mode
    * - south
-     - x = 192 um
-     - dsc_clk, at the centre of the edge above the root of the dsc_clk tree
+     - x = 148 to 238
+     - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq, dsc_rst_n,
+       presetn
    * - south
-     - x = 194 to 203 um, west to east
-     - dsc_rst_n, pready, pslverr, irq
+     - x = 181.6, 171.6 and 166.6
+     - dsc_clk, at the root of its tree, then pclk and scan_clk, each within 1 um
+   * - south
+     - x = 239 to 284
+     - scan_out
 
 The supply pins are the block's M7 straps. Every port is timed with a BUFx4_ASAP7_75t_R
 driver and a 10 fF load, so the top must not drive a port more weakly or load an output

@@ -643,15 +643,18 @@ freeze from the synthesis of the finished units.
 
 The macros are 84 um tall, and two rows of them leave only 192 - 2 x 84 = 24 um between
 them. The line banks therefore take the north row, the reorder banks the east end of the
-south row, and only the 28 um rate-buffer macros sit under the line banks, which leaves a
-logic band of 80 um for the decoders.
+south row, and only the 28 um rate-buffer macros stand at the south edge under the logic.
+At the first synthesis's area a decoder holds about 8,900 um2 of cells after the scan swap,
+more than the band under its two line banks offers (about 7,900 um2), so the two line-bank
+pairs stand 80 um apart and both decoders share the gap between them. Coordinates below are
+in um from the core's south-west corner.
 
 Macro rows
 ~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 14 50
+   :widths: 14 20 14 52
 
    * - Row
      - Macros
@@ -660,58 +663,67 @@ Macro rows
    * - north
      - line banks
      - S, FS
-     - Top edge at the core edge, y from 108 to 192 um. Decoder 0's pair at x = 36 to 122.5
-       um and decoder 1's at x = 152 to 238.5 um. The two macros of a pair face each
-       other across a 20 um channel (S on the west, FS on the east), so their pins are on
-       the channel side and their clock, control and address pins at the lower end, next
-       to the logic.
+     - Top edge at the core edge, y from 108 to 192. Decoder 0's pair from the west edge,
+       x = 0 to 86.5, and decoder 1's pair at x = 166.5 to 253. The two macros of a pair
+       face each other across a 20 um channel (S on the west, FS on the east), so their
+       data pins are on the channel side and their clock, control and address pins at the
+       lower end, next to the logic.
    * - south
      - rate buffers
-     - N, FN
-     - Three macros of each decoder in a row at the south edge under that decoder's
-       logic, decoder 0 at about x = 36 to 72 um and decoder 1 at about x = 205 to 241 um,
-       each pin edge facing a channel of at least 6 um toward the substream
-       demultiplexer. Clock and control pins at the upper end.
+     - N
+     - Three macros of each decoder at the south edge, each with a 20 um channel on its pin
+       side, pins facing west toward the demultiplexer that writes them. Decoder 0's from
+       x = 34, decoder 1's from x = 190.5, east of the control block. Clock and control
+       pins at the upper end.
    * - south
      - reorder banks
-     - N, FN
-     - At the east end, y from 0 to 84 um, x = 283 to 384 um, in two facing pairs (FN on
-       the west, N on the east) with 14 um channels and 6 um between the pairs. Clock and
-       control pins at the upper end.
+     - FN, N
+     - Flush with the east edge, y from 0 to 84, x = 285 to 384, in two facing pairs (FN on
+       the west, N on the east) with 14 um channels. Clock and control pins at the upper
+       end.
 
-Every macro has a 2 um halo, and the channel mouths carry soft blockages. Macro placement,
-pins and the power grid are scripted by query on cell and net names.
+Every macro has a 2 um halo, and the mouths of the line-bank channels carry soft
+blockages 8 um deep. Macro placement, pins and the power grid are scripted by query on
+instance and master names.
 
 Logic regions
 ~~~~~~~~~~~~~
 
-* The demultiplexer sits at the west edge below y = 96 um, beside the din pins.
-* Decoder 0 lies under its line banks (x = 36 to 140 um, y = 28 to 108 um) and decoder 1
-  under its own (x = 148 to 245 um). Placement regions, not fences, keep each decoder
-  beside its line banks, because the reconstruction loop reads its above-line operands
-  from them.
+Placement regions draw each unit to its place along the data flow during global placement.
+They are removed before detailed placement, so that repair buffers can stay beside their
+loads.
+
+* The demultiplexer takes a 14 um strip at the west edge, in the southern half beside the
+  din pins.
+* APB and configuration take a block of 44 x 60 um at the south edge, between the decoders,
+  at x = 126.5 to 170.5.
+* The logic band under the north row and west of the reorder banks is halved between the
+  decoders at x = 148.5, around the control block. Each decoder also takes its half of the
+  80 um gap between the line-bank pairs, so it sits beside its own line banks, which the
+  reconstruction loop reads.
 * The reorder write logic sits in the reorder channels.
-* The reformatter and the write side of the pixel FIFO lie just above the reorder banks
-  (y = 84 to 130 um), and the read side of the FIFO and the output stage north of them
-  beside the east pins.
-* APB, configuration, the OCC of dsc_clk and the pclk test mux lie at the centre of the
-  south edge, between the two groups of rate-buffer macros.
-* No dsc_clk register lies in the north-west corner (west of the line banks, above y =
-  96 um) or the north-east corner (the pix_clk region), so the dsc_clk tree spans about
-  310 um from its root (192, 0) to the reformatter (about 380, 125).
+* The reformatter and the pixel FIFO take a 60 um band above the reorder banks (y = 86 to
+  146), and the output stage the north-east corner east of the north row, beside the east
+  pins.
+* The north-west corner is line bank and the north-east corner is the pix_clk region, so no
+  dsc_clk register lies there. The dsc_clk pin sits on the south edge next to the control
+  block, in the channel west of decoder 1's first rate-buffer macro, and the farthest
+  dsc_clk register is about 320 um from it.
 
 Pins
 ~~~~
 
 * West edge: the compressed input and din_ready, in the southern half beside the
   demultiplexer, where the link layer meets us.
-* East edge: the pixel output, the strobes, pix_clk and pix_rst_n, in the northern part
-  beside the output stage, toward the HDMI transmitter.
-* South edge: APB, scan and test, dsc_clk at the centre above the root of its tree, pclk,
-  and the dsc and APB resets, between the two groups of rate-buffer macros.
+* East edge: the pixel output, the strobes, pix_clk and pix_rst_n, from the top of the
+  reorder banks to the north edge, beside the reformatter and the output stage.
+* South edge: APB, dsc_rst_n and presetn in the middle 90 um, dsc_clk at the root of its
+  tree with pclk and scan_clk just west of it, scan_in, scan_en and test_mode to the west,
+  and scan_out to the east up to the reorder banks.
 
-Signals route on M1 to M7. The pin order and spans are listed in the document Integration
-notes, section Pin order.
+Signal pins use M4 on the west and east edges and M5 on the south edge. Signals route on M1
+to M7. The pin spans and order are given in the document Integration notes, section Pin
+order.
 
 Clock trees
 ~~~~~~~~~~~
@@ -731,7 +743,7 @@ through its OCC, at every corner. The dsc_clk budget at SS is:
      - SLVT clock gates and OR at the south-edge root
    * - trunk
      - 150
-     - non-default-rule trunk on M7 with SLVT buffers over about 310 um
+     - non-default-rule trunk on M7 with SLVT buffers over about 320 um
    * - branches
      - 110
      - SLVT buffers to the regions
@@ -807,9 +819,9 @@ Risks
 * The coding departs from DSC 1.2 where the standard's rules were not known to us or do not
   close in one cycle, so streams of a VESA-conformant encoder do not decode bit-exactly.
 * The slice contexts set the block's size, and SLICE_CONTEXTS may have to go below 8.
-* Insertion of the dsc_clk tree over about 310 um with the OCC inside the 350 ps limit. The
-  review's budget assumed 260 um, and the larger core leaves the trunk about 20 ps short
-  at 0.55 ps/um unless the M7 trunk does better.
+* Insertion of the dsc_clk tree over about 320 um with the OCC inside the 350 ps limit. The
+  review's budget assumed 260 um. At the review's 0.55 ps/um the larger core costs about
+  175 ps of trunk against its 150 ps, so the M7 trunk must do better than that.
 * Shift hold between the dsc_clk and pix_clk trees.
 * The 1,046 signal pins of two line banks into each 20 um channel.
 * Hold into the SRAMs, whose pins all lie on one edge, at the typical-only views.
