@@ -37,6 +37,7 @@ module dscd_reformat
   logic [15:0] slice_width;
   logic [15:0] last_line;
   logic [7:0]  last_address;
+  logic [3:0]  bits_per_component;
   logic        eight_bits;
   logic        rgb_mode;
   logic        bt601;
@@ -48,8 +49,9 @@ module dscd_reformat
     pic_width <= pps_pic_width(pps);
     pic_height <= pps_pic_height(pps);
     slice_width <= pps_slice_width(pps);
-    eight_bits <= pps_bits_per_component(pps) == 4'd8;
+    bits_per_component <= pps_bits_per_component(pps);
     format <= out_format;
+    eight_bits <= bits_per_component == 4'd8;
     last_line <= pic_height - 16'd1;
     last_address <= slice_width[9:2] - 8'd1;
     rgb_mode <= (format[1:0] == 2'd0) | (format[1:0] == 2'd3);
