@@ -762,8 +762,9 @@ utilization.
 Power and IR drop
 -----------------
 
-The power grid has M1 rails, M5 and M6 straps and M7 straps that are the block's supply
-pins. Ring straps around each macro join its M4 supply pins.
+The power grid has rails on M1 and M2 along the rows, M5 and M6 straps at a 5.4 um pitch,
+and M7 straps at a 10.8 um pitch that are the block's supply pins. The M5 straps run over
+the macros and pick up their M4 supply bars.
 
 .. list-table::
    :header-rows: 1
