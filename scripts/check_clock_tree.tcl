@@ -23,6 +23,7 @@ proc arrivals {clock corner} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set early {}
   set late {}
+  set names {}
   foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} continue
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -30,27 +31,30 @@ proc arrivals {clock corner} {
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f low high] == 2} {
       lappend early $low
       lappend late $high
+      lappend names [get_full_name $pin]
     }
   }
-  list $early $late
+  list $early $late $names
 }
 
 foreach clock {dsc_clk pix_clk pclk} {
   foreach corner $corners {
-    lassign [arrivals $clock $corner] early late
+    lassign [arrivals $clock $corner] early late names
     if {![llength $late]} {
       puts "FAIL $clock $corner: no register clock pin has an arrival"
       incr failures
       continue
     }
     set insertion [tcl::mathfunc::max {*}$late]
-    set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
+    set first [tcl::mathfunc::min {*}$late]
+    set skew [expr {$insertion - $first}]
     set spread [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
     set ok [expr {$skew <= $most_skew && $insertion <= $most_insertion}]
     puts [format "%s %s %s: %d registers, insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f), early to late %.1f ps" \
       [expr {$ok ? "PASS" : "FAIL"}] $clock $corner [llength $late] $insertion $most_insertion $skew $most_skew $spread]
     if {!$ok} {
       incr failures
+      puts "  latest [lindex $names [lsearch -real $late $insertion]], earliest [lindex $names [lsearch -real $late $first]]"
     }
   }
 }
