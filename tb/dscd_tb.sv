@@ -465,7 +465,10 @@ module dscd_tb;
   endtask
 
   // RESETS
+  // The resets fall 1 ps after time 0, ahead of every clock edge, so that the reset
+  // synchronizers see a falling edge whatever value they started from.
   task automatic power_on();
+    #0.001;
     dsc_rst_n = 1'b0;
     pix_rst_n = 1'b0;
     presetn = 1'b0;
@@ -1165,9 +1168,9 @@ module dscd_tb;
     pix_clk = 1'b0;
     pclk = 1'b0;
     scan_clk = 1'b0;
-    dsc_rst_n = 1'b0;
-    pix_rst_n = 1'b0;
-    presetn = 1'b0;
+    dsc_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    presetn = 1'b1;
     paddr = '0;
     psel = 1'b0;
     penable = 1'b0;

@@ -109,6 +109,11 @@ module dscd_tb_stream #(
     return active || queue_base.size() != 0;
   endfunction
 
+  // Rising edges inside the reset, counted apart from the falling edges so that a clock
+  // that starts at 0 from an unknown value adds none.
+  always @(posedge clk)
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+
   // HANDSHAKE
   // Inputs change at the falling edge. A word moved at the rising edge just past when
   // valid was high and ready was seen high at the falling edge before it.
@@ -116,10 +121,6 @@ module dscd_tb_stream #(
     transferred = din_valid && ready_seen;
     ready_seen = din_ready;
 
-    if (!rst_n)
-      reset_cycles++;
-    else
-      reset_cycles = 0;
     if (reset_cycles >= 2 && din_ready)
       fail("din_ready high during dsc reset");
     if (expect_not_ready && din_ready)
