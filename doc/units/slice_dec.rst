@@ -110,10 +110,15 @@ At the parse of group n the rate model holds the fullness of group n-2 less the 
 line n-1, the bit counts of groups n-1 and n-2, and QP of group n. In that cycle it forms the
 fullness of group n-1, its range, the QP change from the bit count of group n-1, the clamp to
 the range and the flatness step of group n+1, so QP of group n+1 is ready for the setup stage.
-The range is counted for each of the five levels that the bit count can add to the held level
-(units of 2^17), and the carry into bit 17 selects one. The raw QP and both bounds of the range
-get their flatness step in parallel, and the clamp decision picks one of the three. Every value
-derived from the parameter set sits in registers of the unit, up to three stages deep.
+
+The range counts the thresholds at or below the fullness level, so their order does not
+matter. The unit sorts its copy of the 14 thresholds after every change of the parameter set
+(an odd-even transposition sort, 20 cycles, during which no slice line starts). Sorted, the
+compares form a thermometer, and its edge selects the QP bounds without a count. The level of
+the new fullness (units of 2^17) is the held level plus 0 to 4, from the carry of the bit count
+into bit 17, so the thermometer is formed for all five and the carry only selects. The raw QP
+and both bounds get their flatness step in parallel, and the clamp decision picks one. Every
+value derived from the parameter set sits in registers of the unit.
 
 Slice contexts
 ~~~~~~~~~~~~~~
@@ -249,8 +254,48 @@ Both check the chunk-error count of each decoder and that the picture ends.
      - 12, 2 release delays
      - all words match
 
+Random unit tests cover what the cases do not reach: the setup stage and the parse against a
+bit-serial parse (long prefixes, history groups, every QP), the extractor for residual sizes 0 to
+11 at every offset, and the rate model over random parameter sets with unsorted thresholds and
+crossed QP bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit test
+     - Trials
+     - Result
+   * - setup and parse
+     - 20,000 groups
+     - all match
+   * - extractor
+     - 180,000 residuals
+     - all match
+   * - rate model
+     - 41,762 QP values
+     - all match
+
 The depth of the single-cycle paths was estimated with a generic mapping to the kit's slow
-LVT cells, per module and without placement or buffering. In that estimate the parse loop is
-26 gates, the take count into the window 28, the extraction 27 and the QP update with the setup
-of the next group 43. The QP path is therefore longer than a cycle at SS. Placed timing will
-give the real figures.
+LVT cells, per module and without placement or buffering:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Gates
+   * - extraction to the setup registers
+     - 33
+   * - QP update to the setup registers
+     - 32
+   * - take count into the window and the queue pointers
+     - 31
+   * - parse loop, funnel to funnel
+     - 26
+   * - fullness update
+     - 22
+
+The two setup paths are longer than a cycle at SS. They follow from the coding's two-group lag:
+QP and the size basis of group n+1 depend on group n-1, whose bits are known only at the end of
+the cycle before. Placed timing will give the real figures.
