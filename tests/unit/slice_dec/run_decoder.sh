@@ -11,6 +11,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module de
   "$ROOT/rtl/models/fakeregfile_64x64.v" "$ROOT/rtl/models/fakeram7_256x256.v" "$HERE/dec_tb.sv" \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 status=0
+passed=0
+failed=0
 for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
   dir="$ROOT/tests/cases/$case"
   [ -f "$dir/reorder.hex" ] || continue
@@ -19,11 +21,14 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
     grep DECODER "$BUILD/$case.$release.out"
     if python3 "$HERE/compare_reorder.py" "$dir" "$BUILD/$case.$release.log" \
        && grep -q "CHUNK_ERRORS match" "$BUILD/$case.$release.out" && grep -q "timeout=0" "$BUILD/$case.$release.out"; then
+      passed=$((passed + 1))
       echo "PASS $case release=$release"
     else
+      failed=$((failed + 1))
       echo "FAIL $case release=$release"
       status=1
     fi
   done
 done
+echo "$passed passed, $failed failed"
 exit $status

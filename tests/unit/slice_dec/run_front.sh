@@ -10,6 +10,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module fr
   $(ls "$ROOT"/rtl/dscd_dec_*.sv | grep -v _pkg) "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_fifo_ram.sv" \
   "$ROOT/rtl/models/fakeregfile_64x64.v" "$HERE/front_tb.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 status=0
+passed=0
+failed=0
 for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
   dir="$ROOT/tests/cases/$case"
   [ -f "$dir/trace.txt" ] || continue
@@ -18,11 +20,14 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
     grep FRONT "$BUILD/$case.$ready.out"
     if python3 "$HERE/compare_trace.py" "$dir/trace.txt" "$BUILD/$case.$ready.log" \
        && grep -q "CHUNK_ERRORS match" "$BUILD/$case.$ready.out" && grep -q "timeout=0" "$BUILD/$case.$ready.out"; then
+      passed=$((passed + 1))
       echo "PASS $case ready=$ready"
     else
+      failed=$((failed + 1))
       echo "FAIL $case ready=$ready"
       status=1
     fi
   done
 done
+echo "$passed passed, $failed failed"
 exit $status
