@@ -27,8 +27,9 @@ Clocks and resets
 
 dsc_clk takes its period from +period_ns (1.25 ns), pix_clk runs at 1.6835 ns (1.4 ns in the
 throughput run only) and pclk at 10 ns. scan_clk, test_mode, scan_en and scan_in are held
-at 0. The clocks start at unrelated phases. All three resets are asserted at time 0 and
-released after 90 ns. Every reset applied in mid-run lasts exactly 30 ns, the minimum of the
+at 0. The clocks start at unrelated phases. All three resets fall 1 ps after time 0, ahead
+of every clock edge, so that the reset synchronizers see a falling edge from any start
+value, and are released after 90 ns. The outputs are judged from 60 ns on. Every reset applied in mid-run lasts exactly 30 ns, the minimum of the
 section Resets, and is asserted and released at times that fall on no clock edge.
 
 Every input changes at the falling edge of its clock, and every output is read at the
@@ -57,8 +58,8 @@ dscd_tb_stream sends queued pictures word by word, with din_sop on the first wor
 word it inserts an idle cycle with a chance set per run (0 to 20%), and idle cycles carry
 random data. A word is held until it is taken. It fails the run when din_ready is high:
 
-* from the second dsc_clk cycle of a dsc reset to its end, and in the first two cycles
-  after the release,
+* from the second rising dsc_clk edge inside a dsc reset to its end, and in the first two
+  cycles after the release,
 * before the first commit, while the apb run holds a word at the port.
 
 Pixel monitor
@@ -209,8 +210,7 @@ We made each kind of check fail once on purpose, on copies outside the repositor
 Results
 ~~~~~~~
 
-On the RTL of the repository at the time of writing, in Verilator 5.046 and in the project's
-four-state simulator alike:
+On the RTL of the repository at the time of writing, in Verilator 5.046:
 
 .. list-table::
    :header-rows: 1
@@ -256,4 +256,8 @@ four-state simulator alike:
      - pass
      - 0.2 s
 
-The twelve runs take about 11 s together.
+The twelve runs take about 11 s together. They also pass over seeds 1 to 3 (+seed sets the
+stream's idle cycles) and reset_all over 25 random start states. In the four-state simulator
+the same bench passed every run until the rate thresholds came to be sorted once per
+parameter set. Since then the decoders stop after 171 input words there, while the
+two-state runs pass, which points at a flop that stays unknown after reset.
