@@ -27,7 +27,7 @@ module dscd_dec_rate
 );
 
   // SETTINGS
-  // Derived from the parameter set in register stages; the parameter set
+  // Derived from the parameter set in registers, since the parameter set
   // only changes while the decoder is idle.
   logic [15:0]        rc_model_size;
   logic signed [17:0] initial_room;
@@ -167,8 +167,8 @@ module dscd_dec_rate
 
   // FULLNESS OF THE PREVIOUS GROUP
   // The level of the sum (units of 2^17) is the held level plus 0 to 4, from
-  // the carry of the bit count into bit 17. The range of every such level
-  // is counted from registers, and the carry only selects.
+  // the carry of the bit count into bit 17. The compares of every such level
+  // are formed from registers, and the carry only selects.
   logic signed [27:0] unclamped;
   logic signed [27:0] offset_next;
   logic [2:0]         level_step;
@@ -213,8 +213,8 @@ module dscd_dec_rate
   end
 
   // QP CHANGE
-  // The raw QP and both range bounds get their flatness step in parallel;
-  // the clamp decision then picks one of the three.
+  // The raw QP and both range bounds get their flatness step in parallel,
+  // and the clamp decision picks one of the three.
   logic signed [12:0] high_last;
   logic signed [12:0] low_last;
   logic               edge_test;

@@ -132,8 +132,7 @@ module dscd_dec_reader
     end
   end
 
-  // STAGE B
-
+  // STEP IN FLIGHT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight <= 1'b0;
@@ -199,8 +198,8 @@ module dscd_dec_reader
   // WINDOW AND QUEUE
   // The window holds the next three words of the parse's segment and is the
   // only place the late take count selects in. Words behind it wait in a
-  // circular queue, so nothing is shifted there; a new segment skips the old
-  // words by moving the read pointer.
+  // circular queue, and a new segment skips the old words by moving the read
+  // pointer.
   logic [47:0] window_word   [3];
   logic [2:0]  window_flag;                       // word lies past the chunk end
   logic [1:0]  window_count;
