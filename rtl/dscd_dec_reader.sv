@@ -71,7 +71,7 @@ module dscd_dec_reader
   logic        issue;
 
   // The write count is registered on arrival, since the demultiplexer sits
-  // far from the decoder; a count one cycle old only delays a read.
+  // far from the decoder. A count one cycle old only delays a read.
   logic [15:0] written_count;
   logic [15:0] available;
   logic [1:0]  last_offset;
@@ -180,7 +180,7 @@ module dscd_dec_reader
     end
   end
 
-  // Stream byte b of the step sits at [8b+7:8b]; the words start at the
+  // Stream byte b of the step sits at [8b+7:8b]. The words start at the
   // segment's first byte, in the held step unless that byte is lane 0.
   assign joined = {step_data, held};
   assign aligned = (flight_start_byte == 3'd0) ? step_data : joined[8 * flight_start_byte +: 192];
