@@ -13,7 +13,6 @@ module dscd_tb;
   localparam logic [11:0] ERROR = 12'h108;
   localparam logic [11:0] IRQ_ENABLE = 12'h10C;
   localparam logic [11:0] CNT_PIXELS = 12'h110;
-  localparam logic [11:0] CNT_ACTIVE = 12'h114;
   localparam logic [11:0] ID = 12'h140;
   localparam logic [11:0] CAPS = 12'h144;
 

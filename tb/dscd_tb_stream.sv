@@ -35,7 +35,6 @@ module dscd_tb_stream #(
   // RESULTS
   int accepted;
   int pictures_started;
-  int pictures_done;
   int errors;
   int reset_cycles;
   bit ready_seen;
@@ -57,7 +56,6 @@ module dscd_tb_stream #(
     stray = -1;
     accepted = 0;
     pictures_started = 0;
-    pictures_done = 0;
     errors = 0;
     reset_cycles = 0;
     ready_seen = 1'b0;
@@ -131,10 +129,8 @@ module dscd_tb_stream #(
         pictures_started++;
       accepted++;
       index++;
-      if (index == count) begin
+      if (index == count)
         active = 1'b0;
-        pictures_done++;
-      end
     end
 
     if (!active && queue_base.size() != 0) begin

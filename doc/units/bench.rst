@@ -257,7 +257,7 @@ On the RTL of the repository at the time of writing, in Verilator 5.046:
      - 0.2 s
 
 The twelve runs take about 11 s together. They also pass over seeds 1 to 3 (+seed sets the
-stream's idle cycles) and reset_all over 25 random start states. In the four-state simulator
+stream's idle cycles) and reset_all over 24 random start states. In the four-state simulator
 the same bench passed every run until the rate thresholds came to be sorted once per
 parameter set. Since then the decoders stop after 171 input words there, while the
 two-state runs pass, which points at a flop that stays unknown after reset.
