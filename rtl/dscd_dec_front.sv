@@ -98,6 +98,9 @@ module dscd_dec_front
   );
 
   // RATE BUFFER READER
+  // Every group takes at most three words, so the words a line can still take
+  // follow from the groups it has left.
+  logic [3:0]   line_need;
   logic [143:0] window;
   logic [2:0]   window_beyond;
   logic         window_ready;
@@ -117,6 +120,7 @@ module dscd_dec_front
     .line_current   (line_current),
     .line_next      (line_next),
     .line_pop       (line_pop),
+    .line_need      (line_need),
     .window         (window),
     .window_beyond  (window_beyond),
     .window_ready   (window_ready),
@@ -154,6 +158,18 @@ module dscd_dec_front
   assign output_free = ~group_valid | group_ready;
   assign stage_moves = stage_valid & output_free;
   assign line_last_group = index == last_group;
+
+  always_comb begin
+    logic [7:0] groups_left;
+    groups_left = last_group - index;
+    if (phase == DRAIN) begin
+      line_need = 4'd0;
+    end else if (phase != PARSE || groups_left > 8'd3) begin
+      line_need = 4'd15;
+    end else begin
+      line_need = 4'(3 * (groups_left + 8'd1));
+    end
+  end
   assign slice_last = line_last_group & last_line;
 
   // A group is parsed only when the window holds the words it may take and

@@ -17,6 +17,7 @@ module dscd_dec_reader
   input  line_t         line_current,
   input  line_t         line_next,
   input  logic          line_pop,                 // no take in this cycle
+  input  logic [3:0]    line_need,                // most words the parse's line can still take, 15 for many
 
   // window of the next three words
   output logic [143:0]  window,                   // word j at [48j+47:48j]
@@ -56,6 +57,7 @@ module dscd_dec_reader
   // STEP DECISION
   logic        absorb_current;
   logic        absorb_next;
+  logic        abandon;                           // reading moves on to the next chunk
   logic [15:0] distance;                          // units of the extent left after the step start
   logic [2:0]  unit_enable;
   logic [2:0]  unit_last;
@@ -221,8 +223,21 @@ module dscd_dec_reader
   assign arrival_words = flight ? flight_words : 3'd0;
   assign arrival_current = flight_sequence == next_parse_sequence;
   assign arrival_next = flight_sequence == next_parse_sequence + 2'd1;
-  assign accepted = (arrival_current | arrival_next) ? arrival_words : 3'd0;
-  assign accepted_current = arrival_current ? arrival_words : 3'd0;
+  // Words of a chunk left behind for the next one are dropped on arrival.
+  logic stale;
+
+  assign stale = arrival_current & (read_sequence == next_parse_sequence + 2'd1) & ~abandon;
+  assign accepted = ((arrival_current & ~stale) | arrival_next) ? arrival_words : 3'd0;
+  assign accepted_current = (arrival_current & ~stale) ? arrival_words : 3'd0;
+
+  // TRUNCATION
+  // When the reader leaves a chunk for the next, the words beyond what the
+  // line can still take are cut from the queue's tail, so the next chunk has
+  // room at once.
+  logic [3:0] dropped;
+
+  assign dropped = (abandon & ((current_count + 4'(accepted_current)) > line_need))
+                 ? current_count + 4'(accepted_current) - line_need : 4'd0;
 
   // SOURCES
   // Stream word i after the window start: window, then queue, then arrivals.
@@ -267,13 +282,13 @@ module dscd_dec_reader
       used[count] = (4'(count) > current_count) ? 2'(current_count) : 2'(count);
       space = 4'd3 - 4'(window_count) + 4'(used[count]);
       behind = queue_count + 4'(accepted);
-      eligible = current_count + 4'(accepted_current) - 4'(window_count);
+      eligible = current_count + 4'(accepted_current) - dropped - 4'(window_count);
       moved[count] = 3'((space < behind) ? ((space < eligible) ? space : eligible)
                                          : ((behind < eligible) ? behind : eligible));
       filled[count] = 2'(4'(window_count) - 4'(used[count]) + 4'(moved[count]));
       pointer_after[count] = read_pointer + moved[count];
-      queued_after[count] = queue_count + 4'(accepted) - 4'(moved[count]);
-      current_after[count] = current_count - 4'(used[count]) + 4'(accepted_current);
+      queued_after[count] = queue_count + 4'(accepted) - dropped - 4'(moved[count]);
+      current_after[count] = current_count - 4'(used[count]) + 4'(accepted_current) - dropped;
     end
   end
 
@@ -300,7 +315,7 @@ module dscd_dec_reader
       current_count <= '0;
       parse_sequence <= 2'd1;
     end else begin
-      write_pointer <= write_pointer + accepted;
+      write_pointer <= write_pointer + accepted - 3'(dropped);
       if (new_segment) begin
         window_count <= '0;
         read_pointer <= read_pointer + 3'(current_count - 4'(window_count));
@@ -344,8 +359,13 @@ module dscd_dec_reader
   logic  extension;
 
   assign absorb_current = (absorbed == 2'd0) & (line_count != 2'd0) & ~line_pop;
+  // A chunk usually ends in unused bytes. Once the window and queue hold every
+  // word the line can still take, the rest of the chunk is left unread and the
+  // next chunk is read ahead, so the next line finds its words in place.
   assign absorb_next = (absorbed == 2'd1) & (line_count == 2'd2) & ~line_pop
-                     & (line_next.extend ? waiting_extension : (emit_done & ~flight));
+                     & (line_next.extend ? waiting_extension
+                                         : ((emit_done & ~flight) | (line_need <= current_count)));
+  assign abandon = absorb_next & ~line_next.extend;
   assign incoming = absorb_current ? line_current : line_next;
   assign extension = incoming.extend & active;
 

@@ -93,6 +93,8 @@ module front_tb;
   int           stalls [2];
   int           starts [2];
   int           chunk_errors [2];
+  int           gap [2];
+  int           gaps [2][8];                      // cycles between parsed groups, 7 for longer
 
   for (genvar decoder = 0; decoder < 2; decoder++) begin : g_decoder
 
@@ -177,6 +179,14 @@ module front_tb;
         if (err_chunk[decoder]) begin
           chunk_errors[decoder] <= chunk_errors[decoder] + 1;
         end
+        if (stat_group[decoder]) begin
+          if (groups[decoder] > 0 || gap[decoder] > 0) begin
+            gaps[decoder][(gap[decoder] < 7) ? gap[decoder] : 7] <= gaps[decoder][(gap[decoder] < 7) ? gap[decoder] : 7] + 1;
+          end
+          gap[decoder] <= 0;
+        end else if (!front_idle[decoder]) begin
+          gap[decoder] <= gap[decoder] + 1;
+        end
       end
     end
 
@@ -247,6 +257,10 @@ module front_tb;
       stalls[decoder] = 0;
       starts[decoder] = 0;
       chunk_errors[decoder] = 0;
+      gap[decoder] = 0;
+      for (int length = 0; length < 8; length++) begin
+        gaps[decoder][length] = 0;
+      end
     end
 
     repeat (4) @(posedge clk);
@@ -267,6 +281,11 @@ module front_tb;
     $display("FRONT cycles=%0d groups=%0d,%0d parse_stalls=%0d,%0d slice_start_cycles=%0d,%0d chunk_errors=%0d,%0d timeout=%0d",
              cycles, groups[0], groups[1], stalls[0], stalls[1], starts[0], starts[1],
              chunk_errors[0], chunk_errors[1], quiet < 200);
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      $display("GAPS decoder %0d: 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7+:%0d", decoder, gaps[decoder][0],
+               gaps[decoder][1], gaps[decoder][2], gaps[decoder][3], gaps[decoder][4], gaps[decoder][5],
+               gaps[decoder][6], gaps[decoder][7]);
+    end
     if (chunk_errors[0] != int'(settings[8]) || chunk_errors[1] != int'(settings[9])) begin
       $display("CHUNK_ERRORS mismatch: expected %0d,%0d", settings[8], settings[9]);
     end else begin
