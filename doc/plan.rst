@@ -95,8 +95,8 @@ set, not a choice of ours. A standard encoder drains its rate buffer with a dela
 initial_xmit_delay pixels, so the bits of a slice line run on into the next chunk of the
 same slice. With more than one slice per line that chunk arrives a whole line of chunks
 later. Our decoders are time-shared between slices and read each decoder's chunks in
-arrival order from one buffer, so they would need about one compressed line in flight:
-at 8K with 12 bpp that is 7,680 x 12 = 92,160 bits. The six 64x64 macros hold 6 x 4,096 =
+arrival order from one buffer, so they would need about one compressed line in flight,
+which at 8K with 12 bpp is 7,680 x 12 = 92,160 bits. The six 64x64 macros hold 6 x 4,096 =
 24,576 bits, a factor of 3.75 short. The limit stands until the customer chooses between
 larger rate-buffer macros and a link layer that holds a line.
 
@@ -453,8 +453,8 @@ the above-line staging (969), MMAP (867) and the rate-buffer reader (792). Since
 the pixel FIFO has been cut from 16 to 8 words, which removes about a thousand flops.
 
 The count is three times the plan and half again the specification's ceiling of 100,000
-cells, so at this synthesis the cell limit is not met. SLICE_CONTEXTS cannot close the gap:
-one context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
+cells, so at this synthesis the cell limit is not met. SLICE_CONTEXTS cannot close the gap,
+because one context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
 accepted value of 6 saves about 3,000. It stays at 8, because 16 slices of 480 need eight
 contexts a decoder.
 
