@@ -593,6 +593,10 @@ no picture flows, or the frames between the two boundaries are not specified.
 Where requests meet
 -------------------
 
+The cases below are those seen at the ports and registers. Requests that meet inside a unit
+(rate-buffer counts, reorder-bank hand-over, pixel FIFO pointers, the commit and its reload)
+are listed in the unit sections of the dscd specification, under Outcomes at one edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
