@@ -355,6 +355,7 @@ module dscd_dec_front
   // RATE MODEL
   dscd_dec_rate u_rate (
     .clk              (clk),
+    .rst_n            (rst_n),
     .pps              (pps),
     .parse            (parse),
     .slice_start      (fill_start),

@@ -5,6 +5,7 @@ module dscd_dec_rate
   parameter int STATE_BITS = 51
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic [767:0]          pps,
 
   // state control
@@ -90,7 +91,8 @@ module dscd_dec_rate
   // not matter. Sorted ascending they turn the compares into a thermometer,
   // whose edge selects the range without a count. An odd-even transposition
   // sort runs every cycle and is restarted whenever the parameter set holds
-  // other thresholds than the ones it started from.
+  // other thresholds than the ones it started from. Reset starts it as well,
+  // so the copy is never left unknown.
   logic [7:0]  threshold_given [14];
   logic        thresholds_changed;
   logic [4:0]  settle;                            // cycles left until the settings are stable
@@ -103,7 +105,7 @@ module dscd_dec_rate
   end
 
   always_ff @(posedge clk) begin
-    if (thresholds_changed) begin
+    if (!rst_n || thresholds_changed) begin
       for (int index = 0; index < 14; index++) begin
         threshold_given[index] <= pps_rc_buf_thresh(pps, index);
         threshold[index] <= pps_rc_buf_thresh(pps, index);

@@ -45,6 +45,7 @@ module dec_tb;
     .din_data     (din_data),
     .din_valid    (din_valid),
     .din_sop      (din_sop),
+    .hold_sop     (1'b0),
     .din_ready    (din_ready),
     .rb0_we       (rb_we[0]),
     .rb0_waddr    (rb_waddr[0]),

@@ -23,6 +23,7 @@ module rate_tb;
 
   dscd_dec_rate u_rate (
     .clk              (clk),
+    .rst_n            (1'b1),
     .pps              (pps),
     .parse            (parse),
     .slice_start      (slice_start),
