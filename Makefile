@@ -12,7 +12,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
-  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function
+  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock cells check-cells-bad
 .DELETE_ON_ERROR:
 
 all: views
@@ -168,13 +168,27 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@grep "^FAIL" $(FLOW)/floorplan_bad/check.log
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
+# CLOCK TREE AND CELL CHECKS
+check-clock: $(FLOW)/clocked.odb
+	FLOW_DIR=$(FLOW) DESIGN_DB=$(FLOW)/clocked.odb $(LAYOUT) -log $(FLOW)/check_clock.log scripts/check_clock_tree.tcl
+
+cells: $(FLOW)/placed.odb
+	DESIGN_DB=$(FLOW)/placed.odb $(LAYOUT) -log $(FLOW)/cells.log scripts/report_cells.tcl
+
+# The cell report must refuse the placed design with a third of its LVT cells turned SLVT.
+check-cells-bad: $(FLOW)/placed.odb
+	@if DESIGN_DB=$(FLOW)/placed.odb DESIGN_FAULTS=tests/cases/cells_bad/faults.tcl \
+	  $(LAYOUT) -log $(FLOW)/cells_bad.log scripts/report_cells.tcl > /dev/null; \
+	then echo "cell report passed a bad layout"; exit 1; fi
+	@grep "^FAIL slvt_share" $(FLOW)/cells_bad.log
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one run shows all that fails; the layout's checks need the placed
 # design and count as failed when placement fails. The last line counts the steps.
 CI_STEPS := model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse \
   unit-lines unit-reconstruct unit-control unit-apb occ occ-faults xprop xprop-fault \
-  signoff-function place check check-floorplan-bad equivalence early
-CI_LAYOUT_STEPS := check check-floorplan-bad equivalence early
+  signoff-function place check check-floorplan-bad cells check-cells-bad equivalence early
+CI_LAYOUT_STEPS := check check-floorplan-bad cells check-cells-bad equivalence early
 
 ci:
 	@passed=0; failed=0; failures=""; placed=1; \

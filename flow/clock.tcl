@@ -29,8 +29,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -apply_ndr root_only -max_skew $clock_skew
 
-# Each SRAM clock pin joins the leaf net of the nearest register of its clock, behind a buffer
-# of its own, so the leaf sees one small load.
+# Each SRAM clock pin joins the leaf net of the register nearest to the pin.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -42,7 +41,7 @@ foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] 
   }
 }
 foreach iterm $sram_clocks {
-  lassign [centre [[$iterm getInst] getBBox]] x y
+  lassign [centre [$iterm getBBox]] x y
   set nearest ""
   set least 1e12
   foreach register $dsc_registers {
@@ -54,8 +53,6 @@ foreach iterm $sram_clocks {
     }
   }
   $iterm connect [[$nearest findITerm CLK] getNet]
-  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $pin] -buffer_name sram_clock -net_name sram_clock
 }
 
 # TIMING REPAIR

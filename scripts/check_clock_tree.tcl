@@ -17,15 +17,16 @@ set most_insertion 350.0              ;# ps, from the PLL pin through its OCC
 set failures 0
 
 # ARRIVALS
-# The clock's arrival at each register clock pin, early and late, at each corner. Macros hang on
-# register leaves and are left out, as are the unscanned OCC and synchronizer flops' own gates.
+# The clock's arrival at each register and SRAM clock pin, early and late, at each corner. The
+# SRAMs hang on register leaves, so they are held to the same skew. The OCC's own controller
+# runs on the PLL clock ahead of its gate, off the tree, and is left out.
 proc arrivals {clock corner} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set early {}
   set late {}
   set names {}
   foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[string match u_occ_* [get_full_name $pin]]} continue
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f low high] == 2} {

@@ -3,6 +3,9 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfil
   read_lef $env(PLATFORM_DIR)/lef/$lef.lef
 }
 read_db $env(DESIGN_DB)
+if {[info exists env(DESIGN_FAULTS)]} {
+  source $env(DESIGN_FAULTS)
+}
 
 # SPECIFICATION
 set most_slvt_share 0.28
