@@ -75,6 +75,19 @@ module dscd_dec_front
     last_slice_line <= pps_slice_height(pps) - 16'd1;
   end
 
+  // WRITE COUNT
+  // Registered on arrival, since the demultiplexer sits far from decoder 1.
+  // A count one cycle old only delays a read.
+  logic [15:0] written_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else begin
+      written_count <= rb_wr_count;
+    end
+  end
+
   // SLICE LINES
   logic [1:0] line_count;
   line_t      line_current;
@@ -84,17 +97,17 @@ module dscd_dec_front
   logic       walking;
 
   dscd_dec_sequencer #(.DECODER(DECODER)) u_sequencer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .pps          (pps),
-    .cfg_valid    (cfg_valid),
-    .rb_wr_count  (rb_wr_count),
-    .line_pop     (line_pop),
-    .line_count   (line_count),
-    .line_current (line_current),
-    .line_next    (line_next),
-    .walking      (walking),
-    .idle         (sequencer_idle)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pps           (pps),
+    .cfg_valid     (cfg_valid),
+    .written_count (written_count),
+    .line_pop      (line_pop),
+    .line_count    (line_count),
+    .line_current  (line_current),
+    .line_next     (line_next),
+    .walking       (walking),
+    .idle          (sequencer_idle)
   );
 
   // RATE BUFFER READER
@@ -114,7 +127,7 @@ module dscd_dec_front
     .rb_re          (rb_re),
     .rb_raddr       (rb_raddr),
     .rb_rdata       (rb_rdata),
-    .rb_wr_count    (rb_wr_count),
+    .written_count  (written_count),
     .rb_rd_count    (rb_rd_count),
     .line_count     (line_count),
     .line_current   (line_current),

@@ -9,7 +9,7 @@ module dscd_dec_reader
   output logic [2:0]    rb_re,
   output logic [17:0]   rb_raddr,
   input  logic [191:0]  rb_rdata,
-  input  logic [15:0]   rb_wr_count,
+  input  logic [15:0]   written_count,            // units written, registered at the front's input
   output logic [15:0]   rb_rd_count,
 
   // slice lines
@@ -72,15 +72,8 @@ module dscd_dec_reader
   logic        room;
   logic        issue;
 
-  // The write count is registered on arrival, since the demultiplexer sits
-  // far from the decoder. A count one cycle old only delays a read.
-  logic [15:0] written_count;
   logic [15:0] available;
   logic [1:0]  last_offset;
-
-  always_ff @(posedge clk) begin
-    written_count <= rb_wr_count;
-  end
 
   assign units_left = active & ~distance[15];
 
@@ -376,6 +369,11 @@ module dscd_dec_reader
       read_sequence <= '0;
       position <= '0;
       distance <= '0;
+      end_count <= '0;
+      end_byte <= '0;
+      stream_end <= 1'b0;
+      start_byte <= '0;
+      bytes_left <= '0;
       emit_done <= 1'b0;
       primed <= 1'b0;
       rb_rd_count <= '0;

@@ -10,7 +10,7 @@ module dscd_dec_sequencer
 
   input  logic [767:0] pps,
   input  logic         cfg_valid,
-  input  logic [15:0]  rb_wr_count,
+  input  logic [15:0]  written_count,             // units written, registered at the front's input
 
   input  logic         line_pop,                  // current slice line finished
   output logic [1:0]   line_count,                // lines listed, 0 to 2
@@ -125,7 +125,7 @@ module dscd_dec_sequencer
   // while the decoder is idle are the ones the walk uses.
   logic arrived;
 
-  assign arrived = rb_wr_count != next_unit.count;
+  assign arrived = written_count != next_unit.count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
