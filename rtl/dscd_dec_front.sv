@@ -180,7 +180,7 @@ module dscd_dec_front
     end else if (phase != PARSE || groups_left > 8'd3) begin
       line_need = 4'd15;
     end else begin
-      line_need = 4'(3 * (groups_left + 8'd1));
+      line_need = 4'(groups_left * 8'd3 + 8'd3);
     end
   end
   assign slice_last = line_last_group & last_line;

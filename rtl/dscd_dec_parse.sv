@@ -123,8 +123,8 @@ module dscd_dec_parse
 
   always_comb begin
     ich = 1'b0;
-    for (int value = 0; value < VALUES; value++) begin
-      ich = ich | (hit[0][value] & (4'(value) == code_max[3:0]));
+    for (int candidate = 0; candidate < VALUES; candidate++) begin
+      ich = ich | (hit[0][candidate] & (4'(candidate) == code_max[3:0]));
     end
     for (int component = 0; component < 3; component++) begin
       value[component] = '0;
