@@ -76,20 +76,16 @@ module dscd
   // RESET SYNCHRONIZERS
   logic dsc_rst_dsc_n;
   logic dsc_rst_pix_n;
-  logic dsc_rst_p_n;
   logic pix_rst_pix_n;
   logic pix_rst_dsc_n;
-  logic pix_rst_p_n;
   logic p_rst_p_n;
   logic p_rst_dsc_n;
   logic p_rst_pix_n;
 
   dscd_reset_sync u_dsc_rst_dsc (.clk(dsc_clk_g), .async_rst_n(dsc_rst_n), .test_mode(test_mode), .rst_n(dsc_rst_dsc_n));
   dscd_reset_sync u_dsc_rst_pix (.clk(pix_clk_g), .async_rst_n(dsc_rst_n), .test_mode(test_mode), .rst_n(dsc_rst_pix_n));
-  dscd_reset_sync u_dsc_rst_p   (.clk(pclk_g),    .async_rst_n(dsc_rst_n), .test_mode(test_mode), .rst_n(dsc_rst_p_n));
   dscd_reset_sync u_pix_rst_pix (.clk(pix_clk_g), .async_rst_n(pix_rst_n), .test_mode(test_mode), .rst_n(pix_rst_pix_n));
   dscd_reset_sync u_pix_rst_dsc (.clk(dsc_clk_g), .async_rst_n(pix_rst_n), .test_mode(test_mode), .rst_n(pix_rst_dsc_n));
-  dscd_reset_sync u_pix_rst_p   (.clk(pclk_g),    .async_rst_n(pix_rst_n), .test_mode(test_mode), .rst_n(pix_rst_p_n));
   dscd_reset_sync u_p_rst_p     (.clk(pclk_g),    .async_rst_n(presetn),   .test_mode(test_mode), .rst_n(p_rst_p_n));
   dscd_reset_sync u_p_rst_dsc   (.clk(dsc_clk_g), .async_rst_n(presetn),   .test_mode(test_mode), .rst_n(p_rst_dsc_n));
   dscd_reset_sync u_p_rst_pix   (.clk(pix_clk_g), .async_rst_n(presetn),   .test_mode(test_mode), .rst_n(p_rst_pix_n));
