@@ -63,9 +63,12 @@ write count is registered on entry, so a read may start one cycle late but never
 rb_rd_count releases every unit below the next one to be read. The last unit of a chunk is
 kept until the next chunk has started, since the two may share it.
 
-Inside a continuous stream (one slice per line) the last unit of a chunk may hold the first
-bytes of the next chunk, so it is read only when the next chunk is listed. The reader then
-extends its stream by the next chunk instead of starting over.
+With one slice per picture line the chunks of a slice row form one continuous stream, and a
+chunk end is no limit for the lines inside it. Only a word past the last chunk of the slice row
+reads as zero and raises err_chunk, and the next slice row starts at its own first chunk. Inside
+such a stream the last unit of a chunk may hold the first bytes of the next chunk, so it is read
+only when the next chunk is listed. The reader then extends its stream by the next chunk instead
+of starting over.
 
 Mux-word window
 ~~~~~~~~~~~~~~~
