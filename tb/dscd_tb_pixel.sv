@@ -18,6 +18,7 @@ module dscd_tb_pixel #(
   localparam int FREE = 2;                 // syncs only
   localparam int RECOVER = 3;              // each line the picture, or zeros from an underflow on
   localparam int REARM_CYCLES = 64;        // reset released this long before a frame start
+  localparam int RECOVER_FRAMES = 1;       // only the frame that a disturbance hits may be broken
 
   logic [119:0] expected [DEPTH];
 
@@ -32,7 +33,6 @@ module dscd_tb_pixel #(
   int active_words;
   int active_lines;
   bit started;                             // outputs are judged from the first reset on
-  int recover_limit;                       // frames a recovery may take
 
   // FRAME QUEUE
   int queue_base[$];
@@ -84,7 +84,6 @@ module dscd_tb_pixel #(
     active_words = 1920;
     active_lines = 4;
     started = 1'b0;
-    recover_limit = 2;
     running = 1'b0;
     timer = 0;
     line = 0;
@@ -273,8 +272,10 @@ module dscd_tb_pixel #(
     frames_done++;
     if (frame_mode == CHECK)
       $display("frame %0d: %0d words compared, %0d wrong", frames_started, frame_words, frame_errors);
-    if (frame_mode != RECOVER)
+    if (frame_mode != RECOVER) begin
+      recover_frames = 0;
       return;
+    end
     if (frame_errors == 0 && !frame_short && frame_words == active_words * active_lines) begin
       $display("frame %0d: recovered, %0d words correct", frames_started, frame_words);
       recovering = 1'b0;
@@ -286,7 +287,7 @@ module dscd_tb_pixel #(
       $display("frame %0d: recovering, %0d words, %0d neither expected nor zero", frames_started, frame_words, frame_errors);
       if (frame_errors != 0)
         fail($sformatf("frame %0d: %0d words are neither the picture nor underflow zeros", frames_started, frame_errors));
-      if (recover_frames > recover_limit)
+      if (recover_frames > RECOVER_FRAMES)
         fail($sformatf("no correct frame after %0d recovery frames", recover_frames));
     end
   endtask

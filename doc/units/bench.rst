@@ -84,7 +84,8 @@ A frame is checked in one of two modes. CHECK wants every word exact. RECOVER, u
 reset of another domain, an underflow or a starved input, accepts on each line the expected
 words up to an underflow and zeros from there to the end of the line, as the section
 Underflow specifies. The first RECOVER frame that is whole ends the recovery, and the frames
-after it are checked in full. More than two broken frames in a row fail the run.
+after it are checked in full. Only the frame that the disturbance hits may be broken, so the
+next frame start must bring the whole picture again.
 
 Runs
 ~~~~
@@ -136,9 +137,9 @@ Runs
        last word of a frame on its way out), empty, in each of pclk cycles 0 to 7 after a
        COMMIT, with a frame start in the first cycle after the release, and after a second
        commit that changes the format and the pixel timing. A din word waits at the port
-       through the reset. After a reset in mid-traffic the block must
-       recover within two frames, and after one with nothing in flight the next picture must
-       be exact, in the last commit's settings.
+       through the reset. After every reset the next frame must be exact, in the last
+       commit's settings, and a dsc reset with nothing in flight must leave the counters at
+       0.
    * - reset_pix
      - fmt8
      - The same sequence with pix_rst_n alone.
