@@ -70,10 +70,11 @@ coverage or a check but leaves the function right.
        six 64x64 macros. The limit is stated in the specification for the customer
        to decide. Containment: a slice line's reads stop at its chunk end, the rest
        of the line gets zeros, a sticky flag is set and the next slice line starts
-       at its own chunk. Finding 15 narrows the limit to lines of more than one
-       slice.
-     - Bench run errors (cases cut and carry), each costing one slice line and
-       setting ERROR.CHUNK0 or ERROR.CHUNK1.
+       at its own chunk, so the damage stays inside that slice and its slice row.
+       Finding 15 narrows the limit to lines of more than one slice.
+     - Bench run errors (cases cut and carry), each leaving every other slice
+       exact, matching the reference model's decode of the damaged slice and setting
+       ERROR.CHUNK0 or ERROR.CHUNK1.
    * - 5
      - At 594 MHz a decoder gets a free reorder bank every 2 x 323.2 ns and decodes a
        slice in 322.5 ns, so the decoders alternate. Counting bank waits gives

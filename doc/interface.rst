@@ -249,7 +249,8 @@ may start at any byte of a word.
 din_ready is low:
 
 * while the dsc domain is in reset,
-* while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0),
+* while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0), and for three cycles
+  after it has taken them,
 * between pictures while a commit waits to be taken by the dsc domain (see
   `Configuration commit`_),
 * in the first cycle after the dsc reset ends,
@@ -266,7 +267,9 @@ The block decodes the streams listed in the dscd specification, section Supporte
 streams. Where a line holds more than one slice, a slice line that would read past the
 end of its chunk gets zeros for the rest of the line, sets ERROR.CHUNK0 or ERROR.CHUNK1
 (decoder s mod 2 of slice s) and the next slice line starts at its own chunk. Every other
-slice line of the picture is decoded correctly.
+slice of the picture is decoded correctly. The rest of the damaged slice, down to the end
+of its slice row, is decoded from the damaged line and is not correct, unless the error
+fell on the slice's last line.
 
 Pixel output
 ------------

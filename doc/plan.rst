@@ -108,8 +108,12 @@ standard encoder makes them, decode there.
 Containment. With more than one slice per line, a slice line that would read past the
 end of its chunk reads zeros, its decoder raises a chunk error (ERROR.CHUNK0 or CHUNK1),
 and the next slice line of the decoder starts at its own chunk. A cut or non-conforming
-chunk therefore costs one slice line and never shifts the rest of the picture. With one
-slice per line the same holds at the end of the slice row's stream.
+chunk therefore never shifts the rest of the picture, and every other slice decodes
+correctly. The damaged slice line does spoil the rest of its own slice down to the end of
+the slice row, because the later lines of that slice predict from it and carry on its rate
+state and funnel contents. Exactly one slice line is lost only when the error falls on the
+last line of a slice. With one slice per line a chunk end is never an error, and only a
+read past the last chunk of the slice row's stream gets zeros and the flag.
 
 Rate buffer
 -----------
