@@ -152,6 +152,8 @@ module dscd_dec_front
 
   phase_t     phase;
   logic [7:0] index;                              // group inside the slice line
+  logic       supergroup_start;                   // index is a multiple of 4
+  logic       bp_present;                         // block prediction fields in this group
   logic       have_line;                          // the live state belongs to a slice
   logic [2:0] live_context;
   logic       parse;
@@ -201,6 +203,8 @@ module dscd_dec_front
     if (!rst_n) begin
       phase <= WAIT_LINE;
       index <= '0;
+      supergroup_start <= 1'b0;
+      bp_present <= 1'b0;
       have_line <= 1'b0;
       live_context <= '0;
       line_error <= 1'b0;
@@ -215,6 +219,8 @@ module dscd_dec_front
           if (switch_now) begin
             phase <= PARSE;
             index <= '0;
+            supergroup_start <= 1'b1;
+            bp_present <= 1'b0;
             have_line <= 1'b1;
             live_context <= line_current.slice_context;
             line_error <= 1'b0;
@@ -223,6 +229,8 @@ module dscd_dec_front
         PARSE: begin
           if (parse) begin
             index <= index + 8'd1;
+            supergroup_start <= index[1:0] == 2'd3;
+            bp_present <= block_pred_enable & (index >= 8'd3);
             if (line_last_group) begin
               phase <= DRAIN;
             end
@@ -333,7 +341,6 @@ module dscd_dec_front
   dscd_dec_parse u_parse (
     .clk                (clk),
     .bits_per_component (bits_per_component),
-    .block_pred_enable  (block_pred_enable),
     .parse              (parse),
     .fill_start         (fill_start),
     .load               (load),
@@ -341,7 +348,8 @@ module dscd_dec_front
     .load_fill          (stored_state[97 -: 21]),
     .funnel_state       (funnel_state),
     .fill_state         (fill_state),
-    .group_index        (index),
+    .supergroup_start   (supergroup_start),
+    .bp_present         (bp_present),
     .slice_last         (slice_last),
     .qlevel             (setup_qlevel),
     .max_size           (setup_max_size),

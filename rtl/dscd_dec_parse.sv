@@ -6,7 +6,6 @@ module dscd_dec_parse
 
   // settings
   input  logic [3:0]    bits_per_component,
-  input  logic          block_pred_enable,
 
   // state control
   input  logic          parse,                    // parse a group this cycle
@@ -18,7 +17,8 @@ module dscd_dec_parse
   output logic [20:0]   fill_state,
 
   // group
-  input  logic [7:0]    group_index,              // group number inside the slice line
+  input  logic          supergroup_start,         // first group of a supergroup
+  input  logic          bp_present,               // the luma element carries the BP flag
   input  logic          slice_last,               // last group of the slice, no hand-off after it
   input  logic [11:0]   qlevel,                   // component c at [4c+3:4c], from the setup stage
   input  logic [11:0]   max_size,
@@ -62,14 +62,12 @@ module dscd_dec_parse
   logic [6:0]  fill   [3];
 
   // HEADER OF THE LUMA ELEMENT
-  logic       bp_present;
   logic       bp_flag;
   logic [2:0] bp_vector;
   logic [2:0] header;
 
-  assign flatness_present = (group_index[1:0] == 2'd0) & flatness_range;
+  assign flatness_present = supergroup_start & flatness_range;
   assign flatness = flatness_present ? funnel[0][95:94] : 2'b00;
-  assign bp_present = block_pred_enable & (group_index >= 8'd4);
   assign bp_flag = bp_present & (flatness_present ? funnel[0][93] : funnel[0][95]);
   assign bp_vector = flatness_present ? funnel[0][92:90] : funnel[0][94:92];
   assign header = (flatness_present ? 3'd2 : 3'd0) + (bp_present ? (bp_flag ? 3'd4 : 3'd1) : 3'd0);

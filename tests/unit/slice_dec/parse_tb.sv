@@ -63,7 +63,6 @@ module parse_tb;
   dscd_dec_parse u_parse (
     .clk                (clk),
     .bits_per_component (bits_per_component),
-    .block_pred_enable  (block_pred_enable),
     .parse              (parse),
     .fill_start         (1'b0),
     .load               (load),
@@ -71,7 +70,8 @@ module parse_tb;
     .load_fill          (load_fill),
     .funnel_state       (funnel_state),
     .fill_state         (fill_state),
-    .group_index        (group_index),
+    .supergroup_start   (group_index[1:0] == 2'd0),
+    .bp_present         (block_pred_enable & (group_index >= 8'd4)),
     .slice_last         (slice_last),
     .qlevel             (qlevel),
     .max_size           (max_size),
