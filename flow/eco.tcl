@@ -40,7 +40,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 check_supplies
 save_stage final

@@ -61,12 +61,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 # the logic band under their banks holds.
 set bank_width 33.25
 set bank_height 84.0
-set top [expr {$margin + $core_height - $bank_height}]
+# Each macro moves by up to a track so that its pins fall on the routing grid, so the north row
+# starts a little below the core's top edge.
+set top [expr {$margin + $core_height - $bank_height - 0.2}]
 set x [expr {$margin + $line_bank_start}]
 foreach decoder {0 1} {
-  place_macro -macro_name [[dict get $line_banks $decoder 0] getName] -location [list $x $top] -orientation R180 -exact
+  place_macro -macro_name [[dict get $line_banks $decoder 0] getName] -location [list $x $top] -orientation R180
   set x [expr {$x + $bank_width + $line_bank_channel}]
-  place_macro -macro_name [[dict get $line_banks $decoder 1] getName] -location [list $x $top] -orientation MX -exact
+  place_macro -macro_name [[dict get $line_banks $decoder 1] getName] -location [list $x $top] -orientation MX
   set x [expr {$x + $bank_width + $line_bank_gap}]
 }
 set north_row_end [expr {$x - $line_bank_gap}]
@@ -81,9 +83,9 @@ set reorder_height 84.0
 set x [expr {$margin + $core_width - (4 * $reorder_width + 2 * $reorder_channel + 2 * $macro_halo)}]
 set reorder_start $x
 foreach decoder {0 1} {
-  place_macro -macro_name [[dict get $reorder_banks $decoder 0] getName] -location [list $x $margin] -orientation MY -exact
+  place_macro -macro_name [[dict get $reorder_banks $decoder 0] getName] -location [list $x $margin] -orientation MY
   set x [expr {$x + $reorder_width + $reorder_channel}]
-  place_macro -macro_name [[dict get $reorder_banks $decoder 1] getName] -location [list $x $margin] -orientation R0 -exact
+  place_macro -macro_name [[dict get $reorder_banks $decoder 1] getName] -location [list $x $margin] -orientation R0
   set x [expr {$x + $reorder_width + 2 * $macro_halo}]
 }
 
@@ -104,7 +106,7 @@ set fifo_width 8.36
 foreach decoder {0 1} {
   set x [expr {($decoder ? $control_east : $margin + $demux_width) + $fifo_channel}]
   foreach index {0 1 2} {
-    place_macro -macro_name [[dict get $fifo_macros $decoder $index] getName] -location [list $x $margin] -orientation R0 -exact
+    place_macro -macro_name [[dict get $fifo_macros $decoder $index] getName] -location [list $x $margin] -orientation R0
     set x [expr {$x + $fifo_width + $fifo_channel}]
   }
 }
@@ -181,10 +183,9 @@ set_io_pin_constraint -region right:${reorder_top}-[expr {$die_height - $margin}
   -pin_names {pix_data[*] pix_de pix_hsync pix_vsync pix_line_start pix_frame_start pix_clk pix_rst_n}
 set_io_pin_constraint -region bottom:[expr {$centre - 45}]-[expr {$centre + 45}] \
   -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq dsc_rst_n presetn}
-# The clock roots near the middle of the south edge, which keeps the dsc_clk tree's span least:
-# dsc_clk in the channel west of decoder 1's first FIFO macro, pclk and scan_clk at the south
-# edge of the control block that they clock.
-set root [expr {$control_east + $fifo_channel / 2}]
+# The clock roots in the middle of the south edge, which keeps the dsc_clk tree's span least,
+# with pclk and scan_clk just west of dsc_clk, toward the control block that they clock.
+set root $centre
 set_io_pin_constraint -region bottom:[expr {$root - 1}]-[expr {$root + 1}] -pin_names dsc_clk
 set_io_pin_constraint -region bottom:[expr {$root - 11}]-[expr {$root - 9}] -pin_names pclk
 set_io_pin_constraint -region bottom:[expr {$root - 16}]-[expr {$root - 14}] -pin_names scan_clk

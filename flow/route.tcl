@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-source $platform_dir/fastroute.tcl
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
@@ -18,7 +18,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 check_supplies
 

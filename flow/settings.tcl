@@ -8,7 +8,7 @@ set line_bank_gap 80.0                ;# between the two decoders' pairs
 set line_bank_channel 20.0
 set reorder_channel 14.0
 set fifo_channel 20.0
-set reformat_depth 60.0               ;# band above the reorder banks
+set reformat_depth 50.0               ;# band above the reorder banks
 set demux_width 14.0                  ;# strip at the west edge
 set control_width 44.0                ;# APB and configuration at the south
 set control_height 60.0
@@ -16,6 +16,18 @@ set control_height 60.0
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# ROUTING RESOURCES
+set route_adjustment 0.25             ;# share of each layer's tracks held back in global route
+
+# FILL
+# Both flavours, since a gap beside an SLVT cell takes an SLVT filler.
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # PLACEMENT
 set place_density 0.65

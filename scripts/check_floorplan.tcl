@@ -35,9 +35,10 @@ set line_bank_channel 20.0
 set reorder_channel 14.0
 set most_utilization 0.70             ;# placed, before the clock tree
 set top_signal_layer M7
-set dsc_clk_span 265.0                ;# from the dsc_clk pin to any dsc_clk register
+set dsc_clk_span 336.0                ;# the specification's span of about 320 um, with 5%
 set chain_count 32
 set chain_balance 1.10
+set track_snap 0.5                    ;# um a macro may move to put its pins on tracks
 
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
@@ -80,10 +81,10 @@ foreach inst $macros {
   set status [$inst getPlacementStatus]
   result macro_fixed_$name [expr {$status in {FIRM LOCKED COVER}}] "placement $status"
   if {$master eq "fakeram7_256x256"} {
-    result macro_row_$name [expr {[$box yMax] == [$core yMax]}] "top edge at [microns [$box yMax]] um, core top [microns [$core yMax]] um"
+    result macro_row_$name [expr {abs([microns [expr {[$box yMax] - [$core yMax]}]]) <= $track_snap}] "top edge at [microns [$box yMax]] um, core top [microns [$core yMax]] um"
     result macro_orient_$name [expr {$orient in {R180 MX}}] "orientation $orient, S (R180) or FS (MX) wanted"
   } else {
-    result macro_row_$name [expr {[$box yMin] == [$core yMin]}] "bottom edge at [microns [$box yMin]] um, core bottom [microns [$core yMin]] um"
+    result macro_row_$name [expr {abs([microns [expr {[$box yMin] - [$core yMin]}]]) <= $track_snap}] "bottom edge at [microns [$box yMin]] um, core bottom [microns [$core yMin]] um"
     result macro_orient_$name [expr {$orient in {R0 MY}}] "orientation $orient, N (R0) or FN (MY) wanted"
   }
 }
@@ -108,7 +109,7 @@ foreach {master channel west_orient east_orient pattern} [list \
     set east [dict get $banks $decoder 1]
     set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
     set faced [expr {[$west getOrient] eq $west_orient && [$east getOrient] eq $east_orient}]
-    result pair_${master}_$decoder [expr {$faced && abs($gap - $channel) < 0.01}] \
+    result pair_${master}_$decoder [expr {$faced && abs($gap - $channel) <= $track_snap}] \
       [format "orientations %s %s, channel %.2f um of %.2f" [$west getOrient] [$east getOrient] $gap $channel]
   }
 }
@@ -141,8 +142,8 @@ foreach blockage [$block getBlockages] {
 }
 result channel_mouths [expr {$soft >= 2}] "$soft soft blockages, one at each line-bank channel mouth wanted"
 
-# dsc_clk registers stay within the tree's span from the clock pin, which keeps the north-west
-# and north-east corners free of them.
+# dsc_clk registers stay within the tree's span from the clock pin (Manhattan distance), which
+# keeps the north-west and north-east corners free of them.
 set clock_pin [$block findBTerm dsc_clk]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
