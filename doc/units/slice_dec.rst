@@ -279,8 +279,8 @@ crossed QP bounds.
      - 41,762 QP values
      - all match
 
-The depth of the single-cycle paths was estimated with a generic mapping to the kit's slow
-LVT cells, per module and without placement or buffering:
+The depth of the single-cycle paths was estimated with a generic mapping of the whole front end
+to the kit's slow LVT cells, without placement or buffering:
 
 .. list-table::
    :header-rows: 1
@@ -288,17 +288,18 @@ LVT cells, per module and without placement or buffering:
 
    * - Path
      - Gates
-   * - extraction to the setup registers
-     - 33
    * - QP update to the setup registers
-     - 32
-   * - take count into the window and the queue pointers
      - 31
+   * - extraction to the setup registers
+     - 30
    * - parse loop, funnel to funnel
-     - 26
+     - 30
+   * - take count into the window and the queue pointers
+     - 30
    * - fullness update
-     - 22
+     - 30
 
-The two setup paths are longer than a cycle at SS. They follow from the coding's two-group lag:
+All are above the 20 to 25 gates of a cycle at SS. The two setup paths follow from the coding's
+two-group lag:
 QP and the size basis of group n+1 depend on group n-1, whose bits are known only at the end of
 the cycle before. Placed timing will give the real figures.
