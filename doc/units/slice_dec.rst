@@ -300,6 +300,5 @@ to the kit's slow LVT cells, without placement or buffering:
      - 30
 
 All are above the 20 to 25 gates of a cycle at SS. The two setup paths follow from the coding's
-two-group lag:
-QP and the size basis of group n+1 depend on group n-1, whose bits are known only at the end of
-the cycle before. Placed timing will give the real figures.
+two-group lag, because QP and the size basis of group n+1 depend on group n-1, whose bits are
+known only at the end of the cycle before. Placed timing will give the real figures.
