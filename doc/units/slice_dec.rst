@@ -75,10 +75,13 @@ Mux-word window
 
 The parse sees a window of the next three words. The late take count of a group (0 to 3)
 selects only among the window's own words, up to three words of the queue behind it and the
-words arriving in the same cycle. The queue is circular, so no word is moved there. Words of a
-new chunk may be read while the current slice line still parses. They carry the next segment
-number and never enter the window before the line is released. At the release the read pointer
-skips the unread words of the old chunk, so their number costs nothing.
+words arriving in the same cycle. The queue is circular, so no word is moved there.
+
+A chunk usually ends in bytes that its line never takes. Every group takes at most three words,
+so once the window and the queue hold three words for each group the line has left, the reader
+leaves the rest of the chunk unread, cuts the surplus words from the queue's tail and reads the
+next chunk. Those words carry the next segment number and never enter the window before the line
+is released. At the release the read pointer skips what is left of the old chunk.
 
 A word that lies wholly or partly past the chunk end is shown as zero with a beyond flag.
 When the hand-off takes such a word the front end raises err_chunk, once per slice line. The
@@ -158,7 +161,9 @@ live state is saved into the context of the finished slice and the next slice's 
 loaded. If both are the same context the live state is passed straight through. On the first
 line of a slice the state is cleared instead, and each substream takes its first word in the
 same cycle. The first group of the next line is parsed in the cycle after the switch, so a
-slice start costs two cycles. The back end may hold group_ready low at a line start while it
+slice start costs two cycles when the next chunk's first words are already read. In the cases it
+costs a third cycle when the last groups of a line still need up to nine words and the queue has
+no room for the next chunk's first read. The back end may hold group_ready low at a line start while it
 waits for a reorder bank or its above-line words, which is counted as waiting.
 
 Group interface
