@@ -161,9 +161,9 @@ live state is saved into the context of the finished slice and the next slice's 
 loaded. If both are the same context the live state is passed straight through. On the first
 line of a slice the state is cleared instead, and each substream takes its first word in the
 same cycle. The first group of the next line is parsed in the cycle after the switch, so a
-slice start costs two cycles when the next chunk's first words are already read. In the cases it
-costs a third cycle when the last groups of a line still need up to nine words and the queue has
-no room for the next chunk's first read. The back end may hold group_ready low at a line start while it
+slice start costs two cycles when the next chunk's first words are already read. It takes a
+third cycle when the last groups of a line may still need up to nine words and the queue has no
+room yet for the next chunk's first read, which happens at a few line ends in the cases. The back end may hold group_ready low at a line start while it
 waits for a reorder bank or its above-line words, which is counted as waiting.
 
 Group interface
