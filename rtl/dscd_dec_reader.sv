@@ -229,7 +229,14 @@ module dscd_dec_reader
   // room at once.
   logic [3:0] dropped;
 
-  assign dropped = (abandon & ((current_count + 4'(accepted_current)) > line_need))
+  // The cut repeats while the line goes on, as long as the queue's tail is
+  // still this line's, so room for the next chunk appears group by group.
+  logic cut_allowed;
+
+  assign cut_allowed = (abandon | (read_sequence == parse_sequence + 2'd1))
+                     & (current_count == 4'(window_count) + queue_count) & ~arrival_next
+                     & (line_need >= 4'd3);
+  assign dropped = (cut_allowed & ((current_count + 4'(accepted_current)) > line_need))
                  ? current_count + 4'(accepted_current) - line_need : 4'd0;
 
   // SOURCES
@@ -345,9 +352,19 @@ module dscd_dec_reader
   assign parse_delivered = (read_sequence == parse_sequence + 2'd1)
                          | ((read_sequence == parse_sequence) & active & emit_done & ~flight);
 
+  // Right after a release the window is empty, so the queue's head is shown
+  // instead. A slice's first line then takes its first words in the switch
+  // cycle itself.
+  logic from_queue;
+
+  assign from_queue = (window_count == 2'd0) & (queue_count >= 4'd3) & (current_count >= 4'd3);
+
   always_comb begin
     for (int word = 0; word < 3; word++) begin
-      if (word < int'(window_count)) begin
+      if (from_queue) begin
+        window[48 * word +: 48] = source_word[word];
+        window_beyond[word] = source_flag[word];
+      end else if (word < int'(window_count)) begin
         window[48 * word +: 48] = window_word[word];
         window_beyond[word] = window_flag[word];
       end else begin
@@ -359,7 +376,8 @@ module dscd_dec_reader
 
   // The window only ever holds words of the parse's segment, so it shows all
   // that is left once the segment is delivered and the counts agree.
-  assign window_ready = (window_count == 2'd3) | (parse_delivered & (current_count == 4'(window_count)));
+  assign window_ready = (window_count == 2'd3) | from_queue
+                      | (parse_delivered & (current_count == 4'(window_count)));
   assign window_starved = ~window_ready & ~written;
 
   // SEGMENT CONTROL
