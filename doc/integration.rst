@@ -39,8 +39,9 @@ east edges and M5 on the south edge.
      - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq, dsc_rst_n,
        presetn
    * - south
-     - x = 181.6, 171.6 and 166.6
-     - dsc_clk, at the root of its tree, then pclk and scan_clk, each within 1 um
+     - x = 193.1, 183.1 and 178.1
+     - dsc_clk at the centre of the edge, above the root of its tree, then pclk and
+       scan_clk, each within 1 um
    * - south
      - x = 239 to 284
      - scan_out

@@ -667,7 +667,8 @@ Macro rows
    * - north
      - line banks
      - S, FS
-     - Top edge at the core edge, y from 108 to 192. Decoder 0's pair from the west edge,
+     - Top edge at the core edge, y from 108 to 192, less up to a routing track so that the
+       pins fall on the grid (the same holds for every macro). Decoder 0's pair from the west edge,
        x = 0 to 86.5, and decoder 1's pair at x = 166.5 to 253. The two macros of a pair
        face each other across a 20 um channel (S on the west, FS on the east), so their
        data pins are on the channel side and their clock, control and address pins at the
@@ -706,13 +707,12 @@ loads.
   80 um gap between the line-bank pairs, so it sits beside its own line banks, which the
   reconstruction loop reads.
 * The reorder write logic sits in the reorder channels.
-* The reformatter and the pixel FIFO take a 60 um band above the reorder banks (y = 86 to
-  146), and the output stage the north-east corner east of the north row, beside the east
+* The reformatter and the pixel FIFO take a 50 um band above the reorder banks (y = 86 to
+  136), and the output stage the north-east corner east of the north row, beside the east
   pins.
 * The north-west corner is line bank and the north-east corner is the pix_clk region, so no
-  dsc_clk register lies there. The dsc_clk pin sits on the south edge next to the control
-  block, in the channel west of decoder 1's first rate-buffer macro, and the farthest
-  dsc_clk register is about 320 um from it.
+  dsc_clk register lies there. The dsc_clk pin sits at the centre of the south edge, and
+  the farthest dsc_clk register may be up to 320 um from it.
 
 Pins
 ~~~~
@@ -721,9 +721,9 @@ Pins
   demultiplexer, where the link layer meets us.
 * East edge: the pixel output, the strobes, pix_clk and pix_rst_n, from the top of the
   reorder banks to the north edge, beside the reformatter and the output stage.
-* South edge: APB, dsc_rst_n and presetn in the middle 90 um, dsc_clk at the root of its
-  tree with pclk and scan_clk just west of it, scan_in, scan_en and test_mode to the west,
-  and scan_out to the east up to the reorder banks.
+* South edge: APB, dsc_rst_n and presetn in the middle 90 um, dsc_clk at the centre above
+  the root of its tree with pclk 10 um and scan_clk 15 um west of it, scan_in, scan_en and
+  test_mode to the west, and scan_out to the east up to the reorder banks.
 
 Signal pins use M4 on the west and east edges and M5 on the south edge. Signals route on M1
 to M7. The pin spans and order are given in the document Integration notes, section Pin
