@@ -205,8 +205,10 @@ state of the next slice is read through the 8-to-1 select straight into the live
 registers. When the next slice line is of the same slice, nothing is saved or loaded and the
 live state continues. This is the case with one or two slices per line, and for decoder 1
 with three. Loading the context there would start line y+1 with the state saved after line
-y-1. The first line of a slice starts from the initial state and loads no context. The slice
-start costs at most two cycles, which the other decoder absorbs.
+y-1. The first line of a slice starts from the initial state and loads no context. A slice
+start costs two cycles, and three at the few line ends where the queue has no room yet for
+the next chunk's first read. The other decoder absorbs them, and the throughput figure counts
+them.
 
 Decode pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
