@@ -94,6 +94,8 @@ $(FLOW)/sums/routed.sum: $(FLOW)/clocked.def flow/route.tcl flow/report_timing.t
 
 $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/routed.log flow/route.tcl
+	$(call timing,routed,func)
+	$(call timing,routed,capture)
 
 # ECO
 eco: $(FLOW)/final.odb
@@ -103,6 +105,9 @@ $(FLOW)/sums/final.sum: $(FLOW)/routed.def flow/eco.tcl flow/report_timing.tcl $
 
 $(FLOW)/final.odb: $(FLOW)/sums/final.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco.tcl
+	$(call timing,final,func)
+	$(call timing,final,capture)
+	$(call timing,final,shift)
 
 # GDS
 # The layout tool writes no GDS: KLayout streams the final DEF and merges the cells' GDS, by

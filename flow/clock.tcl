@@ -56,8 +56,11 @@ foreach iterm $sram_clocks {
 }
 
 # TIMING REPAIR
-# Port budgets follow the tree once it stands, so the constraints are read again.
+# Port budgets follow the tree once it stands, so the constraints are read again, into a fresh
+# mode: the first named mode replaces the default one and drops its constraints, which would
+# otherwise stand beside the new port delays.
 set ::clock_tree_built 1
+set_mode func
 read_constraints func
 estimate_parasitics -placement
 # Setup repair leaves a clock that misses by over a tenth of its period to the RTL.

@@ -201,48 +201,76 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # CLOCK ROOTS
-# Each OCC and the pclk mux stand fixed beside their clock pin, so that each tree starts where
-# its clock enters: in the row nearest the pin, from the pin's x on, clear of taps.
+# Each OCC, with its gates, mode synchronizer and pulse controller, and the pclk mux stand fixed
+# beside their clock pin, so that each tree starts where its clock enters: in the row nearest
+# the pin, from the pin's x on, clear of taps. Left free, the OCC's flops followed scan_en and
+# test_mode across the die.
 proc place_at_pin {pin cells} {
   global block
   set box [[$block findBTerm $pin] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
+
+  # Rows within 20 um of the pin's x, nearest first.
+  set rows {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {$pin_x < [$row_box xMin] - 20000 || $pin_x > [$row_box xMax] + 20000} continue
-    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-    if {$nearest eq "" || $distance < $least} {
-      set nearest $row
-      set least $distance
-    }
+    lappend rows [list [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}] $row]
   }
-  set row_box [$nearest getBBox]
-  set site [[$nearest getSite] getWidth]
-  set taken {}
+  set rows [lmap item [lsort -integer -index 0 $rows] { lindex $item 1 }]
+
+  set insts {}
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-      lappend taken [$box xMin] [$box xMax]
-    }
-  }
-  set x [expr {min(max($pin_x, [$row_box xMin] + 10 * $site), [$row_box xMax] - 200 * $site)}]
-  set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
-  foreach name $cells {
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set moved 1
-    while {$moved} {
-      set moved 0
-      foreach {x0 x1} $taken {
-        if {$x0 < $x + $width && $x1 > $x} {
-          set x [expr {[$row_box xMin] + ($x1 - [$row_box xMin] + $site - 1) / $site * $site}]
-          set moved 1
-        }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $cells {
+      if {[string match $pattern $name]} {
+        lappend insts $inst
+        break
       }
     }
-    $inst setOrient [$nearest getOrient]
+  }
+
+  # Left to right from the pin's x, or as near it as the row's end allows, clear of fixed
+  # cells; a full row hands over to the next.
+  set needed 0
+  foreach inst $insts {
+    incr needed [expr {[[$inst getMaster] getWidth] + 2 * [[[lindex $rows 0] getSite] getWidth]}]
+  }
+  set rows [lassign $rows row]
+  set start 1
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    while {1} {
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      if {$start} {
+        set taken {}
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {[$other getPlacementStatus] in {FIRM LOCKED} && [$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]} {
+            lappend taken [$other_box xMin] [$other_box xMax]
+          }
+        }
+        set x [expr {max(min(max($pin_x, [$row_box xMin] + 10 * $site), [$row_box xMax] - $needed), [$row_box xMin])}]
+        set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+        set start 0
+      }
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach {x0 x1} $taken {
+          if {$x0 < $x + $width && $x1 > $x} {
+            set x [expr {[$row_box xMin] + ($x1 - [$row_box xMin] + $site - 1) / $site * $site}]
+            set moved 1
+          }
+        }
+      }
+      if {$x + $width <= [$row_box xMax]} break
+      set rows [lassign $rows row]
+      set start 1
+    }
+    $inst setOrient [$row getOrient]
     $inst setLocation $x [$row_box yMin]
     $inst setPlacementStatus FIRM
     lappend taken $x [expr {$x + $width}]
@@ -250,9 +278,9 @@ proc place_at_pin {pin cells} {
   }
 }
 
-place_at_pin dsc_clk {u_occ_dsc.u_pll_gate.u_cell u_occ_dsc.u_scan_gate.u_cell u_occ_dsc.u_clock_or}
-place_at_pin pclk {u_pclk_mux.u_select_inv u_pclk_mux.u_cell}
-place_at_pin pix_clk {u_occ_pix.u_pll_gate.u_cell u_occ_pix.u_scan_gate.u_cell u_occ_pix.u_clock_or}
+place_at_pin dsc_clk {u_occ_dsc.*}
+place_at_pin pclk {u_pclk_mux.*}
+place_at_pin pix_clk {u_occ_pix.*}
 
 # POWER GRID
 source flow/power_grid.tcl

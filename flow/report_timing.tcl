@@ -1,15 +1,22 @@
-set corners ss
-source flow/setup.tcl
 set stage $env(STAGE)
 set mode $env(MODE)
+
+# Before the tree, ideal clocks at the slow corner; behind it, propagated clocks at both.
+set placed [expr {$stage in {floorplan global stitched placed}}]
+if {$placed} {
+  set corners ss
+} else {
+  set ::clock_tree_built 1
+}
+source flow/setup.tcl
 read_db $flow_dir/$stage.odb
 read_constraints $mode
 source $platform_dir/setRC.tcl
 
-if {$stage in {placed global stitched}} {
+if {$placed || $stage eq "clocked"} {
   estimate_parasitics -placement
 } else {
-  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
 set report $flow_dir/reports/${stage}_$mode
@@ -22,3 +29,8 @@ check_setup -verbose > $report.check_setup.txt
 check_constrained
 puts [format "TIMING %s %s worst setup slack %.1f ps, total %.1f ps" $stage $mode \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+if {!$placed} {
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.txt
+  puts [format "TIMING %s %s worst hold slack %.1f ps, total %.1f ps" $stage $mode \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+}

@@ -143,7 +143,8 @@ foreach blockage [$block getBlockages] {
 result channel_mouths [expr {$soft >= 2}] "$soft soft blockages, one at each line-bank channel mouth wanted"
 
 # dsc_clk registers stay within the tree's span from the clock pin (Manhattan distance), which
-# keeps the north-west and north-east corners free of them.
+# keeps the north-west and north-east corners free of them. The OCC's controller runs on the PLL
+# clock ahead of its gate, off the tree, and is left out.
 set clock_pin [$block findBTerm dsc_clk]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -152,7 +153,7 @@ set farthest 0.0
 set farthest_name ""
 foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] {
   set inst [$block findInst [get_full_name $cell]]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [string match u_occ_* [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
