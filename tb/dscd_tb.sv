@@ -38,7 +38,7 @@ module dscd_tb;
 
   // FRAME MODES OF THE PIXEL MONITOR
   localparam int CHECK = 0;
-  localparam int RECOVER = 3;
+  localparam int RECOVER = 1;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_CLK_PERIOD = 10.0;
@@ -604,7 +604,7 @@ module dscd_tb;
   endtask
 
   // THROUGHPUT RUN
-  // Same stream, pixel side at 1.4 ns so that it never paces the decoders
+  // 10 slices of 768 with the pixel side at 1.4 ns, so that it never paces the decoders
   task automatic run_throughput();
     int id;
     int pixels;
@@ -1193,7 +1193,6 @@ module dscd_tb;
     dsc_period = 1.25;
     void'($value$plusargs("period_ns=%f", dsc_period));
     pix_period = test_name == "throughput" ? 1.4 : 1.6835;
-    u_stream.random_state = 32'h9E37_79B9 ^ 32'(seed);
     void'($urandom(seed));
 
     fork

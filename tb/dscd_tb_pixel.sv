@@ -15,8 +15,8 @@ module dscd_tb_pixel #(
 );
 
   localparam int CHECK = 0;                // DE, data and syncs
-  localparam int FREE = 2;                 // syncs only
-  localparam int RECOVER = 3;              // each line the picture, or zeros from an underflow on
+  localparam int RECOVER = 1;              // each line the picture, or zeros from an underflow on
+  localparam int FREE = 2;                 // syncs only, before the first frame
   localparam int REARM_CYCLES = 64;        // reset released this long before a frame start
   localparam int RECOVER_FRAMES = 1;       // only the frame that a disturbance hits may be broken
 

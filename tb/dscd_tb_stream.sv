@@ -41,13 +41,16 @@ module dscd_tb_stream #(
   bit transferred;
 
   initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
     din_data = '0;
     din_valid = 1'b0;
     din_sop = 1'b0;
     gap_percent = 0;
     hold = 1'b0;
     expect_not_ready = 1'b0;
-    random_state = 32'h1234_5678;
     base = 0;
     count = 0;
     index = 0;
