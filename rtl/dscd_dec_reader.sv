@@ -354,7 +354,8 @@ module dscd_dec_reader
 
   // Right after a release the window is empty, so the queue's head is shown
   // instead. A slice's first line then takes its first words in the switch
-  // cycle itself.
+  // cycle itself. Only queued words are shown, to keep the macro read data
+  // out of the parse loop.
   logic from_queue;
 
   assign from_queue = (window_count == 2'd0) & (queue_count >= 4'd3) & (current_count >= 4'd3);
@@ -362,8 +363,8 @@ module dscd_dec_reader
   always_comb begin
     for (int word = 0; word < 3; word++) begin
       if (from_queue) begin
-        window[48 * word +: 48] = source_word[word];
-        window_beyond[word] = source_flag[word];
+        window[48 * word +: 48] = queue_word[read_pointer + 3'(word)];
+        window_beyond[word] = queue_beyond[read_pointer + 3'(word)];
       end else if (word < int'(window_count)) begin
         window[48 * word +: 48] = window_word[word];
         window_beyond[word] = window_flag[word];
