@@ -211,7 +211,8 @@ We made each kind of check fail once on purpose, on copies outside the repositor
 Results
 ~~~~~~~
 
-On the RTL of the repository at the time of writing, in Verilator 5.046:
+On the RTL of the repository at the time of writing, in Verilator 5.046 and in the
+project's four-state simulator alike:
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +225,7 @@ On the RTL of the repository at the time of writing, in Verilator 5.046:
      - pass
      - 0.6 s
    * - throughput
-     - pass, decode_gpix_s 2.842
+     - pass, decode_gpix_s 2.845
      - 0.6 s
    * - formats
      - pass
@@ -240,16 +241,16 @@ On the RTL of the repository at the time of writing, in Verilator 5.046:
      - 0.2 s
    * - reset_dsc
      - pass
-     - 2.5 s
+     - 3.0 s
    * - reset_pix
      - pass
-     - 2.6 s
+     - 2.9 s
    * - reset_apb
      - pass
-     - 1.8 s
+     - 2.0 s
    * - reset_all
      - pass
-     - 0.6 s
+     - 0.9 s
    * - underflow
      - pass
      - 0.1 s
@@ -257,8 +258,7 @@ On the RTL of the repository at the time of writing, in Verilator 5.046:
      - pass
      - 0.2 s
 
-The twelve runs take about 11 s together. They also pass over seeds 1 to 3 (+seed sets the
-stream's idle cycles) and reset_all over 24 random start states. In the four-state simulator
-the same bench passed every run until the rate thresholds came to be sorted once per
-parameter set. Since then the decoders stop after 171 input words there, while the
-two-state runs pass, which points at a flop that stays unknown after reset.
+The twelve runs take about 13 s together in Verilator. They also pass over seeds 1 to 3
+(+seed sets the stream's idle cycles) and reset_all over 24 random start states. An earlier
+version of the rate-threshold sort stopped the decoders in the four-state simulator alone,
+which the two-state runs had hidden.
