@@ -573,7 +573,7 @@ their domain.
      - Reaches
      - Outcome of this reset alone
    * - dsc_rst_n
-     - dsc_clk, pix_clk, pclk
+     - dsc_clk, pix_clk
      - The demultiplexer, both decoders with their contexts and rate-buffer counts, the
        reformatter, the write side of the pixel FIFO, the live counters and the dsc copy
        of the settings are cleared. The read side of the pixel FIFO and the output stage
@@ -583,7 +583,7 @@ their domain.
        din_sop word. A commit made during the reset is taken after it, and a counter
        snapshot is answered even during the reset.
    * - pix_rst_n
-     - pix_clk, dsc_clk, pclk
+     - pix_clk, dsc_clk
      - The output stage and the read side of the pixel FIFO are cleared, and pix_de,
        pix_hsync and pix_vsync are low. The write side of the pixel FIFO is cleared too, and
        it takes and drops the reformatter's words up to the first word of the next
@@ -601,16 +601,25 @@ their domain.
 All three together clear everything. Neither domain holds settings, din_ready and the
 pixel outputs stay low, and the block waits for a commit and then a picture.
 
-Minimum length. A reset must stay asserted, with every clock that it reaches running, for
-at least 3 cycles of the slowest of those clocks, which is pclk for every reset, so 30 ns.
-One cycle makes sure that a clock edge of every receiving domain falls inside the reset and
-clears the flops that use it synchronously, including the commit toggle and the FIFO
-pointers. Two more cycles cover the two-stage synchronizers, so that a value cleared in the
-slowest domain has reached the synchronizers of the faster domains before they leave reset.
+Minimum length. A reset must stay asserted, with every clock that it reaches running, until
+every side that it clears has left its clear holding the cleared state of the other sides:
+
+* presetn must last at least 3 pclk cycles (30 ns). One cycle puts a pclk edge inside the
+  reset, which clears the commit toggles and the snapshot request. Two more cover the
+  two-stage synchronizers, so that the cleared toggles have reached the dsc and pix
+  destinations before those leave their clear.
+* dsc_rst_n and pix_rst_n must last at least 8 pix_clk cycles (13.5 ns). The pixel FIFO sets
+  this figure, because the side that is reset only through its peer must see the other
+  side's cleared pointer through its two-stage synchronizer before it runs again. That
+  takes at least 7.1 ns for a pix reset and 4.6 ns for a dsc reset, as the section Pixel
+  FIFO derives, and 8 cycles leave margin. The control units need only one edge of each
+  clock inside the reset.
+
 The synchronized resets then stay asserted for two more edges of each clock after the port
 is released. Pipelines need no more, because every valid flag is reset at once and the data
-registers behind them carry no reset. At power-up the reset must last until the PLL clocks
-run, and then for the same 30 ns.
+registers behind them carry no reset. At power-up each reset must last until the PLL clocks
+run, and then for the same length. The testbench applies every reset at exactly its
+minimum.
 
 .. include:: units/control.rst
 
