@@ -7,7 +7,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
-# Cells that stand keep their place; only new and resized cells move.
+# Fill and decaps go first, since the decaps are no spacers to the placer and would leave no
+# room. Cells that stand keep their place; only new cells move.
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -20,7 +26,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
