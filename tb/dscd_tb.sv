@@ -50,13 +50,13 @@ module dscd_tb;
   // CLOCKS AND RESETS
   real  dsc_period;
   real  pix_period;
-  logic dsc_clk;
-  logic pix_clk;
-  logic pclk;
-  logic scan_clk;
-  logic dsc_rst_n;
-  logic pix_rst_n;
-  logic presetn;
+  logic dsc_clk = 1'b0;                     // declared values, so no edge at time 0
+  logic pix_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic dsc_rst_n = 1'b1;
+  logic pix_rst_n = 1'b1;
+  logic presetn = 1'b1;
 
   // DUT PORTS
   logic [31:0]  scan_out;
@@ -1163,13 +1163,6 @@ module dscd_tb;
 
   // MAIN
   initial begin
-    dsc_clk = 1'b0;
-    pix_clk = 1'b0;
-    pclk = 1'b0;
-    scan_clk = 1'b0;
-    dsc_rst_n = 1'b1;
-    pix_rst_n = 1'b1;
-    presetn = 1'b1;
     paddr = '0;
     psel = 1'b0;
     penable = 1'b0;
