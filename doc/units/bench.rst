@@ -259,6 +259,7 @@ project's four-state simulator alike:
      - 0.2 s
 
 The twelve runs take about 13 s together in Verilator. They also pass over seeds 1 to 3
-(+seed sets the stream's idle cycles) and reset_all over 24 random start states. An earlier
+(+seed sets the stream's idle cycles), every run from an all-ones and from a random start
+state of the block and the bench, and reset_all over 24 random start states. An earlier
 version of the rate-threshold sort stopped the decoders in the four-state simulator alone,
 which the two-state runs had hidden.
