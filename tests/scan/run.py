@@ -103,10 +103,15 @@ def main():
     with open(lengths_file, 'w') as file:
         file.write(''.join(f'{length:x}\n' for length in lengths))
 
+    # Every scan flop of the netlist must sit in one of the chains.
     netlist = arguments.netlist
+    with open(netlist) as file:
+        text = file.read()
+    flops = len(INSTANCE.findall(text))
+    if flops != sum(lengths):
+        fail(f'{flops} scan flops in {netlist}, {sum(lengths)} in the chains of {arguments.chains}')
+
     if arguments.fault:
-        with open(netlist) as file:
-            text = file.read()
         netlist = os.path.join(arguments.work, 'netlist.v')
         with open(netlist, 'w') as file:
             file.write(make_fault(text, arguments.fault))
