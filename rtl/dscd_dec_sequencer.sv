@@ -29,6 +29,7 @@ module dscd_dec_sequencer
   logic [15:0] slice_width;
   logic [2:0]  chunk_low;                         // (chunk_size - 1) mod 8
   logic [12:0] span_short;                        // units after the first, no lane carry
+  logic [13:0] span       [2];
   logic [1:0]  span_macro [2];
   logic [5:0]  span_rows  [2];
   logic [15:0] last_picture_line;
@@ -46,13 +47,10 @@ module dscd_dec_sequencer
     chunk_low <= chunk_last[2:0];
     span_short <= chunk_last[15:3];
     for (int carry = 0; carry < 2; carry++) begin
-      logic [13:0] span;
-      logic [1:0]  remainder;
-      span = 14'(span_short) + 14'(carry);
-      remainder = 2'(span % 14'd3);
-      span_macro[carry] <= remainder;
+      span[carry] <= 14'(span_short) + 14'(carry);
+      span_macro[carry] <= 2'(span[carry] % 14'd3);
       // Exact division by 3 modulo 64, since 3 x 43 = 1 modulo 64.
-      span_rows[carry] <= 6'((span - 14'(remainder)) * 14'd43);
+      span_rows[carry] <= 6'((span[carry] - 14'(span_macro[carry])) * 14'd43);
     end
     last_picture_line <= pps_pic_height(pps) - 16'd1;
     last_slice_line <= pps_slice_height(pps) - 16'd1;
@@ -121,11 +119,21 @@ module dscd_dec_sequencer
   assign step = walking & (~own_chunk | push);
 
   // WALK
-  // A picture starts when its first unit is written, so settings committed
-  // while the decoder is idle are the ones the walk uses.
-  logic arrived;
+  // A picture starts when its first unit is written. Settings only change
+  // while the whole block is idle, which ends with that write, so the walk
+  // waits a few cycles more for the settings derived here to follow.
+  logic       arrived;
+  logic [2:0] settle;
 
-  assign arrived = written_count != next_unit.count;
+  assign arrived = cfg_valid & (written_count != next_unit.count) & (line_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walking || !arrived) begin
+      settle <= 3'd0;
+    end else if (settle != 3'd4) begin
+      settle <= settle + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,7 +153,7 @@ module dscd_dec_sequencer
       slice <= '0;
       picture_line <= '0;
       slice_line <= '0;
-      if (cfg_valid & arrived & (line_count == 2'd0)) begin
+      if (arrived & (settle == 3'd4)) begin
         walking <= 1'b1;
       end
     end else if (step) begin
