@@ -42,8 +42,10 @@ parameter set. Two chunks of this decoder share a unit only when they follow eac
 the picture and the boundary falls inside a unit (one slice per line, or slice S-1 and slice
 0 of the next line for odd S). A shared unit is read again for the second chunk.
 
-A picture starts when its first unit is written. The walk therefore uses the settings that
-were committed while the decoder was idle. Each line carries three flags:
+A picture starts when its first unit is written. Settings only change while the whole block is
+idle, and that write ends the idle time, so the walk waits four more cycles for the values derived
+from the parameter set to follow, then uses them for the whole picture. Each line carries three
+flags:
 
 * same slice: the previous line of this decoder was of the same slice (one slice per
   decoder and line), so the live state continues and no context is touched,
