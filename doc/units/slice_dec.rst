@@ -83,7 +83,9 @@ A chunk usually ends in bytes that its line never takes. Every group takes at mo
 so once the window and the queue hold three words for each group the line has left, the reader
 leaves the rest of the chunk unread, cuts the surplus words from the queue's tail and reads the
 next chunk. Those words carry the next segment number and never enter the window before the line
-is released. At the release the read pointer skips what is left of the old chunk.
+is released. At the release the read pointer skips what is left of the old chunk. While the window
+is empty right after a release, the parse sees the first three queued words instead, so the first
+line of a slice takes its first words in the switch cycle.
 
 A word that lies wholly or partly past the chunk end is shown as zero with a beyond flag.
 When the hand-off takes such a word the front end raises err_chunk, once per slice line. The
@@ -109,7 +111,8 @@ the last group of a slice nothing is taken.
 The parsed group is registered with the first 51 bits of each funnel, which hold every
 payload. dscd_dec_extract cuts the residuals or history indices from that window in the next
 cycle and forms the size basis. The required size of the three residuals of a component comes
-from one priority search over the OR of their magnitudes.
+from one priority search over the bits that differ from each field's sign, taken where the fields
+lie, so the basis does not wait for the sign extension.
 
 Rate model
 ~~~~~~~~~~
