@@ -163,13 +163,14 @@ Slice contexts
 A slice line ends when its last group is parsed. In the next cycle the group is extracted and
 the line is released to the sequencer and the reader. In the switch cycle that follows, the
 live state is saved into the context of the finished slice and the next slice's context is
-loaded. If both are the same context the live state is passed straight through. On the first
-line of a slice the state is cleared instead, and each substream takes its first word in the
-same cycle. The first group of the next line is parsed in the cycle after the switch, so a
-slice start costs two cycles when the next chunk's first words are already read. It takes a
-third cycle when the last groups of a line may still need up to nine words and the queue has no
-room yet for the next chunk's first read, which happens at a few line ends in the cases. The back end may hold group_ready low at a line start while it
-waits for a reorder bank or its above-line words, which is counted as waiting.
+loaded. When the next line is of the same slice nothing is saved or loaded. On the first line of
+a slice the state is cleared instead, and each substream takes its first word in the same cycle.
+The first group of the next line is parsed in the cycle after the switch, so a slice start costs
+two cycles when the next chunk's first words are already read. It takes a third cycle when the
+last groups of a line may still need up to nine words and the queue has no room yet for the next
+chunk's first read, which happens at a few line ends in the cases. The back end may hold
+group_ready low at a line start while it waits for a reorder bank or its above-line words, which
+is counted as waiting.
 
 Group interface
 ~~~~~~~~~~~~~~~
