@@ -100,7 +100,8 @@
       "tests/cases/three",
       "tests/cases/carry1",
       "tests/cases/cut",
-      "tests/cases/carry"
+      "tests/cases/carry",
+      "tests/cases/hiqp"
     ],
     "seconds": 20,
     "plusargs": [
