@@ -49,12 +49,35 @@ proc read_constraints {mode} {
   }
 }
 
-# So does an endpoint that no constraint reaches.
+# So does an endpoint that no constraint reaches. An input port that drives nothing, as the
+# APB's unread address bits do once repair has taken their buffers, has no path to constrain.
 proc check_constrained {} {
-  with_output_to_variable messages { check_setup -unconstrained_endpoints }
+  with_output_to_variable messages { check_setup -verbose -unconstrained_endpoints }
   puts -nonewline $messages
-  if {[regexp {unconstrained endpoints} $messages]} {
-    error "unconstrained endpoints"
+  set block [ord::get_db_block]
+  set open {}
+  set named 0
+  set listing 0
+  foreach line [split $messages \n] {
+    if {[string match *Warning* $line]} {
+      set listing [string match *unconstrained* $line]
+      continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} continue
+    incr named
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      puts "note: $name is an input that drives nothing"
+      continue
+    }
+    lappend open $name
+  }
+  if {[llength $open]} {
+    error "[llength $open] unconstrained endpoints, such as [lrange $open 0 2]"
+  }
+  if {[regexp {There are (\d+) unconstrained endpoints} $messages -> count] && $count > $named} {
+    error "$count unconstrained endpoints, of which only $named are named"
   }
 }
 
