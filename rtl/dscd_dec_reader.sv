@@ -293,25 +293,10 @@ module dscd_dec_reader
   end
 
   // UPDATE
-  // The take count selects among fixed wires. Only when it exceeds the words
-  // left of the segment does the early count-based choice apply.
-  logic        take_within;
-  logic [47:0] clipped_word [3];
-  logic        clipped_flag [3];
-
-  assign take_within = 4'(take) <= current_count;
-
-  always_comb begin
-    for (int word = 0; word < 3; word++) begin
-      clipped_word[word] = source_word[word + int'(used[3])];
-      clipped_flag[word] = source_flag[word + int'(used[3])];
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int word = 0; word < 3; word++) begin
-      window_word[word] <= take_within ? source_word[word + int'(take)] : clipped_word[word];
-      window_flag[word] <= take_within ? source_flag[word + int'(take)] : clipped_flag[word];
+      window_word[word] <= source_word[word + int'(used[take])];
+      window_flag[word] <= source_flag[word + int'(used[take])];
     end
     for (int word = 0; word < 4; word++) begin
       if (word < int'(accepted)) begin
