@@ -280,8 +280,9 @@ must close within it, and each is kept to one region beside its operands:
   a cycle of its own beside the parse. In that cycle the fullness, its range, the QP
   change, the clamp to the range and the flatness step of the group after next are formed,
   with the range counted for every step the bit count can make and selected by the carry.
-  This path is the longest of the three in the first estimates and does not yet fit the
-  cycle at SS.
+  This path and the setup of the next group were the longest in the first estimates. The
+  first routed layout meets setup at SS in func and capture, these loops included, with
+  129 ps to spare.
 * Parse with mux-word hand-off. The funnel position and the size of the syntax element
   give the next position. After each group every substream whose fullness is below
   maxSeSize takes the next 48-bit word, in the order Y, Co, Cg, and group n+1 may need
@@ -411,64 +412,75 @@ Cell count
 
 The plan split about 50,000 placed cells as 19,000 for each decoder, 4,000 for the
 reformatter, 3,000 for the pixel FIFO and output stage, 2,000 for the demultiplexer and
-3,000 for APB and configuration. The first synthesis, at SS with the units kept apart and
-before every unit was finished, counts the following:
+3,000 for APB and configuration. Synthesis at SS, with the units kept apart, counts the
+following. The first column is the first synthesis, before every unit was finished, and the
+second the synthesis of the RTL as it stands at this writing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 34 16 16 18 16
 
    * - Unit
-     - Cells
-     - Area um2
-     - Flops
+     - First synthesis
+     - Current
+     - Current area um2
      - Plan
-   * - dscd_slice_dec, each of two
-     - 59,700
-     - 8,220
-     - 9,700
+   * - dscd_slice_dec, decoder 0
+     - 59,698
+     - 58,484
+     - 8,235
+     - 19,000
+   * - dscd_slice_dec, decoder 1
+     - 59,686
+     - 58,776
+     - 8,269
      - 19,000
    * - dscd_reformat
      - 11,186
-     - 1,623
-     - 1,862
+     - 9,838
+     - 1,322
      - 4,000
    * - dscd_pix_cdc and dscd_pix_out
      - 8,308
-     - 1,205
-     - 2,235
+     - 4,901
+     - 703
      - 3,000
    * - dscd_demux
      - 1,622
-     - 206
-     - 256
+     - 2,903
+     - 422
      - 2,000
    * - dscd_apb and dscd_cfg_sync
      - 9,635
-     - 1,398
-     - 2,790
+     - 9,632
+     - 1,397
      - 3,000
-   * - total with clock controllers and reset synchronizers
+   * - whole block
      - 150,324
-     - 20,875
-     - 26,575
+     - 145,645
+     - about 20,400
      - 50,000
 
-Inside a decoder the largest flop groups are the slice contexts (3,080), the ICH (1,253),
-the above-line staging (969), MMAP (867) and the rate-buffer reader (792). Since that run
-the pixel FIFO has been cut from 16 to 8 words, which removes about a thousand flops.
+Inside a decoder the largest flop groups are the slice contexts (3,088), the ICH (about
+1,250), the above-line staging (969), MMAP and the rate-buffer reader. The pixel FIFO shrank
+when it went from 16 to 8 words, and the demultiplexer grew by the registers that its timing
+needed on the long wires to decoder 1.
 
 The count is three times the plan and half again the specification's ceiling of 100,000
-cells, so at this synthesis the cell limit is not met. SLICE_CONTEXTS cannot close the gap,
-because one context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
+cells, so the cell limit is not met. SLICE_CONTEXTS cannot close the gap, because one
+context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
 accepted value of 6 saves about 3,000. It stays at 8, because 16 slices of 480 need eight
-contexts a decoder.
+contexts a decoder. About 2% of the cells come from timing-driven duplication and
+buffering, and the Vt mix adds none, so the size is the RTL's.
 
-We therefore correct the planned size. The plan's 19,000 cells a decoder did not count the
-ICH, the above-line staging and the funnel contexts at their real widths, and the back end
-alone synthesizes to about 26,000 cells. The decoders are being reduced toward at most
-35,000 cells each without cutting function or throughput, which would bring the block to
-about 100,000 cells. The floorplan below follows the synthesized area.
+We therefore correct the planned size to the measured count, about 146,000 cells. The
+plan's 19,000 cells a decoder did not count the ICH, the above-line staging and the funnel
+contexts at their real widths, and the back end alone synthesizes to about 25,000 cells.
+The decoders are being reduced toward at most 35,000 cells each without cutting function or
+throughput, which would bring the block to about 100,000 cells. A trial synthesis with
+inferred clock gates, which replace the hold select in front of every enabled flop, counts
+127,000 cells (14% fewer), and is not yet in the flow. The floorplan below follows the
+synthesized area.
 
 Throughput figure
 -----------------
@@ -653,8 +665,9 @@ The core area follows from the macro area and the cell area at the starting util
 53%: core area = (18,195 um2 + cell area) / 0.53, with width = 2 x height and the long side
 running east to west. The plan's estimate of about 9,400 um2 of cells gave 52,066 um2 and a
 core of 323 x 161 um. The first synthesis reports 20,875 um2 of cells, so the core is now
-(18,195 + 20,875) / 0.53 = 73,717 um2, which is 384 x 192 um. The outline is fixed at RTL
-freeze from the synthesis of the finished units.
+(18,195 + 20,875) / 0.53 = 73,717 um2, which is 384 x 192 um. The current RTL gives about
+20,500 um2 and 382 x 191 um, and the coordinates below move with the outline, which is
+fixed at RTL freeze from the synthesis of the finished units.
 
 The macros are 84 um tall, and two rows of them leave only 192 - 2 x 84 = 24 um between
 them. The line banks therefore take the north row, the reorder banks the east end of the
@@ -829,15 +842,20 @@ simulation in which no control output is unknown after reset.
 Risks
 -----
 
-* The parse loop with the mux-word hand-off and the QP update at 800 MHz at SS.
+* The parse loop with the mux-word hand-off and the QP update at 800 MHz at SS. They meet
+  at the first routed layout, but their logic depth stays close to a cycle, and any change
+  of the coding there reopens them.
 * Streams with rate-buffer carry-over are not decoded with more than one slice per line, a
   conflict between the requirements and the macro set that the customer has to settle.
 * The coding departs from DSC 1.2 where the standard's rules were not known to us or do not
   close in one cycle, so streams of a VESA-conformant encoder do not decode bit-exactly.
-* The slice contexts set the block's size, and SLICE_CONTEXTS may have to go below 8.
 * Insertion of the dsc_clk tree over about 320 um with the OCC inside the 350 ps limit. The
   review's budget assumed 260 um. At the review's 0.55 ps/um the larger core costs about
-  175 ps of trunk against its 150 ps, so the M7 trunk must do better than that.
+  175 ps of trunk against its 150 ps. The first routed layout measures 353 ps at SS with
+  OCV (skew 59 ps), just over the limit, with a rate-buffer macro's read clock the latest
+  pin.
+* The cell count, three times the plan and above the specification's ceiling (see `Cell
+  count`_).
 * Shift hold between the dsc_clk and pix_clk trees.
 * The 1,046 signal pins of two line banks into each 20 um channel.
 * Hold into the SRAMs, whose pins all lie on one edge, at the typical-only views.
