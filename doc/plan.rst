@@ -643,11 +643,13 @@ Scan
 The block has 32 scan chains. Each chain stays inside one clock domain, so no chain crosses
 trees:
 
-* one chain in pix_clk, which holds only about 280 flops,
+* one chain in pix_clk, which holds all of that domain's scan flops,
 * pclk chains sized to their domain, none longer than a dsc_clk chain,
 * and the rest in dsc_clk, balanced within 10% of each other.
 
-The number of pclk chains follows from the first synthesis's flop count of each domain.
+The number of pclk chains follows from the flop count of each domain. At the first placed
+layout this gives one pix_clk chain of 323 flops, two pclk chains of about 820 and 29
+dsc_clk chains of 845 or 846.
 Flops are swapped to scan flops after the floorplan and stitched by location after the
 first global placement. The OCC pulse controllers, the first stages of synchronizers and
 the reset synchronizers are not scanned. scan_en gets a buffer tree. Shift hold between the
