@@ -173,9 +173,10 @@ Resets
 * Release may come at any time. It is synchronized inside the block.
 * While test_mode is 1 the synchronized resets are held inactive, and all three port
   resets must stay high (see the tester protocol).
-* After any reset that clears the settings, firmware writes the settings and commits
-  them before a picture can start. No port accepts a transfer while the logic behind it is
-  in reset.
+* After presetn, alone or with the others, firmware writes the settings and commits them
+  before a picture can start. After a dsc or pix reset alone, that domain takes the last
+  committed settings again by itself. No port accepts a transfer while the logic behind it
+  is in reset.
 
 Power and IR drop
 -----------------
@@ -185,7 +186,8 @@ with the SRAMs at the specification's milliwatts. In the converter the drop of t
 grid adds to ours. The block claims 2% of the supply (14 mV at 0.7 V) for its own grid,
 measured from its M7 supply pins, and leaves 1% for the chip grid and the package. The
 top must keep the drop at our M7 pins within that 1% at the block's power, which is 39.2 mW
-for the SRAMs plus the cell power of the 8K60 workload reported with the layout.
+for the SRAMs plus the cell power of the 8K60 workload reported with the layout. The
+block's 2% share has no check of its own yet, so only the 3% of the sign-off is verified.
 
 Hand-off views
 --------------
@@ -197,18 +199,21 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the routed block with its pins, merged with the standard cells and macros
+     - the routed block with its pins, merged with the standard cells. The kit's SRAM
+       macros have no layout, so they appear as empty cells of the right name and size.
    * - LEF
      - the abstract with pins, obstructions and the M7 supply straps
    * - Liberty
-     - timing views at SS and FF made from the routed layout, per mode. The SRAM timing
-       inside rests on typical-only views, so those figures are estimates.
+     - timing models at SS and at FF, made from the routed and extracted layout under the
+       func constraints. The SRAM timing inside rests on typical-only views, so those
+       figures are estimates.
    * - netlist
-     - the routed netlist with scan chains, as Verilog
+     - the routed netlist with the scan chains, as Verilog
    * - SPEF
-     - parasitics of the routed block at each corner
+     - parasitics of the routed block at SS and at FF
    * - SDC
-     - the three constraint sets of the previous section
+     - the three constraint sets of the section Constraints by mode, and the func set as
+       written out with the layout
 
 The hand-off also carries these notes and the document Ports and registers. It is built
 from the repository by make, as its top-level README describes.

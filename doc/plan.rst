@@ -827,8 +827,8 @@ then it is not known. The static drop must stay within 3% of the supply on each 
 When the block sits in the converter's hierarchy, the chip grid above our M7 pins adds its
 own drop to ours. We therefore claim 2% of the supply (14 mV at 0.7 V) for the block's own
 grid, measured from its M7 pins, and leave 1% to the levels above. The block's sign-off
-checks the full 3% limit, and the 2% share is checked by our own IR report and stated in the
-document Integration notes.
+checks the full 3% limit. The 2% share is a design target that no script of ours checks yet,
+and the document Integration notes states it for the top.
 
 Verification
 ------------
