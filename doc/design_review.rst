@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported only faults they could show.
 The first review gave findings 1 to 11 and the second review findings 12 to 15.
-Every rule named in the table is stated in the specification, and every test in the
-table is part of the testbench or of the project's own scripts.
+Every rule named in the table is stated in the specification, and every test or run in
+the table is part of the testbench, of the project's own scripts or of the sign-off.
 
 We rate a finding serious when it gives wrong pixels, a dead clock, an untestable
 domain or a missed limit on a correct design, and moderate when it costs area,
