@@ -53,6 +53,7 @@ module dscd_apb
   logic        is_counter;
   logic        is_read_only;
   logic        mapped;
+  logic        aligned;
   logic        setting_refused;
   logic        control_refused;
   logic [15:0] line_delay;
@@ -66,17 +67,18 @@ module dscd_apb
   logic [31:0] read_value;
 
   // DECODE
-  // paddr[1:0] is ignored, so every access is a whole word.
+  // Every register is a whole word, so a misaligned address is treated as unmapped.
   assign word = paddr[11:2];
+  assign aligned = paddr[1:0] == 2'b00;
   assign access = psel & penable & rst_n;
-  assign write = access & pwrite;
-  assign read = psel & ~pwrite;
+  assign write = access & pwrite & aligned;
+  assign read = psel & ~pwrite & aligned;
 
   assign is_pps = word < 10'(PPS_WORDS);
   assign is_setting = is_pps | (word >= OUT_FORMAT && word <= PIX_TIMING2);
   assign is_counter = word >= COUNTER_FIRST && word <= COUNTER_LAST;
   assign is_read_only = is_counter | (word == STATUS) | (word == ID) | (word == CAPS);
-  assign mapped = is_setting | is_read_only | (word == CTRL) | (word == ERROR) | (word == IRQ_ENABLE);
+  assign mapped = aligned & (is_setting | is_read_only | (word == CTRL) | (word == ERROR) | (word == IRQ_ENABLE));
 
   // REFUSED REQUESTS
   assign setting_refused = is_setting & commit_busy;

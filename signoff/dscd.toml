@@ -110,9 +110,3 @@ modes = ["func", "capture"]
 from = ["*"]
 to = ["scan_out"]
 reason = "scan_out carries the chain ends only in shift; in func and capture it carries nothing and the tester ignores it"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "registers are accessed as whole words, so the byte address bits are not decoded"
