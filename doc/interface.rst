@@ -129,7 +129,7 @@ South edge:
      - in
      - pclk
      - input 4 ns
-     - byte address, bits [1:0] ignored
+     - byte address, a multiple of 4 (see `Register map`_)
    * - psel, penable, pwrite
      - 1 each
      - in
@@ -359,7 +359,8 @@ two-stage reset synchronizer lets go, and an access in that time waits until pre
 Otherwise every access takes two cycles. A write takes effect at the pclk edge that ends its
 access phase, and a read returns the value held before that edge. pslverr is 1 for:
 
-* any access to an offset that is not in the map (reads return 0, writes change nothing),
+* any access to an offset that is not in the map or not a multiple of 4 (reads return 0,
+  writes change nothing),
 * a write to a read-only register (no change),
 * a write to a settings register while STATUS.COMMIT_BUSY is 1 (no change),
 * a write to CTRL that sets a bit whose request is refused (below).
