@@ -495,9 +495,9 @@ cycles in which at least one decoder advanced a group, stood in a slice start or
 parse stall. Cycles in which both wait for a reorder bank or for rate-buffer data are not
 counted. The specification's minimum is 2.376.
 
-The figure is taken from a throughput run whose pixel side is not the limit: pix_clk at
-1.4 ns, 1,920 active and 200 blank cycles a line. At 594 MHz the decoders are paced by the
-output. A decoder then gets a free bank every 2 x 323.2 ns and decodes a slice in 322.5 ns,
+The figure is taken from a throughput run whose pixel side is not the limit, with pix_clk at
+1.4 ns and 1,920 active and 200 blank cycles a line. It is not measured at 594 MHz (Design
+review, finding 5), because there the decoders are paced by the output. A decoder then gets a free bank every 2 x 323.2 ns and decodes a slice in 322.5 ns,
 so the two decoders alternate and never overlap. The figure would then come out near
 2.38 on a correct design, and one more stall cycle a slice or 480-pixel slices would put it
 below 2.376. At 1.4 ns a decoder gets a bank every 2 x 192 x 1.4 = 537.6 ns, the busy times
