@@ -107,31 +107,46 @@ result utilization [expr {$utilization <= $most_utilization}] \
   [format "%.0f of %.0f um2 in the core, %.1f%% (at most %.0f%%)" $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $most_utilization}]]
 
 # CLOCK SINKS
-# Every register and macro clock pin must take exactly one of the functional clocks. The OCC
-# pulse controller and mode synchronizer run on the PLL clock ahead of the gates, so they are
-# listed apart and kept out of the tree figures.
+# Sinks come from the cells' Liberty views, not from the clock network, so a register that the
+# clock does not reach is still seen. The regfile's write clock has no register flag in its
+# view, so every clock-named pin of an SRAM that has one register clock pin is added.
+# Every sink must take exactly one of the functional clocks. The OCC pulse controller and mode
+# synchronizer run on the PLL clock ahead of the gates, so they are counted apart and kept out of
+# the tree figures.
+set clock_pins [dict create]
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+  dict set clock_pins [get_full_name $pin] $pin
+  set cell [get_cells -of_objects $pin]
+  if {[string match fake* [get_property $cell ref_name]]} {
+    foreach other [get_pins -of_objects $cell] {
+      if {[string match *clk [get_property $other lib_pin_name]]} {
+        dict set clock_pins [get_full_name $other] $other
+      }
+    }
+  }
+}
+
 set unclocked {}
 set crossed {}
 foreach clock $clocks {
   set sinks($clock) {}
   set controller($clock) 0
 }
-foreach pin [all_registers -clock_pins] {
-  set inst [get_cells -of_objects $pin]
+foreach pin [dict values $clock_pins] {
   set found [lmap clock [get_property $pin clocks] { get_name $clock }]
   set found [lsearch -all -inline -regexp $found "^([join $clocks |])\$"]
   if {[llength $found] == 0} {
     lappend unclocked [get_full_name $pin]
   } elseif {[llength $found] > 1} {
     lappend crossed [get_full_name $pin]
-  } elseif {[regexp {^u_occ_(dsc|pix)\.} [get_full_name $inst]]} {
+  } elseif {[regexp {^u_occ_(dsc|pix)\.} [get_full_name $pin]]} {
     incr controller([lindex $found 0])
   } else {
     lappend sinks([lindex $found 0]) $pin
   }
 }
-result sink_clocks [expr {![llength $unclocked] && ![llength $crossed]}] \
-  "[llength $unclocked] clock pins without a functional clock [lrange $unclocked 0 1], [llength $crossed] with several [lrange $crossed 0 1]"
+result sink_clocks [expr {[dict size $clock_pins] && ![llength $unclocked] && ![llength $crossed]}] \
+  "[dict size $clock_pins] register and SRAM clock pins, [llength $unclocked] without a functional clock [lrange $unclocked 0 1], [llength $crossed] with several [lrange $crossed 0 1]"
 
 # INSERTION AND SKEW
 # Late rising arrival at each sink, from the clock's edge at the port, in each corner alone.
