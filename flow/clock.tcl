@@ -29,7 +29,9 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -apply_ndr root_only -max_skew $clock_skew
 
-# Each SRAM clock pin joins the leaf net of the register nearest to the pin.
+# Each SRAM clock pin joins the net ahead of the leaf buffer of the register nearest to the
+# pin. One buffer earlier makes up for the wire to the macro's pin, and an early SRAM clock eases
+# hold into its inputs.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -52,7 +54,12 @@ foreach iterm $sram_clocks {
       set nearest $register
     }
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
+  set leaf [[$nearest findITerm CLK] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set leaf [[$driver findITerm A] getNet]
+  }
+  $iterm connect $leaf
 }
 
 # TIMING REPAIR

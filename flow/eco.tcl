@@ -4,7 +4,7 @@ load_design routed
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
 # Fill and decaps go first, since the decaps are no spacers to the placer and would leave no
@@ -28,6 +28,14 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Hold in the test modes too: shift paths run from scan flop to scan flop on scan_clk, and
+# capture times the pclk domain on scan_clk. The first named mode takes the place of func.
+foreach mode {capture shift} {
+  set_mode $mode
+  read_constraints $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED

@@ -18,19 +18,13 @@ track to put its pins on the grid; the north row now starts 0.2 um below the cor
 the move stays inside the core, and the floorplan check allows 0.5 um. The route then ended with
 no violation, on 1.31 m of wire (M2 198 mm, M3 327, M4 253, M5 191, M6 246, M7 94).
 
-Timing after extraction, SS and FF, one session per mode:
+The timing we first read after extraction (+129 ps of setup, -40 ps of hold) does not count:
+the extraction was not brought into the timer, which the tool says only in passing::
 
-=======  ==========  ==========  ===========
-mode     setup WNS   hold WNS    hold TNS
-=======  ==========  ==========  ===========
-func     +129.3 ps   -39.8 ps    -11.4 ns
-capture  +129.3 ps   -39.8 ps    -12.1 ns
-shift    +979.6 ps   -80.9 ps    -22.5 ns
-=======  ==========  ==========  ===========
+    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them
+    this extraction; -for_timing brings it at once.
 
-The worst hold paths end at the rate-buffer SRAMs of decoder 1 (``u_demux.rb1_waddr`` and
-``rb1_wdata`` registers into ``g_rb[1]``), at the FF corner. The SRAM pins stand on one edge in a
-20 um channel, and hold repair found no room beside them.
+Every extraction in the flow now takes ``-for_timing``. Run r2 below has the real figures.
 
 Clock tree on the routed, extracted layout, by ``scripts/check_clock_tree.tcl`` with the SDC's
 5% OCV: dsc_clk at SS 353.4 ps of insertion (limit 350; latest a FIFO macro's ``rclk``) and
@@ -49,10 +43,27 @@ worst hold paths as they were (the same SRAM inputs), and its incremental route 
 M7 violations in the routed nets and 11,055 markers in the final check (2,021 M1 corner spacing
 among them), which we have not yet understood.
 
+Second run (r2)
+---------------
+
+A clean clone of f7b848a (the APB now reads ``paddr[1:0]``) through routing and the ECO, with
+real wires in the timer, SS and FF, one session per mode:
+
+=======  ==========  ==========  ===========
+mode     setup WNS   hold WNS    hold TNS
+=======  ==========  ==========  ===========
+func     +41.4 ps    +6.6 ps     0
+capture  +41.4 ps    -1.8 ps     -11 ps
+shift    +990.8 ps   -42.3 ps    -979 ps
+=======  ==========  ==========  ===========
+
+The route and the ECO's incremental route ended with no violation, and KLayout merged the GDS
+(260 MB). The flow repaired hold in func only; the ECO stage now repairs hold in capture and
+shift as well.
+
 Open
 ----
 
-- Hold into the SRAMs: room for delay cells beside the pins, or a larger hold margin before
-  routing.
+- Hold in the test modes, until the ECO's repair in capture and shift has run.
 - The ECO's incremental route.
 - ``paddr[1:0]`` are unread, and after routing the timer lists them as unconstrained endpoints.

@@ -7,4 +7,6 @@ p5,2026-12-23 04:40,working tree (dscd.sv without hold_sop),c098b5c + regions of
 c1,2026-12-23 04:44,working tree (dscd.sv without hold_sop),p5 + trial tree,150324,20890,383.9 x 192.0,,,,,,trial clock tree: dsc_clk 294 to 302 ps and 7.6 ps skew; pix_clk 251 to 254; pclk 175 to 178 (SS; placement wires)
 ci1,2026-12-23 04:52,d2e98f0 (clean clone; all 39 RTL files),d2e98f0,144703,20372,381.2 x 190.6,57.2,-173.5,-3.9,-173.5,-3.9,committed RTL after the decoders registered their settings; 13 failing registers (sequencer and setup)
 ci2,2026-12-23 05:15,88c97e3 (clean clone),88c97e3 + macros snapped to tracks,145645,20208,382.3 x 191.2,,-212.4,-24.8,-212.3,-23.2,macros placed on the routing grid (pin access); sequencer and setup paths; pending to hold_sop across the die
-r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,129.3,0.0,129.3,0.0,routed with no router violation; extracted at SS and FF: hold -39.8 ps func (TNS -11.4 ns) and -80.9 ps shift before the ECO; paddr[1:0] unread and unconstrained after routing
+r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,,,,,routed with no router violation; the timing read then had no wires (extraction without -for_timing) and does not count; paddr[1:0] unread and unconstrained after routing
+ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,148276,20821,383.9 x 192.0,57.1,-40.4,-0.08,-40.4,-0.08,placed timing within the pass's target; one failing register (decoder 1 u_setup); floorplan check clean
+r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + -for_timing,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
