@@ -281,8 +281,8 @@ must close within it, and each is kept to one region beside its operands:
   change, the clamp to the range and the flatness step of the group after next are formed,
   with the range counted for every step the bit count can make and selected by the carry.
   This path and the setup of the next group were the longest in the first estimates. The
-  first routed layout meets setup at SS in func and capture, these loops included, with
-  129 ps to spare.
+  first routed and extracted layout meets setup at SS in func and capture, these loops
+  included, with 41 ps to spare.
 * Parse with mux-word hand-off. The funnel position and the size of the syntax element
   give the next position. After each group every substream whose fullness is below
   maxSeSize takes the next 48-bit word, in the order Y, Co, Cg, and group n+1 may need
@@ -853,9 +853,10 @@ Risks
   close in one cycle, so streams of a VESA-conformant encoder do not decode bit-exactly.
 * Insertion of the dsc_clk tree over about 320 um with the OCC inside the 350 ps limit. The
   review's budget assumed 260 um. At the review's 0.55 ps/um the larger core costs about
-  175 ps of trunk against its 150 ps. The first routed layout measures 353 ps at SS with
-  OCV (skew 59 ps), just over the limit, with a rate-buffer macro's read clock the latest
-  pin.
+  175 ps of trunk against its 150 ps. The first routed layout measures 365 ps at SS with the
+  5% OCV derate on the tree and 348 ps without it (skew 55 ps), with a rate-buffer macro's
+  read clock the latest pin. Against the specification's 350 ps this is a miss if the derate
+  counts.
 * The cell count, three times the plan and above the specification's ceiling (see `Cell
   count`_).
 * Shift hold between the dsc_clk and pix_clk trees.
