@@ -677,6 +677,15 @@ module dscd_tb;
     wait_commit();
     wait_frames(FORMATS + 2);
     expect_error(FRAME_DONE, 32'h1F);
+
+    // 10 bpc with one QP for each rate range, so that the fullness shows in every group
+    load_case("range10", 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    send_picture(id, RGB, CHECK);
+    wait_frames(FORMATS + 3);
+    expect_error(FRAME_DONE, 32'h1F);
   endtask
 
   // SLICES16 RUN
@@ -754,7 +763,6 @@ module dscd_tb;
       expect_register(12'(CNT_PIXELS + 4 * n), 32'h0, 32'hFFFF_FFFF);
     expect_register(ID, 32'h4453_4344, 32'hFFFF_FFFF);
     expect_register(CAPS, 32'h28, 32'hFFFF_FFFF);
-    expect_register(12'h143, 32'h4453_4344, 32'hFFFF_FFFF);
     if (irq)
       fail("irq high after reset");
 
@@ -794,6 +802,13 @@ module dscd_tb;
       expect_refused(1'b0, unmapped[n], 32'h0);
       expect_refused(1'b1, unmapped[n], 32'hFFFF_FFFF);
     end
+
+    // offsets that are not a multiple of 4
+    expect_refused(1'b0, 12'h143, 32'h0);
+    expect_refused(1'b0, 12'h081, 32'h0);
+    expect_refused(1'b1, 12'h05E, 32'h0);
+    expect_refused(1'b1, 12'h083, 32'h0);
+    expect_refused(1'b1, 12'h10F, 32'hFFFF_FFFF);
     expect_register(12'h05C, 32'hA5C3_0F00 ^ 32'd23, 32'hFFFF_FFFF);
     expect_register(OUT_FORMAT, 32'h7, 32'hFFFF_FFFF);
     expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
@@ -1134,9 +1149,23 @@ module dscd_tb;
 
   task automatic run_errors();
     int id;
+    int sets;
+    logic [31:0] value;
+    bit refused;
     watchdog_ns = 1.0e6;
     lost_slice_lines("cut");
     lost_slice_lines("carry");
+
+    // Chunks that end in a partial mux word, and slice lines that take nearly all of them,
+    // must give no chunk error.
+    load_case("partial", 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    clear_error();
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    expect_error(FRAME_DONE, 32'h1F);
 
     // a word without din_sop between pictures is dropped
     load_case("fmt8", 1 << RGB, id);
@@ -1148,6 +1177,26 @@ module dscd_tb;
     send_picture(id, RGB, CHECK);
     wait_idle();
     expect_error(SOP | FRAME_DONE, 32'h1F);
+
+    // Two such words in a row are two events. The second is held while the first crosses,
+    // so it sets ERROR.SOP again after the first has been cleared.
+    clear_error();
+    write_register(IRQ_ENABLE, SOP);
+    u_stream.push(case_stream_base[id] + 1, 2, 1'b0);
+    sets = 0;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge pclk);
+      if (irq) begin
+        sets++;
+        apb_phases(1'b1, ERROR, SOP, value, refused);
+      end
+    end
+    if (sets != 2)
+      fail($sformatf("two words without din_sop set ERROR.SOP %0d times after clearing, expected 2", sets));
+    write_register(IRQ_ENABLE, 32'h0);
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    expect_error(FRAME_DONE, 32'h1F);
 
     // a din_sop inside a picture is taken as data of that picture
     clear_error();

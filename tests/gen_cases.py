@@ -84,6 +84,18 @@ def base_pps(bpc, slices, slice_width, pic_height, slice_height, bits_per_pixel)
     )
 
 
+# One QP for most rate ranges, so that the QP shows the range of a group and a fullness
+# a fraction of a bit off changes the decode. Ranges 12 and 14 let the QP run up to 16
+# and 19.
+def narrow_ranges(pps):
+    pps.slice_bpg_offset = 300
+    pps.rc_model_size = 1024
+    pps.initial_offset = 768
+    pps.rc_buf_thresh = list(range(1, 15))
+    pps.rc_range_parameters = [(3 + index, 3 + index, 0) for index in range(12)] \
+        + [(12, 16, 0), (16, 16, 0), (12, 19, 0)]
+
+
 def nominal_chunk(pps):
     return (pps.slice_width * pps.bits_per_pixel + 127) // 128
 
@@ -190,6 +202,22 @@ def define_cases():
                       "maximum, every line-target offset in use, chunk as large as the "
                       "largest slice line", chunk_rule="fit"))
 
+    pps = base_pps(10, 4, 96, 12, 12, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(384, 12, 96, 10, ["random", "noise", "random", "random"], 24)
+    cases.append(Case("range10", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 4 slices of 96 over 12 lines, one QP in each of rate "
+                      "ranges 0 to 11 and 13, QP 12 to 16 and 12 to 19 in ranges 12 and 14, "
+                      "noise that keeps the fullness near the top thresholds", chunk_rule="fit"))
+
+    pps = base_pps(10, 2, 96, 8, 1, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(192, 8, 96, 10, ["random", "random"], 25)
+    cases.append(Case("partial", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 2 slices of 96, slices one line high, so that every "
+                      "slice line takes nearly all of its chunk, which ends in a partial mux "
+                      "word", chunk_rule="fit_partial"))
+
     pps = base_pps(10, 10, 96, 4, 4, 8 * 16)
     picture = make_picture(960, 4, 96, 10, ["text"], 22)
     cases.append(Case("ich", pps, picture, "line", [RGB, YCC709],
@@ -201,7 +229,7 @@ def define_cases():
 
 def line_budget(case):
     """Chunk size that every slice line of a line-layout case must fit."""
-    if case.layout != "line" or case.chunk_rule == "fit":
+    if case.layout != "line" or case.chunk_rule in ("fit", "fit_partial"):
         return None
     nominal = nominal_chunk(case.pps)
     if case.chunk_rule == "exact600":
@@ -226,6 +254,11 @@ def choose_chunk(case, needs):
         return budget
     if case.chunk_rule == "fit":
         return max(nominal_chunk(pps), max(needs.values()))
+    if case.chunk_rule == "fit_partial":
+        size = max(nominal_chunk(pps), max(needs.values())) + 1
+        while not 7 <= size % 24 <= 11:
+            size += 1
+        return size
     height = pps.slice_height
     totals = {}
     for (y, s), value in needs.items():

@@ -109,11 +109,13 @@ Runs
        group, stall and wait counts. Fails below 2.376, and when CNT_PIXELS or the sum of the
        group counts (pixels / 3) is wrong.
    * - formats
-     - fmt8, hiqp
+     - fmt8, hiqp, range10
      - 8 bpc in RGB, YCbCr BT.709, BT.601, and both in 4:2:2, five pictures. Each new format
        is committed while the previous picture runs, so it must start exactly with the next
        picture. Then noise at the highest QP, without block prediction, in RGB and in
-       BT.601 4:2:2.
+       BT.601 4:2:2. Last, 10 bpc noise at four slices a line with one QP for most rate
+       ranges and QPs above 15 in ranges 12 and 14, so that a fullness half a bit off after
+       a slice switch, or a wrong QP bound, shows in the pixels.
    * - slices16
      - s16, ich
      - 16 slices of 480 with 600-byte chunks that start in mid-word; screen content in 10
@@ -125,8 +127,8 @@ Runs
    * - apb
      - fmt8
      - Reset values, read back and reserved bits of every read-write register, writes to
-       read-only registers and unmapped offsets (pslverr, no change, reads 0), paddr[1:0]
-       ignored, din_ready low before the first commit. A commit in mid-picture: COMMIT_BUSY,
+       read-only registers, unmapped offsets and offsets that are not a multiple of 4
+       (pslverr, no change, reads 0), din_ready low before the first commit. A commit in mid-picture: COMMIT_BUSY,
        refused settings writes and COMMIT, and the new format from the next picture on. A
        snapshot in mid-picture holds while the counters run, SNAPSHOT with CLEAR_COUNTERS,
        exact counts, irq against ERROR and IRQ_ENABLE, write-1-to-clear.
@@ -162,12 +164,15 @@ Runs
        four lines in mid-picture. Both set ERROR.UNDERFLOW and recover line by line, and the
        next frame is exact.
    * - errors
-     - cut, carry, fmt8
+     - cut, carry, partial, fmt8
      - A chunk cut short and a carry-over stream at several slices a line. Every word, the
        lost slice lines included, equals the model's decode, and ERROR.CHUNK0 and CHUNK1 are
-       as the case expects. A word without din_sop between pictures sets ERROR.SOP and is
-       dropped. A din_sop inside a picture sets ERROR.SOP, the word is taken as data, and both
-       that picture and the next are exact.
+       as the case expects. Chunks that end in a partial mux word, which the slice lines
+       nearly fill, give no chunk error. A word without din_sop between pictures sets
+       ERROR.SOP and is dropped. Two such words in a row are two events, so the second sets
+       ERROR.SOP again once irq has shown the first and it has been cleared. A din_sop inside
+       a picture sets ERROR.SOP, the word is taken as data, and both that picture and the
+       next are exact.
 
 A run prints BENCH PASS as its last line when nothing failed and at least one word was
 compared, and BENCH FAIL with the error count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
