@@ -61,9 +61,25 @@ The route and the ECO's incremental route ended with no violation, and KLayout m
 (260 MB). The flow repaired hold in func only; the ECO stage now repairs hold in capture and
 shift as well.
 
+Run r3 repeats r2 with the ECO repairing hold in capture and shift after func (3,534, 1,803
+and 348 hold buffers):
+
+=======  ==========  ==========  ===========
+mode     setup WNS   hold WNS    hold TNS
+=======  ==========  ==========  ===========
+func     +41.4 ps    +12.2 ps    0
+capture  +41.4 ps    +12.2 ps    0
+shift    +980.5 ps   -42.3 ps    -984 ps
+=======  ==========  ==========  ===========
+
+The shift misses run from the ``scan_in`` ports, held to -min 0 from the mean clock arrival, to
+the first flop of each chain (``scan_in[2]`` to ``u_cfg_sync.counters[176]``, -42.3 ps at SS);
+repair left them.
+
 Open
 ----
 
-- Hold in the test modes, until the ECO's repair in capture and shift has run.
+- Hold from ``scan_in`` to the first flop of each chain in shift: a delay cell behind each
+  scan input in the stitch step.
 - The ECO's incremental route.
 - ``paddr[1:0]`` are unread, and after routing the timer lists them as unconstrained endpoints.
