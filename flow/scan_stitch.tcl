@@ -57,11 +57,24 @@ proc order_chains {insts count} {
 # STITCH
 # SI of each flop takes the QN net of the one before; QN inverts, so the chains do too. The first
 # flop hangs on scan_in, and the last drives the buffer that synthesis left before scan_out.
+# A delay cell behind each scan input holds shift hold at the first flop: the port counts from
+# the mean clock arrival, and repair leaves paths from ports alone. Repair would take out a cell
+# put in by hand, so it is kept.
+set db [ord::get_db]
+set delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
+
 set chain 0
 set report {}
 foreach {clock count} $chain_counts {
   foreach insts [order_chains $flops($clock) $count] {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set delay [odb::dbInst_create $block $delay_cell scan_in_delay_$chain]
+    [$delay findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [odb::dbNet_create $block scan_in_delayed_$chain]
+    [$delay findITerm Y] connect $previous
+    lassign [[lindex $insts 0] getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
     foreach inst $insts {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
