@@ -12,7 +12,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
-  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock cells check-cells-bad
+  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad
 .DELETE_ON_ERROR:
 
 all: views
@@ -174,8 +174,16 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
 # CLOCK TREE AND CELL CHECKS
-check-clock: $(FLOW)/clocked.odb
-	FLOW_DIR=$(FLOW) DESIGN_DB=$(FLOW)/clocked.odb $(LAYOUT) -log $(FLOW)/check_clock.log scripts/check_clock_tree.tcl
+check-clock: $(FLOW)/routed.odb
+	DESIGN_DEF=$(FLOW)/routed.def DESIGN_SPEF=$(FLOW)/routed.spef \
+	  $(LAYOUT) -log $(FLOW)/check_clock.log scripts/check_clock_tree.tcl
+
+# The clock check must refuse the tree with a scan flop off its clock and a cell without a view.
+check-clock-bad: $(FLOW)/clocked.odb
+	@if DESIGN_DEF=$(FLOW)/clocked.def DESIGN_FAULTS=tests/cases/clock_bad/faults.tcl \
+	  $(LAYOUT) -log $(FLOW)/clock_bad.log scripts/check_clock_tree.tcl > /dev/null; \
+	then echo "clock check passed a bad tree"; exit 1; fi
+	@grep -E "^FAIL (sink_clocks|library_views)" $(FLOW)/clock_bad.log
 
 cells: $(FLOW)/placed.odb
 	DESIGN_DB=$(FLOW)/placed.odb $(LAYOUT) -log $(FLOW)/cells.log scripts/report_cells.tcl
