@@ -43,6 +43,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # CROSSINGS
+# The scan outputs come first, so a chain that ends on a crossing source is taken here and not by its synchronizer entry.
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the chain ends only in shift; in func and capture it carries nothing and the tester ignores it"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.counter_request", "u_cfg_sync.dsc_request", "u_cfg_sync.pix_request", "u_cfg_sync.u_chunk0_event.toggle", "u_cfg_sync.u_chunk0_event.toggle_seen", "u_cfg_sync.u_chunk1_event.toggle", "u_cfg_sync.u_chunk1_event.toggle_seen", "u_cfg_sync.u_counters.acknowledge", "u_cfg_sync.u_dsc_dest.acknowledge", "u_cfg_sync.u_dsc_dest.valid", "u_cfg_sync.u_dsc_reload_event.toggle", "u_cfg_sync.u_dsc_reload_event.toggle_seen", "u_cfg_sync.u_frame_done_event.toggle", "u_cfg_sync.u_frame_done_event.toggle_seen", "u_cfg_sync.u_pix_dest.acknowledge", "u_cfg_sync.u_pix_dest.valid", "u_cfg_sync.u_pix_reload_event.toggle", "u_cfg_sync.u_pix_reload_event.toggle_seen", "u_cfg_sync.u_sop_event.toggle", "u_cfg_sync.u_sop_event.toggle_seen", "u_cfg_sync.u_underflow_event.toggle", "u_cfg_sync.u_underflow_event.toggle_seen", "u_pix_cdc.rd_gray", "u_pix_cdc.wr_gray"]
@@ -83,7 +90,7 @@ reason = "test mode holds every synchronized reset inactive, and the tester keep
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_sync.committed_pps", "u_cfg_sync.committed_format", "u_cfg_sync.committed_timing"]
+from = ["u_cfg_sync.committed_fields", "u_cfg_sync.committed_format", "u_cfg_sync.committed_timing"]
 to = ["u_cfg_sync.u_dsc_dest.settings", "u_cfg_sync.u_pix_dest.settings"]
 reason = "the committed settings are held while a request is open and are copied when the synchronized request differs from the acknowledge"
 
@@ -103,10 +110,3 @@ reason = "the counter snapshot is held until the acknowledge toggle reaches pclk
 scheme = "qualified"
 from = ["u_pix_cdc.storage"]
 reason = "FIFO words are read only after the Gray write pointer has passed them through its synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out carries the chain ends only in shift; in func and capture it carries nothing and the tester ignores it"
