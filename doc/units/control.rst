@@ -1,8 +1,10 @@
 APB slave
 ---------
 
-dscd_apb runs on pclk_g with p_rst_p_n. It has no wait states (pready is always 1) and
-decodes paddr[11:2], so paddr[1:0] is ignored and every access is a whole word. A write
+dscd_apb runs on pclk_g with p_rst_p_n. pready is low while p_rst_p_n holds the pclk logic
+in reset, so an access then waits, and it is 1 at every other time. Every register is a whole
+word, so an access with paddr[1:0] other than 0 is unmapped (pslverr, a read returns 0, a
+write changes nothing). A write
 takes effect at the pclk edge that ends its access phase. prdata and pslverr are
 combinational from paddr and the register flops during the access phase, so a read returns
 the value held before that edge. Outside a read prdata is 0.

@@ -90,8 +90,8 @@ write pointer at most 3 x 1.25 ns after its assertion. The read side leaves its 
 least one pix_clk cycle after the release, and its synchronizer needs the cleared write
 pointer for two read cycles and one more for a late sample, so T + 1.68 ns must cover 3.75 ns
 plus three read cycles, which gives T of at least 7.1 ns. A dsc reset needs 4.6 ns by the
-same count. We ask for 8 pix_clk cycles (13.5 ns), which the specification's minimum of
-30 ns covers.
+same count. We ask for 8 pix_clk cycles (13.5 ns), which is the specification's minimum length of
+dsc_rst_n and pix_rst_n.
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
