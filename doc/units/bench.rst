@@ -194,7 +194,8 @@ From the repository root, with the kit cell models that the clock wrappers insta
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-We made each kind of check fail once on purpose, on copies outside the repository:
+We made each kind of check fail once on purpose, on copies outside the repository or with
+sign-off's mutants:
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +213,67 @@ We made each kind of check fail once on purpose, on copies outside the repositor
      - HSYNC low at cycle 45 of line 0
    * - VSYNC_LINES expected one more
      - VSYNC low on line 1
+   * - held SOP event lost (mutant of the event crossing)
+     - two words without din_sop set ERROR.SOP 1 times after clearing, expected 2
+   * - partial-word flag written four queue places off (mutant)
+     - ERROR reads 0x12, expected 0x10, after the partial case
+   * - QP bound of range 12 without bit 4 in decoder 1 (mutant)
+     - pixel mismatch in row 0 of the range10 frame
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of
+beb41d8 the twelve runs caught 24 of 30 and 17 of 20, below the bar of 26 for the first
+draw. Four survivors needed stimulus that no run gave, and each is now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Stimulus and check that catch it
+   * - bit 4 of the highest QP of a rate range stuck at 0 (decoder 1)
+     - range10 in the formats run and partial in the errors run hold QPs of 16 to 19 in
+       ranges 12 and 14 at 10 bpc, so the clamp to a wrong bound changes the pixels.
+   * - bit 10 of the saved fullness inverted when a slice's state is reloaded (decoder 0)
+     - range10 gives most ranges a single QP, puts the thresholds 64 bits apart and keeps
+       the fullness near them over four slices a line, so that half a bit moves a group
+       into another range after a slice switch.
+   * - flag of a chunk's partial last word written four queue places off (decoder 1)
+     - partial in the errors run ends every chunk in a partial mux word, the second word of
+       the last read step, and its slice lines take nearly every word, so the misplaced
+       flag gives a false chunk error.
+   * - held flag of the SOP event cleared while running
+     - the errors run sends two stray words in a row and clears ERROR.SOP as soon as irq
+       shows the first, so the second, held while the first crosses, must set it again.
+
+Five survivors remain. We judge four of them unreachable and one not observable at the
+ports:
+
+* The line_need compare of the decoder front against a wrong phase. Outside the parse
+  phase the groups left in the line are 3 modulo 4 and at least 3, since slice widths are
+  multiples of 12, so line_need is at least 12. The window and queue hold at most 11 words,
+  so neither the early move to the next chunk nor the cut of the queue's tail acts
+  differently.
+* The stages of the pixel FIFO's write-pointer synchronizer without their clear. A reset
+  lasts at least 30 ns with its clocks running (section Resets), and in that time the write
+  pointer is cleared and the stages take it, while the read side is held in reset.
+* Bit 15 of the sequencer's picture line, which needs a picture of 32,768 lines.
+* Entry 12 of the above-line pixel queue loaded on every step. The entry is valid only in
+  the step after a load with 5 pixels remaining, in which it is shifted into entry 9, and
+  the value written in that step is never read.
+* The line bank's count of written words stuck at 0. The above-line reads of a line then
+  wait until the previous line of the same context is written completely rather than word
+  by word. This is reachable with one or two slices a line, but it changes only the
+  decoder's timing, well inside the line delay, and no pixel, flag or count that the
+  specification fixes. It stays open.
 
 Results
 ~~~~~~~
 
-On the RTL of the repository at the time of writing, in Verilator 5.046 and in the
-project's four-state simulator alike:
+On the RTL of f7b848a, in Verilator 5.046 and in the project's four-state simulator alike
+(times from sign-off's bench step on a loaded machine):
 
 .. list-table::
    :header-rows: 1
@@ -228,43 +284,46 @@ project's four-state simulator alike:
      - Verilator time
    * - workload
      - pass
-     - 0.6 s
+     - 1.0 s
    * - throughput
      - pass, decode_gpix_s 2.845
-     - 0.6 s
+     - 1.0 s
    * - formats
      - pass
-     - 0.8 s
+     - 1.4 s
    * - slices16
      - pass
-     - 0.3 s
+     - 0.4 s
    * - fewslices
      - pass
-     - 0.3 s
+     - 0.5 s
    * - apb
      - pass
-     - 0.2 s
+     - 0.4 s
    * - reset_dsc
      - pass
-     - 3.0 s
+     - 4.5 s
    * - reset_pix
      - pass
-     - 2.9 s
+     - 5.0 s
    * - reset_apb
      - pass
-     - 2.0 s
+     - 4.5 s
    * - reset_all
      - pass
-     - 0.9 s
+     - 1.6 s
    * - underflow
      - pass
-     - 0.1 s
+     - 0.7 s
    * - errors
      - pass
-     - 0.2 s
+     - 1.2 s
 
-The twelve runs take about 13 s together in Verilator. They also pass over seeds 1 to 3
-(+seed sets the stream's idle cycles), every run from an all-ones and from a random start
-state of the block and the bench, and reset_all over 24 random start states. An earlier
-version of the rate-threshold sort stopped the decoders in the four-state simulator alone,
-which the two-state runs had hidden.
+The twelve runs take about 22 s together on that machine and about 15 s on a quieter one.
+The formats, errors and apb runs also pass over seeds 2 and 3 (+seed sets the stream's
+idle cycles), and the errors run from three random start states. An earlier version of
+the rate-threshold sort stopped the decoders in the four-state simulator alone, which the
+two-state runs had hidden.
+
+With these runs sign-off's mutant check catches 28 of 30 mutants over all modules and 17
+of 20 in control logic, against bars of 26 and 14.
