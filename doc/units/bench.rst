@@ -213,6 +213,8 @@ sign-off's mutants:
      - HSYNC low at cycle 45 of line 0
    * - VSYNC_LINES expected one more
      - VSYNC low on line 1
+   * - APB slave that ignores paddr[1:0], as before f7b848a
+     - read of offset 143 not refused, and it returns the ID
    * - held SOP event lost (mutant of the event crossing)
      - two words without din_sop set ERROR.SOP 1 times after clearing, expected 2
    * - partial-word flag written four queue places off (mutant)
