@@ -101,9 +101,11 @@
       "tests/cases/carry1",
       "tests/cases/cut",
       "tests/cases/carry",
-      "tests/cases/hiqp"
+      "tests/cases/hiqp",
+      "tests/cases/range10",
+      "tests/cases/partial"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=throughput",
