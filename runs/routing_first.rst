@@ -76,10 +76,24 @@ The shift misses run from the ``scan_in`` ports, held to -min 0 from the mean cl
 the first flop of each chain (``scan_in[2]`` to ``u_cfg_sync.counters[176]``, -42.3 ps at SS);
 repair left them.
 
+Run r4 adds a kept delay cell (HB4xp67) behind each scan input in the stitch step:
+
+=======  ==========  ==========  ===========
+mode     setup WNS   hold WNS    hold TNS
+=======  ==========  ==========  ===========
+func     +41.2 ps    +11.7 ps    0
+capture  +41.2 ps    +11.7 ps    0
+shift    +982.1 ps   -20.4 ps    -203 ps
+=======  ==========  ==========  ===========
+
+What is left in shift are the crossings into unscanned synchronizer first stages, which shift
+times on scan_clk across two trees (``u_cfg_sync.u_sop_event.toggle_seen`` to its
+``u_acknowledge_sync.stage[0]``, -20.4 ps at FF), the risk the plan names.
+
 Open
 ----
 
-- Hold from ``scan_in`` to the first flop of each chain in shift: a delay cell behind each
-  scan input in the stitch step.
+- Shift hold on the crossings into synchronizer first stages: a second hold round in shift, or
+  delay cells at those stages.
 - The ECO's incremental route.
 - ``paddr[1:0]`` are unread, and after routing the timer lists them as unconstrained endpoints.

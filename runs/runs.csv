@@ -11,3 +11,4 @@ r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,,,
 ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,148276,20821,383.9 x 192.0,57.1,-40.4,-0.08,-40.4,-0.08,placed timing within the pass's target; one failing register (decoder 1 u_setup); floorplan check clean
 r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + -for_timing,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
 r3,2026-12-23 06:30,f7b848a (clean clone),068d087,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,ECO repairs hold in all modes (5685 buffers); func and capture hold +12.2 ps; shift hold -42.3 ps from scan_in ports to the first flop of a chain; no router violation
+r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,148276,20821,383.9 x 192.0,,41.2,0.0,41.2,0.0,delay cell behind each scan input; func and capture hold +11.7 ps; shift hold -20.4 ps (TNS -203 ps) left on crossings into synchronizer first stages between the trees; no router violation
