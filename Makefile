@@ -14,6 +14,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 all: views
 
@@ -26,11 +27,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(call timing,STAGE,MODE) reads a stage's timing in one mode, in a session of its own.
-define timing
-	FLOW_DIR=$(FLOW) STAGE=$(1) MODE=$(2) $(LAYOUT) -log $(FLOW)/reports/$(1)_$(2).log flow/report_timing.tcl > /dev/null
-	@grep "^TIMING" $(FLOW)/reports/$(1)_$(2).log
-endef
+# TIMING REPORTS
+# A stage's timing in each mode, each in a session of its own. A report is a stage of its own,
+# so a new report script times the layouts again without rebuilding them.
+TIMED_MODES_placed := func capture
+TIMED_MODES_routed := func capture
+TIMED_MODES_final := func capture shift
+
+$(FLOW)/sums/timing_%.sum: $(FLOW)/%.def flow/report_timing.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/reports/%.timed: $(FLOW)/sums/timing_%.sum
+	@mkdir -p $(@D)
+	for mode in $(TIMED_MODES_$*); do \
+	  FLOW_DIR=$(FLOW) STAGE=$* MODE=$$mode $(LAYOUT) -log $(FLOW)/reports/$*_$$mode.log flow/report_timing.tcl > /dev/null || exit 1; \
+	  grep "^TIMING" $(FLOW)/reports/$*_$$mode.log; \
+	done
+	@touch $@
 
 # SYNTHESIS
 synth: $(FLOW)/synth/synth.v
@@ -55,7 +68,7 @@ $(FLOW)/floorplan.odb: $(FLOW)/sums/floorplan.sum
 
 # PLACEMENT
 # Global placement, scan stitching by location, then detailed placement.
-place: $(FLOW)/placed.odb
+place: $(FLOW)/placed.odb $(FLOW)/reports/placed.timed
 
 $(FLOW)/sums/global.sum: $(FLOW)/floorplan.def flow/place_global.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -69,45 +82,38 @@ $(FLOW)/sums/stitched.sum: $(FLOW)/global.def flow/scan_stitch.tcl $(FLOW_COMMON
 $(FLOW)/stitched.odb: $(FLOW)/sums/stitched.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/stitched.log flow/scan_stitch.tcl
 
-$(FLOW)/sums/placed.sum: $(FLOW)/stitched.def flow/place_detail.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/placed.sum: $(FLOW)/stitched.def flow/place_detail.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/placed.odb: $(FLOW)/sums/placed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/placed.log flow/place_detail.tcl
-	$(call timing,placed,func)
-	$(call timing,placed,capture)
 
 # CLOCK TREE
 cts: $(FLOW)/clocked.odb
 
-$(FLOW)/sums/clocked.sum: $(FLOW)/placed.def flow/clock.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/clocked.sum: $(FLOW)/placed.def flow/clock.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/clocked.odb: $(FLOW)/sums/clocked.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/clocked.log flow/clock.tcl
 
 # ROUTING
-route: $(FLOW)/routed.odb
+route: $(FLOW)/routed.odb $(FLOW)/reports/routed.timed
 
-$(FLOW)/sums/routed.sum: $(FLOW)/clocked.def flow/route.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/routed.sum: $(FLOW)/clocked.def flow/route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/routed.log flow/route.tcl
-	$(call timing,routed,func)
-	$(call timing,routed,capture)
 
 # ECO
-eco: $(FLOW)/final.odb
+eco: $(FLOW)/final.odb $(FLOW)/reports/final.timed
 
-$(FLOW)/sums/final.sum: $(FLOW)/routed.def flow/eco.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/final.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/final.odb: $(FLOW)/sums/final.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco.tcl
-	$(call timing,final,func)
-	$(call timing,final,capture)
-	$(call timing,final,shift)
 
 # GDS
 # The layout tool writes no GDS: KLayout streams the final DEF and merges the cells' GDS, by
