@@ -42,7 +42,9 @@ module dscd_tb;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_CLK_PERIOD = 10.0;
-  localparam real RESET_NS = 30.0;          // shortest reset, three cycles of pclk
+  localparam real DOMAIN_RESET_NS = 13.5;   // shortest dsc_rst_n and pix_rst_n, eight pix_clk cycles
+  localparam int APB_RESET_CYCLES = 3;      // shortest presetn, 30 ns
+  localparam real POWER_ON_NS = 90.0;
   localparam real THROUGHPUT_GOAL = 2.376;
   localparam string CASES = "tests/cases";
   localparam int MAX_CASES = 8;
@@ -149,6 +151,9 @@ module dscd_tb;
 
   task automatic finish_run();
     int total;
+    for (int n = 0; n < 3; n++)
+      if (reset_count[n] != 0)
+        $display("%s asserted %0d times in mid-run, shortest %0.3f ns", RESET_NAMES[n], reset_count[n], reset_shortest[n]);
     if (u_pixel.words_checked == 0)
       fail("no pixel word was compared");
     total = errors + u_stream.errors + u_pixel.errors + u_pixel.words_wrong + u_pixel.de_errors
@@ -161,6 +166,33 @@ module dscd_tb;
       $display("BENCH FAIL %0d errors", total);
     $finish;
   endtask
+
+  // RESET LENGTHS
+  localparam string RESET_NAMES [3] = '{"dsc_rst_n", "pix_rst_n", "presetn"};
+  real reset_fall [3];
+  real reset_shortest [3];
+  int  reset_count [3];
+
+  initial
+    for (int n = 0; n < 3; n++) begin
+      reset_count[n] = 0;
+      reset_shortest[n] = 1.0e9;
+    end
+
+  task automatic reset_ended(input int n);
+    if (reset_fall[n] < 1.0)
+      return;
+    reset_count[n]++;
+    if ($realtime - reset_fall[n] < reset_shortest[n])
+      reset_shortest[n] = $realtime - reset_fall[n];
+  endtask
+
+  always @(negedge dsc_rst_n) reset_fall[0] = $realtime;
+  always @(negedge pix_rst_n) reset_fall[1] = $realtime;
+  always @(negedge presetn) reset_fall[2] = $realtime;
+  always @(posedge dsc_rst_n) reset_ended(0);
+  always @(posedge pix_rst_n) reset_ended(1);
+  always @(posedge presetn) reset_ended(2);
 
   // PREADY
   // Low from the assertion of presetn to the second rising edge after its release, then high.
@@ -471,9 +503,9 @@ module dscd_tb;
     dsc_rst_n = 1'b0;
     pix_rst_n = 1'b0;
     presetn = 1'b0;
-    #(2.0 * RESET_NS);
+    #(POWER_ON_NS - 30.0);
     u_pixel.started = 1'b1;
-    #(RESET_NS);
+    #30.0;
     fork
       begin
         @(negedge pclk);
@@ -567,7 +599,6 @@ module dscd_tb;
       if (domains & APB) begin
         logic [31:0] data;
         bit refused;
-        @(negedge pclk);
         presetn = 1'b1;
         apb_phases(1'b1, IRQ_ENABLE, UNDERFLOW | SOP, data, refused);
         if (refused)
@@ -576,10 +607,24 @@ module dscd_tb;
     join
   endtask
 
+  // Each reset lasts exactly its minimum. presetn starts and ends just after a rising pclk
+  // edge, so that the access which follows its release is set up for the next edge.
   task automatic pulse_resets(input int domains);
+    if (domains & APB) begin
+      @(posedge pclk);
+      #0.5;
+    end
     assert_resets(domains);
-    #(RESET_NS);
-    release_resets(domains);
+    fork
+      if (domains & (DSC | PIX)) begin
+        #(DOMAIN_RESET_NS);
+        release_resets(domains & (DSC | PIX));
+      end
+      if (domains & APB) begin
+        #(APB_RESET_CYCLES * PCLK_PERIOD);
+        release_resets(APB);
+      end
+    join
   endtask
 
   // WORKLOAD RUN
@@ -1027,12 +1072,14 @@ module dscd_tb;
   endtask
 
   // RESET_ALL RUN
-  // Every reset at its shortest, in each cycle of the commit crossing
+  // All three asserted together, each released after its own minimum
   task automatic reset_everything();
+    $display("all resets at %0t", $realtime);
     assert_resets(DSC | PIX | APB);
-    #(RESET_NS);
+    #(DOMAIN_RESET_NS);
     dsc_rst_n = 1'b1;
     pix_rst_n = 1'b1;
+    #(APB_RESET_CYCLES * PCLK_PERIOD - DOMAIN_RESET_NS);
     presetn = 1'b1;
     u_stream.push(0, 1);
     u_stream.expect_not_ready = 1'b1;
@@ -1061,8 +1108,23 @@ module dscd_tb;
     small_timing(id);
     u_stream.gap_percent = 5;
 
-    // resets at each pclk cycle after COMMIT, while the request and its answer cross
-    for (int k = 0; k < 8; k++) begin
+    // Each dsc_clk cycle from the pclk edge that takes COMMIT, while the request crosses
+    // into the dsc and pix domains and is taken there, then each pclk cycle while the
+    // answer crosses back.
+    for (int k = 0; k < 16; k++) begin
+      write_settings(id, RGB);
+      fork
+        write_register(CTRL, COMMIT);
+        begin
+          do
+            @(posedge pclk);
+          while (!(psel && penable && pready === 1'b1));
+          #(0.3 + k * dsc_period);
+          reset_everything();
+        end
+      join
+    end
+    for (int k = 2; k < 8; k++) begin
       write_settings(id, RGB);
       write_register(CTRL, COMMIT);
       repeat (k)
@@ -1071,11 +1133,21 @@ module dscd_tb;
       reset_everything();
     end
 
-    // resets at several points of a picture in flight, with the pixel FIFO in use
+    // points of a picture in flight, in the blanking lines and ahead of the active window
     for (int k = 0; k < 4; k++) begin
       configure(id, RGB);
       send_picture(id, RGB, CHECK);
       wait_line(u_pixel.frames_started + 1, v_start - 1 + k, 37 * k);
+      reset_everything();
+    end
+
+    // Successive pix_clk cycles of an active line, over more than the eight words of the
+    // pixel FIFO, at a different phase of dsc_clk each time.
+    for (int k = 0; k < 12; k++) begin
+      configure(id, RGB);
+      send_picture(id, RGB, CHECK);
+      wait_line(u_pixel.frames_started + 1, v_start + 1, line_delay - 2 + k);
+      #(0.1 + 0.13 * k);
       reset_everything();
     end
 

@@ -184,8 +184,9 @@ module dscd_tb_pixel #(
         fail($sformatf("pix_data %h outside DE", pix_data));
     end
 
-    if (reset_cycles >= 2) begin
-      if (pix_de || pix_hsync || pix_vsync)
+    // The outputs may clear at the first rising edge inside the reset or at the next.
+    if (!rst_n) begin
+      if (reset_cycles >= 2 && (pix_de || pix_hsync || pix_vsync))
         fail("DE, HSYNC or VSYNC high during pix reset");
       return;
     end

@@ -29,8 +29,31 @@ dsc_clk takes its period from +period_ns (1.25 ns), pix_clk runs at 1.6835 ns (1
 throughput run only) and pclk at 10 ns. scan_clk, test_mode, scan_en and scan_in are held
 at 0. The clocks start at unrelated phases. All three resets fall 1 ps after time 0, ahead
 of every clock edge, so that the reset synchronizers see a falling edge from any start
-value, and are released after 90 ns. The outputs are judged from 60 ns on. Every reset applied in mid-run lasts exactly 30 ns, the minimum of the
-section Resets, and is asserted and released at times that fall on no clock edge.
+value, and are released after 90 ns. The outputs are judged from 60 ns on.
+
+Every reset applied in mid-run lasts exactly its minimum from the section Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Length
+     - Placement
+   * - dsc_rst_n, pix_rst_n
+     - 13.5 ns
+     - at a falling pix_clk edge or a set delay after one, so that dsc_clk and pclk are at
+       an unrelated phase
+   * - presetn
+     - 30 ns
+     - 0.5 ns after a rising pclk edge, so that the APB access that follows the release is
+       set up for the next rising edge
+   * - all three
+     - 13.5 ns and 30 ns
+     - asserted together, dsc_rst_n and pix_rst_n released first
+
+Only one reset is longer, the one released just before a frame start (59 pix_clk
+cycles), because there the release must fall on a given pix_clk cycle.
 
 Every input changes at the falling edge of its clock, and every output is read at the
 falling edge, where it holds the value that the next rising edge samples. pready, APB read
@@ -74,8 +97,10 @@ together with the picture's stream. In every cycle of a frame it checks:
 * every word under pix_de against the expected word of its line and position,
 * pix_data = 0 while pix_de is low.
 
-While dsc_rst_n or pix_rst_n is low (from the second pix_clk cycle), pix_de, pix_hsync and
-pix_vsync must be low. A frame start sampled in the first two cycles after the release must
+While dsc_rst_n or pix_rst_n is low, pix_de, pix_hsync and pix_vsync must be low from the
+third falling pix_clk edge on. The monitor judges nothing at the first two, because the
+outputs clear at the first or the second rising edge inside the reset, depending on where
+the reset falls in the cycle. A frame start sampled in the first two cycles after the release must
 be ignored, so the three stay low for that whole frame. The monitor judges frames again from
 the first frame start at least 64 cycles after the release. A mismatch is reported with its frame, line, word,
 pixel and the three components got and expected, then counted.
@@ -154,10 +179,15 @@ Runs
        COMMIT the settings are written and committed again.
    * - reset_all
      - fmt8
-     - All three resets together, from a random start state. Eight times at pclk cycles 0 to
-       7 after a COMMIT, while the request and its answer cross, and four times at points of
-       a picture in flight. After each, STATUS reads 0 and din_ready stays low until the next
-       commit. Two exact pictures at the end.
+     - All three resets together, from a random start state, 38 times. Sixteen in successive
+       dsc_clk cycles after a COMMIT, while the request crosses into the dsc and pix domains
+       and is taken there, and six in pclk cycles 2 to 7, while the answer crosses back.
+       Four at points of a picture in the blanking lines and just ahead of the active
+       window. Twelve in successive pix_clk cycles of an active line, from two cycles before
+       the first word, each at another phase of dsc_clk, so that the reset meets every step
+       of a word's passage through the pixel FIFO and its pointer synchronizers. After each,
+       STATUS reads 0 and din_ready stays low until the next commit. Two exact pictures at
+       the end.
    * - underflow
      - fmt8
      - V_START 0 and LINE_DELAY 24, far below the decoder start-up, then the input held for
@@ -258,9 +288,10 @@ ports:
   multiples of 12, so line_need is at least 12. The window and queue hold at most 11 words,
   so neither the early move to the next chunk nor the cut of the queue's tail acts
   differently.
-* The stages of the pixel FIFO's write-pointer synchronizer without their clear. A reset
-  lasts at least 30 ns with its clocks running (section Resets), and in that time the write
-  pointer is cleared and the stages take it, while the read side is held in reset.
+* The stages of the pixel FIFO's write-pointer synchronizer without their clear. A dsc or
+  pix reset lasts at least 8 pix_clk cycles with its clocks running (section Resets), and
+  in that time the write pointer is cleared and the stages take it, while the read side is
+  held in reset. The reset runs apply exactly that length.
 * Bit 15 of the sequencer's picture line, which needs a picture of 32,768 lines.
 * Entry 12 of the above-line pixel queue loaded on every step. The entry is valid only in
   the step after a load with 5 pixels remaining, in which it is shifted into entry 9, and
