@@ -38,8 +38,12 @@ $pin setPlacementStatus PLACED
 # Signals allowed up to M9.
 set signal_layers M2-M9
 
-# A chain cut: the SI of the first flop on scan_in[5] left open.
-set net [[$block findBTerm {scan_in[5]}] getNet]
+# A chain cut: the SI of the first flop on scan_in[5] left open, behind the scan input's delay
+# cell where there is one.
+set net [$block findNet scan_in_delayed_5]
+if {$net eq "NULL"} {
+  set net [[$block findBTerm {scan_in[5]}] getNet]
+}
 foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     $iterm disconnect
