@@ -453,8 +453,11 @@ module cfg_tb;
     expect_register("PIX_TIMING1 reserved bits", PIX_TIMING1, 32'h0FFF_0FFF);
     write_register(OUT_FORMAT, 32'hFFFF_FFFF);
     expect_register("OUT_FORMAT reserved bits", OUT_FORMAT, 32'h7);
-    write_register(PPS0 + 12'h5F, 32'h1234_5678);
-    expect_register("PPS23 with paddr[1:0] set", PPS0 + 12'h5C, 32'h1234_5678);
+    write_register(PPS0 + 12'h5C, 32'h1234_5678);
+    write_register(PPS0 + 12'h5F, 32'hFFFF_FFFF, 1'b1);
+    expect_register("PPS23 after a misaligned write", PPS0 + 12'h5C, 32'h1234_5678);
+    read_register(PPS0 + 12'h5D, data, 1'b1);
+    check("misaligned read data", data, 0);
 
     // first commit with both domains idle
     $display("commit with both domains idle");
