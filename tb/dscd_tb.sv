@@ -142,31 +142,6 @@ module dscd_tb;
     .pix_vsync   (pix_vsync)
   );
 
-  // REPORTING
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= 20)
-      $display("BENCH FAIL %s at %0t", message, $realtime);
-  endtask
-
-  task automatic finish_run();
-    int total;
-    for (int n = 0; n < 3; n++)
-      if (reset_count[n] != 0)
-        $display("%s asserted %0d times in mid-run, shortest %0.3f ns", RESET_NAMES[n], reset_count[n], reset_shortest[n]);
-    if (u_pixel.words_checked == 0)
-      fail("no pixel word was compared");
-    total = errors + u_stream.errors + u_pixel.errors + u_pixel.words_wrong + u_pixel.de_errors
-          + u_pixel.sync_errors + u_pixel.data_errors;
-    $display("run %s: %0d frames, %0d words compared, %0d wrong, %0d din words taken",
-             test_name, u_pixel.frames_done, u_pixel.words_checked, u_pixel.words_wrong, u_stream.accepted);
-    if (total == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors", total);
-    $finish;
-  endtask
-
   // RESET LENGTHS
   localparam string RESET_NAMES [3] = '{"dsc_rst_n", "pix_rst_n", "presetn"};
   real reset_fall [3];
@@ -193,6 +168,31 @@ module dscd_tb;
   always @(posedge dsc_rst_n) reset_ended(0);
   always @(posedge pix_rst_n) reset_ended(1);
   always @(posedge presetn) reset_ended(2);
+
+  // REPORTING
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL %s at %0t", message, $realtime);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    for (int n = 0; n < 3; n++)
+      if (reset_count[n] != 0)
+        $display("%s asserted %0d times in mid-run, shortest %0.3f ns", RESET_NAMES[n], reset_count[n], reset_shortest[n]);
+    if (u_pixel.words_checked == 0)
+      fail("no pixel word was compared");
+    total = errors + u_stream.errors + u_pixel.errors + u_pixel.words_wrong + u_pixel.de_errors
+          + u_pixel.sync_errors + u_pixel.data_errors;
+    $display("run %s: %0d frames, %0d words compared, %0d wrong, %0d din words taken",
+             test_name, u_pixel.frames_done, u_pixel.words_checked, u_pixel.words_wrong, u_stream.accepted);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
 
   // PREADY
   // Low from the assertion of presetn to the second rising edge after its release, then high.

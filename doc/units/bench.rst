@@ -42,8 +42,8 @@ Every reset applied in mid-run lasts exactly its minimum from the section Resets
      - Placement
    * - dsc_rst_n, pix_rst_n
      - 13.5 ns
-     - at a falling pix_clk edge or a set delay after one, so that dsc_clk and pclk are at
-       an unrelated phase
+     - at a falling pix_clk edge, or a set delay after a pix_clk or pclk edge, and so at
+       no fixed phase of dsc_clk
    * - presetn
      - 30 ns
      - 0.5 ns after a rising pclk edge, so that the APB access that follows the release is
@@ -56,9 +56,10 @@ Only one reset is longer, the one released just before a frame start (59 pix_clk
 cycles), because there the release must fall on a given pix_clk cycle.
 
 Every input changes at the falling edge of its clock, and every output is read at the
-falling edge, where it holds the value that the next rising edge samples. pready, APB read
-data and pslverr are read a quarter pclk period before each rising edge of the access phase,
-and the master waits while pready is low. In every pclk cycle pready must be low from the
+falling edge, where it holds the value that the next rising edge samples. The one
+exception is the APB access that starts together with the release of presetn. pready, APB
+read data and pslverr are read a quarter pclk period before each rising edge of the access
+phase, and the master waits while pready is low. In every pclk cycle pready must be low from the
 assertion of presetn to the second rising edge after its release, and high otherwise. A
 line strobe driven at falling edge s is therefore sampled at rising edge n = s + 1, and the
 monitor expects pix_de from falling edge s + LINE_DELAY for pic_width/4 cycles and
@@ -305,8 +306,8 @@ ports:
 Results
 ~~~~~~~
 
-On the RTL of f7b848a, in Verilator 5.046 and in the project's four-state simulator alike
-(times from sign-off's bench step on a loaded machine):
+On the RTL of f7b848a, in Verilator 5.046, with every mid-run reset at its minimum (times
+from sign-off's bench step on a loaded machine):
 
 .. list-table::
    :header-rows: 1
@@ -317,46 +318,58 @@ On the RTL of f7b848a, in Verilator 5.046 and in the project's four-state simula
      - Verilator time
    * - workload
      - pass
-     - 1.0 s
+     - 1.4 s
    * - throughput
      - pass, decode_gpix_s 2.845
-     - 1.0 s
+     - 1.1 s
    * - formats
      - pass
      - 1.4 s
    * - slices16
      - pass
-     - 0.4 s
+     - 0.8 s
    * - fewslices
      - pass
-     - 0.5 s
+     - 0.6 s
    * - apb
      - pass
      - 0.4 s
    * - reset_dsc
-     - pass
-     - 4.5 s
+     - pass, 18 resets of 13.5 ns
+     - 5.3 s
    * - reset_pix
-     - pass
-     - 5.0 s
+     - pass, 18 resets of 13.5 ns
+     - 4.0 s
    * - reset_apb
-     - pass
-     - 4.5 s
+     - pass, 17 resets of 30 ns
+     - 3.5 s
    * - reset_all
-     - pass
-     - 1.6 s
+     - pass, 38 times all three
+     - 3.3 s
    * - underflow
      - pass
-     - 0.7 s
+     - 0.5 s
    * - errors
      - pass
      - 1.2 s
 
-The twelve runs take about 22 s together on that machine and about 15 s on a quieter one.
-The formats, errors and apb runs also pass over seeds 2 and 3 (+seed sets the stream's
-idle cycles), and the errors run from three random start states. An earlier version of
-the rate-threshold sort stopped the decoders in the four-state simulator alone, which the
-two-state runs had hidden.
+The twelve runs take about 23 s together on that machine and about 17 s on a quieter one.
+Each run prints how often each reset was asserted in mid-run and its shortest length, and
+the figures above are taken from those lines. reset_all also passes from eight further
+random start states (+verilator+seed+1 to 9), and the three single-reset runs with the
+stream's idle cycles of +seed=2. All twelve runs pass in the project's four-state
+simulator as well, reset_all there from a random two-state start of the block.
 
-With these runs sign-off's mutant check catches 28 of 30 mutants over all modules and 17
-of 20 in control logic, against bars of 26 and 14.
+The reset runs pass just as well when dsc_rst_n and pix_rst_n last only 2 ns, which we
+tried on a copy of the testbench. The reset synchronizers clear at once and release two
+edges after the port, and in RTL simulation that already covers the pointer clear of the
+pixel FIFO, so the outcome does not depend on the reset length. The margin that the
+minimum adds for the settling of real synchronizers is not modelled by these runs.
+
+The formats, errors and apb runs also pass over seeds 2 and 3, and the errors run from
+three random start states. An earlier version of the rate-threshold sort stopped the
+decoders in the four-state simulator alone, which the two-state runs had hidden.
+
+With the runs as they were before the resets were shortened to their minimum, sign-off's
+mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic,
+against bars of 26 and 14. We have not repeated the mutant check since.
