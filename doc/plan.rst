@@ -630,9 +630,10 @@ every side that it clears has left its clear holding the cleared state of the ot
 The synchronized resets then stay asserted for two more edges of each clock after the port
 is released. Pipelines need no more, because every valid flag is reset at once and the data
 registers behind them carry no reset. At power-up each reset must last until the PLL clocks
-run, and then for the same length. The testbench applies every reset for exactly 30 ns,
-which is the minimum of presetn. dsc_rst_n and pix_rst_n are not yet tested at their shorter
-minimum of 13.5 ns, which the pixel FIFO's own unit test covers with 40 random resets.
+run, and then for the same length. The testbench applies every reset in mid-run at its
+minimum, 13.5 ns for dsc_rst_n and pix_rst_n and 30 ns for presetn, alone and together.
+Because the simulation has no delays, a shorter reset passes there too, so the minimum
+itself rests on the count above and on the pixel FIFO's own unit test.
 
 .. include:: units/control.rst
 
