@@ -27,15 +27,26 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -setup -hold -hold_margin $hold_margin
 
 # Hold in the test modes too: shift paths run from scan flop to scan flop on scan_clk, and
-# capture times the pclk domain on scan_clk. The first named mode takes the place of func.
-foreach mode {capture shift} {
-  set_mode $mode
-  read_constraints $mode
-  repair_timing -hold -hold_margin $hold_margin
+# capture times the pclk domain on scan_clk. The first named mode takes the place of func and
+# keeps its scenes.
+set_mode capture
+read_constraints capture
+repair_timing -hold -hold_margin $hold_margin
+
+# A second named mode has no scenes and would go untimed, so shift gets one per corner.
+# Parasitics reach new scenes only by a fresh extraction.
+set_mode shift
+read_constraints shift
+foreach corner $corners {
+  define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
 }
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED

@@ -17,9 +17,23 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, and repairs leave these in place. Ports under
+# case analysis get none from buffer_ports, so test_mode and scan_en get theirs by hand, kept
+# from repair.
+buffer_ports -inputs -outputs
+set dbu [$block getDefUnits]
+foreach port {test_mode scan_en} {
+  set box [[$block findBTerm $port] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port -location $location -buffer_name ${port}_port]
+  $buffer setDoNotTouch 1
+}
+
 # ELECTRICAL REPAIR
-# Slew, load and fan-out, which also builds the scan_en tree.
-repair_design
+# Slew, load and fan-out, which also builds the scan_en tree. The nets behind test_mode and
+# scan_en are constants in every mode's analysis and would keep all their loads without -case_ports.
+repair_design -case_ports
 
 # LEGALIZATION
 detailed_placement

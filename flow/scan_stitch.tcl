@@ -54,6 +54,29 @@ proc order_chains {insts count} {
   return $chains
 }
 
+# CHAIN ENDS
+# scan_out hangs on the last flop of a chain, so that flop must launch no crossing: its output,
+# through inverters and buffers, may reach no register outside the chain's own scan flops.
+proc launches_crossing {inst members_name} {
+  upvar $members_name members
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(INV|BUF|HB)} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] && ![info exists members([$load getName])]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # STITCH
 # SI of each flop takes the QN net of the one before; QN inverts, so the chains do too. The first
 # flop hangs on scan_in, and the last drives the buffer that synthesis left before scan_out.
@@ -66,7 +89,19 @@ set delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
 set chain 0
 set report {}
 foreach {clock count} $chain_counts {
+  array unset members
+  foreach inst $flops($clock) {
+    set members([$inst getName]) 1
+  }
   foreach insts [order_chains $flops($clock) $count] {
+    set last [expr {[llength $insts] - 1}]
+    while {$last > 0 && [launches_crossing [lindex $insts $last] members]} {
+      incr last -1
+    }
+    if {$last < [llength $insts] - 1} {
+      puts "SCAN chain $chain ends on [[lindex $insts $last] getName], [expr {[llength $insts] - 1 - $last}] flops from the end"
+    }
+    set insts [concat [lreplace $insts $last $last] [list [lindex $insts $last]]]
     set delay [odb::dbInst_create $block $delay_cell scan_in_delay_$chain]
     [$delay findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous [odb::dbNet_create $block scan_in_delayed_$chain]

@@ -21,14 +21,18 @@ if {![info exists corners]} {
 define_corners {*}$corners
 foreach corner $corners {
   set process [string toupper $corner]
+  set liberty_files($corner) {}
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+      lappend liberty_files($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
     }
   }
-  read_liberty -corner $corner {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*]
+  lappend liberty_files($corner) {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*]
   foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
+    lappend liberty_files($corner) $lib_dir/$macro.lib
+  }
+  foreach file $liberty_files($corner) {
+    read_liberty -corner $corner $file
   }
 }
 

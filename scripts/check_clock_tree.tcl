@@ -71,17 +71,23 @@ if {[info exists env(DESIGN_SPEF)]} {
 puts "CHECK [file tail $env(DESIGN_DEF)], [expr {$clock_tree ? "propagated" : "ideal"}] clocks, parasitics $parasitics, corners $corners"
 
 # CELL COUNTS AND AREA
-# Cells without signal pins (taps, fillers) count toward area but not toward the SLVT share.
+# Utilization counts cells, taps and macros, not fill and decaps, so that it reads the same
+# before and after the route. Taps count toward area but not toward the SLVT share.
 # A cell with signal pins and no Liberty view would drop out of timing unseen.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
+set fill_cells 0
 set logic_cells 0
 set slvt_cells 0
 set unviewed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    incr fill_cells
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {![info exists signal($name)]} {
     set signal($name) [expr {[lsearch -exact [lmap term [$master getMTerms] { $term getSigType }] SIGNAL] >= 0}]
@@ -104,7 +110,8 @@ result slvt_share [expr {$logic_cells > 0 && $slvt_share <= $most_slvt_share}] \
   [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}] [expr {100 * $most_slvt_share}]]
 set utilization [expr {$cell_area / $core_area}]
 result utilization [expr {$utilization <= $most_utilization}] \
-  [format "%.0f of %.0f um2 in the core, %.1f%% (at most %.0f%%)" $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $most_utilization}]]
+  [format "%.0f of %.0f um2 in the core, %.1f%% (at most %.0f%%), %d fill and decap cells left out" \
+    $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $most_utilization}] $fill_cells]
 
 # CLOCK SINKS
 # Sinks come from the cells' Liberty views, not from the clock network, so a register that the
