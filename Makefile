@@ -12,7 +12,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
-  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad
+  unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
+  scan-sim signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -180,9 +181,11 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	@echo "floorplan check refused the bad layout on all $(words $(FLOORPLAN_FAULTS)) faults"
 
 # CLOCK TREE AND CELL CHECKS
-check-clock: $(FLOW)/routed.odb
-	DESIGN_DEF=$(FLOW)/routed.def DESIGN_SPEF=$(FLOW)/routed.spef \
+# On the final DEF with the SPEF of each corner from the views.
+check-clock: $(FLOW)/views/dscd.lef
+	DESIGN_DEF=$(FLOW)/final.def DESIGN_SPEF=$(FLOW)/views/dscd_{corner}.spef \
 	  $(LAYOUT) -log $(FLOW)/check_clock.log scripts/check_clock_tree.tcl
+	@grep -q "^CHECK 0 failures" $(FLOW)/check_clock.log
 
 # The clock check must refuse the tree with a scan flop off its clock and a cell without a view.
 check-clock-bad: $(FLOW)/clocked.odb
@@ -200,6 +203,28 @@ check-cells-bad: $(FLOW)/placed.odb
 	  $(LAYOUT) -log $(FLOW)/cells_bad.log scripts/report_cells.tcl > /dev/null; \
 	then echo "cell report passed a bad layout"; exit 1; fi
 	@grep "^FAIL slvt_share" $(FLOW)/cells_bad.log
+
+# SCAN SHIFT
+# Every chain shifted in simulation on the final netlist, against the chain table of stitching.
+scan-sim: $(FLOW)/final.odb
+	python3 tests/scan/run.py $(FLOW)/final.v $(FLOW)/reports/scan_chains.txt --work $(FLOW)/scan_sim
+
+# SIGN-OFF
+# The layout to GDS and views, the project's sign-off, then the project's own checks. Each
+# step runs, so that one run shows all that fails.
+SIGNOFF_STEPS := signoff-full scan-sim check-clock occ xprop
+
+signoff-full: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j 3 --out $(FLOW)/signoff
+
+signoff: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef $(FLOW)/reports/final.timed
+	@failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failures="$$failures $$step"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "sign-off failed:$$failures"; exit 1; fi; \
+	echo "sign-off passed"
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one run shows all that fails; the layout's checks need the placed
