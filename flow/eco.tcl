@@ -27,7 +27,11 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -case_ports
+
+# Slew on the test nets too, with their case analysis lifted for the repair alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -hold -hold_margin $hold_margin
 
 # Hold in the test modes too: shift paths run from scan flop to scan flop on scan_clk, and

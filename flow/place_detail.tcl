@@ -31,9 +31,11 @@ foreach port {test_mode scan_en} {
 }
 
 # ELECTRICAL REPAIR
-# Slew, load and fan-out, which also builds the scan_en tree. The nets behind test_mode and
-# scan_en are constants in every mode's analysis and would keep all their loads without -case_ports.
-repair_design -case_ports
+# Slew, load and fan-out, which also builds the scan_en tree. test_mode and scan_en switch in
+# test, though each mode holds them constant, so their case analysis is lifted here or repair
+# would leave every net behind them alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
 
 # LEGALIZATION
 detailed_placement
