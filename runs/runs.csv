@@ -12,3 +12,5 @@ ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,148276,20821,383.9 
 r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + -for_timing,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
 r3,2026-12-23 06:30,f7b848a (clean clone),068d087,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,ECO repairs hold in all modes (5685 buffers); func and capture hold +12.2 ps; shift hold -42.3 ps from scan_in ports to the first flop of a chain; no router violation
 r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,148276,20821,383.9 x 192.0,,41.2,0.0,41.2,0.0,delay cell behind each scan input; func and capture hold +11.7 ps; shift hold -20.4 ps (TNS -203 ps) left on crossings into synchronizer first stages between the trees; no router violation
+h1,2026-12-23 07:39,e2c8990 (clean clone),7668a81,147532,20744,383.4 x 191.7,57.2,49.4,0.0,49.4,0.0,port buffers and shift scenes in the ECO; hold func/capture/shift +11.9 ps (extracted; SS and FF); test_mode net behind its port buffer still 0.354 ns of slew at SS; dsc_clk SS insertion 325.4 ps and skew 50.9 (no OCV); no router violation; scan shift passes on 32 chains
+h2,2026-12-23 08:02,e2c8990 (clean clone),410ac08,147532,20744,383.4 x 191.7,57.2,50.6,0.0,50.6,0.0,h1 with electrical repair of the test nets (case analysis lifted); hold func/capture +11.8 ps and shift +8.1 ps (extracted; SS and FF); dsc_clk SS insertion 320.7 ps and skew 49.0 (no OCV); no router violation; scan shift passes on 32 chains; placed netlist equivalent to the RTL
