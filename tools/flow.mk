@@ -8,6 +8,8 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 # SYNTHESIS
 # $(SYNTHESIZE) OUT_DIR SDC RTL_FILES..
 SYNTHESIZE = gatesyn tools/synth.tcl
+# $(SYNTH_SUMMARY) LOG prints the size and slack lines of a synthesis log.
+SYNTH_SUMMARY = grep -E "FLOW-040|^cells|^area|worst slack"
 
 # LAYOUT
 # $(LAYOUT) SCRIPT runs one stage script in a fresh session; the log goes beside the stage's database.
