@@ -8,7 +8,7 @@ include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(CONSTRAINTS)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
@@ -55,7 +55,7 @@ $(FLOW)/sums/synth.sum: $(RTL_FILES) design.json tools/synth.tcl tools/flow.mk $
 $(FLOW)/synth/synth.v: $(FLOW)/sums/synth.sum
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(FLOW)/synth constraints/func.sdc $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 || { tail -20 $(FLOW)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(FLOW)/synth/synth.log
 
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid and the swap to scan flops.
@@ -307,3 +307,10 @@ signoff-function:
 
 clean:
 	rm -rf $(FLOW)
+
+# PICTURE
+# The README's picture of the final layout, drawn by OpenROAD and reduced to 640 pixels wide.
+picture: $(FLOW)/final.def
+	PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$(FLOW)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	convert $(FLOW)/layout.png -resize 640x -colors 64 doc/layout.png

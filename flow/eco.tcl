@@ -4,7 +4,7 @@ load_design routed
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $platform_dir/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
 # Fill and decaps go first, since the decaps are no spacers to the placer and would leave no
@@ -48,7 +48,7 @@ read_constraints shift
 foreach corner $corners {
   define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
 }
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $platform_dir/rcx_patterns.rules
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 if {$placed || $stage eq "clocked"} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires $platform_dir/rcx_patterns.rules
 }
 
 set report $flow_dir/reports/${stage}_$mode

@@ -25,7 +25,7 @@ check_supplies
 # Written before extraction, which drops the router's patches.
 save_stage routed
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

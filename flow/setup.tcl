@@ -3,6 +3,7 @@ set platform_dir $env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 source flow/settings.tcl
+source tools/hooks.tcl
 
 # TECHNOLOGY AND CELLS
 read_lef $lef_dir/asap7_tech_1x_201209.lef

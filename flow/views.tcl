@@ -7,7 +7,7 @@ set views $flow_dir/views
 file mkdir $views
 
 # One corner a session: with several loaded, every timing view takes the slow clock-to-output.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $platform_dir/rcx_patterns.rules
 write_spef $views/dscd_$corner.spef
 write_timing_model -library_name dscd_$corner $views/dscd_$corner.lib
 
