@@ -19,12 +19,9 @@ the move stays inside the core, and the floorplan check allows 0.5 um. The route
 no violation, on 1.31 m of wire (M2 198 mm, M3 327, M4 253, M5 191, M6 246, M7 94).
 
 The timing we first read after extraction (+129 ps of setup, -40 ps of hold) does not count:
-the extraction was not brought into the timer, which the tool says only in passing::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them
-    this extraction; -for_timing brings it at once.
-
-Every extraction in the flow now takes ``-for_timing``. Run r2 below has the real figures.
+the extraction was not handed to the timer, which the layout tool notes only in passing (its
+message is kept in tools/log_excerpts.rst). Every extraction in the flow now goes through
+``extract_wires``, which hands it over. Run r2 below has the real figures.
 
 Clock tree on the routed, extracted layout, by ``scripts/check_clock_tree.tcl`` with the SDC's
 5% OCV: dsc_clk at SS 353.4 ps of insertion (limit 350; latest a FIFO macro's ``rclk``) and

@@ -7,9 +7,9 @@ p5,2026-12-23 04:40,working tree (dscd.sv without hold_sop),c098b5c + regions of
 c1,2026-12-23 04:44,working tree (dscd.sv without hold_sop),p5 + trial tree,150324,20890,383.9 x 192.0,,,,,,trial clock tree: dsc_clk 294 to 302 ps and 7.6 ps skew; pix_clk 251 to 254; pclk 175 to 178 (SS; placement wires)
 ci1,2026-12-23 04:52,d2e98f0 (clean clone; all 39 RTL files),d2e98f0,144703,20372,381.2 x 190.6,57.2,-173.5,-3.9,-173.5,-3.9,committed RTL after the decoders registered their settings; 13 failing registers (sequencer and setup)
 ci2,2026-12-23 05:15,88c97e3 (clean clone),88c97e3 + macros snapped to tracks,145645,20208,382.3 x 191.2,,-212.4,-24.8,-212.3,-23.2,macros placed on the routing grid (pin access); sequencer and setup paths; pending to hold_sop across the die
-r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,,,,,routed with no router violation; the timing read then had no wires (extraction without -for_timing) and does not count; paddr[1:0] unread and unconstrained after routing
+r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,,,,,routed with no router violation; the timing read then had no wires (extraction not handed to the timer) and does not count; paddr[1:0] unread and unconstrained after routing
 ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,148276,20821,383.9 x 192.0,57.1,-40.4,-0.08,-40.4,-0.08,placed timing within the pass's target; one failing register (decoder 1 u_setup); floorplan check clean
-r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + -for_timing,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
+r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + extraction handed to the timer,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
 r3,2026-12-23 06:30,f7b848a (clean clone),068d087,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,ECO repairs hold in all modes (5685 buffers); func and capture hold +12.2 ps; shift hold -42.3 ps from scan_in ports to the first flop of a chain; no router violation
 r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,148276,20821,383.9 x 192.0,,41.2,0.0,41.2,0.0,delay cell behind each scan input; func and capture hold +11.7 ps; shift hold -20.4 ps (TNS -203 ps) left on crossings into synchronizer first stages between the trees; no router violation
 h1,2026-12-23 07:39,e2c8990 (clean clone),7668a81,147532,20744,383.4 x 191.7,57.2,49.4,0.0,49.4,0.0,port buffers and shift scenes in the ECO; hold func/capture/shift +11.9 ps (extracted; SS and FF); test_mode net behind its port buffer still 0.354 ns of slew at SS; dsc_clk SS insertion 325.4 ps and skew 50.9 (no OCV); no router violation; scan shift passes on 32 chains
