@@ -670,8 +670,11 @@ The core area follows from the macro area and the cell area at the starting util
 running east to west. The plan's estimate of about 9,400 um2 of cells gave 52,066 um2 and a
 core of 323 x 161 um. The first synthesis reports 20,875 um2 of cells, so the core is now
 (18,195 + 20,875) / 0.53 = 73,717 um2, which is 384 x 192 um. The current RTL gives about
-20,500 um2 and 382 x 191 um, and the coordinates below move with the outline, which is
-fixed at RTL freeze from the synthesis of the finished units.
+20,500 um2 and 382 x 191 um, and the coordinates below move with the outline.
+
+At RTL freeze the synthesis of the finished units gives 20,744 um2 of cells, so the core is
+(18,195 + 20,744) / 0.53 = 73,470 um2, which is 383.4 x 191.7 um, and the die with its margin
+is 385.56 x 193.86 um. This outline is now fixed.
 
 The macros are 84 um tall, and two rows of them leave only 192 - 2 x 84 = 24 um between
 them. The line banks therefore take the north row, the reorder banks the east end of the

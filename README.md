@@ -22,10 +22,11 @@ three failures in the flow and configuration; on it, crossings and structure pas
 the flow's own timing meets setup and hold in all three modes, and no whole sign-off run has
 judged it yet. Open items are listed in signoff/pending.
 
-**RTL freeze.** The RTL is frozen at commit e2c8990, with the outline that 53% starting
-utilization gives for its synthesized area: core 383.4 x 191.7 um, die 385.56 x 193.86 um.
-Later RTL changes need a reason from a report, a review or a failing test, named in their
-commit.
+**RTL freeze.** The RTL is frozen as of commit e2c8990 (rtl/ and design.json's files), with
+the outline that 53% starting utilization gives for its synthesized cell area of 20,744 um2:
+core 383.4 x 191.7 um, die 385.56 x 193.86 um. Coverage reaches 90% of lines and branches
+with no exclusion, and the mutant bars are met. Later RTL changes need a reason from a report,
+a review or a failing test, named in their commit.
 
 Known gaps against the requirements:
 
