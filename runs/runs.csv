@@ -1,16 +1,17 @@
-run,time_utc,rtl,flow,cells,cell_area_um2,core_um,placed_utilization_pct,func_wns_ps,func_tns_ns,capture_wns_ps,capture_tns_ns,note
-p1,2026-12-23 04:05,working tree (dscd.sv without hold_sop),0b6eaf2,150324,20875,383.9 x 192.0,61.3,-903.6,-1054.9,-903.6,-1054.9,flat netlist: decoder regions held only the registers; decoder logic spread over the die
-p2,2026-12-23 04:10,working tree (dscd.sv without hold_sop),0b6eaf2 + unit paths,150324,20890,383.9 x 192.0,,,,,,global placement stopped: decoder 0 region at 112%
-p3,2026-12-23 04:13,working tree (dscd.sv without hold_sop),31aac19 draft,150324,20890,383.9 x 192.0,57.6,-1043.9,-958.9,-1043.9,-958.3,80 um gap and split band; demultiplexer and control pushed into the macro channels
-p4,2026-12-23 04:17,working tree (dscd.sv without hold_sop),31aac19,150324,20890,383.9 x 192.0,57.2,-1040.6,-1502.9,-1040.6,-1430.5,regions tile the logic band; worst paths start at the committed settings
-p5,2026-12-23 04:40,working tree (dscd.sv without hold_sop),c098b5c + regions off before repair,150324,20890,383.9 x 192.0,57.3,-867.1,-958.8,-867.1,-958.7,regions removed after global placement: repair buffers stay by their loads; worst paths are logic depth
-c1,2026-12-23 04:44,working tree (dscd.sv without hold_sop),p5 + trial tree,150324,20890,383.9 x 192.0,,,,,,trial clock tree: dsc_clk 294 to 302 ps and 7.6 ps skew; pix_clk 251 to 254; pclk 175 to 178 (SS; placement wires)
-ci1,2026-12-23 04:52,d2e98f0 (clean clone; all 39 RTL files),d2e98f0,144703,20372,381.2 x 190.6,57.2,-173.5,-3.9,-173.5,-3.9,committed RTL after the decoders registered their settings; 13 failing registers (sequencer and setup)
-ci2,2026-12-23 05:15,88c97e3 (clean clone),88c97e3 + macros snapped to tracks,145645,20208,382.3 x 191.2,,-212.4,-24.8,-212.3,-23.2,macros placed on the routing grid (pin access); sequencer and setup paths; pending to hold_sop across the die
-r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,145645,20208,382.3 x 191.2,,,,,,routed with no router violation; the timing read then had no wires (extraction not handed to the timer) and does not count; paddr[1:0] unread and unconstrained after routing
-ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,148276,20821,383.9 x 192.0,57.1,-40.4,-0.08,-40.4,-0.08,placed timing within the pass's target; one failing register (decoder 1 u_setup); floorplan check clean
-r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + extraction handed to the timer,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
-r3,2026-12-23 06:30,f7b848a (clean clone),068d087,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,ECO repairs hold in all modes (5685 buffers); func and capture hold +12.2 ps; shift hold -42.3 ps from scan_in ports to the first flop of a chain; no router violation
-r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,148276,20821,383.9 x 192.0,,41.2,0.0,41.2,0.0,delay cell behind each scan input; func and capture hold +11.7 ps; shift hold -20.4 ps (TNS -203 ps) left on crossings into synchronizer first stages between the trees; no router violation
-h1,2026-12-23 07:39,e2c8990 (clean clone),7668a81,147532,20744,383.4 x 191.7,57.2,49.4,0.0,49.4,0.0,port buffers and shift scenes in the ECO; hold func/capture/shift +11.9 ps (extracted; SS and FF); test_mode net behind its port buffer still 0.354 ns of slew at SS; dsc_clk SS insertion 325.4 ps and skew 50.9 (no OCV); no router violation; scan shift passes on 32 chains
-h2,2026-12-23 08:02,e2c8990 (clean clone),410ac08,147532,20744,383.4 x 191.7,57.2,50.6,0.0,50.6,0.0,h1 with electrical repair of the test nets (case analysis lifted); hold func/capture +11.8 ps and shift +8.1 ps (extracted; SS and FF); dsc_clk SS insertion 320.7 ps and skew 49.0 (no OCV); no router violation; scan shift passes on 32 chains; placed netlist equivalent to the RTL
+run,time_utc,rtl,flow,stage,cells,cell_area_um2,core_um,placed_utilization_pct,func_wns_ps,func_tns_ns,capture_wns_ps,capture_tns_ns,hold_wns_ps,router_violations,note
+p1,2026-12-23 04:05,working tree (dscd.sv without hold_sop),0b6eaf2,placement,150324,20875,383.9 x 192.0,61.3,-903.6,-1054.9,-903.6,-1054.9,,,flat netlist: decoder regions held only the registers; decoder logic spread over the die
+p2,2026-12-23 04:10,working tree (dscd.sv without hold_sop),0b6eaf2 + unit paths,global placement (stopped),150324,20890,383.9 x 192.0,,,,,,,,global placement stopped: decoder 0 region at 112%
+p3,2026-12-23 04:13,working tree (dscd.sv without hold_sop),31aac19 draft,placement,150324,20890,383.9 x 192.0,57.6,-1043.9,-958.9,-1043.9,-958.3,,,80 um gap and split band; demultiplexer and control pushed into the macro channels
+p4,2026-12-23 04:17,working tree (dscd.sv without hold_sop),31aac19,placement,150324,20890,383.9 x 192.0,57.2,-1040.6,-1502.9,-1040.6,-1430.5,,,regions tile the logic band; worst paths start at the committed settings
+p5,2026-12-23 04:40,working tree (dscd.sv without hold_sop),c098b5c + regions off before repair,placement,150324,20890,383.9 x 192.0,57.3,-867.1,-958.8,-867.1,-958.7,,,regions removed after global placement: repair buffers stay by their loads; worst paths are logic depth
+c1,2026-12-23 04:44,working tree (dscd.sv without hold_sop),p5 + trial tree,clock tree,150324,20890,383.9 x 192.0,,,,,,,,trial clock tree: dsc_clk 294 to 302 ps and 7.6 ps skew; pix_clk 251 to 254; pclk 175 to 178 (SS; placement wires)
+ci1,2026-12-23 04:52,d2e98f0 (clean clone; all 39 RTL files),d2e98f0,placement,144703,20372,381.2 x 190.6,57.2,-173.5,-3.9,-173.5,-3.9,,,committed RTL after the decoders registered their settings; 13 failing registers (sequencer and setup)
+ci2,2026-12-23 05:15,88c97e3 (clean clone),88c97e3 + macros snapped to tracks,placement,145645,20208,382.3 x 191.2,,-212.4,-24.8,-212.3,-23.2,,,macros placed on the routing grid (pin access); sequencer and setup paths; pending to hold_sop across the die
+r1,2026-12-23 05:27,88c97e3 (clean clone),77d1e9c,routed,145645,20208,382.3 x 191.2,,,,,,,0,routed with no router violation; the timing read then had no wires (extraction not handed to the timer) and does not count; paddr[1:0] unread and unconstrained after routing
+ci3,2026-12-23 05:50,98a087b (clean clone; CI trial),98a087b,placement,148276,20821,383.9 x 192.0,57.1,-40.4,-0.08,-40.4,-0.08,,,placed timing within the pass's target; one failing register (decoder 1 u_setup); floorplan check clean
+r2,2026-12-23 06:20,f7b848a (clean clone),e4a6cbc + extraction handed to the timer,routed and ECO,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,-42.3,0,routed and ECO; no router violation; extracted SS and FF: hold func +6.6 ps; capture -1.8 ps (TNS -11 ps); shift setup +990.8 and hold -42.3 ps (TNS -979 ps); GDS merged
+r3,2026-12-23 06:30,f7b848a (clean clone),068d087,routed and ECO,148276,20821,383.9 x 192.0,,41.4,0.0,41.4,0.0,-42.3,0,ECO repairs hold in all modes (5685 buffers); func and capture hold +12.2 ps; shift hold -42.3 ps from scan_in ports to the first flop of a chain; no router violation
+r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,routed and ECO,148276,20821,383.9 x 192.0,,41.2,0.0,41.2,0.0,-20.4,0,delay cell behind each scan input; func and capture hold +11.7 ps; shift hold -20.4 ps (TNS -203 ps) left on crossings into synchronizer first stages between the trees; no router violation
+h1,2026-12-23 07:39,e2c8990 (clean clone),7668a81,routed and ECO,147532,20744,383.4 x 191.7,57.2,49.4,0.0,49.4,0.0,11.9,0,port buffers and shift scenes in the ECO; hold func/capture/shift +11.9 ps (extracted; SS and FF); test_mode net behind its port buffer still 0.354 ns of slew at SS; dsc_clk SS insertion 325.4 ps and skew 50.9 (no OCV); no router violation; scan shift passes on 32 chains
+h2,2026-12-23 08:02,e2c8990 (clean clone),410ac08,routed and ECO,147532,20744,383.4 x 191.7,57.2,50.6,0.0,50.6,0.0,8.1,0,h1 with electrical repair of the test nets (case analysis lifted); hold func/capture +11.8 ps and shift +8.1 ps (extracted; SS and FF); dsc_clk SS insertion 320.7 ps and skew 49.0 (no OCV); no router violation; scan shift passes on 32 chains; placed netlist equivalent to the RTL
+s1,2026-12-23 08:40,f7b848a (layout r2),e4a6cbc,whole sign-off,147520,24020,383.9 x 192.0,,48.5,,48.5,,-45.9,0 (router); 1 deck marker,"first whole sign-off run on r2: 23 checks pass; crossings, drc, slack, clocks, electrical and record fail (runs/signoff_first.rst); figures by sign-off extraction"
