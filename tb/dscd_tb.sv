@@ -46,6 +46,7 @@ module dscd_tb;
   localparam int APB_RESET_CYCLES = 3;      // shortest presetn, 30 ns
   localparam real POWER_ON_NS = 90.0;
   localparam real THROUGHPUT_GOAL = 2.376;
+  localparam int STALL_BUDGET = 3;          // slice-start and parse-stall cycles a slice line
   localparam string CASES = "tests/cases";
   localparam int MAX_CASES = 8;
 
@@ -495,6 +496,18 @@ module dscd_tb;
       read_register(12'(CNT_PIXELS + 4 * n), counters[n]);
   endtask
 
+  // Slice starts and parse stalls of each decoder, at most three cycles a slice line on average
+  // when the chunks are read ahead. Decoder 0 takes the even slices of a line.
+  task automatic expect_stall_budget(input int id, input int pictures);
+    int lines [2];
+    lines[0] = pictures * case_height[id] * ((slices(id) + 1) / 2);
+    lines[1] = pictures * case_height[id] * (slices(id) / 2);
+    for (int n = 0; n < 2; n++)
+      if (counters[4 + n] > 32'(STALL_BUDGET * lines[n]))
+        fail($sformatf("CNT_STALL%0d %0d over %0d slice lines, more than %0d a line",
+                       n, counters[4 + n], lines[n], STALL_BUDGET));
+  endtask
+
   // RESETS
   // The resets fall 1 ps after time 0, ahead of every clock edge, so that the reset
   // synchronizers see a falling edge whatever value they started from.
@@ -646,6 +659,7 @@ module dscd_tb;
       fail($sformatf("CNT_PIXELS %0d, expected %0d", counters[0], 2 * case_width[id] * case_height[id]));
     $display("workload counters: pixels %0d active %0d groups %0d %0d stalls %0d %0d waits %0d %0d",
              counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6], counters[7]);
+    expect_stall_budget(id, 2);
   endtask
 
   // THROUGHPUT RUN
@@ -684,6 +698,7 @@ module dscd_tb;
     $display("FIGURE decode_gpix_s %0.4f", figure);
     if (figure < THROUGHPUT_GOAL)
       fail($sformatf("decode_gpix_s %0.4f below %0.3f", figure, THROUGHPUT_GOAL));
+    expect_stall_budget(id, 2);
     expect_error(FRAME_DONE, 32'h1F);
   endtask
 
