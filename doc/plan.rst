@@ -504,6 +504,14 @@ below 2.376. At 1.4 ns a decoder gets a bank every 2 x 192 x 1.4 = 537.6 ns, the
 of the two decoders overlap, and the expected figure is the output rate of about 2.86. The
 594 MHz workload keeps the power activity and the LINE_DELAY and underflow checks.
 
+Because the output sets the figure at 1.4 ns, a decoder that stands still longer at its
+slice starts hardly moves it, so the decoders' own rate is bounded by their stall counts.
+With the chunks read ahead, each decoder spends at most 3 cycles a slice line on average in
+slice starts and parse stalls (CNT_STALL0 and CNT_STALL1). That allows two cycles for every
+slice start, a third at the few line ends where the queue has no room yet for the next
+chunk's first read, and the occasional parse stall. A 768-pixel slice line then takes at most
+259 cycles, and one decoder runs at 2.37 Gpix/s or more.
+
 Clocks and modes
 ----------------
 
