@@ -127,13 +127,15 @@ Runs
      - k8
      - 8K60 timing: 10 slices of 768, 10 bpc, RGB, two pictures, 2,250-cycle lines at 594 MHz,
        LINE_DELAY 256, HSYNC_WIDTH 44. Every word, DE on every line, syncs, no ERROR bit but
-       FRAME_DONE, CNT_PIXELS exact. Gives the activity for power.
+       FRAME_DONE, CNT_PIXELS exact, CNT_STALL0 and CNT_STALL1 within 3 a slice line. Gives
+       the activity for power.
    * - throughput
      - thru
      - pix_clk 1.4 ns, 1,920 active and 200 blank cycles a line, LINE_DELAY 150, two pictures.
        Prints FIGURE decode_gpix_s = CNT_PIXELS / (CNT_ACTIVE x 1.25 ns) and each decoder's
-       group, stall and wait counts. Fails below 2.376, and when CNT_PIXELS or the sum of the
-       group counts (pixels / 3) is wrong.
+       group, stall and wait counts. Fails below 2.376, when CNT_PIXELS or the sum of the
+       group counts (pixels / 3) is wrong, and when a decoder's stall count exceeds 3 cycles
+       a slice line (plan, section Throughput figure).
    * - formats
      - fmt8, hiqp, range10
      - 8 bpc in RGB, YCbCr BT.709, BT.601, and both in 4:2:2, five pictures. Each new format
@@ -252,13 +254,16 @@ sign-off's mutants:
      - ERROR reads 0x12, expected 0x10, after the partial case
    * - QP bound of range 12 without bit 4 in decoder 1 (mutant)
      - pixel mismatch in row 0 of the range10 frame
+   * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)
+     - CNT_STALL1 152 over 40 slice lines, more than 3 a line (throughput), 164 (workload)
 
 Mutants
 ~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of
 beb41d8 the twelve runs caught 24 of 30 and 17 of 20, below the bar of 26 for the first
-draw. Four survivors needed stimulus that no run gave, and each is now caught:
+draw. Four survivors needed stimulus that no run gave, and a fifth a check that no run made.
+Each is now caught:
 
 .. list-table::
    :header-rows: 1
@@ -280,34 +285,57 @@ draw. Four survivors needed stimulus that no run gave, and each is now caught:
    * - held flag of the SOP event cleared while running
      - the errors run sends two stray words in a row and clears ERROR.SOP as soon as irq
        shows the first, so the second, held while the first crosses, must set it again.
+   * - line_need of the front end compared against DRAIN where PARSE is meant (decoder 1)
+     - While the last four groups of a line are parsed, the reader then neither moves on
+       to the next chunk early nor cuts the unneeded tail from its queue. The pixels stay
+       exact, but the next line's first words come late and decoder 1 stalls at its slice
+       starts. The workload and throughput runs now hold each decoder's CNT_STALL to
+       3 cycles a slice line, as the plan states (section Throughput figure). Decoder 1
+       counts 92 and 98 stall cycles over its 40 slice lines, and 152 and 164 with the
+       mutant.
 
-Five survivors remain. We judge four of them unreachable and one not observable at the
-ports:
+Four survivors remain. Two change no output in any state the specification allows, one
+needs a picture far too long for the bench, and one changes only timing that the
+specification does not fix:
 
-* The line_need compare of the decoder front against a wrong phase. Outside the parse
-  phase the groups left in the line are 3 modulo 4 and at least 3, since slice widths are
-  multiples of 12, so line_need is at least 12. The window and queue hold at most 11 words,
-  so neither the early move to the next chunk nor the cut of the queue's tail acts
-  differently.
-* The stages of the pixel FIFO's write-pointer synchronizer without their clear. A dsc or
-  pix reset lasts at least 8 pix_clk cycles with its clocks running (section Resets), and
-  in that time the write pointer is cleared and the stages take it, while the read side is
-  held in reset. The reset runs apply exactly that length.
-* Bit 15 of the sequencer's picture line, which needs a picture of 32,768 lines.
-* Entry 12 of the above-line pixel queue loaded on every step. The entry is valid only in
-  the step after a load with 5 pixels remaining, in which it is shifted into entry 9, and
-  the value written in that step is never read.
-* The line bank's count of written words stuck at 0. The above-line reads of a line then
-  wait until the previous line of the same context is written completely rather than word
-  by word. This is reachable with one or two slices a line, but it changes only the
-  decoder's timing, well inside the line delay, and no pixel, flag or count that the
-  specification fixes. It stays open.
+* The stages of the pixel FIFO's write-pointer synchronizer without their clear. The pix
+  reset clears them. Without the clear they take the write pointer, which the pix reset
+  clears in the dsc domain through its own synchronizer. That takes at most 3 dsc_clk and
+  2 pix_clk cycles (about 7 ns) from the fall of the reset, while the read side is still
+  held in reset. A pix reset lasts at least 8 pix_clk cycles (13.5 ns), so both versions
+  hold 0 at the release. We made the mutant by hand on a copy of the RTL, and reset_dsc,
+  reset_pix and reset_all in the four-state simulator did not catch it, with the domain
+  resets at 13.5 ns and also cut to 2 ns.
+* Bit 15 of the sequencer's picture line stuck at 0 in its increment (decoder 1). It
+  changes only pictures of more than 32,768 lines. pic_height allows them, so the mutant is
+  reachable, but even with two slices of 12 pixels a line such a picture keeps decoder 1
+  busy for 6 cycles a line, about 250 us. At the 25 to 45 us a second that these runs
+  reach in Verilator that is 6 to 10 s for one picture, too much for the 40 s that all
+  twelve runs may take together, and its 65,538 input words do not fit the stream source.
+* Entry 12 of the above-line pixel queue loaded on every step (decoder 0). The entry holds
+  a pixel only after a load with 5 pixels remaining, and the next step shifts it into
+  entry 9 while the mutant overwrites it. Every other value written there lies beyond the
+  queue count and is written again by a load before it is used. The window reads entries
+  0 to 5 only, so no reachable state differs.
+* The line bank's count of written words stuck at 0 (decoder 0). The above-line reads of
+  a slice line then wait until the previous line of the same context is written
+  completely, not word by word. A line is held up only while the line before it in its
+  context is still being written, which needs the two to be decoded nearly back to back.
+  Otherwise the next line waits for a free reorder bank, which is released long after
+  the line before it has been written. That happens mainly at the picture start, where
+  both banks are free, and the later line still has a whole line of slack before the
+  output needs it. We made the mutant by hand on a copy and ran the fewslices cases in
+  the four-state simulator. Every pixel, flag, stall and wait count stayed as it was, and
+  CNT_ACTIVE grew by 4 and 3 cycles in the pictures of two and three slices a line and
+  not at all with one. CNT_ACTIVE is a timing count whose value the specification does
+  not fix, so we did not make up a bound for it.
 
 Results
 ~~~~~~~
 
-On the RTL of f7b848a, in Verilator 5.046, with every mid-run reset at its minimum (times
-from sign-off's bench step on a loaded machine):
+On the RTL of f7b848a, in Verilator 5.046, with every mid-run reset at its minimum. The
+times are from the bench step of ``signoff run signoff/dscd.toml -j 3 --only
+lock,design,bench,mutants``, which runs them side by side on a loaded machine:
 
 .. list-table::
    :header-rows: 1
@@ -317,48 +345,49 @@ from sign-off's bench step on a loaded machine):
      - Result
      - Verilator time
    * - workload
-     - pass
-     - 1.4 s
+     - pass, stall cycles 96 and 98 over 40 slice lines each
+     - 1.8 s
    * - throughput
-     - pass, decode_gpix_s 2.845
-     - 1.1 s
+     - pass, decode_gpix_s 2.845, stall cycles 94 and 92
+     - 1.5 s
    * - formats
      - pass
-     - 1.4 s
+     - 1.2 s
    * - slices16
      - pass
-     - 0.8 s
+     - 0.9 s
    * - fewslices
      - pass
-     - 0.6 s
+     - 0.7 s
    * - apb
      - pass
-     - 0.4 s
+     - 0.6 s
    * - reset_dsc
      - pass, 18 resets of 13.5 ns
-     - 5.3 s
+     - 4.5 s
    * - reset_pix
      - pass, 18 resets of 13.5 ns
-     - 4.0 s
+     - 8.0 s
    * - reset_apb
      - pass, 17 resets of 30 ns
-     - 3.5 s
+     - 3.7 s
    * - reset_all
      - pass, 38 times all three
-     - 3.3 s
+     - 4.8 s
    * - underflow
      - pass
-     - 0.5 s
+     - 0.6 s
    * - errors
      - pass
-     - 1.2 s
+     - 1.1 s
 
-The twelve runs take about 23 s together on that machine and about 17 s on a quieter one.
-Each run prints how often each reset was asserted in mid-run and its shortest length, and
-the figures above are taken from those lines. reset_all also passes from eight further
-random start states (+verilator+seed+1 to 9), and the three single-reset runs with the
-stream's idle cycles of +seed=2. All twelve runs pass in the project's four-state
-simulator as well, reset_all there from a random two-state start of the block.
+Sign-off counts 29.4 s for the twelve runs together there, against 29.5 s before the
+stall check in the same kind of run, and they take about 17 s on a quieter machine. Each run prints how often each reset
+was asserted in mid-run and its shortest length, and the figures above are taken from
+those lines. reset_all also passes from eight further random start states
+(+verilator+seed+1 to 9), and the three single-reset runs with the stream's idle cycles of
++seed=2. All twelve runs pass in the project's four-state simulator as well, where every flop
+starts unknown, last run with the stall check in place.
 
 The reset runs pass just as well when dsc_rst_n and pix_rst_n last only 2 ns, which we
 tried on a copy of the testbench. The reset synchronizers clear at once and release two
@@ -370,6 +399,26 @@ The formats, errors and apb runs also pass over seeds 2 and 3, and the errors ru
 three random start states. An earlier version of the rate-threshold sort stopped the
 decoders in the four-state simulator alone, which the two-state runs had hidden.
 
-With the runs as they were before the resets were shortened to their minimum, sign-off's
-mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic,
-against bars of 26 and 14. We have not repeated the mutant check since.
+Sign-off's mutant check, ``signoff run signoff/dscd.toml -j 3 --only
+lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Bars
+   * - before the stall check
+     - 28 of 30
+     - 17 of 20
+     - 26, 14
+   * - with the stall check
+     - 29 of 30
+     - 17 of 20
+     - 26, 14
+
+The one more caught is the line_need mutant, now failed by the throughput run. The four
+survivors listed above are the rest of both draws. The first run used -j 4, the second
+-j 3.
