@@ -140,6 +140,44 @@ module dec_tb;
       .idle             (dec_idle[decoder])
     );
 
+    // LATENCY
+    latency_monitor #(.DECODER(decoder)) u_latency (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .rb_re           (rb_re[decoder]),
+      .flight          (u_dec.u_front.u_reader.flight),
+      .flight_words    (u_dec.u_front.u_reader.flight_words),
+      .flight_sequence (u_dec.u_front.u_reader.flight_sequence),
+      .read_restart    ((u_dec.u_front.u_reader.absorb_current | u_dec.u_front.u_reader.absorb_next)
+                        & ~u_dec.u_front.u_reader.extension),
+      .read_sequence   (u_dec.u_front.u_reader.read_sequence),
+      .parse_sequence  (u_dec.u_front.u_reader.parse_sequence),
+      .shown           (u_dec.u_front.u_reader.from_queue ? 2'd3 : u_dec.u_front.u_reader.window_count),
+      .window_ready    (u_dec.u_front.window_ready),
+      .reader_blocked  (~u_dec.u_front.u_reader.room | u_dec.u_front.u_reader.waiting_extension),
+      .phase           (u_dec.u_front.phase),
+      .first_line      (u_dec.u_front.line_current.first_line),
+      .stage_valid     (u_dec.u_front.stage_valid),
+      .stage_moves     (u_dec.u_front.stage_moves),
+      .parse           (u_dec.u_front.parse),
+      .fill_start      (u_dec.u_front.fill_start),
+      .load            (u_dec.u_front.load),
+      .save            (u_dec.u_front.save),
+      .live_context    (u_dec.u_front.live_context),
+      .load_context    (u_dec.u_front.line_current.slice_context),
+      .request         ({u_dec.u_front.u_parse.request[2], u_dec.u_front.u_parse.request[1],
+                         u_dec.u_front.u_parse.request[0]}),
+      .length          ({u_dec.u_front.u_parse.length[2], u_dec.u_front.u_parse.length[1],
+                         u_dec.u_front.u_parse.length[0]}),
+      .fill            (u_dec.u_front.fill_state),
+      .group_valid     (u_dec.group_valid),
+      .group_ready     (u_dec.group_ready),
+      .take            (u_dec.u_rec.take),
+      .post_valid      (u_dec.u_rec.post_valid),
+      .carry_count     (u_dec.u_rec.u_reorder.carry_count),
+      .rob_we          (rob_we[decoder])
+    );
+
     // Reader stand-in: each completed bank is released a fixed time later.
     int release_timer [2];
     int done_count;
@@ -195,21 +233,37 @@ module dec_tb;
   end
 
   // STIMULUS
+  // With +gap=N the stream offers a word only every N+1 cycles, so the
+  // decoders run short of rate-buffer data and wait for each read.
+  int input_gap;
+  int gap_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_word <= 0;
+      gap_count <= 0;
     end else if (din_valid && din_ready) begin
       next_word <= next_word + 1;
+      gap_count <= input_gap;
+    end else if (gap_count != 0) begin
+      gap_count <= gap_count - 1;
     end
   end
 
-  assign din_valid = rst_n && (next_word < stream_words);
+  assign din_valid = rst_n && (next_word < stream_words) && (gap_count == 0);
   assign din_data = (next_word < stream_words) ? stream[next_word] : '0;
   assign din_sop = next_word == 0;
+
+  localparam int LATENCY_BOUND = 10;
 
   initial begin
     int cycles;
     int quiet;
+    int worst [2];
+    int literal [2];
+    int measured [2];
+    int past_end [2];
+    int unmeasured [2];
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -218,6 +272,9 @@ module dec_tb;
     end
     if (!$value$plusargs("release=%d", release_delay)) begin
       release_delay = 20;
+    end
+    if (!$value$plusargs("gap=%d", input_gap)) begin
+      input_gap = 0;
     end
     $readmemh({case_dir, "/pps.hex"}, pps_words);
     $readmemh({case_dir, "/settings.hex"}, settings);
@@ -257,6 +314,17 @@ module dec_tb;
       $display("CHUNK_ERRORS mismatch: expected %0d,%0d", settings[8], settings[9]);
     end else begin
       $display("CHUNK_ERRORS match");
+    end
+
+    // LATENCY
+    g_decoder[0].u_latency.report({log_name, ".latency0"}, worst[0], literal[0], measured[0], past_end[0], unmeasured[0]);
+    g_decoder[1].u_latency.report({log_name, ".latency1"}, worst[1], literal[1], measured[1], past_end[1], unmeasured[1]);
+    $display("LATENCY max %0d cycles over %0d groups (decoder 0 %0d, decoder 1 %0d), literal max %0d, past chunk end %0d, unmeasured %0d",
+             (worst[0] > worst[1]) ? worst[0] : worst[1], measured[0] + measured[1], worst[0], worst[1],
+             (literal[0] > literal[1]) ? literal[0] : literal[1], past_end[0] + past_end[1], unmeasured[0] + unmeasured[1]);
+    if (worst[0] > LATENCY_BOUND || worst[1] > LATENCY_BOUND || measured[0] + measured[1] == 0
+        || unmeasured[0] + unmeasured[1] != 0) begin
+      $error("decode latency above %0d cycles or not measured for every group", LATENCY_BOUND);
     end
     $finish;
   end

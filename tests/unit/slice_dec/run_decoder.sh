@@ -1,5 +1,5 @@
 #!/bin/sh
-# Builds the whole slice-decoder bench and checks the reorder-bank writes of every case.
+# Builds the whole slice-decoder bench and checks the reorder-bank writes and the decode latency of every case.
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
@@ -8,27 +8,47 @@ mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dec_tb -Mdir "$BUILD" \
   "$ROOT/rtl/dscd_pkg.sv" "$ROOT/rtl/dscd_dec_pkg.sv" $(ls "$ROOT"/rtl/dscd_dec_*.sv | grep -v _pkg) "$ROOT"/rtl/dscd_rec_*.sv \
   "$ROOT/rtl/dscd_slice_dec.sv" "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_fifo_ram.sv" "$ROOT/rtl/dscd_line_ram.sv" \
-  "$ROOT/rtl/models/fakeregfile_64x64.v" "$ROOT/rtl/models/fakeram7_256x256.v" "$HERE/dec_tb.sv" \
+  "$ROOT/rtl/models/fakeregfile_64x64.v" "$ROOT/rtl/models/fakeram7_256x256.v" "$HERE/latency_monitor.sv" "$HERE/dec_tb.sv" \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 status=0
 passed=0
 failed=0
+outputs=""
+# Each case runs with two release delays of the reorder banks, and once with a slow input that
+# offers a word every third cycle, so the decoders wait for rate-buffer data.
 for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
   dir="$ROOT/tests/cases/$case"
   [ -f "$dir/reorder.hex" ] || continue
-  for release in 20 400; do
-    "$BUILD/Vdec_tb" +case="$dir" +log="$BUILD/$case.$release.log" +release=$release > "$BUILD/$case.$release.out"
-    grep DECODER "$BUILD/$case.$release.out"
-    if python3 "$HERE/compare_reorder.py" "$dir" "$BUILD/$case.$release.log" \
-       && grep -q "CHUNK_ERRORS match" "$BUILD/$case.$release.out" && grep -q "timeout=0" "$BUILD/$case.$release.out"; then
+  for run in 20:0 400:0 20:2; do
+    release=${run%:*}
+    gap=${run#*:}
+    name="$case release=$release gap=$gap"
+    log="$BUILD/$case.$release.$gap.log"
+    out="$BUILD/$case.$release.$gap.out"
+    outputs="$outputs $out"
+    # The bench stops with a non-zero status on an error, the latency check's included.
+    if "$BUILD/Vdec_tb" +case="$dir" +log="$log" +release=$release +gap=$gap > "$out" 2>&1; then
+      ran=1
+    else
+      ran=0
+    fi
+    grep -E "^(DECODER|LATENCY)|%Error" "$out" || true
+    misses=""
+    python3 "$HERE/compare_reorder.py" "$dir" "$log" || misses="$misses words"
+    grep -q "CHUNK_ERRORS match" "$out" || misses="$misses chunk_errors"
+    grep -q "timeout=0" "$out" || misses="$misses timeout"
+    grep -q "^LATENCY max" "$out" && [ $ran = 1 ] || misses="$misses latency"
+    if [ -z "$misses" ]; then
       passed=$((passed + 1))
-      echo "PASS $case release=$release"
+      echo "PASS $name"
     else
       failed=$((failed + 1))
-      echo "FAIL $case release=$release"
+      echo "FAIL $name:$misses"
       status=1
     fi
   done
 done
+awk '$1 == "LATENCY" && $2 == "max" { if ($3 > worst) worst = $3; groups += $6; runs++ }
+  END { printf "latency max %d cycles over %d groups in %d runs\n", worst, groups, runs }' $outputs
 echo "$passed passed, $failed failed"
 exit $status
