@@ -173,8 +173,6 @@ module dec_tb;
       .group_valid     (u_dec.group_valid),
       .group_ready     (u_dec.group_ready),
       .take            (u_dec.u_rec.take),
-      .post_valid      (u_dec.u_rec.post_valid),
-      .carry_count     (u_dec.u_rec.u_reorder.carry_count),
       .rob_we          (rob_we[decoder])
     );
 

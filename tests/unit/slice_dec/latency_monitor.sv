@@ -36,8 +36,6 @@ module latency_monitor #(
   input  logic        group_valid,
   input  logic        group_ready,
   input  logic        take,
-  input  logic        post_valid,
-  input  logic [1:0]  carry_count,
   input  logic [1:0]  rob_we
 );
 
@@ -96,13 +94,10 @@ module latency_monitor #(
   piece_t window_words [$];                      // words in the window at each parse
   int     group_parse [$];
   int     group_transfer [$];
-  int     group_write [$];
-  bit     group_carried [$];                     // last pixel written with the next group
+  int     writes [$];                            // cycle of every reorder-bank write
   bit     group_beyond [$];                      // took bits of a zero word past its chunk end
   int     parsed;
   int     transferred;
-  int     posted;
-  int     waiting [$];                           // groups with pixels still in the gearbox
   int     errors;
 
   initial begin
@@ -112,7 +107,6 @@ module latency_monitor #(
     end
     parsed = 0;
     transferred = 0;
-    posted = 0;
     errors = 0;
     held_window.push_back(1'b0);
     held_read.push_back(-1);
@@ -268,33 +262,17 @@ module latency_monitor #(
       if (parse) begin
         group_parse.push_back(cycle);
         group_transfer.push_back(-1);
-        group_write.push_back(-1);
-        group_carried.push_back(1'b0);
         group_beyond.push_back(beyond);
         parsed++;
       end
 
       // BACK END
-      // The gearbox completes a word whenever it holds pixels, and a group
-      // arriving with one pixel held finishes in its own word.
       if (take) begin
         group_transfer[transferred] = cycle;
         transferred++;
       end
-      if (post_valid) begin
-        if (rob_we != 2'b00) begin
-          foreach (waiting[entry]) begin
-            group_write[waiting[entry]] = cycle;
-            group_carried[waiting[entry]] = waiting[entry] != posted;
-          end
-          waiting.delete();
-        end
-        if (carry_count == 2'd1) begin
-          group_write[posted] = cycle;
-        end else begin
-          waiting.push_back(posted);
-        end
-        posted++;
+      if (rob_we != 2'b00) begin
+        writes.push_back(cycle);
       end
     end
   end
@@ -316,6 +294,18 @@ module latency_monitor #(
     return count;
   endfunction
 
+  // A reorder word holds four pixels and a group three, and every slice line
+  // ends on a word boundary, so pixel 3g+2 of a decoder's groups is in its
+  // write (3g+2) div 4. That write holds the next group's first pixel too
+  // unless it ends with pixel 3g+2.
+  function automatic int group_write(input int group);
+    return ((3 * group + 2) / 4 < writes.size()) ? writes[(3 * group + 2) / 4] : -1;
+  endfunction
+
+  function automatic bit group_carried(input int group);
+    return (3 * group + 2) % 4 != 3;
+  endfunction
+
   function automatic int parse_before(input int group);
     return (group > 0) ? group_parse[group - 1] : -1;
   endfunction
@@ -324,7 +314,7 @@ module latency_monitor #(
     int waits;
     int parse_cycle;
     parse_cycle = group_parse[group];
-    literal = group_write[group] - reached.word.read + 1;
+    literal = group_write(group) - reached.word.read + 1;
 
     // in the reader
     // The last words of a chunk can be cut from bytes already read and wait
@@ -347,7 +337,7 @@ module latency_monitor #(
     for (int index = parse_cycle + 1; index < group_transfer[group]; index++) begin
       waits += int'(back_hold[index]);
     end
-    if (group_carried[group]) begin
+    if (group_carried(group)) begin
       waits += group_transfer[group + 1] - group_transfer[group] - 1;
     end
     return literal - waits;
@@ -387,7 +377,7 @@ module latency_monitor #(
       int handed;
       group = uses[entry].group;
       handed = uses[entry].piece.handed;
-      if (group_write[group] < 0) begin
+      if (group_write(group) < 0) begin
         continue;
       end
       measure(group, uses[entry].piece, decode, literal);
@@ -399,7 +389,7 @@ module latency_monitor #(
       end
     end
     for (int group = 0; group < parsed; group++) begin
-      if (group_write[group] >= 0 && window_first.exists(group_parse[group])) begin
+      if (group_write(group) >= 0 && window_first.exists(group_parse[group])) begin
         for (int index = window_first[group_parse[group]];
              index < window_words.size() && window_words[index].handed == group_parse[group]; index++) begin
           measure(group, window_words[index], decode, literal);
@@ -415,7 +405,7 @@ module latency_monitor #(
     file = $fopen(name, "w");
     for (int entry = 0; entry < parsed; entry++) begin
       $fdisplay(file, "d=%0d group=%0d parse=%0d transfer=%0d write=%0d latency=%0d literal=%0d", DECODER, entry,
-                group_parse[entry], group_transfer[entry], group_write[entry], decode[entry], literal[entry]);
+                group_parse[entry], group_transfer[entry], group_write(entry), decode[entry], literal[entry]);
       // A group decoded from zero words past its chunk end has no read to
       // count from; every other group must be measured.
       if (decode[entry] >= 0) begin
