@@ -259,6 +259,44 @@ Inside a slice line the back end takes one group every cycle. The latency bound 
 groups that follow each other without a stall. During a parse stall, the last reorder word
 of the group before it waits for the first pixel of the group after it.
 
+The table does not hold for the last words of a chunk that starts off byte lane 0. These
+words are cut from bytes that the chunk's last read has already delivered, so they need a
+read step of their own with no macro read and reach the queue one cycle later. A group
+whose last bits lie in such a word, and whose last pixel shares a reorder word with the next
+group, is written in cycle 10. Its latency is 11 cycles, one more than the requirement.
+
+Measurement. The slice-decoder bench measures the latency of every group in simulation of
+the RTL. Read literally, the interval from a group's read to its write is mostly waiting.
+The reader runs up to eleven words ahead of the parse, one read step carries the bits of
+about ten groups at 6 bpp, which the parse takes one a cycle, and the first groups of a
+line use funnel bits saved with their context a slice line earlier. This interval reaches
+2,260 cycles in the cases. We therefore measure the following, with both ends counted, so a group
+read in cycle 0 and written in cycle 8 takes 9 cycles:
+
+* Start: the cycle with rb_re asserted for the read that completed a mux word the group
+  needs. A group needs the words it takes bits from, the window at the parse that handed
+  each of them to a funnel, and the window at its own parse. Each needed word is followed
+  separately, and the group's latency is the largest result.
+* End: the cycle with rob_we asserted for the reorder word that holds the group's last
+  pixel.
+* Not counted: cycles in which the word or the group waited. These are cycles behind earlier
+  words in a full window or for a later slice line, for queue room before the step that stages
+  the word, while the parse handled or waited for the words of earlier groups, while the back
+  end held group_ready low, and, for a last pixel that shares its word with the next group,
+  while the back end waited for that group.
+
+A parse held for window words that were all read no later than the followed word counts as
+latency, because the hold then belongs to the word's own path. Every cycle left in the
+interval is therefore one that the group would also spend in an idle decoder, and the largest
+result over all groups bounds the requirement's interval for any group that does not wait
+behind other work.
+
+The bench fails a run when a group exceeds 10 cycles, or when a group cannot be measured
+other than one decoded from zero words past its chunk end. In the 42 runs of make
+unit-decoder (14 cases, see the slice-decoder unit), every case reaches 10 cycles, and range10
+reaches 11 cycles in 18 groups of decoder 1 in each of its three runs. The check fails there
+and is kept as a known miss.
+
 Single-cycle loops
 ~~~~~~~~~~~~~~~~~~
 

@@ -250,9 +250,21 @@ case's stream through dscd_demux into the rate-buffer models.
   seventh cycle.
 * The slice-decoder bench runs both dscd_slice_dec with line-bank models and compares every
   reorder-bank write with the case's decoded pixels. It runs with two release delays of the
-  reorder banks.
+  reorder banks (20 and 400 cycles), and once more with a release delay of 20 and an input
+  that offers a stream word only every third cycle, so the decoders often wait for
+  rate-buffer data.
 
 Both check the chunk-error count of each decoder and that the picture ends.
+
+The slice-decoder bench also measures the decode latency of every group, as the
+specification defines it in the section Decode pipeline and latency. A monitor
+(latency_monitor.sv) follows each mux word by hierarchical references from the read that
+completes it through the queue, the window and the funnels to the parses that take its bits.
+It follows each group to the reorder write that holds its last pixel, and the cycles of
+waiting are left out. As a check on its own bookkeeping, the monitor compares the bits it
+holds for each substream with the funnel fill in every cycle. A run fails when a group
+exceeds 10 cycles or cannot be measured. Groups decoded from zero words past their chunk end
+(8 in cut) have no read and are listed as such. The runs give these figures:
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +277,123 @@ Both check the chunk-error count of each decoder and that the picture ends.
      - 9 with traces, 2 ready patterns
      - all groups match
    * - slice decoder against reorder words
-     - 12, 2 release delays
+     - 14, 3 runs each
      - all words match
+   * - decode latency of every group
+     - 14, 3 runs each
+     - 10 cycles, range10 11 cycles (fails)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Case
+     - bpp
+     - Slices
+     - Groups a run
+     - Latency, cycles
+     - Read to write, cycles
+   * - carry
+     - 12
+     - 3
+     - 384
+     - 10
+     - 810
+   * - carry1
+     - 12
+     - 1
+     - 512
+     - 10
+     - 310
+   * - cut
+     - 12
+     - 4
+     - 504
+     - 10
+     - 843
+   * - fmt8
+     - 8
+     - 4
+     - 1,024
+     - 10
+     - 500
+   * - hiqp
+     - 6
+     - 2
+     - 320
+     - 10
+     - 476
+   * - ich
+     - 8
+     - 10
+     - 1,280
+     - 10
+     - 1,296
+   * - k8
+     - 12
+     - 10
+     - 10,240
+     - 10
+     - 2,150
+   * - one
+     - 12
+     - 1
+     - 768
+     - 10
+     - 309
+   * - partial
+     - 6
+     - 2
+     - 512
+     - 10
+     - 394
+   * - range10
+     - 6
+     - 4
+     - 1,536
+     - 11
+     - 830
+   * - s16
+     - 10
+     - 16
+     - 5,120
+     - 10
+     - 2,260
+   * - three
+     - 12
+     - 3
+     - 768
+     - 10
+     - 452
+   * - thru
+     - 12
+     - 10
+     - 10,240
+     - 10
+     - 2,168
+   * - two
+     - 12
+     - 2
+     - 768
+     - 10
+     - 429
+
+Latency is the largest over the three runs of a case, and read to write is the largest
+interval taken literally, waiting included. The 11 cycles of range10 come from groups whose
+last bits lie in the last words of a chunk, which are staged by a read step of their own.
+The design keeps them, so make unit-decoder fails on range10 until the requirement or the
+reader changes.
+
+With two extra register stages in the reorder write path (on a copy of the RTL, with
+rob_done delayed to match) every word still matched, and the check failed every run at 12
+cycles, 13 in range10.
+
+Slower inputs were tried by hand and are not part of the runs. With a word every fourth
+cycle, k8, one, range10 and thru stop before the end of the picture (timeout at 400,000
+cycles). With a word every ninth or every 21st cycle, ten or eleven of the 14 cases stop. The
+words written before the stop match, and the missing lines are the only mismatches. The cause
+is not yet known and is an open weakness. For that reason the bench's slow input offers a word
+every third cycle, which every case finishes.
 
 Random unit tests cover what the cases do not reach: the setup stage and the parse against a
 bit-serial parse (long prefixes, history groups, every QP), the extractor for residual sizes 0 to
