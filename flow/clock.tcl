@@ -29,12 +29,23 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -apply_ndr root_only -max_skew $clock_skew
 
-# Each SRAM clock pin joins the net ahead of the leaf buffer of the register nearest to the
-# pin. One buffer earlier makes up for the wire to the macro's pin, and an early SRAM clock eases
-# hold into its inputs.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the net two levels
+# above the leaf buffer of the register nearest to the pins. The SRAM then sees about the same
+# edge as before, one buffer ahead of its neighbours' registers, which eases hold into its
+# inputs, and its pin takes a sharp edge from a short wire rather than the slow edge of an
+# upper branch.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+proc upstream {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    return [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set dsc_registers {}
 foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] {
   set inst [$block findInst [get_full_name $cell]]
@@ -42,8 +53,16 @@ foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] 
     lappend dsc_registers $inst
   }
 }
+
+set sram_pins [dict create]
 foreach iterm $sram_clocks {
-  lassign [centre [$iterm getBBox]] x y
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set index 0
+dict for {macro iterms} $sram_pins {
+  lassign [centre [[lindex $iterms 0] getBBox]] x y
   set nearest ""
   set least 1e12
   foreach register $dsc_registers {
@@ -54,12 +73,31 @@ foreach iterm $sram_clocks {
       set nearest $register
     }
   }
-  set leaf [[$nearest findITerm CLK] getNet]
-  set driver [[$leaf getFirstOutput] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]]} {
-    set leaf [[$driver findITerm A] getNet]
+  set feed [upstream [upstream [[$nearest findITerm CLK] getNet]]]
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
   }
-  $iterm connect $leaf
+
+  # Just outside the macro's halo, level with the pin.
+  set macro_box [[$block findInst $macro] getBBox]
+  set dbu [$block getDefUnits]
+  set offset [expr {int(3.0 * $dbu)}]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set bx [expr {[$macro_box xMin] - $offset - [$sram_buffer getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + $offset}]
+  }
+  set core [$block getCoreArea]
+  set bx [expr {max([$core xMin], min($bx, [$core xMax] - [$sram_buffer getWidth]))}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
 
 # TIMING REPAIR
