@@ -125,7 +125,9 @@ module dscd_dec_sequencer
   logic       arrived;
   logic [2:0] settle;
 
-  assign arrived = cfg_valid & (written_count != next_unit.count) & (line_count == 2'd0);
+  // The unit has arrived once the written count is past it; with a slow input the
+  // written count can still be behind the walk's next unit.
+  assign arrived = cfg_valid & ($signed(written_count - next_unit.count) > 16'sd0) & (line_count == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || walking || !arrived) begin

@@ -329,7 +329,9 @@ module dscd_demux
       ready <= 1'b0;
       word_held <= 1'b0;
     end else begin
-      ready <= settled & (used0 <= ROOM_LIMIT) & (used1 <= ROOM_LIMIT) & ~block;
+      // A decoder releases a line's start as soon as the line is walked, which with a
+      // slow input can be ahead of the words written: the room counts are signed.
+      ready <= settled & ($signed(used0) <= $signed(ROOM_LIMIT)) & ($signed(used1) <= $signed(ROOM_LIMIT)) & ~block;
       if (!keep) begin
         word_held <= accept & din_sop & ~next_in_picture & hold;
       end

@@ -789,6 +789,17 @@ module dscd_tb;
       wait_frames(n + 1);
       expect_error(FRAME_DONE, 32'h1F);
     end
+    // The same pictures once more with words at the pace of a link at 8K60 and 12 bpp, about
+    // one word in 4.3 dsc_clk cycles, so the decoders wait for the rate buffers to fill.
+    u_stream.gap_percent = 77;
+    for (int n = 0; n < 4; n++) begin
+      wait_idle();
+      small_timing(id[n]);
+      configure(id[n], RGB);
+      send_picture(id[n], RGB, CHECK);
+      wait_frames(n + 5);
+      expect_error(FRAME_DONE, 32'h1F);
+    end
   endtask
 
   // APB RUN

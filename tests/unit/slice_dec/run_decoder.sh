@@ -14,12 +14,18 @@ status=0
 passed=0
 failed=0
 outputs=""
-# Each case runs with two release delays of the reorder banks, and once with a slow input that
-# offers a word every third cycle, so the decoders wait for rate-buffer data.
+# Each case runs with two release delays of the reorder banks, and with slow inputs that offer
+# a word every third, fourth and ninth cycle, so the decoders wait for rate-buffer data; one word
+# in 4.3 cycles is a link's pace at 8K60 and 12 bpp.
+# A run named in listed_misses.txt must fail with exactly the misses given there: the list
+# records known misses, and the script fails when one changes or goes away.
+LISTED="$HERE/listed_misses.txt"
+[ -f "$LISTED" ] || { echo "missing $LISTED"; exit 1; }
+listed=0
 for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
   dir="$ROOT/tests/cases/$case"
   [ -f "$dir/reorder.hex" ] || continue
-  for run in 20:0 400:0 20:2; do
+  for run in 20:0 400:0 20:2 20:3 20:8; do
     release=${run%:*}
     gap=${run#*:}
     name="$case release=$release gap=$gap"
@@ -37,18 +43,24 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
     python3 "$HERE/compare_reorder.py" "$dir" "$log" || misses="$misses words"
     grep -q "CHUNK_ERRORS match" "$out" || misses="$misses chunk_errors"
     grep -q "timeout=0" "$out" || misses="$misses timeout"
-    grep -q "^LATENCY max" "$out" && [ $ran = 1 ] || misses="$misses latency"
-    if [ -z "$misses" ]; then
+    if ! grep -q "^LATENCY max" "$out" || [ $ran = 0 ]; then
+      misses="$misses latency=$(awk '$1 == "LATENCY" && $2 == "max" { print $3 }' "$out")"
+    fi
+    expected=$(awk -v name="$name" -F': ' '$1 == name { print $2 }' "$LISTED")
+    if [ -z "$misses" ] && [ -z "$expected" ]; then
       passed=$((passed + 1))
       echo "PASS $name"
+    elif [ -n "$expected" ] && [ "$expected" = "${misses# }" ]; then
+      listed=$((listed + 1))
+      echo "LISTED MISS $name:$misses"
     else
       failed=$((failed + 1))
-      echo "FAIL $name:$misses"
+      echo "FAIL $name:$misses (listed: ${expected:-none})"
       status=1
     fi
   done
 done
 awk '$1 == "LATENCY" && $2 == "max" { if ($3 > worst) worst = $3; groups += $6; runs++ }
   END { printf "latency max %d cycles over %d groups in %d runs\n", worst, groups, runs }' $outputs
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed listed misses, $failed failed"
 exit $status
