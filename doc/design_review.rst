@@ -4,6 +4,7 @@ Design review
 The plan was reviewed twice before design work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported only faults they could show.
 The first review gave findings 1 to 11 and the second review findings 12 to 15.
+Findings 16 and 17 came later from the project's own slow-input and latency runs.
 Every rule named in the table is stated in the specification, and every test or run in
 the table is part of the testbench, of the project's own scripts or of the sign-off.
 
@@ -178,3 +179,23 @@ coverage or a check but leaves the function right.
        intervene, that is with more than one slice per line.
      - Bench run fewslices (case carry1, a one-slice stream with carry-over), checked
        against the reference model with no error flag.
+   * - 16
+     - Input words at a link's pace (a word every fourth cycle or slower) stopped the
+       decoders for good. A decoder releases a line's first unit once the line is walked,
+       which can be ahead of the words written; the demultiplexer's room count then went
+       below zero and, compared unsigned, held din_ready low.
+     - serious
+     - The room count is compared signed, and a line's first unit counts as arrived only
+       once the written count is past it.
+     - Slice-decoder bench with a word every fourth and every ninth cycle in all 14 cases;
+       bench run fewslices with its four pictures again at 77% idle input cycles.
+   * - 17
+     - A chunk that does not start on byte lane 0 has its last words staged by a read step
+       of their own, so groups whose last bits lie there reach the reorder bank 11 cycles
+       after their read, one more than the 10 the requirement allows.
+     - serious
+     - None yet: the figure stands open, and the run stands as a listed miss. A reader
+       that stages every word a step completes, so that the last read carries the chunk's
+       last words, met 10 cycles in every case, but it added 5,641 synthesized cells (153,177
+       in all, over the ceiling of 150,000), and it was not taken.
+     - Decode-latency check of the slice-decoder bench, case range10.

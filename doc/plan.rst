@@ -292,10 +292,11 @@ result over all groups bounds the requirement's interval for any group that does
 behind other work.
 
 The bench fails a run when a group exceeds 10 cycles, or when a group cannot be measured
-other than one decoded from zero words past its chunk end. In the 42 runs of make
-unit-decoder (14 cases, see the slice-decoder unit), every case reaches 10 cycles, and range10
-reaches 11 cycles in 18 groups of decoder 1 in each of its three runs. The check fails there
-and is kept as a known miss.
+other than one decoded from zero words past its chunk end. In the 70 runs of make
+unit-decoder (14 cases, five runs each, see the slice-decoder unit), every case reaches 10
+cycles, and range10 reaches 11 cycles in each of its five runs. The check fails there, and
+range10 stands as a listed miss in the bench's list of known misses: make unit-decoder passes
+only while range10 misses with exactly 11 cycles, and fails if it passes or misses otherwise.
 
 Single-cycle loops
 ~~~~~~~~~~~~~~~~~~

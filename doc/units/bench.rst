@@ -151,7 +151,9 @@ Runs
    * - fewslices
      - one, two, three, carry1
      - One slice a line over two slice rows, two slices a line, three slices with an odd
-       chunk size, and a one-slice stream with carry-over, which must decode exactly.
+       chunk size, and a one-slice stream with carry-over, which must decode exactly. Then
+       the same four pictures with words at a link's pace at 8K60 and 12 bpp (77% idle
+       cycles), so the decoders wait for their rate buffers.
    * - apb
      - fmt8
      - Reset values, read back and reserved bits of every read-write register, writes to
@@ -333,9 +335,9 @@ specification does not fix:
 Results
 ~~~~~~~
 
-On the RTL of f7b848a, in Verilator 5.046, with every mid-run reset at its minimum. The
-times are from the bench step of ``signoff run signoff/dscd.toml -j 3 --only
-lock,design,bench,mutants``, which runs them side by side on a loaded machine:
+On the RTL of 04f6168, in Verilator 5.046, with every mid-run reset at its minimum. The
+times are from the bench step of the whole sign-off run s2 (``signoff run
+signoff/dscd.toml -j 3 --record``), which runs them side by side on a loaded machine:
 
 .. list-table::
    :header-rows: 1
@@ -346,48 +348,51 @@ lock,design,bench,mutants``, which runs them side by side on a loaded machine:
      - Verilator time
    * - workload
      - pass, stall cycles 96 and 98 over 40 slice lines each
-     - 1.8 s
+     - 1.7 s
    * - throughput
      - pass, decode_gpix_s 2.845, stall cycles 94 and 92
-     - 1.5 s
+     - 1.3 s
    * - formats
      - pass
-     - 1.2 s
+     - 1.5 s
    * - slices16
      - pass
      - 0.9 s
    * - fewslices
-     - pass
-     - 0.7 s
+     - pass, eight pictures
+     - 2.1 s
    * - apb
      - pass
      - 0.6 s
    * - reset_dsc
      - pass, 18 resets of 13.5 ns
-     - 4.5 s
+     - 7.1 s
    * - reset_pix
      - pass, 18 resets of 13.5 ns
-     - 8.0 s
+     - 6.5 s
    * - reset_apb
      - pass, 17 resets of 30 ns
-     - 3.7 s
+     - 4.2 s
    * - reset_all
      - pass, 38 times all three
-     - 4.8 s
+     - 4.2 s
    * - underflow
      - pass
-     - 0.6 s
+     - 0.7 s
    * - errors
      - pass
-     - 1.1 s
+     - 1.2 s
 
-Sign-off counts 29.4 s for the twelve runs together there, against 29.5 s before the
-stall check in the same kind of run, and they take about 17 s on a quieter machine. Each run prints how often each reset
+The twelve runs take 32.0 s of simulation together there. On the RTL of f7b848a, before the
+slow-input pictures of fewslices, they took 29.4 s in the same kind of run and about 17 s on
+a quieter machine. Each run prints how often each reset
 was asserted in mid-run and its shortest length, and the figures above are taken from
 those lines. reset_all also passes from eight further random start states
 (+verilator+seed+1 to 9), and the three single-reset runs with the stream's idle cycles of
 +seed=2. All twelve runs pass in the project's four-state simulator as well, where every flop
-starts unknown, last run with the stall check in place.
+starts unknown, last run with the stall check in place. The runs over other seeds and start
+states, the four-state runs and the 2 ns reset trial below were made on the RTL of f7b848a,
+before the slow-input fix, and have not been repeated since.
 
 The reset runs pass just as well when dsc_rst_n and pix_rst_n last only 2 ns, which we
 tried on a copy of the testbench. The reset synchronizers clear at once and release two
