@@ -303,7 +303,7 @@ xprop-fault:
 	$(call must_fail,missing_reset,$(SIMULATE) -f tests/xprop/faults/missing_reset.f --top xprop_tb --seed 1)
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 clean:
 	rm -rf $(FLOW)
