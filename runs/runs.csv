@@ -15,3 +15,6 @@ r4,2026-12-23 06:52,f7b848a (clean clone),9bca3d9,routed and ECO,148276,20821,38
 h1,2026-12-23 07:39,e2c8990 (clean clone),7668a81,routed and ECO,147532,20744,383.4 x 191.7,57.2,49.4,0.0,49.4,0.0,11.9,0,port buffers and shift scenes in the ECO; hold func/capture/shift +11.9 ps (extracted; SS and FF); test_mode net behind its port buffer still 0.354 ns of slew at SS; dsc_clk SS insertion 325.4 ps and skew 50.9 (no OCV); no router violation; scan shift passes on 32 chains
 h2,2026-12-23 08:02,e2c8990 (clean clone),410ac08,routed and ECO,147532,20744,383.4 x 191.7,57.2,50.6,0.0,50.6,0.0,8.1,0,h1 with electrical repair of the test nets (case analysis lifted); hold func/capture +11.8 ps and shift +8.1 ps (extracted; SS and FF); dsc_clk SS insertion 320.7 ps and skew 49.0 (no OCV); no router violation; scan shift passes on 32 chains; placed netlist equivalent to the RTL
 s1,2026-12-23 08:40,f7b848a (layout r2),e4a6cbc,whole sign-off,147520,24020,383.9 x 192.0,,48.5,,48.5,,-45.9,0 (router); 1 deck marker,"first whole sign-off run on r2: 23 checks pass; crossings, drc, slack, clocks, electrical and record fail (runs/signoff_first.rst); figures by sign-off extraction"
+h3,2026-12-23 12:43,04f6168,0a1fe3e,routed and ECO,147536,20744,383.4 x 191.7,57.3,41.6,0.0,41.6,0.0,12.2,0,"slow-input fix in the RTL; each SRAM on a clock buffer of its own (sram_clkbuf_0 to 13); hold +12.2 ps in func, capture and shift, shift setup +759.2 ps (extracted; SS and FF); dsc_clk SS insertion 309.3 ps and skew 51.6 ps; worst clock-pin slew at TT 32.6 ps (an SRAM rclk) by the flow's extraction; no router violation"
+h4,2026-12-23 14:55,04f6168 with a reader change (not taken),0a1fe3e,routed and ECO,153177,21408,386.6 x 193.3,57.2,43.8,0.0,43.8,0.0,11.9,0,"reader that stages a chunk's last words with its last read (decode latency 10 cycles in every case); setup and hold met in all modes (extracted; SS and FF), but 153,177 synthesized cells exceed the 150,000 ceiling and the outline grew with the area, so the change was not taken"
+s2,2026-12-23 17:27,04f6168 (layout h3),0a1fe3e,whole sign-off,147522,24402,383.4 x 191.7,,53.0,0.0,53.0,0.0,8.5,0 (router); 3 deck markers,"second whole sign-off run, on h3 (runs/signoff_second.rst): 26 checks pass; clocks and record fail only on their stale pending rows; drc open with 3 markers of V0.M1.AUX.3; figures by sign-off extraction"
