@@ -166,8 +166,9 @@ check: $(FLOW)/placed.odb
 	FLOW_DIR=$(FLOW) DESIGN_DB=$(FLOW)/placed.odb $(LAYOUT) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must refuse the placed design with the faults of tests/cases/floorplan_bad: a line
-# bank turned, a cell in a halo, a pin on the wrong edge, signals allowed above M7 and a chain cut.
-FLOORPLAN_FAULTS := macro_orient halos pin_sides routing_layers chains_traced
+# bank turned, a cell in a halo, a pin on the wrong edge, signals allowed above M7, a chain cut
+# and a die wider than the frozen outline.
+FLOORPLAN_FAULTS := macro_orient halos pin_sides routing_layers chains_traced frozen_outline
 
 check-floorplan-bad: $(FLOW)/placed.odb
 	@mkdir -p $(FLOW)/floorplan_bad

@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds the macros and the synthesized cells at the planned utilization, twice as wide
-# as high. Both sides are rounded to whole rows and sites.
+# The outline was fixed at RTL freeze and is set as figures. Utilization follows from what the
+# core holds, and the floorplan check reports it.
+set row_height 0.270
+set site_width 0.054
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,12 +42,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area * $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height / $core_aspect / $site_width)}]
-puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin $core_margin
 initialize_floorplan -site asap7sc7p5t \

@@ -1,6 +1,6 @@
 # FLOORPLAN
-set core_utilization 0.53
-set core_aspect 0.5                   ;# height over width
+set core_width 383.4                  ;# frozen outline, 7,100 sites
+set core_height 191.7                 ;# 710 rows
 set core_margin 1.08                  ;# die to core, a multiple of the row height
 set macro_halo 2.0
 set line_bank_start 0.0               ;# north row, from the core's west edge

@@ -28,7 +28,7 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc plain {name} { string map {\\ {}} $name }
 
 # SPECIFICATION
-set target_utilization 0.53
+set frozen_die {385.56 193.86}        ;# um, the outline fixed at RTL freeze
 set target_aspect 2.0                 ;# width over height
 set least_halo 2.0
 set line_bank_channel 20.0
@@ -46,7 +46,11 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - $target_aspect) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
-result utilization_setting [expr {$core_utilization == $target_utilization}] "flow plans $core_utilization, the specification $target_utilization"
+set die_box [$block getDieArea]
+set die_width [microns [$die_box dx]]
+set die_height [microns [$die_box dy]]
+result frozen_outline [expr {abs($die_width - [lindex $frozen_die 0]) < 0.005 && abs($die_height - [lindex $frozen_die 1]) < 0.005}] \
+  [format "die %.2f x %.2f um, frozen %.2f x %.2f um" $die_width $die_height {*}$frozen_die]
 
 set cell_area 0.0
 set macro_area 0.0

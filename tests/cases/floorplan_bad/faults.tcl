@@ -50,3 +50,7 @@ foreach iterm [$net getITerms] {
     break
   }
 }
+
+# The die one site wider than the frozen outline.
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
