@@ -24,8 +24,7 @@ foreach macro {fakeregfile_64x64 fakeram7_256x256 fakeram_256x128} {
 }
 
 # Weak cells as the platform bars them, flops without a scan twin (DFFHQx4, the falling-edge ones),
-# the scan flops themselves, which the layout swaps in, latches and the RVT port driver. Clock gates
-# are not inferred, so only the wrappers' stay.
+# the scan flops themselves, which the layout swaps in, latches and the RVT port driver.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFLQN*
@@ -60,6 +59,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates and clock muxes of the wrappers are kept as instantiated, also where always enabled.
 set_dont_touch [get_cells -hierarchical {*.u_cell *.u_select_inv}]
+
+# CLOCK GATING
+# Register banks with a common enable get an SLVT integrated clock gate. Synthesis leaves the
+# multiplexer where the enable arrives late, as in the reconstruction and QP loops. The gates' test
+# enable is tied low here and moved to scan_en with the swap to scan flops.
+set_clock_gating -cells ICGx2_ASAP7_75t_SL
 
 # SYNTHESIS
 file mkdir $out_dir/stages
