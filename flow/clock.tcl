@@ -46,12 +46,29 @@ proc upstream {net} {
   return $net
 }
 
+# A register behind an inferred clock gate would hand its enable to the SRAM, so only registers
+# whose clock reaches the OCC through buffers alone are candidates.
+proc behind_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [expr {![string match *.u_cell [string map {\\ {}} [$inst getName]]]}]
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 set dsc_registers {}
 foreach cell [all_registers -clock [get_clocks dsc_clk] -edge_triggered -cells] {
   set inst [$block findInst [get_full_name $cell]]
-  if {![[$inst getMaster] isBlock]} {
-    lappend dsc_registers $inst
-  }
+  if {[[$inst getMaster] isBlock]} continue
+  if {[behind_gate [[$inst findITerm CLK] getNet]]} continue
+  lappend dsc_registers $inst
 }
 
 set sram_pins [dict create]

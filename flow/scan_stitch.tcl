@@ -38,6 +38,48 @@ proc location {inst} {
   list $x $y $inst
 }
 
+# Flops behind one inferred clock gate follow each other in a chain, at the place of their mean
+# height, so that the chain crosses between gated branches once a gate and not at every flop.
+# Shift hold between neighbours then rests on the skew inside one branch.
+proc clock_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && ![string match *.u_cell [string map {\\ {}} [$gate getName]]]} {
+    return [$gate getName]
+  }
+  return ""
+}
+
+proc ordered_runs {items decreasing} {
+  set groups [dict create]
+  set runs {}
+  foreach item $items {
+    set gate [clock_gate [lindex $item 2]]
+    if {$gate eq ""} {
+      lappend runs [list [lindex $item 1] [list $item]]
+    } else {
+      dict lappend groups $gate $item
+    }
+  }
+  dict for {gate members} $groups {
+    set height [expr {[tcl::mathop::+ {*}[lmap item $members { lindex $item 1 }]] / [llength $members]}]
+    lappend runs [list $height [lsort -integer -index 1 $members]]
+  }
+  set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set ordered {}
+  foreach run [lsort -real $order -index 0 $runs] {
+    set members [lindex $run 1]
+    if {$decreasing} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 proc order_chains {insts count} {
   set placed [lsort -integer -index 0 [lmap inst $insts { location $inst }]]
   set total [llength $placed]
@@ -47,8 +89,8 @@ proc order_chains {insts count} {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set strip [lrange $placed $first $last]
     set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set north [ordered_runs [lrange $strip 0 [expr {$half - 1}]] 0]
+    set south [ordered_runs [lrange $strip $half end] 1]
     lappend chains [lmap item [concat $north $south] { lindex $item 2 }]
   }
   return $chains

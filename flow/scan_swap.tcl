@@ -26,3 +26,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "SCAN swapped $swapped flops"
+
+# CLOCK GATES ON SCAN ENABLE
+# The gates that synthesis inferred take scan_en as test enable, so shift clocks every flop behind
+# them and capture runs on the functional enables. The wrappers' own gates keep their tie.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match *.u_cell [string map {\\ {}} [$inst getName]]]} continue
+  set test_enable [$inst findITerm SE]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "SCAN $gates clock gates on scan_en"
