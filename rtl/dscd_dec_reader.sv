@@ -38,7 +38,8 @@ module dscd_dec_reader
   logic [2:0]     end_byte;
   logic           stream_end;
   logic [2:0]     start_byte;
-  logic           primed;
+  logic           primed;                         // the segment's first step is issued
+  logic           deferred;                       // the first step staged no words
   logic [16:0]    bytes_left;                     // segment bytes not yet staged as words
   logic           emit_done;
 
@@ -50,6 +51,7 @@ module dscd_dec_reader
   logic [2:0]   flight_end_byte;
   logic [2:0]   flight_start_byte;
   logic [2:0]   flight_words;
+  logic [2:0]   flight_base;                      // slot of the step's first word
   logic         flight_partial;
   logic [1:0]   flight_sequence;
   logic [191:0] held;
@@ -64,8 +66,10 @@ module dscd_dec_reader
   logic        written;
   logic        units_left;
   logic        waiting_extension;
-  logic        emitting;
+  logic        defer;
   logic [2:0]  emit_words;
+  logic [2:0]  full_words;                        // words of a step that is neither deferred nor final
+  logic [2:0]  emit_base;
   logic        emit_partial;
   logic        emit_final;
   logic [3:0]  queue_count;
@@ -92,13 +96,28 @@ module dscd_dec_reader
   assign last_offset = unit_enable[2] ? 2'd2 : unit_enable[1] ? 2'd1 : 2'd0;
   assign written = ~units_left | ($signed(available) > $signed({14'd0, last_offset}));
 
-  assign emitting = primed | (start_byte == 3'd0);
-  assign emit_final = stream_end & (bytes_left <= 17'd24);
+  // Every step stages the words it completes, and the chunk's last read also
+  // stages its partial last word, so no step without a read follows. A
+  // segment from lane 7 completes only two words in its first step, too few
+  // for a slice start. That step stages none when the next step is not the
+  // last, and the next one stages six.
+  assign defer = ~primed & (start_byte == 3'd7) & ($signed(distance) >= 16'sd6);
+  assign emit_final = stream_end & ($signed(distance) < 16'sd3);
   assign emit_partial = emit_final & (bytes_left[4:0] != 5'd0) & (bytes_left[4:0] != 5'd6)
                       & (bytes_left[4:0] != 5'd12) & (bytes_left[4:0] != 5'd18) & (bytes_left[4:0] != 5'd24);
 
   always_comb begin
-    if (!emitting) begin
+    if (deferred) begin
+      full_words = 3'd6;
+    end else if (!primed) begin
+      full_words = (start_byte == 3'd0) ? 3'd4 : (start_byte == 3'd7) ? 3'd2 : 3'd3;
+    end else begin
+      full_words = 3'd4;
+    end
+  end
+
+  always_comb begin
+    if (defer) begin
       emit_words = 3'd0;
     end else if (emit_final) begin
       case (bytes_left[4:0])
@@ -106,10 +125,23 @@ module dscd_dec_reader
         5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6: emit_words = 3'd1;
         5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12: emit_words = 3'd2;
         5'd13, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18: emit_words = 3'd3;
-        default: emit_words = 3'd4;
+        5'd19, 5'd20, 5'd21, 5'd22, 5'd23, 5'd24: emit_words = 3'd4;
+        default: emit_words = 3'd5;
       endcase
     end else begin
-      emit_words = 3'd4;
+      emit_words = full_words;
+    end
+  end
+
+  // Slot j holds segment bytes 6j to 6j+5 of the held and the new step,
+  // counted from the start lane of the held step.
+  always_comb begin
+    if (!primed) begin
+      emit_base = 3'd4;
+    end else if (deferred) begin
+      emit_base = 3'd0;
+    end else begin
+      emit_base = (start_byte == 3'd0) ? 3'd4 : (start_byte == 3'd7) ? 3'd2 : 3'd3;
     end
   end
 
@@ -144,6 +176,7 @@ module dscd_dec_reader
       flight_end_byte <= end_byte;
       flight_start_byte <= start_byte;
       flight_words <= emit_words;
+      flight_base <= emit_base;
       flight_partial <= emit_partial;
       flight_sequence <= read_sequence;
     end
@@ -151,8 +184,8 @@ module dscd_dec_reader
 
   // UNIT ORDER AND MASK
   logic [191:0] step_data;
-  logic [383:0] joined;
-  logic [191:0] aligned;
+  logic [447:0] joined;
+  logic [383:0] aligned;
 
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
@@ -175,15 +208,15 @@ module dscd_dec_reader
     end
   end
 
-  // Stream byte b of the step sits at [8b+7:8b]. The words start at the
-  // segment's first byte, in the held step unless that byte is lane 0.
-  assign joined = {step_data, held};
-  assign aligned = (flight_start_byte == 3'd0) ? step_data : joined[8 * flight_start_byte +: 192];
+  // Stream byte b of the step sits at [8b+7:8b], after the held step. The
+  // zero bytes on top fill the slots past the new step.
+  assign joined = {64'd0, step_data, held};
+  assign aligned = joined[8 * flight_start_byte +: 384];
 
-  logic [47:0] arrival [4];
+  logic [47:0] arrival [8];
 
   always_comb begin
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < 8; word++) begin
       for (int byte_index = 0; byte_index < 6; byte_index++) begin
         arrival[word][47 - 8 * byte_index -: 8] = aligned[8 * (6 * word + byte_index) +: 8];
       end
@@ -259,7 +292,7 @@ module dscd_dec_reader
         source_word[index] = queue_word[slot];
         source_flag[index] = queue_beyond[slot];
       end else begin
-        source_word[index] = arrival[arriving[1:0]];
+        source_word[index] = arrival[arriving[2:0] + flight_base];
         source_flag[index] = flight_partial & (arriving == 4'(arrival_words) - 4'd1);
       end
     end
@@ -298,9 +331,9 @@ module dscd_dec_reader
       window_word[word] <= source_word[word + int'(used[take])];
       window_flag[word] <= source_flag[word + int'(used[take])];
     end
-    for (int word = 0; word < 4; word++) begin
+    for (int word = 0; word < 6; word++) begin
       if (word < int'(accepted)) begin
-        queue_word[write_pointer + 3'(word)] <= arrival[word];
+        queue_word[write_pointer + 3'(word)] <= arrival[3'(word) + flight_base];
         queue_beyond[write_pointer + 3'(word)] <= flight_partial & (word == int'(arrival_words) - 1);
       end
     end
@@ -395,6 +428,7 @@ module dscd_dec_reader
       bytes_left <= '0;
       emit_done <= 1'b0;
       primed <= 1'b0;
+      deferred <= 1'b0;
       rb_rd_count <= '0;
     end else begin
       absorbed <= absorbed - 2'(line_pop & (absorbed != 2'd0)) + 2'(absorb_current | absorb_next);
@@ -417,6 +451,7 @@ module dscd_dec_reader
           start_byte <= incoming.start_byte;
           bytes_left <= 17'(incoming.bytes);
           primed <= 1'b0;
+          deferred <= 1'b0;
           emit_done <= 1'b0;
           rb_rd_count <= incoming.start.count;
         end
@@ -425,10 +460,13 @@ module dscd_dec_reader
         position.row <= position.row + 6'd1;
         distance <= distance - 16'd3;
         primed <= 1'b1;
-        if (emitting) begin
-          bytes_left <= emit_final ? 17'd0 : bytes_left - 17'd24;
-          emit_done <= emit_final;
+        deferred <= defer;
+        if (emit_final) begin
+          bytes_left <= 17'd0;
+        end else if (!defer) begin
+          bytes_left <= bytes_left - 17'(6 * full_words);
         end
+        emit_done <= emit_final;
         rb_rd_count <= ($signed(distance) > 16'sd3) ? position.count + 16'd3 : end_count;
       end
 
