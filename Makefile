@@ -11,7 +11,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
-  model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
+  model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
   scan-sim signoff signoff-full
 .DELETE_ON_ERROR:
@@ -230,7 +230,7 @@ signoff: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef $(FLOW)/reports/final.timed
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one run shows all that fails; the layout's checks need the placed
 # design and count as failed when placement fails. The last line counts the steps.
-CI_STEPS := model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse \
+CI_STEPS := model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse \
   unit-lines unit-reconstruct unit-control unit-apb occ occ-faults xprop xprop-fault \
   signoff-function place check check-floorplan-bad cells check-cells-bad equivalence early
 CI_LAYOUT_STEPS := check check-floorplan-bad cells check-cells-bad equivalence early
@@ -268,6 +268,9 @@ unit-stream:
 
 unit-decoder:
 	sh tests/unit/slice_dec/run_decoder.sh
+
+unit-sequencer:
+	sh tests/unit/slice_dec/run_sequencer.sh
 
 unit-extract:
 	sh tests/unit/slice_dec/run_extract.sh
