@@ -194,8 +194,9 @@ coverage or a check but leaves the function right.
        of their own, so groups whose last bits lie there reach the reorder bank 11 cycles
        after their read, one more than the 10 the requirement allows.
      - serious
-     - None yet: the figure stands open, and the run stands as a listed miss. A reader
-       that stages every word a step completes, so that the last read carries the chunk's
-       last words, met 10 cycles in every case, but it added 5,641 synthesized cells (153,177
-       in all, over the ceiling of 150,000), and it was not taken.
-     - Decode-latency check of the slice-decoder bench, case range10.
+     - Closed in aab9893. Every read step stages the words it completes, so a chunk's last
+       read also carries its last words and no step without a read follows. The reader is
+       larger by 5,641 synthesized cells in the synthesis that first tried it (153,177 in
+       all against the ceiling of 150,000), which the area work must recover.
+     - Decode-latency check of the slice-decoder bench (make unit-decoder): range10 meets
+       10 cycles in its five runs, and no run is listed as a known miss.

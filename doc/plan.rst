@@ -259,11 +259,11 @@ Inside a slice line the back end takes one group every cycle. The latency bound 
 groups that follow each other without a stall. During a parse stall, the last reorder word
 of the group before it waits for the first pixel of the group after it.
 
-The table does not hold for the last words of a chunk that starts off byte lane 0. These
-words are cut from bytes that the chunk's last read has already delivered, so they need a
-read step of their own with no macro read and reach the queue one cycle later. A group
-whose last bits lie in such a word, and whose last pixel shares a reorder word with the next
-group, is written in cycle 10. Its latency is 11 cycles, one more than the requirement.
+Every read step stages the mux words it completes, and a chunk's last read stages its last
+words too, so the table holds for every word of a chunk, whatever byte lane the chunk
+starts in. The one exception is a chunk that starts in lane 7 and takes more than two read
+steps. Its first step completes only two words, which are staged with the second step's
+words so that a slice start finds three words at once.
 
 Measurement. The slice-decoder bench measures the latency of every group in simulation of
 the RTL. Read literally, the interval from a group's read to its write is mostly waiting.
@@ -293,10 +293,8 @@ behind other work.
 
 The bench fails a run when a group exceeds 10 cycles, or when a group cannot be measured
 other than one decoded from zero words past its chunk end. In the 70 runs of make
-unit-decoder (14 cases, five runs each, see the slice-decoder unit), every case reaches 10
-cycles, and range10 reaches 11 cycles in each of its five runs. The check fails there, and
-range10 stands as a listed miss in the bench's list of known misses: make unit-decoder passes
-only while range10 misses with exactly 11 cycles, and fails if it passes or misses otherwise.
+unit-decoder on the RTL of aab9893 (14 cases, five runs each, see the slice-decoder unit),
+every case reaches 10 cycles and none more.
 
 Single-cycle loops
 ~~~~~~~~~~~~~~~~~~

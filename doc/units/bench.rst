@@ -296,9 +296,8 @@ Each is now caught:
        counts 92 and 98 stall cycles over its 40 slice lines, and 152 and 164 with the
        mutant.
 
-Four survivors remain. Two change no output in any state the specification allows, one
-needs a picture far too long for the bench, and one changes only timing that the
-specification does not fix:
+Three survivors remain. Two change no output in any state the specification allows, and one
+changes only timing that the specification does not fix:
 
 * The stages of the pixel FIFO's write-pointer synchronizer without their clear. The pix
   reset clears them. Without the clear they take the write pointer, which the pix reset
@@ -308,12 +307,6 @@ specification does not fix:
   hold 0 at the release. We made the mutant by hand on a copy of the RTL, and reset_dsc,
   reset_pix and reset_all in the four-state simulator did not catch it, with the domain
   resets at 13.5 ns and also cut to 2 ns.
-* Bit 15 of the sequencer's picture line stuck at 0 in its increment (decoder 1). It
-  changes only pictures of more than 32,768 lines. pic_height allows them, so the mutant is
-  reachable, but even with two slices of 12 pixels a line such a picture keeps decoder 1
-  busy for 6 cycles a line, about 250 us. At the 25 to 45 us a second that these runs
-  reach in Verilator that is 6 to 10 s for one picture, too much for the 40 s that all
-  twelve runs may take together, and its 65,538 input words do not fit the stream source.
 * Entry 12 of the above-line pixel queue loaded on every step (decoder 0). The entry holds
   a pixel only after a load with 5 pixels remaining, and the next step shifts it into
   entry 9 while the mutant overwrites it. Every other value written there lies beyond the
@@ -331,6 +324,19 @@ specification does not fix:
   CNT_ACTIVE grew by 4 and 3 cycles in the pictures of two and three slices a line and
   not at all with one. CNT_ACTIVE is a timing count whose value the specification does
   not fix, so we did not make up a bound for it.
+
+Bit 15 of the sequencer's picture line stuck at 0 in its increment (decoder 1) survives the
+twelve runs and is caught by a unit bench. It changes only pictures of more than 32,768
+lines. pic_height allows them, but even with two slices of 12 pixels a line such
+a picture keeps decoder 1 busy for about 250 us, 6 to 10 s in Verilator, and its 65,538
+input words do not fit the stream source. make unit-sequencer runs the two sequencers alone
+through a picture of 32,770 lines of two 12-pixel slices and one of 32,772 lines of three,
+and compares every slice line they list with one derived from the chunk layout. We made the
+mutant by hand on a copy of the RTL. Decoder 1 then lists its 32,769th line without the
+same-slice flag and walks on past the picture end, and the run fails with 34,151 errors. On
+the RTL of ac8ac85 all 163,856 lines match in 0.3 s of simulation. The twelve runs still do
+not catch this mutant, so sign-off's mutant check, which runs them, still counts it as a
+survivor.
 
 Results
 ~~~~~~~
@@ -424,6 +430,6 @@ lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave
      - 17 of 20
      - 26, 14
 
-The one more caught is the line_need mutant, now failed by the throughput run. The four
-survivors listed above are the rest of both draws. The first run used -j 4, the second
--j 3.
+The one more caught is the line_need mutant, now failed by the throughput run. The three
+survivors listed above and the picture-line mutant that only make unit-sequencer catches are
+the rest of both draws. The first run used -j 4, the second -j 3.

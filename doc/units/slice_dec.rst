@@ -56,14 +56,18 @@ Rate-buffer reads
 ~~~~~~~~~~~~~~~~~
 
 A read step takes three consecutive units, one from each macro, so it always yields 24 bytes.
-When the chunk starts in lane 0 every step gives four mux words. Otherwise the first step only
-primes a held copy, and each later step gives the four words that straddle the held and the
-new data. Bytes past the chunk end are masked to zero in the chunk's last unit, and units past
-it are not read. A step is issued when its units are written, the queue has room for the words
-of the step and those still in flight, and the stream does not wait for its next chunk. The
-write count is registered on entry, so a read may start one cycle late but never early.
-rb_rd_count releases every unit below the next one to be read. The last unit of a chunk is
-kept until the next chunk has started, since the two may share it.
+Each step stages every mux word that its data completes, cut from the step's data and a held
+copy of the step before, counted from the chunk's first byte. When the chunk starts in lane 0
+every step gives four mux words. Otherwise the first step gives three (two from lane 7) and
+each later step four, and the chunk's last read also stages its last words, the partial one at
+the end included, so no step without a read follows. Two words are too few for a slice start,
+so a chunk that starts in lane 7 and needs more than two steps stages nothing in its first step
+and six words in its second. Bytes past the chunk end are masked to zero in the chunk's last
+unit, and units past it are not read. A step is issued when its units are written, the queue
+has room for the words of the step and those still in flight, and the stream does not wait for
+its next chunk. The write count is registered on entry, so a read may start one cycle late but
+never early. rb_rd_count releases every unit below the next one to be read. The last unit of a
+chunk is kept until the next chunk has started, since the two may share it.
 
 With one slice per picture line the chunks of a slice row form one continuous stream, and a
 chunk end is no limit for the lines inside it. Only a word past the last chunk of the slice row
@@ -256,6 +260,14 @@ case's stream through dscd_demux into the rate-buffer models.
 
 Both check the chunk-error count of each decoder and that the picture ends.
 
+A third bench (make unit-sequencer) runs the two sequencers alone, without rate buffers,
+through pictures longer than 32,768 lines, which no case reaches. The pictures have slices
+of 12 pixels, two a line with 18-byte chunks and three a line with 20-byte chunks, and
+32,770 and 32,772 lines in slice rows of 3,277 and 2,731. Every slice line is compared as it
+is popped with the line expected from the chunk layout: context, slice, line, flags, start
+and end unit with their lanes, and chunk size. The unit counts wrap past 2^16 on the way.
+After the last line both sequencers must be idle.
+
 The slice-decoder bench also measures the decode latency of every group, as the
 specification defines it in the section Decode pipeline and latency. A monitor
 (latency_monitor.sv) follows each mux word by hierarchical references from the read that
@@ -281,7 +293,7 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - all words match
    * - decode latency of every group
      - 14, 5 runs each
-     - 10 cycles, range10 11 cycles (listed miss)
+     - 10 cycles in every case
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +358,12 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - 2
      - 512
      - 10
-     - 394
+     - 395
    * - range10
      - 6
      - 4
      - 1,536
-     - 11
+     - 10
      - 830
    * - s16
      - 10
@@ -378,16 +390,20 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - 10
      - 429
 
-Latency is the largest over the five runs of a case. Read to write is the largest interval
-taken literally, waiting included, over the three runs with a word every cycle or every third
-cycle; the slower runs stretch it by waiting alone. The 11 cycles of range10 come from groups whose
-last bits lie in the last words of a chunk, which are staged by a read step of their own.
-The design keeps them, and range10 stands as a listed miss (tests/unit/slice_dec/
-listed_misses.txt) until the requirement or the reader changes.
+The figures are from make unit-decoder on the RTL of aab9893. Latency is the largest over the
+five runs of a case. Read to write is the largest interval taken literally, waiting included,
+over the three runs with a word every cycle or every third cycle. The slower runs stretch it
+by waiting alone.
 
-With two extra register stages in the reorder write path (on a copy of the RTL, with
-rob_done delayed to match) every word still matched, and the check failed every run at 12
-cycles, 13 in range10.
+Before aab9893 the reader staged the last words of a chunk that starts off lane 0 in a read
+step of their own, one cycle after the chunk's last read. Groups whose last bits lay there
+took 11 cycles, which range10 showed in all five runs. The bench's list of known misses
+(listed_misses.txt) held those five runs and is now empty. The script still fails a run that
+is listed and passes, which we checked once by listing range10 again.
+
+With two extra register stages in the reorder write path (on a copy of the RTL before
+aab9893, with rob_done delayed to match) every word still matched, and the check failed every
+run at 12 cycles, 13 in range10.
 
 Slower inputs stopped the decoders before the fix of the room count. With a word every fourth
 or ninth cycle, k8, one, two, three and thru stopped before the end of the picture (timeout at

@@ -70,7 +70,7 @@ macros have typical timing views only.
 | decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | bench throughput run (s2) |
 | LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | bench workload run (s2) |
 | input at a link's pace | decodes | fewslices at 77% idle input cycles, every case of the decoder bench at a word every fourth and ninth cycle | s2, make unit-decoder |
-| decode latency | <= 10 dsc_clk cycles | 10, 11 in range10 (listed miss) | make unit-decoder |
+| decode latency | <= 10 dsc_clk cycles | 10 in all 14 cases, 70 runs | make unit-decoder (RTL aab9893) |
 | OCC pulses | exactly two per capture, no stray pulse | pass | tests/occ |
 | scan shift through every chain | pass | 32 of 32 chains (321 to 843 flops) | tests/scan on h3 |
 | four-state: no control output unknown after reset | pass | pass | tests/xprop |
