@@ -5,6 +5,7 @@ SIGNOFF_CONFIG ?= signoff/dscd.toml
 $(shell [ -e build ] || mkdir build)
 
 include tools/flow.mk
+include tools/simulation.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
