@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
-  scan-sim signoff signoff-full
+  scan-sim occ-netlist occ-netlist-faults signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -211,10 +211,45 @@ check-cells-bad: $(FLOW)/placed.odb
 scan-sim: $(FLOW)/final.odb
 	python3 tests/scan/run.py $(FLOW)/final.v $(FLOW)/reports/scan_chains.txt --work $(FLOW)/scan_sim
 
+# OCC NETLIST SIMULATION
+# The OCC pulse test on the OCCs and the pclk test mux of the final netlist with the cells that
+# feed them, cut out with the delays of the views' extraction, at SS and at FF.
+OCC_CORNERS := ss ff
+
+$(FLOW)/sums/sdf.sum: $(FLOW)/views/dscd.lef flow/write_sdf.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/sdf/written: $(FLOW)/sums/sdf.sum
+	@mkdir -p $(@D)
+	for corner in $(OCC_CORNERS); do \
+	  CORNER=$$corner FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/sdf/write_$$corner.log flow/write_sdf.tcl > /dev/null || exit 1; \
+	done
+	@touch $@
+
+occ-netlist: $(addprefix occ-netlist-,$(OCC_CORNERS))
+
+occ-netlist-%: $(FLOW)/sdf/written FORCE
+	python3 tests/occ/cut_netlist.py $(FLOW)/final.v --sdf $(FLOW)/sdf/dscd_$*.sdf --work $(FLOW)/occ_netlist/$*
+	@if $(SIMULATE_NETLIST_$*) -f $(FLOW)/occ_netlist/$*/files.f --top occ_tb --seed 1 > $(FLOW)/occ_netlist/$*/sim.log 2>&1; \
+	then grep -E "^phase sweep on|^widest|^OCC pulse test" $(FLOW)/occ_netlist/$*/sim.log; \
+	else grep -E "ERROR:|FATAL:" $(FLOW)/occ_netlist/$*/sim.log | head -5; echo "OCC netlist test failed at $*"; exit 1; fi
+
+# The test must refuse the netlist with the dsc_clk second-pulse flop's D tied low and with the
+# pix_clk gate enables swapped, cases of tests/cases/occ_netlist_bad.
+OCC_NETLIST_BAD := $(FLOW)/occ_netlist_bad
+
+occ-netlist-faults: $(FLOW)/sdf/written
+	python3 tests/occ/cut_netlist.py $(FLOW)/final.v --sdf $(FLOW)/sdf/dscd_ss.sdf \
+	  --faults tests/cases/occ_netlist_bad/second_pulse.txt --work $(OCC_NETLIST_BAD)/second_pulse
+	$(call must_fail,occ_second_pulse,$(SIMULATE_NETLIST_ss) -f $(OCC_NETLIST_BAD)/second_pulse/files.f --top occ_tb --seed 1)
+	python3 tests/occ/cut_netlist.py $(FLOW)/final.v --sdf $(FLOW)/sdf/dscd_ss.sdf \
+	  --faults tests/cases/occ_netlist_bad/swapped_enable.txt --work $(OCC_NETLIST_BAD)/swapped_enable
+	$(call must_fail,occ_swapped_enable,$(SIMULATE_NETLIST_ss) -f $(OCC_NETLIST_BAD)/swapped_enable/files.f --top occ_tb --seed 1)
+
 # SIGN-OFF
 # The layout to GDS and views, the project's sign-off, then the project's own checks. Each
 # step runs, so that one run shows all that fails.
-SIGNOFF_STEPS := signoff-full scan-sim check-clock occ xprop
+SIGNOFF_STEPS := signoff-full scan-sim check-clock occ occ-netlist xprop
 
 signoff-full: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j 3 --out $(FLOW)/signoff

@@ -10,6 +10,18 @@ module occ_tb;
   localparam time SETTLE = 30ns;
   localparam time PROTOCOL_WAIT = 20ns;   // tester minimum after test_mode rises and after scan_en falls
 
+  // The routed clock cells rise and fall at slightly different speeds, so a pulse of the netlist
+  // with delays may differ from a PLL or scan half period by up to WIDTH_TOLERANCE. Its outputs
+  // trail the PLL by the insertion delay, so they are compared OUTPUT_DELAY after each PLL edge.
+`ifdef OCC_SDF
+  localparam time WIDTH_TOLERANCE = 20ps;
+  localparam time OUTPUT_DELAY = 300ps;
+`else
+  localparam time WIDTH_TOLERANCE = 0ps;
+  localparam time OUTPUT_DELAY = 1ps;
+`endif
+  localparam time PHASE_STEP = 1ps;       // scan_en falls at every tick of each PLL period
+
   // CLOCKS AND PORTS
   logic dsc_pll = 1'b0;
   logic pix_pll = 1'b0;
@@ -36,6 +48,29 @@ module occ_tb;
   end
 
   // DESIGN
+`ifdef OCC_NETLIST
+  int timing_faults;
+  int faults_at_power_up = 0;
+
+  dscd_occ_netlist u_netlist (
+    .dsc_clk(dsc_pll),
+    .pix_clk(pix_pll),
+    .pclk(pclk),
+    .scan_clk(scan_clk),
+    .dsc_rst_n(dsc_rst_n),
+    .pix_rst_n(pix_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .dsc_occ_clk(dsc_clk_g),
+    .pix_occ_clk(pix_clk_g),
+    .pclk_mux_clk(pclk_g),
+    .timing_faults(timing_faults)
+  );
+
+`ifdef OCC_SDF
+  initial $sdf_annotate(`OCC_SDF, u_netlist);
+`endif
+`else
   dscd_occ u_occ_dsc (
     .pll_clk(dsc_pll),
     .scan_clk(scan_clk),
@@ -60,6 +95,7 @@ module occ_tb;
     .select(test_mode),
     .clk_out(pclk_g)
   );
+`endif
 
   // EDGE COUNTERS
   int dsc_rises = 0;
@@ -77,6 +113,17 @@ module occ_tb;
   // PULSE SHAPE
   // Every high phase of a controller output is a whole PLL or scan high phase,
   // and every low phase at least a PLL low phase. A cut or merged pulse fails.
+  time widest_departure = 0;
+
+  function automatic bit near(input time width, input time half);
+    time departure;
+    departure = width > half ? width - half : half - width;
+    if (departure <= WIDTH_TOLERANCE && departure > widest_departure) begin
+      widest_departure = departure;
+    end
+    return departure <= WIDTH_TOLERANCE;
+  endfunction
+
   time dsc_rise_time = 0;
   time dsc_previous_rise = 0;
   time dsc_fall_time = 0;
@@ -86,7 +133,7 @@ module occ_tb;
 
   always @(posedge dsc_clk_g) begin
     dsc_rises++;
-    if (check_x && dsc_fall_time != 0 && $time - dsc_fall_time < DSC_HALF) begin
+    if (check_x && dsc_fall_time != 0 && $time - dsc_fall_time < DSC_HALF - WIDTH_TOLERANCE) begin
       $error("dsc_clk_g low for %0t ps only at %0t", $time - dsc_fall_time, $time);
       errors++;
     end
@@ -95,7 +142,7 @@ module occ_tb;
   end
 
   always @(negedge dsc_clk_g) begin
-    if (check_x && dsc_rise_time != 0 && $time - dsc_rise_time != DSC_HALF && $time - dsc_rise_time != SCAN_HALF) begin
+    if (check_x && dsc_rise_time != 0 && !near($time - dsc_rise_time, DSC_HALF) && !near($time - dsc_rise_time, SCAN_HALF)) begin
       $error("dsc_clk_g high for %0t ps at %0t", $time - dsc_rise_time, $time);
       errors++;
     end
@@ -104,7 +151,7 @@ module occ_tb;
 
   always @(posedge pix_clk_g) begin
     pix_rises++;
-    if (check_x && pix_fall_time != 0 && $time - pix_fall_time < PIX_HALF) begin
+    if (check_x && pix_fall_time != 0 && $time - pix_fall_time < PIX_HALF - WIDTH_TOLERANCE) begin
       $error("pix_clk_g low for %0t ps only at %0t", $time - pix_fall_time, $time);
       errors++;
     end
@@ -113,7 +160,7 @@ module occ_tb;
   end
 
   always @(negedge pix_clk_g) begin
-    if (check_x && pix_rise_time != 0 && $time - pix_rise_time != PIX_HALF && $time - pix_rise_time != SCAN_HALF) begin
+    if (check_x && pix_rise_time != 0 && !near($time - pix_rise_time, PIX_HALF) && !near($time - pix_rise_time, SCAN_HALF)) begin
       $error("pix_clk_g high for %0t ps at %0t", $time - pix_rise_time, $time);
       errors++;
     end
@@ -121,7 +168,7 @@ module occ_tb;
   end
 
   // UNKNOWN CLOCKS
-  always @(dsc_pll or pix_pll or scan_clk or pclk) begin
+  always @(dsc_pll or pix_pll or scan_clk or pclk or dsc_clk_g or pix_clk_g or pclk_g) begin
     #1;
     if (check_x && $isunknown({dsc_clk_g, pix_clk_g, pclk_g})) begin
       $error("unknown clock at %0t: dsc %b pix %b pclk %b", $time, dsc_clk_g, pix_clk_g, pclk_g);
@@ -130,8 +177,12 @@ module occ_tb;
   end
 
   // COMMON TASKS
+  bit quiet = 1'b0;
+
   task automatic expect_count(input string what, input int seen, input int wanted);
-    $display("  %-44s %4d (expected %0d)", what, seen, wanted);
+    if (!quiet || seen != wanted) begin
+      $display("  %-44s %4d (expected %0d)", what, seen, wanted);
+    end
     if (seen != wanted) begin
       $error("%s: %0d edges, expected %0d", what, seen, wanted);
       errors++;
@@ -147,27 +198,46 @@ module occ_tb;
 
   // Functional mode: the output follows its PLL edge for edge.
   task automatic check_functional(input string name);
-    int dsc_start;
-    int pix_start;
-    int dsc_pll_start;
-    int pix_pll_start;
     int pclk_start;
-    dsc_start = dsc_rises;
-    pix_start = pix_rises;
-    dsc_pll_start = dsc_pll_rises;
-    pix_pll_start = pix_pll_rises;
     pclk_start = pclk_rises;
-    repeat (80) begin
-      @(dsc_pll);
-      #1;
-      if (dsc_clk_g !== dsc_pll || pix_clk_g !== pix_pll) begin
-        $error("%s: output differs from its PLL clock at %0t", name, $time);
-        errors++;
+    fork
+      begin
+        int dsc_start;
+        int dsc_pll_start;
+        @(dsc_pll);
+        #(OUTPUT_DELAY);
+        dsc_start = dsc_rises;
+        dsc_pll_start = dsc_pll_rises;
+        repeat (80) begin
+          @(dsc_pll);
+          #(OUTPUT_DELAY);
+          if (dsc_clk_g !== dsc_pll) begin
+            $error("%s: dsc_clk_g differs from its PLL clock at %0t", name, $time);
+            errors++;
+          end
+        end
+        $display("%s", name);
+        expect_count("dsc_clk_g rises against PLL rises", dsc_rises - dsc_start, dsc_pll_rises - dsc_pll_start);
       end
-    end
-    $display("%s", name);
-    expect_count("dsc_clk_g rises against PLL rises", dsc_rises - dsc_start, dsc_pll_rises - dsc_pll_start);
-    expect_count("pix_clk_g rises against PLL rises", pix_rises - pix_start, pix_pll_rises - pix_pll_start);
+      begin
+        int pix_start;
+        int pix_pll_start;
+        @(pix_pll);
+        #(OUTPUT_DELAY);
+        pix_start = pix_rises;
+        pix_pll_start = pix_pll_rises;
+        repeat (60) begin
+          @(pix_pll);
+          #(OUTPUT_DELAY);
+          if (pix_clk_g !== pix_pll) begin
+            $error("%s: pix_clk_g differs from its PLL clock at %0t", name, $time);
+            errors++;
+          end
+        end
+        #(DSC_HALF);
+        expect_count("pix_clk_g rises against PLL rises", pix_rises - pix_start, pix_pll_rises - pix_pll_start);
+      end
+    join
     if (pclk_rises - pclk_start < 4) begin
       $error("%s: pclk_g does not follow pclk", name);
       errors++;
@@ -209,7 +279,9 @@ module occ_tb;
     pix_start = pix_rises;
     pclk_start = pclk_rises;
     repeat (pulses) scan_pulse();
-    $display("%s", name);
+    if (!quiet) begin
+      $display("%s", name);
+    end
     expect_count("dsc_clk_g rises in shift", dsc_rises - dsc_start, pulses);
     expect_count("pix_clk_g rises in shift", pix_rises - pix_start, pulses);
     expect_count("pclk_g rises in shift", pclk_rises - pclk_start, pulses);
@@ -240,7 +312,9 @@ module occ_tb;
       $error("%s: capture pulses not one PLL period apart", name);
       errors++;
     end
-    $display("%s", name);
+    if (!quiet) begin
+      $display("%s", name);
+    end
     expect_count("dsc_clk_g rises in capture", dsc_rises - dsc_start, 2);
     expect_count("pix_clk_g rises in capture", pix_rises - pix_start, 2);
     expect_count("pclk_g rises before the pclk pulse", pclk_rises - pclk_start, scan_pulses);
@@ -268,9 +342,30 @@ module occ_tb;
     check_functional(name);
   endtask
 
+  // Capture with scan_en falling at every phase of one PLL clock, the other PLL running free.
+  task automatic sweep_phases(input string name, input bit on_pix);
+    time period;
+    int start_errors;
+    period = on_pix ? 2 * PIX_HALF : 2 * DSC_HALF;
+    start_errors = errors;
+    quiet = 1'b1;
+    for (time phase = 0; phase < period; phase += PHASE_STEP) begin
+      shift(name, 1);
+      if (on_pix) begin
+        @(posedge pix_pll);
+      end else begin
+        @(posedge dsc_pll);
+      end
+      #(phase);
+      capture($sformatf("%s, scan_en falling %0t ps after the edge", name, phase), 1'b0);
+    end
+    quiet = 1'b0;
+    $display("%s: %0d captures, %0d errors", name, period / PHASE_STEP, errors - start_errors);
+  endtask
+
   // SEQUENCE
   initial begin
-    #(20us);
+    #(400us);
     $fatal(1, "OCC pulse test timed out");
   end
 
@@ -288,6 +383,9 @@ module occ_tb;
     scan_en = 1'b0;
     #(8ns);
     check_x = 1'b1;
+`ifdef OCC_NETLIST
+    faults_at_power_up = timing_faults;
+`endif
     #(20ns);
     dsc_rst_n = 1'b1;
     #(3ns);
@@ -309,6 +407,18 @@ module occ_tb;
       leave_test($sformatf("round %0d: leave test mode from %s", round, round % 2 ? "capture" : "shift"), 211ps * round, round % 2 == 0);
     end
 
+    enter_test("phase sweep: enter test mode", 0ps, 1'b0);
+    sweep_phases("phase sweep on dsc_pll", 1'b0);
+    sweep_phases("phase sweep on pix_pll", 1'b1);
+    leave_test("phase sweep: leave test mode from shift", 0ps, 1'b1);
+
+`ifdef OCC_NETLIST
+    $display("widest departure of a pulse from a half period: %0t ps", widest_departure);
+    if (timing_faults != faults_at_power_up) begin
+      $error("%0d timing check failures after power-up", timing_faults - faults_at_power_up);
+      errors++;
+    end
+`endif
     if (errors != 0) begin
       $fatal(1, "OCC pulse test failed with %0d errors", errors);
     end
