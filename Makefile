@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
-  scan-sim occ-netlist occ-netlist-faults signoff signoff-full
+  scan-sim occ-netlist occ-netlist-faults capture-report capture-report-bad signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -245,6 +245,22 @@ occ-netlist-faults: $(FLOW)/sdf/written
 	python3 tests/occ/cut_netlist.py $(FLOW)/final.v --sdf $(FLOW)/sdf/dscd_ss.sdf \
 	  --faults tests/cases/occ_netlist_bad/swapped_enable.txt --work $(OCC_NETLIST_BAD)/swapped_enable
 	$(call must_fail,occ_swapped_enable,$(SIMULATE_NETLIST_ss) -f $(OCC_NETLIST_BAD)/swapped_enable/files.f --top occ_tb --seed 1)
+
+# AT-SPEED CAPTURE RECORD
+# Capture and func on the final layout at SS and FF: each clock's worst paths, every OCC's own
+# pulse-gating paths by name, and the unconstrained endpoints.
+capture-report: $(FLOW)/final.odb
+	for mode in capture func; do \
+	  FLOW_DIR=$(FLOW) MODE=$$mode $(LAYOUT) -log $(FLOW)/reports/capture_record_$$mode.log flow/report_capture.tcl > /dev/null || exit 1; \
+	done
+	@cat $(FLOW)/reports/capture_record_capture.txt $(FLOW)/reports/capture_record_func.txt
+
+# The record must stop on the final layout with the dsc_clk PLL-side gate enable disconnected.
+capture-report-bad: $(FLOW)/final.odb
+	@if FLOW_DIR=$(FLOW) MODE=capture DESIGN_FAULTS=tests/cases/capture_bad/faults.tcl REPORT_NAME=capture_bad \
+	  $(LAYOUT) -log $(FLOW)/reports/capture_bad.log flow/report_capture.tcl > /dev/null; \
+	then echo "capture record passed a layout without the gating path"; exit 1; fi
+	@grep -E "no (setup|hold) path found" $(FLOW)/reports/capture_bad.log
 
 # SIGN-OFF
 # The layout to GDS and views, the project's sign-off, then the project's own checks. Each
