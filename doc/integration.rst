@@ -136,7 +136,31 @@ the root of its tree, all inside the 350 ps insertion limit (40 ps budget at SS)
 * The pulse controller flops run on the PLL clock and take the raw port reset of their
   domain (dsc_rst_n or pix_rst_n) asynchronously. They are not scanned.
 * In capture the paths from the controller flops to the enable of the PLL-side gate are
-  timed at full rate.
+  timed at full rate. The controller flops sit at a leaf of the PLL clock's tree while the
+  gate takes its clock at the root, so these paths start late by the whole insertion.
+* The scan-side gate enable has no timed path in any mode, because its two ports are
+  constants and func and capture also hold the enable at 0. Its margin is the tester
+  protocol below.
+
+On layout h3 the flow's timer reads the controllers' own paths as below in capture, with
+setup at SS and hold at the lower of SS and FF, 5% OCV, dsc_clk at 1.25 ns and pix_clk at
+1.6835 ns (run record At-speed capture timing and OCC netlist simulation on h3, section OCC
+pulse-gating paths). Capture as a whole has +41.6 ps of setup and +12.2 ps of hold there, and
+no unconstrained endpoint.
+
+==============================================  ==============  ==============
+path                                            dsc_clk OCC     pix_clk OCC
+==============================================  ==============  ==============
+controller to PLL-side gate enable, setup       +786.0 ps       +1230.9 ps
+controller to PLL-side gate enable, hold        +207.3 ps       +197.8 ps
+mode synchronizer to controller, setup          +988.3 ps       +1413.8 ps
+mode synchronizer to controller, hold           +37.7 ps        +32.4 ps
+controller flop to controller flop, setup       +1040.6 ps      +1464.7 ps
+controller flop to controller flop, hold        +30.2 ps        +29.4 ps
+==============================================  ==============  ==============
+
+In func the same paths read within 1 ps in setup, and the hold of the synchronizer paths
+falls to +27.0 ps on dsc_clk and +22.9 ps on pix_clk.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
