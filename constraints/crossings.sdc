@@ -5,7 +5,7 @@
 # check. The pclk domain runs on scan_clk in capture, so pclk sources are named with scan_clk.
 
 # PCLK TO DSC_CLK
-set dsc_from_pclk [get_cells {u_cfg_sync.u_dsc_dest.* u_cfg_sync.u_counters.* u_cfg_sync.u_chunk0_event.u_acknowledge_sync.* u_cfg_sync.u_chunk1_event.u_acknowledge_sync.* u_cfg_sync.u_sop_event.u_acknowledge_sync.* u_cfg_sync.u_dsc_reload_event.u_acknowledge_sync.*}]
+set dsc_from_pclk [get_cells {u_cfg_sync.u_dsc_dest.* u_cfg_sync.u_counters.* u_cfg_sync.u_chunk0_event.u_acknowledge_sync.* u_cfg_sync.u_chunk1_event.u_acknowledge_sync.* u_cfg_sync.u_sop_event.u_acknowledge_sync.* u_cfg_sync.u_slices_event.u_acknowledge_sync.* u_cfg_sync.u_dsc_reload_event.u_acknowledge_sync.*}]
 # Commit request and committed settings, counter request with its snapshot and clear flags,
 # and the acknowledges of the decode-side events, all into dsc_clk registers.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks {pclk scan_clk}] -to $dsc_from_pclk
@@ -13,7 +13,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks {pclk scan_clk}] -to 
 set_false_path -hold -from [get_clocks {pclk scan_clk}] -to $dsc_from_pclk
 
 # DSC_CLK TO PCLK
-set pclk_from_dsc [get_cells {u_cfg_sync.u_dsc_acknowledge_sync.* u_cfg_sync.u_counter_acknowledge_sync.* u_cfg_sync.counters* u_cfg_sync.u_chunk0_event.u_toggle_sync.* u_cfg_sync.u_chunk1_event.u_toggle_sync.* u_cfg_sync.u_sop_event.u_toggle_sync.* u_cfg_sync.u_dsc_reload_event.u_toggle_sync.* u_apb.u_valid_sync.*}]
+set pclk_from_dsc [get_cells {u_cfg_sync.u_dsc_acknowledge_sync.* u_cfg_sync.u_counter_acknowledge_sync.* u_cfg_sync.counters* u_cfg_sync.u_chunk0_event.u_toggle_sync.* u_cfg_sync.u_chunk1_event.u_toggle_sync.* u_cfg_sync.u_sop_event.u_toggle_sync.* u_cfg_sync.u_slices_event.u_toggle_sync.* u_cfg_sync.u_dsc_reload_event.u_toggle_sync.* u_apb.u_valid_sync.*}]
 # Commit and counter acknowledges, the counter snapshot taken by pclk, the event toggles and
 # the settings-valid flag, all into pclk registers.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks dsc_clk] -to $pclk_from_dsc

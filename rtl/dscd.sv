@@ -100,7 +100,7 @@ module dscd
   logic                snapshot_busy;
   logic                clear_pulse;
   logic [255:0]        counters;
-  logic [4:0]          err_event;
+  logic [5:0]          err_event;
 
   logic [PPS_BITS-1:0] dsc_pps;
   logic [2:0]          dsc_format;
@@ -155,6 +155,7 @@ module dscd
   logic [1:0] dec_idle;
   logic       demux_idle;
   logic       demux_err_sop;
+  logic       demux_err_slices;
   logic       reformat_idle;
   logic       reformat_pic_done;
 
@@ -188,6 +189,7 @@ module dscd
     .dec_pixels        (dec_pixels),
     .dsc_err_chunk     (dec_err_chunk),
     .dsc_err_sop       (demux_err_sop),
+    .dsc_err_slices    (demux_err_slices),
     .pix_clk           (pix_clk_g),
     .pix_rst_n         (pix_rst_pix_n),
     .p_rst_pix_n       (p_rst_pix_n),
@@ -234,7 +236,8 @@ module dscd
     .rb1_wr_count (rb_wr_count[1]),
     .rb1_rd_count (rb_rd_count[1]),
     .idle         (demux_idle),
-    .err_sop      (demux_err_sop)
+    .err_sop      (demux_err_sop),
+    .err_slices   (demux_err_slices)
   );
 
   // SLICE DECODERS AND THEIR MEMORIES

@@ -24,7 +24,7 @@ module dscd_apb
   input  logic [255:0]        counters,
   input  logic                dsc_cfg_valid,
   input  logic                pix_cfg_valid,
-  input  logic [4:0]          err_event
+  input  logic [5:0]          err_event
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4453_4344;
@@ -60,8 +60,8 @@ module dscd_apb
   logic [11:0] hsync_width;
   logic [11:0] v_start;
   logic [11:0] vsync_lines;
-  logic [4:0]  error_flags;
-  logic [4:0]  irq_enable;
+  logic [5:0]  error_flags;
+  logic [5:0]  irq_enable;
   logic [1:0]  valid_sync;
   logic [2:0]  counter_index;
   logic [31:0] read_value;
@@ -135,12 +135,12 @@ module dscd_apb
       irq_enable <= '0;
     end else begin
       if (write && word == ERROR) begin
-        error_flags <= (error_flags & ~pwdata[4:0]) | err_event;
+        error_flags <= (error_flags & ~pwdata[5:0]) | err_event;
       end else begin
         error_flags <= error_flags | err_event;
       end
       if (write && word == IRQ_ENABLE) begin
-        irq_enable <= pwdata[4:0];
+        irq_enable <= pwdata[5:0];
       end
     end
   end
@@ -174,8 +174,8 @@ module dscd_apb
       PIX_TIMING1: read_value = {4'd0, v_start, 4'd0, hsync_width};
       PIX_TIMING2: read_value = {20'd0, vsync_lines};
       STATUS: read_value = {28'd0, valid_sync, snapshot_busy, commit_busy};
-      ERROR: read_value = {27'd0, error_flags};
-      IRQ_ENABLE: read_value = {27'd0, irq_enable};
+      ERROR: read_value = {26'd0, error_flags};
+      IRQ_ENABLE: read_value = {26'd0, irq_enable};
       ID: read_value = ID_VALUE;
       CAPS: read_value = {24'd0, 4'd2, 4'(SLICE_CONTEXTS)};
       default: ;

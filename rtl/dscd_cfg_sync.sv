@@ -13,7 +13,7 @@ module dscd_cfg_sync
   output logic                snapshot_busy,
   input  logic                clear_pulse,
   output logic [255:0]        counters,
-  output logic [4:0]          err_event,
+  output logic [5:0]          err_event,
 
   input  logic                dsc_clk,
   input  logic                dsc_rst_n,
@@ -30,6 +30,7 @@ module dscd_cfg_sync
   input  logic [3:0]          dec_pixels,
   input  logic [1:0]          dsc_err_chunk,
   input  logic                dsc_err_sop,
+  input  logic                dsc_err_slices,
 
   input  logic                pix_clk,
   input  logic                pix_rst_n,
@@ -353,6 +354,15 @@ module dscd_cfg_sync
     .pclk         (pclk),
     .p_rst_n      (p_rst_n),
     .event_out    (err_event[4])
+  );
+
+  dscd_cfg_event u_slices_event (
+    .source_clk   (dsc_clk),
+    .source_rst_n (p_rst_dsc_n),
+    .event_in     (dsc_err_slices),
+    .pclk         (pclk),
+    .p_rst_n      (p_rst_n),
+    .event_out    (err_event[5])
   );
 
 endmodule

@@ -22,4 +22,12 @@ module dscd_dec_context
 
   assign read_data = store[read_index];
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (write) begin
+      assert (32'(write_index) < SLICE_CONTEXTS)
+        else $error("slice context %0d written, %0d exist", write_index, SLICE_CONTEXTS);
+    end
+  end
+
 endmodule

@@ -27,7 +27,8 @@ module dscd_demux
   input  logic [15:0]  rb1_rd_count,
 
   output logic         idle,
-  output logic         err_sop
+  output logic         err_sop,
+  output logic         err_slices
 );
 
   // Words in flight when din_ready is decided: the registered word, the word
@@ -44,6 +45,7 @@ module dscd_demux
   logic [15:0] pic_height;
   logic [15:0] slice_width;
   logic [15:0] last_line;
+  logic        too_many_slices;
   logic [1:0]  valid_delay;
   logic [1:0]  hold_delay;
   logic        settled;
@@ -55,6 +57,7 @@ module dscd_demux
     pic_height <= pps_pic_height(pps);
     slice_width <= pps_slice_width(pps);
     last_line <= pic_height - 16'd1;
+    too_many_slices <= 20'(pic_width) > 20'(slice_width) * 20'(MAX_SLICES);
   end
 
   always_ff @(posedge clk) begin
@@ -123,6 +126,13 @@ module dscd_demux
   assign start = word_valid & ~in_picture & word_sop & ~keep;
   assign drop = word_valid & ~in_picture & ~word_sop;
   assign stray_sop = word_valid & in_picture & word_sop;
+
+  // A picture with more slices a line than the contexts hold is counted to its end
+  // like any other, but none of its words reaches a rate buffer, so the decoders
+  // never start it.
+  logic store;
+
+  assign store = take & ~too_many_slices;
 
   // HALF OWNERSHIP
   // A chunk is at least 16 bytes long, so the first word of a picture belongs
@@ -239,8 +249,8 @@ module dscd_demux
     logic low;
     logic high;
 
-    assign low = take & need_low[decoder];
-    assign high = take & need_high[decoder];
+    assign low = store & need_low[decoder];
+    assign high = store & need_high[decoder];
     assign units[decoder] = {1'b0, low} + {1'b0, high};
 
     for (genvar macro = 0; macro < 3; macro++) begin : g_macro
@@ -342,16 +352,20 @@ module dscd_demux
 
   // STATUS
   logic sop_error;
+  logic slices_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sop_error <= 1'b0;
+      slices_error <= 1'b0;
     end else begin
       sop_error <= drop | stray_sop;
+      slices_error <= start & too_many_slices;
     end
   end
 
   assign err_sop = sop_error;
+  assign err_slices = slices_error;
   assign idle = ~in_picture & ~start;
 
 endmodule

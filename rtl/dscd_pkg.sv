@@ -2,7 +2,8 @@
 package dscd_pkg;
 
   // SIZES
-  localparam int SLICE_CONTEXTS = 8;          // slice contexts per decoder
+  localparam int SLICE_CONTEXTS = 6;          // slice contexts per decoder
+  localparam int MAX_SLICES = 2 * SLICE_CONTEXTS;  // slices a picture line
   localparam int PPS_BYTES = 96;              // bytes 0 to 95 of the picture parameter set
   localparam int PPS_BITS = 8 * PPS_BYTES;
   localparam int MAX_SLICE_WIDTH = 768;

@@ -52,7 +52,7 @@ to = ["scan_out"]
 reason = "scan_out carries the chain ends only in shift; in func and capture it carries nothing and the tester ignores it"
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.counter_request", "u_cfg_sync.dsc_request", "u_cfg_sync.pix_request", "u_cfg_sync.u_chunk0_event.toggle", "u_cfg_sync.u_chunk0_event.toggle_seen", "u_cfg_sync.u_chunk1_event.toggle", "u_cfg_sync.u_chunk1_event.toggle_seen", "u_cfg_sync.u_counters.acknowledge", "u_cfg_sync.u_dsc_dest.acknowledge", "u_cfg_sync.u_dsc_dest.valid", "u_cfg_sync.u_dsc_reload_event.toggle", "u_cfg_sync.u_dsc_reload_event.toggle_seen", "u_cfg_sync.u_frame_done_event.toggle", "u_cfg_sync.u_frame_done_event.toggle_seen", "u_cfg_sync.u_pix_dest.acknowledge", "u_cfg_sync.u_pix_dest.valid", "u_cfg_sync.u_pix_reload_event.toggle", "u_cfg_sync.u_pix_reload_event.toggle_seen", "u_cfg_sync.u_sop_event.toggle", "u_cfg_sync.u_sop_event.toggle_seen", "u_cfg_sync.u_underflow_event.toggle", "u_cfg_sync.u_underflow_event.toggle_seen", "u_pix_cdc.rd_gray", "u_pix_cdc.wr_gray"]
+from = ["u_cfg_sync.counter_request", "u_cfg_sync.dsc_request", "u_cfg_sync.pix_request", "u_cfg_sync.u_chunk0_event.toggle", "u_cfg_sync.u_chunk0_event.toggle_seen", "u_cfg_sync.u_chunk1_event.toggle", "u_cfg_sync.u_chunk1_event.toggle_seen", "u_cfg_sync.u_counters.acknowledge", "u_cfg_sync.u_dsc_dest.acknowledge", "u_cfg_sync.u_dsc_dest.valid", "u_cfg_sync.u_dsc_reload_event.toggle", "u_cfg_sync.u_dsc_reload_event.toggle_seen", "u_cfg_sync.u_frame_done_event.toggle", "u_cfg_sync.u_frame_done_event.toggle_seen", "u_cfg_sync.u_pix_dest.acknowledge", "u_cfg_sync.u_pix_dest.valid", "u_cfg_sync.u_pix_reload_event.toggle", "u_cfg_sync.u_pix_reload_event.toggle_seen", "u_cfg_sync.u_slices_event.toggle", "u_cfg_sync.u_slices_event.toggle_seen", "u_cfg_sync.u_sop_event.toggle", "u_cfg_sync.u_sop_event.toggle_seen", "u_cfg_sync.u_underflow_event.toggle", "u_cfg_sync.u_underflow_event.toggle_seen", "u_pix_cdc.rd_gray", "u_pix_cdc.wr_gray"]
 reason = "request, acknowledge and event toggles, valid flags and Gray pointers, each into a two-stage dscd_sync"
 
 [[crossing]]

@@ -31,7 +31,7 @@ module apb_tb;
   logic                snapshot_busy = 1'b0;
   logic                clear_pulse;
   logic [255:0]        counters = '0;
-  logic [4:0]          err_event = '0;
+  logic [5:0]          err_event = '0;
 
   always #(5ns) clk = ~clk;
 
@@ -84,7 +84,7 @@ module apb_tb;
   // The setup phase starts after the next edge, and the access phase ends at the edge after that.
   // Events are driven in the access phase, so they act at its last edge.
   task automatic access(input logic [11:0] address, input bit is_write, input logic [31:0] data,
-                        input logic [4:0] events, output logic [31:0] read_data, output logic error);
+                        input logic [5:0] events, output logic [31:0] read_data, output logic error);
     @(posedge clk);
     #(1ns);
     paddr = address;
@@ -114,40 +114,40 @@ module apb_tb;
     rst_n = 1'b1;
 
     // an event and a clearing write on one bit
-    access(ERROR, 1'b0, 0, 5'b00101, data, error);
-    check("ERROR read at the edge of two events", data, 0);
-    access(ERROR, 1'b0, 0, 5'b00000, data, error);
-    check("ERROR read after the events", data, 32'h05);
-    access(ERROR, 1'b1, 32'h05, 5'b00001, data, error);
-    access(ERROR, 1'b0, 0, 5'b00000, data, error);
-    check("ERROR after clear of 0 and 2 with event on 0", data, 32'h01);
+    access(ERROR, 1'b0, 0, 6'b100101, data, error);
+    check("ERROR read at the edge of three events", data, 0);
+    access(ERROR, 1'b0, 0, 6'b000000, data, error);
+    check("ERROR read after the events", data, 32'h25);
+    access(ERROR, 1'b1, 32'h25, 6'b000001, data, error);
+    access(ERROR, 1'b0, 0, 6'b000000, data, error);
+    check("ERROR after clear of 0, 2 and 5 with event on 0", data, 32'h01);
 
     // irq follows both registers at their edge
-    access(IRQ_ENABLE, 1'b1, 32'h01, 5'b00000, data, error);
+    access(IRQ_ENABLE, 1'b1, 32'h01, 6'b000000, data, error);
     #(1ns);
     check("irq with ERROR 0 enabled", 32'(irq), 1);
-    access(ERROR, 1'b1, 32'h01, 5'b00000, data, error);
+    access(ERROR, 1'b1, 32'h01, 6'b000000, data, error);
     #(1ns);
     check("irq after clearing", 32'(irq), 0);
 
     // busy inputs against CTRL bits
     commit_busy = 1'b1;
-    access(CTRL, 1'b1, 32'h3, 5'b00000, data, error);
+    access(CTRL, 1'b1, 32'h3, 6'b000000, data, error);
     check("pslverr of COMMIT and SNAPSHOT while commit busy", 32'(error), 1);
-    access(STATUS, 1'b0, 0, 5'b00000, data, error);
+    access(STATUS, 1'b0, 0, 6'b000000, data, error);
     check("STATUS while commit busy", data, 32'h1);
     commit_busy = 1'b0;
     snapshot_busy = 1'b1;
-    access(CTRL, 1'b1, 32'h4, 5'b00000, data, error);
+    access(CTRL, 1'b1, 32'h4, 6'b000000, data, error);
     check("pslverr of CLEAR while snapshot busy", 32'(error), 1);
     snapshot_busy = 1'b0;
 
     // counters read in place
     counters[255:224] = 32'hCAFE_0007;
     counters[31:0] = 32'h1234_0000;
-    access(CNT_WAIT1, 1'b0, 0, 5'b00000, data, error);
+    access(CNT_WAIT1, 1'b0, 0, 6'b000000, data, error);
     check("CNT_WAIT1", data, 32'hCAFE_0007);
-    access(12'h110, 1'b0, 0, 5'b00000, data, error);
+    access(12'h110, 1'b0, 0, 6'b000000, data, error);
     check("CNT_PIXELS", data, 32'h1234_0000);
 
     // only the SNAPSHOT bit of the write of 3 was taken

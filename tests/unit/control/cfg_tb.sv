@@ -74,7 +74,7 @@ module cfg_tb;
   logic                snapshot_busy;
   logic                clear_pulse;
   logic [255:0]        counters;
-  logic [4:0]          err_event;
+  logic [5:0]          err_event;
   logic [PPS_BITS-1:0] dsc_pps;
   logic [2:0]          dsc_format;
   logic                dsc_cfg_valid;
@@ -96,6 +96,7 @@ module cfg_tb;
   logic [3:0] dec_pixels = '0;
   logic [1:0] dsc_err_chunk = '0;
   logic       dsc_err_sop = 1'b0;
+  logic       dsc_err_slices = 1'b0;
   logic       pix_err_underflow = 1'b0;
   logic       pix_frame_done = 1'b0;
 
@@ -153,6 +154,7 @@ module cfg_tb;
     .dec_pixels         (dec_pixels),
     .dsc_err_chunk      (dsc_err_chunk),
     .dsc_err_sop        (dsc_err_sop),
+    .dsc_err_slices     (dsc_err_slices),
     .pix_clk            (pix_clk),
     .pix_rst_n          (pix_rst_pix_n),
     .p_rst_pix_n        (p_rst_pix_n),
@@ -390,12 +392,14 @@ module cfg_tb;
     case (which)
       0: dsc_err_chunk[0] = 1'b1;
       1: dsc_err_chunk[1] = 1'b1;
+      5: dsc_err_slices = 1'b1;
       default: dsc_err_sop = 1'b1;
     endcase
     @(posedge dsc_clk);
     #(100ps);
     dsc_err_chunk = '0;
     dsc_err_sop = 1'b0;
+    dsc_err_slices = 1'b0;
   endtask
 
   task automatic pix_pulse(input int which);
@@ -631,12 +635,12 @@ module cfg_tb;
 
     // errors and interrupt
     $display("errors and interrupt");
-    write_register(IRQ_ENABLE, 32'h1F);
+    write_register(IRQ_ENABLE, 32'h3F);
     dsc_pulse(0);
     #(100ns);
     expect_register("ERROR after chunk0", ERROR, 32'h01);
     check("irq after chunk0", 32'(irq), 1);
-    write_register(IRQ_ENABLE, 32'h1E);
+    write_register(IRQ_ENABLE, 32'h3E);
     check("irq with chunk0 masked", 32'(irq), 0);
     fork
       dsc_pulse(1);
@@ -644,11 +648,17 @@ module cfg_tb;
     join
     dsc_pulse(3);
     pix_pulse(4);
+    dsc_pulse(5);
     #(100ns);
-    expect_register("ERROR after all events", ERROR, 32'h1F);
+    expect_register("ERROR after all events", ERROR, 32'h3F);
     write_register(ERROR, 32'h0A);
-    expect_register("ERROR after clearing 1 and 3", ERROR, 32'h15);
+    expect_register("ERROR after clearing 1 and 3", ERROR, 32'h35);
     write_register(ERROR, 32'h1F);
+    expect_register("ERROR after clearing 0 to 4", ERROR, 32'h20);
+    check("irq with slices", 32'(irq), 1);
+    write_register(IRQ_ENABLE, 32'h1F);
+    check("irq with slices masked", 32'(irq), 0);
+    write_register(ERROR, 32'h3F);
     expect_register("ERROR after clearing all", ERROR, 32'h00);
     check("irq after clearing all", 32'(irq), 0);
     repeat (2) dsc_pulse(0);

@@ -58,7 +58,8 @@ module dec_tb;
     .rb1_wr_count (rb_wr_count[1]),
     .rb1_rd_count (rb_rd_count[1]),
     .idle         (demux_idle),
-    .err_sop      (err_sop)
+    .err_sop      (err_sop),
+    .err_slices   ()
   );
 
   // DECODERS

@@ -22,6 +22,7 @@ module demux_tb;
   logic [15:0]  rd_count [2];
   logic         idle;
   logic         err_sop;
+  logic         err_slices;
 
   dscd_demux u_dut (
     .clk          (clk),
@@ -44,7 +45,8 @@ module demux_tb;
     .rb1_wr_count (wr_count[1]),
     .rb1_rd_count (rd_count[1]),
     .idle         (idle),
-    .err_sop      (err_sop)
+    .err_sop      (err_sop),
+    .err_slices   (err_slices)
   );
 
   // RATE BUFFER MACROS
@@ -71,11 +73,22 @@ module demux_tb;
   logic [63:0] expected [2][$];
   int          errors = 0;
   int          sop_errors = 0;
+  int          slices_errors = 0;
+  int          stall_cycles = 0;
   int          checked [2] = '{0, 0};
+
+  // Two decoders of six contexts take at most twelve slices a line.
+  localparam int SLICE_LIMIT = 12;
 
   always @(posedge clk) begin
     if (rst_n && err_sop) begin
       sop_errors++;
+    end
+    if (rst_n && err_slices) begin
+      slices_errors++;
+    end
+    if (rst_n && !idle && din_valid && !din_ready) begin
+      stall_cycles++;
     end
   end
 
@@ -88,6 +101,9 @@ module demux_tb;
     slices = pic_width / slice_width;
     total = slices * pic_height * chunk_size;
     halves = (total + 15) / 16 * 2;
+    if (slices > SLICE_LIMIT) begin
+      return;
+    end
     for (int half = 0; half < halves; half++) begin
       logic [1:0]  owners;
       logic [63:0] value;
@@ -439,7 +455,7 @@ module demux_tb;
 
     // NORMAL STREAMS
     run_case("three slices, 540-byte chunks", 1440, 480, 6, 540, 2);
-    run_case("sixteen slices, 600-byte chunks", 7680, 480, 2, 600, 1);
+    run_case("twelve slices, 600-byte chunks", 7680, 640, 2, 600, 1);
     run_case("one slice, 16-byte chunks", 12, 12, 5, 16, 2);
     run_case("five slices, 17-byte chunks", 120, 24, 4, 17, 2);
     run_case("two slices, 1536-byte chunks", 1536, 768, 3, 1536, 1);
@@ -451,6 +467,37 @@ module demux_tb;
     run_case("slow reader, two slices", 1536, 768, 2, 1536, 1);
     read_percent = 100;
     gap_percent = 0;
+
+    // MORE SLICES THAN CONTEXTS
+    // Such a picture is taken at the full input rate and dropped with one error, and
+    // the next picture is written as usual.
+    begin
+      int written [2];
+      int errors_before;
+      foreach (written[decoder]) begin
+        written[decoder] = int'(wr_count[decoder]);
+      end
+      errors_before = slices_errors;
+      stall_cycles = 0;
+      run_case("sixteen slices, dropped", 7680, 480, 2, 600, 1);
+      run_case("thirteen slices, dropped", 6240, 480, 2, 600, 1);
+      if (slices_errors - errors_before != 2 || stall_cycles != 0) begin
+        $display("ERROR dropped pictures: %0d slice errors, expected 2, and %0d stall cycles", slices_errors - errors_before,
+                 stall_cycles);
+        errors++;
+      end
+      foreach (written[decoder]) begin
+        if (int'(wr_count[decoder]) != written[decoder]) begin
+          $display("ERROR dropped pictures: decoder %0d got %0d units", decoder, int'(wr_count[decoder]) - written[decoder]);
+          errors++;
+        end
+      end
+      run_case("twelve slices after the dropped ones", 7680, 640, 2, 600, 1);
+      if (slices_errors - errors_before != 2) begin
+        $display("ERROR twelve slices: %0d slice errors in all, expected 2", slices_errors - errors_before);
+        errors++;
+      end
+    end
 
     // WORDS BEFORE THE FIRST SOP
     sop_count = sop_errors;
