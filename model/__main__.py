@@ -4,7 +4,7 @@ import sys
 
 from .common import pack_pixel
 from .decoder import decode_picture
-from .pps import Pps
+from .pps import MAX_SLICES, Pps
 from .reformat import FORMAT_NAMES, reformat_picture
 
 
@@ -35,6 +35,13 @@ def main():
 
     pps, stream = load_case(arguments.folder)
     result = decode_picture(pps, stream, trace=bool(arguments.trace))
+    if result.dropped:
+        print("dropped %dx%d, %d slices per line, more than %d: ERROR.SLICES" % (
+            pps.pic_width, pps.pic_height, pps.slices_per_line, MAX_SLICES))
+        if arguments.check and os.path.exists(os.path.join(arguments.folder, "reorder.hex")):
+            print("reorder.hex: present for a dropped picture")
+            return 1
+        return 0
     print("decoded %dx%d, %d slices per line, chunk errors %s" % (
         pps.pic_width, pps.pic_height, pps.slices_per_line, result.errors))
     if arguments.trace:

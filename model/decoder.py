@@ -1,6 +1,6 @@
 from .common import (ICH_INDEX_BITS, MUX_WORD_BITS, GroupSetup, GroupSyntax, SliceState,
                      finish_group, max_se_sizes, pack_pixel, reconstruct_group)
-from .pps import Pps
+from .pps import SLICE_CONTEXTS, Pps
 
 WORD_BYTES = MUX_WORD_BITS // 8
 
@@ -76,6 +76,7 @@ class DecodeResult:
         self.pps = pps
         self.pixels = [[None] * pps.pic_width for _ in range(pps.pic_height)]
         self.errors = []
+        self.dropped = False    # more slices a line than the contexts hold: no pixel, ERROR.SLICES
         self.trace = []
         self.words = []         # (line, slice, substream, word number, picture byte)
 
@@ -127,11 +128,14 @@ def format_trace(y, s, j, state, setup, syntax, positions, fills, takes, bits, p
                 pack_pixel(pixels[2])))
 
 
-def decode_picture(pps, data, trace=False):
+def decode_picture(pps, data, trace=False, contexts=SLICE_CONTEXTS):
     """Decode a picture stream (bytes of all chunks in order) into YCoCg-R pixels."""
+    result = DecodeResult(pps)
+    if pps.too_many_slices(contexts):
+        result.dropped = True
+        return result
     pps.check()
     assert pps.chunk_size >= 16
-    result = DecodeResult(pps)
     slices = pps.slices_per_line
     groups = pps.groups_per_line
     height = pps.slice_height

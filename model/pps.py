@@ -2,9 +2,18 @@ from dataclasses import dataclass, field
 
 PPS_BYTES = 96
 
+DECODERS = 2
+SLICE_CONTEXTS = 6
+MAX_SLICES = DECODERS * SLICE_CONTEXTS
+
 DEFAULT_THRESH = [14, 28, 42, 56, 70, 84, 98, 105, 112, 119, 121, 123, 125, 126]
 RANGE_MIN_8 = [0, 0, 1, 1, 3, 3, 3, 3, 3, 3, 5, 5, 5, 7, 13]
 RANGE_MAX_8 = [4, 4, 5, 6, 7, 7, 7, 8, 9, 10, 11, 12, 13, 13, 15]
+
+
+def caps():
+    """Value of the CAPS register."""
+    return DECODERS << 4 | SLICE_CONTEXTS
 
 
 def default_ranges(bpc):
@@ -55,6 +64,11 @@ class Pps:
     @property
     def groups_per_line(self):
         return self.slice_width // 3
+
+    # The block's own compare, so a width that is no multiple of the slice width counts
+    # as the slices it starts.
+    def too_many_slices(self, contexts=SLICE_CONTEXTS):
+        return self.pic_width > DECODERS * contexts * self.slice_width
 
     def check(self):
         assert self.convert_rgb == 1 and self.simple_422 == 0

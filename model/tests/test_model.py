@@ -3,7 +3,7 @@ import random
 
 import pytest
 
-from model import Encoder, Pps, build_stream, decode_picture, line_bytes_needed
+from model import MAX_SLICES, SLICE_CONTEXTS, Encoder, Pps, build_stream, caps, decode_picture, line_bytes_needed
 from model.pps import default_ranges
 from model.reformat import RGB, YCC601, YCC709, SUB422, output_words, ycocg_to_rgb10
 
@@ -198,3 +198,49 @@ def test_chunk_overrun_costs_rest_of_slice_only():
     lost = {(y, x // 48) for y in range(3) for x in range(144)
             if result.pixels[y][x] != encoder.reconstructed[y][x]}
     assert lost == {(0, 1), (1, 1), (2, 1)}
+
+
+def slice_pps(slices, slice_width):
+    return Pps(bits_per_component=10, pic_width=slices * slice_width, slice_width=slice_width,
+               pic_height=2, slice_height=2, rc_range_parameters=default_ranges(10))
+
+
+def test_caps():
+    assert caps() == 0x26
+    assert MAX_SLICES == 2 * SLICE_CONTEXTS == 12
+
+
+# Twelve slices a line still decode, and a picture needs only bytes enough for its chunks.
+def test_twelve_slices_decode():
+    pps = slice_pps(12, 24)
+    picture = synthetic(12 * 24, 2, 10, seed=31)
+    result, mismatches = roundtrip(pps, picture, "line")
+    assert not result.dropped
+    assert mismatches == []
+
+
+# More slices than the contexts hold: the picture is dropped whole, with no pixel and no
+# chunk error, whatever its bytes. A decoder with enough contexts decodes the same stream.
+@pytest.mark.parametrize("slices", [13, 16])
+def test_too_many_slices_dropped(slices):
+    pps = slice_pps(slices, 24)
+    picture = synthetic(slices * 24, 2, 10, seed=slices)
+    encoder = Encoder(pps)
+    encodings = encoder.encode(picture)
+    pps.chunk_size = max(line_bytes_needed(pps, encodings).values()) + 5
+    data = build_stream(pps, encodings, "line")
+    result = decode_picture(pps, data)
+    assert result.dropped
+    assert result.errors == []
+    assert all(pixel is None for row in result.pixels for pixel in row)
+    full = decode_picture(pps, data, contexts=(slices + 1) // 2)
+    assert not full.dropped
+    assert full.pixels == encoder.reconstructed
+
+
+# The compare is on the widths, so a last slice that only starts counts too.
+def test_partial_thirteenth_slice_dropped():
+    pps = slice_pps(12, 24)
+    assert not pps.too_many_slices()
+    pps.pic_width += 12
+    assert pps.too_many_slices()
