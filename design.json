@@ -94,6 +94,7 @@
       "tests/cases/thru",
       "tests/cases/fmt8",
       "tests/cases/s16",
+      "tests/cases/s12",
       "tests/cases/ich",
       "tests/cases/one",
       "tests/cases/two",
@@ -110,7 +111,7 @@
       "+test=workload",
       "+test=throughput",
       "+test=formats",
-      "+test=slices16",
+      "+test=slices",
       "+test=fewslices",
       "+test=apb",
       "+test=reset_dsc",

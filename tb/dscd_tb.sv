@@ -27,6 +27,8 @@ module dscd_tb;
   localparam logic [31:0] UNDERFLOW = 32'h4;
   localparam logic [31:0] SOP = 32'h8;
   localparam logic [31:0] FRAME_DONE = 32'h10;
+  localparam logic [31:0] SLICES = 32'h20;
+  localparam logic [31:0] ALL_FLAGS = 32'h3F;
 
   // OUTPUT FORMATS
   localparam int RGB = 0;
@@ -39,6 +41,7 @@ module dscd_tb;
   // FRAME MODES OF THE PIXEL MONITOR
   localparam int CHECK = 0;
   localparam int RECOVER = 1;
+  localparam int BLANK = 3;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_CLK_PERIOD = 10.0;
@@ -49,6 +52,7 @@ module dscd_tb;
   localparam int STALL_BUDGET = 3;          // slice-start and parse-stall cycles a slice line
   localparam string CASES = "tests/cases";
   localparam int MAX_CASES = 8;
+  localparam int MAX_SLICES = 12;           // two decoders of six slice contexts
 
   // CLOCKS AND RESETS
   real  dsc_period;
@@ -307,6 +311,7 @@ module dscd_tb;
   int    case_stream_base [MAX_CASES];
   int    case_stream_words [MAX_CASES];
   int    case_expected [MAX_CASES * FORMATS];
+  bit    case_dropped [MAX_CASES];             // more slices a line than the decoders take
   int    case_count;
   int    stream_next;
   int    expected_next;
@@ -376,8 +381,11 @@ module dscd_tb;
 
     case_stream_base[id] = stream_next;
     case_stream_words[id] = (case_chunk[id] * slices(id) * case_height[id] + 15) / 16;
+    case_dropped[id] = slices(id) > MAX_SLICES;
     if (case_settings[id * 12 + 4] != 32'(case_stream_words[id]) || case_settings[id * 12 + 5] != 32'(case_width[id] / 4)
-        || case_settings[id * 12 + 6] != 32'(case_height[id]) || case_settings[id * 12 + 11] != 32'(case_width[id] * case_height[id]))
+        || case_settings[id * 12 + 6] != 32'(case_height[id])
+        || case_settings[id * 12 + 7][5] != case_dropped[id]
+        || case_settings[id * 12 + 11] != (case_dropped[id] ? 32'h0 : 32'(case_width[id] * case_height[id])))
       fail($sformatf("case %s: settings.hex does not match the parameter set", name));
     u_stream.load({folder, "/stream.hex"}, stream_next, case_stream_words[id]);
     stream_next += case_stream_words[id];
@@ -457,6 +465,16 @@ module dscd_tb;
     u_stream.push(case_stream_base[id], case_stream_words[id]);
   endtask
 
+  // A dropped picture has no pixels, so its frame must show DE with zero data.
+  task automatic send_dropped(input int id);
+    if (!case_dropped[id]) begin
+      fail($sformatf("case %s is not dropped", case_name[id]));
+      finish_run();
+    end
+    u_pixel.push(0, BLANK);
+    u_stream.push(case_stream_base[id], case_stream_words[id]);
+  endtask
+
   task automatic wait_frames(input int count);
     while (u_pixel.frames_done < count)
       @(negedge pix_clk);
@@ -480,7 +498,7 @@ module dscd_tb;
   endtask
 
   task automatic clear_error();
-    write_register(ERROR, 32'h1F);
+    write_register(ERROR, ALL_FLAGS);
   endtask
 
   // COUNTERS
@@ -653,7 +671,7 @@ module dscd_tb;
     send_picture(id, RGB, CHECK);
     wait_frames(2);
 
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
     snapshot();
     if (counters[0] != 32'(2 * case_width[id] * case_height[id]))
       fail($sformatf("CNT_PIXELS %0d, expected %0d", counters[0], 2 * case_width[id] * case_height[id]));
@@ -699,7 +717,7 @@ module dscd_tb;
     if (figure < THROUGHPUT_GOAL)
       fail($sformatf("decode_gpix_s %0.4f below %0.3f", figure, THROUGHPUT_GOAL));
     expect_stall_budget(id, 2);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // FORMATS RUN
@@ -721,7 +739,7 @@ module dscd_tb;
       wait_commit();
     end
     wait_frames(FORMATS);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
 
     // noise at the highest QP, in RGB and in BT.601 4:2:2
     load_case("hiqp", 1 << RGB | 1 << YCC601_422, id);
@@ -736,7 +754,7 @@ module dscd_tb;
     send_picture(id, YCC601_422, CHECK);
     wait_commit();
     wait_frames(FORMATS + 2);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
 
     // 10 bpc with one QP for each rate range, so that the fullness shows in every group
     load_case("range10", 1 << RGB, id);
@@ -745,21 +763,52 @@ module dscd_tb;
     configure(id, RGB);
     send_picture(id, RGB, CHECK);
     wait_frames(FORMATS + 3);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
-  // SLICES16 RUN
-  // 16 slices of 480, chunks start in mid-word
-  task automatic run_slices16();
+  // SLICES RUN
+  // 12 slices of 636 at 8K60 line timing, chunks start in mid-word. Then 16 slices of 480,
+  // more than the decoders hold: the picture is taken at the full input rate and dropped,
+  // its frame shows DE with zero data, and ERROR.SLICES raises irq. The next picture after a
+  // new commit must be exact.
+  task automatic run_slices();
     int id;
-    watchdog_ns = 400.0e3;
-    load_case("s16", 1 << RGB, id);
+    int dropped_id;
+    int stalls;
+    logic [31:0] pixels;
+    watchdog_ns = 500.0e3;
+    load_case("s12", 1 << RGB, id);
+    load_case("s16", 0, dropped_id);
     set_timing(2250, 256, 44, 2, 1, 1);
     configure(id, RGB);
     u_stream.gap_percent = 10;
     send_picture(id, RGB, CHECK);
     wait_frames(1);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
+    clear_error();
+
+    wait_idle();
+    configure(dropped_id, RGB);
+    write_register(IRQ_ENABLE, SLICES);
+    snapshot();
+    pixels = counters[0];
+    u_stream.gap_percent = 0;
+    stalls = u_stream.stall_cycles;
+    send_dropped(dropped_id);
+    wait_frames(2);
+    if (u_stream.stall_cycles != stalls)
+      fail($sformatf("din_ready low for %0d cycles inside the dropped picture", u_stream.stall_cycles - stalls));
+    expect_error(SLICES | UNDERFLOW | FRAME_DONE, ALL_FLAGS);
+    if (!irq)
+      fail("irq low with SLICES set and enabled");
+    snapshot();
+    if (counters[0] != pixels)
+      fail($sformatf("CNT_PIXELS grew by %0d over the dropped picture", counters[0] - pixels));
+    write_register(ERROR, SLICES);
+    if (irq)
+      fail("irq high after SLICES was cleared");
+    write_register(IRQ_ENABLE, 32'h0);
+    clear_error();
 
     // screen content in ten slices of 96, mostly ICH groups
     load_case("ich", 1 << YCC709, id);
@@ -767,8 +816,8 @@ module dscd_tb;
     small_timing(id);
     configure(id, YCC709);
     send_picture(id, YCC709, CHECK);
-    wait_frames(2);
-    expect_error(FRAME_DONE, 32'h1F);
+    wait_frames(3);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // FEWSLICES RUN
@@ -787,7 +836,7 @@ module dscd_tb;
       configure(id[n], RGB);
       send_picture(id[n], RGB, CHECK);
       wait_frames(n + 1);
-      expect_error(FRAME_DONE, 32'h1F);
+      expect_error(FRAME_DONE, ALL_FLAGS);
     end
     // The same pictures once more with words at the pace of a link at 8K60 and 12 bpp, about
     // one word in 4.3 dsc_clk cycles, so the decoders wait for the rate buffers to fill.
@@ -798,7 +847,7 @@ module dscd_tb;
       configure(id[n], RGB);
       send_picture(id[n], RGB, CHECK);
       wait_frames(n + 5);
-      expect_error(FRAME_DONE, 32'h1F);
+      expect_error(FRAME_DONE, ALL_FLAGS);
     end
   endtask
 
@@ -833,7 +882,7 @@ module dscd_tb;
     for (int n = 0; n < 8; n++)
       expect_register(12'(CNT_PIXELS + 4 * n), 32'h0, 32'hFFFF_FFFF);
     expect_register(ID, 32'h4453_4344, 32'hFFFF_FFFF);
-    expect_register(CAPS, 32'h28, 32'hFFFF_FFFF);
+    expect_register(CAPS, 32'h26, 32'hFFFF_FFFF);
     if (irq)
       fail("irq high after reset");
 
@@ -854,14 +903,14 @@ module dscd_tb;
     write_register(PIX_TIMING2, 32'hFFFF_FFFF);
     expect_register(PIX_TIMING2, 32'hFFF, 32'hFFFF_FFFF);
     write_register(IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF);
+    expect_register(IRQ_ENABLE, ALL_FLAGS, 32'hFFFF_FFFF);
     write_register(IRQ_ENABLE, 32'h0);
     write_register(ERROR, 32'hFFFF_FFFF);
     expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
 
     // read-only registers
     read_only = '{STATUS, CNT_PIXELS, 12'h114, 12'h118, 12'h11C, 12'h120, 12'h124, 12'h128, 12'h12C, ID, CAPS};
-    read_only_value = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h4453_4344, 32'h28};
+    read_only_value = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h4453_4344, 32'h26};
     for (int n = 0; n < 11; n++) begin
       expect_refused(1'b1, read_only[n], 32'hFFFF_FFFF);
       expect_register(read_only[n], read_only_value[n], 32'hFFFF_FFFF);
@@ -1182,7 +1231,7 @@ module dscd_tb;
     send_picture(id, RGB, CHECK);
     send_picture(id, RGB, CHECK);
     wait_frames(u_pixel.frames_done + 2);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // UNDERFLOW RUN
@@ -1200,14 +1249,14 @@ module dscd_tb;
     wait_frames(1);
     expect_error(UNDERFLOW, UNDERFLOW);
     clear_error();
-    expect_error(32'h0, 32'h1F);
+    expect_error(32'h0, ALL_FLAGS);
 
     // proper timing again
     small_timing(id);
     configure(id, RGB);
     send_picture(id, RGB, CHECK);
     wait_frames(2);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
     clear_error();
 
     // input held for four lines in mid-picture
@@ -1225,7 +1274,7 @@ module dscd_tb;
     wait_idle();
     send_picture(id, RGB, CHECK);
     wait_frames(4);
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // ERRORS RUN
@@ -1263,7 +1312,7 @@ module dscd_tb;
     clear_error();
     send_picture(id, RGB, CHECK);
     wait_idle();
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
 
     // a word without din_sop between pictures is dropped
     load_case("fmt8", 1 << RGB, id);
@@ -1274,7 +1323,7 @@ module dscd_tb;
     u_stream.push(case_stream_base[id] + 1, 1, 1'b0);
     send_picture(id, RGB, CHECK);
     wait_idle();
-    expect_error(SOP | FRAME_DONE, 32'h1F);
+    expect_error(SOP | FRAME_DONE, ALL_FLAGS);
 
     // Two such words in a row are two events. The second is held while the first crosses,
     // so it sets ERROR.SOP again after the first has been cleared.
@@ -1294,18 +1343,18 @@ module dscd_tb;
     write_register(IRQ_ENABLE, 32'h0);
     send_picture(id, RGB, CHECK);
     wait_idle();
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
 
     // a din_sop inside a picture is taken as data of that picture
     clear_error();
     u_pixel.push(case_expected[id * FORMATS + RGB], CHECK);
     u_stream.push(case_stream_base[id], case_stream_words[id], 1'b1, case_stream_words[id] / 2);
     wait_idle();
-    expect_error(SOP | FRAME_DONE, 32'h1F);
+    expect_error(SOP | FRAME_DONE, ALL_FLAGS);
     clear_error();
     send_picture(id, RGB, CHECK);
     wait_idle();
-    expect_error(FRAME_DONE, 32'h1F);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // MAIN
@@ -1364,7 +1413,7 @@ module dscd_tb;
       "workload":   run_workload();
       "throughput": run_throughput();
       "formats":    run_formats();
-      "slices16":   run_slices16();
+      "slices":     run_slices();
       "fewslices":  run_fewslices();
       "apb":        run_apb();
       "reset_dsc":  run_reset_dsc();

@@ -17,6 +17,7 @@ module dscd_tb_pixel #(
   localparam int CHECK = 0;                // DE, data and syncs
   localparam int RECOVER = 1;              // each line the picture, or zeros from an underflow on
   localparam int FREE = 2;                 // syncs only, before the first frame
+  localparam int BLANK = 3;                // DE and syncs, zero data: a dropped picture
   localparam int REARM_CYCLES = 64;        // reset released this long before a frame start
   localparam int RECOVER_FRAMES = 1;       // only the frame that a disturbance hits may be broken
 
@@ -233,8 +234,21 @@ module dscd_tb_pixel #(
     if (!(want_de && pix_de))
       return;
 
-    want = expected[frame_base + row * active_words + word];
     frame_words++;
+
+    if (frame_mode == BLANK) begin
+      words_checked++;
+      if (pix_data !== '0) begin
+        words_wrong++;
+        frame_errors++;
+        if (words_wrong <= 3)
+          fail($sformatf("frame %0d row %0d word %0d: data %h in the frame of a dropped picture",
+                         frames_started, row, word, pix_data));
+      end
+      return;
+    end
+
+    want = expected[frame_base + row * active_words + word];
 
     // Recovery frame: on each line the picture until an underflow, zeros after it
     if (frame_mode == RECOVER) begin
@@ -273,6 +287,13 @@ module dscd_tb_pixel #(
     frames_done++;
     if (frame_mode == CHECK)
       $display("frame %0d: %0d words compared, %0d wrong", frames_started, frame_words, frame_errors);
+    if (frame_mode == BLANK) begin
+      $display("frame %0d: dropped picture, %0d zero words expected, %0d not zero", frames_started, frame_words,
+               frame_errors);
+      if (frame_words != active_words * active_lines)
+        fail($sformatf("frame %0d: %0d words under DE, expected %0d", frames_started, frame_words,
+                       active_words * active_lines));
+    end
     if (frame_mode != RECOVER) begin
       recover_frames = 0;
       return;

@@ -34,6 +34,7 @@ module dscd_tb_stream #(
 
   // RESULTS
   int accepted;
+  int stall_cycles;                       // cycles with a word offered and not taken
   int pictures_started;
   int errors;
   int reset_cycles;
@@ -58,6 +59,7 @@ module dscd_tb_stream #(
     marked = 1'b1;
     stray = -1;
     accepted = 0;
+    stall_cycles = 0;
     pictures_started = 0;
     errors = 0;
     reset_cycles = 0;
@@ -126,6 +128,9 @@ module dscd_tb_stream #(
       fail("din_ready high during dsc reset");
     if (expect_not_ready && din_ready)
       fail("din_ready high before the settings are valid");
+
+    if (din_valid && !transferred)
+      stall_cycles++;
 
     if (transferred) begin
       if (index == 0)

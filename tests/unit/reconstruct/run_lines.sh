@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert -Mdir 
 
 passed=0
 failed=0
-for setting in "12 1 0 0" "12 5 20 3" "24 2 0 0" "36 3 30 10" "48 8 10 4" "96 1 0 0" "480 8 5 40" "768 5 0 0" "768 2 25 100"; do
+for setting in "12 1 0 0" "12 5 20 3" "24 2 0 0" "36 3 30 10" "48 6 10 4" "96 1 0 0" "636 6 5 40" "768 5 0 0" "768 2 25 100"; do
   set -- $setting
   if "$out/obj/Vtb_rec_lines" +width=$1 +contexts=$2 +gap=$3 +release=$4 +height=3 +lines=$(( $2 * 6 )) +seed=$RANDOM \
        > "$out/run_$1_$2.log" 2>&1 && grep -q "^PASS" "$out/run_$1_$2.log"; then

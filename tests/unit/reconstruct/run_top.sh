@@ -11,9 +11,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert -Mdir 
   tests/unit/reconstruct/tb_rec_top.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 # The large cases keep no trace in tests/cases, so the case generator writes one here.
-python3 tests/gen_cases.py --trace --out "$out/cases" k8 s16 thru > "$out/cases.log" 2>&1
+python3 tests/gen_cases.py --trace --out "$out/cases" k8 s12 thru > "$out/cases.log" 2>&1
 
-cases=${CASES:-"two three one ich fmt8 cut carry carry1 k8 s16 thru"}
+cases=${CASES:-"two three one ich fmt8 cut carry carry1 k8 s12 thru"}
 passed=0
 failed=0
 for case in $cases; do

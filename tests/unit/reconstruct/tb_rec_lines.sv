@@ -314,6 +314,10 @@ module tb_rec_lines;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     line_words = 7'((slice_width + 7) / 8);
+    if (contexts < 1 || contexts > SLICE_CONTEXTS) begin
+      $display("FAIL: %0d contexts, a decoder holds %0d", contexts, SLICE_CONTEXTS);
+      $finish;
+    end
     if (contexts * int'(line_words) > LINE_STORE_PIXELS / 8) begin
       $display("FAIL: %0d contexts of %0d pixels do not fit the line store", contexts, slice_width);
       $finish;

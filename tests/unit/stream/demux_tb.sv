@@ -455,7 +455,7 @@ module demux_tb;
 
     // NORMAL STREAMS
     run_case("three slices, 540-byte chunks", 1440, 480, 6, 540, 2);
-    run_case("twelve slices, 600-byte chunks", 7680, 640, 2, 600, 1);
+    run_case("twelve slices, 600-byte chunks", 7632, 636, 2, 600, 1);
     run_case("one slice, 16-byte chunks", 12, 12, 5, 16, 2);
     run_case("five slices, 17-byte chunks", 120, 24, 4, 17, 2);
     run_case("two slices, 1536-byte chunks", 1536, 768, 3, 1536, 1);
@@ -492,7 +492,7 @@ module demux_tb;
           errors++;
         end
       end
-      run_case("twelve slices after the dropped ones", 7680, 640, 2, 600, 1);
+      run_case("twelve slices after the dropped ones", 7632, 636, 2, 600, 1);
       if (slices_errors - errors_before != 2) begin
         $display("ERROR twelve slices: %0d slice errors in all, expected 2", slices_errors - errors_before);
         errors++;

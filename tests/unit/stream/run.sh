@@ -61,7 +61,7 @@ for bench in $benches; do
     reformat_tb)
       build_bench reformat_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_reformat.sv" \
         "$root/rtl/dscd_reorder_ram.sv" "$root/rtl/models/fakeram_256x128.v"
-      for name in fmt8 one two three s16 ich; do
+      for name in fmt8 one two three s12 ich; do
         run_bench reformat_tb "reformat_tb_$name" "+case=tests/cases/$name"
       done ;;
     *)
