@@ -116,7 +116,7 @@ coverage or a check but leaves the function right.
        holds more than one slice.
      - moderate
      - One working ICH per decoder. Contexts are sized from their bit count.
-     - Bench run slices16 (case ich, screen content in ten slices of 96) against the
+     - Bench run slices (case ich, screen content in ten slices of 96) against the
        reference model, and the cell count of each unit at the first synthesis.
    * - 9
      - 16 slices of 480 at 10 bpp give 600-byte chunks of 37.5 words, so every second
@@ -124,7 +124,9 @@ coverage or a check but leaves the function right.
      - moderate
      - Chunks are cut at byte granularity. A 64-bit half holding bytes of chunks of
        both decoders is written to both in the same cycle.
-     - Bench run slices16 (case s16, 16 slices of 480 fed without padding).
+     - Bench run slices16 (case s16, 16 slices of 480 fed without padding). With
+       SLICE_CONTEXTS at 6 that picture is dropped, and the bench run slices feeds case
+       s12 instead, 12 slices of 636 whose 795-byte chunks start in any byte lane.
    * - 10
      - A limit binding the scan ports in func and capture at 4 ns would fail
        (scan_out launched by dsc_clk against a 4 ns output delay, scan-in setup

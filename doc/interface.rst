@@ -271,6 +271,30 @@ slice of the picture is decoded correctly. The rest of the damaged slice, down t
 of its slice row, is decoded from the damaged line and is not correct, unless the error
 fell on the slice's last line.
 
+Too many slices
+~~~~~~~~~~~~~~~
+
+A line can hold at most 2 x SLICE_CONTEXTS slices, 12 in this block (the two factors are
+in CAPS). A picture whose parameter set gives pic_width greater than 12 x slice_width is
+taken and dropped:
+
+* Its words are taken at the rate of any other picture, so din_ready never holds the link
+  for it, and the picture is counted to its end from pic_width, pic_height, slice_width and
+  chunk_size. The next picture starts with its own din_sop word as usual.
+* None of its bytes is decoded, and no slice context, line bank or reorder bank is touched.
+  CNT_PIXELS and the group counts do not change.
+* ERROR.SLICES is set once for the picture, when its din_sop word is taken.
+* The pixel output gets nothing from the picture and behaves as when no picture arrives. On
+  each active line pix_de keeps its timing, pix_data is 0 and ERROR.UNDERFLOW is set, and
+  ERROR.FRAME_DONE is set at the end of each frame.
+
+Every picture sent with these settings is dropped in the same way. After a commit of
+settings that fit, the next picture decodes normally, and no reset is needed. We drop the
+picture instead of refusing the commit, because the slice count belongs to the stream that
+the link layer sends. Dropping keeps the link running and leaves the block ready for the
+next commit, whereas a refused commit would leave the pictures that arrive with the old
+settings undefined.
+
 Pixel output
 ------------
 
@@ -437,7 +461,7 @@ to the value in the table on presetn.
    * - 0x144
      - CAPS
      - RO
-     - 0x28
+     - 0x26
      - build parameters
 
 Fields
@@ -457,7 +481,9 @@ Fields
      - DSC 1.2 picture parameter set, multi-byte fields big-endian as in the standard.
        The block reads the fields of bytes 3 to 93 and ignores the rest. Values outside
        the supported streams give unspecified pixels until a reset or a commit of
-       supported values followed by a new picture.
+       supported values followed by a new picture. The one exception is a picture with
+       more slices a line than the decoders hold, which is dropped as given in
+       `Too many slices`_.
    * - OUT_FORMAT
      - COLOR
      - [1:0]
@@ -533,9 +559,13 @@ Fields
      - FRAME_DONE
      - [4]
      - the last active word of a frame was sent (an event, not an error)
+   * -
+     - SLICES
+     - [5]
+     - a picture needed more slices a line than the decoders hold and was dropped
    * - IRQ_ENABLE
      - same as ERROR
-     - [4:0]
+     - [5:0]
      - irq is high while any bit of ERROR & IRQ_ENABLE is 1
    * - CNT_PIXELS
      - count
@@ -561,7 +591,7 @@ Fields
    * - CAPS
      - SLICE_CONTEXTS
      - [3:0]
-     - slice contexts per decoder (8)
+     - slice contexts per decoder (6)
    * -
      - DECODERS
      - [7:4]

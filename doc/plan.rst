@@ -79,13 +79,43 @@ all of the following:
 * convert_rgb = 1 (RGB coded through YCoCg-R), with 8 or 10 bits per component.
 * Native 4:2:0 and 4:2:2 coding and simple_422 are off. Block prediction may be on or off.
 * slice_width is a multiple of 12 and at most 768, and pic_width = S x slice_width with S
-  from 1 to 16 slices per line and pic_width at most 8,192.
+  from 1 to 2 x SLICE_CONTEXTS = 12 slices per line and pic_width at most 8,192.
 * The slices of one decoder fit its line store, so ceil(S/2) x ceil(slice_width/8) is at
   most 512 words of 8 pixels. For odd S this is tighter than the 8,192-pixel width (15
   slices of 516 do not fit).
 * pic_height is a multiple of slice_height.
 * chunk_size is at least 16 bytes.
 * With more than one slice per line, every slice line ends inside its own chunk.
+
+An 8K line of 7,680 pixels therefore has one supported slicing, 10 slices of 768. Twelve
+slices of 640 do not qualify, because 640 is not a multiple of 3 and a slice line must hold
+whole groups. The widest 12-slice picture is 12 x 672 = 8,064 pixels, and the nearest to 8K
+is 12 x 636 = 7,632.
+
+Too many slices
+~~~~~~~~~~~~~~~
+
+A picture with more slices a line than the two decoders hold contexts for is dropped, as
+the document Ports and registers specifies in its section Too many slices. The
+demultiplexer compares pic_width with 2 x SLICE_CONTEXTS x slice_width on its registered
+copy of the committed settings, so the compare is a register of its own and no path runs
+from it into the cut loop except one AND at the rate-buffer write enables. The picture is
+cut and counted as usual, none of its halves is written to a rate buffer, and ERROR.SLICES
+pulses when its first word is cut. A decoder starts a picture only when its first unit is
+written, so neither decoder starts, no context is written, and the reformatter finds no
+complete bank. The block stays idle, so the next commit is taken as soon as the last word
+of the dropped picture has been cut.
+
+The case arises because SLICE_CONTEXTS is 6 (see `Cell count`_). With 8 contexts a line
+held 16 slices, and 8K streams of 16 slices of 480 decoded. With 6 they need more contexts
+than a decoder has. Dropping at the input keeps the link running and needs no reset, where
+decoding part of the line would write contexts that do not exist. The context store asserts
+in simulation that no write reaches an index of 6 or 7.
+
+The compare counts a partial last slice as a slice. A pic_width that is not a multiple of
+slice_width is outside the supported streams whatever its slice count, and the
+demultiplexer then never finds the end of the picture, so the block stays in that picture
+until a dsc reset.
 
 Chunk-end limit
 ~~~~~~~~~~~~~~~
@@ -192,16 +222,17 @@ state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as thr
 The ICH is not part of a context, because it is cleared at every slice-line start when a
 line holds more than one slice. Each decoder keeps one working ICH.
 
-SLICE_CONTEXTS = 8 gives 8 x 386 = 3,088 flops a decoder and 6,176 for the block. The
-planned range of 6 to 10 gives 4,632 to 7,720 flops. With scan flops of 0.36 um2, an
-enable select in front of every flop and a 386-bit 8-to-1 read select in each decoder, the
-8-context store comes to about 3,200 um2. That is a third of the planned cell area of
-9,400 um2, which is why the plan made SLICE_CONTEXTS its size parameter, but only 15% of the
-20,875 um2 of the first synthesis.
+SLICE_CONTEXTS = 6 gives 6 x 386 = 2,316 flops a decoder and 4,632 for the block. The
+planned range of 6 to 10 gives 4,632 to 7,720 flops, and the plan's first value of 8 gave
+6,176. With scan flops of 0.36 um2, an enable select in front of every flop and a 386-bit
+6-to-1 read select in each decoder, the 6-context store comes to about 2,400 um2, against
+about 3,200 um2 for 8. That is a quarter of the planned cell area of 9,400 um2, which is why
+the plan made SLICE_CONTEXTS its size parameter, but only about 12% of the 20,875 um2 of the
+first synthesis. The context index stays 3 bits wide, and codes 6 and 7 name no context.
 
 Save and load. Between two slice lines of different slices the decoder spends one switch
 cycle. In it the live state is written into the context of the finished slice, and the
-state of the next slice is read through the 8-to-1 select straight into the live
+state of the next slice is read through the 6-to-1 select straight into the live
 registers. When the next slice line is of the same slice, nothing is saved or loaded and the
 live state continues. This is the case with one or two slices per line, and for decoder 1
 with three. Loading the context there would start line y+1 with the state saved after line
@@ -387,7 +418,7 @@ ns. The timing is the following:
   which is at the latest 7 + 8 = 15 words before that word leaves the east edge. Decoding
   slice k then takes 258 + 10 cycles = 335 ns = 199 pix_clk cycles until its bank is
   complete. Slice k is due 3 x 192 = 576 cycles after slice k-4 ends, so the margin is
-  576 + 15 - 199 = 392 cycles, or 360 + 15 - 128 = 247 cycles with 16 slices of 480. A line
+  576 + 15 - 199 = 392 cycles, or 477 + 15 - 167 = 325 cycles with 12 slices of 636. A line
   end adds the 330 blank cycles to it.
 * Next line. Slice 0 of line y+1 is complete before slice 7 of line y ends. By the end of
   line y the reformatter has therefore filled its pipeline and the FIFO with the first
@@ -500,17 +531,21 @@ second the synthesis of the RTL as it stands at this writing.
      - about 20,400
      - 50,000
 
-Inside a decoder the largest flop groups are the slice contexts (3,088), the ICH (about
+Inside a decoder the largest flop groups are the slice contexts (3,088 at 8 contexts, now
+2,316), the ICH (about
 1,250), the above-line staging (969), MMAP and the rate-buffer reader. The pixel FIFO shrank
 when it went from 16 to 8 words, and the demultiplexer grew by the registers that its timing
 needed on the long wires to decoder 1.
 
 The count is three times the plan and half again the specification's ceiling of 100,000
-cells, so the cell limit is not met. SLICE_CONTEXTS cannot close the gap, because one
-context less saves 2 x 386 flops with their selects, about 1,500 cells, and the lowest
-accepted value of 6 saves about 3,000. It stays at 8, because 16 slices of 480 need eight
-contexts a decoder. About 2% of the cells come from timing-driven duplication and
-buffering, and the Vt mix adds none, so the size is the RTL's.
+cells, so the cell limit is not met. SLICE_CONTEXTS is therefore set to 6, the lowest
+accepted value and the one nearest the planned size. It cannot close the gap alone. A
+synthesis of the whole block (make synth, RTL of a45d058 against 7048b08) counts 142,251
+cells with 24,945 registers at 6 contexts, against 147,536 cells with 26,486 registers at
+8, so the two contexts of each decoder cost 5,285 cells (3.6%) and 1,541 registers. Streams
+of more than 12 slices a line no longer decode and are dropped (see `Too many slices`_).
+About 2% of the cells come from timing-driven duplication and buffering, and the Vt mix
+adds none, so the size is the RTL's.
 
 We therefore correct the planned size to the measured count, about 146,000 cells. The
 plan's 19,000 cells a decoder did not count the ICH, the above-line staging and the funnel

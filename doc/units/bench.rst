@@ -70,7 +70,8 @@ Test cases
 
 Each run loads its cases from tests/cases with $readmemh: pps.hex (PPS0 to PPS23),
 stream.hex (din words), settings.hex (sizes and expected chunk errors) and one file of
-expected pix_data words for each output format it uses. The bench derives the picture and
+expected pix_data words for each output format it uses. A case with more than 12 slices a
+line has no pixel files, and its settings.hex expects ERROR.SLICES and no pixels counted. The bench derives the picture and
 slice sizes from the parameter set, checks them against settings.hex, and fails when a file
 is shorter than the parameter set requires. The settings are written over APB and committed
 before the first picture, exactly as firmware would.
@@ -106,10 +107,11 @@ be ignored, so the three stay low for that whole frame. The monitor judges frame
 the first frame start at least 64 cycles after the release. A mismatch is reported with its frame, line, word,
 pixel and the three components got and expected, then counted.
 
-A frame is checked in one of two modes. CHECK wants every word exact. RECOVER, used after a
+A frame is checked in one of three modes. CHECK wants every word exact. RECOVER, used after a
 reset of another domain, an underflow or a starved input, accepts on each line the expected
 words up to an underflow and zeros from there to the end of the line, as the section
-Underflow specifies. The first RECOVER frame that is whole ends the recovery, and the frames
+Underflow specifies. BLANK, for the frame of a dropped picture, wants pix_de on every active
+line at its place and pix_data 0 under it. The first RECOVER frame that is whole ends the recovery, and the frames
 after it are checked in full. Only the frame that the disturbance hits may be broken, so the
 next frame start must bring the whole picture again.
 
@@ -144,10 +146,14 @@ Runs
        BT.601 4:2:2. Last, 10 bpc noise at four slices a line with one QP for most rate
        ranges and QPs above 15 in ranges 12 and 14, so that a fullness half a bit off after
        a slice switch, or a wrong QP bound, shows in the pixels.
-   * - slices16
-     - s16, ich
-     - 16 slices of 480 with 600-byte chunks that start in mid-word; screen content in 10
-       slices of 96, mostly ICH groups, in BT.709.
+   * - slices
+     - s12, s16, ich
+     - 12 slices of 636, the most a line can hold, at 8K60 line timing, with 795-byte chunks
+       that start in any byte lane. Then 16 slices of 480 with IRQ_ENABLE.SLICES set: every
+       word is taken without a cycle of din_ready low, the frame shows DE with zero data,
+       ERROR reads SLICES, UNDERFLOW and FRAME_DONE, irq is high until SLICES is cleared and
+       CNT_PIXELS does not move. Last, after a new commit, screen content in 10 slices of 96,
+       mostly ICH groups, in BT.709, which must be exact.
    * - fewslices
      - one, two, three, carry1
      - One slice a line over two slice rows, two slices a line, three slices with an odd
@@ -258,6 +264,14 @@ sign-off's mutants:
      - pixel mismatch in row 0 of the range10 frame
    * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)
      - CNT_STALL1 152 over 40 slice lines, more than 3 a line (throughput), 164 (workload)
+   * - demultiplexer that writes a dropped picture into the rate buffers
+     - slices: data 04200fc0... under DE in the frame of the dropped picture, then the
+       context store's assertion, slice context 6 written with 6 in the store
+   * - demultiplexer that holds din_ready low on every other word of a dropped picture
+     - slices: din_ready low for 606 cycles inside the dropped picture
+   * - demultiplexer that drops the picture without the SLICES event
+     - slices: ERROR reads 00000014, expected 00000034, and irq low with SLICES set and
+       enabled
 
 Mutants
 ~~~~~~~
@@ -335,9 +349,9 @@ specification does not fix:
 Results
 ~~~~~~~
 
-On the RTL of 04f6168, in Verilator 5.046, with every mid-run reset at its minimum. The
-times are from the bench step of the whole sign-off run s2 (``signoff run
-signoff/dscd.toml -j 3 --record``), which runs them side by side on a loaded machine:
+On the RTL of a45d058 with the bench of ca1069d, in Verilator 5.046, with every mid-run
+reset at its minimum. The times are from the bench step of ``signoff run signoff/dscd.toml
+--only lock,design,bench -j 3``, which runs them side by side:
 
 .. list-table::
    :header-rows: 1
@@ -348,42 +362,44 @@ signoff/dscd.toml -j 3 --record``), which runs them side by side on a loaded mac
      - Verilator time
    * - workload
      - pass, stall cycles 96 and 98 over 40 slice lines each
-     - 1.7 s
+     - 1.9 s
    * - throughput
      - pass, decode_gpix_s 2.845, stall cycles 94 and 92
-     - 1.3 s
+     - 1.6 s
    * - formats
      - pass
-     - 1.5 s
-   * - slices16
-     - pass
-     - 0.9 s
+     - 1.0 s
+   * - slices
+     - pass, 12 slices exact, 16 slices dropped with 3,840 zero words under DE, ich exact
+     - 1.4 s
    * - fewslices
      - pass, eight pictures
-     - 2.1 s
+     - 1.3 s
    * - apb
      - pass
-     - 0.6 s
+     - 0.7 s
    * - reset_dsc
      - pass, 18 resets of 13.5 ns
-     - 7.1 s
+     - 6.8 s
    * - reset_pix
      - pass, 18 resets of 13.5 ns
-     - 6.5 s
+     - 5.5 s
    * - reset_apb
      - pass, 17 resets of 30 ns
-     - 4.2 s
+     - 3.9 s
    * - reset_all
      - pass, 38 times all three
-     - 4.2 s
+     - 3.5 s
    * - underflow
      - pass
-     - 0.7 s
+     - 0.5 s
    * - errors
      - pass
-     - 1.2 s
+     - 0.9 s
 
-The twelve runs take 32.0 s of simulation together there. On the RTL of f7b848a, before the
+The twelve runs take 29.1 s of simulation together there. Before SLICE_CONTEXTS went to 6,
+on the RTL of 04f6168, they took 32.0 s in the bench step of the whole sign-off run s2. On
+the RTL of f7b848a, before the
 slow-input pictures of fewslices, they took 29.4 s in the same kind of run and about 17 s on
 a quieter machine. Each run prints how often each reset
 was asserted in mid-run and its shortest length, and the figures above are taken from
@@ -392,7 +408,7 @@ those lines. reset_all also passes from eight further random start states
 +seed=2. All twelve runs pass in the project's four-state simulator as well, where every flop
 starts unknown, last run with the stall check in place. The runs over other seeds and start
 states, the four-state runs and the 2 ns reset trial below were made on the RTL of f7b848a,
-before the slow-input fix, and have not been repeated since.
+before the slow-input fix, and have not been repeated since, nor on the six-context RTL.
 
 The reset runs pass just as well when dsc_rst_n and pix_rst_n last only 2 ns, which we
 tried on a copy of the testbench. The reset synchronizers clear at once and release two
@@ -426,4 +442,4 @@ lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave
 
 The one more caught is the line_need mutant, now failed by the throughput run. The four
 survivors listed above are the rest of both draws. The first run used -j 4, the second
--j 3.
+-j 3. The mutant check has not been run on the six-context RTL.

@@ -62,7 +62,7 @@ cycle. The remaining cases:
    * - read of a register in the access after a write to it
      - the written value, or the unchanged value if the write was refused
 
-Every register resets to 0 on presetn, except ID (0x44534344) and CAPS (0x28 with eight
+Every register resets to 0 on presetn, except ID (0x44534344) and CAPS (0x26 with six
 slice contexts).
 
 Configuration crossing
@@ -169,10 +169,10 @@ a dsc reset, since only presetn clears its toggles.
 Error events
 ~~~~~~~~~~~~
 
-Each event (chunk0, chunk1, sop from dsc_clk, underflow and frame_done from pix_clk) passes
-a dscd_cfg_event. The source toggles a flop and waits until the toggle has come back from
-pclk before it toggles again, and events that come in the meantime are held and sent as
-one. No event is lost, however close two events are, and the ERROR bit is set one round
+Each event (chunk0, chunk1, sop and slices from dsc_clk, underflow and frame_done from
+pix_clk) passes a dscd_cfg_event. The source toggles a flop and waits until the toggle has
+come back from pclk before it toggles again, and events that come in the meantime are held
+and sent as one. No event is lost, however close two events are, and the ERROR bit is set one round
 trip later at most. In pclk a change of the synchronized toggle is one err_event pulse.
 The toggles and the held flags are cleared only by presetn, so a reset of the source
 domain sends no false event.
@@ -234,7 +234,8 @@ leaves a period of margin.
      - dsc, pclk
      - qualified data
      - u_counters/acknowledge
-   * - toggle of u_chunk0_event, u_chunk1_event, u_sop_event, u_dsc_reload_event
+   * - toggle of u_chunk0_event, u_chunk1_event, u_sop_event, u_slices_event,
+       u_dsc_reload_event
      - dsc, pclk
      - toggle
      - each instance's u_toggle_sync
@@ -242,7 +243,7 @@ leaves a period of margin.
      - pix, pclk
      - toggle
      - each instance's u_toggle_sync
-   * - toggle_seen of the four dsc events
+   * - toggle_seen of the five dsc events
      - pclk, dsc
      - toggle
      - each instance's u_acknowledge_sync
@@ -288,8 +289,8 @@ and runs these steps, with 434 checks:
 * a commit made during a dsc reset,
 * the counters against a model under random decoder status for 3 us, with cycles in which
   only one decoder waits, a snapshot with clear and a snapshot after the clear,
-* error events of both domains, clearing, the interrupt mask and a burst of two events
-  after a clear.
+* error events of both domains, the slices event included, clearing, the interrupt mask
+  and a burst of two events after a clear.
 
 Both pass with seeds 1 to 3. Each was seen to fail on a faulty copy of the design, made
 outside the repository, on the design of this revision:

@@ -59,6 +59,10 @@ chunk_size alone (Coding definition, section Chunks and the rate buffer).
      - 1
      - out
      - one-cycle pulse for a word dropped before a start word or a start word inside a picture
+   * - err_slices
+     - 1
+     - out
+     - one-cycle pulse when a picture with more than 2 x SLICE_CONTEXTS slices a line starts
 
 Chunk cutting
 ~~~~~~~~~~~~~
@@ -150,6 +154,18 @@ processed in the third cycle after hold_sop falls, with the new settings.
 idle is high when no picture is in progress and the input register holds no start word that
 is about to be processed.
 
+Dropped pictures
+~~~~~~~~~~~~~~~~
+
+Beside the last line number, the unit derives one more flag from its copies of the settings:
+pic_width > 2 x SLICE_CONTEXTS x slice_width, a 20-bit compare of registers into a register.
+While the flag is set, the words of a picture are taken and cut as usual, but the write
+enables of both decoders stay low, so no unit is written and neither count moves. din_ready
+then depends only on the settings and the commit hold, and the link is never held. err_slices
+pulses in the cycle after the start word is cut, once a picture. The flag follows the same
+settling as the last line number, so it holds the settings of the commit for the whole
+picture.
+
 Reset
 ~~~~~
 
@@ -213,7 +229,11 @@ change of settings raises hold_sop for a cycle.
      - passed
    * - three slices of 480 at 9 bpp, 540-byte chunks, two pictures
      - passed
-   * - sixteen slices of 480 at 10 bpp, 600-byte chunks
+   * - twelve slices of 636, 600-byte chunks
+     - passed
+   * - sixteen and thirteen slices of 480, 600-byte chunks: no unit written, no cycle with
+       din_valid high and din_ready low inside the picture, one err_slices pulse each, then
+       twelve slices of 636 written as usual
      - passed
    * - one slice with 16-byte chunks, five slices with 17-byte chunks, two slices with
        1,536-byte chunks
@@ -234,4 +254,6 @@ change of settings raises hold_sop for a cycle.
      - passed
 
 Each check was seen to fail on a changed copy of the unit (room limit, ownership compare,
-decoder of B at a line wrap, start-word hold).
+decoder of B at a line wrap, start-word hold). The check of dropped pictures failed with the
+write enables left on (units written beyond the expected stream) and with the compare taken
+as greater or equal (the twelve-slice pictures never arrived).

@@ -155,7 +155,7 @@ Two testbenches under Verilator with assertions enabled cover the back end.
      - Runs
    * - tests/unit/reconstruct/run_lines.sh
      - every above-line window and every reorder word, against generated pixels, for widths
-       12 to 768 and one to eight contexts, with gaps and slow bank release
+       12 to 768 and one to six contexts, with gaps and slow bank release
      - 9 settings, all pass
    * - tests/unit/reconstruct/run_top.sh
      - every reconstructed group, line-bank write and reorder word of dscd_rec_top against the

@@ -232,7 +232,7 @@ bank model asserts that a bank is never written and read in the same cycle.
    * - three
      - RGB, BT.601
      - passed
-   * - s16
+   * - s12
      - RGB, BT.709
      - passed
    * - ich

@@ -27,7 +27,7 @@ stat_pixels. dscd_slice_dec adds no logic of its own except idle, the AND of bot
    * - dscd_dec_extract
      - residuals, history indices and the size basis of a parsed group
    * - dscd_dec_context
-     - SLICE_CONTEXTS slice states in flops
+     - SLICE_CONTEXTS (6) slice states in flops
 
 Slice lines
 ~~~~~~~~~~~
@@ -42,7 +42,8 @@ parameter set. Two chunks of this decoder share a unit only when they follow eac
 the picture and the boundary falls inside a unit (one slice per line, or slice S-1 and slice
 0 of the next line for odd S). A shared unit is read again for the second chunk.
 
-A picture starts when its first unit is written. Settings only change while the whole block is
+A picture starts when its first unit is written, so a picture that the demultiplexer drops
+for its slice count never starts. Settings only change while the whole block is
 idle, and that write ends the idle time, so the walk waits four more cycles for the values derived
 from the parameter set to follow, then uses them for the whole picture. Each line carries three
 flags:
@@ -159,6 +160,9 @@ Slice contexts
    * - pending flatness
      - 2
      - [1:0]
+
+The store holds six contexts behind a 3-bit index (slice div 2 of slices 0 to 11). Codes 6
+and 7 name no context, and a write to either is an assertion failure in simulation.
 
 A slice line ends when its last group is parsed. In the next cycle the group is extracted and
 the line is released to the sequencer and the reader. In the switch cycle that follows, the
@@ -353,12 +357,12 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - 1,536
      - 11
      - 830
-   * - s16
+   * - s12
      - 10
-     - 16
-     - 5,120
+     - 12
+     - 5,088
      - 10
-     - 2,260
+     - 1,831
    * - three
      - 12
      - 3
