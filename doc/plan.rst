@@ -10,7 +10,8 @@ and hands them across to the pixel clock, where the output stage places every li
 fixed distance from the timing generator's line strobe.
 
 The block is built flat in ASAP7 as one level with 14 SRAM macros. It was planned at about
-50,000 cells, and the first synthesis counts three times that (see `Cell count`_).
+50,000 cells. Synthesis counts about 128,000, and the planned size is corrected to that
+figure (see `Cell count`_).
 It runs on four clocks: dsc_clk at 800 MHz, pix_clk at 594 MHz, pclk at 100 MHz for APB
 and scan_clk at 100 MHz for test. The ports and registers are specified in the document
 Ports and registers, the arithmetic of the decoder in the document Coding definition, and
@@ -481,78 +482,91 @@ Cell count
 The plan split about 50,000 placed cells as 19,000 for each decoder, 4,000 for the
 reformatter, 3,000 for the pixel FIFO and output stage, 2,000 for the demultiplexer and
 3,000 for APB and configuration. Synthesis at SS, with the units kept apart, counts the
-following. The first column is the first synthesis, before every unit was finished, and the
-second the synthesis of the RTL as it stands at this writing.
+following. The first column is the first synthesis, before every unit was finished, the
+second the RTL at freeze (8 contexts, no inferred clock gates), and the third the current
+RTL with inferred clock gates, 6 contexts and the reader of review finding 17 (RTL of
+147857f).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 18 16
+   :widths: 30 14 14 14 14 14
 
    * - Unit
      - First synthesis
+     - RTL freeze
      - Current
      - Current area um2
      - Plan
    * - dscd_slice_dec, decoder 0
      - 59,698
-     - 58,484
-     - 8,235
+     - 59,884
+     - 50,303
+     - 7,438
      - 19,000
    * - dscd_slice_dec, decoder 1
      - 59,686
-     - 58,776
-     - 8,269
+     - 60,074
+     - 50,460
+     - 7,440
      - 19,000
    * - dscd_reformat
      - 11,186
-     - 9,838
-     - 1,322
+     - 9,875
+     - 9,802
+     - 1,318
      - 4,000
    * - dscd_pix_cdc and dscd_pix_out
      - 8,308
-     - 4,901
-     - 703
+     - 4,920
+     - 5,066
+     - 717
      - 3,000
    * - dscd_demux
      - 1,622
-     - 2,903
-     - 422
+     - 2,929
+     - 2,810
+     - 413
      - 2,000
    * - dscd_apb and dscd_cfg_sync
      - 9,635
-     - 9,632
-     - 1,397
+     - 9,687
+     - 9,738
+     - 1,408
      - 3,000
    * - whole block
      - 150,324
-     - 145,645
-     - about 20,400
+     - 147,536
+     - 128,348
+     - 18,742
      - 50,000
 
 Inside a decoder the largest flop groups are the slice contexts (3,088 at 8 contexts, now
-2,316), the ICH (about
-1,250), the above-line staging (969), MMAP and the rate-buffer reader. The pixel FIFO shrank
-when it went from 16 to 8 words, and the demultiplexer grew by the registers that its timing
-needed on the long wires to decoder 1.
+2,316), the ICH (about 1,250), the above-line staging (969), MMAP and the rate-buffer reader.
+The pixel FIFO shrank when it went from 16 to 8 words, and the demultiplexer grew by the
+registers that its timing needed on the long wires to decoder 1.
 
-The count is three times the plan and half again the specification's ceiling of 100,000
-cells, so the cell limit is not met. SLICE_CONTEXTS is therefore set to 6, the lowest
-accepted value and the one nearest the planned size. It cannot close the gap alone. A
-synthesis of the whole block (make synth, RTL of a45d058 against 7048b08) counts 142,251
-cells with 24,945 registers at 6 contexts, against 147,536 cells with 26,486 registers at
-8, so the two contexts of each decoder cost 5,285 cells (3.6%) and 1,541 registers. Streams
-of more than 12 slices a line no longer decode and are dropped (see `Too many slices`_).
-About 2% of the cells come from timing-driven duplication and buffering, and the Vt mix
-adds none, so the size is the RTL's.
+Three changes after freeze moved the count:
 
-We therefore correct the planned size to the measured count, about 146,000 cells. The
-plan's 19,000 cells a decoder did not count the ICH, the above-line staging and the funnel
-contexts at their real widths, and the back end alone synthesizes to about 25,000 cells.
-The decoders are being reduced toward at most 35,000 cells each without cutting function or
-throughput, which would bring the block to about 100,000 cells. A trial synthesis with
-inferred clock gates, which replace the hold select in front of every enabled flop, counts
-127,000 cells (14% fewer), and is not yet in the flow. The floorplan below follows the
-synthesized area.
+* Inferred clock gates. Synthesis puts an SLVT integrated clock gate in front of each bank of
+  registers that shares an enable, in place of the hold select in front of every flop, and
+  keeps the select where the enable arrives late (the reconstruction and QP loops). At 8
+  contexts this took 976 gates over 14,907 bits and the count from 147,536 to 125,265 cells.
+  Each gate's test enable is scan_en, so shift clocks every flop and capture runs on the
+  functional enables.
+* SLICE_CONTEXTS = 6, the lowest accepted value and the one nearest the planned size. The two
+  contexts of each decoder cost 5,285 cells and 1,541 registers at freeze. Streams of more
+  than 12 slices a line no longer decode and are dropped (see `Too many slices`_).
+* The reader that stages a chunk's last words with its last read (review finding 17) adds
+  about 6,000 cells.
+
+With all three the block counts 128,348 cells, 24,901 of them registers, and 878 clock
+gates over 13,325 bits. About 2% of the cells come from timing-driven duplication and
+buffering, and the Vt mix adds none, so the size is the RTL's.
+
+We therefore correct the planned size to the measured count, about 128,000 synthesized
+cells. The plan's 19,000 cells a decoder did not count the ICH, the above-line staging and
+the funnel contexts at their real widths, and the back end alone synthesizes to about
+25,000 cells. The outline was fixed at freeze and does not follow the count.
 
 Throughput figure
 -----------------
@@ -754,7 +768,10 @@ core of 323 x 161 um. The first synthesis reports 20,875 um2 of cells, so the co
 
 At RTL freeze the synthesis of the finished units gives 20,744 um2 of cells, so the core is
 (18,195 + 20,744) / 0.53 = 73,470 um2, which is 383.4 x 191.7 um, and the die with its margin
-is 385.56 x 193.86 um. This outline is now fixed.
+is 385.56 x 193.86 um. This outline is now fixed, and the floorplan sets it as figures. The
+utilization follows from what the core holds, and the floorplan check reports it: the current
+RTL places 51.2% of the core at the floorplan (19,400 um2 of cells and 18,194 um2 of macros)
+and about 56% after the clock tree and repair.
 
 The macros are 84 um tall, and two rows of them leave only 192 - 2 x 84 = 24 um between
 them. The line banks therefore take the north row, the reorder banks the east end of the
@@ -825,6 +842,21 @@ loads.
   dsc_clk register lies there. The dsc_clk pin sits at the centre of the south edge, and
   the farthest dsc_clk register may be up to 320 um from it.
 
+The north-east corner, east of the north row and above the reformatter (x = 256 to 384, y =
+136 to 192, about 7,000 um2), holds only the output stage and stays so. We judged it at
+placement on layout h5 (clock gates in, 8 contexts) and left it as it is for three reasons:
+
+* A dsc_clk register there would lie about 300 um from the root at the south centre. The
+  dsc_clk tree already reaches 331 ps of its 350 ps at SS on h5, so neither decoder 1 nor
+  the reformatter can take the corner.
+* The decoders' regions are placed at about 55% density, below the placement target of
+  65%, so they are not short of room. Their worst paths (the parse, setup and rate paths of
+  the front end) lie inside one decoder and get no shorter from a larger region.
+* Global routing of h5 overflows by two or three tracks in a few hundred grid cells, all at
+  the south edge by the APB and test pins and the rate-buffer macros, and none next to the
+  corner. Moving the north row east would bring dsc_clk registers into the north-west
+  corner instead and move the line banks away from the reorder banks.
+
 Pins
 ~~~~
 
@@ -869,7 +901,10 @@ through its OCC, at every corner. The dsc_clk budget at SS is:
      - 350
      - the specification's insertion limit
 
-The SRAM clock pins hang on the register tree. The pix_clk tree starts at the east edge and
+The inferred clock gates form the leaf level of the trees, and the tree builder balances the
+branches behind them against the free ones. On h5 the dsc_clk registers behind gates see
+their edge within 7 ps of the free ones at the clock stage, and the skew at SS is 42.4 ps.
+The SRAM clock pins hang on the register tree, fed only from branches that no gate closes. The pix_clk tree starts at the east edge and
 covers only the north-east region, so it is far shorter. Our own script measures insertion
 and skew per domain at every corner, with the SLVT share (at most 28% of cells) and the
 utilization.
