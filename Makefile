@@ -13,7 +13,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(
 .PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
-  scan-sim signoff signoff-full
+  scan-sim check-pin-stubs check-pin-stubs-bad signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -205,6 +205,32 @@ check-cells-bad: $(FLOW)/placed.odb
 	then echo "cell report passed a bad layout"; exit 1; fi
 	@grep "^FAIL slvt_share" $(FLOW)/cells_bad.log
 
+# PIN STUBS
+# Routed M1 across the V0 of a pin's stub on the final layout, rule V0.M1.AUX.3 of the kit's
+# deck. The V0 cuts are read from the cells' GDS, which the LEF lacks.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+V0_CUTS := $(FLOW)/check/v0_cuts.tcl
+
+$(V0_CUTS): scripts/v0_cuts.py $(GDS_CELLS)
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/v0_cuts.py $(GDS_CELLS) --out $@
+
+check-pin-stubs: $(FLOW)/final.odb $(V0_CUTS)
+	DESIGN_DB=$(FLOW)/final.odb V0_CUTS=$(V0_CUTS) \
+	  $(LAYOUT) -log $(FLOW)/check/pin_stubs.log scripts/check_stub_crossings.tcl > /dev/null || \
+	  { grep -E "^(CROSSING|MASTER|NOTE|CHECK)|rror" $(FLOW)/check/pin_stubs.log; exit 1; }
+	@grep -E "^(NOTE|CHECK)" $(FLOW)/check/pin_stubs.log
+	@grep -q "^CHECK 0 stub crossings" $(FLOW)/check/pin_stubs.log
+
+# The check must refuse the final layout with one M1 wire laid across the V0 of an AO22x1 stub.
+check-pin-stubs-bad: $(FLOW)/final.odb $(V0_CUTS)
+	@if DESIGN_DB=$(FLOW)/final.odb V0_CUTS=$(V0_CUTS) DESIGN_FAULTS=tests/cases/stub_bad/faults.tcl \
+	  $(LAYOUT) -log $(FLOW)/check/pin_stubs_bad.log scripts/check_stub_crossings.tcl > /dev/null; \
+	then echo "stub check passed a bad layout"; exit 1; fi
+	@inst=$$(sed -n 's|^fault: M1 across \([^ ]*\)/A1 .*|\1|p' $(FLOW)/check/pin_stubs_bad.log); \
+	[ -n "$$inst" ] || { echo "stub check: the fault was not laid"; exit 1; }; \
+	grep -F " $$inst " $(FLOW)/check/pin_stubs_bad.log | grep "^CROSSING" || { echo "stub check missed $$inst"; exit 1; }
+
 # SCAN SHIFT
 # Every chain shifted in simulation on the final netlist, against the chain table of stitching.
 scan-sim: $(FLOW)/final.odb
@@ -213,7 +239,7 @@ scan-sim: $(FLOW)/final.odb
 # SIGN-OFF
 # The layout to GDS and views, the project's sign-off, then the project's own checks. Each
 # step runs, so that one run shows all that fails.
-SIGNOFF_STEPS := signoff-full scan-sim check-clock occ xprop
+SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ xprop
 
 signoff-full: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j 3 --out $(FLOW)/signoff
