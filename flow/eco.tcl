@@ -67,7 +67,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $fillers
 check_placement -verbose
 check_supplies

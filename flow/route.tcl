@@ -17,7 +17,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $fillers
 check_placement -verbose
 check_supplies

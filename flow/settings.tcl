@@ -15,6 +15,9 @@ set control_height 60.0
 
 # ROUTING
 set signal_layers M2-M7
+# The detailed router keeps to these too. Its M1 jogs between two M2 tracks cross the V0 of a
+# pin stub from above and below, which breaks rule V0.M1.AUX.3.
+lassign [split $signal_layers -] bottom_layer top_layer
 set clock_layers M4-M7
 
 # ROUTING RESOURCES
