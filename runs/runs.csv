@@ -18,3 +18,5 @@ s1,2026-12-23 08:40,f7b848a (layout r2),e4a6cbc,whole sign-off,147520,24020,383.
 h3,2026-12-23 12:43,04f6168,0a1fe3e,routed and ECO,147536,20744,383.4 x 191.7,57.3,41.6,0.0,41.6,0.0,12.2,0,"slow-input fix in the RTL; each SRAM on a clock buffer of its own (sram_clkbuf_0 to 13); hold +12.2 ps in func, capture and shift, shift setup +759.2 ps (extracted; SS and FF); dsc_clk SS insertion 309.3 ps and skew 51.6 ps; worst clock-pin slew at TT 32.6 ps (an SRAM rclk) by the flow's extraction; no router violation"
 h4,2026-12-23 14:55,04f6168 with a reader change (not taken),0a1fe3e,routed and ECO,153177,21408,386.6 x 193.3,57.2,43.8,0.0,43.8,0.0,11.9,0,"reader that stages a chunk's last words with its last read (decode latency 10 cycles in every case); setup and hold met in all modes (extracted; SS and FF), but 153,177 synthesized cells exceed the 150,000 ceiling and the outline grew with the area, so the change was not taken"
 s2,2026-12-23 17:27,04f6168 (layout h3),0a1fe3e,whole sign-off,147522,24402,383.4 x 191.7,,53.0,0.0,53.0,0.0,8.5,0 (router); 3 deck markers,"second whole sign-off run, on h3 (runs/signoff_second.rst): 26 checks pass; clocks and record fail only on their stale pending rows; drc open with 3 markers of V0.M1.AUX.3; figures by sign-off extraction"
+h5,2026-12-23 19:02,04f6168 with inferred clock gates,36b22b9,routed and ECO,125265,18690,383.4 x 191.7,,63.9,0.0,63.9,0.0,11.7,0,"inferred clock gates (976 on scan_en), flops behind one gate stitched in sequence, SRAM clock buffers fed from ungated registers only; hold +11.7 ps in all modes, shift setup +996.2 ps; dsc_clk SS insertion 331.4 ps and skew 42.4 ps; sign-off power 109.41 mW against 124.96 on h3 (runs/clock_gating.rst)"
+h6a,2026-12-23 19:52,b86e2a5 (clock gates and the new reader),36b22b9,routed and ECO,131228,19400,383.4 x 191.7,,82.0,0.0,82.0,0.0,12.5,0,"the reader that stages a chunk's last words with its last read, with clock gates and 8 contexts; setup and hold met in all modes (extracted; SS and FF); not carried further"
