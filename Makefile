@@ -112,11 +112,18 @@ $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 # ECO
 eco: $(FLOW)/final.odb $(FLOW)/reports/final.timed
 
-$(FLOW)/sums/final.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/repaired.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/repaired.odb: $(FLOW)/sums/repaired.sum
+	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/repaired.log flow/eco.tcl
+
+# A last hold round on the routed and extracted layout.
+$(FLOW)/sums/final.sum: $(FLOW)/repaired.def flow/eco_hold.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/final.odb: $(FLOW)/sums/final.sum
-	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco.tcl
+	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco_hold.tcl
 
 # GDS
 # The layout tool writes no GDS: KLayout streams the final DEF and merges the cells' GDS, by

@@ -71,4 +71,4 @@ detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer $
 filler_placement $fillers
 check_placement -verbose
 check_supplies
-save_stage final
+save_stage repaired
