@@ -10,14 +10,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route eco gds views ci check check-floorplan-bad equivalence early clean FORCE \
+.PHONY: all synth floorplan place cts route eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
   scan-sim signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: views
+all: handoff
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates: each stage's
@@ -135,7 +135,11 @@ $(FLOW)/dscd.gds: $(FLOW)/sums/gds.sum
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1
 
 # VIEWS
-# LEF, Liberty of each corner, netlist, SPEF and SDC, each corner in a session of its own.
+# Each mode's constraints as written against this layout, one session a mode, then LEF,
+# Liberty, netlist and SPEF, one session a corner.
+VIEW_MODES := func shift capture
+VIEW_CORNERS := ss tt ff
+
 views: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 
 $(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl $(FLOW_COMMON) FORCE
@@ -143,9 +147,45 @@ $(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl $(FLOW_COMMON) FORCE
 
 $(FLOW)/views/dscd.lef: $(FLOW)/sums/views.sum
 	@mkdir -p $(FLOW)/views
-	for corner in ss tt ff; do \
+	for mode in $(VIEW_MODES); do \
+	  MODE=$$mode FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$mode.log flow/views.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+
+# HAND-OFF
+# The set that goes to the top, copied into one folder with its checksums.
+HANDOFF_VIEWS := dscd.lef dscd.v $(foreach corner,$(VIEW_CORNERS),dscd_$(corner).lib) dscd_ss.spef dscd_ff.spef \
+  $(foreach mode,$(VIEW_MODES),dscd_$(mode).sdc)
+
+handoff: $(FLOW)/handoff/SHA256SUMS
+
+$(FLOW)/handoff/SHA256SUMS: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
+	rm -rf $(FLOW)/handoff
+	mkdir -p $(FLOW)/handoff
+	cp $(FLOW)/dscd.gds $(addprefix $(FLOW)/views/,$(HANDOFF_VIEWS)) $(FLOW)/handoff/
+	cd $(FLOW)/handoff && sha256sum dscd* > SHA256SUMS
+
+# PIN ORDER
+# The pin table of the integration notes, from the final DEF. RUN names the layout run.
+pin-order: $(FLOW)/final.def
+	@[ -n "$(RUN)" ] || { echo "name the layout run: make pin-order RUN=NAME"; exit 1; }
+	python3 scripts/pin_order.py $(FLOW)/final.def --run $(RUN) -o doc/pin_order.rst
+
+# The table must refuse a DEF with a pin moved off the edge and one with a shape it cannot
+# read, each with its own message and not by a crash.
+PIN_ORDER_FAULTS := inside:is.on.no.edge unreadable:cannot.read
+
+check-pin-order-bad:
+	@mkdir -p $(FLOW)/pin_order_bad
+	@for fault in $(PIN_ORDER_FAULTS); do \
+	  case=$${fault%%:*}; log=$(FLOW)/pin_order_bad/$$case.log; \
+	  if python3 scripts/pin_order.py tests/cases/pin_order_bad/$$case.def --run bad > /dev/null 2> $$log; \
+	  then echo "pin order passed the bad DEF $$case"; exit 1; fi; \
+	  grep -E "^pin_order: .*$${fault#*:}" $$log || { echo "pin order failed $$case for another reason"; cat $$log; exit 1; }; \
+	done
+	@echo "pin order refused both bad DEFs"
 
 # Each stage writes its DEF beside its database.
 $(FLOW)/%.def: $(FLOW)/%.odb ;
