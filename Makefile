@@ -168,8 +168,9 @@ $(FLOW)/handoff/SHA256SUMS: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 	cd $(FLOW)/handoff && sha256sum dscd* > SHA256SUMS
 
 # PIN ORDER
-# The pin table of the integration notes, from the final DEF. RUN names the layout run.
-pin-order: $(FLOW)/final.def
+# The pin table of the integration notes, from the final DEF as it stands. RUN names the
+# layout run.
+pin-order:
 	@[ -n "$(RUN)" ] || { echo "name the layout run: make pin-order RUN=NAME"; exit 1; }
 	python3 scripts/pin_order.py $(FLOW)/final.def --run $(RUN) -o doc/pin_order.rst
 
