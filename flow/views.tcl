@@ -16,6 +16,18 @@ file mkdir $views
 if {[info exists mode]} {
   read_constraints $mode
   write_sdc $views/dscd_$mode.sdc
+
+  # With two corners loaded the writer names the SS library on every port driver, which a
+  # session of the FF corner alone cannot find. The name is taken out, so the top's timer
+  # takes the driver from the corner it times.
+  set stream [open $views/dscd_$mode.sdc]
+  set text [read $stream]
+  close $stream
+  set named [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
+  set stream [open $views/dscd_$mode.sdc w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "took the library name off $named port drivers"
   if {$mode ne "func"} {
     exit
   }
