@@ -90,6 +90,13 @@ report_checks -from [get_ports {din_data[0]}] -path_delay min_max -digits 1 > $o
 report_checks -to [get_ports {pix_data[0]}] -path_delay min_max -digits 1 > $out/macro_$corner.pix.txt
 report_ports macro_$corner $out
 
+# The model's arcs carry no on-chip variation, so the top derates them as the block's SDC
+# derates its cells.
+set model [get_lib_cells dscd_$corner/dscd]
+set_timing_derate -early -cell_delay 0.95 $model
+set_timing_derate -late -cell_delay 1.05 $model
+report_ports macro_derated_$corner $out
+
 if {[llength $unconnected] || $ports != $signals} {
   error "the macro's pins and the top's ports do not agree"
 }
