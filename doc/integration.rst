@@ -3,48 +3,61 @@ Integration notes
 
 These notes are for the team that places dscd in the DP-to-HDMI converter. The block is
 one flat hard macro, with its compressed input on the west edge, the pixel output on the
-east edge, and APB, clocks, resets and test on the south edge. At the first synthesis's
-area the core is 384 x 192 um, and the outline is fixed at RTL freeze. The ports, their
+east edge, and APB, clocks, resets and test on the south edge. The die is 385.56 x
+193.86 um around a core of 383.4 x 191.7 um, fixed at RTL freeze. The ports, their
 budgets and the register map are specified in the document Ports and registers, and the
 architecture in the dscd specification.
 
 Pin order
 ---------
 
-The die is the core plus 1.08 um on each side, 386.1 x 194.1 um at the first synthesis's
-area, and the coordinates below are in um from its south-west corner. Each group of pins is
-held to its span, and inside a span the pin placer orders the pins by their connections.
-The final order and coordinates are those of the hand-off LEF. Pins use M4 on the west and
-east edges and M5 on the south edge.
+The die is the core plus 1.08 um on each side, 385.56 x 193.86 um, and it was fixed at RTL
+freeze, so the edges and spans below do not move. Each group of pins is held to a span of
+its edge, and inside the span the pin placer orders the pins by their connections, so the
+order within a group follows the layout. Pins use M4 on the west and east edges and M5 on
+the south edge, and the north edge has none.
+
+The full order, with every pin's layer and offset, is the document dscd pin order. It is
+generated from the final DEF by ``make pin-order RUN=NAME`` and names the layout it was
+read from. The figures below are those of layout h3, in um from the south end of the west
+and east edges and from the west end of the south edge, to the pin centres. They will be
+refreshed on the final layout by the same target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 66
+   :widths: 10 22 22 46
 
    * - Edge
-     - Span
+     - Span allowed
+     - Pins in h3
      - Pins
    * - west
-     - y = 1 to 97
-     - din_data, din_valid, din_sop, din_ready
+     - 1.08 to 96.93
+     - 3.28 to 42.64
+     - din_data (128 pins, 3.28 to 31.69), then din_ready, din_valid, din_sop
    * - east
-     - y = 87 to 193
-     - pix_data, pix_de, pix_hsync, pix_vsync, pix_line_start, pix_frame_start, pix_clk,
-       pix_rst_n
+     - reorder banks' top to 192.78
+     - 110.12 to 147.56
+     - pix_rst_n, pix_clk, pix_data (120 pins, 132.49 to 143.92), pix_line_start,
+       pix_frame_start, pix_de, pix_vsync, pix_hsync
    * - south
-     - x = 11 to 147
-     - scan_in, scan_en, test_mode
+     - 11.08 to 146.78
+     - 11.15 to 146.70
+     - scan_in (32 pins), scan_en, test_mode
    * - south
-     - x = 148 to 238
-     - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq, dsc_rst_n,
-       presetn
+     - 147.78 to 237.78
+     - 147.85 to 230.80
+     - prdata, pwdata, paddr, psel, penable, pwrite, pslverr, irq interleaved from 147.85
+       to 165.71, then pready, presetn and dsc_rst_n
    * - south
-     - x = 193.1, 183.1 and 178.1
+     - 192.78 within 1 um, then 10 and 15 um west of it
+     - 193.74, 183.76, 178.76
      - dsc_clk at the centre of the edge, above the root of its tree, then pclk and
-       scan_clk, each within 1 um
+       scan_clk
    * - south
-     - x = 239 to 284
-     - scan_out
+     - 238.78 to the reorder banks' west edge
+     - 247.50 to 283.60
+     - scan_out (32 pins)
 
 The supply pins are the block's M7 straps. Every port is timed with a BUFx4_ASAP7_75t_R
 driver and a 10 fF load, so the top must not drive a port more weakly or load an output
@@ -192,28 +205,74 @@ block's 2% share has no check of its own yet, so only the 3% of the sign-off is 
 Hand-off views
 --------------
 
+The hand-off set is built from the repository with ``make handoff``, after the layout, and
+lands in one folder (``build/flow/handoff``) with a SHA-256 list of its files. Each mode's
+constraints are written in a session of their own with SS and FF loaded, and each corner's
+timing model in a session of its own, because with several corners loaded every model takes
+the slow clock-to-output.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 24 62
 
    * - View
+     - File
      - Content
    * - GDS
-     - the routed block with its pins, merged with the standard cells. The kit's SRAM
-       macros have no layout, so they appear as empty cells of the right name and size.
+     - dscd.gds
+     - the routed block with its pins, merged with the standard cells, top cell dscd. The
+       kit's SRAM macros have no layout, so they appear as empty cells of the right name
+       and size.
    * - LEF
-     - the abstract with pins, obstructions and the M7 supply straps
+     - dscd.lef
+     - the abstract (class BLOCK) with the 411 signal pins, obstructions and the M7 supply
+       straps VDD and VSS
    * - Liberty
-     - timing models at SS and at FF, made from the routed and extracted layout under the
-       func constraints. The SRAM timing inside rests on typical-only views, so those
-       figures are estimates.
+     - dscd_ss.lib, dscd_tt.lib, dscd_ff.lib
+     - timing models of the func mode, made from the routed and extracted layout. Their
+       arcs are tables of input slew and load, so the top's own drivers and loads set the
+       point. The SRAM timing inside rests on typical-only views, so those figures are
+       estimates.
    * - netlist
-     - the routed netlist with the scan chains, as Verilog
+     - dscd.v
+     - the routed netlist with the scan chains, as Verilog. Fill, decap and tap cells are
+       in it and have no timing view.
    * - SPEF
-     - parasitics of the routed block at SS and at FF
+     - dscd_ss.spef, dscd_ff.spef
+     - parasitics of the routed block. The kit has one set of extraction rules, so both
+       hold the same extraction.
    * - SDC
-     - the three constraint sets of the section Constraints by mode, and the func set as
-       written out with the layout
+     - dscd_func.sdc, dscd_shift.sdc, dscd_capture.sdc
+     - the three constraint sets of the section Constraints by mode, as written against
+       the layout
 
-The hand-off also carries these notes and the document Ports and registers. It is built
-from the repository by make, as its top-level README describes.
+The SDC files stand alone and need none of the sign-off helpers. Each port budget is given
+against a register clock pin of the block (``-reference_pin``), the one nearest the mean
+clock arrival of its domain at SS and FF, as the mode files choose it when they are read on
+the layout. The files therefore name the block's own pins and cells, and they serve the
+timing of the netlist with its SPEF, at the block or in place at the top. The port drivers
+name the cell BUFx4_ASAP7_75t_R without a library, so each corner takes the cell of its own
+library.
+
+The timing models are made from the func constraints without the port drivers, because the
+top times its own drivers. They cover the func mode only. Shift and capture are timed on the
+netlist with its SPEF and the mode's SDC. The layout tool leaves the exceptions with
+``-through`` or ``-to`` out of a model (the crossing bounds and the scan_out false path), so
+those paths read tighter in the model than in the block.
+
+In shift, OpenSTA (openroad and sta) times no path behind the OCCs' scan-side clock gates,
+because it passes no edge through a clock gate whose enable is held at 1, and case analysis
+holds that enable at 1 in shift. The dsc_clk and pix_clk registers then go untimed on
+scan_clk there. The flow's timer times them (worst shift hold +12.2 ps at FF on h3), and a
+top that times shift with OpenSTA must rest on that figure for them.
+
+The models carry no on-chip variation. The top must derate the dscd cell as the block's SDC
+derates its own cells, 0.95 early and 1.05 late (``set_timing_derate -cell_delay`` on the
+lib cell), or the output paths read up to 22 ps better at SS than in the block. With that
+derate the macro and the flat block agreed within 0.3 ps on the outputs and within 3.6 ps on
+the inputs, with the model the more pessimistic there.
+
+The hand-off also carries these notes, the document dscd pin order and the document Ports
+and registers. The hand-off of layout h3 was read back as the top would read it, and the
+figures are in the run record Hand-off views of layout h3. It will be rebuilt and read back
+on the final layout.

@@ -1,0 +1,185 @@
+Hand-off views of layout h3
+===========================
+
+We built the hand-off set of layout h3 (RTL 04f6168, flow 0a1fe3e) with the views script of
+5809fcc, and read each view back as the top would, with
+``scripts/read_back_handoff.sh``. The layout itself was not rebuilt: the stages were copied
+from the h3 build and held by make's ``-o``, because the floorplan script and its settings
+took the frozen outline as figures after h3 (same outline), which would have made make run
+every stage again.
+
+Building the set
+----------------
+
+::
+
+    make handoff THREADS=2 -o build/flow/synth/synth.v -o build/flow/floorplan.odb \
+      -o build/flow/global.odb -o build/flow/stitched.odb -o build/flow/placed.odb \
+      -o build/flow/clocked.odb -o build/flow/routed.odb -o build/flow/final.odb
+
+The views took 9 minutes on two threads: three mode sessions for the SDC and three corner
+sessions for LEF, Liberty, netlist and SPEF. The GDS of h3 was up to date and was copied as
+it stood. ``build/flow/handoff`` then held dscd.gds, dscd.lef, dscd.v, dscd_ss.lib,
+dscd_tt.lib, dscd_ff.lib, dscd_ss.spef, dscd_ff.spef, dscd_func.sdc, dscd_shift.sdc,
+dscd_capture.sdc and SHA256SUMS, which the read-back checks first.
+
+Two points about the port drivers came up.
+
+* The timing models are now written from the func SDC without its 220 ``set_driving_cell``
+  lines, to keep a port's driver out of the model. On h3 the three models came out the same
+  byte for byte as the models of the first views run, which were written with the drivers.
+  The layout tool tabulates every arc by input slew, the clock tree paths too (dsc_clk at
+  SS: 296.8 ps at 0 ps of input slew, 301.6 ps at 20 ps), so the driver never entered.
+  The top timer counts the driver once, ahead of the model (7.2 ps of clock network delay
+  for the BUFx4 on dsc_clk at SS in the macro read-back below).
+* With SS and FF loaded, the written SDC named the SS buffer library on every port driver.
+  openroad with the FF model alone stopped on it (STA-0115, library not found). The views
+  now take the library name off, and the read-back below ran on SDC files without it.
+
+LEF and Liberty at a top
+------------------------
+
+``scripts/read_back_macro.tcl`` in openroad 26Q2 reads the technology LEF, the block LEF and
+one corner's model, builds a top that takes each port of the block's netlist to a top port,
+places u_dscd at (20, 20) um in a die 20 um larger on each side, and times the ports. One
+corner a session, SS and FF.
+
+========================  ==================================================================
+item                      read back
+========================  ==================================================================
+master                    dscd, class BLOCK, 385.560 x 193.860 um
+LEF pins                  413: 216 signal inputs, 4 clock inputs, 191 outputs, VDD, VSS
+connected                 411 signal pins on 411 top nets, none open
+arc sets, SS and FF       2,382 each: 382 clock to output, 218 setup, 179 hold,
+                          1,590 combinational, 4 pulse width, 3 period, 3 + 3 clock tree
+========================  ==================================================================
+
+The combinational arcs are the APB read path (paddr, psel and pwrite to prdata, and pwdata,
+paddr, psel, penable and pwrite to pslverr), which is unregistered in the block.
+
+For the ports, the top takes the func SDC's clocks, port drivers, loads, port case analysis
+and port delays, with each budget against the clock at the top port instead of the block's
+reference pin. The flat netlist was timed with the same budgets in the timer
+(``MODE=ports``), so the two read alike:
+
+==========  ===========  ============  ============  ============  ============
+corner      view         inputs,       inputs,       outputs,      outputs,
+                         setup         hold          setup         hold
+==========  ===========  ============  ============  ============  ============
+SS          macro        +710.5 ps     -220.8 ps     +262.4 ps     +137.0 ps
+SS          macro, OCV   +710.5 ps     -220.8 ps     +240.2 ps     +129.8 ps
+SS          flat         +710.0 ps     -217.2 ps     +240.2 ps     +129.8 ps
+FF          macro        +721.1 ps     -158.4 ps     +445.1 ps     +68.1 ps
+FF          macro, OCV   +721.1 ps     -158.4 ps     +431.9 ps     +64.4 ps
+FF          flat         +720.8 ps     -156.5 ps     +432.2 ps     +64.3 ps
+==========  ===========  ============  ============  ============  ============
+
+The hold misses at the inputs are those of budgets taken against the port clock. The block's
+own budgets count from the mean clock arrival of its registers, about 300 ps after the port,
+and the top meets them by balancing its tree to the block's insertion.
+
+The model reads the output paths better than the flat block, by 22.2 ps of setup at SS on
+din_ready (443.0 ps from dsc_clk to din_ready in the model against 465.1 ps in the flat
+path less its port driver, a ratio of 1.05). The model's arcs carry no on-chip variation,
+while the block's SDC derates every cell by 0.95 and 1.05. With that derate set on the model
+(``set_timing_derate -cell_delay`` on the lib cell dscd, rows "macro, OCV"), outputs agree
+within 0.3 ps. The input checks do not change with the derate and stay within 3.6 ps of the
+flat block, on the pessimistic side. The integration notes now ask the top for the derate.
+
+Netlist, SPEF and SDC in the timer
+----------------------------------
+
+``scripts/read_back_timing.tcl`` in sta 3.1.0 reads the kit's SS and FF libraries, the routed
+netlist, each corner's SPEF and one mode's SDC, in a session a mode as the flow does, and
+reports the worst slack of each path group at each corner. The flow's figures are those of
+``build/flow/reports/final_*.setup.txt`` and ``.hold.txt`` of h3, whose worst setup paths
+are all at SS and worst hold paths all at FF.
+
+=======  =======  ===============  ===============  ===============  ===============
+mode     corner   setup, timer     setup, flow      hold, timer      hold, flow
+=======  =======  ===============  ===============  ===============  ===============
+func     SS       +42.0 ps         +41.6 ps         +31.0 ps         not reported
+func     FF       +516.7 ps        not reported     +12.1 ps         +12.2 ps
+shift    SS       +759.2 ps        +759.2 ps        +36.6 ps         not reported
+shift    FF       +985.5 ps        not reported     +14.7 ps         +12.2 ps
+capture  SS       +42.0 ps         +41.6 ps         +31.0 ps         not reported
+capture  FF       +516.7 ps        not reported     +12.1 ps         +12.2 ps
+=======  =======  ===============  ===============  ===============  ===============
+
+Func and capture agree within 0.4 ps on the same paths (the decoder's setup path
+u_front.u_parse.parsed_offset to u_front.u_setup.code_max, and the rate buffer's
+u_rate.offset[17] to offset[18] for hold). The SDC files read without a warning, and none
+sources a file of the sign-off helper.
+
+Shift differs at FF hold, +14.7 ps against +12.2 ps, and the cause is the timer, not the
+views. In shift, case analysis holds the enable of each OCC's scan-side clock gate at 1, and
+OpenSTA passes no edge through a clock gate whose enable is held at 1. The 26,486 registers
+that the clock network reaches from scan_clk are found, but a hold check to
+g_dec[0].u_dec.u_front.u_rate.offset[18] (the flow's worst shift hold path, +12.2 ps) and any
+path through u_occ_dsc.u_scan_gate.u_cell/GCLK gave "No paths found" in a session of its own
+on the same views. So sta timed only the pclk domain on scan_clk in shift (worst
+u_cfg_sync.counters[189] to committed_fields[99], +14.7 ps), and its shift figures leave out
+every dsc_clk and pix_clk register. The flow's timer does time them, and its +12.2 ps stands
+for them. A top that times shift with OpenSTA must rest on that figure, as the integration
+notes now say.
+
+GDS in KLayout
+--------------
+
+``scripts/read_back_gds.py`` with KLayout 0.30.8 reads dscd.gds and the LEF:
+
+* one top cell, dscd, with a bounding box of 385.560 x 193.860 um from (0, 0), the die of
+  the LEF;
+* 413 pin labels in the top cell: 258 on the M4 label layer (40/2), 153 on M5 (50/2) and VDD
+  and VSS on M7 (70/2);
+* every one of the 413 LEF pins has a label of its name, and no label names anything else.
+
+Estimates
+---------
+
+The SRAMs have typical timing views only, which the SDC derates by 10% on either side. The
+worst paths of the timer's table start and end at registers or ports, so those figures do
+not rest on the SRAM views. The paths into and out of the 14 SRAMs do. In the func
+constraints (the ``MODE=ports`` session) the worst path into an SRAM has +129.0 ps of setup
+at SS and +19.3 ps of hold at FF, and the worst path out of one +407.4 ps of setup at SS and
++175.9 ps of hold at FF. These four figures are estimates, and so is any arc of the models
+whose path runs through an SRAM.
+
+Pin order
+---------
+
+``make pin-order RUN=h3`` wrote the document dscd pin order from h3's final DEF: 411 signal
+pins, 131 on the west edge, 153 on the south and 127 on the east, and VDD and VSS as 72 M7
+straps. The script refused a copy of that DEF with din_data[0] moved 20 um inside the die::
+
+    pin_order: final_pin_inside.def: pin din_data[0] is on no edge (at 20.042, 3.660 um)
+
+and ``make check-pin-order-bad`` sees it refuse the two DEFs of tests/cases/pin_order_bad, a
+pin off the edge and a pin shape with a corner missing (``cannot read its LAYER shape``).
+
+Not checked
+-----------
+
+* The models cover the func mode only. Shift and capture were read on the netlist, not on
+  a model.
+* The layout tool leaves the exceptions with ``-through`` or ``-to`` out of the models (the
+  crossing bounds and the scan_out false path), so those paths read tighter in a model than
+  in the block. We did not time the top against such a path.
+* The GDS was not run through DRC or LVS at the top, and the LEF was not routed to.
+* The TT model and SPEF were written, but the TT model was not read back.
+* The first run of the read-back stopped after shift, because its script was edited while the
+  timer still read it. Capture and the port and SRAM session were then run on their own with
+  the same scripts, and the macro sessions again once the OCV rows were added. The shift
+  probe above was a session of its own and is not kept as a script.
+
+Re-running on a new layout
+--------------------------
+
+After the flow has built the layout, with the stages up to date::
+
+    make handoff THREADS=2
+    make pin-order RUN=NAME
+    sh scripts/read_back_handoff.sh build/flow/handoff /var/cache/NAME-readback 2
+
+The read-back prints the GDS, MACRO, PORTS, READBACK and SRAM lines quoted above and stops
+on the first view that does not read.

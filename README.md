@@ -84,6 +84,7 @@ macros have typical timing views only.
 | doc/coding.rst | the coding that the decoders implement, to the bit, and where it departs from DSC 1.2 |
 | doc/interface.rst | ports, stream and pixel protocols, registers, and the outcome wherever requests meet |
 | doc/integration.rst | notes for the converter's top level: pins, clocks, OCC and tester protocol, constraints, views |
+| doc/pin_order.rst | every signal pin's edge, order, layer and offset, generated from the final DEF (`make pin-order RUN=NAME`) |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/units/ | unit descriptions, included by the specification |
 | runs/ | table of layout runs and records of the runs that decided something |
@@ -99,7 +100,7 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
-| `make` | synthesis through routing, ECO, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in build/flow/handoff |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks |
 
 Open items stand in signoff/pending, each with its figure and reason.
