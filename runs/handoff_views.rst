@@ -170,7 +170,9 @@ Not checked
 * The first run of the read-back stopped after shift, because its script was edited while the
   timer still read it. Capture and the port and SRAM session were then run on their own with
   the same scripts, and the macro sessions again once the OCV rows were added. The shift
-  probe above was a session of its own and is not kept as a script.
+  probe above was a session of its own and is not kept as a script. A second whole run of
+  ``scripts/read_back_handoff.sh`` as committed then gave every figure of this record again
+  (23 minutes on two threads).
 
 Re-running on a new layout
 --------------------------
