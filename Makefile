@@ -357,7 +357,7 @@ signoff: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef $(FLOW)/reports/final.timed
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one run shows all that fails; the layout's checks need the placed
 # design and count as failed when placement fails. The last line counts the steps.
-CI_STEPS := model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse \
+CI_STEPS := model-tests cases-check check-pin-order-bad unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse \
   unit-lines unit-reconstruct unit-control unit-apb occ occ-faults xprop xprop-fault \
   signoff-function place check check-floorplan-bad cells check-cells-bad equivalence early
 CI_LAYOUT_STEPS := check check-floorplan-bad cells check-cells-bad equivalence early
