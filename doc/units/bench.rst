@@ -405,26 +405,84 @@ reset at its minimum. The times are from the bench step of ``signoff run signoff
 
 The twelve runs take 29.1 s of simulation together there. Before SLICE_CONTEXTS went to 6,
 on the RTL of 04f6168, they took 32.0 s in the bench step of the whole sign-off run s2. On
-the RTL of f7b848a, before the
-slow-input pictures of fewslices, they took 29.4 s in the same kind of run and about 17 s on
-a quieter machine. Each run prints how often each reset
-was asserted in mid-run and its shortest length, and the figures above are taken from
-those lines. reset_all also passes from eight further random start states
-(+verilator+seed+1 to 9), and the three single-reset runs with the stream's idle cycles of
-+seed=2. All twelve runs pass in the project's four-state simulator as well, where every flop
-starts unknown, last run with the stall check in place. The runs over other seeds and start
-states, the four-state runs and the 2 ns reset trial below were made on the RTL of f7b848a,
-before the slow-input fix, and have not been repeated since, nor on the six-context RTL.
+the RTL of f7b848a, before the slow-input pictures of fewslices, they took 29.4 s in the same
+kind of run and about 17 s on a quieter machine. On the RTL of 696cfda, with the reader of
+aab9893, the bench step of the coverage run below passed all twelve with the same stall
+counts and decode_gpix_s 2.8448, in 32.6 s.
+
+Each run prints how often each reset was asserted in mid-run and its shortest length, and
+the figures above are taken from those lines. In every run listed here, both simulators
+included, dsc_rst_n and pix_rst_n were shortest at 13.500 ns and presetn at 30.000 ns,
+the minimum lengths of the section Resets.
+
+Further runs
+~~~~~~~~~~~~
+
+The runs below go beyond sign-off's twelve. They were last made on the RTL of 696cfda
+(the slow-input fix of 04f6168, six slice contexts of a45d058 and the reader of aab9893)
+with the bench of ca1069d, and every one passed. The four-state runs use the project's
+four-state simulator, where every flop starts unknown, and the others the Verilator build
+of section Build and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Runs
+     - Plusargs
+     - Result
+   * - all twelve, four-state
+     - those of sign-off
+     - pass, same figures as in Verilator
+   * - reset_all, random start states
+     - +verilator+rand+reset+2 and +verilator+seed+1 to 9
+     - pass, 38 times all three in each
+   * - reset_dsc, reset_pix, reset_apb
+     - +seed=2 (other idle cycles of the stream)
+     - pass, 18, 18 and 17 resets
+   * - formats, errors, apb
+     - +seed=2 and +seed=3
+     - pass
+   * - errors, random start states
+     - +verilator+rand+reset+2 and +verilator+seed+1 to 3
+     - pass
+   * - reset runs with 2 ns domain resets, four-state
+     - those of sign-off, on a copy of the bench
+     - pass, shortest 2.000 ns
 
 The reset runs pass just as well when dsc_rst_n and pix_rst_n last only 2 ns, which we
-tried on a copy of the testbench. The reset synchronizers clear at once and release two
-edges after the port, and in RTL simulation that already covers the pointer clear of the
-pixel FIFO, so the outcome does not depend on the reset length. The margin that the
-minimum adds for the settling of real synchronizers is not modelled by these runs.
+tried on a copy of the testbench with DOMAIN_RESET_NS set to 2.0. The reset synchronizers
+clear at once and release two edges after the port, and in RTL simulation that already
+covers the pointer clear of the pixel FIFO, so the outcome does not depend on the reset
+length. The margin that the minimum adds for the settling of real synchronizers is not
+modelled by these runs. An earlier version of the rate-threshold sort stopped the decoders
+in the four-state simulator alone, which the two-state runs had hidden.
 
-The formats, errors and apb runs also pass over seeds 2 and 3, and the errors run from
-three random start states. An earlier version of the rate-threshold sort stopped the
-decoders in the four-state simulator alone, which the two-state runs had hidden.
+Coverage
+~~~~~~~~
+
+``signoff run signoff/dscd.toml --only lock,design,bench,coverage -j 3`` on the RTL of
+696cfda measured the twelve runs against its bar of 90%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Measure
+     - Covered
+     - Not covered
+   * - lines
+     - 1,804 of 1,811 (99.61%)
+     - dscd_dec_rate 116 to 118, dscd_pix_out 157 and three more
+   * - branches
+     - 692 of 698 (99.14%)
+     - dscd_dec_front 240, dscd_dec_rate 116, dscd_dec_reader 320, dscd_pix_out 157,
+       159 and 174
+
+Twelve points in constant functions, or in code that constants switch off, are not counted.
+Line coverage counts an evaluation of combinational code, not a clock cycle, so a branch
+that settles only for a moment counts as covered. The reader's final step of five words has
+four such counts in these runs, although no read step stages five words there.
 
 Sign-off's mutant check, ``signoff run signoff/dscd.toml -j 3 --only
 lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave:
