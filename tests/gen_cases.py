@@ -106,7 +106,8 @@ def nominal_chunk(pps):
 
 class Case:
     def __init__(self, name, pps, picture, layout, formats, note, chunk_rule=None, overrun=(),
-                 want_carry=False, want_ich=False, trace=True, standard_slices=(), dropped=False):
+                 want_carry=False, want_ich=False, trace=True, standard_slices=(), dropped=False,
+                 chunk_bytes=None):
         self.name = name
         self.pps = pps
         self.picture = picture
@@ -120,6 +121,7 @@ class Case:
         self.want_ich = want_ich
         self.trace = trace
         self.dropped = dropped
+        self.chunk_bytes = chunk_bytes
 
 
 def define_cases():
@@ -229,6 +231,25 @@ def define_cases():
                       "slice line takes nearly all of its chunk, which ends in a partial mux "
                       "word", chunk_rule="fit_partial"))
 
+    # From lanes 1 to 5 a chunk of 187 bytes ends 20 to 24 bytes into its last read step,
+    # which then stages five words. Slice lines of 186 bytes take the last whole word.
+    pps = base_pps(10, 2, 108, 8, 1, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(216, 8, 108, 10, ["random", "random"], 56)
+    cases.append(Case("tail", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 2 slices of 108, slices one line high, 187-byte chunks "
+                      "whose last read step stages five words, slice lines that take every "
+                      "whole word of their chunk", chunk_rule="fixed", chunk_bytes=187))
+
+    # A slice's first line takes at least six mux words, so an 18-byte chunk, which a single
+    # read step covers, cuts it short.
+    pps = base_pps(10, 4, 24, 8, 4, 6 * 16)
+    picture = make_picture(96, 8, 24, 10, ["photo", "text", "gradient", "noise"], 27)
+    cases.append(Case("short", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 4 slices of 24, 18-byte chunks that one read step "
+                      "covers, first line of every slice cut short",
+                      chunk_rule="cut", overrun={(y, s) for y in (0, 4) for s in range(4)}))
+
     pps = base_pps(10, 10, 96, 4, 4, 8 * 16)
     picture = make_picture(960, 4, 96, 10, ["text"], 22)
     cases.append(Case("ich", pps, picture, "line", [RGB, YCC709],
@@ -240,7 +261,7 @@ def define_cases():
 
 def line_budget(case):
     """Chunk size that every slice line of a line-layout case must fit."""
-    if case.layout != "line" or case.chunk_rule in ("fit", "fit_partial"):
+    if case.layout != "line" or case.chunk_rule in ("fit", "fit_partial", "fixed"):
         return None
     nominal = nominal_chunk(case.pps)
     if case.chunk_rule == "exact600":
@@ -265,6 +286,10 @@ def choose_chunk(case, needs):
         return budget
     if case.chunk_rule == "fit":
         return max(nominal_chunk(pps), max(needs.values()))
+    if case.chunk_rule == "fixed":
+        if max(needs.values()) > case.chunk_bytes:
+            raise RuntimeError("%s: a slice line needs %d bytes" % (case.name, max(needs.values())))
+        return case.chunk_bytes
     if case.chunk_rule == "fit_partial":
         size = max(nominal_chunk(pps), max(needs.values())) + 1
         while not 7 <= size % 24 <= 11:
