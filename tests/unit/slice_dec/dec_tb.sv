@@ -156,6 +156,10 @@ module dec_tb;
       .shown           (u_dec.u_front.u_reader.from_queue ? 2'd3 : u_dec.u_front.u_reader.window_count),
       .window_ready    (u_dec.u_front.window_ready),
       .reader_blocked  (~u_dec.u_front.u_reader.room | u_dec.u_front.u_reader.waiting_extension),
+      .step            (u_dec.u_front.u_reader.issue),
+      .final_step      (u_dec.u_front.u_reader.emit_final),
+      .first_step      (~u_dec.u_front.u_reader.primed),
+      .step_words      (u_dec.u_front.u_reader.emit_words),
       .phase           (u_dec.u_front.phase),
       .first_line      (u_dec.u_front.line_current.first_line),
       .stage_valid     (u_dec.u_front.stage_valid),
@@ -321,6 +325,10 @@ module dec_tb;
     $display("LATENCY max %0d cycles over %0d groups (decoder 0 %0d, decoder 1 %0d), literal max %0d, past chunk end %0d, unmeasured %0d",
              (worst[0] > worst[1]) ? worst[0] : worst[1], measured[0] + measured[1], worst[0], worst[1],
              (literal[0] > literal[1]) ? literal[0] : literal[1], past_end[0] + past_end[1], unmeasured[0] + unmeasured[1]);
+    $display("READER final steps %0d, of five words %0d, chunks read in one step %0d",
+             g_decoder[0].u_latency.final_steps + g_decoder[1].u_latency.final_steps,
+             g_decoder[0].u_latency.final_five + g_decoder[1].u_latency.final_five,
+             g_decoder[0].u_latency.single_steps + g_decoder[1].u_latency.single_steps);
     if (worst[0] > LATENCY_BOUND || worst[1] > LATENCY_BOUND || measured[0] + measured[1] == 0
         || unmeasured[0] + unmeasured[1] != 0) begin
       $error("decode latency above %0d cycles or not measured for every group", LATENCY_BOUND);

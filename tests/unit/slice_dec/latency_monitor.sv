@@ -16,6 +16,10 @@ module latency_monitor #(
   input  logic [1:0]  shown,                     // words the parse sees, 0 to 3
   input  logic        window_ready,
   input  logic        reader_blocked,            // no step for lack of queue room or of the next chunk
+  input  logic        step,                      // the reader issues a read step
+  input  logic        final_step,                // the step is the last of its chunk
+  input  logic        first_step,                // the step is the first of its segment
+  input  logic [2:0]  step_words,                // words the step stages
 
   // parse and slice state
   input  logic [1:0]  phase,
@@ -100,6 +104,11 @@ module latency_monitor #(
   int     transferred;
   int     errors;
 
+  // READ STEPS
+  int     final_steps;
+  int     final_five;                            // last steps that stage five words
+  int     single_steps;                          // chunks read in one step
+
   initial begin
     cycle = 0;
     for (int segment = 0; segment < 4; segment++) begin
@@ -108,6 +117,9 @@ module latency_monitor #(
     parsed = 0;
     transferred = 0;
     errors = 0;
+    final_steps = 0;
+    final_five = 0;
+    single_steps = 0;
     held_window.push_back(1'b0);
     held_read.push_back(-1);
     back_hold.push_back(1'b0);
@@ -192,6 +204,11 @@ module latency_monitor #(
       end
       if (rb_re != 3'b000) begin
         last_read[read_sequence] = cycle;
+      end
+      if (step && final_step) begin
+        final_steps++;
+        final_five += int'(step_words == 3'd5);
+        single_steps += int'(first_step);
       end
 
       // PARSE AND HAND-OFF

@@ -38,7 +38,7 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
     else
       ran=0
     fi
-    grep -E "^(DECODER|LATENCY)|%Error" "$out" || true
+    grep -E "^(DECODER|LATENCY|READER)|%Error" "$out" || true
     misses=""
     python3 "$HERE/compare_reorder.py" "$dir" "$log" || misses="$misses words"
     grep -q "CHUNK_ERRORS match" "$out" || misses="$misses chunk_errors"
@@ -62,5 +62,20 @@ for case in ${CASES:-$(ls "$ROOT/tests/cases")}; do
 done
 awk '$1 == "LATENCY" && $2 == "max" { if ($3 > worst) worst = $3; groups += $6; runs++ }
   END { printf "latency max %d cycles over %d groups in %d runs\n", worst, groups, runs }' $outputs
+
+# READ STEPS
+# The full case list must reach both rare last steps of the reader: tail stages five words in
+# its chunks' last steps, and short reads each chunk in one step.
+steps=$(awk '$1 == "READER" { five += $8; single += $14 } END { printf "%d %d", five, single }' $outputs)
+five=${steps% *}
+single=${steps#* }
+echo "reader last steps of five words $five, chunks read in one step $single"
+if [ -z "$CASES" ] && { [ "$five" = 0 ] || [ "$single" = 0 ]; }; then
+  echo "FAIL a rare reader step was never reached"
+  failed=$((failed + 1))
+  status=1
+elif [ -n "$CASES" ]; then
+  echo "reader steps not required with CASES set"
+fi
 echo "$passed passed, $listed listed misses, $failed failed"
 exit $status
