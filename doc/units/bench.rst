@@ -482,7 +482,11 @@ Coverage
 Twelve points in constant functions, or in code that constants switch off, are not counted.
 Line coverage counts an evaluation of combinational code, not a clock cycle, so a branch
 that settles only for a moment counts as covered. The reader's final step of five words has
-four such counts in these runs, although no read step stages five words there.
+four such counts in these runs, although no read step stages five words there. The twelve
+runs reach neither that step nor a chunk read in a single step, which we counted on a copy
+of the bench in the four-state simulator. make unit-decoder reaches both, in 80 runs of 16
+cases, with the cases tail and short (slice-decoder unit, section Rare read steps), which
+the bench does not load.
 
 Sign-off's mutant check, ``signoff run signoff/dscd.toml -j 3 --only
 lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave:

@@ -280,7 +280,7 @@ It follows each group to the reorder write that holds its last pixel, and the cy
 waiting are left out. As a check on its own bookkeeping, the monitor compares the bits it
 holds for each substream with the funnel fill in every cycle. A run fails when a group
 exceeds 10 cycles or cannot be measured. Groups decoded from zero words past their chunk end
-(8 in cut) have no read and are listed as such. The runs give these figures:
+(8 in cut, 21 in short) have no read and are listed as such. The runs give these figures:
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +290,13 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - Cases
      - Result
    * - front end against group traces
-     - 9 with traces, 2 ready patterns
+     - 13 with traces, 2 ready patterns
      - all groups match
    * - slice decoder against reorder words
-     - 14, 5 runs each
+     - 16, 5 runs each
      - all words match
    * - decode latency of every group
-     - 14, 5 runs each
+     - 16, 5 runs each
      - 10 cycles in every case
 
 .. list-table::
@@ -375,6 +375,18 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - 5,088
      - 10
      - 1,831
+   * - short
+     - 6
+     - 4
+     - 235
+     - 10
+     - 1,242
+   * - tail
+     - 6
+     - 2
+     - 576
+     - 10
+     - 391
    * - three
      - 12
      - 3
@@ -394,7 +406,8 @@ exceeds 10 cycles or cannot be measured. Groups decoded from zero words past the
      - 10
      - 429
 
-The figures are from make unit-decoder on the RTL of aab9893. Latency is the largest over the
+The figures are from make unit-decoder on the RTL of aab9893, those of short and tail on the
+RTL of 696cfda. Latency is the largest over the
 five runs of a case. Read to write is the largest interval taken literally, waiting included,
 over the three runs with a word every cycle or every third cycle. The slower runs stretch it
 by waiting alone.
@@ -416,7 +429,28 @@ line, which with a slow input is ahead of the words written; the demultiplexer's
 written minus released, then wrapped below zero and, compared unsigned, held ready low for good.
 The room count is now compared signed, and a line's first unit counts as arrived only once the
 written count is past it. The bench runs every case with a word every fourth and every ninth
-cycle as well, and all 70 runs finish.
+cycle as well, and all 80 runs finish.
+
+Rare read steps
+~~~~~~~~~~~~~~~
+
+The monitor also counts two read steps of the reader that only two cases reach, and the
+script fails when a run of the full case list reaches either in none of its runs:
+
+* A chunk's last step stages five words only when the chunk starts in lanes 1 to 5 and ends
+  20 to 24 bytes into that step. The fifth word is then the chunk's partial last word. tail
+  has 187-byte chunks and slice lines of up to 186 bytes, so its lines take the last whole
+  word that such a step stages. It gives 10 such steps a run.
+* A chunk is read in a single step when its bytes and start lane fit in 24 bytes. The first
+  line of a slice needs at least six mux words (36 bytes), so such a chunk always cuts a
+  first line short. short has 18-byte chunks and reads all of its 32 chunks a run in one step,
+  with a chunk error on every first line.
+
+No other case reaches either step, and the top-level bench's twelve runs reach neither. We
+checked both on copies of the RTL. With the five-word step cut to four words, tail fails in
+all five runs, with 4 false chunk errors in each decoder. With the word slots of a single-step
+chunk taken as after an earlier step, short fails in all five runs, with 144 of 192 reorder
+words wrong. With both cases removed, the script fails on the counts.
 
 Random unit tests cover what the cases do not reach: the setup stage and the parse against a
 bit-serial parse (long prefixes, history groups, every QP), the extractor for residual sizes 0 to
