@@ -437,10 +437,11 @@ Rare read steps
 The monitor also counts two read steps of the reader that only two cases reach, and the
 script fails when a run of the full case list reaches either in none of its runs:
 
-* A chunk's last step stages five words only when the chunk starts in lanes 1 to 5 and ends
-  20 to 24 bytes into that step. The fifth word is then the chunk's partial last word. tail
-  has 187-byte chunks and slice lines of up to 186 bytes, so its lines take the last whole
-  word that such a step stages. It gives 10 such steps a run.
+* A chunk's last step stages five words only when the bytes that its first step left over
+  (1 to 5, from lanes 1 to 5 and 7) and the bytes of the last step add up to 25 or more. The
+  fifth word is then the chunk's partial last word. The 187-byte chunks of tail, from lanes
+  1 to 5, end 20 to 24 bytes into their last step, and its slice lines of up to 186 bytes
+  take the last whole word that such a step stages. It gives 10 such steps a run.
 * A chunk is read in a single step when its bytes and start lane fit in 24 bytes. The first
   line of a slice needs at least six mux words (36 bytes), so such a chunk always cuts a
   first line short. short has 18-byte chunks and reads all of its 32 chunks a run in one step,
