@@ -324,8 +324,8 @@ result over all groups bounds the requirement's interval for any group that does
 behind other work.
 
 The bench fails a run when a group exceeds 10 cycles, or when a group cannot be measured
-other than one decoded from zero words past its chunk end. In the 70 runs of make
-unit-decoder on the RTL of aab9893 (14 cases, five runs each, see the slice-decoder unit),
+other than one decoded from zero words past its chunk end. In the 80 runs of make
+unit-decoder on the RTL of 696cfda (16 cases, five runs each, see the slice-decoder unit),
 every case reaches 10 cycles and none more.
 
 Single-cycle loops
