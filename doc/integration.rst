@@ -19,9 +19,8 @@ the south edge, and the north edge has none.
 
 The full order, with every pin's layer and offset, is the document dscd pin order. It is
 generated from the final DEF by ``make pin-order RUN=NAME`` and names the layout it was
-read from. The figures below are those of layout h3, in um from the south end of the west
-and east edges and from the west end of the south edge, to the pin centres. They will be
-refreshed on the final layout by the same target.
+read from. The figures below are those of layout h6, in um from the south end of the west
+and east edges and from the west end of the south edge, to the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -29,34 +28,34 @@ refreshed on the final layout by the same target.
 
    * - Edge
      - Span allowed
-     - Pins in h3
+     - Pins in h6
      - Pins
    * - west
      - 1.08 to 96.93
-     - 3.28 to 42.64
-     - din_data (128 pins, 3.28 to 31.69), then din_ready, din_valid, din_sop
+     - 2.89 to 44.46
+     - din_data (128 pins, 2.89 to 29.20), then din_sop, din_valid, din_ready
    * - east
      - reorder banks' top to 192.78
-     - 110.12 to 147.56
-     - pix_rst_n, pix_clk, pix_data (120 pins, 132.49 to 143.92), pix_line_start,
-       pix_frame_start, pix_de, pix_vsync, pix_hsync
+     - 111.85 to 145.55
+     - pix_clk, pix_rst_n, pix_data (120 pins, 133.16 to 144.59), pix_hsync, pix_de,
+       pix_vsync, pix_frame_start, pix_line_start
    * - south
      - 11.08 to 146.78
      - 11.15 to 146.70
      - scan_in (32 pins), scan_en, test_mode
    * - south
      - 147.78 to 237.78
-     - 147.85 to 230.80
+     - 147.85 to 187.98
      - prdata, pwdata, paddr, psel, penable, pwrite, pslverr, irq interleaved from 147.85
-       to 165.71, then pready, presetn and dsc_rst_n
+       to 165.52, then presetn, pready and dsc_rst_n
    * - south
      - 192.78 within 1 um, then 10 and 15 um west of it
-     - 193.74, 183.76, 178.76
+     - 191.82, 181.84, 176.84
      - dsc_clk at the centre of the edge, above the root of its tree, then pclk and
        scan_clk
    * - south
      - 238.78 to the reorder banks' west edge
-     - 247.50 to 283.60
+     - 280.62 to 283.60
      - scan_out (32 pins)
 
 The supply pins are the block's M7 straps. Every port is timed with a BUFx4_ASAP7_75t_R
@@ -155,25 +154,25 @@ the root of its tree, all inside the 350 ps insertion limit (40 ps budget at SS)
   constants and func and capture also hold the enable at 0. Its margin is the tester
   protocol below.
 
-On layout h3 the flow's timer reads the controllers' own paths as below in capture, with
+On layout h6 the flow's timer reads the controllers' own paths as below in capture, with
 setup at SS and hold at the lower of SS and FF, 5% OCV, dsc_clk at 1.25 ns and pix_clk at
-1.6835 ns (run record At-speed capture timing and OCC netlist simulation on h3, section OCC
-pulse-gating paths). Capture as a whole has +41.6 ps of setup and +12.2 ps of hold there, and
+1.6835 ns (run record At-speed capture timing and OCC netlist simulation on h6, section OCC
+pulse-gating paths). Capture as a whole has +55.8 ps of setup and +11.6 ps of hold there, and
 no unconstrained endpoint.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
 ==============================================  ==============  ==============
-controller to PLL-side gate enable, setup       +786.0 ps       +1230.9 ps
-controller to PLL-side gate enable, hold        +207.3 ps       +197.8 ps
-mode synchronizer to controller, setup          +988.3 ps       +1413.8 ps
-mode synchronizer to controller, hold           +37.7 ps        +32.4 ps
-controller flop to controller flop, setup       +1040.6 ps      +1464.7 ps
-controller flop to controller flop, hold        +30.2 ps        +29.4 ps
+controller to PLL-side gate enable, setup       +778.9 ps       +1279.0 ps
+controller to PLL-side gate enable, hold        +214.6 ps       +167.8 ps
+mode synchronizer to controller, setup          +993.8 ps       +1414.8 ps
+mode synchronizer to controller, hold           +35.3 ps        +33.6 ps
+controller flop to controller flop, setup       +1045.5 ps      +1459.7 ps
+controller flop to controller flop, hold        +28.7 ps        +29.2 ps
 ==============================================  ==============  ==============
 
 In func the same paths read within 1 ps in setup, and the hold of the synchronizer paths
-falls to +27.0 ps on dsc_clk and +22.9 ps on pix_clk.
+falls to +25.9 ps on dsc_clk and +24.9 ps on pix_clk.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
@@ -287,7 +286,7 @@ those paths read tighter in the model than in the block.
 In shift, OpenSTA (openroad and sta) times no path behind the OCCs' scan-side clock gates,
 because it passes no edge through a clock gate whose enable is held at 1, and case analysis
 holds that enable at 1 in shift. The dsc_clk and pix_clk registers then go untimed on
-scan_clk there. The flow's timer times them (worst shift hold +12.2 ps at FF on h3), and a
+scan_clk there. The flow's timer times them (worst shift hold +6.2 ps at FF on h6), and a
 top that times shift with OpenSTA must rest on that figure for them.
 
 The models carry no on-chip variation. The top must derate the dscd cell as the block's SDC
