@@ -291,11 +291,11 @@ top that times shift with OpenSTA must rest on that figure for them.
 
 The models carry no on-chip variation. The top must derate the dscd cell as the block's SDC
 derates its own cells, 0.95 early and 1.05 late (``set_timing_derate -cell_delay`` on the
-lib cell), or the output paths read up to 22 ps better at SS than in the block. With that
-derate the macro and the flat block agreed within 0.3 ps on the outputs and within 3.6 ps on
+lib cell), or the output paths read up to 24 ps better at SS than in the block. With that
+derate the macro and the flat block agreed within 0.1 ps on the outputs and within 4.4 ps on
 the inputs, with the model the more pessimistic there.
 
 The hand-off also carries these notes, the document dscd pin order and the document Ports
-and registers. The hand-off of layout h3 was read back as the top would read it, and the
-figures are in the run record Hand-off views of layout h3. It will be rebuilt and read back
-on the final layout.
+and registers. The hand-off of layouts h3 and h6 was read back as the top would read it,
+and the figures are in the run record Hand-off views, section Layout h6 for the final
+candidate.

@@ -185,3 +185,50 @@ After the flow has built the layout, with the stages up to date::
 
 The read-back prints the GDS, MACRO, PORTS, READBACK and SRAM lines quoted above and stops
 on the first view that does not read.
+
+Layout h6
+---------
+
+The hand-off of the final candidate h6 was built by ``make handoff`` (3 min 16 s at 8 threads)
+and read back by ``sh scripts/read_back_handoff.sh build/flow/handoff /var/cache/h6-readback
+2`` (21 min 36 s). Every view reads.
+
+* GDS: one top cell dscd, 385.560 x 193.860 um, 413 labels, one for each of the 413 LEF pins.
+* Macro: class BLOCK, 385.560 x 193.860 um, 411 signal pins all on top nets, 2,384 arc sets a
+  model.
+* Netlist with SPEF and each mode's SDC in the timer, against the flow's final reports:
+
+=========  ======  ===============  ===============  ===============  ===============
+mode       corner  setup, timer     setup, flow      hold, timer      hold, flow
+=========  ======  ===============  ===============  ===============  ===============
+func       SS      +59.3 ps         +55.8 ps         +30.1 ps
+func       FF      +516.6 ps                         +11.6 ps         +11.6 ps
+capture    SS      +59.3 ps         +55.8 ps         +30.1 ps
+capture    FF      +516.6 ps                         +11.6 ps         +11.6 ps
+shift      SS      +993.9 ps        +993.2 ps        +36.6 ps
+shift      FF      +1101.5 ps                        +14.1 ps         +6.2 ps
+=========  ======  ===============  ===============  ===============  ===============
+
+Setup reads 3.5 ps better in the timer than in the flow at SS, and shift hold at FF 7.9 ps
+better. The flow's worst shift hold paths on h6 run from the APB data ports to the pclk
+registers, whose budgets count from a reference pin that each session finds again, and the
+timer's session puts it elsewhere. We did not trace this gap further, so the flow's lower
+figure stands.
+
+* Ports, macro against flat, with the top's budgets:
+
+==========  ===========  ============  ============  ============  ============
+corner      view         inputs,       inputs,       outputs,      outputs,
+                         setup         hold          setup         hold
+==========  ===========  ============  ============  ============  ============
+SS          macro        +716.9 ps     -193.7 ps     +233.9 ps     +145.6 ps
+SS          macro, OCV   +716.9 ps     -193.7 ps     +210.3 ps     +138.0 ps
+SS          flat         +721.3 ps     -193.9 ps     +210.3 ps     +138.1 ps
+FF          macro        +721.3 ps     -149.6 ps     +432.1 ps     +70.6 ps
+FF          macro, OCV   +721.3 ps     -149.6 ps     +418.2 ps     +66.7 ps
+FF          flat         +723.6 ps     -149.7 ps     +418.3 ps     +66.8 ps
+==========  ===========  ============  ============  ============  ============
+
+* SRAM paths, estimates since the macros have typical views only: into the SRAMs +152.0 ps of
+  setup at SS and +17.7 ps of hold at FF, out of them +317.5 ps of setup at SS and +151.0 ps
+  of hold at SS (+165.6 ps at FF).
