@@ -20,3 +20,4 @@ h4,2026-12-23 14:55,04f6168 with a reader change (not taken),0a1fe3e,routed and 
 s2,2026-12-23 17:27,04f6168 (layout h3),0a1fe3e,whole sign-off,147522,24402,383.4 x 191.7,,53.0,0.0,53.0,0.0,8.5,0 (router); 3 deck markers,"second whole sign-off run, on h3 (runs/signoff_second.rst): 26 checks pass; clocks and record fail only on their stale pending rows; drc open with 3 markers of V0.M1.AUX.3; figures by sign-off extraction"
 h5,2026-12-23 19:02,04f6168 with inferred clock gates,36b22b9,routed and ECO,125265,18690,383.4 x 191.7,,63.9,0.0,63.9,0.0,11.7,0,"inferred clock gates (976 on scan_en), flops behind one gate stitched in sequence, SRAM clock buffers fed from ungated registers only; hold +11.7 ps in all modes, shift setup +996.2 ps; dsc_clk SS insertion 331.4 ps and skew 42.4 ps; sign-off power 109.41 mW against 124.96 on h3 (runs/clock_gating.rst)"
 h6a,2026-12-23 19:52,b86e2a5 (clock gates and the new reader),36b22b9,routed and ECO,131228,19400,383.4 x 191.7,,82.0,0.0,82.0,0.0,12.5,0,"the reader that stages a chunk's last words with its last read, with clock gates and 8 contexts; setup and hold met in all modes (extracted; SS and FF); not carried further"
+h6,2026-12-23 21:26,d8340d2,d8340d2 (2bb1da6),routed and ECO,128348,18756,383.4 x 191.7,54.1,55.8,0.0,55.8,0.0,6.2,0,"final candidate: clock gates, six contexts, the new reader, router on M2 to M7, last hold round; dsc_clk SS insertion 332.5 ps and skew 53.5 ps; sign-off in parts: every check that finished passed, drc clean on two draws (runs/layout_h6.rst)"
