@@ -286,8 +286,13 @@ those paths read tighter in the model than in the block.
 In shift, OpenSTA (openroad and sta) times no path behind the OCCs' scan-side clock gates,
 because it passes no edge through a clock gate whose enable is held at 1, and case analysis
 holds that enable at 1 in shift. The dsc_clk and pix_clk registers then go untimed on
-scan_clk there. The flow's timer times them (worst shift hold +6.2 ps at FF on h6), and a
-top that times shift with OpenSTA must rest on that figure for them.
+scan_clk there. The same holds for every port in shift: each port budget of dscd_shift.sdc
+counts from a dsc_clk register clock pin behind that gate, which has no arrival in OpenSTA,
+so OpenSTA times no path from or to a port of the block in shift and reports none. The
+flow's timer and the sign-off time them: the worst shift hold on h6 is +6.2 ps at FF, from
+pwdata[11] to an APB register, and the worst shift setup +993.2 ps at SS. A top that times
+shift with OpenSTA must rest on those figures for the block's ports and for the dsc_clk and
+pix_clk registers, or time shift with a timer that passes edges through an open clock gate.
 
 The models carry no on-chip variation. The top must derate the dscd cell as the block's SDC
 derates its own cells, 0.95 early and 1.05 late (``set_timing_derate -cell_delay`` on the

@@ -210,10 +210,23 @@ shift      FF      +1101.5 ps                        +14.1 ps         +6.2 ps
 =========  ======  ===============  ===============  ===============  ===============
 
 Setup reads 3.5 ps better in the timer than in the flow at SS, and shift hold at FF 7.9 ps
-better. The flow's worst shift hold paths on h6 run from the APB data ports to the pclk
-registers, whose budgets count from a reference pin that each session finds again, and the
-timer's session puts it elsewhere. We did not trace this gap further, so the flow's lower
-figure stands.
+better. The shift hold gap was traced on the rebuild of h6 that the third whole sign-off run
+judged (runs/signoff_third.rst; its flow figures equal h6's): in shift the timer times no
+path from or to a port at all. Every
+port budget of the shift constraints counts from the scan_clk register clock pin nearest the
+mean arrival, and that pin (``g_dec[1].u_dec.u_front.u_rate.target_fixed[0][10]$_DFF_P_/CLK``)
+lies behind the dsc_clk OCC's scan-side clock gate. The timer passes no edge through a clock
+gate whose enable is held at 1, and case analysis holds it at 1 in shift, so the reference pin
+has no arrival and each budget against it is dropped. Reports of the timer in shift at FF::
+
+    report_checks -from [get_ports {pwdata[11]}] -path_delay min    No paths found.
+    from scan_in, the APB inputs, din, to all outputs, min and max  no path
+
+The flow's worst shift hold paths (+6.2 ps, pwdata[11] to u_apb.pps_work[75]) are port
+paths, so the timer's worst (+14.1 ps) is that of a register pair. In func and capture the
+timer times the ports (worst input hold +24.4 ps in capture, +30.3 ps from din). The flow's
+timer and sign-off pass edges through such a gate and time the shift port paths. The
+integration notes say what this means for a top timed with this timer.
 
 * Ports, macro against flat, with the top's budgets:
 
