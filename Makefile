@@ -342,8 +342,11 @@ capture-report-bad: $(FLOW)/final.odb
 # step runs, so that one run shows all that fails.
 SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ occ-netlist xprop
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (not in CI).
+SIGNOFF_FLAGS :=
+
 signoff-full: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j 3 --out $(FLOW)/signoff
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -j 3 $(SIGNOFF_FLAGS) --out $(FLOW)/signoff
 
 signoff: $(FLOW)/dscd.gds $(FLOW)/views/dscd.lef $(FLOW)/reports/final.timed
 	@failures=""; \

@@ -955,7 +955,7 @@ Verification
 
 The specification and a Python reference model of the decoder and of the encoder that
 makes the test streams came before the RTL. The self-checking testbench below is written
-from the specification by someone other than the RTL's authors. Our own scripts add the OCC
+from the specification, independently of the RTL. Our own scripts add the OCC
 pulse simulation, the scan shift simulation through every chain and a four-state
 simulation in which no control output is unknown after reset.
 
