@@ -221,9 +221,27 @@ The static drop limit is 3% of the supply on each rail, which the block's sign-o
 with the SRAMs at the specification's milliwatts. In the converter the drop of the chip
 grid adds to ours. The block claims 2% of the supply (14 mV at 0.7 V) for its own grid,
 measured from its M7 supply pins, and leaves 1% for the chip grid and the package. The
-top must keep the drop at our M7 pins within that 1% at the block's power, which is 39.2 mW
-for the SRAMs plus the cell power of the 8K60 workload reported with the layout. The
-block's 2% share has no check of its own yet, so only the 3% of the sign-off is verified.
+top must keep the drop at our M7 pins within that 1% at the block's power.
+
+Sign-off feeds each rail over its 36 M7 pin shapes with ideal supplies, so its figure is the
+drop of the block's own grid, the share that the block claims. On layout h6, in the third
+whole sign-off run (run record Third whole sign-off run):
+
+=====================================  ===============  ===============
+figure                                 VDD              VSS
+=====================================  ===============  ===============
+worst static drop                      13.2 mV, 1.89%   13.4 mV, 1.91%
+block's own share, claimed             14 mV, 2%        14 mV, 2%
+left of the claimed share              0.8 mV           0.6 mV
+=====================================  ===============  ===============
+
+The worst drop on both rails sits at the supply pin of the rate-buffer macro g_dec[1].g_rb[1]
+at (223.9, 15.0) um on the south edge. The block's power in that run is 109.09 mW. Of it, 24.98 mW is cell power at TT from the 8K60 workload's
+activity (glitch power left out), 44.91 mW is what the 14 SRAM instances draw by their
+Liberty views, and 39.2 mW is the specification's SRAM figure, so the SRAMs count twice and
+the total is pessimistic. With the specification's SRAM figure alone the block draws
+64.2 mW. The drop figures rest on the SRAMs' views and stated power, so they are
+estimates.
 
 Hand-off views
 --------------

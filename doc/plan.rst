@@ -947,8 +947,11 @@ then it is not known. The static drop must stay within 3% of the supply on each 
 When the block sits in the converter's hierarchy, the chip grid above our M7 pins adds its
 own drop to ours. We therefore claim 2% of the supply (14 mV at 0.7 V) for the block's own
 grid, measured from its M7 pins, and leave 1% to the levels above. The block's sign-off
-checks the full 3% limit. The 2% share is a design target that no script of ours checks yet,
-and the document Integration notes states it for the top.
+checks the full 3% limit, feeding each rail at its M7 pins, so its figure is the drop of the
+block's own grid. The 2% share is a design target that no check fails on; the document
+Integration notes sets the sign-off figure of the final layout beside it (1.89% on VDD and
+1.91% on VSS on h6, estimates resting on the SRAMs' stated power) and states the share for
+the top.
 
 Verification
 ------------

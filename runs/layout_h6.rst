@@ -76,3 +76,6 @@ blocks break too. Clocks, sdc, constrained, exceptions and goals had not finishe
 
 Not run on h6: sign-off's mutant check (over three hours; it last ran on the RTL of
 f7b848a), and a whole run with ``--record``, so runs/signoff.csv has no row for h6.
+
+Both ran later, with the whole sign-off, on a rebuild of h6 that gave the same flow figures
+(runs/signoff_third.rst): SIGNOFF PASS with 28 checks passed.

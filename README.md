@@ -14,15 +14,30 @@ The layout picture shows run h6 (final DEF, routed): the four line banks along t
 the four reorder banks at the south-east, the FIFO macros under the decoders, the logic band
 between the rows, and the output stage alone in the north-east corner.
 
-**Not signed off.** No whole sign-off run has been made on layout h6, the final candidate
-(RTL and flow of d8340d2, built by `make` from the checkout of 2bb1da6). Sign-off ran on it in
-parts (`signoff run signoff/dscd.toml --only ...`), and every check that ran passed, except
-that drc failed only on its own pending row, which the run found nothing under (see
-runs/layout_h6.rst): lock, design, bench (18 of 18, decode_gpix_s 2.8448), coverage, size, placement, structure, grid, equiv, rtl, crossings, lvs, macros, power, parasitics, electrical, slack (66 of 66), corners, ir, routing and gatesim passed, and drc passed on a second draw of 156 windows (`--seed 2`). The checks clocks, sdc, constrained, exceptions and goals had not finished when this was written. The mutant check and a whole run with `--record` are still to
-be run. The last whole run, s2 on layout h3, ended `SIGNOFF FAIL` on two stale pending rows
-with drc open (runs/signoff_second.rst); its drc markers were fixed at their cause
-(runs/pin_stub_vias.rst). Two items stand in signoff/pending, both stated by the
-specification.
+## Release 1.0
+
+**Signed off.** The whole sign-off run s3, `signoff run signoff/dscd.toml -D flow=build/flow
+-j 3 --record`, judged layout h6 as `make` rebuilt it from a clean checkout of 9b925dd with an
+empty build folder, and ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (runs/signoff_third.rst, figures in runs/signoff.csv). The
+project's own checks of `make signoff` passed on the same build. Release 1.0 is the commit
+that brings this section. It changes documents and records only, and one Makefile variable
+that passes flags to the sign-off run, so its RTL, constraints, flow and sign-off
+configuration equal those of 9b925dd, and `make` builds the same layout from it.
+
+The rebuild gave the flow figures of h6 to 0.1 ps, so the record of h6 (runs/layout_h6.rst)
+and the hand-off read back on it (runs/handoff_views.rst) stand for the release. `make
+signoff` was not run as one command on the release commit. Its steps ran on 9b925dd, the
+sign-off step by hand with `--record` added, which `make signoff SIGNOFF_FLAGS=--record` now
+does.
+
+Two items stand in signoff/pending, both stated by the specification. They do not fail the
+run, and `signoff run --release`, which admits no open item, was not run.
+
+| item | figure | reason |
+|---|---|---|
+| dsc12_conformance | no VESA-conformant stream decodes; conformance not checked | the coding departs from DSC 1.2 (Coding definition, section Differences from DSC 1.2) |
+| chunk_carry_over | about 92,160 bits in flight against 24,576 in the rate buffers | carry-over with more than one slice per line conflicts with the fixed macro set |
 
 **RTL freeze.** The RTL was frozen at commit e2c8990 with the outline that 53% starting
 utilization gave for its synthesized area: core 383.4 x 191.7 um, die 385.56 x 193.86 um. The
@@ -31,7 +46,7 @@ reason in their commit: 04f6168 (decoders stopped under input at a link's pace),
 (decode latency of 11 cycles in one case, review finding 17) and a45d058 (six slice contexts,
 set from the area that synthesis reports, and pictures that need more are dropped).
 
-Known gaps against the requirements:
+Known gaps and weaknesses:
 
 - The decoders implement the coding of the Coding definition, which follows the structure of
   DSC 1.2 but departs from it where a rule could not be stated with confidence or would not
@@ -49,35 +64,43 @@ Known gaps against the requirements:
   picture until a dsc reset; the specification states it.
 - The block synthesizes to 128,348 cells against the 50,000 first planned; the planned size
   is corrected to the measured count in the specification.
+- In shift, OpenSTA times no path from or to a port of the block with the hand-off's shift
+  constraints, because their port budgets count from a register behind the dsc_clk OCC's
+  scan-side gate (integration notes, section Hand-off views). Sign-off and the flow's timer
+  time these paths.
+- Sign-off's power figure counts the SRAMs by their Liberty views and by the specification's
+  milliwatts, so it is pessimistic (integration notes, section Power and IR drop).
 
 ## Targets and results
 
-Figures of layout h6 from sign-off's checks in parts (sign-off extraction) where they ran,
-otherwise from the flow's own extraction (SS and FF), named in the source column;
-runs/runs.csv has every run. Figures that rest on the SRAM macros are estimates, because the
-macros have typical timing views only.
+Figures of run s3 (sign-off extraction) where sign-off gives them, otherwise of the flow's own
+extraction (SS and FF) on the same build, named in the source column. runs/runs.csv has every
+run. Figures that rest on the SRAM macros are estimates, because the macros have typical
+timing views only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +55.8 ps (flow); sign-off slack check passes | h6 |
-| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps (flow) | h6, runs/capture_h6.rst |
-| hold, all modes, SS and FF | slack >= 0 | func and capture +11.6 ps, shift +6.2 ps (flow); sign-off slack check passes | h6 |
-| shift setup, SS | 10 ns scan_clk, slack >= 0 | +993.2 ps (flow) | h6 |
-| clock skew per domain, SS | <= 80 ps | dsc_clk 53.5, pix_clk 4.7, pclk 4.5 ps | h6, clock check |
-| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 332.5 ps, pix_clk 218.6 ps | h6, clock check |
-| SLVT share | <= 28% of cells | 4.3% | h6, clock check |
-| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 54.1% after placement | h6, floorplan check |
-| static IR drop per rail | <= 3% | sign-off ir check passes (estimate) | h6 |
-| signal layers | M1 to M7 | M2 to M7, no router violation | h6 |
-| DRC | kit deck clean | no judged marker in two draws of 156 of 780 windows | h6, sign-off drc |
-| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | bench throughput run |
-| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | bench workload run |
+| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.6 ps (flow +55.8 ps) | s3 slack |
+| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, runs/capture_h6.rst |
+| hold, all modes, SS, TT and FF | slack >= 0 | func and capture +11.5 ps, shift +5.8 ps | s3 slack |
+| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s3 slack |
+| clock skew per domain, SS | <= 80 ps | dsc_clk 53.5, pix_clk 4.7, pclk 4.5 ps | flow, clock check; s3 clocks passes |
+| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 332.5 ps, pix_clk 218.6 ps | flow, clock check |
+| SLVT share | <= 28% of cells | 4.3% | flow, clock check |
+| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 54.1% after placement | s3 placement, floorplan check |
+| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s3 ir |
+| power | reported | 109.09 mW, pessimistic (estimate) | s3 power |
+| signal layers | M1 to M7 | M2 to M7, no router violation | s3 routing |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows | s3 drc |
+| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s3 bench |
+| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s3 bench, workload run |
 | decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
-| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | tests/occ, runs/capture_h6.rst |
-| at-speed capture | setup met at 800 and 594 MHz | +55.8 ps and +565.8 ps, no unconstrained endpoint | runs/capture_h6.rst |
-| scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | tests/scan on h6 |
-| four-state: no control output unknown after reset | pass | pass | tests/xprop |
-| cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized | make synth |
+| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s3 build |
+| at-speed capture | setup met at 800 and 594 MHz | +73.6 ps and +565.8 ps, no unconstrained endpoint | s3 slack and constrained, runs/capture_h6.rst |
+| scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | make signoff on the s3 build |
+| four-state: no control output unknown after reset | pass | pass | make signoff on the s3 build |
+| mutants | sign-off's bars | 28 of 30 and 17 of 20 caught | s3 mutants |
+| cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized (sign-off count 128,334) | make synth, s3 size |
 
 ## Documents
 
@@ -104,6 +127,6 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
 | `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in build/flow/handoff |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
