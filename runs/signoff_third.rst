@@ -117,3 +117,14 @@ check at SS, TT and FF (dsc_clk SS insertion 332.5 ps, skew 53.5 ps, SLVT 4.3%),
 stub check and its bad case, the OCC pulse simulation on the RTL and on the routed netlist
 at SS and FF (1,250 and 1,684 captures a sweep, 0 errors), the four-state simulation, and the
 capture record with its bad case (capture setup +55.8 ps, no unconstrained endpoint).
+
+Against the README before the run
+---------------------------------
+
+The README of 9b925dd gave the flow's figures of h6 and sign-off's checks in parts. The run
+agrees with it. Every check that had passed in parts passed again, and clocks, sdc,
+constrained, exceptions, goals and mutants, which had not finished or not run, passed. The
+flow figures of the rebuild equal those quoted (setup +55.8 ps, hold +11.6 ps in func and
+capture and +6.2 ps in shift, dsc_clk insertion 332.5 ps and skew 53.5 ps, SLVT 4.3%). Sign-off
+reads setup 17.8 ps better and shift hold 0.4 ps worse than the flow. The bench figure,
+2.8448 Gpix/s, is unchanged.
