@@ -67,3 +67,21 @@ netlists fail (``make occ-netlist-faults``): the second-pulse flop with its D ti
 
 Not run: the netlist test with sign-off's extraction, which the simulator cannot take, and the
 clock at the registers rather than at the OCC outputs.
+
+In the whole sign-off run
+-------------------------
+
+The third whole sign-off run judged a rebuild of h6 with the same flow figures
+(runs/signoff_third.rst). Worst slack by clock group in its capture reports, sign-off
+extraction with 5% OCV:
+
+==========  ============  ============  ============  ============
+group       setup SS      setup FF      hold SS       hold FF
+==========  ============  ============  ============  ============
+dsc_clk     +73.6 ps      +516.0 ps     +30.0 ps      +11.5 ps
+pix_clk     +561.7 ps     +722.4 ps     +36.5 ps      +14.1 ps
+scan_clk    +1082.2 ps    +1367.6 ps    +36.0 ps      +13.2 ps
+==========  ============  ============  ============  ============
+
+Its constrained check passed 26 of 26, so no endpoint in capture is unconstrained there
+either. The run reports no OCC path by name, so the OCC table above stays the flow's.
