@@ -158,7 +158,8 @@ On layout h6 the flow's timer reads the controllers' own paths as below in captu
 setup at SS and hold at the lower of SS and FF, 5% OCV, dsc_clk at 1.25 ns and pix_clk at
 1.6835 ns (run record At-speed capture timing and OCC netlist simulation on h6, section OCC
 pulse-gating paths). Capture as a whole has +55.8 ps of setup and +11.6 ps of hold there, and
-no unconstrained endpoint.
+no unconstrained endpoint. The whole sign-off run on the rebuilt h6 reads capture at +73.6 ps
+of setup (pix_clk +561.7 ps) and +11.5 ps of hold, with every endpoint constrained.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
