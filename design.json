@@ -104,7 +104,9 @@
       "tests/cases/carry",
       "tests/cases/hiqp",
       "tests/cases/range10",
-      "tests/cases/partial"
+      "tests/cases/partial",
+      "tests/cases/tail4",
+      "tests/cases/tail2"
     ],
     "seconds": 30,
     "plusargs": [

@@ -1294,6 +1294,18 @@ module dscd_tb;
     expect_error(case_settings[id * 12 + 7], CHUNK0 | CHUNK1 | UNDERFLOW | SOP);
   endtask
 
+  task automatic clean_chunk_ends(input string name);
+    int id;
+    load_case(name, 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    clear_error();
+    send_picture(id, RGB, CHECK);
+    wait_idle();
+    expect_error(FRAME_DONE, ALL_FLAGS);
+  endtask
+
   task automatic run_errors();
     int id;
     int sets;
@@ -1304,15 +1316,12 @@ module dscd_tb;
     lost_slice_lines("carry");
 
     // Chunks that end in a partial mux word, and slice lines that take nearly all of them,
-    // must give no chunk error.
-    load_case("partial", 1 << RGB, id);
-    wait_idle();
-    small_timing(id);
-    configure(id, RGB);
-    clear_error();
-    send_picture(id, RGB, CHECK);
-    wait_idle();
-    expect_error(FRAME_DONE, ALL_FLAGS);
+    // must give no chunk error. From lanes 1 to 6 the last read step of a chunk stages four
+    // words in tail4 and two in tail2, the last of them partial, and every slice line there
+    // takes all but at most three whole words of its chunk.
+    clean_chunk_ends("partial");
+    clean_chunk_ends("tail4");
+    clean_chunk_ends("tail2");
 
     // a word without din_sop between pictures is dropped
     load_case("fmt8", 1 << RGB, id);

@@ -241,6 +241,25 @@ def define_cases():
                       "whose last read step stages five words, slice lines that take every "
                       "whole word of their chunk", chunk_rule="fixed", chunk_bytes=187))
 
+    # Every slice line of these pictures takes the same number of words, all but at most three
+    # of the whole words of its chunk. From lanes 1 to 6 a chunk of 181 bytes ends in a last
+    # read step of four words, the fourth partial, and one of 194 bytes in a step of two.
+    pps = base_pps(10, 4, 96, 8, 1, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(384, 8, 96, 10, ["random"], 56)
+    cases.append(Case("tail4", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 4 slices of 96, slices one line high, 181-byte chunks "
+                      "whose last read step stages four words, the last partial",
+                      chunk_rule="fixed", chunk_bytes=181))
+
+    pps = base_pps(10, 4, 108, 8, 1, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(432, 8, 108, 10, ["random"], 56)
+    cases.append(Case("tail2", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 4 slices of 108, slices one line high, 194-byte chunks "
+                      "whose last read step stages two words, the second partial",
+                      chunk_rule="fixed", chunk_bytes=194))
+
     # A slice's first line takes at least six mux words, so an 18-byte chunk, which a single
     # read step covers, cuts it short.
     pps = base_pps(10, 4, 24, 8, 4, 6 * 16)
