@@ -106,7 +106,8 @@
       "tests/cases/range10",
       "tests/cases/partial",
       "tests/cases/tail4",
-      "tests/cases/tail2"
+      "tests/cases/tail2",
+      "tests/cases/trim"
     ],
     "seconds": 30,
     "plusargs": [

@@ -1323,6 +1323,10 @@ module dscd_tb;
     clean_chunk_ends("tail4");
     clean_chunk_ends("tail2");
 
+    // A trim chunk ends in eight whole words and a partial one that its slice line leaves. The
+    // reader cuts them from its queue, and the next chunk's words take their places.
+    clean_chunk_ends("trim");
+
     // a word without din_sop between pictures is dropped
     load_case("fmt8", 1 << RGB, id);
     wait_idle();

@@ -260,6 +260,17 @@ def define_cases():
                       "whose last read step stages two words, the second partial",
                       chunk_rule="fixed", chunk_bytes=194))
 
+    # Each 229-byte chunk holds eight whole words more than its slice line takes and ends in a
+    # partial word, so the reader cuts the unused words from its queue before the next chunk.
+    # From lane 7 that chunk stages six words in its second read step.
+    pps = base_pps(10, 2, 96, 8, 1, 6 * 16)
+    narrow_ranges(pps)
+    picture = make_picture(192, 8, 96, 10, ["random"], 56)
+    cases.append(Case("trim", pps, picture, "line", [RGB],
+                      "10 bpc, 6 bpp, 2 slices of 96, slices one line high, 229-byte chunks "
+                      "with eight whole words more than their slice lines take",
+                      chunk_rule="fixed", chunk_bytes=229))
+
     # A slice's first line takes at least six mux words, so an 18-byte chunk, which a single
     # read step covers, cuts it short.
     pps = base_pps(10, 4, 24, 8, 4, 6 * 16)
