@@ -205,11 +205,12 @@ Runs
        four lines in mid-picture. Both set ERROR.UNDERFLOW and recover line by line, and the
        next frame is exact.
    * - errors
-     - cut, carry, partial, fmt8
+     - cut, carry, partial, tail4, tail2, trim, fmt8
      - A chunk cut short and a carry-over stream at several slices a line. Every word, the
        lost slice lines included, equals the model's decode, and ERROR.CHUNK0 and CHUNK1 are
-       as the case expects. Chunks that end in a partial mux word, which the slice lines
-       nearly fill, give no chunk error. A word without din_sop between pictures sets
+       as the case expects. Chunks that end in a partial mux word give no chunk error, both
+       when the slice lines nearly fill them (partial, tail4, tail2) and when the lines
+       leave eight whole words unused (trim). A word without din_sop between pictures sets
        ERROR.SOP and is dropped. Two such words in a row are two events, so the second sets
        ERROR.SOP again once irq has shown the first and it has been cleared. A din_sop inside
        a picture sets ERROR.SOP, the word is taken as data, and both that picture and the
@@ -260,6 +261,13 @@ sign-off's mutants:
      - two words without din_sop set ERROR.SOP 1 times after clearing, expected 2
    * - partial-word flag written four queue places off (mutant)
      - ERROR reads 0x12, expected 0x10, after the partial case
+   * - flag of word 1 of a read step written four queue places off in decoder 1 (mutant 4
+       of sign-off run s3, made by hand)
+     - ERROR reads 0x12, expected 0x10, after the tail4 case and again after tail2
+   * - the same for word 3 or 4 of a read step (by hand)
+     - the same report after the tail4 case
+   * - the same for word 5 of a six-word read step (by hand)
+     - the same report after the trim case
    * - QP bound of range 12 without bit 4 in decoder 1 (mutant)
      - pixel mismatch in row 0 of the range10 frame
    * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)
@@ -351,6 +359,63 @@ same-slice flag and walks on past the picture end, and the run fails with 34,151
 the RTL of ac8ac85 all 163,856 lines match in 0.3 s of simulation. The twelve runs still do
 not catch this mutant, so sign-off's mutant check, which runs them, still counts it as a
 survivor.
+
+Sign-off run s3 checked the RTL of 696cfda, unchanged up to 9b925dd, with the bench of
+9b925dd. It caught 28 of 30 and 17 of 20, which meets both bars. Four of its five survivors
+are the three listed above and the picture-line mutant. The entry-12 mutant is number 105
+there. The mutated netlist of the run on 0c6da85 below, which draws the same mutants, ORs
+its enable into the load condition of the entry whose number is the constant 12. Made by
+hand for entry 12 of decoder 0, it passed all twelve runs. Entries 0 to 9 shift towards the
+window on every step, so the same change there cannot stay hidden. Made by hand for entry 9,
+it failed all twelve runs with wrong pixels. The fifth survivor, number 4, was new:
+
+* Bit 2 of the write pointer stuck at 1 where the reader of decoder 1 writes the flag of
+  word 1 of a read step into its queue. While that bit is 0, the flag lands four queue
+  places ahead, and the word's own place keeps whatever flag it held before. The netlist
+  shows the mutated adder as the write pointer plus 1, which is word 1.
+
+Only a flag that is read back matters. The queue holds 8 words, and a flag is read when its
+word moves from the queue into the window. The mutant therefore shows in two ways. A partial
+last word at index 1 of a step puts its flag on the word four places back, which must still
+be queued and then be taken by the slice line. An older partial flag can also stay in the
+place of word 1 and be taken with the new word there. The first needs slice lines that take
+all but at most three whole words of their chunk, and both need the partial word at a queue
+place that the changed write moves or skips.
+
+We made the mutant by hand on a copy of the RTL, for decoder 1 alone, once for each of words 1
+to 5 (word 0 has no adder). With the bench of 9b925dd, word 2 failed the slices and fewslices
+runs, and words 1, 3, 4 and 5 passed all twelve. make unit-decoder with its 16 cases failed
+word 4 in four runs of tail and passed the other three. Three new cases now make each of
+these four fail the errors run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - Chunks and slice lines
+     - Words whose mutant it catches
+   * - tail4
+     - 4 slices of 96, one line high, 181-byte chunks. From lanes 1 to 6 the last read step
+       stages four words, the last partial. Every slice line takes 30 of 30 whole words.
+     - 1, 3, 4
+   * - tail2
+     - 4 slices of 108, one line high, 194-byte chunks. From lanes 1 to 6 the last read step
+       stages two words, the second partial. Every slice line takes 31 of 32 whole words.
+     - 1
+   * - trim
+     - 2 slices of 96, one line high, 229-byte chunks with eight whole words and a partial
+       one beyond each slice line. The reader cuts the unused words from its queue, on some
+       lines six in one cycle. The next chunk of decoder 1 then starts in lane 7 and stages
+       six words in its second read step, its word 5 in the place of the cut partial word.
+     - 5
+
+The errors run decodes the three after partial and wants no ERROR bit but FRAME_DONE. With
+a hand mutant it reads 0x12 instead of 0x10 after the case named. make unit-decoder also
+runs the three cases. With the word-1 mutant, tail4 fails in all five of its runs and tail2
+in four, the run with a word every ninth cycle passing. On the RTL, all twelve runs and all
+95 runs of make unit-decoder (19 cases) pass on 0c6da85. In the bench step of the sign-off
+run on 0c6da85 below, the twelve runs took 19.6 s of simulation together.
 
 Results
 ~~~~~~~
@@ -489,7 +554,10 @@ cases, with the cases tail and short (slice-decoder unit, section Rare read step
 the bench does not load.
 
 Sign-off's mutant check, ``signoff run signoff/dscd.toml -j 3 --only
-lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave:
+lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave the first two
+rows below. The third comes from ``signoff run signoff/dscd.toml --only
+lock,design,bench,coverage,mutants -j 3`` on 0c6da85, with the RTL of 696cfda and the draw of
+run s3, which it repeats mutant for mutant:
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +575,14 @@ lock,design,bench,mutants`` on the RTL of f7b848a with sign-off's own draw, gave
      - 29 of 30
      - 17 of 20
      - 26, 14
+   * - with tail4, tail2 and trim (0c6da85)
+     - 29 of 30
+     - 17 of 20
+     - 26, 14
 
 The one more caught is the line_need mutant, now failed by the throughput run. The three
 survivors listed above and the picture-line mutant that only make unit-sequencer catches are
-the rest of both draws. The first run used -j 4, the second -j 3. The mutant check has not
-been run on the six-context RTL.
+the rest of both draws. The first run used -j 4, the second -j 3. On 0c6da85 the errors run
+catches mutant 4, and the same four survivors remain (numbers 25, 95, 101 and 105). That run
+also passed the bench and coverage checks, with the coverage figures of the table above. It
+did not run gatesim or any layout check.
