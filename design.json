@@ -104,7 +104,10 @@
       "tests/cases/carry",
       "tests/cases/hiqp",
       "tests/cases/range10",
-      "tests/cases/partial"
+      "tests/cases/partial",
+      "tests/cases/tail4",
+      "tests/cases/tail2",
+      "tests/cases/trim"
     ],
     "seconds": 30,
     "plusargs": [
