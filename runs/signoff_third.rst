@@ -58,7 +58,10 @@ goals       PASS    2 of 2
 record      N/A     14 figures written to runs/signoff.csv
 =========== ======= ======================================================================
 
-Frozen, antenna, rebuilt, levels and faults had nothing to judge. The figures of paths
+Frozen, antenna, rebuilt, levels and faults had nothing to judge. On the same build the drc
+check also ran alone on a third draw of windows (``--only drc --seed 3``) and passed 3 of 3,
+with 76,941 markers in the unjudged rules. With the two draws on h6 before (default and
+``--seed 2``), three draws of 156 windows each have no judged marker. The figures of paths
 that touch the SRAMs, the power and the drop rest on the macros' typical-only views and
 stated power, so they are estimates.
 

@@ -91,7 +91,7 @@ timing views only.
 | static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s3 ir |
 | power | reported | 109.09 mW, pessimistic (estimate) | s3 power |
 | signal layers | M1 to M7 | M2 to M7, no router violation | s3 routing |
-| DRC | kit deck clean | no judged marker in 156 of 780 windows | s3 drc |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows, nor in draws 2 and 3 | s3 drc, drc --seed 2 and 3 |
 | decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s3 bench |
 | LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s3 bench, workload run |
 | decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
