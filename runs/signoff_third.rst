@@ -105,12 +105,26 @@ Mutants
 
 Sign-off drew 30 mutants over all modules and 20 in control logic. The twelve runs caught 28
 and 17, against bars of 26 and 14. Survivors 25 (pixel FIFO synchronizer stage without its
-clear), 95 (line bank's written-word count held at 0) and 101 (bit 15 of the sequencer's
-picture line, caught by make unit-sequencer) are those of the bench notes. Survivor 4 is
-new, because the reader is new: write_pointer[2] of decoder 1's reader stuck at 1 where a
-staged word's chunk-end flag is written to the queue. Survivor 105 holds a load condition
-of the above-line pixel queue at 1 (decoder 0). The bench notes, section Mutants, give what
-catches each or why it changes no output.
+clear), 95 (line bank's written-word count held at 0), 101 (bit 15 of the sequencer's
+picture line, caught by make unit-sequencer) and 105 (entry 12 of the above-line pixel
+queue loaded on every step) are those of the bench notes. Survivor 4 was new, because the
+reader is new: bit 2 of decoder 1's write pointer stuck at 1 where the chunk-end flag of
+word 1 of a read step is written to the queue.
+
+Three decoder cases in the errors run now catch it (tail4, tail2 and trim, bench notes,
+section Mutants). The RTL is unchanged, so the layout checks of s3 stand. The checks that
+read the bench ran again on 2685967, the commit that brings the cases::
+
+    signoff run signoff/dscd.toml -D flow=build/flow --only lock,design,bench,coverage,mutants,gatesim -j 3
+
+It passed lock, design, bench (18 of 18, bench_decode_gpix_s 2.8448 as before), coverage,
+gatesim (24 of 24) and mutants (2 of 2). The mutant check, which repeats the draw of s3,
+caught 29 of 30 and 17 of 20, with survivors 25, 95, 101 and 105 only::
+
+    SIGNOFF PARTIAL dscd (not signed off): 6 passed; not run: size, equiv, rtl, ...
+
+A run with ``--only`` is no sign-off, so the verdict of s3 is the release's, with these
+checks repeated on the final testbench.
 
 Own checks
 ----------

@@ -21,9 +21,13 @@ between the rows, and the output stage alone in the north-east corner.
 empty build folder, and ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (runs/signoff_third.rst, figures in runs/signoff.csv). The
 project's own checks of `make signoff` passed on the same build. Release 1.0 is the commit
-that brings this section. It changes documents and records only, and one Makefile variable
-that passes flags to the sign-off run, so its RTL, constraints, flow and sign-off
-configuration equal those of 9b925dd, and `make` builds the same layout from it.
+that brings this section. Against 9b925dd it adds documents and records, three decoder cases
+in the testbench's errors run that catch the one new mutant survivor of s3, and a Makefile
+variable that passes flags to the sign-off run. Its RTL, constraints, flow and sign-off
+configuration equal those of 9b925dd, so `make` builds the same layout from it. The checks
+that read the testbench ran again on 2685967, whose RTL and testbench are the release's, and
+lock, design, bench, coverage, gatesim and mutants passed (runs/signoff_third.rst, section
+Mutants).
 
 The rebuild gave the flow figures of h6 to 0.1 ps, so the record of h6 (runs/layout_h6.rst)
 and the hand-off read back on it (runs/handoff_views.rst) stand for the release. `make
@@ -99,7 +103,7 @@ timing views only.
 | at-speed capture | setup met at 800 and 594 MHz | +73.6 ps and +565.8 ps, no unconstrained endpoint | s3 slack and constrained, runs/capture_h6.rst |
 | scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | make signoff on the s3 build |
 | four-state: no control output unknown after reset | pass | pass | make signoff on the s3 build |
-| mutants | sign-off's bars | 28 of 30 and 17 of 20 caught | s3 mutants |
+| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors explained in the bench notes | s3 draw, rerun on the release testbench |
 | cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized (sign-off count 128,334) | make synth, s3 size |
 
 ## Documents
