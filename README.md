@@ -20,8 +20,8 @@ between the rows, and the output stage alone in the north-east corner.
 -j 3 --record`, judged layout h6 as `make` rebuilt it from a clean checkout of 9b925dd with an
 empty build folder, and ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (runs/signoff_third.rst, figures in runs/signoff.csv). The
-project's own checks of `make signoff` passed on the same build. Release 1.0 is the commit
-that brings this section. Against 9b925dd it adds documents and records, three decoder cases
+project's own checks of `make signoff` passed on the same build. Release 1.0 is commit
+cca4887. Against 9b925dd it adds documents and records, three decoder cases
 in the testbench's errors run that catch the one new mutant survivor of s3, and a Makefile
 variable that passes flags to the sign-off run. Its RTL, constraints, flow and sign-off
 configuration equal those of 9b925dd, so `make` builds the same layout from it. The checks
