@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(
 .PHONY: all synth floorplan place cts route eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
-  scan-sim occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs \
+  scan-sim occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs check-handoff check-handoff-bad \
   check-pin-stubs-bad signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -37,7 +37,7 @@ TIMED_MODES_placed := func capture
 TIMED_MODES_routed := func capture
 TIMED_MODES_final := func capture shift
 
-$(FLOW)/sums/timing_%.sum: $(FLOW)/%.def flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/timing_%.sum: $(FLOW)/%.def flow/report_timing.tcl flow/timing_summary.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/reports/%.timed: $(FLOW)/sums/timing_%.sum
@@ -144,10 +144,15 @@ $(FLOW)/dscd.gds: $(FLOW)/sums/gds.sum
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1
 
 # VIEWS
-# Each mode's constraints as written against this layout, one session a mode, then LEF,
-# Liberty, netlist and SPEF, one session a corner.
+# Each mode's constraints as written against this layout, one session a mode; then the
+# parasitics, LEF and netlist, one session a corner; then each mode's timing model at each
+# of its corners, one session a model.
 VIEW_MODES := func shift capture
 VIEW_CORNERS := ss tt ff
+MODEL_CORNERS_func := ss tt ff
+MODEL_CORNERS_shift := ss ff
+MODEL_CORNERS_capture := ss ff
+MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS_$(mode)),$(mode)_$(corner)))
 
 views: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 
@@ -155,6 +160,7 @@ $(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/views/dscd.lef: $(FLOW)/sums/views.sum
+	rm -rf $(FLOW)/views
 	@mkdir -p $(FLOW)/views
 	for mode in $(VIEW_MODES); do \
 	  MODE=$$mode FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$mode.log flow/views.tcl || exit 1; \
@@ -162,11 +168,14 @@ $(FLOW)/views/dscd.lef: $(FLOW)/sums/views.sum
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	for model in $(MODELS); do \
+	  MODE=$${model%_*} CORNER=$${model#*_} FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$model.log flow/views.tcl || exit 1; \
+	done
 
 # HAND-OFF
 # The set that goes to the top, copied into one folder with its checksums.
-HANDOFF_VIEWS := dscd.lef dscd.v $(foreach corner,$(VIEW_CORNERS),dscd_$(corner).lib) dscd_ss.spef dscd_ff.spef \
-  $(foreach mode,$(VIEW_MODES),dscd_$(mode).sdc)
+HANDOFF_VIEWS := dscd.lef dscd.v $(foreach model,$(MODELS),dscd_$(model).lib) dscd_ss.spef dscd_ff.spef \
+  $(foreach mode,$(VIEW_MODES),dscd_$(mode).sdc dscd_$(mode)_model.sdc)
 
 handoff: $(FLOW)/handoff/SHA256SUMS
 
@@ -175,6 +184,45 @@ $(FLOW)/handoff/SHA256SUMS: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 	mkdir -p $(FLOW)/handoff
 	cp $(FLOW)/dscd.gds $(addprefix $(FLOW)/views/,$(HANDOFF_VIEWS)) $(FLOW)/handoff/
 	cd $(FLOW)/handoff && sha256sum dscd* > SHA256SUMS
+
+# HAND-OFF READ-BACK
+# The hand-off set read as a top would read it, and compared with the flow's final reports:
+# every endpoint that the flow times must be timed by OpenSTA on the views, in every mode, and
+# worst slacks, port paths and the models' port paths must agree within 5 ps.
+READBACK := $(FLOW)/readback
+READBACK_THREADS := 2
+
+check-handoff: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
+	rm -rf $(READBACK)
+	FLOW_REPORTS=$(FLOW)/reports sh scripts/read_back_handoff.sh $(FLOW)/handoff $(READBACK) $(READBACK_THREADS)
+
+# The comparison must refuse what release 1.0 handed off for shift: its constraints, with
+# scan_en held at its port, for the endpoints that OpenSTA then leaves untimed; and its one
+# model, of the func mode, in place of a shift model. It reads the flat port paths of the
+# last check-handoff run.
+check-handoff-bad: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
+	@[ -f $(READBACK)/timing_ports_shift.log ] || { echo "run make check-handoff first"; exit 1; }
+	rm -rf $(READBACK)_bad
+	mkdir -p $(READBACK)_bad
+	python3 scripts/shift_port_form.py $(FLOW)/handoff/dscd_shift.sdc $(READBACK)_bad/dscd_shift_port.sdc
+	HANDOFF_DIR=$(FLOW)/handoff MODE=shift SDC=$(READBACK)_bad/dscd_shift_port.sdc OUT_DIR=$(READBACK)_bad/timing \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -threads $(THREADS) -exit scripts/read_back_timing.tcl > $(READBACK)_bad/timing_shift.log 2>&1
+	@grep "^READBACK" $(READBACK)_bad/timing_shift.log
+	@if python3 scripts/check_handoff.py --flow $(FLOW)/reports --readback $(READBACK)_bad --modes shift --flat-only \
+	  > $(READBACK)_bad/check_port_form.log 2>&1; then echo "the check passed the port form of the shift constraints"; exit 1; fi
+	@grep -E "OpenSTA leaves [0-9]+ endpoints untimed" $(READBACK)_bad/check_port_form.log || \
+	  { echo "the check failed the port form for another reason"; cat $(READBACK)_bad/check_port_form.log; exit 1; }
+	@echo "the check refused the port form of the shift constraints"
+	for corner in ss ff; do \
+	  HANDOFF_DIR=$(FLOW)/handoff MODE=shift CORNER=$$corner MODEL=$(FLOW)/handoff/dscd_func_$$corner.lib OUT_DIR=$(READBACK)_bad/macro \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(THREADS) -exit scripts/read_back_macro.tcl \
+	    > $(READBACK)_bad/macro_shift_$$corner.log 2>&1 || exit 1; \
+	done
+	@if python3 scripts/check_handoff.py --flow $(FLOW)/reports --readback $(READBACK) --macro-dir $(READBACK)_bad \
+	  --modes shift --models-only > $(READBACK)_bad/check_func_model.log 2>&1; then echo "the check passed the func model in shift"; exit 1; fi
+	@grep -E "shift (ss|ff) model .* FAIL" $(READBACK)_bad/check_func_model.log || \
+	  { echo "the check failed the func model for another reason"; cat $(READBACK)_bad/check_func_model.log; exit 1; }
+	@echo "the check refused the func model in shift"
 
 # PIN ORDER
 # The pin table of the integration notes, from the final DEF as it stands. RUN names the
@@ -340,7 +388,8 @@ capture-report-bad: $(FLOW)/final.odb
 # SIGN-OFF
 # The layout to GDS and views, the project's sign-off, then the project's own checks. Each
 # step runs, so that one run shows all that fails.
-SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ occ-netlist xprop
+SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ occ-netlist xprop \
+  check-handoff check-handoff-bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (not in CI).
 SIGNOFF_FLAGS :=

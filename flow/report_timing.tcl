@@ -34,3 +34,9 @@ if {!$placed} {
   puts [format "TIMING %s %s worst hold slack %.1f ps, total %.1f ps" $stage $mode \
     [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 }
+
+# The final layout's timing in the form that the hand-off read-back compares with.
+if {$stage eq "final"} {
+  source flow/timing_summary.tcl
+  write_timing_summary $report $corners
+}

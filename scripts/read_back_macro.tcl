@@ -1,5 +1,6 @@
 set handoff $env(HANDOFF_DIR)
 set corner $env(CORNER)
+set mode $env(MODE)
 set out $env(OUT_DIR)
 set lef_dir $env(PLATFORM_DIR)/lef
 set lib_dir $env(PLATFORM_DIR)/lib/NLDM
@@ -36,7 +37,9 @@ close $stream
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $handoff/dscd.lef
-read_liberty $handoff/dscd_$corner.lib
+# MODEL names another model, for the check's bad case.
+set model_lib [expr {[info exists env(MODEL)] ? $env(MODEL) : "$handoff/dscd_${mode}_$corner.lib"}]
+read_liberty $model_lib
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_*.lib*]
 read_verilog $top
 link_design dscd_top
@@ -76,7 +79,7 @@ set ports [llength [get_ports *]]
 puts "MACRO $ports top ports"
 
 # TIMING ARCS
-set cell [get_lib_cells dscd_$corner/dscd]
+set cell [get_lib_cells */dscd]
 set roles {}
 foreach arcs [$cell timing_arc_sets] {
   dict incr roles [$arcs role]
@@ -84,18 +87,16 @@ foreach arcs [$cell timing_arc_sets] {
 puts "MACRO [llength [$cell timing_arc_sets]] arc sets: [join [lmap {role count} $roles {string cat $count " " $role}] {, }]"
 
 # PATHS THROUGH THE MACRO
-write_port_constraints $handoff/dscd_func.sdc $out/top_func_$corner.sdc 1
-read_sdc $out/top_func_$corner.sdc
-report_checks -from [get_ports {din_data[0]}] -path_delay min_max -digits 1 > $out/macro_$corner.din.txt
-report_checks -to [get_ports {pix_data[0]}] -path_delay min_max -digits 1 > $out/macro_$corner.pix.txt
-report_ports macro_$corner $out
-
-# The model's arcs carry no on-chip variation, so the top derates them as the block's SDC
-# derates its cells.
-set model [get_lib_cells dscd_$corner/dscd]
-set_timing_derate -early -cell_delay 0.95 $model
-set_timing_derate -late -cell_delay 1.05 $model
-report_ports macro_derated_$corner $out
+# The top's budgets from the mode's SDC, first alone, then with the SDC that goes with the
+# model (the block's derate and its port exceptions through the block's pins).
+write_port_constraints $handoff/dscd_$mode.sdc $out/top_${mode}_$corner.sdc 1
+read_sdc $out/top_${mode}_$corner.sdc
+report_checks -from [get_ports {din_data[0]}] -path_delay min_max -digits 1 > $out/macro_${mode}_$corner.din.txt
+report_checks -to [get_ports {pix_data[0]}] -path_delay min_max -digits 1 > $out/macro_${mode}_$corner.pix.txt
+report_ports macro_bare_${mode}_$corner $out $mode
+set ::dscd_instance u_dscd
+read_sdc $handoff/dscd_${mode}_model.sdc
+report_ports macro_${mode}_$corner $out $mode
 
 if {[llength $unconnected] || $ports != $signals} {
   error "the macro's pins and the top's ports do not agree"

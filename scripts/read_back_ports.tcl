@@ -45,11 +45,16 @@ proc worst_slack {report} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
-# Worst slack of the paths from the data inputs and to the data outputs, scan and resets aside.
-proc report_ports {label out args} {
-  set inputs [get_ports {din_data[*] din_valid din_sop pix_line_start pix_frame_start paddr[*] psel penable pwrite pwdata[*]}]
-  set outputs [get_ports {din_ready pix_data[*] pix_de pix_hsync pix_vsync prdata[*] pready pslverr irq}]
-  foreach {group ends} [list inputs [list -from $inputs] outputs [list -to $outputs]] {
+# Worst slack of the paths from the data inputs and to the data outputs, resets aside; in shift
+# the scan ports too, which the other modes hold out of use by their exceptions.
+proc report_ports {label out mode args} {
+  set inputs {din_data[*] din_valid din_sop pix_line_start pix_frame_start paddr[*] psel penable pwrite pwdata[*]}
+  set outputs {din_ready pix_data[*] pix_de pix_hsync pix_vsync prdata[*] pready pslverr irq}
+  if {$mode eq "shift"} {
+    lappend inputs {scan_in[*]}
+    lappend outputs {scan_out[*]}
+  }
+  foreach {group ends} [list inputs [list -from [get_ports $inputs]] outputs [list -to [get_ports $outputs]]] {
     foreach {check side} {setup max hold min} {
       set report $out/$label.$group.$check.txt
       report_checks {*}$ends -path_delay $side -group_path_count 1 -digits 1 {*}$args > $report
