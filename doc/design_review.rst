@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had no part in it.
-They worked concrete cases through the plan and reported only faults they could show.
-The first review gave findings 1 to 11 and the second review findings 12 to 15.
+The plan was read in two rounds before design work, and concrete cases were worked
+through it; a fault was recorded only where a case showed it.
+The first round gave findings 1 to 11 and the second round findings 12 to 15.
 Findings 16 and 17 came later from the project's own slow-input and latency runs.
 Every rule named in the table is stated in the specification, and every test or run in
 the table is part of the testbench, of the project's own scripts or of the sign-off.

@@ -116,7 +116,8 @@ the port's name in every mode, and no generated clock is added.
        scan_in a 10 ns maximum delay with hold not checked, because the scan enable holds
        the chains out of use in this mode.
    * - shift
-     - test_mode 1, scan_en 1, and 0 on the enable of each OCC's PLL-side gate
+     - test_mode 1, scan_en 1, and 0 on the enable of each OCC's PLL-side gate. The hand-off
+       SDC gives scan_en's 1 at its loads rather than at the port (below).
      - Every port at 4 ns input and output delay on scan_clk.
    * - capture
      - test_mode 1, scan_en 0, and 0 on the enable of each OCC's scan-side gate
@@ -126,6 +127,37 @@ the port's name in every mode, and no generated clock is added.
 Case analysis 0 is set on the inactive gate's enable pin because the gate enables are
 flop outputs, so the port constants alone would leave both clocks on each tree. Case
 analysis 1 is never set on the active gate, which would stop its clock in the timer.
+
+The shift constraints that the block is closed and signed off with hold scan_en at 1 on
+its port. OpenSTA (openroad and sta) passes no rising edge through an integrated clock gate
+whose enable or test enable case analysis holds at 1: the kit's gate has conditional arcs
+for an open enable, and a true condition switches off the arc that carries the rising edge.
+From the port, scan_en 1 reaches the enable of each OCC's scan-side gate (through the OCC's
+enable gate, with test_mode) and the test enable of each of the 872 clock gates that
+synthesis inferred, so OpenSTA would time no register behind them and, since the shift port
+budgets count from such a register, no port. The hand-off's ``dscd_shift.sdc`` therefore
+gives scan_en's value at its loads behind the buffer tree, and not at the port:
+
+* ``set_case_analysis 1`` on the SE pin of each of the 24,807 scan flops and on the input of
+  each OCC's mode synchronizer (24,809 pins);
+* no value on the 874 clock gate pins that scan_en reaches (the 872 test enables and, through
+  the OCC's enable gate, the two scan-side gate enables).
+
+Everything else is as in the block's own shift constraints: test_mode 1 on its port, 0 on
+each PLL-side gate's enable, the same clocks, budgets and exceptions. The form is
+equivalent for timing: every pin other than the 874 gate pins (and the two enable gates'
+outputs) keeps the value that scan_en 1 gives it, so every scan flop takes SI, the pclk mux
+selects scan_clk, the reset synchronizers are bypassed and the PLL-side gates stay closed.
+At the 874 gate pins the value only decides whether the timer passes the clock: without
+one, OpenSTA passes it, as the flow's timer and sign-off do with the value, and in shift
+these gates are open. These pins have no budget, so OpenSTA lists them as unconstrained
+endpoints; the flow holds them constant and does not time them either. The views script
+traces scan_en's tree on the layout and stops on a load of any other kind, so the pin list
+follows the layout. The hand-off read-back shows the equivalence: OpenSTA on the views
+times the same endpoints as the flow in every mode (section Hand-off views).
+
+In func and capture, scan_en is 0, and no gate enable is held at 1, so the hand-off SDC of
+those modes is the block's own.
 
 In every mode the asynchronous crossings (the pixel FIFO pointers and storage, the settings
 commit, status, counters and error events, and the resets into their neighbouring
@@ -249,9 +281,9 @@ Hand-off views
 
 The hand-off set is built from the repository with ``make handoff``, after the layout, and
 lands in one folder (``build/flow/handoff``) with a SHA-256 list of its files. Each mode's
-constraints are written in a session of their own with SS and FF loaded, and each corner's
-timing model in a session of its own, because with several corners loaded every model takes
-the slow clock-to-output.
+constraints are written in a session of their own with SS and FF loaded, and each timing
+model in a session of its own with one corner loaded, because with several corners loaded
+every model takes the slow clock-to-output and a fast model would hide hold misses.
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +302,17 @@ the slow clock-to-output.
      - the abstract (class BLOCK) with the 411 signal pins, obstructions and the M7 supply
        straps VDD and VSS
    * - Liberty
-     - dscd_ss.lib, dscd_tt.lib, dscd_ff.lib
-     - timing models of the func mode, made from the routed and extracted layout. Their
-       arcs are tables of input slew and load, so the top's own drivers and loads set the
-       point. The SRAM timing inside rests on typical-only views, so those figures are
-       estimates.
+     - dscd_func_ss.lib, dscd_func_tt.lib, dscd_func_ff.lib, dscd_shift_ss.lib,
+       dscd_shift_ff.lib, dscd_capture_ss.lib, dscd_capture_ff.lib
+     - timing models, one a mode and corner (library dscd_MODE_CORNER, cell dscd), made
+       from the routed and extracted layout with the mode's constraints less the port
+       drivers. Their arcs are tables of input slew and load, so the top's own drivers and
+       loads set the point. The SRAM timing inside rests on typical-only views, so those
+       figures are estimates.
+   * - model SDC
+     - dscd_func_model.sdc, dscd_shift_model.sdc, dscd_capture_model.sdc
+     - what the top adds around a model in each mode: the block's derate on the model and
+       the mode's port exceptions through the block's pins (below)
    * - netlist
      - dscd.v
      - the routed netlist with the scan chains, as Verilog. Fill, decap and tap cells are
@@ -286,7 +324,7 @@ the slow clock-to-output.
    * - SDC
      - dscd_func.sdc, dscd_shift.sdc, dscd_capture.sdc
      - the three constraint sets of the section Constraints by mode, as written against
-       the layout
+       the layout, shift in the form given there
 
 The SDC files stand alone and need none of the sign-off helpers. Each port budget is given
 against a register clock pin of the block (``-reference_pin``), the one nearest the mean
@@ -296,28 +334,48 @@ timing of the netlist with its SPEF, at the block or in place at the top. The po
 name the cell BUFx4_ASAP7_75t_R without a library, so each corner takes the cell of its own
 library.
 
-The timing models are made from the func constraints without the port drivers, because the
-top times its own drivers. They cover the func mode only. Shift and capture are timed on the
-netlist with its SPEF and the mode's SDC. The layout tool leaves the exceptions with
-``-through`` or ``-to`` out of a model (the crossing bounds and the scan_out false path), so
-those paths read tighter in the model than in the block.
+Timing the netlist with the SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In shift, OpenSTA (openroad and sta) times no path behind the OCCs' scan-side clock gates,
-because it passes no edge through a clock gate whose enable is held at 1, and case analysis
-holds that enable at 1 in shift. The dsc_clk and pix_clk registers then go untimed on
-scan_clk there. The same holds for every port in shift: each port budget of dscd_shift.sdc
-counts from a dsc_clk register clock pin behind that gate, which has no arrival in OpenSTA,
-so OpenSTA times no path from or to a port of the block in shift and reports none. The
-flow's timer and the sign-off time them: the worst shift hold on h6 is +6.2 ps at FF, from
-pwdata[11] to an APB register, and the worst shift setup +993.2 ps at SS. A top that times
-shift with OpenSTA must rest on those figures for the block's ports and for the dsc_clk and
-pix_clk registers, or time shift with a timer that passes edges through an open clock gate.
+With the netlist, both SPEF files and a mode's SDC, OpenSTA times every endpoint that the
+flow's timer times, in each of the three modes, and its worst slacks and worst paths from
+the inputs agree with the flow's within 5 ps at SS and FF. One reading differs, on the
+outputs. For the required time of an output, OpenSTA takes the reference pin's late arrival
+in a setup check and its early arrival in a hold check. The flow's timer takes the early
+arrival for setup and the late for hold, and credits the clock path that the pin shares with
+the launching register. OpenSTA therefore reads an output's slack better than the block was
+closed with, by at most the reference pin's spread (late less early arrival: 46.0 ps at SS
+and 27.0 ps at FF on dsc_clk in func, 47.3 ps at SS in shift). A top that times the block's
+own budgets with OpenSTA should take that much off its output slacks, or rest on the flow's
+figures, which the read-back record lists beside OpenSTA's.
 
-The models carry no on-chip variation. The top must derate the dscd cell as the block's SDC
-derates its own cells, 0.95 early and 1.05 late (``set_timing_derate -cell_delay`` on the
-lib cell), or the output paths read up to 24 ps better at SS than in the block. With that
-derate the macro and the flat block agreed within 0.1 ps on the outputs and within 4.4 ps on
-the inputs, with the model the more pessimistic there.
+Timing the block by its models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that times the block as a macro reads, for each mode, the models of that mode and the
+mode's model SDC, after setting the Tcl variable ``::dscd_instance`` to the block's instance
+name. The model SDC holds:
+
+* the block's on-chip variation, 0.95 early and 1.05 late, on the model cell
+  (``set_timing_derate -cell_delay`` on ``*/dscd``). The models carry none, and without the
+  derate the output paths read up to 24 ps better at SS than in the block;
+* each exception of the mode that names ports only, given through the block's pins: the
+  maximum delay of 1.25 ns from the resets with hold not checked, in every mode, and in func
+  and capture the 10 ns maximum delay from scan_in with hold not checked and the false path
+  to scan_out. The layout tool leaves every exception with ``-through`` or ``-to`` out of a
+  model, so without this file scan_out would be timed and the bounded paths would read
+  tighter than in the block.
+
+The exceptions between the block's own clocks (the crossing bounds) end at the block's
+registers and lie wholly inside it, so no arc of a model carries them and the top needs
+nothing for them. The top gives its own clocks, drivers, loads and port budgets, as a top
+does for any macro.
+
+Each model was read back at a top and compared with the flat netlist under the same top
+budgets, in its mode, at SS and FF (read-back record, section Release 1.1). The models of
+the three modes differ: on h6 the func model has 2,384 arc sets, the capture model 2,381
+and the shift model 2,411, with hold arcs from scan_in that the other modes' exceptions
+leave out. Each mode has its own, so the top times each mode with that mode's model.
 
 The hand-off also carries these notes, the document dscd pin order and the document Ports
 and registers. The hand-off of layouts h3 and h6 was read back as the top would read it,
