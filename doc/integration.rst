@@ -347,7 +347,9 @@ the launching register. OpenSTA therefore reads an output's slack better than th
 closed with, by at most the reference pin's spread (late less early arrival: 46.0 ps at SS
 and 27.0 ps at FF on dsc_clk in func, 47.3 ps at SS in shift). A top that times the block's
 own budgets with OpenSTA should take that much off its output slacks, or rest on the flow's
-figures, which the read-back record lists beside OpenSTA's.
+figures, which the read-back record lists beside OpenSTA's. Sign-off's slack check reads
+the outputs as OpenSTA does (din_ready +541.0 ps at SS in func in run s4, against +538.4 ps
+in OpenSTA and +509.8 ps in the flow), so the flow's figure is the pessimistic one.
 
 Timing the block by its models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

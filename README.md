@@ -14,26 +14,40 @@ The layout picture shows run h6 (final DEF, routed): the four line banks along t
 the four reorder banks at the south-east, the FIFO macros under the decoders, the logic band
 between the rows, and the output stage alone in the north-east corner.
 
-## Release 1.0
+## Releases
 
-**Signed off.** The whole sign-off run s3, `signoff run signoff/dscd.toml -D flow=build/flow
--j 3 --record`, judged layout h6 as `make` rebuilt it from a clean checkout of 9b925dd with an
-empty build folder, and ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (runs/signoff_third.rst, figures in runs/signoff.csv). The
-project's own checks of `make signoff` passed on the same build. Release 1.0 is commit
-cca4887. Against 9b925dd it adds documents and records, three decoder cases
-in the testbench's errors run that catch the one new mutant survivor of s3, and a Makefile
-variable that passes flags to the sign-off run. Its RTL, constraints, flow and sign-off
-configuration equal those of 9b925dd, so `make` builds the same layout from it. The checks
-that read the testbench ran again on 2685967, whose RTL and testbench are the release's, and
-lock, design, bench, coverage, gatesim and mutants passed (runs/signoff_third.rst, section
-Mutants).
+| release | commit | what changed | whole sign-off run |
+|---|---|---|---|
+| 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
+| 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
-The rebuild gave the flow figures of h6 to 0.1 ps, so the record of h6 (runs/layout_h6.rst)
-and the hand-off read back on it (runs/handoff_views.rst) stand for the release. `make
-signoff` was not run as one command on the release commit. Its steps ran on 9b925dd, the
-sign-off step by hand with `--record` added, which `make signoff SIGNOFF_FLAGS=--record` now
-does.
+Release 1.0 stays buildable: `git checkout cca4887 && make` rebuilds layout h6 and release
+1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both releases build
+the same layout, since 1.1 changed only what is written after it. This machine rebuilt h6, with
+its flow figures, from b9d7285, which differs from cca4887 in documents only.
+
+## Release 1.1
+
+**Signed off.** `make signoff SIGNOFF_FLAGS=--record`, run from a clean checkout of ec715cf
+with no build folder (run s4, runs/signoff_release11.rst), rebuilt layout h6 with its flow
+figures, and its sign-off step ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. The 14 recorded figures equal those of s3 digit for
+digit, so runs/signoff.csv is unchanged. The project's own steps (scan shift, clock check, pin
+stubs and their bad case, OCC on RTL and routed netlist, four-state) and the new hand-off
+checks then passed, and `make signoff` exited 0 after 3 h 27 min. The figures in the table of
+targets below are of s4 and the flow on the same build; they equal those the README gave for
+release 1.0 from s3. Commits after ec715cf hold records and this README only.
+
+**Hand-off.** A top can time the block in func, shift and capture at SS and FF from the
+hand-off set alone, by the netlist with its SPEF and each mode's SDC, or by each mode's timing
+models with the mode's model SDC. The read-back on h6 (runs/handoff_views.rst, section Release
+1.1, commit 308f4f3) found that OpenSTA on the hand-off set times the same endpoints as the
+flow in each mode (setup: func 52,832, shift 52,792, capture 52,762), its worst slacks within
+5 ps of the flow's (shift hold +6.1 ps against +6.2 ps at FF), and each model's port paths
+within 8 ps of the flat netlist's. `make check-handoff-bad` shows the check refusing release
+1.0's shift constraints (49,459 endpoints untimed) and its func model used for shift. The
+integration notes (sections Constraints by mode and Hand-off views) say how the top reads each
+view.
 
 Two items stand in signoff/pending, both stated by the specification. They do not fail the
 run, and `signoff run --release`, which admits no open item, was not run.
@@ -68,43 +82,51 @@ Known gaps and weaknesses:
   picture until a dsc reset; the specification states it.
 - The block synthesizes to 128,348 cells against the 50,000 first planned; the planned size
   is corrected to the measured count in the specification.
-- In shift, OpenSTA times no path from or to a port of the block with the hand-off's shift
-  constraints, because their port budgets count from a register behind the dsc_clk OCC's
-  scan-side gate (integration notes, section Hand-off views). Sign-off and the flow's timer
-  time these paths.
+- OpenSTA reads an output budget against its reference pin differently from the flow's timer
+  (sign-off reads it as OpenSTA does: din_ready +541.0 ps in s4 against the flow's +509.8 ps):
+  it takes the pin's late arrival for a setup required time (early for hold), so
+  a top that times the block's own SDC with OpenSTA reads outputs up to the pin's spread better
+  than the block was closed with (47.3 ps at SS in shift, 46.0 ps in func). The read-back
+  checks the flow's figure against that bracket (integration notes, section Timing the netlist
+  with the SDC).
+- The shift model reads the scan_in hold at SS 6.5 ps better than the flat netlist; the model
+  comparison's tolerance of 8 ps was set from that run.
+- With the hand-off shift SDC, OpenSTA lists 874 clock gate enable pins as unconstrained: they
+  carry scan_en, which has no budget in shift, and the flow holds them constant and does not
+  time them either.
 - Sign-off's power figure counts the SRAMs by their Liberty views and by the specification's
   milliwatts, so it is pessimistic (integration notes, section Power and IR drop).
 
 ## Targets and results
 
-Figures of run s3 (sign-off extraction) where sign-off gives them, otherwise of the flow's own
+Figures of run s4 (sign-off extraction) where sign-off gives them, otherwise of the flow's own
 extraction (SS and FF) on the same build, named in the source column. runs/runs.csv has every
 run. Figures that rest on the SRAM macros are estimates, because the macros have typical
 timing views only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.6 ps (flow +55.8 ps) | s3 slack |
+| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.6 ps (flow +55.8 ps) | s4 slack |
 | pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, runs/capture_h6.rst |
-| hold, all modes, SS, TT and FF | slack >= 0 | func and capture +11.5 ps, shift +5.8 ps | s3 slack |
-| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s3 slack |
-| clock skew per domain, SS | <= 80 ps | dsc_clk 53.5, pix_clk 4.7, pclk 4.5 ps | flow, clock check; s3 clocks passes |
+| hold, all modes, SS, TT and FF | slack >= 0 | func and capture +11.5 ps, shift +5.8 ps | s4 slack |
+| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s4 slack |
+| clock skew per domain, SS | <= 80 ps | dsc_clk 53.5, pix_clk 4.7, pclk 4.5 ps | flow, clock check; s4 clocks passes |
 | insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 332.5 ps, pix_clk 218.6 ps | flow, clock check |
 | SLVT share | <= 28% of cells | 4.3% | flow, clock check |
-| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 54.1% after placement | s3 placement, floorplan check |
-| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s3 ir |
-| power | reported | 109.09 mW, pessimistic (estimate) | s3 power |
-| signal layers | M1 to M7 | M2 to M7, no router violation | s3 routing |
-| DRC | kit deck clean | no judged marker in 156 of 780 windows, nor in draws 2 and 3 | s3 drc, drc --seed 2 and 3 |
-| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s3 bench |
-| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s3 bench, workload run |
+| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 54.1% after placement | s4 placement, floorplan check |
+| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s4 ir |
+| power | reported | 109.09 mW, pessimistic (estimate) | s4 power |
+| signal layers | M1 to M7 | M2 to M7, no router violation | s4 routing |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows, nor in draws 2 and 3 | s4 drc; s3 drc --seed 2 and 3 |
+| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s4 bench |
+| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s4 bench, workload run |
 | decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
-| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s3 build |
-| at-speed capture | setup met at 800 and 594 MHz | +73.6 ps and +565.8 ps, no unconstrained endpoint | s3 slack and constrained, runs/capture_h6.rst |
-| scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | make signoff on the s3 build |
-| four-state: no control output unknown after reset | pass | pass | make signoff on the s3 build |
-| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors explained in the bench notes | s3 draw, rerun on the release testbench |
-| cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized (sign-off count 128,334) | make synth, s3 size |
+| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s4 build |
+| at-speed capture | setup met at 800 and 594 MHz | +73.6 ps and +565.8 ps, no unconstrained endpoint | s4 slack and constrained, runs/capture_h6.rst |
+| scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | make signoff on the s4 build |
+| four-state: no control output unknown after reset | pass | pass | make signoff on the s4 build |
+| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 25, 95, 101, 105 explained in the bench notes | s4 mutants |
+| cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized (sign-off count 128,334) | make synth, s4 size |
 
 ## Documents
 
@@ -130,7 +152,8 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
-| `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in build/flow/handoff |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
+| `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
+| `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
