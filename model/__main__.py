@@ -4,7 +4,7 @@ import sys
 
 from .common import pack_pixel
 from .decoder import decode_picture
-from .pps import MAX_SLICES, Pps
+from .pps import Pps
 from .reformat import FORMAT_NAMES, reformat_picture
 
 
@@ -36,8 +36,7 @@ def main():
     pps, stream = load_case(arguments.folder)
     result = decode_picture(pps, stream, trace=bool(arguments.trace))
     if result.dropped:
-        print("dropped %dx%d, %d slices per line, more than %d: ERROR.SLICES" % (
-            pps.pic_width, pps.pic_height, pps.slices_per_line, MAX_SLICES))
+        print("dropped %dx%d, %s: ERROR.DROPPED" % (pps.pic_width, pps.pic_height, result.drop_reason))
         if arguments.check and os.path.exists(os.path.join(arguments.folder, "reorder.hex")):
             print("reorder.hex: present for a dropped picture")
             return 1

@@ -76,7 +76,8 @@ class DecodeResult:
         self.pps = pps
         self.pixels = [[None] * pps.pic_width for _ in range(pps.pic_height)]
         self.errors = []
-        self.dropped = False    # more slices a line than the contexts hold: no pixel, ERROR.SLICES
+        self.dropped = False    # settings the block drops: no pixel, ERROR.DROPPED
+        self.drop_reason = None
         self.trace = []
         self.words = []         # (line, slice, substream, word number, picture byte)
 
@@ -131,7 +132,8 @@ def format_trace(y, s, j, state, setup, syntax, positions, fills, takes, bits, p
 def decode_picture(pps, data, trace=False, contexts=SLICE_CONTEXTS):
     """Decode a picture stream (bytes of all chunks in order) into YCoCg-R pixels."""
     result = DecodeResult(pps)
-    if pps.too_many_slices(contexts):
+    result.drop_reason = pps.drop_reason(contexts)
+    if result.drop_reason:
         result.dropped = True
         return result
     pps.check()

@@ -5,6 +5,8 @@ PPS_BYTES = 96
 DECODERS = 2
 SLICE_CONTEXTS = 6
 MAX_SLICES = DECODERS * SLICE_CONTEXTS
+MAX_SLICE_WIDTH = 768
+MIN_CHUNK_SIZE = 16
 
 DEFAULT_THRESH = [14, 28, 42, 56, 70, 84, 98, 105, 112, 119, 121, 123, 125, 126]
 RANGE_MIN_8 = [0, 0, 1, 1, 3, 3, 3, 3, 3, 3, 5, 5, 5, 7, 13]
@@ -69,6 +71,35 @@ class Pps:
     # as the slices it starts.
     def too_many_slices(self, contexts=SLICE_CONTEXTS):
         return self.pic_width > DECODERS * contexts * self.slice_width
+
+    def drop_reason(self, contexts=SLICE_CONTEXTS):
+        """Why the block drops a picture of this parameter set, or None when it decodes it."""
+        for name in ("pic_width", "pic_height", "slice_width"):
+            if getattr(self, name) == 0:
+                return "%s is 0" % name
+        if self.pic_width % self.slice_width:
+            return "pic_width %d is not a multiple of slice_width %d" % (self.pic_width, self.slice_width)
+        if self.slice_width % 12:
+            return "slice_width %d is not a multiple of 12" % self.slice_width
+        if self.slice_width > MAX_SLICE_WIDTH:
+            return "slice_width %d is above %d" % (self.slice_width, MAX_SLICE_WIDTH)
+        if self.chunk_size < MIN_CHUNK_SIZE:
+            return "chunk_size %d is below %d" % (self.chunk_size, MIN_CHUNK_SIZE)
+        if self.too_many_slices(contexts):
+            return "%d slices a line, more than %d" % (self.slices_per_line, DECODERS * contexts)
+        return None
+
+    # The link sends every chunk of every slice, a partial last slice included. Settings
+    # without whole chunks are counted as at least one line of at least 16 bytes, and a
+    # slice_width of 0 as one slice a line.
+    @property
+    def stream_bytes(self):
+        slices = -(-self.pic_width // self.slice_width) if self.slice_width else 1
+        return max(MIN_CHUNK_SIZE, slices * self.chunk_size) * max(1, self.pic_height)
+
+    @property
+    def stream_words(self):
+        return -(-self.stream_bytes // 16)
 
     def check(self):
         assert self.convert_rgb == 1 and self.simple_422 == 0

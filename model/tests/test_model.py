@@ -244,3 +244,60 @@ def test_partial_thirteenth_slice_dropped():
     assert not pps.too_many_slices()
     pps.pic_width += 12
     assert pps.too_many_slices()
+
+
+# Settings that the block drops whole, whatever their bytes, each with its reason
+@pytest.mark.parametrize("changes,reason", [
+    (dict(slice_width=0), "slice_width is 0"),
+    (dict(pic_width=0), "pic_width is 0"),
+    (dict(pic_height=0), "pic_height is 0"),
+    (dict(chunk_size=0), "chunk_size 0 is below 16"),
+    (dict(pic_width=240), "pic_width 240 is not a multiple of slice_width 96"),
+    (dict(pic_width=48), "pic_width 48 is not a multiple of slice_width 96"),
+    (dict(pic_width=968, slice_width=484), "slice_width 484 is not a multiple of 12"),
+    (dict(pic_width=1560, slice_width=780), "slice_width 780 is above 768"),
+    (dict(chunk_size=15), "chunk_size 15 is below 16"),
+    (dict(pic_width=13 * 96), "13 slices a line, more than 12"),
+])
+def test_drop_reason(changes, reason):
+    pps = slice_pps(2, 96)
+    for name, value in changes.items():
+        setattr(pps, name, value)
+    assert pps.drop_reason() == reason
+    result = decode_picture(pps, bytes(16))
+    assert result.dropped and result.drop_reason == reason
+    assert result.errors == []
+    assert all(pixel is None for row in result.pixels for pixel in row)
+
+
+# Outside the supported streams too, but decoded: the pixels are unspecified.
+@pytest.mark.parametrize("changes", [
+    dict(),
+    dict(pic_width=12 * 768, slice_width=768),
+    dict(pic_width=11 * 744, slice_width=744),
+    dict(pic_height=18, slice_height=4),
+    dict(chunk_size=16),
+    dict(bits_per_component=12),
+    dict(convert_rgb=0, simple_422=1),
+])
+def test_not_dropped(changes):
+    pps = slice_pps(2, 96)
+    for name, value in changes.items():
+        setattr(pps, name, value)
+    assert pps.drop_reason() is None
+
+
+def test_stream_words():
+    pps = slice_pps(2, 96)
+    pps.chunk_size = 100
+    assert pps.stream_words == (2 * 100 * 2 + 15) // 16
+    pps.pic_width = 240
+    assert pps.stream_words == (3 * 100 * 2 + 15) // 16
+    pps.pic_height = 0
+    assert pps.stream_words == (3 * 100 + 15) // 16
+    pps.pic_height = 2
+    pps.chunk_size = 0
+    assert pps.stream_words == 2
+    pps.chunk_size = 100
+    pps.slice_width = 0
+    assert pps.stream_words == (100 * 2 + 15) // 16
