@@ -107,7 +107,13 @@
       "tests/cases/partial",
       "tests/cases/tail4",
       "tests/cases/tail2",
-      "tests/cases/trim"
+      "tests/cases/trim",
+      "tests/cases/tiny",
+      "tests/cases/u_width",
+      "tests/cases/u_narrow",
+      "tests/cases/u_slice484",
+      "tests/cases/u_slice780",
+      "tests/cases/u_chunk8"
     ],
     "seconds": 30,
     "plusargs": [
@@ -122,7 +128,8 @@
       "+test=reset_apb",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=underflow",
-      "+test=errors"
+      "+test=errors",
+      "+test=unsupported"
     ],
     "timescale": "1ns/1ps"
   },

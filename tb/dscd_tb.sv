@@ -27,7 +27,7 @@ module dscd_tb;
   localparam logic [31:0] UNDERFLOW = 32'h4;
   localparam logic [31:0] SOP = 32'h8;
   localparam logic [31:0] FRAME_DONE = 32'h10;
-  localparam logic [31:0] SLICES = 32'h20;
+  localparam logic [31:0] DROPPED = 32'h20;
   localparam logic [31:0] ALL_FLAGS = 32'h3F;
 
   // OUTPUT FORMATS
@@ -51,8 +51,10 @@ module dscd_tb;
   localparam real THROUGHPUT_GOAL = 2.376;
   localparam int STALL_BUDGET = 3;          // slice-start and parse-stall cycles a slice line
   localparam string CASES = "tests/cases";
-  localparam int MAX_CASES = 8;
+  localparam int MAX_CASES = 12;
   localparam int MAX_SLICES = 12;           // two decoders of six slice contexts
+  localparam int MAX_SLICE_WIDTH = 768;
+  localparam int MIN_CHUNK = 16;
 
   // CLOCKS AND RESETS
   real  dsc_period;
@@ -311,7 +313,7 @@ module dscd_tb;
   int    case_stream_base [MAX_CASES];
   int    case_stream_words [MAX_CASES];
   int    case_expected [MAX_CASES * FORMATS];
-  bit    case_dropped [MAX_CASES];             // more slices a line than the decoders take
+  bit    case_dropped [MAX_CASES];             // settings that the block drops whole
   int    case_count;
   int    stream_next;
   int    expected_next;
@@ -344,8 +346,30 @@ module dscd_tb;
     return pps_byte(id, k) * 256 + pps_byte(id, k + 1);
   endfunction
 
+  // A partial last slice counts, as the link sends its chunks too, and a slice_width of 0
+  // counts as one slice.
   function automatic int slices(input int id);
-    return case_width[id] / case_slice_width[id];
+    if (case_slice_width[id] == 0)
+      return 1;
+    return (case_width[id] + case_slice_width[id] - 1) / case_slice_width[id];
+  endfunction
+
+  // Settings outside the supported streams that the block drops whole
+  function automatic bit drops(input int id);
+    if (case_width[id] == 0 || case_height[id] == 0 || case_slice_width[id] == 0)
+      return 1'b1;
+    return case_width[id] % case_slice_width[id] != 0 || case_slice_width[id] % 12 != 0
+           || case_slice_width[id] > MAX_SLICE_WIDTH || case_chunk[id] < MIN_CHUNK || slices(id) > MAX_SLICES;
+  endfunction
+
+  // A dropped picture without whole chunks is counted as lines of at least 16 bytes, and at
+  // least one line.
+  function automatic int stream_words(input int id);
+    int line_bytes;
+    line_bytes = slices(id) * case_chunk[id];
+    if (line_bytes < MIN_CHUNK)
+      line_bytes = MIN_CHUNK;
+    return (line_bytes * (case_height[id] == 0 ? 1 : case_height[id]) + 15) / 16;
   endfunction
 
   function automatic int picture_words(input int id);
@@ -370,18 +394,18 @@ module dscd_tb;
     case_slice_height[id] = pps_field(id, 10);
     case_slice_width[id] = pps_field(id, 12);
     case_chunk[id] = pps_field(id, 14);
-    if (case_slice_width[id] == 0 || case_width[id] % case_slice_width[id] != 0 || case_width[id] % 4 != 0) begin
+    if (case_width[id] % 4 != 0) begin
       fail($sformatf("case %s: picture width %0d and slice width %0d do not fit", name, case_width[id], case_slice_width[id]));
       finish_run();
     end
+    case_dropped[id] = drops(id);
 
     for (int n = 0; n < 12; n++)
       case_settings[id * 12 + n] = 32'hDEAD_BEEF;
     $readmemh({folder, "/settings.hex"}, case_settings, id * 12);
 
     case_stream_base[id] = stream_next;
-    case_stream_words[id] = (case_chunk[id] * slices(id) * case_height[id] + 15) / 16;
-    case_dropped[id] = slices(id) > MAX_SLICES;
+    case_stream_words[id] = stream_words(id);
     if (case_settings[id * 12 + 4] != 32'(case_stream_words[id]) || case_settings[id * 12 + 5] != 32'(case_width[id] / 4)
         || case_settings[id * 12 + 6] != 32'(case_height[id])
         || case_settings[id * 12 + 7][5] != case_dropped[id]
@@ -769,7 +793,7 @@ module dscd_tb;
   // SLICES RUN
   // 12 slices of 636 at 8K60 line timing, chunks start in mid-word. Then 16 slices of 480,
   // more than the decoders hold: the picture is taken at the full input rate and dropped,
-  // its frame shows DE with zero data, and ERROR.SLICES raises irq. The next picture after a
+  // its frame shows DE with zero data, and ERROR.DROPPED raises irq. The next picture after a
   // new commit must be exact.
   task automatic run_slices();
     int id;
@@ -789,7 +813,7 @@ module dscd_tb;
 
     wait_idle();
     configure(dropped_id, RGB);
-    write_register(IRQ_ENABLE, SLICES);
+    write_register(IRQ_ENABLE, DROPPED);
     snapshot();
     pixels = counters[0];
     u_stream.gap_percent = 0;
@@ -798,15 +822,15 @@ module dscd_tb;
     wait_frames(2);
     if (u_stream.stall_cycles != stalls)
       fail($sformatf("din_ready low for %0d cycles inside the dropped picture", u_stream.stall_cycles - stalls));
-    expect_error(SLICES | UNDERFLOW | FRAME_DONE, ALL_FLAGS);
+    expect_error(DROPPED | UNDERFLOW | FRAME_DONE, ALL_FLAGS);
     if (!irq)
-      fail("irq low with SLICES set and enabled");
+      fail("irq low with DROPPED set and enabled");
     snapshot();
     if (counters[0] != pixels)
       fail($sformatf("CNT_PIXELS grew by %0d over the dropped picture", counters[0] - pixels));
-    write_register(ERROR, SLICES);
+    write_register(ERROR, DROPPED);
     if (irq)
-      fail("irq high after SLICES was cleared");
+      fail("irq high after DROPPED was cleared");
     write_register(IRQ_ENABLE, 32'h0);
     clear_error();
 
@@ -1370,6 +1394,172 @@ module dscd_tb;
     expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
+  // UNSUPPORTED RUN
+  // Settings outside the supported streams that would otherwise hold the block in the picture
+  // or stall the link. Each picture is taken at the link's pace and dropped: DE with zero data,
+  // one DROPPED event, no pixel counted. A supported picture after the next commit must be
+  // exact, and fmt8 at the end shows the recovery without a reset.
+  localparam int UNSUPPORTED_CASES = 8;
+  localparam string UNSUPPORTED [UNSUPPORTED_CASES] = '{"u_width", "u_narrow", "u_slice484", "u_slice780", "u_chunk8",
+                                                        "u_slice0", "u_height0", "u_chunk0"};
+  localparam real STEP_LIMIT_NS = 20.0e3;
+
+  logic [31:0] settings_held [28];          // settings registers as last written by the run
+  bit          settings_known;
+  logic [31:0] pixels_seen;                 // CNT_PIXELS after the last picture
+
+  // Short lines keep the run short. Two blank lines ahead of the picture cover the decode.
+  task automatic compact_timing(input int id);
+    set_timing(case_width[id] / 4 + 48, 24, 16, 2, 1, 1);
+  endtask
+
+  // Writes only the settings registers that change, as a driver that keeps a copy does.
+  task automatic update_settings(input int id);
+    logic [31:0] value [28];
+    logic [11:0] address [28];
+    for (int n = 0; n < 24; n++) begin
+      value[n] = pps_words[id * 24 + n];
+      address[n] = 12'(4 * n);
+    end
+    value[24] = format_code(RGB);
+    value[25] = 32'(line_delay);
+    value[26] = 32'(v_start) << 16 | 32'(hsync_width);
+    value[27] = 32'(vsync_lines);
+    address[24] = OUT_FORMAT;
+    address[25] = PIX_TIMING0;
+    address[26] = PIX_TIMING1;
+    address[27] = PIX_TIMING2;
+    for (int n = 0; n < 28; n++)
+      if (!settings_known || value[n] != settings_held[n]) begin
+        write_register(address[n], value[n]);
+        settings_held[n] = value[n];
+      end
+    settings_known = 1'b1;
+    u_pixel.set_timing(line_cycles, v_start + case_height[id] + bottom_lines, line_delay, hsync_width,
+                       v_start, vsync_lines, case_width[id] / 4, case_height[id]);
+  endtask
+
+  task automatic commit_within(input int id);
+    logic [31:0] status;
+    real start;
+    write_register(CTRL, COMMIT);
+    start = $realtime;
+    status = COMMIT_BUSY;
+    while ((status & COMMIT_BUSY) && $realtime - start < STEP_LIMIT_NS)
+      read_register(STATUS, status);
+    if (status & COMMIT_BUSY) begin
+      fail($sformatf("case %s: COMMIT_BUSY still set %0.0f ns after COMMIT", case_name[id], STEP_LIMIT_NS));
+      finish_run();
+    end
+  endtask
+
+  // CNT_PIXELS must have grown by the pixels of the picture since the last one.
+  task automatic expect_pixel_count(input int id, input int pixels);
+    logic [31:0] value;
+    write_register(CTRL, SNAPSHOT);
+    value = SNAPSHOT_BUSY;
+    while (value & SNAPSHOT_BUSY)
+      read_register(STATUS, value);
+    read_register(CNT_PIXELS, value);
+    if (value - pixels_seen != 32'(pixels))
+      fail($sformatf("case %s: CNT_PIXELS grew by %0d, expected %0d", case_name[id], value - pixels_seen, pixels));
+    pixels_seen = value;
+  endtask
+
+  // Clears DROPPED whenever irq shows it, so that a second event of the same picture sets it
+  // again and is counted.
+  task automatic count_dropped(inout int events);
+    logic [31:0] value;
+    bit refused;
+    @(negedge pclk);
+    if (irq) begin
+      events++;
+      apb_phases(1'b1, ERROR, DROPPED, value, refused);
+    end
+  endtask
+
+  task automatic wait_picture(input int id, output int events);
+    real start;
+    events = 0;
+    start = $realtime;
+    while ((u_stream.busy() || !u_pixel.idle()) && $realtime - start < STEP_LIMIT_NS)
+      count_dropped(events);
+    if (u_stream.busy()) begin
+      fail($sformatf("case %s: picture not taken after %0.0f ns, din_ready %b", case_name[id], STEP_LIMIT_NS, din_ready));
+      finish_run();
+    end
+    if (!u_pixel.idle()) begin
+      fail($sformatf("case %s: frame not done after %0.0f ns", case_name[id], STEP_LIMIT_NS));
+      finish_run();
+    end
+  endtask
+
+  task automatic unsupported_picture(input int id);
+    int stalls;
+    int events;
+    $display("case %s: commit and send at %0t", case_name[id], $realtime);
+    compact_timing(id);
+    update_settings(id);
+    commit_within(id);
+    clear_error();
+    write_register(IRQ_ENABLE, DROPPED);
+    stalls = u_stream.stall_cycles;
+    send_dropped(id);
+    wait_picture(id, events);
+    repeat (16)
+      count_dropped(events);
+    write_register(IRQ_ENABLE, 32'h0);
+    if (u_stream.stall_cycles != stalls)
+      fail($sformatf("case %s: din_ready low for %0d cycles inside the dropped picture", case_name[id],
+                     u_stream.stall_cycles - stalls));
+    if (events != 1)
+      fail($sformatf("case %s: DROPPED set %0d times for one picture", case_name[id], events));
+
+    // A frame without active lines has no word to miss and no last word.
+    expect_error(case_height[id] == 0 ? 32'h0 : UNDERFLOW | FRAME_DONE, ALL_FLAGS);
+    expect_pixel_count(id, 0);
+  endtask
+
+  task automatic supported_picture(input int id);
+    int events;
+    compact_timing(id);
+    update_settings(id);
+    commit_within(id);
+    clear_error();
+    send_picture(id, RGB, CHECK);
+    wait_picture(id, events);
+    expect_error(FRAME_DONE, ALL_FLAGS);
+    expect_pixel_count(id, case_width[id] * case_height[id]);
+  endtask
+
+  task automatic run_unsupported();
+    int id [UNSUPPORTED_CASES];
+    int tiny;
+    int last;
+    string only;
+    watchdog_ns = 400.0e3;
+    only = "";
+    void'($value$plusargs("only=%s", only));
+    settings_known = 1'b0;
+    pixels_seen = 32'h0;
+    load_case("tiny", 1 << RGB, tiny);
+    load_case("fmt8", 1 << RGB, last);
+    for (int n = 0; n < UNSUPPORTED_CASES; n++) begin
+      load_case(UNSUPPORTED[n], 0, id[n]);
+      if (!case_dropped[id[n]])
+        fail($sformatf("case %s is not dropped", UNSUPPORTED[n]));
+    end
+
+    supported_picture(tiny);
+    for (int n = 0; n < UNSUPPORTED_CASES; n++) begin
+      if (only != "" && only != UNSUPPORTED[n])
+        continue;
+      unsupported_picture(id[n]);
+      supported_picture(tiny);
+    end
+    supported_picture(last);
+  endtask
+
   // MAIN
   initial begin
     paddr = '0;
@@ -1435,6 +1625,7 @@ module dscd_tb;
       "reset_all":  run_reset_all();
       "underflow":  run_underflow();
       "errors":     run_errors();
+      "unsupported": run_unsupported();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -14,7 +14,7 @@ the block once, as dut, and reaches into it nowhere. Three files make it up:
      - Role
    * - dscd_tb
      - tb/dscd_tb.sv
-     - clocks and resets, APB master, test cases, the twelve runs, summary
+     - clocks and resets, APB master, test cases, the runs, summary
    * - dscd_tb_stream
      - tb/dscd_tb_stream.sv
      - din source with random idle cycles, din_ready checks
@@ -70,10 +70,12 @@ Test cases
 
 Each run loads its cases from tests/cases with $readmemh: pps.hex (PPS0 to PPS23),
 stream.hex (din words), settings.hex (sizes and expected chunk errors) and one file of
-expected pix_data words for each output format it uses. A case with more than 12 slices a
-line has no pixel files, and its settings.hex expects ERROR.SLICES and no pixels counted. The bench derives the picture and
-slice sizes from the parameter set, checks them against settings.hex, and fails when a file
-is shorter than the parameter set requires. The settings are written over APB and committed
+expected pix_data words for each output format it uses. A case whose settings the block
+drops (more than 12 slices a line, or any other set that the section Too many slices
+lists) has no pixel files, and its settings.hex expects ERROR.DROPPED and no pixels
+counted. The bench derives the picture and slice sizes, the number of din words and
+whether the picture is dropped from the parameter set itself, checks them against
+settings.hex, and fails when a file is shorter than the parameter set requires. The settings are written over APB and committed
 before the first picture, exactly as firmware would.
 
 Stream source
@@ -149,9 +151,9 @@ Runs
    * - slices
      - s12, s16, ich
      - 12 slices of 636, the most a line can hold, at 8K60 line timing, with 795-byte chunks
-       that start in any byte lane. Then 16 slices of 480 with IRQ_ENABLE.SLICES set: every
+       that start in any byte lane. Then 16 slices of 480 with IRQ_ENABLE.DROPPED set: every
        word is taken without a cycle of din_ready low, the frame shows DE with zero data,
-       ERROR reads SLICES, UNDERFLOW and FRAME_DONE, irq is high until SLICES is cleared and
+       ERROR reads DROPPED, UNDERFLOW and FRAME_DONE, irq is high until DROPPED is cleared and
        CNT_PIXELS does not move. Last, after a new commit, screen content in 10 slices of 96,
        mostly ICH groups, in BT.709, which must be exact.
    * - fewslices
@@ -215,6 +217,20 @@ Runs
        ERROR.SOP again once irq has shown the first and it has been cleared. A din_sop inside
        a picture sets ERROR.SOP, the word is taken as data, and both that picture and the
        next are exact.
+   * - unsupported
+     - tiny, u_width, u_narrow, u_slice484, u_slice780, u_chunk8, u_slice0, u_height0,
+       u_chunk0, fmt8
+     - Eight parameter sets outside the supported streams that held release 1.1 in the
+       picture or stalled the link: a width that is no whole number of slices, a slice wider
+       than the picture, slices of 484 and 780 pixels, chunks of 8 and 0 bytes, a slice
+       width and a picture height of 0. Each is committed and its picture of random bytes is
+       sent with no idle cycle. Every word must be taken with din_ready high, the frame must
+       show DE with zero data, and DROPPED must be raised exactly once, which the run counts
+       by enabling its irq and clearing it whenever irq shows it. ERROR then reads UNDERFLOW
+       and FRAME_DONE (nothing for the picture of height 0), and CNT_PIXELS does not move.
+       After each, tiny is committed and must be exact with CNT_PIXELS grown by its size,
+       and fmt8 at the end, all without a reset. Lines are pic_width/4 + 48 cycles with
+       LINE_DELAY 24 to keep the run short. +only=NAME runs a single one of the eight.
 
 A run prints BENCH PASS as its last line when nothing failed and at least one word was
 compared, and BENCH FAIL with the error count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
@@ -277,9 +293,44 @@ sign-off's mutants:
        context store's assertion, slice context 6 written with 6 in the store
    * - demultiplexer that holds din_ready low on every other word of a dropped picture
      - slices: din_ready low for 606 cycles inside the dropped picture
-   * - demultiplexer that drops the picture without the SLICES event
+   * - demultiplexer that drops the picture without the SLICES event (DROPPED since)
      - slices: ERROR reads 00000014, expected 00000034, and irq low with SLICES set and
        enabled
+   * - demultiplexer of ec715cf (release 1.1), which drops only pictures of more than 12
+       slices
+     - unsupported: 59 of 120 words not zero in the frame of u_width, DROPPED set 0 times
+       for one picture, ERROR reads 00000017, expected 00000014, CNT_PIXELS grew by 576,
+       then COMMIT_BUSY still set 20,000 ns after the commit of tiny
+
+The unsupported run on the RTL of ec715cf fails on each of its eight cases alone
+(+only=NAME), always with a COMMIT_BUSY that does not fall after the commit of tiny:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - First reports
+   * - u_width
+     - data in the dropped frame, DROPPED set 0 times, ERROR 00000017, CNT_PIXELS +576
+   * - u_narrow
+     - the same, CNT_PIXELS +384
+   * - u_slice484
+     - the RTL's assertion in dscd_rec_top (decoder 0, group 75 marked wrongly as line
+       start or end) stops the simulation. With the assertion limit raised the bench
+       reports DROPPED set 0 times, ERROR 00000010 and CNT_PIXELS +456.
+   * - u_slice780
+     - the same assertion at group 3, then DROPPED set 0 times, ERROR 00000010 and
+       CNT_PIXELS +24
+   * - u_chunk8
+     - data in the dropped frame, DROPPED set 0 times, ERROR 00000017, CNT_PIXELS +480
+   * - u_slice0
+     - only the hung commit, since release 1.1 already counts 192 > 12 x 0 as too many
+       slices but never finds the picture end
+   * - u_height0
+     - DROPPED set 0 times, ERROR 00000003, CNT_PIXELS +192
+   * - u_chunk0
+     - DROPPED set 0 times
 
 Mutants
 ~~~~~~~
