@@ -45,20 +45,46 @@ module dscd_demux
   logic [15:0] pic_height;
   logic [15:0] slice_width;
   logic [15:0] last_line;
-  logic        too_many_slices;
+  logic        too_many_slices;      // any dropped picture, not only too many slices
   logic [1:0]  valid_delay;
   logic [1:0]  hold_delay;
   logic        settled;
   logic        hold;
 
+  // Settings outside the supported streams are checked in a sequence of about 50 cycles after
+  // each change, which holds new pictures like a commit. A picture they drop is counted with
+  // sizes that the cut logic can follow.
+  logic        check_busy;
+  logic        unsupported;
+  logic [15:0] count_pic_width;
+  logic [15:0] count_slice_width;
+  logic [15:0] count_pic_height;
+  logic [15:0] count_chunk_size;
+
+  dscd_demux_check u_check (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pps               (pps),
+    .busy              (check_busy),
+    .unsupported       (unsupported),
+    .count_pic_width   (count_pic_width),
+    .count_slice_width (count_slice_width),
+    .count_pic_height  (count_pic_height),
+    .count_chunk_size  (count_chunk_size)
+  );
+
   always_ff @(posedge clk) begin
-    chunk_size <= pps_chunk_size(pps);
-    pic_width <= pps_pic_width(pps);
-    pic_height <= pps_pic_height(pps);
-    slice_width <= pps_slice_width(pps);
+    chunk_size <= count_chunk_size;
+    pic_width <= count_pic_width;
+    pic_height <= count_pic_height;
+    slice_width <= count_slice_width;
     last_line <= pic_height - 16'd1;
-    too_many_slices <= 20'(pic_width) > 20'(slice_width) * 20'(MAX_SLICES);
+    too_many_slices <= (20'(pic_width) > 20'(slice_width) * 20'(MAX_SLICES)) | unsupported;
   end
+
+  logic hold_request;
+
+  assign hold_request = hold_sop | check_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,12 +92,12 @@ module dscd_demux
       hold_delay <= '0;
     end else begin
       valid_delay <= {valid_delay[0], cfg_valid};
-      hold_delay <= {hold_delay[0], hold_sop};
+      hold_delay <= {hold_delay[0], hold_request};
     end
   end
 
   assign settled = cfg_valid & (valid_delay == 2'b11);
-  assign hold = hold_sop | (hold_delay != 2'b00);
+  assign hold = hold_request | (hold_delay != 2'b00);
 
   // INPUT REGISTER
   // A start word taken while a commit waits stays here until the commit is
@@ -127,9 +153,8 @@ module dscd_demux
   assign drop = word_valid & ~in_picture & ~word_sop;
   assign stray_sop = word_valid & in_picture & word_sop;
 
-  // A picture with more slices a line than the contexts hold is counted to its end
-  // like any other, but none of its words reaches a rate buffer, so the decoders
-  // never start it.
+  // A dropped picture is counted to its end like any other, but none of its words
+  // reaches a rate buffer, so the decoders never start it.
   logic store;
 
   assign store = take & ~too_many_slices;
