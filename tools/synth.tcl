@@ -45,7 +45,7 @@ read_rtl -top dscd -ignore_assertions {*}$rtl_files
 # UNITS
 # Each unit is built apart and written flat with its path on every cell, so that placement
 # regions can gather a unit's logic and not only its registers, and cells count by unit.
-set_keep_hierarchy {dscd_demux dscd_slice_dec dscd_reformat dscd_pix_cdc dscd_pix_out dscd_apb dscd_cfg_sync dscd_occ}
+set_keep_hierarchy {dscd_demux dscd_demux_check dscd_slice_dec dscd_reformat dscd_pix_cdc dscd_pix_out dscd_apb dscd_cfg_sync dscd_occ}
 
 # REGISTERS
 # Registers stay as written, also constant and equal ones, so that sign-off's
