@@ -249,8 +249,9 @@ may start at any byte of a word.
 din_ready is low:
 
 * while the dsc domain is in reset,
-* while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0), and for three cycles
-  after it has taken them,
+* while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0), and between pictures
+  for 69 cycles after it has taken new settings, while it checks them (see
+  `Dropped pictures`_),
 * between pictures while a commit waits to be taken by the dsc domain (see
   `Configuration commit`_),
 * in the first cycle after the dsc reset ends,
@@ -271,29 +272,47 @@ slice of the picture is decoded correctly. The rest of the damaged slice, down t
 of its slice row, is decoded from the damaged line and is not correct, unless the error
 fell on the slice's last line.
 
-Too many slices
-~~~~~~~~~~~~~~~
+Dropped pictures
+~~~~~~~~~~~~~~~~
 
-A line can hold at most 2 x SLICE_CONTEXTS slices, 12 in this block (the two factors are
-in CAPS). A picture whose parameter set gives pic_width greater than 12 x slice_width is
-taken and dropped:
+Some settings outside the supported streams would stop the block until a reset. A picture
+committed with any of them is taken and dropped instead:
+
+* more slices a line than the decoders hold, that is pic_width greater than
+  2 x SLICE_CONTEXTS x slice_width, 12 slices in this block (the two factors are in CAPS),
+* a pic_width that is not a whole number of slices, or a pic_width, pic_height or
+  slice_width of 0,
+* a slice_width that is not a multiple of 12 or is wider than 768,
+* a chunk_size under 16 bytes.
+
+A dropped picture behaves as follows:
 
 * Its words are taken at the rate of any other picture, so din_ready never holds the link
-  for it, and the picture is counted to its end from pic_width, pic_height, slice_width and
-  chunk_size. The next picture starts with its own din_sop word as usual.
+  for it. Its length is counted from the settings as for any picture, with a partial last
+  slice counted as a slice (a slice_width of 0 counts as one slice a line), and at least
+  16 bytes and one line are counted. The next picture starts with its own din_sop word as
+  usual.
 * None of its bytes is decoded, and no slice context, line bank or reorder bank is touched.
   CNT_PIXELS and the group counts do not change.
-* ERROR.SLICES is set once for the picture, when its din_sop word is taken.
+* ERROR.DROPPED is set once for the picture, when its din_sop word is taken.
 * The pixel output gets nothing from the picture and behaves as when no picture arrives. On
   each active line pix_de keeps its timing, pix_data is 0 and ERROR.UNDERFLOW is set, and
   ERROR.FRAME_DONE is set at the end of each frame.
 
 Every picture sent with these settings is dropped in the same way. After a commit of
-settings that fit, the next picture decodes normally, and no reset is needed. We drop the
-picture instead of refusing the commit, because the slice count belongs to the stream that
-the link layer sends. Dropping keeps the link running and leaves the block ready for the
-next commit, whereas a refused commit would leave the pictures that arrive with the old
-settings undefined.
+settings that the block decodes, the next picture decodes normally, and no reset is needed.
+We drop the picture instead of refusing the commit, because the picture sizes belong to
+the stream that the link layer sends. Dropping keeps the link running and leaves the block
+ready for the next commit, whereas a refused commit would leave the pictures that arrive
+with the old settings undefined.
+
+The block checks the settings in the 66 dsc_clk cycles after each change. Until the check
+ends, din_ready stays low between pictures as while a commit waits, so din_ready rises
+about 69 cycles after the dsc domain takes new settings.
+
+Settings outside the supported streams that are not listed above are decoded. Their
+pixels are not defined, but they leave the block ready for the next commit. The dscd
+specification, section Settings outside the supported streams, lists what each does.
 
 Pixel output
 ------------
@@ -480,10 +499,9 @@ Fields
      - [8j+7:8j]
      - DSC 1.2 picture parameter set, multi-byte fields big-endian as in the standard.
        The block reads the fields of bytes 3 to 93 and ignores the rest. Values outside
-       the supported streams give unspecified pixels until a reset or a commit of
-       supported values followed by a new picture. The one exception is a picture with
-       more slices a line than the decoders hold, which is dropped as given in
-       `Too many slices`_.
+       the supported streams either drop the picture, as given in `Dropped pictures`_, or
+       give unspecified pixels until a commit of supported values followed by a new
+       picture. No value needs a reset.
    * - OUT_FORMAT
      - COLOR
      - [1:0]
@@ -560,9 +578,10 @@ Fields
      - [4]
      - the last active word of a frame was sent (an event, not an error)
    * -
-     - SLICES
+     - DROPPED
      - [5]
-     - a picture needed more slices a line than the decoders hold and was dropped
+     - a picture was dropped because of its settings (see `Dropped pictures`_). Named
+       SLICES up to release 1.1, when only too many slices a line dropped a picture.
    * - IRQ_ENABLE
      - same as ERROR
      - [5:0]

@@ -93,15 +93,15 @@ slices of 640 do not qualify, because 640 is not a multiple of 3 and a slice lin
 whole groups. The widest 12-slice picture is 12 x 672 = 8,064 pixels, and the nearest to 8K
 is 12 x 636 = 7,632.
 
-Too many slices
-~~~~~~~~~~~~~~~
+Dropped pictures
+~~~~~~~~~~~~~~~~
 
 A picture with more slices a line than the two decoders hold contexts for is dropped, as
-the document Ports and registers specifies in its section Too many slices. The
+the document Ports and registers specifies in its section Dropped pictures. The
 demultiplexer compares pic_width with 2 x SLICE_CONTEXTS x slice_width on its registered
 copy of the committed settings, so the compare is a register of its own and no path runs
 from it into the cut loop except one AND at the rate-buffer write enables. The picture is
-cut and counted as usual, none of its halves is written to a rate buffer, and ERROR.SLICES
+cut and counted as usual, none of its halves is written to a rate buffer, and ERROR.DROPPED
 pulses when its first word is cut. A decoder starts a picture only when its first unit is
 written, so neither decoder starts, no context is written, and the reformatter finds no
 complete bank. The block stays idle, so the next commit is taken as soon as the last word
@@ -113,10 +113,85 @@ than a decoder has. Dropping at the input keeps the link running and needs no re
 decoding part of the line would write contexts that do not exist. The context store asserts
 in simulation that no write reaches an index of 6 or 7.
 
-The compare counts a partial last slice as a slice. A pic_width that is not a multiple of
-slice_width is outside the supported streams whatever its slice count, and the
-demultiplexer then never finds the end of the picture, so the block stays in that picture
-until a dsc reset.
+Settings outside the supported streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 dropped only pictures with too many slices. We ran one or two settings that
+break each rule of `Supported streams`_ through the top-level testbench on that release's
+RTL: the setting committed, one picture of the length a link would send for it (random
+bytes where no encoder makes the stream, 16 lines), then a supported picture committed and
+sent, which had to come out exact with no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Setting
+     - Release 1.1
+     - What was seen, and the outcome now
+   * - pic_width 1,540 with slices of 480; pic_width 96 with slices of 192
+     - hangs
+     - The cut logic never finds the picture's end (its slice position never equals
+       pic_width), the next commit never completes. Dropped.
+   * - slice_width 0
+     - hangs
+     - As above, with ERROR.SLICES set. Dropped.
+   * - pic_width 0, or pic_height 0, with a start word sent
+     - hangs
+     - The start word opens a picture of 65,536 lines, or one that never ends. Dropped.
+   * - chunk_size 8; chunk_size 0 with a start word sent
+     - hangs
+     - The cut logic steps over chunk ends and never finds the picture's end. Dropped.
+   * - slice_width 484 (two slices)
+     - hangs
+     - din_ready stays low after 310 of 968 words; the reconstruction marks groups as line
+       ends wrongly. Dropped.
+   * - slice_width 100 (four slices)
+     - decodes
+     - The next picture is exact, but CNT_PIXELS grows by 39,168 for 6,400 pixels. A slice
+       of whole groups but not whole output words, or the reverse, is not predictable, so
+       every slice_width that is not a multiple of 12 is dropped.
+   * - slice_width 780 (two slices)
+     - hangs
+     - din_ready stays low after 438 of 1,560 words. Dropped.
+   * - 11 slices of 756 (wider than 8,192 pixels)
+     - decodes
+     - Next picture exact. Unchanged.
+   * - 11 slices of 744 (over the line store, 558 words)
+     - decodes
+     - Next picture exact. Unchanged.
+   * - pic_height 18 with slices of 4 lines; slice_height 0
+     - decodes
+     - Next picture exact. Unchanged.
+   * - bits_per_component 6 or 12
+     - decodes
+     - Next picture exact. Unchanged.
+   * - convert_rgb 0, simple_422 1, native 4:2:0 or 4:2:2
+     - decodes
+     - The commit does not carry these bits, so the stream decodes as with the supported
+       values. Unchanged.
+   * - slice lines that end past their chunk
+     - decodes
+     - The error is contained as `Chunk-end limit`_ gives. Unchanged.
+
+No setting decoded and then damaged the picture after it. A pic_width of 0 also leaves
+pix_de high for the whole line after LINE_DELAY, since the pixel output takes an active
+width of 0 words as its largest count. The pixel domain is not changed, so that remains.
+
+Dropping a picture that the cut logic cannot count means counting it some other way. A
+check of its own in the demultiplexer reads the committed pic_width, pic_height,
+slice_width and chunk_size after each change. In 16 cycles it divides pic_width by
+slice_width, in one it rounds the quotient up to the slice count S, and in 16 more it
+multiplies S by chunk_size to the bytes of a picture line, held at 65,535. When the cut
+logic could not count the picture, its registered copies of the settings take pic_width
+and slice_width 1, chunk_size the bytes of a line (at least 16) and pic_height at least 1.
+The cut logic then counts one chunk a line, which ends at the same word as the picture,
+since the link sends S x chunk_size bytes a line, for lines of 16 to 65,535 bytes. The
+flag of dropped pictures takes the check's result together with the slice count compare.
+
+The check takes 66 cycles and starts again at any change of the four fields, and while it
+runs it holds new pictures as a waiting commit does, stretched by the same two cycles. All
+its paths are single-cycle paths between registers, so it needs no timing exception.
 
 Chunk-end limit
 ~~~~~~~~~~~~~~~
@@ -555,7 +630,7 @@ Three changes after freeze moved the count:
   functional enables.
 * SLICE_CONTEXTS = 6, the lowest accepted value and the one nearest the planned size. The two
   contexts of each decoder cost 5,285 cells and 1,541 registers at freeze. Streams of more
-  than 12 slices a line no longer decode and are dropped (see `Too many slices`_).
+  than 12 slices a line no longer decode and are dropped (see `Dropped pictures`_).
 * The reader that stages a chunk's last words with its last read (review finding 17) adds
   about 6,000 cells.
 

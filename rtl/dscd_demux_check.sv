@@ -48,8 +48,9 @@ module dscd_demux_check
   // SEQUENCE
   // One shift-and-add unit serves two runs of 16 steps: slices a line as
   // pic_width / slice_width rounded up, then the bytes of a picture line as
-  // slices x chunk_size, held at 65,535. A step of its own between them rounds, so no
-  // cycle both subtracts and adds.
+  // slices x chunk_size, held at 65,535. Each step takes two cycles, the sum in the first
+  // and the choice in the second, and a step of its own between the runs rounds, so no
+  // cycle holds more than one carry chain.
   typedef enum logic [1:0] {
     DIVIDE,
     ROUND,
@@ -59,23 +60,29 @@ module dscd_demux_check
 
   phase_t      phase;
   logic [3:0]  step;
+  logic        second;                   // second cycle of a step
   logic [16:0] partial;                  // remainder, or the product so far
   logic [15:0] operand;                  // dividend into quotient, or multiplier
+  logic [17:0] sum;                      // trial difference, or the doubled product
   logic        width_rest;
   logic        line_overflow;
-
-  logic [16:0] trial;
-  logic [17:0] doubled;
   logic        remainder_left;
 
-  assign trial = {partial[15:0], operand[15]} - {1'b0, seen_slice_width};
-  assign doubled = {1'b0, partial[15:0], 1'b0} + (operand[15] ? {2'b0, seen_chunk_size} : 18'd0);
   assign remainder_left = partial != 17'd0;
+
+  always_ff @(posedge clk) begin
+    if (phase == DIVIDE) begin
+      sum <= {1'b0, {partial[15:0], operand[15]} - {1'b0, seen_slice_width}};
+    end else begin
+      sum <= {1'b0, partial[15:0], 1'b0} + (operand[15] ? {2'b0, seen_chunk_size} : 18'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || changed) begin
       phase <= DIVIDE;
       step <= '0;
+      second <= 1'b0;
       partial <= '0;
       operand <= pic_width;
       width_rest <= 1'b0;
@@ -83,16 +90,19 @@ module dscd_demux_check
     end else begin
       case (phase)
         DIVIDE: begin
-          step <= step + 4'd1;
-          if (!trial[16]) begin
-            partial <= trial;
-            operand <= {operand[14:0], 1'b1};
-          end else begin
-            partial <= {partial[15:0], operand[15]};
-            operand <= {operand[14:0], 1'b0};
-          end
-          if (step == 4'd15) begin
-            phase <= ROUND;
+          second <= ~second;
+          if (second) begin
+            step <= step + 4'd1;
+            if (!sum[16]) begin
+              partial <= sum[16:0];
+              operand <= {operand[14:0], 1'b1};
+            end else begin
+              partial <= {partial[15:0], operand[15]};
+              operand <= {operand[14:0], 1'b0};
+            end
+            if (step == 4'd15) begin
+              phase <= ROUND;
+            end
           end
         end
         ROUND: begin
@@ -103,12 +113,15 @@ module dscd_demux_check
           phase <= MULTIPLY;
         end
         MULTIPLY: begin
-          step <= step + 4'd1;
-          partial <= doubled[16:0];
-          operand <= {operand[14:0], 1'b0};
-          line_overflow <= line_overflow | (doubled[17:16] != 2'd0);
-          if (step == 4'd15) begin
-            phase <= DONE;
+          second <= ~second;
+          if (second) begin
+            step <= step + 4'd1;
+            partial <= sum[16:0];
+            operand <= {operand[14:0], 1'b0};
+            line_overflow <= line_overflow | (sum[17:16] != 2'd0);
+            if (step == 4'd15) begin
+              phase <= DONE;
+            end
           end
         end
         default: begin

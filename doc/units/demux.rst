@@ -62,7 +62,8 @@ chunk_size alone (Coding definition, section Chunks and the rate buffer).
    * - err_slices
      - 1
      - out
-     - one-cycle pulse when a picture with more than 2 x SLICE_CONTEXTS slices a line starts
+     - one-cycle pulse when a dropped picture starts (more than 2 x SLICE_CONTEXTS slices a
+       line, or settings that the check flags)
 
 Chunk cutting
 ~~~~~~~~~~~~~
@@ -158,13 +159,23 @@ Dropped pictures
 ~~~~~~~~~~~~~~~~
 
 Beside the last line number, the unit derives one more flag from its copies of the settings:
-pic_width > 2 x SLICE_CONTEXTS x slice_width, a 20-bit compare of registers into a register.
-While the flag is set, the words of a picture are taken and cut as usual, but the write
-enables of both decoders stay low, so no unit is written and neither count moves. din_ready
-then depends only on the settings and the commit hold, and the link is never held. err_slices
-pulses in the cycle after the start word is cut, once a picture. The flag follows the same
-settling as the last line number, so it holds the settings of the commit for the whole
-picture.
+pic_width > 2 x SLICE_CONTEXTS x slice_width, a 20-bit compare of registers into a register,
+ORed with the result of the settings check below. While the flag is set, the words of a
+picture are taken and cut as usual, but the write enables of both decoders stay low, so no
+unit is written and neither count moves. din_ready then depends only on the settings and
+the commit hold, and the link is never held. err_slices pulses in the cycle after the start
+word is cut, once a picture, and sets ERROR.DROPPED. The flag follows the same settling as
+the last line number, so it holds the settings of the commit for the whole picture.
+
+The settings check (dscd_demux_check, instance u_check) flags the settings that the
+specification drops besides too many slices. It keeps its own copy of pic_width,
+pic_height, slice_width and chunk_size and starts again whenever the settings differ from
+it. Its sequence and the sizes it gives the cut logic are derived in the specification,
+section Settings outside the supported streams. Its results are registered, and its busy
+output joins hold_sop in front of the commit stretch, so a start word waits for the
+check exactly as it waits for a commit. The copies of pic_width, slice_width, chunk_size
+and pic_height take the check's counting sizes, which equal the settings for every picture
+that is not dropped.
 
 Reset
 ~~~~~
@@ -173,7 +184,8 @@ dsc_rst_dsc_n clears the cut state, the unit counts, the input register's valid 
 din_ready. The decoders are cleared by the same reset, so both sides of each rate buffer
 restart from unit 0. A picture cut by the reset is lost, and the next picture must start
 with its start word. din_ready is low during the reset and in the first cycle after it, and
-stays low until cfg_valid has been high for three cycles.
+stays low until cfg_valid has been high for three cycles and the settings check, which
+restarts with the reset, has ended (69 cycles).
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +237,10 @@ change of settings raises hold_sop for a cycle.
 
    * - Case
      - Result
-   * - din_ready low without settings, high three cycles after cfg_valid
+   * - din_ready low without settings, high three cycles after cfg_valid once the settings
+       check after the reset has ended
+     - passed
+   * - din_ready low for 66 to 72 cycles after a change of settings between pictures
      - passed
    * - three slices of 480 at 9 bpp, 540-byte chunks, two pictures
      - passed
@@ -237,6 +252,12 @@ change of settings raises hold_sop for a cycle.
      - passed
    * - one slice with 16-byte chunks, five slices with 17-byte chunks, two slices with
        1,536-byte chunks
+     - passed
+   * - two pictures each of 1,540 wide in slices of 480, 96 in slices of 192, slice_width
+       0, 8-byte chunks, pic_height 0, pic_width 0 and slices of 484, at the length the
+       specification counts: no unit written, no stall, one err_slices pulse a picture, no
+       err_sop (the count ends exactly at the picture's last word), then three slices of
+       480 written as usual
      - passed
    * - slow reader (10% of cycles) with gaps in din_valid
      - passed
@@ -256,4 +277,8 @@ change of settings raises hold_sop for a cycle.
 Each check was seen to fail on a changed copy of the unit (room limit, ownership compare,
 decoder of B at a line wrap, start-word hold). The check of dropped pictures failed with the
 write enables left on (units written beyond the expected stream) and with the compare taken
-as greater or equal (the twelve-slice pictures never arrived).
+as greater or equal (the twelve-slice pictures never arrived). The new checks failed on the
+unit of release 1.1, which has no settings check: din_ready low for 3 cycles after a change,
+then units written for the dropped settings, no err_slices pulse among 14 pictures, 13 start
+words taken as data and 60 stall cycles, and the three-slice picture after them never
+arriving.

@@ -309,6 +309,24 @@ module demux_tb;
     end
   endtask
 
+  // A picture that the unit drops for its settings, of the length the specification gives:
+  // slices rounded up (one for a slice_width of 0), at least 16 bytes a line and one line.
+  task automatic send_dropped(input int pic_width, input int slice_width, input int pic_height,
+                              input int chunk_size);
+    int slices;
+    int line;
+    int words;
+    slices = slice_width == 0 ? 1 : (pic_width + slice_width - 1) / slice_width;
+    line = slices * chunk_size;
+    line = line < 16 ? 16 : line > 65535 ? 65535 : line;
+    words = (line * (pic_height == 0 ? 1 : pic_height) + 15) / 16;
+    for (int word = 0; word < words; word++) begin
+      logic [127:0] data;
+      data = {$urandom, $urandom, $urandom, $urandom};
+      send_word(data, word == 0);
+    end
+  endtask
+
   task automatic drain(input string name);
     int timeout;
     timeout = 0;
@@ -431,7 +449,8 @@ module demux_tb;
     rst_n = 1'b1;
 
     // CONFIGURATION GATES THE INPUT
-    repeat (8) @(negedge clk);
+    // The settings check after the reset ends takes 66 cycles and holds the input 3 more.
+    repeat (72) @(negedge clk);
     if (din_ready) begin
       $display("ERROR din_ready high without settings");
       errors++;
@@ -451,6 +470,22 @@ module demux_tb;
         $display("demux_tb: 0 passed, 1 failed (%0d errors)", errors);
       end
       $finish;
+    end
+
+    // SETTINGS CHECK
+    // New settings hold the input between pictures while the unit checks them.
+    begin
+      int low_cycles;
+      set_pps(1536, 768, 3, 1536);
+      low_cycles = 0;
+      while (!din_ready && low_cycles < 100) begin
+        @(negedge clk);
+        low_cycles++;
+      end
+      if (low_cycles < 66 || low_cycles > 72) begin
+        $display("ERROR din_ready low for %0d cycles after a settings change, expected 66 to 72", low_cycles);
+        errors++;
+      end
     end
 
     // NORMAL STREAMS
@@ -497,6 +532,45 @@ module demux_tb;
         $display("ERROR twelve slices: %0d slice errors in all, expected 2", slices_errors - errors_before);
         errors++;
       end
+    end
+
+    // SETTINGS THAT THE CUT LOGIC CANNOT COUNT
+    // Each picture is taken at the full input rate and dropped with one error, it ends at
+    // the word the specification gives (a longer count would take the next start word as
+    // data, a shorter one would drop words before it), and the next picture is written as
+    // usual with no reset.
+    begin
+      int written [2];
+      int errors_before;
+      int sops_before;
+      int settings [7][4] = '{'{1540, 480, 4, 540}, '{96, 192, 3, 96}, '{768, 0, 2, 192},
+                              '{768, 192, 4, 8}, '{768, 192, 0, 192}, '{0, 192, 2, 192},
+                              '{968, 484, 2, 484}};
+      foreach (written[decoder]) begin
+        written[decoder] = int'(wr_count[decoder]);
+      end
+      errors_before = slices_errors;
+      sops_before = sop_errors;
+      stall_cycles = 0;
+      foreach (settings[index]) begin
+        set_pps(settings[index][0], settings[index][1], settings[index][2], settings[index][3]);
+        @(negedge clk);
+        send_dropped(settings[index][0], settings[index][1], settings[index][2], settings[index][3]);
+        send_dropped(settings[index][0], settings[index][1], settings[index][2], settings[index][3]);
+        drain($sformatf("dropped settings %0d", index));
+      end
+      if (slices_errors - errors_before != 14 || sop_errors != sops_before || stall_cycles != 0) begin
+        $display("ERROR dropped settings: %0d drop errors, expected 14, %0d start word errors and %0d stall cycles",
+                 slices_errors - errors_before, sop_errors - sops_before, stall_cycles);
+        errors++;
+      end
+      foreach (written[decoder]) begin
+        if (int'(wr_count[decoder]) != written[decoder]) begin
+          $display("ERROR dropped settings: decoder %0d got %0d units", decoder, int'(wr_count[decoder]) - written[decoder]);
+          errors++;
+        end
+      end
+      run_case("three slices after the dropped settings", 1440, 480, 6, 540, 2);
     end
 
     // WORDS BEFORE THE FIRST SOP

@@ -45,7 +45,7 @@ for bench in $benches; do
   rm -rf "${build:?}/$bench"
   case $bench in
     demux_tb)
-      build_bench demux_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_demux.sv" \
+      build_bench demux_tb "$root/rtl/dscd_pkg.sv" "$root/rtl/dscd_demux_check.sv" "$root/rtl/dscd_demux.sv" \
         "$root/rtl/dscd_fifo_ram.sv" "$root/rtl/models/fakeregfile_64x64.v"
       run_bench demux_tb demux_tb
       for name in one two three fmt8 ich hiqp cut carry carry1; do
