@@ -250,7 +250,7 @@ din_ready is low:
 
 * while the dsc domain is in reset,
 * while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0), and between pictures
-  for 69 cycles after it has taken new settings, while it checks them (see
+  for 101 cycles after it has taken new settings, while it checks them (see
   `Dropped pictures`_),
 * between pictures while a commit waits to be taken by the dsc domain (see
   `Configuration commit`_),
@@ -306,9 +306,9 @@ the stream that the link layer sends. Dropping keeps the link running and leaves
 ready for the next commit, whereas a refused commit would leave the pictures that arrive
 with the old settings undefined.
 
-The block checks the settings in the 66 dsc_clk cycles after each change. Until the check
+The block checks the settings in the 98 dsc_clk cycles after each change. Until the check
 ends, din_ready stays low between pictures as while a commit waits, so din_ready rises
-about 69 cycles after the dsc domain takes new settings.
+about 101 cycles after the dsc domain takes new settings.
 
 Settings outside the supported streams that are not listed above are decoded. Their
 pixels are not defined, but they leave the block ready for the next commit. The dscd

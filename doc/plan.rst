@@ -189,7 +189,7 @@ The cut logic then counts one chunk a line, which ends at the same word as the p
 since the link sends S x chunk_size bytes a line, for lines of 16 to 65,535 bytes. The
 flag of dropped pictures takes the check's result together with the slice count compare.
 
-The check takes 66 cycles and starts again at any change of the four fields, and while it
+The check takes 98 cycles and starts again at any change of the four fields, and while it
 runs it holds new pictures as a waiting commit does, stretched by the same two cycles. All
 its paths are single-cycle paths between registers, so it needs no timing exception.
 

@@ -48,9 +48,9 @@ module dscd_demux_check
   // SEQUENCE
   // One shift-and-add unit serves two runs of 16 steps: slices a line as
   // pic_width / slice_width rounded up, then the bytes of a picture line as
-  // slices x chunk_size, held at 65,535. Each step takes two cycles, the sum in the first
-  // and the choice in the second, and a step of its own between the runs rounds, so no
-  // cycle holds more than one carry chain.
+  // slices x chunk_size, held at 65,535. A step of its own between the runs rounds. Each
+  // step takes three cycles, the low and the high half of the sum and then the choice, so
+  // no cycle holds a carry chain of more than 9 bits.
   typedef enum logic [1:0] {
     DIVIDE,
     ROUND,
@@ -60,21 +60,34 @@ module dscd_demux_check
 
   phase_t      phase;
   logic [3:0]  step;
-  logic        second;                   // second cycle of a step
+  logic [1:0]  stage;                    // cycle of a step
   logic [16:0] partial;                  // remainder, or the product so far
   logic [15:0] operand;                  // dividend into quotient, or multiplier
-  logic [17:0] sum;                      // trial difference, or the doubled product
   logic        width_rest;
   logic        line_overflow;
   logic        remainder_left;
 
   assign remainder_left = partial != 17'd0;
 
+  // The division adds the complement of slice_width and a carry of 1.
+  logic [17:0] base;
+  logic [17:0] addend;
+  logic        carry_in;
+  logic [9:0]  sum_low;
+  logic [8:0]  sum_high;
+  logic [17:0] sum;
+
+  assign base = phase == DIVIDE ? {1'b0, partial[15:0], operand[15]} : {1'b0, partial[15:0], 1'b0};
+  assign addend = phase == DIVIDE ? ~{2'b0, seen_slice_width} : (operand[15] ? {2'b0, seen_chunk_size} : 18'd0);
+  assign carry_in = phase == DIVIDE;
+  assign sum = {sum_high, sum_low[8:0]};
+
   always_ff @(posedge clk) begin
-    if (phase == DIVIDE) begin
-      sum <= {1'b0, {partial[15:0], operand[15]} - {1'b0, seen_slice_width}};
-    end else begin
-      sum <= {1'b0, partial[15:0], 1'b0} + (operand[15] ? {2'b0, seen_chunk_size} : 18'd0);
+    if (stage == 2'd0) begin
+      sum_low <= {1'b0, base[8:0]} + {1'b0, addend[8:0]} + 10'(carry_in);
+    end
+    if (stage == 2'd1) begin
+      sum_high <= base[17:9] + addend[17:9] + 9'(sum_low[9]);
     end
   end
 
@@ -82,7 +95,7 @@ module dscd_demux_check
     if (!rst_n || changed) begin
       phase <= DIVIDE;
       step <= '0;
-      second <= 1'b0;
+      stage <= '0;
       partial <= '0;
       operand <= pic_width;
       width_rest <= 1'b0;
@@ -90,10 +103,10 @@ module dscd_demux_check
     end else begin
       case (phase)
         DIVIDE: begin
-          second <= ~second;
-          if (second) begin
+          stage <= stage == 2'd2 ? 2'd0 : stage + 2'd1;
+          if (stage == 2'd2) begin
             step <= step + 4'd1;
-            if (!sum[16]) begin
+            if (!sum[17]) begin
               partial <= sum[16:0];
               operand <= {operand[14:0], 1'b1};
             end else begin
@@ -113,8 +126,8 @@ module dscd_demux_check
           phase <= MULTIPLY;
         end
         MULTIPLY: begin
-          second <= ~second;
-          if (second) begin
+          stage <= stage == 2'd2 ? 2'd0 : stage + 2'd1;
+          if (stage == 2'd2) begin
             step <= step + 4'd1;
             partial <= sum[16:0];
             operand <= {operand[14:0], 1'b0};

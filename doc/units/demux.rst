@@ -185,7 +185,7 @@ din_ready. The decoders are cleared by the same reset, so both sides of each rat
 restart from unit 0. A picture cut by the reset is lost, and the next picture must start
 with its start word. din_ready is low during the reset and in the first cycle after it, and
 stays low until cfg_valid has been high for three cycles and the settings check, which
-restarts with the reset, has ended (69 cycles).
+restarts with the reset, has ended (101 cycles).
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +240,7 @@ change of settings raises hold_sop for a cycle.
    * - din_ready low without settings, high three cycles after cfg_valid once the settings
        check after the reset has ended
      - passed
-   * - din_ready low for 66 to 72 cycles after a change of settings between pictures
+   * - din_ready low for 98 to 104 cycles after a change of settings between pictures
      - passed
    * - three slices of 480 at 9 bpp, 540-byte chunks, two pictures
      - passed

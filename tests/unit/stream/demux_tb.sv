@@ -449,8 +449,8 @@ module demux_tb;
     rst_n = 1'b1;
 
     // CONFIGURATION GATES THE INPUT
-    // The settings check after the reset ends takes 66 cycles and holds the input 3 more.
-    repeat (72) @(negedge clk);
+    // The settings check after the reset ends takes 98 cycles and holds the input 3 more.
+    repeat (104) @(negedge clk);
     if (din_ready) begin
       $display("ERROR din_ready high without settings");
       errors++;
@@ -482,8 +482,8 @@ module demux_tb;
         @(negedge clk);
         low_cycles++;
       end
-      if (low_cycles < 66 || low_cycles > 72) begin
-        $display("ERROR din_ready low for %0d cycles after a settings change, expected 66 to 72", low_cycles);
+      if (low_cycles < 98 || low_cycles > 104) begin
+        $display("ERROR din_ready low for %0d cycles after a settings change, expected 98 to 104", low_cycles);
         errors++;
       end
     end
