@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
+.PHONY: all synth floorplan place cts route base eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
   scan-sim occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs check-handoff check-handoff-bad \
@@ -109,14 +109,33 @@ $(FLOW)/sums/routed.sum: $(FLOW)/clocked.def flow/route.tcl $(FLOW_COMMON) FORCE
 $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/routed.log flow/route.tcl
 
-# ECO
+# FUNCTIONAL ECO
+# The released layout is built from the release commit by its own make, in a folder of its own;
+# the changed unit, synthesized with the rest of the changed RTL, is patched into it. The base
+# stage runs on every call and does nothing while the release build is complete.
+RELEASE_BASE := ec715cf
+BASE_SRC := build/base/src
+BASE_FLOW := $(BASE_SRC)/build/flow
+PATCH_UNIT := u_demux.u_check
+
 eco: $(FLOW)/final.odb $(FLOW)/reports/final.timed
 
-$(FLOW)/sums/repaired.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
+base:
+	@mkdir -p $(BASE_SRC)
+	@if [ "$$(cat $(BASE_SRC)/COMMIT 2>/dev/null)" != "$(RELEASE_BASE)" ]; then \
+	  git archive $(RELEASE_BASE) | tar -x -C $(BASE_SRC) && echo $(RELEASE_BASE) > $(BASE_SRC)/COMMIT; fi
+	$(MAKE) --no-print-directory -C $(BASE_SRC) THREADS=$(THREADS) eco
+
+$(BASE_FLOW)/final.def: base ;
+
+$(FLOW)/sums/repaired.sum: $(BASE_FLOW)/final.def $(FLOW)/synth/synth.v scripts/eco_patch.py flow/eco_function.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/repaired.odb: $(FLOW)/sums/repaired.sum
-	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/repaired.log flow/eco.tcl
+	@mkdir -p $(FLOW)/patch $(FLOW)/reports
+	python3 scripts/eco_patch.py $(FLOW)/synth/synth.v --unit $(PATCH_UNIT) --out $(FLOW)/patch/patch.tcl
+	BASE_DIR=$(BASE_FLOW) PATCH_FILE=$(FLOW)/patch/patch.tcl FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/repaired.log flow/eco_function.tcl
+	@cat $(FLOW)/reports/eco_function.txt | cut -c1-200
 
 # A last hold round on the routed and extracted layout.
 $(FLOW)/sums/final.sum: $(FLOW)/repaired.def flow/eco_hold.tcl $(FLOW_COMMON) FORCE

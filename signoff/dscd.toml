@@ -3,11 +3,21 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+base = "build/base/src/build/flow"
 
 [files]
 synth = "$flow/synth/synth.v"
 def = "$flow/final.def"
 gds = "$flow/dscd.gds"
+
+# FUNCTIONAL ECO
+# The layout is the released one with the settings check patched in: released cells keep
+# their places, and the pins, their order and the outline are unchanged.
+[frozen]
+start = "$base/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap cells are taken out around the new cells and placed again, so their names and places change"
 
 # MODES
 [[mode]]
