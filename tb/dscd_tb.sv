@@ -1497,14 +1497,22 @@ module dscd_tb;
   task automatic unsupported_picture(input int id);
     int stalls;
     int events;
+    int started;
+    real start;
     $display("case %s: commit and send at %0t", case_name[id], $realtime);
     compact_timing(id);
     update_settings(id);
     commit_within(id);
     clear_error();
     write_register(IRQ_ENABLE, DROPPED);
-    stalls = u_stream.stall_cycles;
+
+    // The settings check may still hold the first word, which is not yet inside the picture.
+    started = u_stream.pictures_started;
     send_dropped(id);
+    start = $realtime;
+    while (u_stream.pictures_started == started && $realtime - start < STEP_LIMIT_NS)
+      @(negedge dsc_clk);
+    stalls = u_stream.stall_cycles;
     wait_picture(id, events);
     repeat (16)
       count_dropped(events);

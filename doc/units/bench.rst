@@ -71,11 +71,11 @@ Test cases
 Each run loads its cases from tests/cases with $readmemh: pps.hex (PPS0 to PPS23),
 stream.hex (din words), settings.hex (sizes and expected chunk errors) and one file of
 expected pix_data words for each output format it uses. A case whose settings the block
-drops (more than 12 slices a line, or any other set that the section Too many slices
-lists) has no pixel files, and its settings.hex expects ERROR.DROPPED and no pixels
-counted. The bench derives the picture and slice sizes, the number of din words and
-whether the picture is dropped from the parameter set itself, checks them against
-settings.hex, and fails when a file is shorter than the parameter set requires. The settings are written over APB and committed
+drops (listed in the document Ports and registers, section Dropped pictures) has no pixel
+files, and its settings.hex expects ERROR.DROPPED and no pixels counted. The bench derives
+the picture and slice sizes, the number of din words and whether the picture is dropped
+from the parameter set itself, checks them against settings.hex, and fails when a file is
+shorter than the parameter set requires. The settings are written over APB and committed
 before the first picture, exactly as firmware would.
 
 Stream source
@@ -224,7 +224,8 @@ Runs
        picture or stalled the link: a width that is no whole number of slices, a slice wider
        than the picture, slices of 484 and 780 pixels, chunks of 8 and 0 bytes, a slice
        width and a picture height of 0. Each is committed and its picture of random bytes is
-       sent with no idle cycle. Every word must be taken with din_ready high, the frame must
+       sent with no idle cycle. From its first word on, which the settings check may hold as
+       between pictures, every word must be taken with din_ready high, the frame must
        show DE with zero data, and DROPPED must be raised exactly once, which the run counts
        by enabling its irq and clearing it whenever irq shows it. ERROR then reads UNDERFLOW
        and FRAME_DONE (nothing for the picture of height 0), and CNT_PIXELS does not move.
@@ -530,6 +531,82 @@ Each run prints how often each reset was asserted in mid-run and its shortest le
 the figures above are taken from those lines. In every run listed here, both simulators
 included, dsc_rst_n and pix_rst_n were shortest at 13.500 ns and presetn at 30.000 ns,
 the minimum lengths of the section Resets.
+
+Dropped settings
+~~~~~~~~~~~~~~~~
+
+The unsupported run came with the demultiplexer's settings check. On the RTL of e29dfa5,
+with the bench that adds the run, in Verilator 5.046 and built as in section Build and
+run, every run of design.json passed. Each run was made on its own, four side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - Result
+     - Simulated
+     - Verilator time
+   * - workload
+     - pass, stall cycles 96 and 98
+     - 54 us
+     - 1.3 s
+   * - throughput
+     - pass, decode_gpix_s 2.8448, stall cycles 94 and 92
+     - 43 us
+     - 0.6 s
+   * - formats
+     - pass
+     - 46 us
+     - 0.8 s
+   * - slices
+     - pass, 16 slices dropped with 3,840 zero words under DE
+     - 47 us
+     - 1.2 s
+   * - fewslices
+     - pass
+     - 47 us
+     - 1.0 s
+   * - apb
+     - pass
+     - 19 us
+     - 0.5 s
+   * - reset_dsc
+     - pass
+     - 196 us
+     - 4.6 s
+   * - reset_pix
+     - pass
+     - 201 us
+     - 3.2 s
+   * - reset_apb
+     - pass
+     - 135 us
+     - 3.0 s
+   * - reset_all
+     - pass
+     - 140 us
+     - 2.1 s
+   * - underflow
+     - pass
+     - 22 us
+     - 0.5 s
+   * - errors
+     - pass
+     - 61 us
+     - 1.0 s
+   * - unsupported
+     - pass, eight pictures dropped, nine tiny pictures and fmt8 exact
+     - 24 us
+     - 0.6 s
+
+The run fails on the RTL of ec715cf as section Checks seen to fail gives. Two of its
+checks cannot fail there, because release 1.1 neither stalls these short pictures nor
+raises its SLICES event for them more than once. We saw them fail on a copy of the RTL of
+e29dfa5 with two changes by hand in the demultiplexer: din_ready low in every other cycle of
+a dropped picture, and the event raised for every word that ends a chunk instead of once.
+The run then reported din_ready low for 33 cycles inside u_width (and 9 to 95 in five
+more cases), and DROPPED set 2 times for one picture in u_slice484 and u_slice780.
 
 Further runs
 ~~~~~~~~~~~~
