@@ -114,7 +114,10 @@
       "tests/cases/u_narrow",
       "tests/cases/u_slice484",
       "tests/cases/u_slice780",
-      "tests/cases/u_chunk8"
+      "tests/cases/u_chunk8",
+      "tests/cases/u_slice0",
+      "tests/cases/u_height0",
+      "tests/cases/u_chunk0"
     ],
     "seconds": 30,
     "plusargs": [
