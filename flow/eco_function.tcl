@@ -144,12 +144,12 @@ set drop_flop [released_inst {u_demux.too_many_slices$_DFF_P_}]
 set drop_d [[$drop_flop findITerm D] getNet]
 set inverter [glue_cell INVx1_ASAP7_75t_L u_demux.eco_unsupported]
 [$inverter findITerm A] connect $unsupported_qn
-set unsupported [odb::dbNet_create $block u_demux.eco_unsupported]
+set unsupported [odb::dbNet_create $block u_demux.eco_unsupported_n]
 [$inverter findITerm Y] connect $unsupported
 set gate [glue_cell OR2x2_ASAP7_75t_L u_demux.eco_drop]
 [$gate findITerm A] connect $drop_d
 [$gate findITerm B] connect $unsupported
-set drop [odb::dbNet_create $block u_demux.eco_drop]
+set drop [odb::dbNet_create $block u_demux.eco_drop_n]
 [$gate findITerm Y] connect $drop
 [$drop_flop findITerm D] disconnect
 [$drop_flop findITerm D] connect $drop
@@ -169,7 +169,7 @@ foreach iterm [$pending getITerms] {
   set pending_true [[$load findITerm Y] getNet]
   set loads [lmap item [$pending_true getITerms] { expr {[$item isOutputSignal] ? [continue] : $item} }]
   set gate [glue_cell OR2x2_ASAP7_75t_L u_demux.eco_hold$hold_count]
-  set hold [odb::dbNet_create $block u_demux.eco_hold$hold_count]
+  set hold [odb::dbNet_create $block u_demux.eco_hold${hold_count}_n]
   foreach item $loads {
     $item disconnect
     $item connect $hold

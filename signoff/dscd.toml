@@ -16,8 +16,6 @@ gds = "$flow/dscd.gds"
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are taken out around the new cells and placed again, so their names and places change"
 
 # MODES
 [[mode]]
