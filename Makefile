@@ -407,8 +407,8 @@ capture-report-bad: $(FLOW)/final.odb
 # SIGN-OFF
 # The layout to GDS and views, the project's sign-off, then the project's own checks. Each
 # step runs, so that one run shows all that fails.
-SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ occ-netlist xprop \
-  check-handoff check-handoff-bad
+SIGNOFF_STEPS := signoff-full scan-sim check-clock check-pin-stubs check-pin-stubs-bad occ occ-netlist \
+  occ-netlist-faults capture-report capture-report-bad xprop check-handoff check-handoff-bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (not in CI).
 SIGNOFF_FLAGS :=
