@@ -1,0 +1,120 @@
+Functional ECO of release 1.2 (layout h7)
+=========================================
+
+Release 1.1 left the block in a picture until a dsc reset when its settings gave a width
+that is no whole number of slices, and several other settings outside the supported streams
+did the same. Release 1.2 drops every such picture, as pictures with too many slices were
+already dropped. The specification gives the outcome of each setting in its section
+Settings outside the supported streams, and Ports and registers gives the behaviour in its
+section Dropped pictures. The RTL change is a new unit in the demultiplexer,
+dscd_demux_check (instance u_demux.u_check), and four connections in the demultiplexer. It
+goes into the released layout h6 as an ECO, so h6 stays as it was signed off and only the new
+logic is placed and routed. We call the result h7.
+
+The RTL change
+--------------
+
+The check copies pic_width, pic_height, slice_width and chunk_size, and starts again on any
+change of them. In 98 cycles it rounds the slice count up, multiplies it by chunk_size, and
+registers two flags. The first flag marks settings that the cut logic cannot count. When it
+is set, the cut logic's copies of the settings take sizes of one chunk a line, with the
+bytes of a whole picture line, so the dropped picture still ends at its last word. The second
+flag marks every setting that the specification drops. It is ORed into the flag of too many
+slices, which stops the rate-buffer writes and raises ERROR.DROPPED (bit 5, named SLICES up
+to release 1.1). While the check runs, its busy output joins the commit hold, so a start word
+waits for the check exactly as it waits for a commit.
+
+The first version did all of a division step in one cycle: a 17-bit subtract, a zero test
+and a 16-bit increment, 24 cells deep. It missed 800 MHz by 167 ps on the released layout,
+and a version with two cycles a step still missed by 152 ps in its 17-bit sum. Synthesis
+builds these sums as ripple chains of full adders, and the patch lies where free sites are
+left, with 326 to 387 ps of wire on the path. The final version takes three cycles a step,
+the low and the high 9 bits of the sum and then the choice. The worst path of the new logic
+is now the slice_width rule, at +26.5 ps.
+
+The patch
+---------
+
+``make eco`` builds the released layout first. ``make -C build/base/src eco`` runs release
+1.1's own Makefile on the files of ec715cf, from ``git archive``. This rebuilds h6, with the
+flow figures of runs/layout_h6.rst, unless it is already there. Synthesis of the changed RTL
+keeps the check as a unit of its own, and ``scripts/eco_patch.py`` cuts that unit's cells out
+of the synthesized netlist (704 cells, 146 registers, one clock gate). Other net and cell names
+of a netlist are not stable from one synthesis to the next, but register names are. The
+script therefore traces each input of the unit back to its source, which can be a released
+register (65, the committed settings and the reset synchronizer), the test_mode port, a tie
+or the clock. The cells on the way (67 inverters and the reset's test-mode gate) are copied
+into the patch. It lists the released registers whose pins the unit now drives: the 49
+D pins of the demultiplexer's copies of pic_width, slice_width, chunk_size and pic_height
+bit 0.
+
+``flow/eco_function.tcl`` reads the released database, takes the fill out and locks every
+released cell. It adds the patch's cells, with the flops as scan flops, as the swap after the
+floorplan makes them. It then rewires the 49 copy registers and adds the two gates that the
+RTL change gives the demultiplexer: an OR of the unsupported flag into the drop flag's D, and
+an OR of the busy flag into the commit hold, after the inverter behind the pending flag. Each
+new cell starts at the mean place of the cells it connects to. A copy at the boundary starts
+beside its source register, so the released settings nets gain a short stub. Without that,
+the decoders' paths from the settings lost 45 ps (worst +11.1 ps instead of +55.8 ps).
+Legalizing found free sites within 12.4 um. A new flop takes the clock leaf and the scan
+enable of the nearest released flop of the unit, so the 114 cells on the clock joined 8
+existing leaves. The 146 new flops form one segment ahead of u_demux.pic_width[6] in chain 5,
+which grows from 816 to 962 flops, the longest chain. Repair then ran in func, capture and shift, as in the
+released repair stage: 1 buffer for slew, 307 hold buffers and 18 resized cells. Only the
+1,314 nets whose pins changed were routed again, and detailed routing ended with no violation.
+The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold buffers and 2
+resized cells.
+
+========================================= ====================================
+figure                                    h7 against h6
+========================================= ====================================
+cells without fill                        154,246 to 155,262
+cells of the patch and its glue           708
+flops added                               146
+released pins rewired                     53 (49 copy D pins, the drop flag's D,
+                                          the two loads of the pending flag, one
+                                          scan input)
+nets rerouted                             1,314
+released cells moved                      none (sign-off frozen, placement)
+========================================= ====================================
+
+Timing after the ECO
+--------------------
+
+The flow's final reports on h7 (``make eco`` at commit 45170b0, then with the glue nets
+renamed)::
+
+    TIMING final func worst setup slack 26.5 ps, total 0.0 ps
+    TIMING final func worst hold slack 11.6 ps, total 0.0 ps
+    TIMING final capture worst setup slack 26.5 ps, total 0.0 ps
+    TIMING final capture worst hold slack 11.6 ps, total 0.0 ps
+    TIMING final shift worst setup slack 993.2 ps, total 0.0 ps
+    TIMING final shift worst hold slack 11.6 ps, total 0.0 ps
+
+The worst paths of the new logic, at SS for setup and FF for hold:
+
+==================================================== ======= =========
+endpoint                                             mode    slack
+==================================================== ======= =========
+u_demux.u_check.slice_width_wrong/D (setup)          func    +26.5 ps
+u_demux.u_check.operand[3]/D (setup, from settings)  func    +52.9 ps
+u_demux.u_check.operand[7]/D (setup)                 func    +54.9 ps
+u_demux.u_check.sum_low[0]/SI (hold)                 all     +18.5 ps
+u_demux.u_check.line_bytes[14]/SI (hold)             all     +19.5 ps
+==================================================== ======= =========
+
+The released paths keep their slack. The worst of them is +55.8 ps, as in h6.
+
+Equivalence
+-----------
+
+Sign-off's equiv check compares the ECO netlist with the synthesis of the changed RTL, and
+passed (6 of 6 items, with scan_en = 0) in a partial run on h7 (``--only``, 22:07 UTC).
+
+Not done here
+-------------
+
+- The patch's placement is not timing-driven. The two rounds of mean places and the
+  legalizer leave its cells over about 40 um, so the 9-bit sums still carry 300 ps of wire.
+- The clock leaves took the new flops without a new tree or a skew target. The launch and
+  capture clocks of the new flops differ by up to 63 ps.
