@@ -24,6 +24,7 @@ rtl/dscd_dec_reader.sv
 rtl/dscd_dec_sequencer.sv
 rtl/dscd_dec_setup.sv
 rtl/dscd_demux.sv
+rtl/dscd_demux_check.sv
 rtl/dscd_fifo_ram.sv
 rtl/dscd_line_ram.sv
 rtl/dscd_occ.sv

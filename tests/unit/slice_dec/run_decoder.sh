@@ -7,7 +7,7 @@ BUILD=${BUILD:-$ROOT/build/dec_front/decoder}
 mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dec_tb -Mdir "$BUILD" \
   "$ROOT/rtl/dscd_pkg.sv" "$ROOT/rtl/dscd_dec_pkg.sv" $(ls "$ROOT"/rtl/dscd_dec_*.sv | grep -v _pkg) "$ROOT"/rtl/dscd_rec_*.sv \
-  "$ROOT/rtl/dscd_slice_dec.sv" "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_fifo_ram.sv" "$ROOT/rtl/dscd_line_ram.sv" \
+  "$ROOT/rtl/dscd_slice_dec.sv" "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_demux_check.sv" "$ROOT/rtl/dscd_fifo_ram.sv" "$ROOT/rtl/dscd_line_ram.sv" \
   "$ROOT/rtl/models/fakeregfile_64x64.v" "$ROOT/rtl/models/fakeram7_256x256.v" "$HERE/latency_monitor.sv" "$HERE/dec_tb.sv" \
   > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 status=0

@@ -7,7 +7,7 @@ BUILD=${BUILD:-$ROOT/build/dec_front/front}
 mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module front_tb -Mdir "$BUILD" \
   "$ROOT/rtl/dscd_pkg.sv" "$ROOT/rtl/dscd_dec_pkg.sv" \
-  $(ls "$ROOT"/rtl/dscd_dec_*.sv | grep -v _pkg) "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_fifo_ram.sv" \
+  $(ls "$ROOT"/rtl/dscd_dec_*.sv | grep -v _pkg) "$ROOT/rtl/dscd_demux.sv" "$ROOT/rtl/dscd_demux_check.sv" "$ROOT/rtl/dscd_fifo_ram.sv" \
   "$ROOT/rtl/models/fakeregfile_64x64.v" "$HERE/front_tb.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 status=0
 passed=0
