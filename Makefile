@@ -207,13 +207,16 @@ $(FLOW)/handoff/SHA256SUMS: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 # HAND-OFF READ-BACK
 # The hand-off set read as a top would read it, and compared with the flow's final reports:
 # every endpoint that the flow times must be timed by OpenSTA on the views, in every mode, and
-# worst slacks, port paths and the models' port paths must agree within 5 ps.
+# worst slacks and port paths must agree within 5 ps. Each model's worst port setup must agree
+# with the flat netlist's within 8 ps, and no model may read a port's hold more than 1 ps
+# better than the flat netlist. The flat sessions hold about 4 GB each, READBACK_JOBS at a time.
 READBACK := $(FLOW)/readback
-READBACK_THREADS := 2
+READBACK_THREADS ?= 2
+READBACK_JOBS ?= 3
 
 check-handoff: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
 	rm -rf $(READBACK)
-	FLOW_REPORTS=$(FLOW)/reports sh scripts/read_back_handoff.sh $(FLOW)/handoff $(READBACK) $(READBACK_THREADS)
+	FLOW_REPORTS=$(FLOW)/reports sh scripts/read_back_handoff.sh $(FLOW)/handoff $(READBACK) $(READBACK_THREADS) $(READBACK_JOBS)
 
 # The comparison must refuse what release 1.0 handed off for shift: its constraints, with
 # scan_en held at its port, for the endpoints that OpenSTA then leaves untimed; and its one

@@ -4,8 +4,11 @@
 Fails when, in a mode, OpenSTA on the hand-off views leaves an endpoint untimed that the
 flow's timer times (or times one that the flow does not), when its worst slacks or worst
 paths from the inputs to registers differ from the flow's by more than the tolerance, when the flow's
-worst output path lies outside OpenSTA's reading of it (see below), or when a timing
-model's port paths differ from the flat netlist's by more than the model tolerance.
+worst output path lies outside OpenSTA's reading of it (see below), when a timing model's
+worst port setup differs from the flat netlist's by more than the model tolerance, or when
+a model reads the hold of any port, or the worst hold of the inputs or outputs, better than
+the flat netlist by more than the hold tolerance. A model may read hold worse than the
+netlist by any amount.
 
 An output budget counts from a reference pin inside the block. For the required time,
 OpenSTA takes that pin's late arrival in a setup check and its early arrival in a hold
@@ -21,6 +24,7 @@ from pathlib import Path
 
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
+MODEL_CORNERS = {"func": ("ss", "tt", "ff"), "shift": ("ss", "ff"), "capture": ("ss", "ff")}
 END = re.compile(r"^(\S+)(?: \([^)]*\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$")
 
 
@@ -88,19 +92,35 @@ def ports(path, label):
     return found
 
 
+def hold_ports(path):
+    """Lines 'inputs|outputs PORT SLACK': (group, port) to the port's worst hold slack."""
+    found = {}
+    for line in read(path).splitlines():
+        match = re.match(r"^(inputs|outputs) (\S+) (-?[\d.]+)$", line)
+        if not match:
+            raise Failure(f"{path}: cannot read '{line}'")
+        found[match.group(1, 2)] = float(match.group(3))
+    if not found:
+        raise Failure(f"no port in {path}")
+    return found
+
+
 class Check:
-    def __init__(self, tolerance, model_tolerance):
+    def __init__(self, tolerance, model_tolerance, hold_tolerance):
         self.tolerance = tolerance
         self.model_tolerance = model_tolerance
+        self.hold_tolerance = hold_tolerance
         self.failures = []
 
-    def compare(self, item, reference, value, tolerance=None):
+    def compare(self, item, reference, value, tolerance=None, one_sided=False):
+        """With one_sided, value may lie below reference by any amount."""
         tolerance = self.tolerance if tolerance is None else tolerance
         if reference is None or value is None:
             ok = reference is None and value is None
             difference = "-"
         else:
-            ok = abs(value - reference) <= tolerance
+            excess = value - reference if one_sided else abs(value - reference)
+            ok = excess <= tolerance
             difference = f"{value - reference:+.1f}"
         text = lambda number: "none" if number is None else f"{number:+.1f}"
         print(f"HANDOFF {item:44s} {text(reference):>9s} {text(value):>9s} {difference:>7s} {'ok' if ok else 'FAIL'}")
@@ -121,6 +141,22 @@ class Check:
         print(f"HANDOFF {item:44s} {text:>9s} {shown:>17s} {'ok' if ok else 'FAIL'}")
         if not ok:
             self.failures.append(f"{item}: flow {text}, OpenSTA {shown}")
+
+    def hold_by_port(self, item, flat, model):
+        """Each port's hold in the model against the flat netlist's, one-sided."""
+        if set(flat) != set(model):
+            self.fail(f"{item}: ports with a hold path differ, flat only: "
+                      f"{', '.join(sorted(p for _, p in set(flat) - set(model))[:3]) or '-'}, model only: "
+                      f"{', '.join(sorted(p for _, p in set(model) - set(flat))[:3]) or '-'}")
+            return
+        gains = sorted(((model[key] - flat[key], key[1]) for key in flat), reverse=True)
+        over = [(gain, port) for gain, port in gains if gain > self.hold_tolerance]
+        print(f"HANDOFF {item + ', ' + str(len(gains)) + ' ports':44s} largest gain {gains[0][0]:+.1f} at"
+              f" {gains[0][1]}, largest loss {gains[-1][0]:+.1f} at {gains[-1][1]} {'FAIL' if over else 'ok'}")
+        if over:
+            self.failures.append(f"{item}: the model reads {len(over)} ports better than the netlist by more than"
+                                 f" {self.hold_tolerance:g} ps, such as "
+                                 + ", ".join(f"{port} {gain:+.1f}" for gain, port in over[:4]))
 
     def fail(self, message):
         print(f"HANDOFF {message} FAIL")
@@ -166,11 +202,18 @@ def check_flat(check, flow_dir, readback, mode):
 
 
 def check_models(check, readback, macro_dir, mode):
-    for corner in CORNERS:
+    for corner in MODEL_CORNERS[mode]:
         flat = ports(readback / f"timing_ports_{mode}.log", f"flat_{mode}_{corner}")
         macro = ports(macro_dir / f"macro_{mode}_{corner}.log", f"macro_{mode}_{corner}")
         for key in sorted(flat):
-            check.compare(f"{mode} {corner} model {key[0]} {key[1]}", flat[key], macro[key], check.model_tolerance)
+            if key[1] == "hold":
+                check.compare(f"{mode} {corner} model {key[0]} hold", flat[key], macro[key], check.hold_tolerance,
+                              one_sided=True)
+            else:
+                check.compare(f"{mode} {corner} model {key[0]} setup", flat[key], macro[key], check.model_tolerance)
+        check.hold_by_port(f"{mode} {corner} model hold by port",
+                           hold_ports(readback / "timing" / f"flat_{mode}_{corner}.hold_ports.txt"),
+                           hold_ports(macro_dir / "macro" / f"macro_{mode}_{corner}.hold_ports.txt"))
 
 
 def main():
@@ -184,9 +227,11 @@ def main():
     parser.add_argument("--tolerance", type=float, default=5.0,
                         help="ps between the two timers on the flat netlist, default 5")
     parser.add_argument("--model-tolerance", type=float, default=8.0,
-                        help="ps between a model's port paths and the flat netlist's, default 8")
+                        help="ps between a model's worst port setup and the flat netlist's, default 8")
+    parser.add_argument("--hold-tolerance", type=float, default=1.0,
+                        help="ps by which a model may read a port's hold better than the flat netlist, default 1")
     args = parser.parse_args()
-    check = Check(args.tolerance, args.model_tolerance)
+    check = Check(args.tolerance, args.model_tolerance, args.hold_tolerance)
     print(f"HANDOFF {'item':44s} {'flow/flat':>9s} {'read':>9s} {'diff':>7s}")
     try:
         for mode in args.modes:
@@ -204,7 +249,7 @@ def main():
             print(f"  {failure}")
         return 1
     print(f"HANDOFF PASS: modes {' '.join(args.modes)}, tolerance {args.tolerance:g} ps,"
-          f" models {'left out' if args.flat_only else f'{args.model_tolerance:g} ps'}"
+          f" models {'left out' if args.flat_only else f'{args.model_tolerance:g} ps setup, {args.hold_tolerance:g} ps hold gain'}"
           f"{', flat netlist against the flow left out' if args.models_only else ''}")
     return 0
 

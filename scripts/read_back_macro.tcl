@@ -94,8 +94,37 @@ read_sdc $out/top_${mode}_$corner.sdc
 report_checks -from [get_ports {din_data[0]}] -path_delay min_max -digits 1 > $out/macro_${mode}_$corner.din.txt
 report_checks -to [get_ports {pix_data[0]}] -path_delay min_max -digits 1 > $out/macro_${mode}_$corner.pix.txt
 report_ports macro_bare_${mode}_$corner $out $mode
+
+# The top's own on-chip variation on its cells, the port drivers among them, as the block's
+# constraints set it. The flat netlist is timed with that derate on the same drivers.
+set derates 0
+set stream [open $handoff/dscd_$mode.sdc]
+set block_sdc [read $stream]
+close $stream
+foreach line [split $block_sdc \n] {
+  if {[regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+    eval $line
+    incr derates
+  }
+}
+if {$derates != 2} {
+  error "dscd_$mode.sdc holds $derates block-wide derates, not an early and a late one"
+}
+
+# MODEL_SDC names another model SDC, for the check's bad case. A line that matches nothing or
+# does nothing stops the session.
 set ::dscd_instance u_dscd
-read_sdc $handoff/dscd_${mode}_model.sdc
+set model_sdc [expr {[info exists env(MODEL_SDC)] ? $env(MODEL_SDC) : "$handoff/dscd_${mode}_model.sdc"}]
+sta::redirect_string_begin
+set failed [catch {read_sdc $model_sdc} result]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$failed} {
+  error $result
+}
+if {[regexp {not found|does nothing|Error|Warning} $messages]} {
+  error "[file tail $model_sdc] does not read cleanly"
+}
 report_ports macro_${mode}_$corner $out $mode
 
 if {[llength $unconnected] || $ports != $signals} {

@@ -61,4 +61,22 @@ proc report_ports {label out mode args} {
       puts [format "PORTS %s %s %s %.1f ps" $label $group $check [worst_slack $report]]
     }
   }
+
+  # The worst hold of each port alone, since a model can read one port better than the netlist
+  # while the worst of the group still agrees.
+  set lines {}
+  foreach {group option names} [list inputs -from $inputs outputs -to $outputs] {
+    foreach port [get_ports $names] {
+      set paths [find_timing_paths $option $port -path_delay min {*}$args]
+      if {[llength $paths]} {
+        lappend lines [format "%s %s %.2f" $group [get_full_name $port] [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  if {![llength $lines]} {
+    error "$label: no port has a hold path"
+  }
+  set stream [open $out/$label.hold_ports.txt w]
+  puts $stream [join $lines \n]
+  close $stream
 }

@@ -6,9 +6,11 @@ file mkdir $out
 source scripts/read_back_ports.tcl
 
 # LIBRARIES
-# The kit's cells and SRAM views at SS and FF, as the block was closed with them.
-define_corners ss ff
-foreach corner {ss ff} {
+# The kit's cells and SRAM views at SS and FF, as the block was closed with them, and at TT
+# for the func mode with the top's budgets, which has a TT model to compare with.
+set corners [expr {$mode eq "ports_func" ? {ss tt ff} : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
   set process [string toupper $corner]
   set files {}
   foreach vt {LVT SLVT} {
@@ -30,6 +32,10 @@ read_verilog $handoff/dscd.v
 link_design dscd
 read_spef -corner ss $handoff/dscd_ss.spef
 read_spef -corner ff $handoff/dscd_ff.spef
+# The kit has one set of extraction rules, so the SS file serves TT.
+if {"tt" in $corners} {
+  read_spef -corner tt $handoff/dscd_ss.spef
+}
 
 # MODE is func, shift or capture: the mode's hand-off SDC (SDC names another file, for the
 # check's bad case). With MODE=ports_NAME, that mode's constraints with the port budgets
@@ -54,7 +60,7 @@ if {![llength [all_clocks]] || [regexp {not found|does nothing|Error} $messages]
   error "[file tail $sdc] does not read cleanly"
 }
 if {$ports_mode ne ""} {
-  foreach corner {ss ff} {
+  foreach corner $corners {
     report_ports flat_${ports_mode}_$corner $out $ports_mode -corner $corner
   }
   if {$ports_mode ne "func"} {
