@@ -163,9 +163,10 @@ $(FLOW)/dscd.gds: $(FLOW)/sums/gds.sum
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1
 
 # VIEWS
-# Each mode's constraints as written against this layout, one session a mode; then the
-# parasitics, LEF and netlist, one session a corner; then each mode's timing model at each
-# of its corners, one session a model.
+# The parasitics, LEF and netlist, one session a corner; the delay of each input port's wire
+# from the SS parasitics; each mode's constraints as written against this layout, with the
+# hold budgets of those wires around the model, one session a mode; then each mode's timing
+# model at each of its corners, one session a model.
 VIEW_MODES := func shift capture
 VIEW_CORNERS := ss tt ff
 MODEL_CORNERS_func := ss tt ff
@@ -175,17 +176,18 @@ MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS_$(mode))
 
 views: $(FLOW)/views/dscd.lef $(FLOW)/dscd.gds
 
-$(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/views.sum: $(FLOW)/final.def flow/views.tcl scripts/port_wires.py $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/views/dscd.lef: $(FLOW)/sums/views.sum
 	rm -rf $(FLOW)/views
 	@mkdir -p $(FLOW)/views
-	for mode in $(VIEW_MODES); do \
-	  MODE=$$mode FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$mode.log flow/views.tcl || exit 1; \
-	done
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	python3 scripts/port_wires.py $(FLOW)/views/dscd_ss.spef > $(FLOW)/views/port_wires.txt
+	for mode in $(VIEW_MODES); do \
+	  MODE=$$mode FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$mode.log flow/views.tcl || exit 1; \
 	done
 	for model in $(MODELS); do \
 	  MODE=$${model%_*} CORNER=$${model#*_} FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/views_$$model.log flow/views.tcl || exit 1; \
@@ -220,8 +222,9 @@ check-handoff: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
 
 # The comparison must refuse what release 1.0 handed off for shift: its constraints, with
 # scan_en held at its port, for the endpoints that OpenSTA then leaves untimed; and its one
-# model, of the func mode, in place of a shift model. It reads the flat port paths of the
-# last check-handoff run.
+# model, of the func mode, in place of a shift model. It must also refuse release 1.1's shift
+# model SDC, which had no hold budgets, for the scan_in hold. It reads the flat port paths of
+# the last check-handoff run.
 check-handoff-bad: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
 	@[ -f $(READBACK)/timing_ports_shift.log ] || { echo "run make check-handoff first"; exit 1; }
 	rm -rf $(READBACK)_bad
@@ -245,6 +248,20 @@ check-handoff-bad: $(FLOW)/handoff/SHA256SUMS $(FLOW)/reports/final.timed
 	@grep -E "shift (ss|ff) model .* FAIL" $(READBACK)_bad/check_func_model.log || \
 	  { echo "the check failed the func model for another reason"; cat $(READBACK)_bad/check_func_model.log; exit 1; }
 	@echo "the check refused the func model in shift"
+	@mkdir -p $(READBACK)_bad/unbudgeted
+	grep -v "^set_min_delay" $(FLOW)/handoff/dscd_shift_model.sdc > $(READBACK)_bad/unbudgeted/dscd_shift_model.sdc
+	@[ $$(grep -c "^set_min_delay" $(FLOW)/handoff/dscd_shift_model.sdc) -gt 0 ] || { echo "the shift model SDC holds no hold budget"; exit 1; }
+	for corner in ss ff; do \
+	  HANDOFF_DIR=$(FLOW)/handoff MODE=shift CORNER=$$corner MODEL_SDC=$(READBACK)_bad/unbudgeted/dscd_shift_model.sdc \
+	    OUT_DIR=$(READBACK)_bad/unbudgeted/macro PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads $(THREADS) -exit \
+	    scripts/read_back_macro.tcl > $(READBACK)_bad/unbudgeted/macro_shift_$$corner.log 2>&1 || exit 1; \
+	done
+	@if python3 scripts/check_handoff.py --flow $(FLOW)/reports --readback $(READBACK) --macro-dir $(READBACK)_bad/unbudgeted \
+	  --modes shift --models-only > $(READBACK)_bad/check_unbudgeted.log 2>&1; then echo "the check passed the shift model without hold budgets"; exit 1; fi
+	@grep -E "shift (ss|ff) model hold by port.*FAIL" $(READBACK)_bad/check_unbudgeted.log || \
+	  { echo "the check failed the model without budgets for another reason"; cat $(READBACK)_bad/check_unbudgeted.log; exit 1; }
+	@grep -E "^  shift (ss|ff) model hold by port" $(READBACK)_bad/check_unbudgeted.log
+	@echo "the check refused the shift model without hold budgets"
 
 # PIN ORDER
 # The pin table of the integration notes, from the final DEF as it stands. RUN names the

@@ -140,14 +140,16 @@ if {$mode ne "" && $corner eq ""} {
   # EXCEPTIONS AROUND THE MODEL
   # A model keeps no exception that names a port with -to or -through, so each exception of
   # the mode that names ports only is given to the top through the block's pins.
-  set model_sdc [list "# Exceptions of the $mode mode on the ports of dscd, for a top that times the block by its" \
-    "# timing model. Set ::dscd_instance to the block's instance name before reading." \
+  set model_sdc [list "# Exceptions and hold budgets of the $mode mode on the ports of dscd, for a top that times" \
+    "# the block by its timing model. Set ::dscd_instance to the block's instance name before reading." \
     "# Written by flow/views.tcl from the mode's constraints; the block's own cells are" \
-    "# derated as its constraints derate them."]
+    "# derated as its constraints derate them. Each set_min_delay is a hold budget: the Elmore" \
+    "# delay of the port's wire, which the model and the top's port driver count twice."]
   lappend model_sdc "set_timing_derate -early -cell_delay 0.95 \[get_lib_cells */dscd\]"
   lappend model_sdc "set_timing_derate -late -cell_delay 1.05 \[get_lib_cells */dscd\]"
   lappend model_sdc "proc dscd_pins {args} { get_pins \[lmap name \$args {string cat \$::dscd_instance / \$name}\] }"
   set exceptions 0
+  set hold_free {}
   set command ""
   foreach line [split $text \n] {
     append command [string trimright $line \\] " "
@@ -163,12 +165,43 @@ if {$mode ne "" && $corner eq ""} {
     if {![llength $names]} {
       error "no port in the exception '$words'"
     }
+    if {[string match set_false_path* $head] && ![string match *-setup* $head]} {
+      lappend hold_free {*}[lmap name $names {string trim $name "{}"}]
+    }
     regexp {\]\s*([^\]]*)$} $objects -> tail
     lappend model_sdc [string trimright "$head -through \[dscd_pins [join $names { }]\] [string trim $tail]"]
     incr exceptions
   }
+
+  # HOLD BUDGETS
+  # A model checks hold at an input pin by a table of the pin's slew, made with an ideal ramp
+  # at the pin, so the table holds the delay of the port wire from the pin to its loads. The
+  # top's driver already sees that wire as the pin's capacitance, so the two together count
+  # the wire twice and read the data later than the netlist with its parasitics does: setup
+  # the more pessimistic, hold the more optimistic. The top therefore gets the wire's Elmore
+  # delay, which bounds the wire's own delay, as a hold budget at each pin whose hold the mode
+  # checks. Wires under 1 ps are left out, since the hand-off check allows a model 1 ps of
+  # hold over the netlist.
+  set wires {}
+  foreach line [split [string trim [read_text $views/port_wires.txt]] \n] {
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> port delay]} {
+      error "port_wires.txt: cannot read '$line'"
+    }
+    dict set wires $port $delay
+  }
+  if {![dict size $wires]} {
+    error "port_wires.txt lists no port"
+  }
+  set budgets 0
+  foreach port [lsort [lmap input [all_inputs -no_clocks] {get_full_name $input}]] {
+    if {![dict exists $wires $port] || $port in $hold_free} continue
+    set delay [dict get $wires $port]
+    if {$delay < 1.0} continue
+    lappend model_sdc [format "set_min_delay %.1f -to \[dscd_pins {%s}\]" [expr {ceil($delay * 10) / 10.0}] $port]
+    incr budgets
+  }
   write_text $views/dscd_${mode}_model.sdc "[join $model_sdc \n]\n"
-  puts "$mode: $exceptions port exceptions for the top around the model"
+  puts "$mode: $exceptions port exceptions and $budgets hold budgets for the top around the model"
   exit
 }
 
