@@ -311,8 +311,9 @@ every model takes the slow clock-to-output and a fast model would hide hold miss
        figures are estimates.
    * - model SDC
      - dscd_func_model.sdc, dscd_shift_model.sdc, dscd_capture_model.sdc
-     - what the top adds around a model in each mode: the block's derate on the model and
-       the mode's port exceptions through the block's pins (below)
+     - what the top adds around a model in each mode: the block's derate on the model, the
+       mode's port exceptions through the block's pins and a hold budget at each input with
+       a long port wire (below)
    * - netlist
      - dscd.v
      - the routed netlist with the scan chains, as Verilog. Fill, decap and tap cells are
@@ -320,7 +321,7 @@ every model takes the slow clock-to-output and a fast model would hide hold miss
    * - SPEF
      - dscd_ss.spef, dscd_ff.spef
      - parasitics of the routed block. The kit has one set of extraction rules, so both
-       hold the same extraction.
+       hold the same extraction, and either serves TT.
    * - SDC
      - dscd_func.sdc, dscd_shift.sdc, dscd_capture.sdc
      - the three constraint sets of the section Constraints by mode, as written against
@@ -368,16 +369,32 @@ name. The model SDC holds:
   model, so without this file scan_out would be timed and the bounded paths would read
   tighter than in the block.
 
+* a hold budget (``set_min_delay`` to the block's pin) at each input whose hold the mode
+  checks and whose port wire has an Elmore delay of 1 ps or more. The budget is that delay,
+  rounded up to 0.1 ps. A model checks an input's hold by a table of the slew at the pin,
+  made as if an ideal ramp drove the pin, so the table holds the wire's delay up to its
+  first cell. The top's driver sees the same wire as the pin's capacitance, so the two
+  together read the data later than the netlist with its SPEF does, and the model reads
+  hold better than the block. On h6, without the budgets, the shift model read scan_in[19]'s
+  hold 14.6 ps better than the netlist at SS. The scan_in wires are the long ones (up to
+  39.3 ps on scan_in[19]), and shift carries 33 budgets, func and capture 4 each. The budget
+  is a bound, so the model with it reads scan_in[19] up to 31.5 ps worse than the netlist.
+  Setup needs none, because the same reading makes setup the more pessimistic.
+
 The exceptions between the block's own clocks (the crossing bounds) end at the block's
 registers and lie wholly inside it, so no arc of a model carries them and the top needs
-nothing for them. The top gives its own clocks, drivers, loads and port budgets, as a top
-does for any macro.
+nothing for them. The top gives its own clocks, drivers, loads, derates and port budgets,
+as a top does for any macro.
 
 Each model was read back at a top and compared with the flat netlist under the same top
-budgets, in its mode, at SS and FF (read-back record, section Release 1.1). The models of
-the three modes differ: on h6 the func model has 2,384 arc sets, the capture model 2,381
-and the shift model 2,411, with hold arcs from scan_in that the other modes' exceptions
-leave out. Each mode has its own, so the top times each mode with that mode's model.
+budgets, in its mode, at SS and FF and, for func, at TT (read-back record, section Release
+1.2). The top's port drivers take the block's derate in both readings. No model reads a
+port's hold more than 0.5 ps better than the netlist (the check allows 1 ps), and each
+model's worst port setup lies within 4.7 ps of the netlist's (the check allows 8 ps). The
+models of the three modes differ: on h6 the func model has 2,384 arc sets, the
+capture model 2,381 and the shift model 2,411, with hold arcs from scan_in that the other
+modes' exceptions leave out. Each mode has its own, so the top times each mode with that
+mode's model.
 
 The hand-off also carries these notes, the document dscd pin order and the document Ports
 and registers. The hand-off of layouts h3 and h6 was read back as the top would read it,

@@ -427,3 +427,166 @@ Not checked in release 1.1
   scan_out false path changed the figures as expected), but no top path through a reset pin
   was compared with the flat netlist, whose report set leaves resets aside.
 * The GDS was not run through DRC or LVS at a top, and the LEF was not routed to.
+
+Release 1.2
+-----------
+
+Release 1.1's read-back found the shift model at SS reading the scan_in hold 6.5 ps better
+than the flat netlist (netlist, SPEF and the top's budgets), and the model tolerance was then
+set to 8 ps. A model must not read hold better than the block, so we traced the gap, gave
+the top a hold budget in the model SDC, and made the check one-sided on hold and port by
+port. The func TT model is now read back as well. The figures below are of layout h6 as
+rebuilt for release 1.1 (flow figures unchanged), with the views of commit b07db62 and the
+read-back of a15cd25.
+
+Cause
+~~~~~
+
+Two effects add up, both at the ports.
+
+* The read-back's macro top left the top's port drivers without a derate, while the flat
+  reading derates them by the block's 5% OCV (the driving cell at scan_in[8]: 38.9 ps in the
+  flat reading, 33.8 ps at the macro; the scan_clk driver 16.7 ps against 14.0 ps). This is
+  a fault of the read-back, not of the model, and it was worth 0.2 to 0.8 ps on a short
+  input wire and 2.4 ps on scan_in[8].
+* The model tabulates an input's hold by the slew at the pin as if an ideal ramp drove the
+  pin, so each table holds the port wire's delay up to the first cell. We timed the netlist
+  with an ideal ramp on scan_in[8] and scan_clk, and the model's table values came back to
+  within 0.1 ps at three table points (fall, clock and data slew 0/0, 20/40 and 40/80 ps:
+  263.04, 256.76, 250.21 ps in the model). At a top, the driver sees the wire as the pin's
+  lumped capacitance (21.8 fF on scan_in[8]) and the table then adds the wire once more, so
+  the data reaches the hold buffer later and with a slower edge than on the netlist with its
+  SPEF. Underated, scan_in[8] reaches its HB4xp67 at 40.9 ps with an 84.7 ps slew in the
+  flat reading, and at 43.3 ps (33.8 ps driver, 9.5 ps wire) with a 96.3 ps slew in the
+  composition, and the buffer takes 91.8 ps against 94.9 ps.
+
+The scan_in pins sit on the south edge and their wires run to the hold buffer beside the
+first flop of each chain, so their wires are the long ones of the block: up to 39.3 ps of
+Elmore delay and 32.5 fF (scan_in[19] and scan_in[2]). Release 1.1's check compared only the
+worst input of each group, which hid the largest gains: a port-by-port probe on release
+1.1's views, with release 1.1's read-back, found scan_in[19] 17.4 ps better than the flat
+netlist at SS, not 6.5 ps. The same composition makes the model's setup more pessimistic,
+never less (scan_in[19] setup 13.5 ps worse at SS).
+
+Fix
+~~~
+
+* The read-back's macro top applies the block's early and late derate before it reads the
+  model SDC, so the top's drivers are timed as in the flat reading. The bare reading of the
+  model (``macro_bare_*``) stays without derate.
+* ``scripts/port_wires.py`` computes each input port wire's Elmore delay to its farthest
+  load from the SS SPEF, and ``flow/views.tcl`` writes a hold budget into each mode's model
+  SDC for every data input whose hold the mode checks and whose wire is 1 ps or longer:
+  ``set_min_delay`` of the wire's delay, rounded up to 0.1 ps, to the block's pin. Shift has
+  33 budgets (29 scan_in from 1.4 to 39.3 ps, pix_line_start and pix_frame_start 2.5 ps,
+  pwdata[5] 1.3 ps, pwdata[8] 1.2 ps), func and capture the four non-scan ones. The views
+  write the Liberty models as before.
+* ``scripts/check_handoff.py`` compares each model's hold one-sided: a model fails when it
+  reads the worst hold of the inputs or outputs, or the hold of any single port, more than
+  1 ps better than the flat netlist. A model may read hold worse by any amount. Setup is
+  compared as before, the worst of each group within 8 ps either way. The 1 ps was fixed
+  before the judging run: the models' tables are interpolated between slew points, which
+  moved scan_in[8]'s check by 0.24 ps on h6 (252.88 ps interpolated against 253.12 ps timed
+  at the same slews), and the figures are read to 0.1 ps.
+* The func TT model is read back like the others. The flat TT reading takes the SS SPEF,
+  which holds the same extraction.
+
+Read-back
+~~~~~~~~~
+
+``make handoff THREADS=4`` wrote the views in 5 minutes. ``make check-handoff THREADS=4
+READBACK_THREADS=1 READBACK_JOBS=3`` took 22 minutes and ended ``HANDOFF PASS: modes func
+shift capture, tolerance 5 ps, models 8 ps setup, 1 ps hold gain``. The flat comparison with
+the flow read as in release 1.1, line for line. Models against the flat netlist::
+
+    HANDOFF func ss model inputs hold                       -193.9    -194.1    -0.2 ok
+    HANDOFF func ss model inputs setup                      +721.3    +716.6    -4.7 ok
+    HANDOFF func ss model outputs hold                      +138.1    +138.0    -0.1 ok
+    HANDOFF func ss model outputs setup                     +210.3    +210.0    -0.3 ok
+    HANDOFF func ss model hold by port, 338 ports        largest gain +0.4 at pwdata[23], largest loss -9.3 at prdata[11] ok
+    HANDOFF func tt model inputs hold                       -164.3    -164.4    -0.1 ok
+    HANDOFF func tt model inputs setup                      +723.5    +720.4    -3.1 ok
+    HANDOFF func tt model outputs hold                       +93.6     +93.3    -0.3 ok
+    HANDOFF func tt model outputs setup                     +345.0    +344.5    -0.5 ok
+    HANDOFF func tt model hold by port, 338 ports        largest gain +0.4 at pwdata[10], largest loss -6.8 at prdata[11] ok
+    HANDOFF func ff model inputs hold                       -149.7    -149.8    -0.1 ok
+    HANDOFF func ff model inputs setup                      +723.6    +721.1    -2.5 ok
+    HANDOFF func ff model outputs hold                       +66.8     +66.6    -0.2 ok
+    HANDOFF func ff model outputs setup                     +418.3    +418.0    -0.3 ok
+    HANDOFF func ff model hold by port, 338 ports        largest gain +0.3 at pwdata[11], largest loss -7.1 at prdata[5] ok
+    HANDOFF shift ss model inputs hold                      -248.1    -256.7    -8.6 ok
+    HANDOFF shift ss model inputs setup                    +1068.2   +1067.6    -0.6 ok
+    HANDOFF shift ss model outputs hold                     +138.1    +138.0    -0.1 ok
+    HANDOFF shift ss model outputs setup                   +1068.2   +1067.6    -0.6 ok
+    HANDOFF shift ss model hold by port, 401 ports       largest gain +0.5 at scan_out[0], largest loss -24.7 at scan_in[19] ok
+    HANDOFF shift ff model inputs hold                      -183.3    -183.5    -0.2 ok
+    HANDOFF shift ff model inputs setup                    +1361.3   +1360.8    -0.5 ok
+    HANDOFF shift ff model outputs hold                      +66.8     +66.6    -0.2 ok
+    HANDOFF shift ff model outputs setup                   +1361.3   +1360.8    -0.5 ok
+    HANDOFF shift ff model hold by port, 401 ports       largest gain +0.5 at pix_data[6], largest loss -31.5 at scan_in[19] ok
+    HANDOFF capture ss model inputs hold                    -241.9    -241.9    +0.0 ok
+    HANDOFF capture ss model inputs setup                   +721.3    +717.7    -3.6 ok
+    HANDOFF capture ss model outputs hold                   +138.1    +138.0    -0.1 ok
+    HANDOFF capture ss model outputs setup                  +210.3    +210.0    -0.3 ok
+    HANDOFF capture ss model hold by port, 337 ports     largest gain +0.1 at pwdata[23], largest loss -9.3 at prdata[11] ok
+    HANDOFF capture ff model inputs hold                    -183.3    -183.5    -0.2 ok
+    HANDOFF capture ff model inputs setup                   +723.6    +721.7    -1.9 ok
+    HANDOFF capture ff model outputs hold                    +66.8     +66.6    -0.2 ok
+    HANDOFF capture ff model outputs setup                  +418.3    +418.0    -0.3 ok
+    HANDOFF capture ff model hold by port, 337 ports     largest gain +0.1 at pix_de, largest loss -7.1 at prdata[5] ok
+
+The largest hold gain of any port over the flat netlist, before and after, both with the
+read-back of a15cd25 (before: release 1.1's views, run on the same build before the views
+were written again):
+
+==========  ==========================  ==========================
+model       release 1.1 views           views of b07db62
+==========  ==========================  ==========================
+func SS     +0.8 ps (pix_line_start)    +0.4 ps (pwdata[23])
+func TT     +0.9 ps (pix_line_start)    +0.4 ps (pwdata[10])
+func FF     +0.8 ps (pix_line_start)    +0.3 ps (pwdata[11])
+shift SS    +14.6 ps (scan_in[19])      +0.5 ps (scan_out[0])
+shift FF    +8.1 ps (scan_in[2])        +0.5 ps (pix_data[6])
+capture SS  +0.8 ps (pix_line_start)    +0.1 ps (pwdata[23])
+capture FF  +0.8 ps (pix_line_start)    +0.1 ps (pix_de)
+==========  ==========================  ==========================
+
+The budget is a bound, not a match. The shift model now reads scan_in[19]'s hold 24.7 ps
+worse than the netlist at SS and 31.5 ps worse at FF, where the wire matters less and the
+budget is the same. At a 10 ns scan clock this costs the top hold buffers on the scan_in
+paths and nothing else. The worst input setup is unchanged (budgets touch hold only).
+
+Bad cases
+~~~~~~~~~
+
+The new check, run on release 1.1's hand-off of the same build (views script of 308f4f3,
+20 minutes), refuses the shift model and passes the rest::
+
+    HANDOFF shift ss model inputs hold                      -248.1    -243.5    +4.6 FAIL
+    HANDOFF shift ss model hold by port, 401 ports       largest gain +14.6 at scan_in[19], largest loss -9.3 at prdata[11] FAIL
+    HANDOFF shift ff model hold by port, 401 ports       largest gain +8.1 at scan_in[2], largest loss -7.1 at prdata[5] FAIL
+    HANDOFF FAIL: 3 differences
+
+``make check-handoff-bad`` keeps a third case: the hand-off shift model SDC with its
+``set_min_delay`` lines taken out, read at a top in shift at SS and FF. It took 2 min 44 s
+with the two cases of release 1.1, which it still refuses::
+
+    shift ss model hold by port: the model reads 27 ports better than the netlist by more than 1 ps, such as scan_in[19] +14.6, ...
+    shift ff model hold by port: the model reads 26 ports better than the netlist by more than 1 ps, such as scan_in[2] +8.1, ...
+    the check refused the shift model without hold budgets
+
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The budget was read back with the block's BUFx4_ASAP7_75t_R driver on every port only.
+  That it bounds the gain for other drivers rests on the argument above (the composition
+  counts at most the wire's own delay twice), not on a run.
+* No budget is given on the output side or on the clock pins (scan_clk's wire is 1.2 ps, the
+  others are under 1 ps). The models read output hold up to 0.5 ps better than the netlist
+  (scan_out[0] at SS, pix_data[6] at FF), within the tolerance.
+* The flat TT reading uses the SS SPEF and has no flow report to compare with, so TT is
+  compared model against netlist only.
+* ``make signoff`` was not run as a whole on these commits. The views, ``check-handoff`` and
+  ``check-handoff-bad`` were run on their own on the h6 build.
+* The items left open in release 1.1 (exceptions through the reset pins, DRC and LVS of the
+  GDS at a top, routing to the LEF) remain open.

@@ -89,8 +89,12 @@ Known gaps and weaknesses:
   than the block was closed with (47.3 ps at SS in shift, 46.0 ps in func). The read-back
   checks the flow's figure against that bracket (integration notes, section Timing the netlist
   with the SDC).
-- The shift model reads the scan_in hold at SS 6.5 ps better than the flat netlist; the model
-  comparison's tolerance of 8 ps was set from that run.
+- Release 1.1's shift model reads the scan_in hold up to 14.6 ps better than the flat netlist
+  at SS (scan_in[19]); its check compared only the worst input and showed 6.5 ps. Since
+  commit b07db62 the model SDC gives the top a hold budget of each long input wire's Elmore
+  delay, and the check fails a model that reads any port's hold more than 1 ps better (run
+  record Hand-off views, section Release 1.2). The budget is a bound, so scan_in[19] now
+  reads up to 31.5 ps worse than the netlist.
 - With the hand-off shift SDC, OpenSTA lists 874 clock gate enable pins as unconstrained: they
   carry scan_en, which has no budget in shift, and the flow holds them constant and does not
   time them either.
@@ -153,7 +157,7 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
 | `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
-| `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views |
+| `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views and a shift model SDC without hold budgets |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
