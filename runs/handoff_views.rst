@@ -436,8 +436,8 @@ than the flat netlist (netlist, SPEF and the top's budgets), and the model toler
 set to 8 ps. A model must not read hold better than the block, so we traced the gap, gave
 the top a hold budget in the model SDC, and made the check one-sided on hold and port by
 port. The func TT model is now read back as well. The figures below are of layout h6 as
-rebuilt for release 1.1 (flow figures unchanged), with the views of commit b07db62 and the
-read-back of a15cd25.
+rebuilt for release 1.1 (flow figures unchanged), with the views of commit 1233dd2 and the
+read-back of 505c436.
 
 Cause
 ~~~~~
@@ -536,11 +536,11 @@ the flow read as in release 1.1, line for line. Models against the flat netlist:
     HANDOFF capture ff model hold by port, 337 ports     largest gain +0.1 at pix_de, largest loss -7.1 at prdata[5] ok
 
 The largest hold gain of any port over the flat netlist, before and after, both with the
-read-back of a15cd25 (before: release 1.1's views, run on the same build before the views
+read-back of 505c436 (before: release 1.1's views, run on the same build before the views
 were written again):
 
 ==========  ==========================  ==========================
-model       release 1.1 views           views of b07db62
+model       release 1.1 views           views of 1233dd2
 ==========  ==========================  ==========================
 func SS     +0.8 ps (pix_line_start)    +0.4 ps (pwdata[23])
 func TT     +0.9 ps (pix_line_start)    +0.4 ps (pwdata[10])
