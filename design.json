@@ -132,8 +132,7 @@
       "+test=reset_apb",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=underflow",
-      "+test=errors",
-      "+test=unsupported"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

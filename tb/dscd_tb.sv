@@ -51,7 +51,7 @@ module dscd_tb;
   localparam real THROUGHPUT_GOAL = 2.376;
   localparam int STALL_BUDGET = 3;          // slice-start and parse-stall cycles a slice line
   localparam string CASES = "tests/cases";
-  localparam int MAX_CASES = 12;
+  localparam int MAX_CASES = 16;
   localparam int MAX_SLICES = 12;           // two decoders of six slice contexts
   localparam int MAX_SLICE_WIDTH = 768;
   localparam int MIN_CHUNK = 16;
@@ -1540,16 +1540,23 @@ module dscd_tb;
     expect_pixel_count(id, case_width[id] * case_height[id]);
   endtask
 
+  // The part of the slices run for settings outside the supported streams. It starts from
+  // whatever the run before it left: all settings are written again, and CNT_PIXELS is read.
   task automatic run_unsupported();
     int id [UNSUPPORTED_CASES];
     int tiny;
     int last;
     string only;
-    watchdog_ns = 400.0e3;
+    logic [31:0] value;
+    watchdog_ns = $realtime + 400.0e3;
     only = "";
     void'($value$plusargs("only=%s", only));
     settings_known = 1'b0;
-    pixels_seen = 32'h0;
+    write_register(CTRL, SNAPSHOT);
+    value = SNAPSHOT_BUSY;
+    while (value & SNAPSHOT_BUSY)
+      read_register(STATUS, value);
+    read_register(CNT_PIXELS, pixels_seen);
     load_case("tiny", 1 << RGB, tiny);
     load_case("fmt8", 1 << RGB, last);
     for (int n = 0; n < UNSUPPORTED_CASES; n++) begin
@@ -1624,7 +1631,10 @@ module dscd_tb;
       "workload":   run_workload();
       "throughput": run_throughput();
       "formats":    run_formats();
-      "slices":     run_slices();
+      "slices": begin
+        run_slices();
+        run_unsupported();
+      end
       "fewslices":  run_fewslices();
       "apb":        run_apb();
       "reset_dsc":  run_reset_dsc();
@@ -1633,7 +1643,6 @@ module dscd_tb;
       "reset_all":  run_reset_all();
       "underflow":  run_underflow();
       "errors":     run_errors();
-      "unsupported": run_unsupported();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

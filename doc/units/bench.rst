@@ -217,10 +217,12 @@ Runs
        ERROR.SOP again once irq has shown the first and it has been cleared. A din_sop inside
        a picture sets ERROR.SOP, the word is taken as data, and both that picture and the
        next are exact.
-   * - unsupported
+   * - slices, second part
      - tiny, u_width, u_narrow, u_slice484, u_slice780, u_chunk8, u_slice0, u_height0,
        u_chunk0, fmt8
-     - Eight parameter sets outside the supported streams that held release 1.1 in the
+     - Runs after the first part in the same simulation, since sign-off admits at most 12
+       runs, and starts from the state that part leaves (all settings written again,
+       CNT_PIXELS read first). Eight parameter sets outside the supported streams that held release 1.1 in the
        picture or stalled the link: a width that is no whole number of slices, a slice wider
        than the picture, slices of 484 and 780 pixels, chunks of 8 and 0 bytes, a slice
        width and a picture height of 0. Each is committed and its picture of random bytes is
@@ -534,6 +536,12 @@ the minimum lengths of the section Resets.
 
 Dropped settings
 ~~~~~~~~~~~~~~~~
+
+The dropped settings first ran as a thirteenth run, unsupported, which is what the figures
+below and the section Checks seen to fail name. Sign-off admits at most 12 runs, so the same
+task now runs at the end of the slices run, and the bench holds up to 16 cases. On the RTL of
+30044fb the slices run, both parts, passed in 72 us of simulation (1.4 s), and the other
+eleven runs passed again.
 
 The unsupported run came with the demultiplexer's settings check. On the RTL of e29dfa5,
 with the bench that adds the run, in Verilator 5.046 and built as in section Build and
