@@ -10,21 +10,58 @@ signed off in three modes: functional, scan shift and at-speed capture.
 
 ![layout](doc/layout.png)
 
-The layout picture shows run h6 (final DEF, routed): the four line banks along the north edge,
-the four reorder banks at the south-east, the FIFO macros under the decoders, the logic band
-between the rows, and the output stage alone in the north-east corner.
+The layout picture shows h7 (final DEF, routed, `make picture` at commit ec66b83), the layout
+of release 1.2: the four line banks along the north edge, the four reorder banks at the
+south-east, the FIFO macros under the decoders, the logic band between the rows, and the output
+stage alone in the north-east corner. h7 is layout h6 of releases 1.0 and 1.1 with the settings
+check patched in at the west edge of the logic band, where the demultiplexer sits.
 
 ## Releases
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
+| 1.2 | ec66b83 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec66b83 with an empty build folder, frozen judged (result below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
-Release 1.0 stays buildable: `git checkout cca4887 && make` rebuilds layout h6 and release
-1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both releases build
-the same layout, since 1.1 changed only what is written after it. This machine rebuilt h6, with
+Earlier releases stay buildable from their commits: `git checkout ec715cf && make` rebuilds
+layout h6 and release 1.1's hand-off set, and `git checkout cca4887 && make` rebuilds h6 and
+release 1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both build
+the same layout, since 1.1 changed only what is written after it. Release 1.2's `make` runs
+release 1.1's own make on the files of ec715cf (`git archive`, in build/base/src) to get h6, and
+then patches it, so a checkout of 1.2 needs the repository's history. This machine rebuilt h6, with
 its flow figures, from b9d7285, which differs from cca4887 in documents only.
+
+## Release 1.2
+
+**Functional change.** Release 1.1 stayed in a picture until a dsc reset when its settings gave
+a width that is no whole number of slices, a zero picture width, picture height or slice width,
+chunks under 16 bytes, or slices not a multiple of 12 or wider than 768. Each of these now
+drops the picture as too many slices did: its words are taken at the link's pace, nothing is
+decoded or written, ERROR.DROPPED (bit 5, named SLICES up to release 1.1) is set once, the
+pixel output shows blank lines, and the next commit of supported settings decodes with no
+reset. The specification records what each setting outside the supported streams did on
+release 1.1 (section Settings outside the supported streams); settings that decoded still
+decode, with one exception: slice widths that are not a multiple of 12 all drop, since 484
+hung and 100 decoded with a wrong pixel count. A check in the demultiplexer reads the settings
+in 98 dsc_clk cycles after each change, and din_ready stays low between pictures until it ends
+(Ports and registers, section Dropped pictures). The slices run now ends with a part that
+commits each of eight such settings, checks the drop, and ends with pictures that decode
+exactly with no reset; that part fails on release 1.1's RTL on every case, and the other runs
+still pass. The
+demultiplexer's unit bench drops seven settings at the specified length and fails on release
+1.1's unit.
+
+**ECO.** `make` builds h6 from the release commit and patches the settings check into it
+(runs/eco_release12.rst): 708 cells with 146 flops added, 53 released pins rewired, no released
+cell moved, the new flops in one segment of scan chain 5, 1,314 nets routed again with no router
+violation. The flow's final timing on h7: func and capture setup +26.5 ps (the new slice_width
+rule; released paths keep +55.8 ps), hold +11.6 ps in every mode, shift setup +993.2 ps.
+Sign-off's frozen check compares pins, pin order, outline and placement with h6, and its equiv
+check proved the ECO netlist equal to the synthesis of the changed RTL in a partial run.
+
+**Sign-off.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec66b83.
+Its result is recorded in runs/signoff_release12.rst.
 
 ## Release 1.1
 
@@ -76,10 +113,22 @@ Known gaps and weaknesses:
   fixed macro set (about 92,160 bits in flight against 24,576), stated in the specification.
 - Each decoder keeps six slice contexts, so pictures of up to 12 slices a line decode (8K as
   10 slices of 768). A picture of more slices, such as 16 of 480, is taken and dropped with
-  ERROR.SLICES set. Slices must be a multiple of 12 pixels wide, so 8K as 12 slices of 640 is
-  not a supported stream.
-- A picture whose width is not a multiple of its slice width keeps the demultiplexer in that
-  picture until a dsc reset; the specification states it.
+  ERROR.DROPPED set. Slices must be a multiple of 12 pixels wide, so 8K as 12 slices of 640 is
+  not a supported stream and is dropped.
+- A dropped picture is counted to its end exactly for lines of 16 to 65,535 bytes. Shorter or
+  longer lines (such as a pic_width of 0) are counted as 16 or 65,535 bytes, so the next
+  picture's start word can be taken as data or words before it dropped; the block realigns at
+  the following start word. Neither the model nor the bench covers that bound.
+- A pic_width of 0 leaves pix_de high for the rest of every active line, since the pixel
+  output takes an active width of 0 words as its largest count. The bench run leaves that
+  setting out.
+- Settings outside the supported streams that are not dropped (over 8,192 pixels, over the
+  line store, a height that is no whole number of slices, 6 or 12 bits a component) decode to
+  undefined pixels and leave the block ready for the next commit; only one or two values of
+  each were run.
+- In release 1.2's layout h7, scan chain 5 holds 962 flops against 816 for the longest other
+  chain, since the ECO put all new flops into one segment, so a shift takes 146 cycles more.
+  The patch's placement is not timing-driven, and its clock leaves differ by up to 63 ps.
 - The block synthesizes to 128,348 cells against the 50,000 first planned; the planned size
   is corrected to the measured count in the specification.
 - OpenSTA reads an output budget against its reference pin differently from the flow's timer
@@ -91,7 +140,7 @@ Known gaps and weaknesses:
   with the SDC).
 - Release 1.1's shift model reads the scan_in hold up to 14.6 ps better than the flat netlist
   at SS (scan_in[19]); its check compared only the worst input and showed 6.5 ps. Since
-  commit b07db62 the model SDC gives the top a hold budget of each long input wire's Elmore
+  commit 1233dd2 the model SDC gives the top a hold budget of each long input wire's Elmore
   delay, and the check fails a model that reads any port's hold more than 1 ps better (run
   record Hand-off views, section Release 1.2). The budget is a bound, so scan_in[19] now
   reads up to 31.5 ps worse than the netlist.
