@@ -205,15 +205,23 @@ def check_models(check, readback, macro_dir, mode):
     for corner in MODEL_CORNERS[mode]:
         flat = ports(readback / f"timing_ports_{mode}.log", f"flat_{mode}_{corner}")
         macro = ports(macro_dir / f"macro_{mode}_{corner}.log", f"macro_{mode}_{corner}")
+        flat_holds = hold_ports(readback / "timing" / f"flat_{mode}_{corner}.hold_ports.txt")
+        macro_holds = hold_ports(macro_dir / "macro" / f"macro_{mode}_{corner}.hold_ports.txt")
         for key in sorted(flat):
             if key[1] == "hold":
-                check.compare(f"{mode} {corner} model {key[0]} hold", flat[key], macro[key], check.hold_tolerance,
+                # A port with a hold budget is timed as a path delay and leaves the clock's
+                # group, so a group's worst hold is taken over the ports' own figures.
+                group = key[0]
+                flat_worst = min(value for (side, port), value in flat_holds.items() if side == group)
+                macro_worst = min((value for (side, port), value in macro_holds.items() if side == group),
+                                  default=None)
+                if macro_worst is None:
+                    raise Failure(f"no {group} hold port of the {mode} {corner} model")
+                check.compare(f"{mode} {corner} model {group} hold", flat_worst, macro_worst, check.hold_tolerance,
                               one_sided=True)
             else:
                 check.compare(f"{mode} {corner} model {key[0]} setup", flat[key], macro[key], check.model_tolerance)
-        check.hold_by_port(f"{mode} {corner} model hold by port",
-                           hold_ports(readback / "timing" / f"flat_{mode}_{corner}.hold_ports.txt"),
-                           hold_ports(macro_dir / "macro" / f"macro_{mode}_{corner}.hold_ports.txt"))
+        check.hold_by_port(f"{mode} {corner} model hold by port", flat_holds, macro_holds)
 
 
 def main():
