@@ -10,7 +10,7 @@ signed off in three modes: functional, scan shift and at-speed capture.
 
 ![layout](doc/layout.png)
 
-The layout picture shows h7 (final DEF, routed, `make picture` at commit ec66b83), the layout
+The layout picture shows h7 (final DEF, routed, `make picture` at commit a74c9c2), the layout
 of release 1.2: the four line banks along the north edge, the four reorder banks at the
 south-east, the FIFO macros under the decoders, the logic band between the rows, and the output
 stage alone in the north-east corner. h7 is layout h6 of releases 1.0 and 1.1 with the settings
@@ -20,7 +20,7 @@ check patched in at the west edge of the logic band, where the demultiplexer sit
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
-| 1.2 | ec66b83 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec66b83 with an empty build folder, frozen judged (result below) |
+| 1.2 | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged (result below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
@@ -60,7 +60,7 @@ rule; released paths keep +55.8 ps), hold +11.6 ps in every mode, shift setup +9
 Sign-off's frozen check compares pins, pin order, outline and placement with h6, and its equiv
 check proved the ECO netlist equal to the synthesis of the changed RTL in a partial run.
 
-**Sign-off.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec66b83.
+**Sign-off.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2.
 Its result is recorded in runs/signoff_release12.rst.
 
 ## Release 1.1
