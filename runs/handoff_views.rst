@@ -575,6 +575,31 @@ with the two cases of release 1.1, which it still refuses::
     shift ff model hold by port: the model reads 26 ports better than the netlist by more than 1 ps, such as scan_in[2] +8.1, ...
     the check refused the shift model without hold budgets
 
+On layout h7
+~~~~~~~~~~~~
+
+Release 1.2's layout is h7, h6 with the settings check patched in (runs/eco_release12.rst).
+We wrote its hand-off set with the views of 1233dd2 and read it back with
+``make check-handoff READBACK_THREADS=1 READBACK_JOBS=2``. OpenSTA timed the flow's endpoints
+in every mode (setup: func 53,127, shift 53,087, capture 53,057; hold: 53,035, 53,059,
+52,965), and its worst slacks lay within 2.7 ps of the flow's. The check then failed on one
+line::
+
+    HANDOFF shift ss model inputs hold      -248.7    -247.0    +1.7 FAIL
+
+The per-port list of the same model reads every port's hold no better than the netlist
+(largest gain +0.5 ps, at scan_out[0]). The group line is wrong. A port with a hold budget is
+timed as a path delay and leaves the clock's path group, so the group report showed
+scan_in[12] (-247.0 ps) while scan_in[8] read -257.3 ps. On h6 the same ports happened to
+leave no such gap. The check now takes a group's worst hold over the ports' own figures
+(a74c9c2). On the same read-back it ends::
+
+    HANDOFF shift ss model inputs hold      -248.7    -257.3    -8.6 ok
+    HANDOFF PASS: modes func shift capture, tolerance 5 ps, models 8 ps setup, 1 ps hold gain
+
+and ``make check-handoff-bad`` still refuses release 1.0's shift SDC, the func model used in
+shift and the shift model SDC without budgets.
+
 Not checked in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -586,7 +611,7 @@ Not checked in release 1.2
   (scan_out[0] at SS, pix_data[6] at FF), within the tolerance.
 * The flat TT reading uses the SS SPEF and has no flow report to compare with, so TT is
   compared model against netlist only.
-* ``make signoff`` was not run as a whole on these commits. The views, ``check-handoff`` and
-  ``check-handoff-bad`` were run on their own on the h6 build.
+* On h6 the views, ``check-handoff`` and ``check-handoff-bad`` were run on their own. On h7
+  they run in ``make signoff`` (run s5).
 * The items left open in release 1.1 (exceptions through the reset pins, DRC and LVS of the
   GDS at a top, routing to the LEF) remain open.
