@@ -63,7 +63,8 @@ check proved the ECO netlist equal to the synthesis of the changed RTL in a part
 **Hand-off.** The set is written from h7. The model SDC gives the top a hold budget of each
 long input wire's Elmore delay, so no model reads a port's hold better than the netlist (it
 did by up to 14.6 ps on scan_in[19] in release 1.1), and the func TT model is read back too.
-`make check-handoff` passed on h7 at a74c9c2 (runs/handoff_views.rst, section Release 1.2).
+The read-back of h7 passes the check of a74c9c2 (runs/handoff_views.rst, section Release 1.2);
+`make signoff` in run s5 runs it again.
 
 **Sign-off.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2.
 Its result is recorded in runs/signoff_release12.rst.
