@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(
 .PHONY: all synth floorplan place cts route base eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
-  scan-sim occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs check-handoff check-handoff-bad \
+  scan-sim netlist-bench occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs check-handoff check-handoff-bad \
   check-pin-stubs-bad signoff signoff-full
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -372,6 +372,54 @@ check-pin-stubs-bad: $(FLOW)/final.odb $(V0_CUTS)
 # Every chain shifted in simulation on the final netlist, against the chain table of stitching.
 scan-sim: $(FLOW)/final.odb
 	python3 tests/scan/run.py $(FLOW)/final.v $(FLOW)/reports/scan_chains.txt --work $(FLOW)/scan_sim
+
+# ROUTED NETLIST BENCH
+# The top-level testbench around the final netlist in place of the RTL, in functional mode,
+# with the kit cells modelled from their Liberty functions as for the scan shift. Every run of
+# NETLIST_RUNS runs, and each must end with BENCH PASS. The slices run ends with the
+# dropped settings, so it holds the cases of the settings check.
+NETLIST_RUNS ?= slices errors
+NETLIST_BENCH := $(FLOW)/netlist_bench
+NETLIST_MACROS := fakeregfile_64x64 fakeram7_256x256 fakeram_256x128
+NETLIST_BUILD_LIMIT := 3600
+NETLIST_RUN_LIMIT := 3600
+BENCH_FILES := tb/dscd_tb.sv tb/dscd_tb_stream.sv tb/dscd_tb_pixel.sv
+NETLIST_BENCH_FILES := $(NETLIST_BENCH)/cells.v $(addprefix rtl/models/,$(addsuffix .v,$(NETLIST_MACROS))) \
+  $(FLOW)/final.v $(BENCH_FILES)
+
+$(NETLIST_BENCH)/cells.v: $(FLOW)/final.v tests/scan/cell_models.py
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_models.py $< $@ --skip $(NETLIST_MACROS)
+
+$(NETLIST_BENCH)/obj/sim: $(NETLIST_BENCH_FILES) tools/simulation.mk
+	@echo "building the netlist bench, log in $(NETLIST_BENCH)/build.log"
+	@/usr/bin/time -f "%e %M" -o $(NETLIST_BENCH)/build.time timeout $(NETLIST_BUILD_LIMIT) \
+	  $(BUILD_NETLIST_BENCH) $(NETLIST_BENCH)/obj $(NETLIST_BENCH_FILES) > $(NETLIST_BENCH)/build.log 2>&1 || \
+	  { tail -5 $(NETLIST_BENCH)/build.log; echo "netlist bench: build failed or passed $(NETLIST_BUILD_LIMIT) s"; exit 1; }
+
+# A run passes on exit 0 with BENCH PASS as its last bench line and no BENCH FAIL before it,
+# because the bench ends every run with $finish, passed or not.
+netlist-bench: $(NETLIST_BENCH)/obj/sim
+	@set -- $$(tail -1 $(NETLIST_BENCH)/build.time); \
+	echo "netlist bench built from $(FLOW)/final.v in $$1 s, peak $$(($$2 / 1024)) MB"
+	@failures=""; \
+	for run in $(NETLIST_RUNS); do \
+	  log=$(NETLIST_BENCH)/$$run.log; \
+	  /usr/bin/time -f "%e %M" -o $(NETLIST_BENCH)/$$run.time \
+	    timeout $(NETLIST_RUN_LIMIT) $(NETLIST_BENCH)/obj/sim +test=$$run > $$log 2>&1; code=$$?; \
+	  set -- $$(tail -1 $(NETLIST_BENCH)/$$run.time); seconds=$$1; memory=$$2; \
+	  last=$$(grep "^BENCH " $$log | tail -1); \
+	  if [ $$code = 124 ]; then verdict="timed out after $(NETLIST_RUN_LIMIT) s"; \
+	  elif [ $$code != 0 ]; then verdict="exit $$code"; \
+	  elif [ -z "$$last" ]; then verdict="no BENCH line"; \
+	  elif [ "$$last" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log; then verdict="$$last"; \
+	  else verdict=pass; fi; \
+	  echo "netlist bench $$run: $$verdict, $$seconds s, peak $$((memory / 1024)) MB"; \
+	  if [ "$$verdict" != pass ]; then \
+	    grep "^BENCH FAIL" $$log | head -3; grep "^run .* frames" $$log; failures="$$failures $$run"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "netlist bench failed:$$failures"; exit 1; fi; \
+	echo "netlist bench passed $(words $(NETLIST_RUNS)) runs"
 
 # OCC NETLIST SIMULATION
 # The OCC pulse test on the OCCs and the pclk test mux of the final netlist with the cells that

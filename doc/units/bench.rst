@@ -659,6 +659,119 @@ length. The margin that the minimum adds for the settling of real synchronizers 
 modelled by these runs. An earlier version of the rate-threshold sort stopped the decoders
 in the four-state simulator alone, which the two-state runs had hidden.
 
+On the routed netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-bench`` builds the testbench around the final netlist of the layout in place
+of the RTL and makes the runs named in NETLIST_RUNS, slices and errors unless others are
+given. The slices run ends with the dropped settings, so it exercises the settings check
+that the ECO added. The netlist is the flat module dscd with the ports of the RTL, so the testbench
+is used unchanged. The kit cells are modelled from the functions of the kit's Liberty files
+by the model writer of the scan shift test (``tests/scan/cell_models.py``), which writes them
+into the build folder at every build. The three macros keep their behavioural models from
+rtl/models. test_mode and scan_en stay at 0, as in every run, so the block runs in
+functional mode. The models carry no delays and no SDF is read, so these runs check the
+function of the layout and not its timing. The simulator is the two-state one of section
+Build and run, built with four threads.
+
+A run passes when the simulation exits with 0 and its last bench line is BENCH PASS, with
+no BENCH FAIL before it. The testbench answers a run name that it does not know with BENCH
+FAIL, so a run missing from the testbench fails the target. The build and each run are
+stopped after 3,600 s, and a stopped build or run fails the target too. Every listed run is
+made even when an earlier one fails. The target prints the build time and the wall time
+and peak memory of each run.
+
+The netlist needed no change to the testbench or the models, but it differs from the RTL
+in the following ways:
+
+- Start values. The simulator has two states, so every flop and gate latch of the models
+  starts at 0, as the RTL's flops do. The testbench asserts all three resets at 1 ps and
+  holds them for 90 ns, and that also clears the netlist. Of its 25,047 flops, 24,953 are
+  scan flops without a reset pin, whose clear synthesis moved into the D logic, and they
+  clear at the clock edges inside the reset. The other 94 are the reset synchronizers and
+  the OCC controllers, whose clear or set is asynchronous. We also made the runs with
+  random start values (the plusargs of reset_all), in the table below.
+- Clock gates. The netlist has 879 integrated clock gates. All but the four of the OCCs
+  were inferred by synthesis for registers that share an enable, where the RTL has an
+  enable on the register and no gate. The model is a latch that takes ENA or SE while CLK
+  is low, with GCLK as CLK and the latch.
+  It is written from the cell's clock-gating type and checked against its state table.
+  Because the latch moves only while CLK is low, a gated clock rises in the same time step
+  as its root, before any flop takes a new value. The simulator warns about the latch's
+  non-blocking assignment in a combinational block (COMBDLY), which stays a warning.
+- OCC and pclk clock cells. The OCCs' clock OR (OR2x2) and the pclk test mux (AO22x2 with
+  INVx1) are kit cells in the RTL as well. The RTL runs take them from the hand-written
+  models in tests/cells, the netlist runs from Liberty like every other cell. With
+  test_mode at 0 the mux passes pclk, and each OCC passes its PLL clock through the
+  PLL-side gate, which the raw port reset opens asynchronously. The domains therefore get
+  clock edges during the reset, as in the RTL.
+- Delays. The clock tree's buffers and inverters are zero-delay assignments, so every leaf
+  clock changes in the same time step as its port. The clock pin of every flop and gate
+  traces back through buffers, inverters and gates to a clock port, the OCCs' OR or the
+  pclk mux, never to a flop output, so no leaf can see data that another leaf has already
+  updated. Hold buffers and skew are not modelled here.
+
+On layout h7 (the settings check of e29dfa5 patched into release 1.1's layout), with the
+bench of ec66b83, ``make netlist-bench`` built the testbench in 1,277 s with a peak of
+3,257 MB and gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 14 18
+
+   * - Run
+     - Result
+     - Wall time
+     - Peak memory
+   * - slices
+     - pass, 21 frames, 10,904 words compared: 12 slices exact, 16 slices dropped with
+       3,840 zero words under DE, ich exact, then the eight dropped settings, the tiny
+       pictures and fmt8
+     - 89.2 s
+     - 25 MB
+   * - errors
+     - pass, 10 frames, 6,144 words compared
+     - 73.6 s
+     - 25 MB
+   * - slices and errors, random start values
+     - pass with the same counts (+verilator+rand+reset+2, seeds 1 and 2 for slices, 1 for
+       errors)
+     - 71 to 85 s
+     - 26 MB
+
+Before the dropped settings moved into slices, the bench of 11d3939 had them as a run of
+their own, unsupported. On h7 it passed with 18 frames and 2,288 words compared, in 37.7 s,
+also with random start values. The slices run takes about 60 times as long as on the RTL,
+where both parts took 1.4 s (section Dropped settings). Most of the build time goes to
+compiling the generated model. The machine was shared, and up to three of these runs ran
+side by side.
+
+The same target fails on two bad netlists, each a copy outside the repository given with
+FLOW. The first was run with the bench of 45170b0, which has no unsupported run, the second
+with the bench of 11d3939:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Netlist
+     - Report
+   * - h7 with the D pin of u_pix_out.data_out[5] tied to 0 (NETLIST_RUNS=slices)
+     - slices: BENCH FAIL 2726 errors, first at frame 1 row 0 word 0, third component
+       991 where 1023 is expected, 2,723 of the 3,816 words of s12 wrong
+   * - release 1.1's final netlist, without the settings check (NETLIST_RUNS="unsupported
+       slices")
+     - unsupported: 59 of 120 words not zero in the frame of u_width, DROPPED set 0 times,
+       ERROR reads 00000017, expected 00000014, CNT_PIXELS grew by 576, then COMMIT_BUSY
+       still set 20,000 ns after the commit of tiny (66 errors). slices passes, since
+       release 1.1 already drops pictures of 16 slices.
+
+The second gives the same report as the RTL of ec715cf in section Checks seen to fail. With
+the bench of ec66b83, whose slices run holds those cases, the release 1.1 netlist has not
+been run. Only slices, errors and the former unsupported run have been made on the
+netlist. The other ten runs, the four-state simulator and runs with the delays of the
+layout are not part of this target.
+
 Coverage
 ~~~~~~~~
 
