@@ -60,6 +60,11 @@ rule; released paths keep +55.8 ps), hold +11.6 ps in every mode, shift setup +9
 Sign-off's frozen check compares pins, pin order, outline and placement with h6, and its equiv
 check proved the ECO netlist equal to the synthesis of the changed RTL in a partial run.
 
+**Netlist.** `make netlist-bench` (after a74c9c2) runs the slices run, with the dropped
+settings, and the errors run on h7's routed netlist: both pass, also from random start values,
+and the dropped settings fail on release 1.1's netlist as on its RTL (testbench notes, section
+On the routed netlist).
+
 **Hand-off.** The set is written from h7. The model SDC gives the top a hold budget of each
 long input wire's Elmore delay, so no model reads a port's hold better than the netlist (it
 did by up to 14.6 ps on scan_in[19] in release 1.1), and the func TT model is read back too.
@@ -213,6 +218,7 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
 | `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
 | `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views and a shift model SDC without hold budgets |
+| `make netlist-bench` | the top-level testbench around the routed netlist (runs slices and errors, about 20 minutes to build); not part of `make signoff`, whose sign-off run simulates the bench on the netlist itself |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
