@@ -405,6 +405,46 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/eco_function_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# SLEW ON THE ROUTED PATCH
+# Before routing, the patch's nets had no wires, so the first repair saw no slew on them. The
+# copies beside the settings registers drive wires of up to 100 um to the patch, and the scan
+# enable nets took the new flops: this round repairs them on the extracted wires and routes
+# what it changed.
+set nets_routed [dict create]
+foreach net [$block getNets] {
+  dict set nets_routed [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+extract_wires $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+set repaired_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  if {![dict exists $nets_routed $name] || [dict get $nets_routed $name] ne $pins} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr repaired_nets
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/reports/eco_function_slew_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $fillers
 check_placement -verbose
 check_supplies
@@ -413,7 +453,7 @@ set file [open $flow_dir/reports/eco_function.txt w]
 puts $file "cells added by the patch [llength $added]"
 puts $file "flops added [llength $flops]"
 puts $file "released pins rewired [llength $rewired]"
-puts $file "nets with changed pins $rerouted"
+puts $file "nets with changed pins $rerouted, then $repaired_nets in the slew round"
 set cells_after 0
 foreach inst [$block getInsts] {
   if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
