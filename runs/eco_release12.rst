@@ -24,13 +24,21 @@ slices, which stops the rate-buffer writes and raises ERROR.DROPPED (bit 5, name
 to release 1.1). While the check runs, its busy output joins the commit hold, so a start word
 waits for the check exactly as it waits for a commit.
 
-The first version did all of a division step in one cycle: a 17-bit subtract, a zero test
-and a 16-bit increment, 24 cells deep. It missed 800 MHz by 167 ps on the released layout,
-and a version with two cycles a step still missed by 152 ps in its 17-bit sum. Synthesis
-builds these sums as ripple chains of full adders, and the patch lies where free sites are
-left, with 326 to 387 ps of wire on the path. The final version takes three cycles a step,
-the low and the high 9 bits of the sum and then the choice. The worst path of the new logic
-is now the slice_width rule, at +26.5 ps.
+The check took four rounds to meet 800 MHz on the released layout (the flow's SS setup in ECO
+runs in a scratch folder, whose databases were not kept):
+
+========================================================== =========
+version                                                    worst
+========================================================== =========
+every rule of the supported streams, a step in one cycle   -166.6 ps
+the rules that hung release 1.1, a step in one cycle       -84.2 ps
+two cycles a step, one shared 18-bit sum                   -151.6 ps
+three cycles a step, the sum in two 9-bit halves           +26.5 ps
+========================================================== =========
+
+Synthesis builds these sums as ripple chains of full adders (17 of them on the -151.6 ps
+path, 856 ps of cells), and the patch lies where free sites are left, with 326 to 387 ps of
+wire on those paths. The worst path of the new logic is now the slice_width rule, at +24.9 ps.
 
 The patch
 ---------
@@ -62,31 +70,39 @@ existing leaves. The 146 new flops form one segment ahead of u_demux.pic_width[6
 which grows from 816 to 962 flops, the longest chain. Repair then ran in func, capture and shift, as in the
 released repair stage: 1 buffer for slew, 307 hold buffers and 18 resized cells. Only the
 1,314 nets whose pins changed were routed again, and detailed routing ended with no violation.
-The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold buffers and 2
-resized cells.
+
+That first repair saw no wire on the patch's nets, since they were not yet routed, and the
+layout it left (at a74c9c2) failed sign-off's electrical check in run s5: 491 pins over the
+320 ps slew limit at SS, the worst 586 ps at a copy beside a settings register, and scan enable
+pins of the unit at 426 ps at FF. The copies at the boundary drive wires of up to 100 um to
+the patch, and the scan enable nets took the new flops. The flow's own slew report showed
+the same, and we had not read it. Since fac8dbf a second round repairs slew on the extracted
+wires after routing (70 buffers on 66 nets) and routes the 137 nets it changed, again with no
+violation. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
+buffers and 2 resized cells.
 
 ========================================= ====================================
 figure                                    h7 against h6
 ========================================= ====================================
-cells without fill                        154,246 to 155,262
-cells of the patch and its glue           708
+cells without fill                        154,246 to 155,332
+cells of the patch and its glue           708, then 70 slew buffers
 flops added                               146
 released pins rewired                     53 (49 copy D pins, the drop flag's D,
                                           the two loads of the pending flag, one
                                           scan input)
-nets rerouted                             1,314
+nets rerouted                             1,314, then 137
 released cells moved                      none (sign-off frozen, placement)
 ========================================= ====================================
 
 Timing after the ECO
 --------------------
 
-The flow's final reports on h7 (``make eco`` at commit 45170b0, then with the glue nets
-renamed)::
+The flow's final reports on h7 (``make eco`` at fac8dbf), with no slew, capacitance or fanout
+violation in any mode::
 
-    TIMING final func worst setup slack 26.5 ps, total 0.0 ps
+    TIMING final func worst setup slack 24.9 ps, total 0.0 ps
     TIMING final func worst hold slack 11.6 ps, total 0.0 ps
-    TIMING final capture worst setup slack 26.5 ps, total 0.0 ps
+    TIMING final capture worst setup slack 24.9 ps, total 0.0 ps
     TIMING final capture worst hold slack 11.6 ps, total 0.0 ps
     TIMING final shift worst setup slack 993.2 ps, total 0.0 ps
     TIMING final shift worst hold slack 11.6 ps, total 0.0 ps
@@ -96,11 +112,11 @@ The worst paths of the new logic, at SS for setup and FF for hold:
 ==================================================== ======= =========
 endpoint                                             mode    slack
 ==================================================== ======= =========
-u_demux.u_check.slice_width_wrong/D (setup)          func    +26.5 ps
-u_demux.u_check.operand[3]/D (setup, from settings)  func    +52.9 ps
-u_demux.u_check.operand[7]/D (setup)                 func    +54.9 ps
-u_demux.u_check.sum_low[0]/SI (hold)                 all     +18.5 ps
-u_demux.u_check.line_bytes[14]/SI (hold)             all     +19.5 ps
+u_demux.u_check.slice_width_wrong/D (setup)          func    +24.9 ps
+u_demux.u_check.operand[3]/D (setup, from settings)  func    +147.1 ps
+u_demux.u_check.operand[7]/D (setup)                 func    +149.1 ps
+u_demux.u_check.sum_low[8]/SI (hold)                 all     +18.5 ps
+u_demux.u_check.line_bytes[14]/SI (hold)             all     +19.9 ps
 ==================================================== ======= =========
 
 The released paths keep their slack. The worst of them is +55.8 ps, as in h6.
