@@ -20,7 +20,7 @@ check patched in at the west edge of the logic band, where the demultiplexer sit
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
-| 1.2 | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged (result below) |
+| 1.2 (open) | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged: electrical and clocks fail on the ECO's new cells (below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
@@ -55,10 +55,11 @@ demultiplexer's unit bench drops seven settings at the specified length and fail
 **ECO.** `make` builds h6 from the release commit and patches the settings check into it
 (runs/eco_release12.rst): 708 cells with 146 flops added, 53 released pins rewired, no released
 cell moved, the new flops in one segment of scan chain 5, 1,314 nets routed again with no router
-violation. The flow's final timing on h7: func and capture setup +26.5 ps (the new slice_width
-rule; released paths keep +55.8 ps), hold +11.6 ps in every mode, shift setup +993.2 ps.
-Sign-off's frozen check compares pins, pin order, outline and placement with h6, and its equiv
-check proved the ECO netlist equal to the synthesis of the changed RTL in a partial run.
+violation. The flow's final timing on h7: func and capture setup +26.5 ps at a74c9c2 and +24.9 ps
+at fac8dbf (the new slice_width rule; released paths keep +55.8 ps), hold +11.6 ps in every
+mode, shift setup +993.2 ps. Sign-off's frozen check compares pins, pin order, outline and
+placement with h6 and passed, and its equiv check proved the ECO netlist equal to the synthesis
+of the changed RTL.
 
 **Netlist.** `make netlist-bench` (after a74c9c2) runs the slices run, with the dropped
 settings, and the errors run on h7's routed netlist: both pass, also from random start values,
@@ -71,8 +72,25 @@ did by up to 14.6 ps on scan_in[19] in release 1.1), and the func TT model is re
 The read-back of h7 passes the check of a74c9c2 (runs/handoff_views.rst, section Release 1.2);
 `make signoff` in run s5 runs it again.
 
-**Sign-off.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2.
-Its result is recorded in runs/signoff_release12.rst.
+**Sign-off: not closed.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of a74c9c2 with no build folder, started 23:29 UTC. It rebuilt h6 with its flow
+figures and h7 with the figures above, and by 02:00 UTC its sign-off step had passed lock,
+design, bench (18 of 18), coverage, frozen (4 of 4), equiv, rtl, structure, crossings,
+placement, grid, lvs, routing, slack (66 of 66), corners, parasitics, power, ir, macros, sdc
+and gatesim (24 of 24, the bench on the final netlist). Two checks failed, both on the ECO's
+new cells:
+
+- electrical: 491 pins over the 320 ps slew limit at SS, on the patch's long nets and the
+  scan enable nets that took its flops. Commit fac8dbf adds a repair round after routing (70
+  buffers); on that layout a partial run (`--only` with frozen, equiv, structure, crossings,
+  placement, grid, size, electrical, slack, corners, parasitics) passed every check it ran,
+  electrical 19 of 19 and slack 66 of 66.
+- clocks: the clock slew at TT reaches 83.1 ps against 60 ps on 84 clock pins of the new
+  flops, which the ECO hung on eight existing clock leaves (14 new sinks a leaf). This is not
+  fixed at the time of writing; the fix is a clock buffer for each leaf's new sinks.
+
+Mutants and drc were still running. Release 1.2 is therefore not signed off: the layout of
+a74c9c2 fails electrical and clocks, and the layout of fac8dbf has not had a whole run.
 
 ## Release 1.1
 
