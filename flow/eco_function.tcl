@@ -62,6 +62,11 @@ foreach cell $patch_cells {
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master -> drive flavour]} {
     set master SDFHx${drive}_ASAP7_75t_$flavour
   }
+  # The patch's clock gates drive their registers with no tree below them: the strongest
+  # plain gate keeps that branch's slew (78 ps at SS on 16 registers with ICGx2).
+  if {[string match ICG*_ASAP7_75t_SL $master]} {
+    set master ICGx5_ASAP7_75t_SL
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $name]]
   if {$inst eq "NULL"} {
     error "cannot add $name ($master)"
@@ -275,12 +280,48 @@ proc nearest {inst candidates} {
   }
   return $best
 }
-set leaves [dict create]
+# The new sinks of a leaf hang on clock buffers of their own on that leaf, so the leaf keeps
+# its slew. Hung on the leaves directly, 14 new sinks a leaf took the clock slew at TT to
+# 83 ps; one buffer for all of a leaf's new sinks still left 97 ps at SS; buffers fed from
+# the net ahead of the leaf's buffer took that net to 114 ps. The new flops are then one
+# buffer later than their leaf's flops, which the hold repair that follows allows for.
+set groups [dict create]
 foreach inst $clocked {
   set peer [nearest $inst $unit_flops]
-  [$inst findITerm CLK] connect [[$peer findITerm CLK] getNet]
-  dict incr leaves [[[$peer findITerm CLK] getNet] getName]
+  dict lappend groups [[$peer findITerm CLK] getNet] $inst
 }
+set clock_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
+set branch 0
+set sinks_per_buffer 8
+set branches [dict create]
+dict for {leaf members} $groups {
+  # A leaf's new sinks go in runs of at most eight, by place.
+  set sorted [lmap item [lsort -integer -index 0 [lmap inst $members { list {*}[$inst getLocation] $inst }]] { lindex $item 2 }]
+  for {set first 0} {$first < [llength $sorted]} {incr first $sinks_per_buffer} {
+    dict lappend branches $leaf [lrange $sorted $first [expr {$first + $sinks_per_buffer - 1}]]
+  }
+}
+dict for {leaf runs} $branches {
+ foreach members $runs {
+  set source $leaf
+  set buffer [odb::dbInst_create $block $clock_buffer $patch_unit.clock_buffer$branch]
+  lappend added $buffer
+  set net [odb::dbNet_create $block $patch_unit.clock_branch$branch]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  foreach inst $members {
+    [$inst findITerm CLK] connect $net
+  }
+  incr branch
+ }
+}
+detailed_placement
+set leaves $groups
 set gates 0
 foreach inst $added {
   set master [[$inst getMaster] getName]
@@ -293,7 +334,7 @@ foreach inst $added {
     incr gates
   }
 }
-puts "ECO [llength $clocked] cells on [dict size $leaves] clock leaves, [llength $flops] flops, $gates clock gates"
+puts "ECO [llength $clocked] cells on $branch clock buffers beside [dict size $leaves] existing leaves, [llength $flops] flops, $gates clock gates"
 
 # SCAN
 # The new flops form one segment, cut into the dsc_clk chain of the released flop nearest to
