@@ -78,7 +78,15 @@ pins of the unit at 426 ps at FF. The copies at the boundary drive wires of up t
 the patch, and the scan enable nets took the new flops. The flow's own slew report showed
 the same, and we had not read it. Since fac8dbf a second round repairs slew on the extracted
 wires after routing (70 buffers on 66 nets) and routes the 137 nets it changed, again with no
-violation. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
+violation. Run s5 also failed sign-off's clocks check on the new flops: hung on eight
+existing leaves directly, 14 new sinks a leaf, they saw 83 ps of clock slew at TT against a
+limit of 60 ps. Since 9804b88 each leaf's new sinks, eight at most, hang on clock buffers of
+their own (BUFx6f) on that leaf. The patch's clock gates are ICGx5, since the gated branch of
+16 registers reached 78 ps at SS behind an ICGx2. One buffer for all of a leaf's new sinks left
+97 ps, and buffers fed from the net ahead of the leaf buffer loaded that net to 114 ps. With
+the flow's extraction at SS, the new flops now see at most 68 ps, and h6's own leaves reach
+62 ps. The new flops are one buffer later than their leaf's flops, and the hold repair that
+follows allows for that. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
 buffers and 2 resized cells.
 
 ========================================= ====================================
@@ -98,7 +106,7 @@ Timing after the ECO
 --------------------
 
 The flow's final reports on h7 (``make eco`` at fac8dbf), with no slew, capacitance or fanout
-violation in any mode::
+violation in any mode. At 9804b88, with the clock buffers, setup is +50.7 ps and hold +11.6 ps::
 
     TIMING final func worst setup slack 24.9 ps, total 0.0 ps
     TIMING final func worst hold slack 11.6 ps, total 0.0 ps
@@ -132,5 +140,5 @@ Not done here
 
 - The patch's placement is not timing-driven. The two rounds of mean places and the
   legalizer leave its cells over about 40 um, so the 9-bit sums still carry 300 ps of wire.
-- The clock leaves took the new flops without a new tree or a skew target. The launch and
-  capture clocks of the new flops differ by up to 63 ps.
+- The new flops' clock buffers were placed at the mean of their sinks, with no skew target.
+  Their latency against the leaf's own flops was not compared.

@@ -1,0 +1,70 @@
+Sign-off of release 1.2 (run s5)
+================================
+
+We cloned the repository into a new folder at a74c9c2 and ran, with no build folder::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+The clone lay inside the work area, so sign-off compared the lock. Make first built h6 from
+ec715cf with release 1.1's own make, with h6's flow figures (setup +55.8 ps, hold +11.6 ps,
+shift hold +6.2 ps). It then patched the settings check in and got h7 with the figures of
+runs/eco_release12.rst (setup +26.5 ps, hold +11.6 ps). The run started at 23:29 UTC, and its
+sign-off step began at 23:47.
+
+Verdict
+-------
+
+``signoff run signoff/dscd.toml -D flow=build/flow -j 3 --record`` took 2 h 35 min (mutants
+ended last, at 9,303 s) and ended::
+
+    SIGNOFF FAIL dscd (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+========== ======= =====================================================================
+check      verdict figure
+========== ======= =====================================================================
+frozen     PASS    4 of 4: pins, pin order, outline, placement against h6
+equiv      PASS    6 of 6, the ECO netlist against the synthesis of the changed RTL
+rtl        PASS    7 of 7, the ECO netlist against the RTL
+bench      PASS    18 of 18, the twelve runs with the dropped settings in slices
+gatesim    PASS    24 of 24, the bench on the synthesized and the final netlist
+slack      PASS    66 of 66; setup +58.4 ps, hold +11.5 ps
+mutants    PASS    survivors 26, 95, 101 and 106, none in the new unit
+drc        PASS    no judged marker in 156 of 780 windows
+electrical FAIL    10 of 19: 491 pins over the 320 ps slew limit at SS, the worst
+                   586 ps at u_demux.u_check.boundary_1/B
+clocks     FAIL    24 of 27: clock slew 83.1 ps at TT (limit 60) at the new flops,
+                   84 pins over, in func, shift and capture
+========== ======= =====================================================================
+
+Every other check passed: lock, design, structure, crossings, placement, grid, lvs,
+parasitics, corners, coverage, power (109.31 mW, an estimate), macros, ir, routing,
+constrained, exceptions, sdc and goals.
+
+Both failures are of the ECO's new cells. The first repair in the ECO ran before the patch
+was routed and saw no wire on its nets. The copies beside the settings registers drive up to
+100 um to the patch, and the scan enable nets took the new flops. The flow's own slew report
+showed the violations, and we had not read it. The new flops also hung on eight existing
+clock leaves directly, 14 new sinks a leaf.
+
+``--record`` wrote the run's figures to runs/signoff.csv in the clone (setup +58.4 ps, hold
++11.5 ps, 131,205 cells, 109.31 mW, wire 1.43 m). They were not committed, because the run
+failed and the layout changed after it.
+
+Fixes after the run
+-------------------
+
+- fac8dbf adds a repair round after routing, which put 70 buffers on 66 nets. A partial run
+  on that layout (``--only`` with frozen, equiv, structure, crossings, placement, grid, size,
+  electrical, slack, corners, parasitics, constrained, exceptions, sdc) passed every check it
+  ran: electrical 19 of 19, slack 66 of 66.
+- 9804b88 hangs each leaf's new sinks, eight at most, on clock buffers of their own on that
+  leaf, and uses ICGx5 for the patch's clock gates. With the flow's extraction at SS, the new
+  flops' clock pins now reach at most 68 ps, and h6's own leaves reach 62 ps. The flow's setup
+  is +50.7 ps and hold +11.6 ps. Sign-off's clocks check on this layout is given in the
+  README.
+
+The project's own steps
+-----------------------
+
+After the sign-off step, make ran the project's own steps on the s5 build. Their results
+are in the README.
