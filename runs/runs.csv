@@ -23,3 +23,5 @@ h6a,2026-12-23 19:52,b86e2a5 (clock gates and the new reader),36b22b9,routed and
 h6,2026-12-23 21:26,d8340d2,d8340d2 (2bb1da6),routed and ECO,128348,18756,383.4 x 191.7,54.1,55.8,0.0,55.8,0.0,6.2,0,"final candidate: clock gates, six contexts, the new reader, router on M2 to M7, last hold round; dsc_clk SS insertion 332.5 ps and skew 53.5 ps; sign-off in parts: every check that finished passed, drc clean on two draws (runs/layout_h6.rst)"
 s3,2026-12-24 05:01,d8340d2 (layout h6),d8340d2 (9b925dd),whole sign-off,128334,22315,383.4 x 191.7,,73.6,0.0,73.6,0.0,5.8,0 (router); 0 judged deck markers,"third whole sign-off run, on h6 rebuilt from 9b925dd with an empty build folder (runs/signoff_third.rst): SIGNOFF PASS, 28 checks pass; power 109.09 mW and drop 1.89% and 1.91% (estimates); the sign-off of release 1.0 (cca4887)"
 s4,2026-12-24 19:06,d8340d2 (layout h6),d8340d2 (ec715cf),whole sign-off,128334,22315,383.4 x 191.7,,73.6,0.0,73.6,0.0,5.8,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of ec715cf with no build folder (runs/signoff_release11.rst): SIGNOFF PASS, 28 checks pass, figures equal to s3; own steps and the hand-off checks pass; the sign-off of release 1.1"
+h7,2026-12-24 23:47,a74c9c2,ec715cf (h6) + ECO of a74c9c2,functional ECO,131205,22454,383.4 x 191.7,,26.5,0.0,26.5,0.0,11.6,0,"h6 with the settings check patched in: 708 cells, 146 flops, no released cell moved (runs/eco_release12.rst); slew on the patch's nets and clock slew at its flops not yet repaired"
+s5,2026-12-25 02:22,a74c9c2 (layout h7),a74c9c2,whole sign-off,131205,22454,383.4 x 191.7,,58.4,0.0,58.4,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of a74c9c2 (runs/signoff_release12.rst): SIGNOFF FAIL, 27 pass, electrical and clocks fail on the ECO's new cells; figures not committed to runs/signoff.csv"

@@ -20,7 +20,7 @@ check patched in at the west edge of the logic band, where the demultiplexer sit
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
-| 1.2 (open) | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged: electrical and clocks fail on the ECO's new cells (below) |
+| 1.2 (open) | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged: SIGNOFF FAIL, 27 passed, electrical and clocks fail on the ECO's new cells, fixed after it in fac8dbf and 9804b88 without a whole run (below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
@@ -73,24 +73,23 @@ The read-back of h7 passes the check of a74c9c2 (runs/handoff_views.rst, section
 `make signoff` in run s5 runs it again.
 
 **Sign-off: not closed.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of a74c9c2 with no build folder, started 23:29 UTC. It rebuilt h6 with its flow
-figures and h7 with the figures above, and by 02:00 UTC its sign-off step had passed lock,
-design, bench (18 of 18), coverage, frozen (4 of 4), equiv, rtl, structure, crossings,
-placement, grid, lvs, routing, slack (66 of 66), corners, parasitics, power, ir, macros, sdc
-and gatesim (24 of 24, the bench on the final netlist). Two checks failed, both on the ECO's
-new cells:
+checkout of a74c9c2 with no build folder (runs/signoff_release12.rst). It rebuilt h6 with its
+flow figures, patched it into h7, and its sign-off step ended `SIGNOFF FAIL dscd (not signed
+off): 27 passed; failed: clocks, electrical` after 2 h 35 min. Frozen, equiv, rtl, bench, gatesim
+(the bench on the final netlist), slack (setup +58.4 ps, hold +11.5 ps), drc, routing, lvs,
+power, ir and mutants (survivors 26, 95, 101, 106, none in the new unit) passed. Both failures
+are of the ECO's new cells:
 
 - electrical: 491 pins over the 320 ps slew limit at SS, on the patch's long nets and the
   scan enable nets that took its flops. Commit fac8dbf adds a repair round after routing (70
-  buffers); on that layout a partial run (`--only` with frozen, equiv, structure, crossings,
-  placement, grid, size, electrical, slack, corners, parasitics) passed every check it ran,
-  electrical 19 of 19 and slack 66 of 66.
-- clocks: the clock slew at TT reaches 83.1 ps against 60 ps on 84 clock pins of the new
-  flops, which the ECO hung on eight existing clock leaves (14 new sinks a leaf). This is not
-  fixed at the time of writing; the fix is a clock buffer for each leaf's new sinks.
+  buffers). A partial run on that layout passed every check it ran, electrical 19 of 19 and
+  slack 66 of 66.
+- clocks: 83.1 ps of clock slew at TT (limit 60) on 84 clock pins of the new flops, which hung
+  on eight existing leaves directly. Commit 9804b88 puts them on clock buffers of their own
+  (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps).
 
-Mutants and drc were still running. Release 1.2 is therefore not signed off: the layout of
-a74c9c2 fails electrical and clocks, and the layout of fac8dbf has not had a whole run.
+Release 1.2 is therefore not signed off. The layout of a74c9c2 fails electrical and clocks,
+and the layout of 9804b88 has had no whole run.
 
 ## Release 1.1
 
