@@ -66,5 +66,17 @@ Fixes after the run
 The project's own steps
 -----------------------
 
-After the sign-off step, make ran the project's own steps on the s5 build. Their results
-are in the README.
+After the sign-off step, make ran the project's own steps on the s5 build. The scan shift
+passed through all 32 chains (321 to 962 flops), and the pin stubs and their bad case
+passed. So did the OCC pulse test on the RTL and on the routed netlist at SS and FF, the OCC
+bad netlists, the capture record (no unconstrained endpoint, capture setup +26.5 ps, hold
++11.6 ps) and its bad case, the four-state run, and ``check-handoff`` (``HANDOFF PASS: modes
+func shift capture, tolerance 5 ps, models 8 ps setup, 1 ps hold gain``) with
+``check-handoff-bad``. The clock check failed::
+
+    FAIL dsc_clk_ss_insertion         369.2 ps (at most 350), 0 sinks without an arrival
+    FAIL dsc_clk_ss_skew              88.7 ps (at most 80)
+
+Its latest sink is u_demux.u_check.line_bytes[7], behind the patch's clock gate. Make ended
+``sign-off failed: signoff-full check-clock`` with exit 2. The clock buffers of 9804b88 made
+this worse (378.7 ps and 98.4 ps), since the gate then sat behind a new buffer on the leaf.

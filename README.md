@@ -88,8 +88,15 @@ are of the ECO's new cells:
   on eight existing leaves directly. Commit 9804b88 puts them on clock buffers of their own
   (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps).
 
-Release 1.2 is therefore not signed off. The layout of a74c9c2 fails electrical and clocks,
-and the layout of 9804b88 has had no whole run.
+The project's own steps then passed (scan shift through all 32 chains, pin stubs, OCC on the
+RTL and the routed netlist with its bad netlists, the capture record and its bad case, the
+four-state run, check-handoff and check-handoff-bad), but for the clock check: dsc_clk's
+insertion at SS reached 369.2 ps (target 350) and its skew 88.7 ps (target 80), at the
+registers behind the patch's clock gate. Make exited 2 (`sign-off failed: signoff-full
+check-clock`).
+
+Release 1.2 is therefore not signed off. The layout of a74c9c2 fails electrical, clocks and
+the clock check, and the later layouts have had no whole run.
 
 ## Release 1.1
 
@@ -180,8 +187,10 @@ Known gaps and weaknesses:
 
 ## Targets and results
 
-Figures of run s4 (sign-off extraction) where sign-off gives them, otherwise of the flow's own
-extraction (SS and FF) on the same build, named in the source column. runs/runs.csv has every
+The table gives release 1.1 on layout h6, which is signed off; release 1.2's layout h7 is not,
+and its figures are in the section Release 1.2 and runs/signoff_release12.rst. Figures of run
+s4 (sign-off extraction) where sign-off gives them, otherwise of the flow's own extraction (SS
+and FF) on the same build, named in the source column. runs/runs.csv has every
 run. Figures that rest on the SRAM macros are estimates, because the macros have typical
 timing views only.
 
