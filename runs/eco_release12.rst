@@ -135,6 +135,32 @@ Equivalence
 Sign-off's equiv check compares the ECO netlist with the synthesis of the changed RTL, and
 passed (6 of 6 items, with scan_en = 0) in a partial run on h7 (``--only``, 22:07 UTC).
 
+Clock branch of the new flops: open
+-----------------------------------
+
+The clock buffers of 9804b88 keep the clock slew at the new flops near h6's own (68 ps at SS
+against 62 ps). They put the new flops one buffer behind their leaf, though, so the clock
+check (``make check-clock``) fails on that layout: dsc_clk's insertion at SS is 378.7 ps
+against the 350 ps target, and its skew 98.4 ps against 80 ps. We tried three more placements
+of the branch, each in a scratch ECO run on this build that was not committed. Each was
+judged by the clock check and by the clock slew at SS with the flow's extraction:
+
+================================================================ ========= ======= ==========
+new sinks and clock gates                                        insertion skew    worst slew
+================================================================ ========= ======= ==========
+9804b88: buffers of 8 sinks on the leaf, gates behind them       378.7 ps  98.4 ps 68 ps
+gates on the net ahead of the leaf buffer, buffers on the leaf   368.6 ps  88.4 ps 69 ps
+gates and buffers of 8 sinks on the net ahead, beside the leaf   347.0 ps  66.7 ps 96 ps
+the same with one BUFx16f a leaf                                 350.3 ps  69.4 ps 94 ps
+================================================================ ========= ======= ==========
+
+With the branch hung ahead of the leaf buffer, the new flops see the leaf's latency, but the
+net ahead (the one that feeds clkbuf_leaf_219 and _220) takes their loads, and its slew rises
+to about 95 ps at SS. Its driver cannot be upsized in place: a BUFx16f in the place of its
+BUFx12f overlapped a released flop, and the placement check stopped the ECO. What remains
+is a branch of its own, from a net two levels above the leaf as the SRAMs' clock buffers are
+fed, or a rebalanced sub-tree for the unit. Neither was tried.
+
 Not done here
 -------------
 

@@ -86,7 +86,11 @@ are of the ECO's new cells:
   slack 66 of 66.
 - clocks: 83.1 ps of clock slew at TT (limit 60) on 84 clock pins of the new flops, which hung
   on eight existing leaves directly. Commit 9804b88 puts them on clock buffers of their own
-  (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps).
+  (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps), but one
+  buffer behind their leaf, so the project's clock check fails on that layout (insertion
+  378.7 ps, skew 98.4 ps at SS). Branches hung ahead of the leaf buffer meet insertion and
+  skew but load that net to about 95 ps of slew. The clock branch of the new flops is open
+  (runs/eco_release12.rst, section Clock branch of the new flops).
 
 The project's own steps then passed (scan shift through all 32 chains, pin stubs, OCC on the
 RTL and the routed netlist with its bad netlists, the capture record and its bad case, the
