@@ -256,10 +256,9 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK AND SCAN ENABLE
-# A cell on the unit's clock takes the clock leaf of the nearest released flop of the unit, so
-# the clock tree gains a few sinks a leaf and no new branch. Flops behind the patch's own
-# clock gate stay on it. Every new flop and gate takes the scan enable net of that flop, as the
-# swap to scan flops connects them.
+# The cells on the unit's clock get a branch of their own (below); flops behind the patch's
+# own clock gates stay on them. Every new flop and gate takes the scan enable net of the
+# nearest released flop of the unit, as the swap to scan flops connects them.
 set unit_flops {}
 foreach inst $released {
   if {[string match {u_demux.*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -280,48 +279,99 @@ proc nearest {inst candidates} {
   }
   return $best
 }
-# The new sinks of a leaf hang on clock buffers of their own on that leaf, so the leaf keeps
-# its slew. Hung on the leaves directly, 14 new sinks a leaf took the clock slew at TT to
-# 83 ps; one buffer for all of a leaf's new sinks still left 97 ps at SS; buffers fed from
-# the net ahead of the leaf's buffer took that net to 114 ps. The new flops are then one
-# buffer later than their leaf's flops, which the hold repair that follows allows for.
-set groups [dict create]
-foreach inst $clocked {
-  set peer [nearest $inst $unit_flops]
-  dict lappend groups [[$peer findITerm CLK] getNet] $inst
+# The new sinks get a sub-tree of their own, built as the released tree's last two levels:
+# a branch buffer fed from the net two levels above the leaf of the released flop nearest to
+# them, as the released buffers of that level are fed, and under it leaf buffers of at most
+# twenty sinks, as the released leaves drive up to 28. A clock gate of the patch hangs on
+# the branch net beside the leaf buffers, since it takes a leaf buffer's place ahead of its
+# registers. Earlier forms of this branch failed the clock limits: the new sinks hung on the
+# released leaves took the clock slew at TT to 83 ps; clock buffers on those leaves put the
+# new flops a buffer late, 378.7 ps of insertion and 98.4 ps of skew at SS; buffers fed from
+# the net ahead of the leaves' buffers loaded that net to 95 ps of slew at SS.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driver"
 }
-set clock_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
-set branch 0
-set sinks_per_buffer 8
-set branches [dict create]
-dict for {leaf members} $groups {
-  # A leaf's new sinks go in runs of at most eight, by place.
-  set sorted [lmap item [lsort -integer -index 0 [lmap inst $members { list {*}[$inst getLocation] $inst }]] { lindex $item 2 }]
-  for {set first 0} {$first < [llength $sorted]} {incr first $sinks_per_buffer} {
-    dict lappend branches $leaf [lrange $sorted $first [expr {$first + $sinks_per_buffer - 1}]]
+proc centre {insts} {
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+# Halves a set of cells along its longer side until no part holds more than the limit.
+proc split_by_place {insts limit} {
+  if {[llength $insts] <= $limit} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis [lmap inst $insts { list {*}[$inst getLocation] $inst }]] { lindex $item 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]
+}
+set patch_gates {}
+set patch_sinks {}
+foreach inst $clocked {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend patch_gates $inst
+  } else {
+    lappend patch_sinks $inst
   }
 }
-dict for {leaf runs} $branches {
- foreach members $runs {
-  set source $leaf
-  set buffer [odb::dbInst_create $block $clock_buffer $patch_unit.clock_buffer$branch]
+lassign [centre $clocked] centre_x centre_y
+set peer ""
+set best -1
+foreach item $unit_flops {
+  lassign $item x y inst
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$best < 0 || $distance < $best} {
+    set peer $inst
+    set best $distance
+  }
+}
+set leaf [[$peer findITerm CLK] getNet]
+set leaf_buffer [driver_of $leaf]
+set upper_buffer [driver_of [[$leaf_buffer findITerm A] getNet]]
+set source [[$upper_buffer findITerm A] getNet]
+puts "ECO branch fed from [$source getName], two levels above [$leaf getName] of [$peer getName]"
+
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set branch_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set sinks_per_leaf 20
+set groups [split_by_place $patch_sinks $sinks_per_leaf]
+set branch_buffer [odb::dbInst_create $block $branch_master $patch_unit.clock_branch_buffer]
+lappend added $branch_buffer
+set branch_net [odb::dbNet_create $block $patch_unit.clock_branch]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $source
+[$branch_buffer findITerm Y] connect $branch_net
+set leaf_buffers {}
+set branch 0
+foreach members $groups {
+  set buffer [odb::dbInst_create $block $leaf_master $patch_unit.clock_leaf_buffer$branch]
   lappend added $buffer
-  set net [odb::dbNet_create $block $patch_unit.clock_branch$branch]
+  lappend leaf_buffers $buffer
+  set net [odb::dbNet_create $block $patch_unit.clock_leaf$branch]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
-  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
-  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setLocation {*}[centre $members]
   $buffer setPlacementStatus PLACED
   foreach inst $members {
     [$inst findITerm CLK] connect $net
   }
   incr branch
- }
 }
+foreach inst $patch_gates {
+  [$inst findITerm CLK] connect $branch_net
+}
+$branch_buffer setLocation {*}[centre [concat $leaf_buffers $patch_gates]]
+$branch_buffer setPlacementStatus PLACED
 detailed_placement
-set leaves $groups
 set gates 0
 foreach inst $added {
   set master [[$inst getMaster] getName]
@@ -334,7 +384,7 @@ foreach inst $added {
     incr gates
   }
 }
-puts "ECO [llength $clocked] cells on $branch clock buffers beside [dict size $leaves] existing leaves, [llength $flops] flops, $gates clock gates"
+puts "ECO [llength $clocked] cells on the unit clock: [llength $patch_gates] clock gates on the branch net, [llength $patch_sinks] sinks on $branch leaf buffers; [llength $flops] flops, $gates clock gates"
 
 # SCAN
 # The new flops form one segment, cut into the dsc_clk chain of the released flop nearest to

@@ -80,13 +80,11 @@ the same, and we had not read it. Since fac8dbf a second round repairs slew on t
 wires after routing (70 buffers on 66 nets) and routes the 137 nets it changed, again with no
 violation. Run s5 also failed sign-off's clocks check on the new flops: hung on eight
 existing leaves directly, 14 new sinks a leaf, they saw 83 ps of clock slew at TT against a
-limit of 60 ps. Since 9804b88 each leaf's new sinks, eight at most, hang on clock buffers of
-their own (BUFx6f) on that leaf. The patch's clock gates are ICGx5, since the gated branch of
-16 registers reached 78 ps at SS behind an ICGx2. One buffer for all of a leaf's new sinks left
-97 ps, and buffers fed from the net ahead of the leaf buffer loaded that net to 114 ps. With
-the flow's extraction at SS, the new flops now see at most 68 ps, and h6's own leaves reach
-62 ps. The new flops are one buffer later than their leaf's flops, and the hold repair that
-follows allows for that. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
+limit of 60 ps. The new sinks now get a branch of their own, built as the released tree's
+last two levels (section Clock branch of the new flops): a BUFx8 fed from the net two levels
+above the leaf of the released flop nearest to them, and under it eight BUFx6f leaf buffers
+of 14 sinks each; the patch's three clock gates (ICGx5, since the gated branch of 16 registers
+reached 78 ps at SS behind an ICGx2) hang on the branch net beside the leaf buffers. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
 buffers and 2 resized cells.
 
 ========================================= ====================================
@@ -135,36 +133,43 @@ Equivalence
 Sign-off's equiv check compares the ECO netlist with the synthesis of the changed RTL, and
 passed (6 of 6 items, with scan_en = 0) in a partial run on h7 (``--only``, 22:07 UTC).
 
-Clock branch of the new flops: open
------------------------------------
+Clock branch of the new flops
+-----------------------------
 
-The clock buffers of 9804b88 keep the clock slew at the new flops near h6's own (68 ps at SS
-against 62 ps). They put the new flops one buffer behind their leaf, though, so the clock
-check (``make check-clock``) fails on that layout: dsc_clk's insertion at SS is 378.7 ps
-against the 350 ps target, and its skew 98.4 ps against 80 ps. We tried three more placements
-of the branch, each in a scratch ECO run on this build that was not committed. Each was
-judged by the clock check and by the clock slew at SS with the flow's extraction:
+Four placements of the new sinks' clock failed either the clock check (``make check-clock``:
+dsc_clk insertion at most 350 ps and skew at most 80 ps at each corner) or the clock slew,
+which sign-off limits to 60 ps at TT. Each was judged in a scratch ECO run on this build by
+the clock check and by the clock slew at SS with the flow's extraction. The fifth form is the
+one the flow now builds, and the last row is the same with a BUFx12f as the branch buffer:
 
-================================================================ ========= ======= ==========
-new sinks and clock gates                                        insertion skew    worst slew
-================================================================ ========= ======= ==========
-9804b88: buffers of 8 sinks on the leaf, gates behind them       378.7 ps  98.4 ps 68 ps
-gates on the net ahead of the leaf buffer, buffers on the leaf   368.6 ps  88.4 ps 69 ps
-gates and buffers of 8 sinks on the net ahead, beside the leaf   347.0 ps  66.7 ps 96 ps
-the same with one BUFx16f a leaf                                 350.3 ps  69.4 ps 94 ps
-================================================================ ========= ======= ==========
+=================================================================== ========= ======= ==========
+new sinks and clock gates                                           insertion skew    worst slew
+=================================================================== ========= ======= ==========
+9804b88: buffers of 8 sinks on the leaf, gates behind them          378.7 ps  98.4 ps 68 ps
+gates on the net ahead of the leaf buffer, buffers on the leaf      368.6 ps  88.4 ps 69 ps
+gates and buffers of 8 sinks on the net ahead, beside the leaf      347.0 ps  66.7 ps 96 ps
+the same with one BUFx16f a leaf                                    350.3 ps  69.4 ps 94 ps
+own branch: BUFx8 from two levels above, 8 leaf buffers, gates on   334.3 ps  53.9 ps 60.3 ps
+the same with a BUFx12f branch buffer                               333.5 ps  53.0 ps 62 ps
+=================================================================== ========= ======= ==========
 
-With the branch hung ahead of the leaf buffer, the new flops see the leaf's latency, but the
-net ahead (the one that feeds clkbuf_leaf_219 and _220) takes their loads, and its slew rises
-to about 95 ps at SS. Its driver cannot be upsized in place: a BUFx16f in the place of its
-BUFx12f overlapped a released flop, and the placement check stopped the ECO. What remains
-is a branch of its own, from a net two levels above the leaf as the SRAMs' clock buffers are
-fed, or a rebalanced sub-tree for the unit. Neither was tried.
+With the branch hung ahead of the leaf buffer, the new flops saw the leaf's latency, but the
+net ahead (the one that feeds clkbuf_leaf_219 and _220, driven by a BUFx4f) took their loads,
+and its slew rose to about 95 ps at SS; its driver could not be upsized in place, since a
+BUFx16f there overlapped a released flop. The branch of its own leaves the released nets with
+one more load: the net two levels above (clknet_leaf_7, driven by a BUFx12f with seven loads)
+gains the BUFx8's input. The new flops' clock then passes the same number of buffers as their
+neighbours', and the clock check passes at every corner: at SS 280.4 to 334.3 ps over all
+23,020 dsc_clk flops (h6: 332.5 ps, skew 53.5 ps). The worst clock slew at SS is 62.2 ps on a
+released leaf of decoder 1, as in h6, and 60.3 ps on the input of one new leaf buffer; at TT
+no clock pin reaches 60 ps. The BUFx12f form left the patch's slice_width_wrong path at +33.7 ps
+of setup at SS against the BUFx8 form's worst of +55.8 ps (a released path), so the flow takes
+the BUFx8.
 
 Not done here
 -------------
 
 - The patch's placement is not timing-driven. The two rounds of mean places and the
   legalizer leave its cells over about 40 um, so the 9-bit sums still carry 300 ps of wire.
-- The new flops' clock buffers were placed at the mean of their sinks, with no skew target.
-  Their latency against the leaf's own flops was not compared.
+- The new clock buffers are placed at the mean of their sinks, with no skew target; the clock
+  check and the timing reports judge the result, and no useful skew is taken.
