@@ -9,7 +9,8 @@ Settings outside the supported streams, and Ports and registers gives the behavi
 section Dropped pictures. The RTL change is a new unit in the demultiplexer,
 dscd_demux_check (instance u_demux.u_check), and four connections in the demultiplexer. It
 goes into the released layout h6 as an ECO, so h6 stays as it was signed off and only the new
-logic is placed and routed. We call the result h7.
+logic is placed and routed. We call the result h7 (at a74c9c2), and h8 from 854734d on,
+where the new flops got a clock branch of their own.
 
 The RTL change
 --------------
@@ -38,7 +39,8 @@ three cycles a step, the sum in two 9-bit halves           +26.5 ps
 
 Synthesis builds these sums as ripple chains of full adders (17 of them on the -151.6 ps
 path, 856 ps of cells), and the patch lies where free sites are left, with 326 to 387 ps of
-wire on those paths. The worst path of the new logic is now the slice_width rule, at +24.9 ps.
+wire on those paths. The worst path of the new logic is now the slice_width rule, at +24.9 ps
+on h7 and +94.4 ps on h8, whose legalized places differ.
 
 The patch
 ---------
@@ -64,12 +66,13 @@ an OR of the busy flag into the commit hold, after the inverter behind the pendi
 new cell starts at the mean place of the cells it connects to. A copy at the boundary starts
 beside its source register, so the released settings nets gain a short stub. Without that,
 the decoders' paths from the settings lost 45 ps (worst +11.1 ps instead of +55.8 ps).
-Legalizing found free sites within 12.4 um. A new flop takes the clock leaf and the scan
-enable of the nearest released flop of the unit, so the 114 cells on the clock joined 8
-existing leaves. The 146 new flops form one segment ahead of u_demux.pic_width[6] in chain 5,
+Legalizing found free sites within 12.4 um. A new flop takes the scan enable of the nearest
+released flop of the unit. In h7 the 114 cells on the clock joined 8 existing leaves; in h8
+they hang on a branch of their own (section Clock branch of the new flops). The 146 new flops form one segment ahead of u_demux.pic_width[6] in chain 5,
 which grows from 816 to 962 flops, the longest chain. Repair then ran in func, capture and shift, as in the
-released repair stage: 1 buffer for slew, 307 hold buffers and 18 resized cells. Only the
-1,314 nets whose pins changed were routed again, and detailed routing ended with no violation.
+released repair stage: in h7 1 buffer for slew, 307 hold buffers and 18 resized cells; in h8
+1 buffer for slew, 173 hold buffers and 7 resized cells. Only the nets whose pins changed were
+routed again (1,314 in h7, 1,152 in h8), and detailed routing ended with no violation.
 
 That first repair saw no wire on the patch's nets, since they were not yet routed, and the
 layout it left (at a74c9c2) failed sign-off's electrical check in run s5: 491 pins over the
@@ -84,27 +87,55 @@ limit of 60 ps. The new sinks now get a branch of their own, built as the releas
 last two levels (section Clock branch of the new flops): a BUFx8 fed from the net two levels
 above the leaf of the released flop nearest to them, and under it eight BUFx6f leaf buffers
 of 14 sinks each; the patch's three clock gates (ICGx5, since the gated branch of 16 registers
-reached 78 ps at SS behind an ICGx2) hang on the branch net beside the leaf buffers. The released last hold round (``flow/eco_hold.tcl``) followed, with 89 hold
-buffers and 2 resized cells.
+reached 78 ps at SS behind an ICGx2) hang on the branch net beside the leaf buffers. The released last hold round
+(``flow/eco_hold.tcl``) followed, with 89 hold buffers and 2 resized cells in h7, 91 and 2 in
+h8. The figures of h8 are of ``make THREADS=4 eco`` at 854734d on this machine.
 
-========================================= ====================================
-figure                                    h7 against h6
-========================================= ====================================
-cells without fill                        154,246 to 155,332
-cells of the patch and its glue           708, then 70 slew buffers
-flops added                               146
-released pins rewired                     53 (49 copy D pins, the drop flag's D,
-                                          the two loads of the pending flag, one
-                                          scan input)
-nets rerouted                             1,314, then 137
-released cells moved                      none (sign-off frozen, placement)
-========================================= ====================================
+========================================= ==================== ====================
+figure                                    h7 against h6        h8 against h6
+========================================= ==================== ====================
+cells without fill                        154,246 to 155,332   154,246 to 155,299
+cells of the patch and its glue           708, then 70 slew    717 (with 9 clock
+                                          buffers              buffers), then 71
+                                                               slew buffers
+flops added                               146                  146
+released pins rewired                     53                   53
+nets rerouted                             1,314, then 137      1,152, then 138
+released cells moved                      none                 none
+========================================= ==================== ====================
+
+The 53 released pins are the 49 copy D pins, the drop flag's D, the two loads of the pending
+flag and one scan input. Sign-off's frozen check (placement) confirms that no released cell
+moved.
 
 Timing after the ECO
 --------------------
 
-The flow's final reports on h7 (``make eco`` at fac8dbf), with no slew, capacitance or fanout
-violation in any mode. At 9804b88, with the clock buffers, setup is +50.7 ps and hold +11.6 ps::
+The flow's final reports on h8 (``make eco`` at 854734d), with no slew, capacitance or fanout
+violation in any mode::
+
+    TIMING final func worst setup slack 55.8 ps, total 0.0 ps
+    TIMING final func worst hold slack 11.6 ps, total 0.0 ps
+    TIMING final capture worst setup slack 55.8 ps, total 0.0 ps
+    TIMING final capture worst hold slack 11.6 ps, total 0.0 ps
+    TIMING final shift worst setup slack 993.2 ps, total 0.0 ps
+    TIMING final shift worst hold slack 11.6 ps, total 0.0 ps
+
+On h8 the worst setup path is a released one (+55.8 ps, as in h6). The new logic's worst
+paths, at SS for setup and FF for hold:
+
+==================================================== ======= =========
+endpoint                                             mode    slack
+==================================================== ======= =========
+u_demux.u_check.slice_width_wrong/D (setup)          func    +94.4 ps
+u_demux.u_check.operand[7]/D (setup)                 func    +102.1 ps
+u_demux.u_check.operand[3]/D (setup, from settings)  func    +109.6 ps
+u_demux.u_check.sum_low[8]/SI (hold)                 all     +17.9 ps
+u_demux.u_check.line_bytes[7]/SI (hold)              all     +18.8 ps
+==================================================== ======= =========
+
+The same reports on h7 (at fac8dbf); at 9804b88, with clock buffers on the leaves, setup was
++50.7 ps and hold +11.6 ps::
 
     TIMING final func worst setup slack 24.9 ps, total 0.0 ps
     TIMING final func worst hold slack 11.6 ps, total 0.0 ps
@@ -113,7 +144,7 @@ violation in any mode. At 9804b88, with the clock buffers, setup is +50.7 ps and
     TIMING final shift worst setup slack 993.2 ps, total 0.0 ps
     TIMING final shift worst hold slack 11.6 ps, total 0.0 ps
 
-The worst paths of the new logic, at SS for setup and FF for hold:
+The worst paths of the new logic on h7:
 
 ==================================================== ======= =========
 endpoint                                             mode    slack

@@ -10,11 +10,12 @@ signed off in three modes: functional, scan shift and at-speed capture.
 
 ![layout](doc/layout.png)
 
-The layout picture shows h7 (final DEF, routed, `make picture` at commit a74c9c2), the layout
+The layout picture shows h8 (final DEF, routed, `make picture` at commit 854734d), the layout
 of release 1.2: the four line banks along the north edge, the four reorder banks at the
 south-east, the FIFO macros under the decoders, the logic band between the rows, and the output
-stage alone in the north-east corner. h7 is layout h6 of releases 1.0 and 1.1 with the settings
-check patched in at the west edge of the logic band, where the demultiplexer sits.
+stage alone in the north-east corner. h8 is layout h6 of releases 1.0 and 1.1 with the settings
+check patched in at the west edge of the logic band, where the demultiplexer sits (h7 was the
+first form of that ECO, at a74c9c2).
 
 ## Releases
 
@@ -89,8 +90,12 @@ are of the ECO's new cells:
   (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps), but one
   buffer behind their leaf, so the project's clock check fails on that layout (insertion
   378.7 ps, skew 98.4 ps at SS). Branches hung ahead of the leaf buffer meet insertion and
-  skew but load that net to about 95 ps of slew. The clock branch of the new flops is open
-  (runs/eco_release12.rst, section Clock branch of the new flops).
+  skew but load that net to about 95 ps of slew. Commit 854734d gives the new sinks a branch
+  of their own, built as the released tree's last two levels (a BUFx8 fed two levels above
+  the nearest released leaf, eight BUFx6f leaves, the clock gates on the branch net). On its
+  layout h8 the clock check passes at every corner (dsc_clk at SS: insertion 334.3 ps, skew
+  53.9 ps), no clock pin reaches 60 ps at TT, and the flow's setup is +55.8 ps and hold
+  +11.6 ps in every mode (runs/eco_release12.rst, section Clock branch of the new flops).
 
 The project's own steps then passed (scan shift through all 32 chains, pin stubs, OCC on the
 RTL and the routed netlist with its bad netlists, the capture record and its bad case, the
@@ -100,7 +105,8 @@ registers behind the patch's clock gate. Make exited 2 (`sign-off failed: signof
 check-clock`).
 
 Release 1.2 is therefore not signed off. The layout of a74c9c2 fails electrical, clocks and
-the clock check, and the later layouts have had no whole run.
+the clock check. The whole run of 854734d (layout h8) from a clean checkout had not ended at
+this commit.
 
 ## Release 1.1
 
