@@ -739,6 +739,12 @@ bench of ec66b83, ``make netlist-bench`` built the testbench in 1,277 s with a p
      - 71 to 85 s
      - 26 MB
 
+On layout h8 (854734d: the same patch, with the new flops on a clock branch of their own), with
+the same bench, the target built the testbench in 973 s with a peak of 3,257 MB, and both runs
+passed with the same counts: slices in 84.8 s (21 frames, 10,904 words compared, the eight
+dropped settings each dropped with no word under DE wrong), errors in 70.6 s (10 frames,
+6,144 words compared). The runs with random start values were not repeated on h8.
+
 Before the dropped settings moved into slices, the bench of 11d3939 had them as a run of
 their own, unsupported. On h7 it passed with 18 frames and 2,288 words compared, in 37.7 s,
 also with random start values. The slices run takes about 60 times as long as on the RTL,
