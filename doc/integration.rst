@@ -191,7 +191,10 @@ setup at SS and hold at the lower of SS and FF, 5% OCV, dsc_clk at 1.25 ns and p
 1.6835 ns (run record At-speed capture timing and OCC netlist simulation on h6, section OCC
 pulse-gating paths). Capture as a whole has +55.8 ps of setup and +11.6 ps of hold there, and
 no unconstrained endpoint. The whole sign-off run on the rebuilt h6 reads capture at +73.6 ps
-of setup (pix_clk +561.7 ps) and +11.5 ps of hold, with every endpoint constrained.
+of setup (pix_clk +561.7 ps) and +11.5 ps of hold, with every endpoint constrained. On layout
+h8 of release 1.2 the flow reads capture at +55.8 ps of setup (pix_clk +565.8 ps) and
++11.6 ps of hold, and its whole sign-off run (s6) at +73.1 ps and +11.5 ps, again with every
+endpoint constrained.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
@@ -257,8 +260,9 @@ measured from its M7 supply pins, and leaves 1% for the chip grid and the packag
 top must keep the drop at our M7 pins within that 1% at the block's power.
 
 Sign-off feeds each rail over its 36 M7 pin shapes with ideal supplies, so its figure is the
-drop of the block's own grid, the share that the block claims. On layout h6, in the third
-whole sign-off run (run record Third whole sign-off run):
+drop of the block's own grid, the share that the block claims. On layout h8 of release 1.2,
+in its whole sign-off run (run record Sign-off of release 1.2, run s6), the figures are those
+of layout h6 in the third whole sign-off run to the digit shown:
 
 =====================================  ===============  ===============
 figure                                 VDD              VSS
@@ -269,11 +273,11 @@ left of the claimed share              0.8 mV           0.6 mV
 =====================================  ===============  ===============
 
 The worst drop on both rails sits at the supply pin of the rate-buffer macro g_dec[1].g_rb[1]
-at (223.9, 15.0) um on the south edge. The block's power in that run is 109.09 mW. Of it, 24.98 mW is cell power at TT from the 8K60 workload's
-activity (glitch power left out), 44.91 mW is what the 14 SRAM instances draw by their
-Liberty views, and 39.2 mW is the specification's SRAM figure, so the SRAMs count twice and
-the total is pessimistic. With the specification's SRAM figure alone the block draws
-64.2 mW. The drop figures rest on the SRAMs' views and stated power, so they are
+at (223.9, 15.0) um on the south edge. The block's power in run s6 is 109.34 mW (109.09 mW
+on h6). Of it, 25.22 mW is cell power at TT from the 8K60 workload's activity (glitch power
+left out), 44.91 mW is what the 14 SRAM instances draw by their Liberty views, and 39.2 mW is
+the specification's SRAM figure, so the SRAMs count twice and the total is pessimistic. With
+the specification's SRAM figure alone the block draws 64.4 mW. The drop figures rest on the SRAMs' views and stated power, so they are
 estimates.
 
 Hand-off views

@@ -643,6 +643,11 @@ cells. The plan's 19,000 cells a decoder did not count the ICH, the above-line s
 the funnel contexts at their real widths, and the back end alone synthesizes to about
 25,000 cells. The outline was fixed at freeze and does not follow the count.
 
+With the settings check of release 1.2 (`Settings outside the supported streams`_) the RTL
+synthesizes to 131,205 cells by sign-off's size check. The release layout is not that
+synthesis placed anew: it is the released layout with the check's 704 cells and 146 flops
+patched in, 1,053 cells added in all with the ECO's buffers.
+
 Throughput figure
 -----------------
 

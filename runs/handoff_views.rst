@@ -600,6 +600,20 @@ leave no such gap. The check now takes a group's worst hold over the ports' own 
 and ``make check-handoff-bad`` still refuses release 1.0's shift SDC, the func model used in
 shift and the shift model SDC without budgets.
 
+On h8 (854734d, the release layout), ``make signoff`` of run s6 wrote the set and read it back
+with the same check. OpenSTA timed the flow's endpoints in every mode (setup: func 53,127,
+shift 53,087, capture 53,057; hold: 53,035, 53,059, 52,965), its worst slacks lay within
+4.8 ps of the flow's (the largest gap: func input setup at SS, +393.4 ps against +388.6 ps;
+all endpoints in func and capture at SS +59.3 ps against +55.8 ps; shift hold at FF +11.6 ps,
+equal), outputs within their brackets, and every model line passed. The largest hold gain of a model over the
+netlist was +0.5 ps (shift SS at scan_out[0], shift FF at pix_data[21]), and the budgets left
+scan_in[19] reading 24.7 ps (SS) and 31.5 ps (FF) worse than the netlist. The check ended::
+
+    HANDOFF PASS: modes func shift capture, tolerance 5 ps, models 8 ps setup, 1 ps hold gain
+
+``check-handoff-bad`` refused release 1.0's shift SDC (49,754 endpoints untimed), the func
+model used in shift, and the shift model SDC without budgets (scan_in[19] +14.6 ps at SS).
+
 Not checked in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -612,6 +626,6 @@ Not checked in release 1.2
 * The flat TT reading uses the SS SPEF and has no flow report to compare with, so TT is
   compared model against netlist only.
 * On h6 the views, ``check-handoff`` and ``check-handoff-bad`` were run on their own. On h7
-  they run in ``make signoff`` (run s5).
+  and h8 they run in ``make signoff`` (runs s5 and s6).
 * The items left open in release 1.1 (exceptions through the reset pins, DRC and LVS of the
   GDS at a top, routing to the LEF) remain open.

@@ -25,3 +25,5 @@ s3,2026-12-24 05:01,d8340d2 (layout h6),d8340d2 (9b925dd),whole sign-off,128334,
 s4,2026-12-24 19:06,d8340d2 (layout h6),d8340d2 (ec715cf),whole sign-off,128334,22315,383.4 x 191.7,,73.6,0.0,73.6,0.0,5.8,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of ec715cf with no build folder (runs/signoff_release11.rst): SIGNOFF PASS, 28 checks pass, figures equal to s3; own steps and the hand-off checks pass; the sign-off of release 1.1"
 h7,2026-12-24 23:47,a74c9c2,ec715cf (h6) + ECO of a74c9c2,functional ECO,131205,22454,383.4 x 191.7,,26.5,0.0,26.5,0.0,11.6,0,"h6 with the settings check patched in: 708 cells, 146 flops, no released cell moved (runs/eco_release12.rst); slew on the patch's nets and clock slew at its flops not yet repaired"
 s5,2026-12-25 02:22,a74c9c2 (layout h7),a74c9c2,whole sign-off,131205,22454,383.4 x 191.7,,58.4,0.0,58.4,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of a74c9c2 (runs/signoff_release12.rst): SIGNOFF FAIL, 27 pass, electrical and clocks fail on the ECO's new cells; figures not committed to runs/signoff.csv"
+h8,2026-12-25 04:13,854734d,ec715cf (h6) + ECO of 854734d,functional ECO,131205,22450,383.4 x 191.7,,55.8,0.0,55.8,0.0,11.6,0,"h7's patch with the new flops on a clock branch of their own (runs/eco_release12.rst): 717 cells, 146 flops, no released cell moved; clock check passes (dsc_clk SS 334.3 ps, skew 53.9 ps); the same final DEF at 4, 6 and 8 threads"
+s6,2026-12-25 06:38,854734d (layout h8),854734d,whole sign-off,131205,22450,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 854734d with no build folder (runs/signoff_release12.rst): SIGNOFF PASS, 29 checks pass, frozen included; own steps and hand-off checks pass; power 109.34 mW (estimate); the sign-off of release 1.2"

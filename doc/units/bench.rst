@@ -841,3 +841,10 @@ the rest of both draws. The first run used -j 4, the second -j 3. On 0c6da85 the
 catches mutant 4, and the same four survivors remain (numbers 25, 95, 101 and 105). That run
 also passed the bench and coverage checks, with the coverage figures of the table above. It
 did not run gatesim or any layout check.
+
+The RTL with the settings check of release 1.2 gives the draw more mutation points, so the
+numbers move. Sign-off runs s5 and s6 caught 29 of 30 and 17 of 20, and their survivors 26,
+95, 101 and 106 are the four above, by number: the pixel FIFO's write-pointer
+synchronizer without its clear, the line bank's written-word count that no longer counts
+(bit 0 of the constant 1 inverted in its increment), bit 15 of decoder 1's picture line, and
+the above-line queue's entry 12 of decoder 0. None lies in the settings check.

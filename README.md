@@ -21,7 +21,7 @@ first form of that ECO, at a74c9c2).
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
-| 1.2 (open) | a74c9c2 | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h7, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a74c9c2 with an empty build folder, frozen judged: SIGNOFF FAIL, 27 passed, electrical and clocks fail on the ECO's new cells, fixed after it in fac8dbf and 9804b88 without a whole run (below) |
+| 1.2 | 854734d | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h8, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s6: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 854734d with an empty build folder, frozen judged (SIGNOFF PASS, 29 passed; own steps and hand-off checks pass). s5, at a74c9c2, failed on the ECO's new cells (below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
@@ -30,7 +30,8 @@ layout h6 and release 1.1's hand-off set, and `git checkout cca4887 && make` reb
 release 1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both build
 the same layout, since 1.1 changed only what is written after it. Release 1.2's `make` runs
 release 1.1's own make on the files of ec715cf (`git archive`, in build/base/src) to get h6, and
-then patches it, so a checkout of 1.2 needs the repository's history. This machine rebuilt h6, with
+then patches it, so a checkout of 1.2 needs the repository's history. Commits after 854734d
+hold records and documents only. This machine rebuilt h6, with
 its flow figures, from b9d7285, which differs from cca4887 in documents only.
 
 ## Release 1.2
@@ -54,59 +55,56 @@ demultiplexer's unit bench drops seven settings at the specified length and fail
 1.1's unit.
 
 **ECO.** `make` builds h6 from the release commit and patches the settings check into it
-(runs/eco_release12.rst): 708 cells with 146 flops added, 53 released pins rewired, no released
-cell moved, the new flops in one segment of scan chain 5, 1,314 nets routed again with no router
-violation. The flow's final timing on h7: func and capture setup +26.5 ps at a74c9c2 and +24.9 ps
-at fac8dbf (the new slice_width rule; released paths keep +55.8 ps), hold +11.6 ps in every
-mode, shift setup +993.2 ps. Sign-off's frozen check compares pins, pin order, outline and
-placement with h6 and passed, and its equiv check proved the ECO netlist equal to the synthesis
-of the changed RTL.
+(runs/eco_release12.rst): 717 cells with 146 flops added (the check, its glue and its clock
+branch), 53 released pins rewired, no released cell moved, the new flops in one segment of scan
+chain 5, 1,152 nets routed again, then a slew round (71 buffers, 138 nets) and the released last
+hold round (91 buffers), with no router violation. The new flops hang on a clock branch of their
+own, a BUFx8 fed two levels above the nearest released leaf with eight BUFx6f leaves under it,
+so their clock passes as many buffers as their neighbours'. The flow's final timing on h8: setup
++55.8 ps in func and capture (a released path, as in h6; the new logic's worst is +94.4 ps),
+hold +11.6 ps in every mode, shift setup +993.2 ps. The final DEF is the same at 4, 6 and 8
+threads. Sign-off's frozen check compares pins, pin order, outline and placement with h6, and
+its equiv check proves the ECO netlist equal to the synthesis of the changed RTL; both pass in
+run s6.
 
-**Netlist.** `make netlist-bench` (after a74c9c2) runs the slices run, with the dropped
-settings, and the errors run on h7's routed netlist: both pass, also from random start values,
+**Netlist.** `make netlist-bench` runs the slices run, with the dropped settings, and the
+errors run on the routed netlist. Both pass on h8 (and on h7, also from random start values),
 and the dropped settings fail on release 1.1's netlist as on its RTL (testbench notes, section
 On the routed netlist).
 
-**Hand-off.** The set is written from h7. The model SDC gives the top a hold budget of each
+**Hand-off.** The set is written from h8. The model SDC gives the top a hold budget of each
 long input wire's Elmore delay, so no model reads a port's hold better than the netlist (it
 did by up to 14.6 ps on scan_in[19] in release 1.1), and the func TT model is read back too.
-The read-back of h7 passes the check of a74c9c2 (runs/handoff_views.rst, section Release 1.2);
-`make signoff` in run s5 runs it again.
+Each model is written in a session that loads one corner only. In run s6, `make signoff` read
+the set of h8 back and passed (`HANDOFF PASS: modes func shift capture, tolerance 5 ps, models
+8 ps setup, 1 ps hold gain`; largest model hold gain +0.5 ps), and `check-handoff-bad` refused
+its three bad sets (runs/handoff_views.rst, section Release 1.2).
 
-**Sign-off: not closed.** Run s5 is `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of a74c9c2 with no build folder (runs/signoff_release12.rst). It rebuilt h6 with its
-flow figures, patched it into h7, and its sign-off step ended `SIGNOFF FAIL dscd (not signed
-off): 27 passed; failed: clocks, electrical` after 2 h 35 min. Frozen, equiv, rtl, bench, gatesim
-(the bench on the final netlist), slack (setup +58.4 ps, hold +11.5 ps), drc, routing, lvs,
-power, ir and mutants (survivors 26, 95, 101, 106, none in the new unit) passed. Both failures
-are of the ECO's new cells:
+**Signed off.** Run s6 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+854734d with no build folder, the lock compared and the frozen table judged
+(runs/signoff_release12.rst). It rebuilt h6 with its flow figures, patched it into h8 with the
+figures above, and its sign-off step ended `SIGNOFF PASS dscd: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record` after 2 h 21 min. Frozen (0 changes to pins, pin order,
+outline and placement; 1,053 cells added, none removed, resized or moved; 1,603 nets rerouted),
+equiv, rtl, bench 18 of 18, gatesim 24 of 24, slack 66 of 66 (setup +73.1 ps, hold +11.5 ps in
+every mode), clocks 27 of 27 (clock slew at TT 32.9 ps at most), electrical 19 of 19, drc, lvs,
+routing, power (109.34 mW, an estimate), ir (1.89% and 1.91%, estimates) and mutants (29 of 30
+and 17 of 20; survivors 26, 95, 101, 106, none in the new unit) passed. The project's own steps
+then passed: scan shift through all 32 chains (321 to 962 flops), the clock check (dsc_clk at
+SS: insertion 334.3 ps, skew 53.9 ps), pin stubs and their bad case, OCC on the RTL and the
+routed netlist with its bad netlists, the capture record and its bad case, the four-state run,
+check-handoff and check-handoff-bad. Make exited 0 after 3 h 2 min. Its figures are in
+runs/signoff.csv and in the table of targets below. The flow figures that this README gave
+before the run (setup +55.8 ps, hold +11.6 ps, the clock check's 334.3 ps and 53.9 ps) are
+those of the run's build. The two items in signoff/pending (table in the section Release 1.1)
+stand unchanged; they do not fail the run, and `signoff run --release`, which admits no open
+item, was not run.
 
-- electrical: 491 pins over the 320 ps slew limit at SS, on the patch's long nets and the
-  scan enable nets that took its flops. Commit fac8dbf adds a repair round after routing (70
-  buffers). A partial run on that layout passed every check it ran, electrical 19 of 19 and
-  slack 66 of 66.
-- clocks: 83.1 ps of clock slew at TT (limit 60) on 84 clock pins of the new flops, which hung
-  on eight existing leaves directly. Commit 9804b88 puts them on clock buffers of their own
-  (at most 68 ps at SS in the flow's extraction, where h6's own leaves reach 62 ps), but one
-  buffer behind their leaf, so the project's clock check fails on that layout (insertion
-  378.7 ps, skew 98.4 ps at SS). Branches hung ahead of the leaf buffer meet insertion and
-  skew but load that net to about 95 ps of slew. Commit 854734d gives the new sinks a branch
-  of their own, built as the released tree's last two levels (a BUFx8 fed two levels above
-  the nearest released leaf, eight BUFx6f leaves, the clock gates on the branch net). On its
-  layout h8 the clock check passes at every corner (dsc_clk at SS: insertion 334.3 ps, skew
-  53.9 ps), no clock pin reaches 60 ps at TT, and the flow's setup is +55.8 ps and hold
-  +11.6 ps in every mode (runs/eco_release12.rst, section Clock branch of the new flops).
-
-The project's own steps then passed (scan shift through all 32 chains, pin stubs, OCC on the
-RTL and the routed netlist with its bad netlists, the capture record and its bad case, the
-four-state run, check-handoff and check-handoff-bad), but for the clock check: dsc_clk's
-insertion at SS reached 369.2 ps (target 350) and its skew 88.7 ps (target 80), at the
-registers behind the patch's clock gate. Make exited 2 (`sign-off failed: signoff-full
-check-clock`).
-
-Release 1.2 is therefore not signed off. The layout of a74c9c2 fails electrical, clocks and
-the clock check. The whole run of 854734d (layout h8) from a clean checkout had not ended at
-this commit.
+Run s5 (at a74c9c2, layout h7) had failed `electrical` (491 pins over the 320 ps slew limit at
+SS on the patch's long nets, before the slew round after routing existed) and `clocks` (83.1 ps
+of clock slew at TT on the new flops, hung on eight released leaves), and the project's clock
+check (369.2 ps, 88.7 ps). Commits fac8dbf and 854734d fixed them; the forms of the clock branch
+tried in between are in runs/eco_release12.rst, section Clock branch of the new flops.
 
 ## Release 1.1
 
@@ -116,9 +114,9 @@ figures, and its sign-off step ended `SIGNOFF PASS dscd: 28 passed; not applicab
 antenna, rebuilt, levels, faults, record`. The 14 recorded figures equal those of s3 digit for
 digit, so runs/signoff.csv is unchanged. The project's own steps (scan shift, clock check, pin
 stubs and their bad case, OCC on RTL and routed netlist, four-state) and the new hand-off
-checks then passed, and `make signoff` exited 0 after 3 h 27 min. The figures in the table of
-targets below are of s4 and the flow on the same build; they equal those the README gave for
-release 1.0 from s3. Commits after ec715cf hold records and this README only.
+checks then passed, and `make signoff` exited 0 after 3 h 27 min. Run s4's figures equal those
+the README gave for release 1.0 from s3; the table of targets below now gives release 1.2.
+Commits after ec715cf up to release 1.2's changes held records and this README only.
 
 **Hand-off.** A top can time the block in func, shift and capture at SS and FF from the
 hand-off set alone, by the netlist with its SPEF and each mode's SDC, or by each mode's timing
@@ -171,9 +169,11 @@ Known gaps and weaknesses:
   line store, a height that is no whole number of slices, 6 or 12 bits a component) decode to
   undefined pixels and leave the block ready for the next commit; only one or two values of
   each were run.
-- In release 1.2's layout h7, scan chain 5 holds 962 flops against 816 for the longest other
+- In release 1.2's layout h8, scan chain 5 holds 962 flops against 816 for the longest other
   chain, since the ECO put all new flops into one segment, so a shift takes 146 cycles more.
-  The patch's placement is not timing-driven, and its clock leaves differ by up to 63 ps.
+  The patch's placement is not timing-driven, and its clock buffers are placed at the mean of
+  their sinks with no skew target: at SS the new flops' clock arrives 0.8 to 26.2 ps after the
+  latest of the unit's released flops (flow's extraction, no derates).
 - The block synthesizes to 128,348 cells against the 50,000 first planned; the planned size
   is corrected to the measured count in the specification.
 - OpenSTA reads an output budget against its reference pin differently from the flow's timer
@@ -197,36 +197,37 @@ Known gaps and weaknesses:
 
 ## Targets and results
 
-The table gives release 1.1 on layout h6, which is signed off; release 1.2's layout h7 is not,
-and its figures are in the section Release 1.2 and runs/signoff_release12.rst. Figures of run
-s4 (sign-off extraction) where sign-off gives them, otherwise of the flow's own extraction (SS
-and FF) on the same build, named in the source column. runs/runs.csv has every
+The table gives release 1.2 on layout h8, signed off in run s6. Figures of run s6 (sign-off
+extraction) where sign-off gives them, otherwise of the flow's own extraction (SS and FF) or
+the project's own steps on the same build, named in the source column. Release 1.1's figures
+(layout h6, run s4) are in runs/signoff_release11.rst. runs/runs.csv has every
 run. Figures that rest on the SRAM macros are estimates, because the macros have typical
 timing views only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.6 ps (flow +55.8 ps) | s4 slack |
-| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, runs/capture_h6.rst |
-| hold, all modes, SS, TT and FF | slack >= 0 | func and capture +11.5 ps, shift +5.8 ps | s4 slack |
-| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s4 slack |
-| clock skew per domain, SS | <= 80 ps | dsc_clk 53.5, pix_clk 4.7, pclk 4.5 ps | flow, clock check; s4 clocks passes |
-| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 332.5 ps, pix_clk 218.6 ps | flow, clock check |
+| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.1 ps (flow +55.8 ps) | s6 slack |
+| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, capture record in s6's make signoff |
+| hold, all modes, SS, TT and FF | slack >= 0 | +11.5 ps in func, capture and shift | s6 slack |
+| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s6 slack |
+| clock skew per domain, SS | <= 80 ps | dsc_clk 53.9, pix_clk 4.7, pclk 4.6 ps | flow, clock check in s6's make signoff; s6 clocks passes |
+| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 334.3 ps, pix_clk 218.6 ps | flow, clock check |
 | SLVT share | <= 28% of cells | 4.3% | flow, clock check |
-| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 54.1% after placement | s4 placement, floorplan check |
-| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s4 ir |
-| power | reported | 109.09 mW, pessimistic (estimate) | s4 power |
-| signal layers | M1 to M7 | M2 to M7, no router violation | s4 routing |
-| DRC | kit deck clean | no judged marker in 156 of 780 windows, nor in draws 2 and 3 | s4 drc; s3 drc --seed 2 and 3 |
-| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s4 bench |
-| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s4 bench, workload run |
+| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed, unchanged by the ECO; 55.7% of the core in the final layout | s6 placement and frozen; clock check |
+| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s6 ir |
+| power | reported | 109.34 mW, pessimistic (estimate) | s6 power |
+| signal layers | M1 to M7 | M2 to M7, no router violation | s6 routing |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows (draws 2 and 3 were run on h6 only) | s6 drc; s3 drc --seed 2 and 3 |
+| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s6 bench |
+| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s6 bench, workload run |
 | decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
-| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s4 build |
-| at-speed capture | setup met at 800 and 594 MHz | +73.6 ps and +565.8 ps, no unconstrained endpoint | s4 slack and constrained, runs/capture_h6.rst |
-| scan shift through every chain | pass | 32 of 32 chains (321 to 816 flops) | make signoff on the s4 build |
-| four-state: no control output unknown after reset | pass | pass | make signoff on the s4 build |
-| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 25, 95, 101, 105 explained in the bench notes | s4 mutants |
-| cells | about 50,000 first planned, corrected to the measured count | 128,348 synthesized (sign-off count 128,334) | make synth, s4 size |
+| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s6 build |
+| at-speed capture | setup met at 800 and 594 MHz | +73.1 ps and +565.8 ps, no unconstrained endpoint | s6 slack and constrained, capture record |
+| scan shift through every chain | pass | 32 of 32 chains (321 to 962 flops) | make signoff on the s6 build |
+| four-state: no control output unknown after reset | pass | pass | make signoff on the s6 build |
+| dropped settings, next picture with no reset | each setting that hung release 1.1 | 8 settings dropped with ERROR.DROPPED, next pictures exact | s6 bench (slices run); make netlist-bench on h8 |
+| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 26, 95, 101, 106 explained in the bench notes | s6 mutants |
+| cells | about 50,000 first planned, corrected to the measured count | 131,205 synthesized with the settings check; h8 is h6 with 1,053 cells added | s6 size and frozen |
 
 ## Documents
 
