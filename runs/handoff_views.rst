@@ -275,16 +275,16 @@ lines of ``set_case_analysis 1`` on the first two kinds and gives the 874 gate p
 
 The forms were first compared on the h6 views in sta, each read with both SPEF files:
 
-==========================================  ==================  =======================
-shift SDC                                   unconstrained       worst hold at FF
-==========================================  ==================  =======================
-release 1.0: scan_en 1 on the port          48,337              +14.1 ps (a register
-                                                                pair of the pclk domain)
-scan_en 1 on its loads, gate pins free      874 (the gate pins) +6.1 ps (pwdata[11] to
-                                                                u_apb.pps_work[75])
-same, gate pins' timing disabled            874                 not run further
-same, test enables at 0 (SS, no SPEF)      2 (the OCC enables) not run further
-==========================================  ==================  =======================
+======================================  ===================  ========================
+shift SDC                               unconstrained        worst hold at FF
+======================================  ===================  ========================
+release 1.0: scan_en 1 on the port      48,337               +14.1 ps (a register
+                                                             pair of the pclk domain)
+scan_en 1 on its loads, gate pins free  874 (the gate pins)  +6.1 ps (pwdata[11] to
+                                                             u_apb.pps_work[75])
+same, gate pins' timing disabled        874                  not run further
+same, test enables at 0 (SS, no SPEF)   2 (the OCC enables)  not run further
+======================================  ===================  ========================
 
 ``set_disable_timing`` on the gate pins leaves them unconstrained, so it adds nothing and was
 dropped. Case analysis 0 on the test enables hides them but states a value that the gates do
