@@ -112,6 +112,7 @@ module dscd_pix_out (
   logic        due;
   logic        last_word;
   logic [15:0] wait_load;
+  logic        blank_width;               // no active words: every line stays blank
 
   region_t     next_region;
 
@@ -130,6 +131,7 @@ module dscd_pix_out (
   assign due = pending & (wait_count == 16'd0);
   assign last_word = words_left == 12'd1;
   assign wait_load = (line_delay < 16'd3) ? 16'd0 : line_delay - 16'd3;
+  assign blank_width = active_words == 12'd0;
 
   // HEAD OF THE FIFO
   logic [15:0] head_line;                 // picture line of the head word unless it has sof
@@ -199,7 +201,7 @@ module dscd_pix_out (
         end
         region <= next_region;
         out_line <= (next_region == ACTIVE && region == ACTIVE && !frame_strobe) ? out_line + 16'd1 : 16'd0;
-        pending <= next_region == ACTIVE;
+        pending <= (next_region == ACTIVE) & ~blank_width;
         wait_count <= wait_load;
         words_left <= active_words;
         first_word <= 1'b1;
