@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_db $flow_dir/repaired.odb
+read_db $flow_dir/$env(HOLD_FROM).odb
 read_constraints shift
 source $platform_dir/setRC.tcl
 
@@ -54,4 +54,4 @@ detailed_route -output_drc $flow_dir/reports/eco_hold_drc.rpt -bottom_routing_la
 filler_placement $fillers
 check_placement -verbose
 check_supplies
-save_stage final
+save_stage $env(HOLD_TO)

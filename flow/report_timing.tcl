@@ -40,3 +40,16 @@ if {$stage eq "final"} {
   source flow/timing_summary.tcl
   write_timing_summary $report $corners
 }
+
+# The worst paths into each pin that a metal-only ECO rewired, at both corners.
+if {$stage eq "final" && [file exists $flow_dir/reports/eco_metal.txt]} {
+  set record [open $flow_dir/reports/eco_metal.txt]
+  regexp -line {^rewired: (.*)$} [read $record] -> rewired
+  close $record
+  close [open $report.patch.txt w]
+  foreach pin [split $rewired ","] {
+    foreach delay {max min} {
+      report_checks -to [get_pins [string trim $pin]] -path_delay $delay -fields {capacitance} -digits 1 >> $report.patch.txt
+    }
+  }
+}

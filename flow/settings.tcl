@@ -41,3 +41,18 @@ set scan_chains 32
 # CLOCK TREE
 set clock_skew 60                     ;# ps, under the specification's 80 for routing
 set hold_margin 10                    ;# ps
+
+# SPARE CELLS
+# One cluster is the mix below, in LVT as the logic around it. The ECO rounds of the released
+# layouts used buffers for hold and slew, and the functional patch mostly inverters, AND, OR,
+# AO and OA gates and XNORs for compares, so the mix leans on those.
+set spare_mix {
+  NAND2x1 2 NOR2x1 2 INVx1 2 AND2x2 2 OR2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 AO32x1 1
+  XNOR2x2 1 AND4x1 1 OR4x1 2 BUFx2 2 BUFx4 1 SDFHx1 1
+}
+set spare_flavour L
+set spare_clusters 60                 ;# spread by each unit's share of cells
+# Units that a late fix is most likely to touch get clusters on top of their share.
+set spare_extra {u_pix_out 2 u_apb 1 u_demux 1 g_dec[0] 1 g_dec[1] 1}
+set spare_tie_fanout 16               ;# inputs held by one tie cell
+

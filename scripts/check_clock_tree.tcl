@@ -133,13 +133,33 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
   }
 }
 
+# A spare flop whose clock pin its tie cell still holds stores nothing and is counted apart. Once
+# an ECO gives it a clock, it is judged as any sink.
+proc held_by_spare_tie {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match spare_*_tie* [get_name [get_cells -of_objects $driver]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unclocked {}
 set crossed {}
+set spare_flops 0
 foreach clock $clocks {
   set sinks($clock) {}
   set controller($clock) 0
 }
 foreach pin [dict values $clock_pins] {
+  if {[string match spare_* [get_full_name $pin]] && [held_by_spare_tie $pin]} {
+    incr spare_flops
+    continue
+  }
   set found [lmap clock [get_property $pin clocks] { get_name $clock }]
   set found [lsearch -all -inline -regexp $found "^([join $clocks |])\$"]
   if {[llength $found] == 0} {
@@ -153,7 +173,7 @@ foreach pin [dict values $clock_pins] {
   }
 }
 result sink_clocks [expr {[dict size $clock_pins] && ![llength $unclocked] && ![llength $crossed]}] \
-  "[dict size $clock_pins] register and SRAM clock pins, [llength $unclocked] without a functional clock [lrange $unclocked 0 1], [llength $crossed] with several [lrange $crossed 0 1]"
+  "[dict size $clock_pins] register and SRAM clock pins, $spare_flops of spare flops held by their ties, [llength $unclocked] without a functional clock [lrange $unclocked 0 1], [llength $crossed] with several [lrange $crossed 0 1]"
 
 # INSERTION AND SKEW
 # Late rising arrival at each sink, from the clock's edge at the port, in each corner alone.

@@ -3,19 +3,19 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
-base = "build/base/src/build/flow"
 
 [files]
 synth = "$flow/synth/synth.v"
 def = "$flow/final.def"
 gds = "$flow/dscd.gds"
 
-# FUNCTIONAL ECO
-# The layout is the released one with the settings check patched in: released cells keep
-# their places, and the pins, their order and the outline are unchanged.
+# METAL-ONLY ECO
+# The layout is the spare layout with the pixel output's fix wired from its spare cells: the
+# same cells and fill in the same places, and the pins, their order and the outline unchanged.
+# The router takes the touched nets on any of M2 to M7, so no wire layer is held.
 [frozen]
-start = "$base/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+start = "$flow/spared.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]
