@@ -103,11 +103,20 @@ def main():
     with open(lengths_file, 'w') as file:
         file.write(''.join(f'{length:x}\n' for length in lengths))
 
-    # Every scan flop of the netlist must sit in one of the chains.
+    # Every scan flop of the netlist must sit in one of the chains, but for spare flops whose
+    # scan input and enable their tie cells still hold.
     netlist = arguments.netlist
     with open(netlist) as file:
         text = file.read()
-    flops = len(INSTANCE.findall(text))
+    flops = 0
+    spares = 0
+    for match in INSTANCE.finditer(text):
+        held = [pin_net(match.group(3), pin) or '' for pin in ('SI', 'SE')]
+        if match.group(2).startswith('spare_') and all(re.fullmatch(r'spare_\w+_tie\d+_net', net) for net in held):
+            spares += 1
+        else:
+            flops += 1
+    print(f'{flops} scan flops, {spares} spare flops off the chains')
     if flops != sum(lengths):
         fail(f'{flops} scan flops in {netlist}, {sum(lengths)} in the chains of {arguments.chains}')
 
