@@ -117,7 +117,8 @@
       "tests/cases/u_chunk8",
       "tests/cases/u_slice0",
       "tests/cases/u_height0",
-      "tests/cases/u_chunk0"
+      "tests/cases/u_chunk0",
+      "tests/cases/u_width0"
     ],
     "seconds": 30,
     "plusargs": [

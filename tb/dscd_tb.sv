@@ -1399,9 +1399,9 @@ module dscd_tb;
   // or stall the link. Each picture is taken at the link's pace and dropped: DE with zero data,
   // one DROPPED event, no pixel counted. A supported picture after the next commit must be
   // exact, and fmt8 at the end shows the recovery without a reset.
-  localparam int UNSUPPORTED_CASES = 8;
+  localparam int UNSUPPORTED_CASES = 9;
   localparam string UNSUPPORTED [UNSUPPORTED_CASES] = '{"u_width", "u_narrow", "u_slice484", "u_slice780", "u_chunk8",
-                                                        "u_slice0", "u_height0", "u_chunk0"};
+                                                        "u_slice0", "u_height0", "u_chunk0", "u_width0"};
   localparam real STEP_LIMIT_NS = 20.0e3;
 
   logic [31:0] settings_held [28];          // settings registers as last written by the run
@@ -1523,8 +1523,8 @@ module dscd_tb;
     if (events != 1)
       fail($sformatf("case %s: DROPPED set %0d times for one picture", case_name[id], events));
 
-    // A frame without active lines has no word to miss and no last word.
-    expect_error(case_height[id] == 0 ? 32'h0 : UNDERFLOW | FRAME_DONE, ALL_FLAGS);
+    // A frame without active lines or without active words has no word to miss and no last word.
+    expect_error(case_height[id] == 0 || case_width[id] == 0 ? 32'h0 : UNDERFLOW | FRAME_DONE, ALL_FLAGS);
     expect_pixel_count(id, 0);
   endtask
 

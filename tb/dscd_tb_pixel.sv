@@ -55,6 +55,7 @@ module dscd_tb_pixel #(
   int reset_cycles;
   int released_cycles;
   bit dark_frame;                          // frame start came while the reset still acted
+  bit line_judged;                         // DE of this active line was compared
 
   // RESULTS
   int errors;
@@ -64,6 +65,7 @@ module dscd_tb_pixel #(
   int words_checked;
   int words_wrong;
   int frame_words;
+  int lines_judged;
   int de_errors;
   int sync_errors;
   int data_errors;
@@ -98,6 +100,7 @@ module dscd_tb_pixel #(
     reset_cycles = 0;
     released_cycles = 0;
     dark_frame = 1'b0;
+    line_judged = 1'b0;
     errors = 0;
     frames_started = 0;
     frames_done = 0;
@@ -105,6 +108,7 @@ module dscd_tb_pixel #(
     words_checked = 0;
     words_wrong = 0;
     frame_words = 0;
+    lines_judged = 0;
     de_errors = 0;
     sync_errors = 0;
     data_errors = 0;
@@ -224,6 +228,11 @@ module dscd_tb_pixel #(
     if (frame_mode == FREE)
       return;
 
+    if (line_active && !line_judged) begin
+      line_judged = 1'b1;
+      lines_judged++;
+    end
+
     if (pix_de !== want_de) begin
       de_errors++;
       if (de_errors <= 3)
@@ -288,11 +297,16 @@ module dscd_tb_pixel #(
     if (frame_mode == CHECK)
       $display("frame %0d: %0d words compared, %0d wrong", frames_started, frame_words, frame_errors);
     if (frame_mode == BLANK) begin
-      $display("frame %0d: dropped picture, %0d zero words expected, %0d not zero", frames_started, frame_words,
-               frame_errors);
+      $display("frame %0d: dropped picture, %0d zero words expected, %0d not zero, DE compared on %0d active lines",
+               frames_started, frame_words, frame_errors, lines_judged);
       if (frame_words != active_words * active_lines)
         fail($sformatf("frame %0d: %0d words under DE, expected %0d", frames_started, frame_words,
                        active_words * active_lines));
+
+      // With no active words DE is never high, so only this count shows that the lines were judged.
+      if (lines_judged != active_lines)
+        fail($sformatf("frame %0d: DE compared on %0d of %0d active lines", frames_started, lines_judged,
+                       active_lines));
     end
     if (frame_mode != RECOVER) begin
       recover_frames = 0;
@@ -328,6 +342,7 @@ module dscd_tb_pixel #(
     frames_started++;
     frame_errors = 0;
     frame_words = 0;
+    lines_judged = 0;
     line_zero = 1'b0;
     frame_short = 1'b0;
   endtask
@@ -354,6 +369,7 @@ module dscd_tb_pixel #(
           line_number = line;
           strobe_cycle = cycle;
           line_zero = 1'b0;
+          line_judged = 1'b0;
         end
       end
     end
@@ -367,6 +383,7 @@ module dscd_tb_pixel #(
       line_number = 0;
       strobe_cycle = cycle;
       line_zero = 1'b0;
+      line_judged = 1'b0;
       if (!armed && released_cycles >= REARM_CYCLES)
         armed = 1'b1;
       dark_frame = !armed && released_cycles <= 2;

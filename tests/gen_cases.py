@@ -319,6 +319,7 @@ def define_unsupported():
         Unsupported("u_slice0", "slice_width 0, counted as one slice a line", dict(slice_width=0), 66),
         Unsupported("u_height0", "pic_height 0, counted as one line", dict(pic_height=0), 67),
         Unsupported("u_chunk0", "chunk_size 0, counted as 16 bytes a line", dict(chunk_size=0), 68),
+        Unsupported("u_width0", "pic_width 0, no slice, counted as 16 bytes a line", dict(pic_width=0), 69),
     ]
 
 

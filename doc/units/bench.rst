@@ -113,7 +113,10 @@ A frame is checked in one of three modes. CHECK wants every word exact. RECOVER,
 reset of another domain, an underflow or a starved input, accepts on each line the expected
 words up to an underflow and zeros from there to the end of the line, as the section
 Underflow specifies. BLANK, for the frame of a dropped picture, wants pix_de on every active
-line at its place and pix_data 0 under it. The first RECOVER frame that is whole ends the recovery, and the frames
+line at its place and pix_data 0 under it. With a pic_width of 0 that place is empty, and
+pix_de must stay low on the whole frame. Since pix_de then never rises, the monitor counts
+the active lines on which it compared pix_de, and a BLANK frame fails when that count is
+not pic_height. The first RECOVER frame that is whole ends the recovery, and the frames
 after it are checked in full. Only the frame that the disturbance hits may be broken, so the
 next frame start must bring the whole picture again.
 
@@ -219,21 +222,23 @@ Runs
        next are exact.
    * - slices, second part
      - tiny, u_width, u_narrow, u_slice484, u_slice780, u_chunk8, u_slice0, u_height0,
-       u_chunk0, fmt8
+       u_chunk0, u_width0, fmt8
      - Runs after the first part in the same simulation, since sign-off admits at most 12
        runs, and starts from the state that part leaves (all settings written again,
-       CNT_PIXELS read first). Eight parameter sets outside the supported streams that held release 1.1 in the
-       picture or stalled the link: a width that is no whole number of slices, a slice wider
-       than the picture, slices of 484 and 780 pixels, chunks of 8 and 0 bytes, a slice
-       width and a picture height of 0. Each is committed and its picture of random bytes is
-       sent with no idle cycle. From its first word on, which the settings check may hold as
-       between pictures, every word must be taken with din_ready high, the frame must
-       show DE with zero data, and DROPPED must be raised exactly once, which the run counts
-       by enabling its irq and clearing it whenever irq shows it. ERROR then reads UNDERFLOW
-       and FRAME_DONE (nothing for the picture of height 0), and CNT_PIXELS does not move.
-       After each, tiny is committed and must be exact with CNT_PIXELS grown by its size,
-       and fmt8 at the end, all without a reset. Lines are pic_width/4 + 48 cycles with
-       LINE_DELAY 24 to keep the run short. +only=NAME runs a single one of the eight.
+       CNT_PIXELS read first). Nine parameter sets outside the supported streams that held
+       release 1.1 in the picture or stalled the link: a width that is no whole number of
+       slices, a slice wider than the picture, slices of 484 and 780 pixels, chunks of 8 and
+       0 bytes, a slice width, a picture height and a picture width of 0. Each is committed
+       and its picture of random bytes is sent with no idle cycle. From its first word on,
+       which the settings check may hold as between pictures, every word must be taken with
+       din_ready high, the frame must show DE with zero data (DE low throughout for the
+       width of 0), and DROPPED must be raised exactly once, which the run counts by
+       enabling its irq and clearing it whenever irq shows it. ERROR then reads UNDERFLOW
+       and FRAME_DONE (nothing for the pictures of height 0 and width 0), and CNT_PIXELS
+       does not move. After each, tiny is committed and must be exact with CNT_PIXELS grown
+       by its size, and fmt8 at the end, all without a reset. Lines are pic_width/4 + 48
+       cycles with LINE_DELAY 24 to keep the run short. +only=NAME runs a single one of the
+       nine.
 
 A run prints BENCH PASS as its last line when nothing failed and at least one word was
 compared, and BENCH FAIL with the error count otherwise. A watchdog on simulated time (0.4 to 1.5 ms a run) ends a run that hangs
@@ -304,6 +309,9 @@ sign-off's mutants:
      - unsupported: 59 of 120 words not zero in the frame of u_width, DROPPED set 0 times
        for one picture, ERROR reads 00000017, expected 00000014, CNT_PIXELS grew by 576,
        then COMMIT_BUSY still set 20,000 ns after the commit of tiny
+   * - pixel monitor that skips its DE compare on lines of 0 words, on the RTL of 854734d
+     - slices: no DE report, then DE compared on 0 of 2 active lines in the frame of
+       u_width0
 
 The unsupported run on the RTL of ec715cf fails on each of its eight cases alone
 (+only=NAME), always with a COMMIT_BUSY that does not fall after the commit of tiny:
@@ -615,6 +623,73 @@ e29dfa5 with two changes by hand in the demultiplexer: din_ready low in every ot
 a dropped picture, and the event raised for every word that ends a chunk instead of once.
 The run then reported din_ready low for 33 cycles inside u_width (and 9 to 95 in five
 more cases), and DROPPED set 2 times for one picture in u_slice484 and u_slice780.
+
+Width of 0
+~~~~~~~~~~
+
+u_width0 commits pic_width 0 with slice_width 96, pic_height 2 and chunk_size 96, and sends
+two words, the 16 bytes a line that the settings check counts for a picture without a
+slice. It is the ninth dropped setting of the slices run and gets the checks of the others:
+every word taken with din_ready high, DROPPED raised once, CNT_PIXELS unchanged, and tiny
+exact after it with no reset. Its active lines hold 0 words, so the monitor wants pix_de low
+in every cycle of the frame and must have compared it on both active lines. ERROR must then
+read 0, with neither UNDERFLOW nor FRAME_DONE.
+
+Up to release 1.2 the pixel output loaded its word counter with the 0 words and counted
+4,096, which kept pix_de high from LINE_DELAY to the next strobe. We built the testbench as
+in section Build and run (Verilator 5.046) on the RTL of release 1.2 (854734d) with this
+bench, its cases and design.json, and on the changed RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - RTL
+     - Run
+     - Result
+   * - 854734d
+     - slices +only=u_width0
+     - BENCH FAIL 58 errors, all in u_width0. The tiny pictures around it and fmt8 are
+       exact.
+   * - 854734d
+     - slices
+     - BENCH FAIL 58 errors, the same reports, every other case passes
+   * - changed
+     - slices +only=u_width0
+     - BENCH PASS, 7 frames, 9,480 words compared
+   * - changed
+     - slices
+     - BENCH PASS, 23 frames, 10,952 words compared, 74 us simulated
+
+The first reports of the run with +only=u_width0 on release 1.2, where line 2 is the first
+active line:
+
+.. code-block:: text
+
+   BENCH FAIL pixel: frame 5 line 2 cycle 24 after the strobe: DE 1, expected 0 (LINE_DELAY 24, 0 words) at 49654794
+   BENCH FAIL pixel: frame 5 line 2 cycle 25 after the strobe: DE 1, expected 0 (LINE_DELAY 24, 0 words) at 49656478
+   BENCH FAIL pixel: frame 5 line 2 cycle 26 after the strobe: DE 1, expected 0 (LINE_DELAY 24, 0 words) at 49658162
+   frame 5: dropped picture, 0 zero words expected, 0 not zero, DE compared on 2 active lines
+   BENCH FAIL ERROR reads 00000004, expected 00000000 in mask 0000003f at 50081900
+
+ERROR reads UNDERFLOW there, because none of the words that the counter makes due is in the
+FIFO. FRAME_DONE stays clear on release 1.2 as well, since the count of 4,096 never reaches
+its last word in lines of 48 cycles. The count of compared lines was seen to fail on its own
+(section Checks seen to fail).
+
+On the changed RTL, ``signoff run signoff/dscd.toml --only lock,design,bench,coverage -j 4``
+passed all four checks: lock 2 of 2, design 14 of 14, bench 18 of 18 with decode_gpix_s
+2.8448, and coverage with lines 1,879 of 1,886 (99.63%) and branches 742 of 749 (99.07%)
+against the bar of 90%. ``signoff run signoff/dscd.toml --only mutants -j 4`` caught 29 of
+30 and 17 of 20 (bars 26 and 14). The survivors are 26, 95, 101 and 106, the four of
+section Mutants. Two mutants of the draw lie in the pixel output stage, number 12
+(wait_count in the logic of broken) and number 100 (drop stuck at 1), and the underflow run
+catches both. No mutant of the draw touches blank_width or pending. blank_width held at 0
+gives the pixel output of release 1.2, which u_width0 fails as above.
+
+Layout h8 has the pixel output of release 1.2, so the slices run of ``make netlist-bench``
+is expected to fail on u_width0 there. The target was not run with this bench, on h8 or on
+any later layout.
 
 Further runs
 ~~~~~~~~~~~~
