@@ -298,6 +298,9 @@ A dropped picture behaves as follows:
 * The pixel output gets nothing from the picture and behaves as when no picture arrives. On
   each active line pix_de keeps its timing, pix_data is 0 and ERROR.UNDERFLOW is set, and
   ERROR.FRAME_DONE is set at the end of each frame.
+* A pic_width of 0 gives active lines of 0 words, so every line of the frame is blank and
+  pix_de stays low. No word is due, so neither ERROR.UNDERFLOW nor ERROR.FRAME_DONE is
+  set. A pic_height of 0 gives a frame without active lines, with the same flags.
 
 Every picture sent with these settings is dropped in the same way. After a commit of
 settings that the block decodes, the next picture decodes normally, and no reset is needed.

@@ -138,7 +138,8 @@ sent, which had to come out exact with no reset.
      - As above, with ERROR.SLICES set. Dropped.
    * - pic_width 0, or pic_height 0, with a start word sent
      - hangs
-     - The start word opens a picture of 65,536 lines, or one that never ends. Dropped.
+     - The start word opens a picture of 65,536 lines, or one that never ends. Dropped,
+       and with pic_width 0 every line is blank with pix_de low (below).
    * - chunk_size 8; chunk_size 0 with a start word sent
      - hangs
      - The cut logic steps over chunk ends and never finds the picture's end. Dropped.
@@ -174,9 +175,15 @@ sent, which had to come out exact with no reset.
      - decodes
      - The error is contained as `Chunk-end limit`_ gives. Unchanged.
 
-No setting decoded and then damaged the picture after it. A pic_width of 0 also leaves
-pix_de high for the whole line after LINE_DELAY, since the pixel output takes an active
-width of 0 words as its largest count. The pixel domain is not changed, so that remains.
+No setting decoded and then damaged the picture after it. Up to release 1.2 a pic_width
+of 0 also held pix_de high from LINE_DELAY to the end of every active line, because the
+pixel output loaded its word counter with the active width of 0 words and counted it as
+4,096. The pixel output now schedules no word on a line of 0 words, so pix_de stays low on
+every line of the frame. No word can be missed and there is no last word, so neither
+ERROR.UNDERFLOW nor ERROR.FRAME_DONE is set, as with a pic_height of 0. The case u_width0
+of the slices run fails on the RTL of release 1.2 (854734d), with pix_de high from cycle
+24 of the first active line and ERROR.UNDERFLOW set, and passes on the changed RTL
+(Testbench, section Width of 0).
 
 Dropping a picture that the cut logic cannot count means counting it some other way. A
 check of its own in the demultiplexer reads the committed pic_width, pic_height,
@@ -988,6 +995,116 @@ The SRAM clock pins hang on the register tree, fed only from branches that no ga
 covers only the north-east region, so it is far shorter. Our own script measures insertion
 and skew per domain at every corner, with the SLVT share (at most 28% of cells) and the
 utilization.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cells, so that a late fix can be made through the
+metal masks alone. They are placed in free sites of the released layout with no released cell
+moved (``flow/eco_spares.tcl``), and a metal-only ECO wires them into the logic.
+
+Every spare cluster holds the same 21 cells. The mix follows what the block's own ECO rounds
+used. The hold and slew rounds of the released layouts added buffers only (on h6: 4,440
+BUFx2, 489 BUFx4, 101 BUFx3 and 60 BUFx5), and release 1.2's functional patch was mostly
+inverters, AND, OR and AND-OR gates and XNORs for its compares (of its 1,053 cells: 305
+BUFx2, 193 INVx1, 145 scan flops, 52 XNOR2, 46 AO32, 42 AND2, 28 full adders, 26 OR2, 18 NAND2,
+12 OR4 and 10 each of AO21 and AND4). A metal-only fix has no full adder or wide AND-OR, so
+the mix keeps the simple gates from which synthesis builds both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - any function, inversions
+   * - AND2x2, OR2x2
+     - 2, 1
+     - qualifiers such as an enable or a blank flag
+   * - AO21x1, OA21x2, AO22x1, AO32x1
+     - 1 each
+     - multiplexers and the AND-OR forms of next-state logic
+   * - XNOR2x2
+     - 1
+     - equality compares
+   * - AND4x1, OR4x1
+     - 1, 2
+     - zero and all-ones detection of a field
+   * - BUFx2, BUFx4
+     - 2, 1
+     - hold delay and long wires
+   * - SDFHx1
+     - 1
+     - one register bit
+
+The clusters are spread over the logic band by each unit's share of the cells. Sixty
+clusters are shared out and rounded, with at least one a unit, which gives 62. A unit's cells are halved along their longer side
+until each part gets one cluster, which stands at the middle of its part. The units that a
+late fix is most likely to touch get more: two more at the pixel output stage in the
+north-east corner, one more each at the APB registers, beside the demultiplexer and beside
+each decoder. The spare layout h9 holds 68 clusters, 1,428 spares and 272 tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 15 40
+
+   * - Unit
+     - Cells
+     - Clusters
+     - Flop clock
+   * - g_dec[0]
+     - 50,097
+     - 25
+     - dsc_clk
+   * - g_dec[1]
+     - 49,781
+     - 24
+     - dsc_clk
+   * - u_reformat
+     - 9,730
+     - 5
+     - dsc_clk
+   * - u_cfg_sync
+     - 6,391
+     - 3
+     - dsc_clk (2), pclk (1)
+   * - u_pix_cdc
+     - 3,601
+     - 2
+     - dsc_clk
+   * - u_demux
+     - 3,499
+     - 3
+     - dsc_clk
+   * - u_apb
+     - 3,272
+     - 3
+     - pclk
+   * - u_pix_out
+     - 1,302
+     - 3
+     - pix_clk
+
+Every spare input is tied low, by one TIELOx1 for each 16 inputs of its cluster, and every
+output is left open. Spares take the LVT flavour of the logic around them, so the SLVT share
+stays what the clock check reports against its 28%. Their leakage at TT, with every input
+low, is 931 nW (``scripts/spare_leakage.py``), against a block power of about 109 mW.
+
+The spare flop of a cluster serves the clock of most flops around it. Its clock pin is tied
+too, so that it loads no tree, and a fix that uses it connects the clock pin to the nearest
+leaf net of that clock, whose buffer then drives one more pin. The clock check then judges it
+as any sink. A used spare flop stays off the scan chains: its scan enable and scan input stay
+on the tie, so it works as a plain flop in every mode, the chains keep the lengths that the
+tester's chain table gives, and the flop's own faults are not tested. A fix that must scan
+it moves the chain through it by metal, and the chain table changes with it.
+
+A metal-only fix can use only what a cluster holds within reach of its logic: a few gates,
+one register bit and short buffers. It cannot add a wide adder, a comparator of two buses or
+more than about one register a cluster, and its timing rests on the wires to the nearest
+free spares.
 
 Power and IR drop
 -----------------

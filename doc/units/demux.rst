@@ -155,8 +155,8 @@ processed in the third cycle after hold_sop falls, with the new settings.
 idle is high when no picture is in progress and the input register holds no start word that
 is about to be processed.
 
-Dropped pictures
-~~~~~~~~~~~~~~~~
+Dropping a picture
+~~~~~~~~~~~~~~~~~~
 
 Beside the last line number, the unit derives one more flag from its copies of the settings:
 pic_width > 2 x SLICE_CONTEXTS x slice_width, a 20-bit compare of registers into a register,

@@ -183,6 +183,12 @@ taken at edge n + LINE_DELAY - 1 when it is at the FIFO head in the cycle before
 when the reformatter wrote it at least about three pix_clk cycles earlier, the time of the
 Gray-pointer synchronizer.
 
+An active width of 0 words comes only with a pic_width of 0, whose picture is dropped. Such
+a line is still classified as active, but blank_width keeps pending low, so no word is due,
+pix_de stays low and neither err_underflow nor frame_done pulses. pending must stay low
+there because words_left, loaded with 0, would wrap and count 4,096 words, keeping pix_de
+high until the next strobe (release 1.2 and earlier did this).
+
 The frame has four regions: no frame (after reset, until the first frame start strobe),
 before the picture (lines 0 to V_START-1), active, and after the picture. Strobes before
 the first frame start are ignored and the sync outputs stay low. Lines are counted from the
