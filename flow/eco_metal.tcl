@@ -49,16 +49,89 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The patch is built beside the registers that it drives, where its timing ends.
-set anchor_x 0
-set anchor_y 0
-foreach item $patch_outputs {
-  lassign [[$block findInst [odb_name [lindex $item 1]]] getLocation] x y
-  incr anchor_x $x
-  incr anchor_y $y
+# PLACES OF THE PATCH CELLS
+# Each patch cell goes where its connections are: the drivers of the layout nets that it reads,
+# the register pin that it drives and the other patch cells on its nets, averaged over a few
+# rounds. Of the copies of a layout signal, such as a register's output and its buffered
+# copies, it reads the one whose driver lies nearest. A cell then takes the free spare of its
+# type nearest to that place. The patch's long nets thus start at strong drivers, and no
+# released net runs far to a spare.
+proc net_driver_place {name} {
+  set net [find_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "net $name has no driver"
 }
-set anchor_x [expr {$anchor_x / [llength $patch_outputs]}]
-set anchor_y [expr {$anchor_y / [llength $patch_outputs]}]
+proc mean {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set fixed [dict create]
+set members [dict create]
+foreach item $patch_pins {
+  lassign $item cell pin direction kind net
+  if {$kind eq "layout"} {
+    dict lappend fixed $cell [mean [lmap copy $net { net_driver_place $copy }]]
+  } elseif {$kind eq "new"} {
+    dict lappend members $net $cell
+  }
+}
+foreach item $patch_outputs {
+  lassign $item net register pin
+  foreach cell [dict get $members $net] {
+    dict lappend fixed $cell [[$block findInst [odb_name $register]] getLocation]
+  }
+}
+set place [dict create]
+foreach cell $patch_cells {
+  set name [lindex $cell 0]
+  dict set place $name [mean [expr {[dict exists $fixed $name] ? [dict get $fixed $name] : [list [list 0 0]]}]]
+}
+for {set round 0} {$round < 8} {incr round} {
+  set next [dict create]
+  foreach cell $patch_cells {
+    set name [lindex $cell 0]
+    set points [expr {[dict exists $fixed $name] ? [dict get $fixed $name] : {}}]
+    dict for {net cells} $members {
+      if {$name ni $cells} continue
+      foreach other $cells {
+        if {$other ne $name} {
+          lappend points [dict get $place $other]
+        }
+      }
+    }
+    dict set next $name [mean $points]
+  }
+  set place $next
+}
+
+# The nearest copy of each layout signal.
+set chosen [dict create]
+foreach item $patch_pins {
+  lassign $item cell pin direction kind net
+  if {$kind ne "layout"} continue
+  set best ""
+  foreach copy $net {
+    set far [distance [net_driver_place $copy] [dict get $place $cell]]
+    if {$best eq "" || $far < $best_far} {
+      set best $copy
+      set best_far $far
+    }
+  }
+  dict set chosen $cell/$pin $best
+}
 
 set spare_of [dict create]
 foreach cell $patch_cells {
@@ -66,19 +139,19 @@ foreach cell $patch_cells {
   if {![dict exists $free_spares $master] || ![llength [dict get $free_spares $master]]} {
     error "no free spare $master for patch cell $name"
   }
+  set target [dict get $place $name]
   set best ""
-  set best_distance -1
   foreach inst [dict get $free_spares $master] {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    set far [distance [$inst getLocation] $target]
+    if {$best eq "" || $far < $best_distance} {
       set best $inst
-      set best_distance $distance
+      set best_distance $far
     }
   }
   dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
   dict set spare_of $name $best
-  puts "ECO $name ($master) on [$best getName], [expr {$best_distance / 1000.0}] um from the registers"
+  puts [format "ECO %s (%s) on %s, %.1f um from its place (%.1f, %.1f)" $name $master [$best getName] \
+    [expr {$best_distance / 1000.0}] [expr {[lindex $target 0] / 1000.0}] [expr {[lindex $target 1] / 1000.0}]]
 }
 
 # CONNECTIONS
@@ -104,7 +177,7 @@ foreach item $patch_pins {
   $iterm disconnect
   switch $kind {
     layout {
-      $iterm connect [find_net $net]
+      $iterm connect [find_net [dict get $chosen $cell/$pin]]
     }
     new {
       $iterm connect [patch_net $net]

@@ -317,8 +317,11 @@ def main():
 
     # REUSED SIGNALS
     # A net of the layout that a released cell drives can feed the patch. Nets of spare cells
-    # and their ties, constant-looking nets and clocks cannot.
+    # and their ties, constant-looking nets and clocks cannot. Every net of one signal is kept,
+    # a register's output and the buffered copies of it, so that the layout script can take
+    # the one nearest to the patch.
     reusable = {}
+    copies = {}
     for net, (name, pin) in old_drivers.items():
         if name in spares or re.match(r"^spare_", name) or net not in old_value:
             continue
@@ -327,6 +330,7 @@ def main():
         signature = old_value[net]
         if informative(signature, mask):
             reusable.setdefault(signature, net)
+            copies.setdefault(signature, []).append(net)
     for port in layout.inputs:
         if port in old_value and informative(old_value[port], mask):
             reusable.setdefault(old_value[port], port)
@@ -420,6 +424,7 @@ def main():
     # The layout script reads which layout net feeds each input and which pin each output drives.
     record = {
         "inputs": {port_name(net): net for net in inputs},
+        "copies": {port_name(net): sorted(copies.get(old_value[net], [net])) for net in inputs},
         "outputs": {port_name("D_" + register): [{new: old for old, new in renamed.items()}.get(register, register), "D"]
                     for register in changed},
         "changed": changed,

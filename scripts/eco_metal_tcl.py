@@ -42,7 +42,7 @@ def main():
     def net_of(name):
         name = aliases.get(name, name)
         if name in record["inputs"]:
-            return ("layout", record["inputs"][name])
+            return ("layout", "{" + " ".join(record["copies"][name]) + "}")
         if name in ("1'b0", "1'h0"):
             return ("low", "")
         if name in ("1'b1", "1'h1"):
