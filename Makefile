@@ -121,11 +121,21 @@ BASE_FLOW := $(BASE_SRC)/build/flow
 
 eco: $(FLOW)/final.odb $(FLOW)/reports/spared.timed $(FLOW)/reports/final.timed
 
+# Release 1.2's make takes release 1.1's files by git archive in its own folder, which inside
+# this checkout is a subfolder of the repository and gives an empty tree, so they are unpacked
+# here, where that make finds them in place.
+RELEASE_BEFORE := ec715cf
+BEFORE_SRC := $(BASE_SRC)/build/base/src
+
 base:
 	@mkdir -p $(BASE_SRC)
 	@if [ "$$(cat $(BASE_SRC)/COMMIT 2>/dev/null)" != "$(RELEASE_BASE)" ]; then \
 	  rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && \
 	  git archive $(RELEASE_BASE) | tar -x -C $(BASE_SRC) && echo $(RELEASE_BASE) > $(BASE_SRC)/COMMIT; fi
+	@if [ "$$(cat $(BEFORE_SRC)/COMMIT 2>/dev/null)" != "$(RELEASE_BEFORE)" ]; then \
+	  rm -rf $(BEFORE_SRC) && mkdir -p $(BEFORE_SRC) && \
+	  git archive $(RELEASE_BEFORE) | tar -x -C $(BEFORE_SRC) && echo $(RELEASE_BEFORE) > $(BEFORE_SRC)/COMMIT; fi
+	@[ -f $(BASE_SRC)/Makefile ] && [ -f $(BEFORE_SRC)/Makefile ] || { echo "release $(RELEASE_BASE) or $(RELEASE_BEFORE) did not unpack"; exit 1; }
 	$(MAKE) --no-print-directory -C $(BASE_SRC) THREADS=$(THREADS) FLOW=build/flow eco
 
 $(BASE_FLOW)/final.def: base ;
