@@ -10,12 +10,11 @@ signed off in three modes: functional, scan shift and at-speed capture.
 
 ![layout](doc/layout.png)
 
-The layout picture shows h8 (final DEF, routed, `make picture` at commit 854734d), the layout
-of release 1.2: the four line banks along the north edge, the four reorder banks at the
+The layout picture shows h10 (final DEF, routed, `make picture` on the build of 3fa4099), the
+layout of release 1.3: the four line banks along the north edge, the four reorder banks at the
 south-east, the FIFO macros under the decoders, the logic band between the rows, and the output
-stage alone in the north-east corner. h8 is layout h6 of releases 1.0 and 1.1 with the settings
-check patched in at the west edge of the logic band, where the demultiplexer sits (h7 was the
-first form of that ECO, at a74c9c2).
+stage alone in the north-east corner. h10 is release 1.2's layout h8 with 1,428 spare cells in
+its free sites (h9) and the pixel output's fix wired from 11 of them through the metal layers.
 
 ## Releases
 
@@ -28,11 +27,57 @@ first form of that ECO, at a74c9c2).
 Earlier releases stay buildable from their commits: `git checkout ec715cf && make` rebuilds
 layout h6 and release 1.1's hand-off set, and `git checkout cca4887 && make` rebuilds h6 and
 release 1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both build
-the same layout, since 1.1 changed only what is written after it. Release 1.2's `make` runs
-release 1.1's own make on the files of ec715cf (`git archive`, in build/base/src) to get h6, and
-then patches it, so a checkout of 1.2 needs the repository's history. Commits after 854734d
-hold records and documents only. This machine rebuilt h6, with
-its flow figures, from b9d7285, which differs from cca4887 in documents only.
+the same layout, since 1.1 changed only what is written after it. `git checkout 854734d &&
+make` rebuilds h8 and release 1.2's hand-off set: its make runs release 1.1's own make on the
+files of ec715cf (`git archive`, in build/base/src) to get h6, and then patches it. Release
+1.3's `make` chains the same way one level deeper: it unpacks 854734d into build/base/src and
+ec715cf into build/base/src/build/base/src, runs release 1.2's make there to get h8, and then
+adds the spares (h9) and the metal-only fix (h10). A checkout of 1.2 or 1.3 therefore needs the
+repository's history. This machine rebuilt h6 from b9d7285, which differs from cca4887 in
+documents only.
+
+## Release 1.3
+
+**Spare cells.** The base layers now hold spare cells, so that a late fix can go through the
+metal masks alone. `make` builds release 1.2's h8 from 854734d by its own make and places 68
+clusters of 21 spares each (1,428 cells, with 272 tie cells that hold their inputs low) in
+free sites of h8, by each unit's share of the cells, with more at the output stage, the APB
+registers, the demultiplexer and the decoders (specification, section Spare cells). No
+released cell moves. The released last hold round then runs (8 buffers of padding). This is
+layout h9: setup +55.6 ps in func and capture, hold +11.6 ps in every mode. Sign-off's frozen
+check with its own configuration (signoff/dscd_spares.toml, `make check-spares-frozen`)
+finds pins, pin order, outline and placement unchanged against h8, with 1,708 cells added and
+none removed, resized or moved. The spares' leakage at TT is 931 nW.
+
+**Functional fix.** A dropped picture of pic_width 0 now gives blank lines with pix_de low,
+as the specification gives for dropped pictures (Ports and registers, section Dropped
+pictures). Release 1.2 loaded the pixel output's word counter with 0 words and counted 4,096,
+so pix_de stayed high to the end of every active line. The slices run has a new case,
+u_width0, that commits pic_width 0 with a start word, checks pix_de low on every line, then a
+supported picture exact with no reset. It fails on release 1.2's RTL and passes on the new RTL
+(testbench notes, section Width of 0).
+
+**Metal-only ECO.** The fix goes into h9 through its metal layers alone (runs/eco_release13.rst).
+A script finds the logic that the changed RTL adds, by simulating h9's netlist and the
+synthesis of the new RTL side by side: one register changes (u_pix_out.pending), and 8 gates
+of the new netlist compute it from 22 signals that h9 already has. Synthesis maps them onto
+the spare cell types, into 11 cells. Each goes where its connections are and takes the nearest
+free spare of its type, so the zero detect of the active width sits beside the pixel settings
+registers and the rest at the output stage. No cell is added, removed, resized or moved, and
+only 44 nets are routed again. This is layout h10: setup +55.6 ps in func and capture, as on
+h9, and hold +11.6 ps in every mode; the fix's worst paths are +603.5 ps (setup, from the pixel
+settings) and +66.4 ps (hold, from the line strobe). A first form with every patch cell beside
+the pixel output failed sign-off's electrical check (6 pins over the 320 ps slew limit at SS,
+on the long wires that it hung on two settings bits). Sign-off's frozen
+table keeps base layers, pins, pin order and outline against h9. No wire layer is held, since
+the router takes the touched nets on M2 to M7. On the first form of h10, equiv, rtl, structure
+and frozen passed (`signoff run --only`), as did the clock check, scan shift through all 32
+chains, the OCC test on the routed netlist at SS and FF, `make netlist-bench` (slices, with
+u_width0, and errors) and the spare check with its bad case; on the final form, equiv and
+frozen passed before the whole run.
+
+**Not yet signed off.** The whole sign-off run of release 1.3 from a clean checkout has not
+ended yet, so the table of targets below still gives release 1.2.
 
 ## Release 1.2
 
@@ -162,14 +207,21 @@ Known gaps and weaknesses:
   longer lines (such as a pic_width of 0) are counted as 16 or 65,535 bytes, so the next
   picture's start word can be taken as data or words before it dropped; the block realigns at
   the following start word. Neither the model nor the bench covers that bound.
-- A pic_width of 0 leaves pix_de high for the rest of every active line, since the pixel
-  output takes an active width of 0 words as its largest count. The bench run leaves that
-  setting out.
 - Settings outside the supported streams that are not dropped (over 8,192 pixels, over the
   line store, a height that is no whole number of slices, 6 or 12 bits a component) decode to
   undefined pixels and leave the block ready for the next commit; only one or two values of
   each were run.
-- In release 1.2's layout h8, scan chain 5 holds 962 flops against 816 for the longest other
+- The spare cells of h9 serve small fixes only: each of the 68 clusters holds 20 gates and
+  one flop, with no full adder, wide AND-OR gate or delay cell, so a fix that needs an adder,
+  a compare of two buses or more than one register bit near one place cannot be made through
+  the metal layers. A used spare flop stays off the scan chains, so its faults are not tested
+  (specification, section Spare cells). The patch takes the nearest free spare of each type
+  to the register it drives, which is not timing-driven.
+- The metal-only patch is found by matching signals on 4,096 biased random patterns. A wrong
+  match would show as a failing equiv check, not as a wrong layout, and uniform patterns alone
+  missed this fix, so a fix that acts only on a rarer state may be missed and reported as no
+  change.
+- In release 1.2's layout h8, kept in h9 and h10, scan chain 5 holds 962 flops against 816 for the longest other
   chain, since the ECO put all new flops into one segment, so a shift takes 146 cycles more.
   The patch's placement is not timing-driven, and its clock buffers are placed at the mean of
   their sinks with no skew target: at SS the new flops' clock arrives 0.8 to 26.2 ps after the
