@@ -1,5 +1,5 @@
 Spare cells and metal-only ECO of release 1.3 (layouts h9 and h10)
-=================================================================
+==================================================================
 
 Release 1.2's layout h8 had no spare cells, so no fix could be made once its base layers were
 fixed. Release 1.3 puts spare cells into the base layers of h8, which gives h9, and then makes
