@@ -85,6 +85,10 @@ slew over the limit, SS                0           0
 spare cells used                       0           11
 =====================================  ==========  ==========
 
+Every wire layer changed: between h9 and h10 the DEF's routed segments differ on each of M1 to
+M7 (on M7, 37 of 24,706 segments removed and 60 added; on M2, 257 and 345), so the frozen
+table names no wire layer as held.
+
 The fix's worst setup path starts at u_cfg_sync.u_pix_dest.settings[0], runs through the
 released adder of the last active line and its compare to u_pix_out._2053_ (AO221x1), then
 through the spares spare_u_pix_out_0_14 (AND4x1), spare_u_pix_out_0_9 and spare_u_pix_out_1_9
@@ -131,8 +135,9 @@ of h10 (at b21d43b), the project's own steps passed too:
     FAIL loaded spare_g_dec0_0_0/Y drives 1 pins on fault_spare_net
     FAIL untied spare_g_dec0_0_4/A is on fault_spare_net, which no tie cell drives
 
-On the final form, sign-off's frozen and equiv checks were run on their own before the whole
-run; the whole run then repeats every check on it.
+On the final form, sign-off's frozen and equiv checks passed on their own before the whole
+run, and ``make netlist-bench`` passed again (built in 1,162 s; slices, with u_width0, in
+91 s and errors in 79 s). The whole run then repeats every check on it.
 
 What failed or was changed on the way
 -------------------------------------

@@ -73,8 +73,8 @@ table keeps base layers, pins, pin order and outline against h9. No wire layer i
 the router takes the touched nets on M2 to M7. On the first form of h10, equiv, rtl, structure
 and frozen passed (`signoff run --only`), as did the clock check, scan shift through all 32
 chains, the OCC test on the routed netlist at SS and FF, `make netlist-bench` (slices, with
-u_width0, and errors) and the spare check with its bad case; on the final form, equiv and
-frozen passed before the whole run.
+u_width0, and errors) and the spare check with its bad case; on the final form, equiv,
+frozen and `make netlist-bench` passed before the whole run.
 
 **Not yet signed off.** The whole sign-off run of release 1.3 from a clean checkout has not
 ended yet, so the table of targets below still gives release 1.2.
@@ -305,9 +305,10 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
-| `make` | synthesis through routing, ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
+| `make` | release 1.2's layout by its own make (which builds release 1.1's), the spare cells, the metal-only ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
+| `make check-spares` | every spare that the ECO left free stands where the spare stage put it, inputs tied and outputs open; `make check-spares-bad` shows it refusing a spare driven by another, and `make check-spares-frozen` runs sign-off's frozen check of the spare layout against release 1.2's |
 | `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views and a shift model SDC without hold budgets |
 | `make netlist-bench` | the top-level testbench around the routed netlist (runs slices and errors, about 20 minutes to build); not part of `make signoff`, whose sign-off run simulates the bench on the netlist itself |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the spare and hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
