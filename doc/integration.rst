@@ -194,7 +194,10 @@ no unconstrained endpoint. The whole sign-off run on the rebuilt h6 reads captur
 of setup (pix_clk +561.7 ps) and +11.5 ps of hold, with every endpoint constrained. On layout
 h8 of release 1.2 the flow reads capture at +55.8 ps of setup (pix_clk +565.8 ps) and
 +11.6 ps of hold, and its whole sign-off run (s6) at +73.1 ps and +11.5 ps, again with every
-endpoint constrained.
+endpoint constrained. On layout h10 of release 1.3 the flow reads capture at +55.6 ps of setup
+(pix_clk +565.8 ps) and +11.6 ps of hold, and its whole sign-off run (s8) at +73.1 ps and
++11.5 ps, with every endpoint constrained. The controllers' own paths read on h10 as in the
+table below, to the digit.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
@@ -260,9 +263,9 @@ measured from its M7 supply pins, and leaves 1% for the chip grid and the packag
 top must keep the drop at our M7 pins within that 1% at the block's power.
 
 Sign-off feeds each rail over its 36 M7 pin shapes with ideal supplies, so its figure is the
-drop of the block's own grid, the share that the block claims. On layout h8 of release 1.2,
-in its whole sign-off run (run record Sign-off of release 1.2, run s6), the figures are those
-of layout h6 in the third whole sign-off run to the digit shown:
+drop of the block's own grid, the share that the block claims. On layout h10 of release 1.3,
+in its whole sign-off run (run record Sign-off of release 1.3, run s8), the figures are those
+of layouts h6 and h8 to the digit shown:
 
 =====================================  ===============  ===============
 figure                                 VDD              VSS
@@ -273,10 +276,13 @@ left of the claimed share              0.8 mV           0.6 mV
 =====================================  ===============  ===============
 
 The worst drop on both rails sits at the supply pin of the rate-buffer macro g_dec[1].g_rb[1]
-at (223.9, 15.0) um on the south edge. The block's power in run s6 is 109.34 mW (109.09 mW
-on h6). Of it, 25.22 mW is cell power at TT from the 8K60 workload's activity (glitch power
-left out), 44.91 mW is what the 14 SRAM instances draw by their Liberty views, and 39.2 mW is
-the specification's SRAM figure, so the SRAMs count twice and the total is pessimistic. With
+at (223.9, 15.0) um on the south edge. The block's power in run s8 is 109.34 mW (109.34 mW
+on h8 in run s6, 109.09 mW on h6). Of it, 25.23 mW is cell power at TT from the 8K60
+workload's activity (glitch power left out) and 84.11 mW is the 14 SRAM instances, with
+2.11 mW of leakage in the total. The SRAM figure is what they draw by their Liberty views and the specification's 39.2 mW, so the
+SRAMs count twice and the total is pessimistic. The 1,428 spare cells and their 272 tie cells
+leak 0.93 uW at TT with every input low (the spare stage's report, from the cells' Liberty
+leakage), and draw nothing else while they are unused. With
 the specification's SRAM figure alone the block draws 64.4 mW. The drop figures rest on the SRAMs' views and stated power, so they are
 estimates.
 

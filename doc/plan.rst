@@ -655,6 +655,12 @@ synthesizes to 131,205 cells by sign-off's size check. The release layout is not
 synthesis placed anew: it is the released layout with the check's 704 cells and 146 flops
 patched in, 1,053 cells added in all with the ECO's buffers.
 
+With the pixel output's fix of release 1.3 the RTL synthesizes to 130,644 cells by the same
+check (run s8). The gap to 131,205 is synthesis's own variation, not the fix, which adds a
+compare of 12 bits and an AND. The layout of release 1.3 is release 1.2's with 1,708 cells
+added: the 1,428 spares, their 272 tie cells and 8 hold buffers (`Spare cells`_). The fix
+takes 11 of the spares and adds no cell.
+
 Throughput figure
 -----------------
 

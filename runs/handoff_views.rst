@@ -629,3 +629,35 @@ Not checked in release 1.2
   and h8 they run in ``make signoff`` (runs s5 and s6).
 * The items left open in release 1.1 (exceptions through the reset pins, DRC and LVS of the
   GDS at a top, routing to the LEF) remain open.
+
+Release 1.3
+-----------
+
+Release 1.3's layout is h10: h8 with the spare cells of h9 and the pixel output's fix wired
+from 11 of them (runs/eco_release13.rst). The views script and the comparison are those of
+release 1.2. Each timing model is still written in a session that loads its one corner only,
+so the FF models carry FF delays; the per-port hold lines below compare each FF model with
+the flat netlist and its FF extraction, and would show a model that read hold from slower
+arcs as a gain.
+
+``make signoff`` of run s8 (runs/signoff_release13.rst) wrote the set from h10 and read it
+back. OpenSTA timed the flow's endpoints in every mode, as sets (setup: func 53,127, shift
+53,087, capture 53,057; hold: 53,035, 53,059, 52,965, the counts of h8, since the spares
+have no timed endpoint), with 877 unconstrained gate pins in shift. Its worst slacks lay
+within 4.8 ps of the flow's (func input setup at SS, +393.3 ps against +388.5 ps; all
+endpoints in func and capture at SS +59.0 ps against +55.6 ps; shift hold at FF +11.6 ps,
+equal), outputs within their brackets, and every model line passed. The largest hold gain of
+a model over the netlist was +0.5 ps (shift SS at scan_out[0], shift FF at pix_data[21]),
+and the budgets left scan_in[19] reading 24.7 ps (SS) and 31.5 ps (FF) worse than the
+netlist. The check ended::
+
+    HANDOFF PASS: modes func shift capture, tolerance 5 ps, models 8 ps setup, 1 ps hold gain
+
+``check-handoff-bad`` refused release 1.0's shift SDC (49,754 endpoints untimed), the func
+model used in shift, and the shift model SDC without budgets (scan_in[19] +14.6 ps at SS,
+scan_in[2] +8.2 ps at FF). A second build at 49ff84a (7c7854c with records and the README
+changed), at four threads and with the same final DEF, gave the same 95 HANDOFF lines.
+
+The GDS read back with one top cell dscd of 385.560 x 193.860 um and a label for each of the
+413 LEF pins; the LEF macro placed at a top connected its 411 signal pins, and each model
+held 2,384 arc sets, as on h8.

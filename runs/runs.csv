@@ -27,3 +27,7 @@ h7,2026-12-24 23:47,a74c9c2,ec715cf (h6) + ECO of a74c9c2,functional ECO,131205,
 s5,2026-12-25 02:22,a74c9c2 (layout h7),a74c9c2,whole sign-off,131205,22454,383.4 x 191.7,,58.4,0.0,58.4,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of a74c9c2 (runs/signoff_release12.rst): SIGNOFF FAIL, 27 pass, electrical and clocks fail on the ECO's new cells; figures not committed to runs/signoff.csv"
 h8,2026-12-25 04:13,854734d,ec715cf (h6) + ECO of 854734d,functional ECO,131205,22450,383.4 x 191.7,,55.8,0.0,55.8,0.0,11.6,0,"h7's patch with the new flops on a clock branch of their own (runs/eco_release12.rst): 717 cells, 146 flops, no released cell moved; clock check passes (dsc_clk SS 334.3 ps, skew 53.9 ps); the same final DEF at 4, 6 and 8 threads"
 s6,2026-12-25 06:38,854734d (layout h8),854734d,whole sign-off,131205,22450,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 854734d with no build folder (runs/signoff_release12.rst): SIGNOFF PASS, 29 checks pass, frozen included; own steps and hand-off checks pass; power 109.34 mW (estimate); the sign-off of release 1.2"
+h9,2026-12-25 09:59,7c7854c,854734d (h8) + spare stage of 7c7854c,spare cells,131205,,383.4 x 191.7,,55.6,0.0,55.6,0.0,11.6,0,"h8 with 68 clusters of 21 spares (1,428 cells, 272 tie cells) in free sites and the released last hold round (8 buffers): no released cell moved, 1,708 cells added (runs/eco_release13.rst); the same DEF at 4, 6 and 8 threads"
+h10,2026-12-25 10:01,7c7854c,854734d (h8) + spares + metal-only ECO of 7c7854c,metal-only ECO,130644,22613,383.4 x 191.7,,55.6,0.0,55.6,0.0,11.6,0,"h9 with the pixel output's fix wired from 11 spares: no cell added, removed, resized or moved, 44 nets with changed pins; the fix's paths +603.5 ps setup, +66.4 ps hold; a first form beside the pixel output failed sign-off's electrical check on two settings bits (6 pins over 320 ps at SS)"
+s7,2026-12-25 12:48,7c7854c (layout h10),7c7854c,whole sign-off,130644,22613,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 7c7854c with no build folder (runs/signoff_release13.rst): SIGNOFF PASS, 29 checks pass, frozen against h9 with base layers kept; the machine was shut down during the own steps after it (hand-off read-back not ended), and its logs were lost; repeated as s8"
+s8,2026-12-25 16:54,7c7854c (layout h10),7c7854c,whole sign-off,130644,22613,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 7c7854c with no build folder (runs/signoff_release13.rst): SIGNOFF PASS, 29 checks pass, frozen against h9 with base layers kept; own steps, spare checks and hand-off checks pass; power 109.34 mW (estimate); the sign-off of release 1.3"

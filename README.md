@@ -20,6 +20,7 @@ its free sites (h9) and the pixel output's fix wired from 11 of them through the
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
+| 1.3 | 7c7854c | spare cells in the base layers: 1,428 spares in free sites of h8 as h9, no released cell moved; a dropped picture of pic_width 0 now gives blank lines with pix_de low, made as a metal-only ECO that wires 11 spares of h9 (h10), base layers frozen against h9 | s8: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 7c7854c with an empty build folder, frozen judged (SIGNOFF PASS, 29 passed; own steps, spare checks and hand-off checks pass). s7, the same run before it, ended SIGNOFF PASS but its own steps were cut off by a machine shutdown |
 | 1.2 | 854734d | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h8, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s6: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 854734d with an empty build folder, frozen judged (SIGNOFF PASS, 29 passed; own steps and hand-off checks pass). s5, at a74c9c2, failed on the ECO's new cells (below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
@@ -76,8 +77,27 @@ chains, the OCC test on the routed netlist at SS and FF, `make netlist-bench` (s
 u_width0, and errors) and the spare check with its bad case; on the final form, equiv,
 frozen and `make netlist-bench` passed before the whole run.
 
-**Not yet signed off.** The whole sign-off run of release 1.3 from a clean checkout has not
-ended yet, so the table of targets below still gives release 1.2.
+**Signed off.** Run s8 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+7c7854c with no build folder, the lock compared and the frozen table judged
+(runs/signoff_release13.rst). Make rebuilt h6, h8, h9 and h10 in 14.4 minutes at eight
+threads (h6 in 7, h8 in 4, h9 and h10 in 3.2), with the flow figures above, and the DEFs of
+h9 and h10 equal those of the earlier builds byte for byte. Its sign-off step ended `SIGNOFF
+PASS dscd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` after 3 h
+9 min. Frozen (base layers, pins, pin order and outline against h9, 0 changes each; no cell
+added, removed, resized or moved; 46 nets rerouted), equiv, rtl, bench 18 of 18, gatesim 24
+of 24, slack 66 of 66 (setup +73.1 ps, hold +11.5 ps in every mode), clocks 27 of 27,
+electrical 19 of 19, drc, lvs, routing, power (109.34 mW, an estimate), ir (1.89% and 1.91%,
+estimates) and mutants (29 of 30 and 17 of 20; survivors 26, 95, 101, 106, none in the changed
+logic) passed. Make then ran the project's own steps on the same build, and all passed: the
+spares' frozen check against h8, the spare check and its bad case, scan shift through all 32
+chains, the clock check, the pin stubs, the OCC tests on the RTL and on the routed netlist at
+SS and FF with the bad netlists, the capture record and its bad case, the four-state run,
+`check-handoff` (HANDOFF PASS) and `check-handoff-bad`; make printed `sign-off passed` and
+exited 0 after 4 h 23 min. Its figures are in runs/signoff.csv and in the table of targets below. An
+earlier run of the same command, s7, ended its sign-off step with the same verdict and figures
+but was cut off by a machine shutdown during the hand-off read-back, and its logs were lost.
+The two items in signoff/pending (table in the section Release 1.1) stand unchanged; they do
+not fail the run, and `signoff run --release`, which admits no open item, was not run.
 
 ## Release 1.2
 
@@ -226,8 +246,13 @@ Known gaps and weaknesses:
   The patch's placement is not timing-driven, and its clock buffers are placed at the mean of
   their sinks with no skew target: at SS the new flops' clock arrives 0.8 to 26.2 ps after the
   latest of the unit's released flops (flow's extraction, no derates).
-- The block synthesizes to 128,348 cells against the 50,000 first planned; the planned size
-  is corrected to the measured count in the specification.
+- The block synthesizes to 130,644 cells (release 1.3's RTL, by sign-off's size check)
+  against the 50,000 first planned; the planned size is corrected to the measured count in the
+  specification.
+- The metal-only ECO of h10 changes routed wires on every metal layer from M1 to M7 (the router
+  takes the touched nets on M2 to M7 and moves neighbouring wires), so the fix needs a new set
+  of all metal and via masks, not of a few upper ones. Routing the changed nets on a few layers
+  with every other net held was not tried.
 - OpenSTA reads an output budget against its reference pin differently from the flow's timer
   (sign-off reads it as OpenSTA does: din_ready +541.0 ps in s4 against the flow's +509.8 ps):
   it takes the pin's late arrival for a setup required time (early for hold), so
@@ -241,7 +266,8 @@ Known gaps and weaknesses:
   delay, and the check fails a model that reads any port's hold more than 1 ps better (run
   record Hand-off views, section Release 1.2). The budget is a bound, so scan_in[19] now
   reads up to 31.5 ps worse than the netlist.
-- With the hand-off shift SDC, OpenSTA lists 874 clock gate enable pins as unconstrained: they
+- With the hand-off shift SDC, OpenSTA lists the clock gate enable pins as unconstrained (877
+  on h10, 874 on h6): they
   carry scan_en, which has no budget in shift, and the flow holds them constant and does not
   time them either.
 - Sign-off's power figure counts the SRAMs by their Liberty views and by the specification's
@@ -249,37 +275,38 @@ Known gaps and weaknesses:
 
 ## Targets and results
 
-The table gives release 1.2 on layout h8, signed off in run s6. Figures of run s6 (sign-off
+The table gives release 1.3 on layout h10, signed off in run s8. Figures of run s8 (sign-off
 extraction) where sign-off gives them, otherwise of the flow's own extraction (SS and FF) or
-the project's own steps on the same build, named in the source column. Release 1.1's figures
-(layout h6, run s4) are in runs/signoff_release11.rst. runs/runs.csv has every
-run. Figures that rest on the SRAM macros are estimates, because the macros have typical
-timing views only.
+the project's own steps on the same build, named in the source column. Release 1.2's figures
+(layout h8, run s6) are in runs/signoff_release12.rst and release 1.1's (layout h6, run s4) in
+runs/signoff_release11.rst. runs/runs.csv has every run. Figures that rest on the SRAM macros
+are estimates, because the macros have typical timing views only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.1 ps (flow +55.8 ps) | s6 slack |
-| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, capture record in s6's make signoff |
-| hold, all modes, SS, TT and FF | slack >= 0 | +11.5 ps in func, capture and shift | s6 slack |
-| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s6 slack |
-| clock skew per domain, SS | <= 80 ps | dsc_clk 53.9, pix_clk 4.7, pclk 4.6 ps | flow, clock check in s6's make signoff; s6 clocks passes |
-| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 334.3 ps, pix_clk 218.6 ps | flow, clock check |
-| SLVT share | <= 28% of cells | 4.3% | flow, clock check |
-| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed, unchanged by the ECO; 55.7% of the core in the final layout | s6 placement and frozen; clock check |
-| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s6 ir |
-| power | reported | 109.34 mW, pessimistic (estimate) | s6 power |
-| signal layers | M1 to M7 | M2 to M7, no router violation | s6 routing |
-| DRC | kit deck clean | no judged marker in 156 of 780 windows (draws 2 and 3 were run on h6 only) | s6 drc; s3 drc --seed 2 and 3 |
-| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s6 bench |
-| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s6 bench, workload run |
+| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.1 ps (flow +55.6 ps) | s8 slack |
+| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, capture record in s8's make signoff |
+| hold, all modes, SS, TT and FF | slack >= 0 | +11.5 ps in func, capture and shift | s8 slack |
+| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s8 slack |
+| clock skew per domain, SS | <= 80 ps | dsc_clk 53.9, pix_clk 4.8, pclk 4.6 ps | flow, clock check in s8's make signoff; s8 clocks passes |
+| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 334.6 ps, pix_clk 218.6 ps | flow, clock check |
+| SLVT share | <= 28% of cells | 4.2% | flow, clock check |
+| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed, unchanged by both ECOs; 55.9% of the core in the final layout | s8 placement and frozen; clock check |
+| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s8 ir |
+| power | reported | 109.34 mW, pessimistic (estimate); the spares leak 0.93 uW of it at TT | s8 power; spare stage |
+| signal layers | M1 to M7 | M2 to M7, no router violation | s8 routing |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows (draws 2 and 3 were run on h6 only) | s8 drc; s3 drc --seed 2 and 3 |
+| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s8 bench |
+| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s8 bench, workload run |
 | decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
-| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s6 build |
-| at-speed capture | setup met at 800 and 594 MHz | +73.1 ps and +565.8 ps, no unconstrained endpoint | s6 slack and constrained, capture record |
-| scan shift through every chain | pass | 32 of 32 chains (321 to 962 flops) | make signoff on the s6 build |
-| four-state: no control output unknown after reset | pass | pass | make signoff on the s6 build |
-| dropped settings, next picture with no reset | each setting that hung release 1.1 | 8 settings dropped with ERROR.DROPPED, next pictures exact | s6 bench (slices run); make netlist-bench on h8 |
-| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 26, 95, 101, 106 explained in the bench notes | s6 mutants |
-| cells | about 50,000 first planned, corrected to the measured count | 131,205 synthesized with the settings check; h8 is h6 with 1,053 cells added | s6 size and frozen |
+| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s8 build |
+| at-speed capture | setup met at 800 and 594 MHz | +73.1 ps and +565.8 ps, no unconstrained endpoint | s8 slack and constrained, capture record |
+| scan shift through every chain | pass | 32 of 32 chains (321 to 962 flops); the 68 spare flops stand off them | make signoff on the s8 build |
+| four-state: no control output unknown after reset | pass | pass | make signoff on the s8 build |
+| dropped settings, next picture with no reset | each setting that hung release 1.1, and pic_width 0 with blank lines | 9 settings dropped with ERROR.DROPPED, pic_width 0 with pix_de low on every line, next pictures exact | s8 bench and gatesim (slices run); make netlist-bench on h10 |
+| spare cells | in the base layers, no released cell moved | 1,428 spares in 68 clusters; h9 against h8: 1,708 cells added, none removed, resized or moved; h10 uses 11 with no cell changed | check-spares-frozen and s8 frozen; spare check in s8's make signoff |
+| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 26, 95, 101, 106 explained in the bench notes | s8 mutants |
+| cells | about 50,000 first planned, corrected to the measured count | 130,644 synthesized with the fix; h10 is h8 with 1,708 cells added | s8 size; check-spares-frozen |
 
 ## Documents
 
