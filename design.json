@@ -101,6 +101,9 @@
       "tests/cases/two",
       "tests/cases/three",
       "tests/cases/carry1",
+      "tests/cases/lead",
+      "tests/cases/ahead",
+      "tests/cases/unread",
       "tests/cases/cut",
       "tests/cases/carry",
       "tests/cases/hiqp",

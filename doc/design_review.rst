@@ -177,10 +177,12 @@ coverage or a check but leaves the function right.
        and the slice's next chunk is the next bytes on the input.
      - moderate
      - With one slice per line the chunks are read as one continuous stream across
-       chunk ends. The chunk-end rule applies only where chunks of other slices
+       chunk ends, which the reader extends by itself, so a line can read any number of
+       chunks ahead. The chunk-end rule applies only where chunks of other slices
        intervene, that is with more than one slice per line.
-     - Bench run fewslices (case carry1, a one-slice stream with carry-over), checked
-       against the reference model with no error flag.
+     - Bench run fewslices (cases carry1, a one-slice stream with carry-over, and lead
+       and ahead, whose lines read past the next chunk), checked against the reference
+       model with no error flag.
    * - 16
      - Input words at a link's pace (a word every fourth cycle or slower) stopped the
        decoders for good. A decoder releases a line's first unit once the line is walked,

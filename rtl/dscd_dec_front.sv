@@ -134,6 +134,7 @@ module dscd_dec_front
     .line_next      (line_next),
     .line_pop       (line_pop),
     .line_need      (line_need),
+    .last_slice_line (last_slice_line),
     .window         (window),
     .window_beyond  (window_beyond),
     .window_ready   (window_ready),

@@ -18,6 +18,7 @@ module dscd_dec_reader
   input  line_t         line_next,
   input  logic          line_pop,                 // no take in this cycle
   input  logic [3:0]    line_need,                // most words the parse's line can still take, 15 for many
+  input  logic [15:0]   last_slice_line,
 
   // window of the next three words
   output logic [143:0]  window,                   // word j at [48j+47:48j]
@@ -37,6 +38,8 @@ module dscd_dec_reader
   logic [15:0]    end_count;
   logic [2:0]     end_byte;
   logic           stream_end;
+  logic [15:0]    stream_line;                    // slice line of the extent's last chunk
+  logic [15:0]    chunk_bytes;
   logic [2:0]     start_byte;
   logic           primed;                         // the segment's first step is issued
   logic           deferred;                       // the first step staged no words
@@ -66,6 +69,8 @@ module dscd_dec_reader
   logic        written;
   logic        units_left;
   logic        waiting_extension;
+  logic        self_extend;
+  logic [16:0] extend_sum;
   logic        defer;
   logic [2:0]  emit_words;
   logic [2:0]  full_words;                        // words of a step that is neither deferred nor final
@@ -89,8 +94,13 @@ module dscd_dec_reader
   end
 
   // Inside a continuous stream the extent's last unit may hold the next
-  // chunk's first bytes, so it is read only once the next chunk is known.
+  // chunk's first bytes, so it is read only once the next chunk is added.
+  // The chunks of a slice follow each other in the rate buffer, so the next
+  // one is added here, ahead of the reads and apart from the line list, which
+  // holds two slice lines while a line can read many chunks ahead.
   assign waiting_extension = active & ~stream_end & ($signed(distance) < 16'sd3);
+  assign self_extend = active & ~stream_end & ($signed(distance) < 16'sd6);
+  assign extend_sum = 17'(end_byte) + 17'(chunk_bytes);
 
   assign available = written_count - position.count;
   assign last_offset = unit_enable[2] ? 2'd2 : unit_enable[1] ? 2'd1 : 2'd0;
@@ -408,8 +418,7 @@ module dscd_dec_reader
   // word the line can still take, the rest of the chunk is left unread and the
   // next chunk is read ahead, so the next line finds its words in place.
   assign absorb_next = (absorbed == 2'd1) & (line_count == 2'd2) & ~line_pop
-                     & (line_next.extend ? waiting_extension
-                                         : ((emit_done & ~flight) | (line_need <= current_count)));
+                     & (line_next.extend | (emit_done & ~flight) | (line_need <= current_count));
   assign abandon = absorb_next & ~line_next.extend;
   assign incoming = absorb_current ? line_current : line_next;
   assign extension = incoming.extend & active;
@@ -424,6 +433,8 @@ module dscd_dec_reader
       end_count <= '0;
       end_byte <= '0;
       stream_end <= 1'b0;
+      stream_line <= '0;
+      chunk_bytes <= '0;
       start_byte <= '0;
       bytes_left <= '0;
       emit_done <= 1'b0;
@@ -433,45 +444,52 @@ module dscd_dec_reader
     end else begin
       absorbed <= absorbed - 2'(line_pop & (absorbed != 2'd0)) + 2'(absorb_current | absorb_next);
 
-      if (absorb_current | absorb_next) begin
-        if (extension) begin
-          distance <= incoming.end_count - position.count;
-          end_count <= incoming.end_count;
-          end_byte <= incoming.end_byte;
-          stream_end <= incoming.stream_end;
-          bytes_left <= bytes_left + 17'(incoming.bytes);
-        end else begin
-          active <= 1'b1;
-          read_sequence <= read_sequence + 2'd1;
-          position <= incoming.start;
-          distance <= incoming.end_count - incoming.start.count;
-          end_count <= incoming.end_count;
-          end_byte <= incoming.end_byte;
-          stream_end <= incoming.stream_end;
-          start_byte <= incoming.start_byte;
-          bytes_left <= 17'(incoming.bytes);
-          primed <= 1'b0;
-          deferred <= 1'b0;
-          emit_done <= 1'b0;
-          rb_rd_count <= incoming.start.count;
+      // A listed line that extends the stream is already covered by the extent.
+      if ((absorb_current | absorb_next) & ~extension) begin
+        active <= 1'b1;
+        read_sequence <= read_sequence + 2'd1;
+        position <= incoming.start;
+        distance <= incoming.end_count - incoming.start.count;
+        end_count <= incoming.end_count;
+        end_byte <= incoming.end_byte;
+        stream_end <= incoming.stream_end;
+        stream_line <= incoming.line;
+        chunk_bytes <= incoming.bytes;
+        start_byte <= incoming.start_byte;
+        bytes_left <= 17'(incoming.bytes);
+        primed <= 1'b0;
+        deferred <= 1'b0;
+        emit_done <= 1'b0;
+        rb_rd_count <= incoming.start.count;
+      end else begin
+        if (self_extend) begin
+          end_count <= end_count + 16'(extend_sum[16:3]);
+          end_byte <= extend_sum[2:0];
+          stream_line <= stream_line + 16'd1;
+          stream_end <= (stream_line + 16'd1) == last_slice_line;
         end
-      end else if (issue) begin
-        position.count <= position.count + 16'd3;
-        position.row <= position.row + 6'd1;
-        distance <= distance - 16'd3;
-        primed <= 1'b1;
-        deferred <= defer;
-        if (emit_final) begin
+        if (issue) begin
+          position.count <= position.count + 16'd3;
+          position.row <= position.row + 6'd1;
+          primed <= 1'b1;
+          deferred <= defer;
+          emit_done <= emit_final;
+          rb_rd_count <= ($signed(distance) > 16'sd3) ? position.count + 16'd3 : end_count;
+        end
+        distance <= distance - (issue ? 16'd3 : 16'd0) + (self_extend ? 16'(extend_sum[16:3]) : 16'd0);
+        if (issue & emit_final) begin
           bytes_left <= 17'd0;
-        end else if (!defer) begin
-          bytes_left <= bytes_left - 17'(6 * full_words);
+        end else begin
+          bytes_left <= bytes_left - ((issue & ~defer) ? 17'(6 * full_words) : 17'd0)
+                      + (self_extend ? 17'(chunk_bytes) : 17'd0);
         end
-        emit_done <= emit_final;
-        rb_rd_count <= ($signed(distance) > 16'sd3) ? position.count + 16'd3 : end_count;
       end
 
+      // The slice line ends the stream. Its chunk's unread tail is released at
+      // once, since no later line of this decoder moves past it.
       if (line_pop & (absorbed == 2'd1) & ~(line_count == 2'd2 & line_next.extend)) begin
         active <= 1'b0;
+        rb_rd_count <= line_current.end_count;
       end
     end
   end

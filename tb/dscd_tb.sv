@@ -847,31 +847,33 @@ module dscd_tb;
   // FEWSLICES RUN
   // One, two and three slices a line, and a one-slice stream with carry-over
   task automatic run_fewslices();
-    int id [4];
+    localparam int PICTURES = 7;
+    int id [PICTURES];
+    string names [PICTURES];
+    string only;
+    int frames;
     watchdog_ns = 800.0e3;
-    load_case("one", 1 << RGB, id[0]);
-    load_case("two", 1 << RGB, id[1]);
-    load_case("three", 1 << RGB, id[2]);
-    load_case("carry1", 1 << RGB, id[3]);
-    u_stream.gap_percent = 10;
-    for (int n = 0; n < 4; n++) begin
-      wait_idle();
-      small_timing(id[n]);
-      configure(id[n], RGB);
-      send_picture(id[n], RGB, CHECK);
-      wait_frames(n + 1);
-      expect_error(FRAME_DONE, ALL_FLAGS);
-    end
-    // The same pictures once more with words at the pace of a link at 8K60 and 12 bpp, about
-    // one word in 4.3 dsc_clk cycles, so the decoders wait for the rate buffers to fill.
-    u_stream.gap_percent = 77;
-    for (int n = 0; n < 4; n++) begin
-      wait_idle();
-      small_timing(id[n]);
-      configure(id[n], RGB);
-      send_picture(id[n], RGB, CHECK);
-      wait_frames(n + 5);
-      expect_error(FRAME_DONE, ALL_FLAGS);
+    only = "";
+    void'($value$plusargs("only=%s", only));
+    names = '{"one", "two", "three", "carry1", "lead", "ahead", "unread"};
+    for (int n = 0; n < PICTURES; n++)
+      load_case(names[n], 1 << RGB, id[n]);
+    frames = 0;
+    // The same pictures twice, the second time with words at the pace of a link at 8K60 and
+    // 12 bpp, about one word in 4.3 dsc_clk cycles, so the decoders wait for the rate buffers.
+    for (int pass = 0; pass < 2; pass++) begin
+      u_stream.gap_percent = pass == 0 ? 10 : 77;
+      for (int n = 0; n < PICTURES; n++) begin
+        if (only != "" && only != names[n])
+          continue;
+        wait_idle();
+        small_timing(id[n]);
+        configure(id[n], RGB);
+        send_picture(id[n], RGB, CHECK);
+        frames++;
+        wait_frames(frames);
+        expect_error(FRAME_DONE, ALL_FLAGS);
+      end
     end
   endtask
 

@@ -182,6 +182,29 @@ def define_cases():
                       "one slice per line, standard-style stream with carry-over between chunks",
                       chunk_rule="average", want_carry=True))
 
+    # A slice's first lines take far more than their chunks, so with one slice a line the
+    # reader runs several chunks ahead of the line it decodes.
+    pps = base_pps(8, 1, 12, 4, 4, 8 * 16)
+    picture = make_picture(12, 4, 12, 8, ["photo"], 71)
+    cases.append(Case("lead", pps, picture, "continuous", [RGB],
+                      "one slice of 12 x 4, 8 bpc, 8 bpp, 24-byte chunks, first line reads "
+                      "past the next chunk", chunk_rule="fixed", chunk_bytes=24, want_carry=True))
+
+    pps = base_pps(8, 1, 48, 24, 24, 8 * 16)
+    picture = make_picture(48, 24, 48, 8, ["photo"], 72)
+    cases.append(Case("ahead", pps, picture, "continuous", [RGB],
+                      "one slice of 48 x 24, 8 bpc, 8 bpp, chunks of the average that the "
+                      "slice's lines take, so lines read ahead into later chunks",
+                      chunk_rule="mean", want_carry=True))
+
+    # Smooth content at 24 bpp leaves most of each 2,304-byte chunk unread, and the tail of
+    # decoder 0's last chunk must still be released for decoder 1's.
+    pps = base_pps(10, 2, 768, 2, 1, 24 * 16)
+    picture = make_picture(1536, 2, 768, 10, ["flat", "flat"], 73)
+    cases.append(Case("unread", pps, picture, "line", [RGB],
+                      "two slices of 768 x 1, 10 bpc, 24 bpp, 2,304-byte chunks mostly "
+                      "unread", trace=False))
+
     pps = base_pps(10, 4, 96, 4, 2, 12 * 16)
     picture = make_picture(384, 4, 96, 10, ["flat", "photo", "gradient", "text"], 19)
     noise = random.Random(20)
@@ -389,7 +412,7 @@ def choose_chunk(case, needs):
     if case.chunk_rule == "fit":
         return max(nominal_chunk(pps), max(needs.values()))
     if case.chunk_rule == "fixed":
-        if max(needs.values()) > case.chunk_bytes:
+        if case.layout == "line" and max(needs.values()) > case.chunk_bytes:
             raise RuntimeError("%s: a slice line needs %d bytes" % (case.name, max(needs.values())))
         return case.chunk_bytes
     if case.chunk_rule == "fit_partial":
@@ -404,6 +427,8 @@ def choose_chunk(case, needs):
         totals[key] = totals.get(key, 0) + value
     if case.chunk_rule == "average":
         return (max(totals.values()) + height - 1) // height + 6
+    if case.chunk_rule == "mean":
+        return (max(totals.values()) + height - 1) // height
     return max(nominal_chunk(pps), (max(totals.values()) + height - 1) // height)
 
 

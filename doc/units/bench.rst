@@ -160,11 +160,16 @@ Runs
        CNT_PIXELS does not move. Last, after a new commit, screen content in 10 slices of 96,
        mostly ICH groups, in BT.709, which must be exact.
    * - fewslices
-     - one, two, three, carry1
+     - one, two, three, carry1, lead, ahead, unread
      - One slice a line over two slice rows, two slices a line, three slices with an odd
-       chunk size, and a one-slice stream with carry-over, which must decode exactly. Then
-       the same four pictures with words at a link's pace at 8K60 and 12 bpp (77% idle
-       cycles), so the decoders wait for their rate buffers.
+       chunk size, and three one-slice streams with carry-over, which must decode exactly:
+       carry1, lead (24-byte chunks of a 12 x 4 slice, whose first line reads past the next
+       chunk) and ahead (chunks of the average that the 24 lines of a 48 x 24 slice take, so
+       that lines read ahead into later chunks). Then unread, two slices of 768 at 24 bpp
+       whose lines leave most of their 2,304-byte chunks unread, so the tail of decoder 0's
+       last chunk must be released before decoder 1's last chunk can enter. Then the same
+       seven pictures with words at a link's pace at 8K60 and 12 bpp (77% idle cycles), so
+       the decoders wait for their rate buffers. +only=NAME runs a single one of the seven.
    * - apb
      - fmt8
      - Reset values, read back and reserved bits of every read-write register, writes to

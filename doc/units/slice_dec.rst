@@ -68,14 +68,20 @@ unit, and units past it are not read. A step is issued when its units are writte
 has room for the words of the step and those still in flight, and the stream does not wait for
 its next chunk. The write count is registered on entry, so a read may start one cycle late but
 never early. rb_rd_count releases every unit below the next one to be read. The last unit of a
-chunk is kept until the next chunk has started, since the two may share it.
+chunk is kept until the next chunk has started, since the two may share it. When a slice line
+ends and no listed line of the decoder continues from it, rb_rd_count moves at once to the
+last unit of the line's chunk, so the unread tail of a decoder's last chunk in a picture is
+released and the demultiplexer can write the chunks behind it.
 
 With one slice per picture line the chunks of a slice row form one continuous stream, and a
 chunk end is no limit for the lines inside it. Only a word past the last chunk of the slice row
 reads as zero and raises err_chunk, and the next slice row starts at its own first chunk. Inside
 such a stream the last unit of a chunk may hold the first bytes of the next chunk, so it is read
-only when the next chunk is listed. The reader then extends its stream by the next chunk instead
-of starting over.
+only after the next chunk has been added to the stream. The reader adds it itself, from the
+chunk size, once fewer than six units of the stream are left, and counts the slice lines so
+that it stops at the slice row's last chunk. A line can therefore read any number of chunks
+ahead, independent of the two lines in the list, and the listed lines that continue the
+stream only count as taken on.
 
 Mux-word window
 ~~~~~~~~~~~~~~~
