@@ -250,8 +250,8 @@ din_ready is low:
 
 * while the dsc domain is in reset,
 * while the dsc domain holds no settings (STATUS.DSC_CFG_VALID is 0), and between pictures
-  for 101 cycles after it has taken new settings, while it checks them (see
-  `Dropped pictures`_),
+  for 101 cycles after it has taken settings that change pic_width, pic_height,
+  slice_width or chunk_size, while it checks them (see `Dropped pictures`_),
 * between pictures while a commit waits to be taken by the dsc domain (see
   `Configuration commit`_),
 * in the first cycle after the dsc reset ends,
@@ -324,8 +324,9 @@ Pixel packing
 ~~~~~~~~~~~~~
 
 pix_data holds four horizontally adjacent pixels, the leftmost in [29:0]. Components are
-10 bits wide, and 8-bit components are placed in the upper 8 bits (value shifted left by
-2, low bits 0).
+10 bits wide. In RGB, 8-bit components are placed in the upper 8 bits (value shifted left
+by 2, low bits 0). YCbCr components are the 10-bit results of the conversion in the Coding
+definition at either bit depth, and their low bits are not forced to 0.
 
 .. list-table::
    :header-rows: 1
@@ -362,17 +363,17 @@ rising pix_clk edge n. Then:
   sampled high at edge n+LINE_DELAY and stays high for exactly pic_width/4 cycles, and
   pix_data carries that picture line from left to right.
 * A timing generator normally gives the next strobe after edge n+LINE_DELAY+pic_width/4
-  and after edge n+HSYNC_WIDTH. A strobe that comes earlier starts the new line at once:
-  the words of the old line that are still due are not sent and are dropped from the FIFO,
-  and pix_hsync starts a new pulse.
+  and after edge n+HSYNC_WIDTH. A strobe that comes earlier starts the new line at once.
+  The words of the old line due at edges n+1 and n+2 are still sent at their positions.
+  Later ones are not sent and are dropped from the FIFO, and pix_hsync starts a new pulse.
 
 The first active line of a frame carries line 0 of the next picture in the pixel FIFO.
 When the last active word of a frame has been sent, ERROR.FRAME_DONE is set.
 
-While the pix or dsc domain is in reset, or the pix domain holds no settings
-(STATUS.PIX_CFG_VALID is 0), pix_de, pix_hsync and pix_vsync are low, pix_data is 0 and
-the strobes are ignored. Afterwards the output starts with the next frame start strobe,
-and line strobes before it are ignored.
+While the pix or dsc domain is in reset, from the first pix_clk edge after the reset is
+asserted, or while the pix domain holds no settings (STATUS.PIX_CFG_VALID is 0), pix_de,
+pix_hsync and pix_vsync are low, pix_data is 0 and the strobes are ignored. Afterwards the
+output starts with the next frame start strobe, and line strobes before it are ignored.
 
 Underflow
 ~~~~~~~~~
@@ -384,7 +385,8 @@ line:
 * pix_de keeps its pattern and pix_data is 0 for the rest of that line.
 * The late words of that line are dropped as they arrive, up to and including the line's
   last word.
-* The next line is sent normally if its words are there in time.
+* The next line is sent normally if its words reach the FIFO head in time, behind the
+  dropped words of the line before, which leave one a cycle.
 
 Every word that the FIFO delivers is therefore either shown at its own line and position
 or dropped, and a picture is never shifted. A first word of a picture that arrives after
@@ -403,7 +405,9 @@ The APB slave inserts wait states only while its logic is in reset. pready is lo
 assertion of presetn until the second rising pclk edge after its release, when the
 two-stage reset synchronizer lets go, and an access in that time waits until pready rises.
 Otherwise every access takes two cycles. A write takes effect at the pclk edge that ends its
-access phase, and a read returns the value held before that edge. pslverr is 1 for:
+access phase, and a read returns the value held before that edge. prdata shows the
+addressed register from the setup phase of a read (psel high, pwrite low) and is 0
+otherwise. pslverr is 1 for:
 
 * any access to an offset that is not in the map or not a multiple of 4 (reads return 0,
   writes change nothing),
@@ -592,7 +596,12 @@ Fields
    * - CNT_PIXELS
      - count
      - [31:0]
-     - pixels reconstructed by both decoders
+     - pixels reconstructed by both decoders. The three pixels of a group are counted at
+       least four cycles after the group, and each decoder can hold up to four counted
+       groups whose pixels are not yet counted. A snapshot taken while pictures are
+       decoded can therefore show up to 24 pixels fewer than three for each group in
+       CNT_GROUPS0 and CNT_GROUPS1. With no group in flight the counts agree, unless
+       CLEAR_COUNTERS was taken while groups were in flight.
    * - CNT_ACTIVE
      - count
      - [31:0]
@@ -637,8 +646,10 @@ its next boundary:
 * The dsc domain takes it when every picture already accepted has been decoded and
   handed to the pixel FIFO. Until then no word with din_sop is accepted, so the next
   picture is the first with the new settings.
-* The pix domain takes it between frames, after the last active line of a frame and
-  before the next frame start strobe, or at once when it has no frame running.
+* The pix domain takes it between frames, from the strobe of the first line after the
+  last active line of a frame until the next frame start strobe, or at once when it has no
+  frame running, so a timing generator that stops on the last active line holds
+  COMMIT_BUSY at 1 until it sends the strobe of the following line.
 
 COMMIT_BUSY falls when both have taken it. Before the first commit after presetn or after
 its own reset, a domain holds no settings. The pix domain takes pic_width and

@@ -776,7 +776,8 @@ their domain.
      - The demultiplexer, both decoders with their contexts and rate-buffer counts, the
        reformatter, the write side of the pixel FIFO, the live counters and the dsc copy
        of the settings are cleared. The read side of the pixel FIFO and the output stage
-       are cleared too, so pix_de, pix_hsync and pix_vsync are low while the reset lasts,
+       are cleared too, so pix_de, pix_hsync and pix_vsync are low from the first pix_clk
+       edge after the reset is asserted until it ends,
        and the output waits for the next frame start strobe. din_ready is low until the dsc
        domain has taken the committed settings again, and the next picture starts with its
        din_sop word. A commit made during the reset is taken after it, and a counter
@@ -784,9 +785,10 @@ their domain.
    * - pix_rst_n
      - pix_clk, dsc_clk
      - The output stage and the read side of the pixel FIFO are cleared, and pix_de,
-       pix_hsync and pix_vsync are low. The write side of the pixel FIFO is cleared too, and
-       it takes and drops the reformatter's words up to the first word of the next
-       picture. Decoding goes on. After the reset the pix domain takes the committed
+       pix_hsync and pix_vsync are low from the first pix_clk edge after the reset is
+       asserted. The write side of the pixel FIFO is cleared too, and it takes and drops
+       the reformatter's words up to the first word of the next picture. Decoding goes on.
+       After the reset the pix domain takes the committed
        settings again and waits for the next frame start strobe.
    * - presetn
      - pclk, dsc_clk, pix_clk

@@ -5,9 +5,11 @@ dscd_apb runs on pclk_g with p_rst_p_n. pready is low while p_rst_p_n holds the 
 in reset, so an access then waits, and it is 1 at every other time. Every register is a whole
 word, so an access with paddr[1:0] other than 0 is unmapped (pslverr, a read returns 0, a
 write changes nothing). A write
-takes effect at the pclk edge that ends its access phase. prdata and pslverr are
-combinational from paddr and the register flops during the access phase, so a read returns
-the value held before that edge. Outside a read prdata is 0.
+takes effect at the pclk edge that ends its access phase. pslverr is combinational from
+paddr and the register flops during the access phase. prdata is combinational from the
+same signals and shows the addressed register from the setup phase of a read (psel high,
+pwrite low), so a read returns the value held before the edge that ends it. At every other
+time prdata is 0.
 
 The slave holds the working copy of the settings (PPS0 to PPS23, OUT_FORMAT, PIX_TIMING0
 to PIX_TIMING2), ERROR and IRQ_ENABLE. The counter registers are the held snapshot in

@@ -193,8 +193,9 @@ The frame has four regions: no frame (after reset, until the first frame start s
 before the picture (lines 0 to V_START-1), active, and after the picture. Strobes before
 the first frame start are ignored and the sync outputs stay low. Lines are counted from the
 frame start strobe. The strobe spacing rule of the section Pixel output of Ports and
-registers applies. A strobe that comes while the words of the previous line are still due
-starts the new line and cuts the old one.
+registers applies. A strobe sampled at edge n while the words of the previous line are
+still due starts the new line. The old line's words sampled at edges n+1 and n+2 are
+still sent at their positions, and the later ones are dropped.
 
 Taking words
 ~~~~~~~~~~~~
@@ -236,8 +237,9 @@ its classification.
 Reset
 ~~~~~
 
-While pix_rst_pix_n, peer_rst_n or cfg_valid is low, the unit is cleared: pix_de,
-pix_hsync and pix_vsync are low, pix_data is 0, rd_en is low, and strobes are ignored. After
+While pix_rst_pix_n, peer_rst_n or cfg_valid is low, the unit is cleared at every pix_clk
+edge. From the first such edge pix_de, pix_hsync and pix_vsync are low, pix_data is 0,
+rd_en is low, and strobes are ignored. After
 the last of them rises, the unit waits for the next frame start strobe. The FIFO is cleared
 by the same resets, and the first word that it then delivers is a sof word, which binds the
 next picture to the first frame that can take it.
