@@ -274,7 +274,7 @@ A decoder works on slice s of line y, then slice s+2 of line y, and comes back t
 on line y+1. Everything that must survive that round trip is kept in flops, one context
 per slice of the decoder. The content is defined in the Coding definition, section Slice
 state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as three full
-96-bit registers and the rate state as 51 bits, so a context is 386 bits in the RTL:
+96-bit registers and the rate state as 52 bits, so a context is 387 bits in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as thr
      - RTL
    * - rate model: fullness, QP, bit counts of the last two groups
      - 48
-     - 51
+     - 52
    * - size-prediction bases of the last two groups
      - 24
      - 24
@@ -300,14 +300,14 @@ state and contexts, at 371 bits for 10 bpc. The decoder holds the funnels as thr
      - 288
    * - total
      - 371
-     - 386
+     - 387
 
 The ICH is not part of a context, because it is cleared at every slice-line start when a
 line holds more than one slice. Each decoder keeps one working ICH.
 
-SLICE_CONTEXTS = 6 gives 6 x 386 = 2,316 flops a decoder and 4,632 for the block. The
-planned range of 6 to 10 gives 4,632 to 7,720 flops, and the plan's first value of 8 gave
-6,176. With scan flops of 0.36 um2, an enable select in front of every flop and a 386-bit
+SLICE_CONTEXTS = 6 gives 6 x 387 = 2,322 flops a decoder and 4,644 for the block. The
+planned range of 6 to 10 gives 4,644 to 7,740 flops, and the plan's first value of 8 gives
+6,192. With scan flops of 0.36 um2, an enable select in front of every flop and a 387-bit
 6-to-1 read select in each decoder, the 6-context store comes to about 2,400 um2, against
 about 3,200 um2 for 8. That is a quarter of the planned cell area of 9,400 um2, which is why
 the plan made SLICE_CONTEXTS its size parameter, but only about 12% of the 20,875 um2 of the

@@ -261,12 +261,12 @@ module dscd_dec_front
   // LIVE STATE
   logic [287:0] funnel_state;
   logic [20:0]  fill_state;
-  logic [50:0]  rate_state;
+  logic [51:0]  rate_state;
   logic [11:0]  basis_last;                       // basis of the last extracted group
   logic [11:0]  basis_before;                     // basis of the group before it
   logic [1:0]   pending_flatness;
-  logic [385:0] live_state;
-  logic [385:0] stored_state;
+  logic [386:0] live_state;
+  logic [386:0] stored_state;
   logic         load;
   logic         save;
 
@@ -278,7 +278,7 @@ module dscd_dec_front
   assign load = switch_now & ~line_current.first_line & ~line_current.same_slice;
   assign save = switch_now & have_line & ~line_current.same_slice;
 
-  dscd_dec_context #(.WIDTH(386)) u_context (
+  dscd_dec_context #(.WIDTH(387)) u_context (
     .clk         (clk),
     .write       (save),
     .write_index (live_context),
@@ -345,8 +345,8 @@ module dscd_dec_front
     .parse              (parse),
     .fill_start         (fill_start),
     .load               (load),
-    .load_funnel        (stored_state[385 -: 288]),
-    .load_fill          (stored_state[97 -: 21]),
+    .load_funnel        (stored_state[386 -: 288]),
+    .load_fill          (stored_state[98 -: 21]),
     .funnel_state       (funnel_state),
     .fill_state         (fill_state),
     .supergroup_start   (supergroup_start),
@@ -382,7 +382,7 @@ module dscd_dec_front
     .parse            (parse),
     .slice_start      (fill_start),
     .load             (load),
-    .load_state       (stored_state[76 -: 51]),
+    .load_state       (stored_state[77 -: 52]),
     .state            (rate_state),
     .first_group      (line_current.first_line & (index == 8'd0)),
     .line_class       (line_class),

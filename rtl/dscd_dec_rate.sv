@@ -2,7 +2,7 @@
 module dscd_dec_rate
   import dscd_pkg::*;
 #(
-  parameter int STATE_BITS = 51
+  parameter int STATE_BITS = 52
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -37,7 +37,7 @@ module dscd_dec_rate
   logic signed [12:0] low            [3];
   logic signed [27:0] fullness_max;
   logic signed [27:0] fullness_initial;
-  logic signed [27:0] start_offset;               // F at the slice start less the line 0 target
+  logic signed [28:0] start_offset;               // F at the slice start less the line 0 target
   logic [7:0]         threshold      [14];
   logic [13:0]        threshold_zero;
   logic [13:0]        threshold_fits;             // threshold within the model size
@@ -158,42 +158,42 @@ module dscd_dec_rate
   // At the parse of group n, offset holds F of group n-2 less the target of
   // line n-1, bits_last and bits_before the bit counts of groups n-1 and n-2,
   // qp_now the QP of group n, edge_product rc_edge_factor x bits_before.
-  logic signed [27:0] offset;
+  logic signed [28:0] offset;
   logic [7:0]         bits_last;
   logic [7:0]         bits_before;
   logic [1:0]         line_last;
   logic [4:0]         qp_now;
   logic [11:0]        edge_product;
 
-  assign state = {offset[26:0], bits_last, bits_before, line_last, qp_now, offset[27]};
+  assign state = {offset[27:0], bits_last, bits_before, line_last, qp_now, offset[28]};
 
   // FULLNESS OF THE PREVIOUS GROUP
   // The level of the sum (units of 2^17) is the held level plus 0 to 4, from
   // the carry of the bit count into bit 17. The compares of every such level
   // are formed from registers, and the carry only selects.
-  logic signed [27:0] unclamped;
-  logic signed [27:0] offset_next;
+  logic signed [28:0] unclamped;
+  logic signed [28:0] offset_next;
   logic [2:0]         level_step;
   logic [13:0]        counted_of [5];
   logic [14:0]        range_one_hot;
 
   always_comb begin
     logic signed [11:0] above [14];               // held level less threshold i
-    unclamped = offset + $signed({9'd0, bits_last, 11'd0});
+    unclamped = offset + $signed({10'd0, bits_last, 11'd0});
 
     // The three outcomes of the clamp are formed beside the compares, the
     // in-range one carry-saved from three terms.
     begin
-      logic [27:0] partial;
-      logic [27:0] carries;
-      logic [27:0] target;
-      target = ~target_fixed[line_class];
-      partial = offset ^ {9'd0, bits_last, 11'd0} ^ target;
-      carries = {(offset[26:0] & {8'd0, bits_last, 11'd0}) | (offset[26:0] & target[26:0])
-                 | ({8'd0, bits_last, 11'd0} & target[26:0]), 1'b1};
+      logic [28:0] partial;
+      logic [28:0] carries;
+      logic [28:0] target;
+      target = ~{target_fixed[line_class][27], target_fixed[line_class]};
+      partial = offset ^ {10'd0, bits_last, 11'd0} ^ target;
+      carries = {(offset[27:0] & {9'd0, bits_last, 11'd0}) | (offset[27:0] & target[27:0])
+                 | ({9'd0, bits_last, 11'd0} & target[27:0]), 1'b1};
       if (unclamped < 0) begin
         offset_next = -target_fixed[line_class];
-      end else if (unclamped > fullness_max) begin
+      end else if (unclamped > 29'(fullness_max)) begin
         offset_next = fullness_max - target_fixed[line_class];
       end else begin
         offset_next = partial + carries;
@@ -202,7 +202,7 @@ module dscd_dec_rate
 
     level_step = 3'(({3'b000, offset[16:11]} + {1'b0, bits_last}) >> 6);
     for (int index = 0; index < 14; index++) begin
-      above[index] = $signed({offset[27], offset[27:17]}) - $signed({4'd0, threshold[index]});
+      above[index] = $signed(offset[28:17]) - $signed({4'd0, threshold[index]});
     end
     for (int step = 0; step < 5; step++) begin
       logic signed [11:0] reach;
@@ -292,7 +292,7 @@ module dscd_dec_rate
       qp_now <= qp_initial;
       edge_product <= 12'd0;
     end else if (load) begin
-      offset <= {load_state[0], load_state[STATE_BITS-1 -: 27]};
+      offset <= {load_state[0], load_state[STATE_BITS-1 -: 28]};
       {bits_last, bits_before, line_last, qp_now} <= load_state[23:1];
       edge_product <= 12'(edge_factor * load_state[15:8]);
     end else if (parse) begin

@@ -142,6 +142,16 @@ into bit 17, so the thermometer is formed for all five and the carry only select
 and both bounds get their flatness step in parallel, and the clamp decision picks one. Every
 value derived from the parameter set sits in registers of the unit.
 
+The widths follow from the ranges of the PPS fields. The target tgt_fx lies between
+-196,605 (bits_per_pixel 0 with slice_bpg_offset, nfl_bpg_offset and nsl_bpg_offset at
+65,535) and 456,320 (bits_per_pixel 1,023 and first_line_bpg_offset 31), so 28 signed bits
+hold it with room to spare. F lies between 0 and 65,535 x 2,048 = 134,215,680, just below
+2^27. The unit holds F less a target, which lies between -456,320 and 134,412,285, and adds
+at most 255 x 2,048 = 522,240 to it, giving at most 134,934,525. Both bounds exceed 2^27 - 1
+and stay below 2^28, so the held value, its slice start value and the sum are 29 bits
+signed, and the rate state of a context is 52 bits. The level of the sum (bits 28 to 17)
+lies between -4 and 1,029 and fits its 12 bits.
+
 Slice contexts
 ~~~~~~~~~~~~~~
 
@@ -154,13 +164,13 @@ Slice contexts
      - Context bits
    * - funnel contents, Y, Co, Cg
      - 3 x 96
-     - [385:98]
+     - [386:99]
    * - funnel fill, Y, Co, Cg
      - 3 x 7
-     - [97:77]
+     - [98:78]
    * - rate model: fullness less target, bit counts, line class, QP
-     - 51
-     - [76:26]
+     - 52
+     - [77:26]
    * - size basis of the last extracted group
      - 12
      - [25:14]

@@ -16,7 +16,7 @@ module rate_tb;
   logic         next_supergroup;
   logic [1:0]   pending_flatness;
   logic [7:0]   group_bits;
-  logic [50:0]  state;
+  logic [51:0]  state;
   logic [4:0]   qp;
   logic [4:0]   qp_upcoming;
   logic         ready;
