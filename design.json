@@ -108,6 +108,7 @@
       "tests/cases/carry",
       "tests/cases/hiqp",
       "tests/cases/range10",
+      "tests/cases/rcmax",
       "tests/cases/partial",
       "tests/cases/tail4",
       "tests/cases/tail2",

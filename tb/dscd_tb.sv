@@ -788,6 +788,16 @@ module dscd_tb;
     send_picture(id, RGB, CHECK);
     wait_frames(FORMATS + 3);
     expect_error(FRAME_DONE, ALL_FLAGS);
+
+    // largest model size, fullness at the top of its range
+    load_case("rcmax", 1 << RGB, id);
+    wait_idle();
+    small_timing(id);
+    configure(id, RGB);
+    send_picture(id, RGB, CHECK);
+    send_picture(id, RGB, CHECK);
+    wait_frames(FORMATS + 5);
+    expect_error(FRAME_DONE, ALL_FLAGS);
   endtask
 
   // SLICES RUN

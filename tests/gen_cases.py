@@ -246,6 +246,19 @@ def define_cases():
                       "ranges 0 to 11 and 13, QP 12 to 16 and 12 to 19 in ranges 12 and 14, "
                       "noise that keeps the fullness near the top thresholds", chunk_rule="fit"))
 
+    # With the largest model size the fullness starts 2,048 below 2^27 and stays at the top,
+    # since every group takes more than its 3 target bits. Range 14 caps the QP at 4 and
+    # every lower range allows 12 to 14, so a fullness that wraps shows in the pixels.
+    pps = base_pps(8, 2, 24, 2, 2, 16)
+    pps.rc_model_size = 65535
+    pps.initial_offset = 0
+    pps.rc_range_parameters = [(0, 12 + index // 5, 0) for index in range(14)] + [(0, 4, 0)]
+    picture = make_picture(48, 2, 24, 8, ["photo", "noise"], 71)
+    cases.append(Case("rcmax", pps, picture, "line", [RGB],
+                      "8 bpc, 1 bpp, 2 slices of 24 over 2 lines, rc_model_size 65,535 and "
+                      "initial_offset 0, so the fullness runs at the top of its range",
+                      chunk_rule="fit"))
+
     pps = base_pps(10, 2, 96, 8, 1, 6 * 16)
     narrow_ranges(pps)
     picture = make_picture(192, 8, 96, 10, ["random", "random"], 25)

@@ -144,13 +144,16 @@ Runs
        group counts (pixels / 3) is wrong, and when a decoder's stall count exceeds 3 cycles
        a slice line (plan, section Throughput figure).
    * - formats
-     - fmt8, hiqp, range10
+     - fmt8, hiqp, range10, rcmax
      - 8 bpc in RGB, YCbCr BT.709, BT.601, and both in 4:2:2, five pictures. Each new format
        is committed while the previous picture runs, so it must start exactly with the next
        picture. Then noise at the highest QP, without block prediction, in RGB and in
-       BT.601 4:2:2. Last, 10 bpc noise at four slices a line with one QP for most rate
+       BT.601 4:2:2. Then 10 bpc noise at four slices a line with one QP for most rate
        ranges and QPs above 15 in ranges 12 and 14, so that a fullness half a bit off after
-       a slice switch, or a wrong QP bound, shows in the pixels.
+       a slice switch, or a wrong QP bound, shows in the pixels. Last, two pictures with
+       rc_model_size 65,535, whose fullness stays within 2,048 of 2^27. Range 14 caps the
+       QP at 4 and the other ranges allow 12 to 14, so a fullness sum that wraps shows in
+       the pixels.
    * - slices
      - s12, s16, ich
      - 12 slices of 636, the most a line can hold, at 8K60 line timing, with 795-byte chunks
@@ -299,6 +302,8 @@ sign-off's mutants:
      - the same report after the trim case
    * - QP bound of range 12 without bit 4 in decoder 1 (mutant)
      - pixel mismatch in row 0 of the range10 frame
+   * - rate model of ec03dce, whose fullness sum wraps past 2^27 - 1
+     - formats: 20 of 24 words wrong in both rcmax frames, the first at row 0 word 2
    * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)
      - CNT_STALL1 152 over 40 slice lines, more than 3 a line (throughput), 164 (workload)
    * - demultiplexer that writes a dropped picture into the rate buffers
