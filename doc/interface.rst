@@ -231,8 +231,8 @@ Compressed input
 
 A word transfers at a rising dsc_clk edge at which din_valid and din_ready are both
 high. The block samples nothing else, so the source may drop din_valid or change the word
-in a cycle without a transfer. din_ready is a flop output and does not depend on
-din_valid in the same cycle.
+in a cycle without a transfer. din_ready comes from a flop, gated only by the dsc reset,
+and does not depend on din_valid in the same cycle.
 
 A picture is the concatenation of its chunks in order. Line 0 carries the chunks of
 slices 0, 1 and onward, then line 1 does the same, down to the last line. Every chunk is

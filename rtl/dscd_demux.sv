@@ -373,7 +373,9 @@ module dscd_demux
     end
   end
 
-  assign din_ready = ready;
+  // The synchronized reset is asserted asynchronously, so din_ready falls with dsc_rst_n
+  // and not one edge later, when the input register is already being cleared.
+  assign din_ready = ready & rst_n;
 
   // STATUS
   logic sop_error;

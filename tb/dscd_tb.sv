@@ -1109,6 +1109,31 @@ module dscd_tb;
         fail($sformatf("CNT_PIXELS %0d after one picture since the reset", counters[0]));
     end
 
+    // dsc reset just after the last word of a picture was taken, with the next start word
+    // offered. The source keeps that word through the reset, so its picture must be exact.
+    if (domain == DSC) begin
+      u_stream.gap_percent = 0;
+      send_picture(id, RGB, CHECK);
+      u_stream.push(case_stream_base[id], case_stream_words[id]);
+      do begin
+        @(negedge dsc_clk);
+        #(0.05 * dsc_period);
+      end while (!(din_valid && din_ready && u_stream.index == u_stream.count - 1 && u_stream.queue_base.size() == 1));
+      @(posedge dsc_clk);
+      #(0.1 * dsc_period);
+      $display("reset with a start word at the port at %0t", $realtime);
+      dsc_rst_n = 1'b0;
+      u_pixel.drop_queue();
+      u_pixel.recover();
+      #(DOMAIN_RESET_NS);
+      release_resets(DSC);
+      u_pixel.recovering = 1'b0;
+      u_pixel.push(case_expected[id * FORMATS + RGB], CHECK);
+      wait_idle();
+      expect_error(32'h0, SOP);
+      u_stream.gap_percent = 5;
+    end
+
     // each pclk cycle of a commit's crossing; the next picture must be exact
     for (int k = 0; k < 8; k++) begin
       format = k % 2 ? RGB : YCC709;

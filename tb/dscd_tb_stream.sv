@@ -37,7 +37,7 @@ module dscd_tb_stream #(
   int stall_cycles;                       // cycles with a word offered and not taken
   int pictures_started;
   int errors;
-  int reset_cycles;
+  realtime reset_fall;
   bit ready_seen;
   bit transferred;
 
@@ -62,7 +62,7 @@ module dscd_tb_stream #(
     stall_cycles = 0;
     pictures_started = 0;
     errors = 0;
-    reset_cycles = 0;
+    reset_fall = 0.0;
     ready_seen = 1'b0;
     transferred = 1'b0;
   end
@@ -112,10 +112,10 @@ module dscd_tb_stream #(
     return active || queue_base.size() != 0;
   endfunction
 
-  // Rising edges inside the reset, counted apart from the falling edges so that a clock
-  // that starts at 0 from an unknown value adds none.
-  always @(posedge clk)
-    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+  // din_ready must fall with the reset. A reset that falls in the same time step as a
+  // falling edge is judged from the next one, since the order of the two is not defined.
+  always @(negedge rst_n)
+    reset_fall = $realtime;
 
   // HANDSHAKE
   // Inputs change at the falling edge. A word moved at the rising edge just past when
@@ -124,7 +124,7 @@ module dscd_tb_stream #(
     transferred = din_valid && ready_seen;
     ready_seen = din_ready;
 
-    if (reset_cycles >= 2 && din_ready)
+    if (!rst_n && $realtime > reset_fall && din_ready)
       fail("din_ready high during dsc reset");
     if (expect_not_ready && din_ready)
       fail("din_ready high before the settings are valid");

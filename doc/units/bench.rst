@@ -85,8 +85,8 @@ dscd_tb_stream sends queued pictures word by word, with din_sop on the first wor
 word it inserts an idle cycle with a chance set per run (0 to 20%), and idle cycles carry
 random data. A word is held until it is taken. It fails the run when din_ready is high:
 
-* from the second rising dsc_clk edge inside a dsc reset to its end, and in the first two
-  cycles after the release,
+* at any falling dsc_clk edge while dsc_rst_n is low, and in the first two cycles after
+  the release,
 * before the first commit, while the apb run holds a word at the port.
 
 Pixel monitor
@@ -190,7 +190,10 @@ Runs
        commit that changes the format and the pixel timing. A din word waits at the port
        through the reset. After every reset the next frame must be exact, in the last
        commit's settings, and a dsc reset with nothing in flight must leave the counters at
-       0.
+       0. One more reset falls 0.1 dsc_clk cycle after the edge that takes the last word of a
+       picture, while the next picture's start word is offered and kept through the reset.
+       That word must not be taken before the release, and its picture must be exact
+       without ERROR.SOP.
    * - reset_pix
      - fmt8
      - The same sequence with pix_rst_n alone.

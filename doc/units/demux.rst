@@ -111,7 +111,7 @@ path without logic.
 Flow control
 ~~~~~~~~~~~~
 
-din_ready is a flop. It is high in a cycle when the dsc domain holds settings, the unit is
+din_ready is a flop gated with the unit's reset. It is high in a cycle when the dsc domain holds settings, the unit is
 out of reset, no commit blocks a new picture, and each buffer holds at most 186 units, that
 is the unit's own write count minus the registered rb_rd_count is at most 192 minus 6. When
 din_ready is decided, up to three words can still reach a buffer before the count shows
@@ -186,6 +186,11 @@ restart from unit 0. A picture cut by the reset is lost, and the next picture mu
 with its start word. din_ready is low during the reset and in the first cycle after it, and
 stays low until cfg_valid has been high for three cycles and the settings check, which
 restarts with the reset, has ended (101 cycles).
+
+The ready flop is cleared only at the first dsc_clk edge inside the reset, and that edge
+also clears the input register. din_ready is therefore gated with dsc_rst_dsc_n, which
+falls together with dsc_rst_n, so a word offered at that edge is not counted as taken by
+the source.
 
 Outcomes at one edge
 ~~~~~~~~~~~~~~~~~~~~
