@@ -49,7 +49,6 @@ module dscd_pix_out (
   logic        framed;                    // a frame start was seen
   logic [15:0] line;
   logic [15:0] active_end;
-  logic        vsync_next;
 
   always_ff @(posedge clk) begin
     if (!running) begin
@@ -71,27 +70,38 @@ module dscd_pix_out (
 
   assign active_end = {4'd0, v_start} + active_lines;
 
-  always_ff @(posedge clk) begin
-    vsync_next <= (line + 16'd1) < {4'd0, vsync_lines};
-  end
-
   // SYNC PULSES
+  // Each pulse counts down the length loaded at its start. New settings can arrive after
+  // the last active line while a pulse runs, and a compare with the live width could then
+  // miss its end.
   logic        hsync;
   logic        vsync;
-  logic [11:0] hsync_count;
+  logic [11:0] hsync_left;                // cycles of the pulse still to come
+  logic [11:0] vsync_left;                // lines of the pulse still to come
 
   always_ff @(posedge clk) begin
     if (!running) begin
       hsync <= 1'b0;
-      vsync <= 1'b0;
-      hsync_count <= '0;
+      hsync_left <= '0;
     end else if (pix_line_start & (framed | pix_frame_start)) begin
       hsync <= hsync_width != 12'd0;
-      vsync <= pix_frame_start ? (vsync_lines != 12'd0) : vsync_next;
-      hsync_count <= 12'd1;
+      hsync_left <= hsync_width;
     end else if (hsync) begin
-      hsync <= hsync_count != hsync_width;
-      hsync_count <= hsync_count + 12'd1;
+      hsync <= hsync_left != 12'd1;
+      hsync_left <= hsync_left - 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      vsync <= 1'b0;
+      vsync_left <= '0;
+    end else if (pix_line_start & pix_frame_start) begin
+      vsync <= vsync_lines != 12'd0;
+      vsync_left <= vsync_lines;
+    end else if (pix_line_start & framed & vsync) begin
+      vsync <= vsync_left != 12'd1;
+      vsync_left <= vsync_left - 12'd1;
     end
   end
 
@@ -116,8 +126,12 @@ module dscd_pix_out (
 
   region_t     next_region;
 
+  // The region after the picture lasts to the frame start, so settings taken there with
+  // another V_START or height cannot open a second active window in the same frame.
   always_comb begin
-    if (line == active_end) begin
+    if (region == AFTER && !frame_strobe) begin
+      next_region = AFTER;
+    end else if (line == active_end) begin
       next_region = AFTER;
     end else if (line == {4'd0, v_start}) begin
       next_region = ACTIVE;

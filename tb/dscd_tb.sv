@@ -892,6 +892,7 @@ module dscd_tb;
   task automatic run_apb();
     int id;
     int pixels;
+    int frame;
     logic [31:0] value;
     logic [31:0] held;
     logic [11:0] unmapped [8];
@@ -1040,6 +1041,44 @@ module dscd_tb;
     if (irq)
       fail("irq high after FRAME_DONE was cleared");
     expect_register(ERROR, 32'h0, 32'hFFFF_FFFF);
+
+    // Commits after the last active line while a sync pulse runs. The first comes during the
+    // 40-cycle HSYNC pulse of the first blank line, with HSYNC_WIDTH 2, V_START below the
+    // frame and more VSYNC_LINES. The second comes while VSYNC is high and lowers it. Each
+    // pulse must keep the length it began with, and no line of the old frame may turn active.
+    frame = u_pixel.frames_started + 1;
+    set_timing(line_cycles, line_delay, 40, 2, 1, 3);
+    configure(id, RGB);
+    send_picture(id, RGB, CHECK);
+    commit_after_picture(id, frame, 2, 7, 13);
+    send_picture(id, RGB, CHECK);
+    commit_after_picture(id, frame + 1, 40, 2, 1);
+    send_picture(id, RGB, CHECK);
+    wait_frames(frame + 2);
+    expect_error(FRAME_DONE, ALL_FLAGS);
+  endtask
+
+  // Commits new sync and start settings just after the strobe of the first line below the
+  // picture. The pixel monitor takes the new HSYNC_WIDTH from the next line on and the rest
+  // with the next frame.
+  task automatic commit_after_picture(input int id, input int frame, input int hsync, input int start, input int vsync);
+    int line;
+    int offset;
+    line = v_start + case_height[id];
+    write_register(PIX_TIMING1, 32'(start) << 16 | 32'(hsync));
+    write_register(PIX_TIMING2, 32'(vsync));
+    wait_line(frame, line, 0);
+    write_register(CTRL, COMMIT);
+    offset = int'(u_pixel.cycle - u_pixel.strobe_cycle);
+    $display("commit written %0d pix_clk cycles after the strobe of line %0d, HSYNC_WIDTH %0d", offset, line, hsync_width);
+    if (u_pixel.frames_started != frame || u_pixel.line_number != line || (hsync < hsync_width && offset + 4 > hsync_width))
+      fail("commit not written inside the HSYNC pulse it shortens");
+    wait_line(frame, line, (hsync > hsync_width ? hsync : hsync_width) + 1);
+    u_pixel.hsync_width = hsync;
+    wait_commit();
+    set_timing(line_cycles, line_delay, hsync, start, vsync, 3);
+    u_pixel.set_timing(line_cycles, v_start + case_height[id] + bottom_lines, line_delay, hsync_width,
+                       v_start, vsync_lines, case_width[id] / 4, case_height[id]);
   endtask
 
   // RESET_DSC, RESET_PIX AND RESET_APB RUNS

@@ -180,7 +180,14 @@ Runs
        (pslverr, no change, reads 0), din_ready low before the first commit. A commit in mid-picture: COMMIT_BUSY,
        refused settings writes and COMMIT, and the new format from the next picture on. A
        snapshot in mid-picture holds while the counters run, SNAPSHOT with CLEAR_COUNTERS,
-       exact counts, irq against ERROR and IRQ_ENABLE, write-1-to-clear.
+       exact counts, irq against ERROR and IRQ_ENABLE, write-1-to-clear. Last, three frames
+       with three blank lines below the picture and two commits made after the last active
+       line. The first is written within 25 ns of the strobe of the first blank line, inside
+       its 40-cycle HSYNC pulse, and sets HSYNC_WIDTH 2, V_START 7 and VSYNC_LINES 13. That
+       pulse must still last 40 cycles, the next lines of the frame must show 2-cycle
+       pulses, no DE and no VSYNC. The second lowers VSYNC_LINES to 1 while VSYNC is high on
+       the blank lines, and VSYNC must stay high to line 12. Both following frames are exact
+       in their new settings.
    * - reset_dsc
      - fmt8
      - dsc_rst_n alone, with the pixel FIFO full (blanking line before the first active line),

@@ -172,6 +172,9 @@ For a strobe sampled at edge n:
   HSYNC_WIDTH 0 gives no pulse.
 * pix_vsync is loaded at edge n, so it changes where pix_hsync rises. It is high on lines 0
   to VSYNC_LINES-1.
+* Each pulse counts down the length loaded with it, in cycles for pix_hsync and in line
+  strobes for pix_vsync, which rises only at a frame start strobe. Settings taken after the
+  last active line therefore change the next pulse and never the one that runs.
 * At edge n+1 the line is classified against V_START and V_START + pic_height, and for an
   active line a counter is loaded with LINE_DELAY - 3.
 * When the counter reaches 0, a word is due in each of the next active_words cycles. The
@@ -190,7 +193,9 @@ there because words_left, loaded with 0, would wrap and count 4,096 words, keepi
 high until the next strobe (release 1.2 and earlier did this).
 
 The frame has four regions: no frame (after reset, until the first frame start strobe),
-before the picture (lines 0 to V_START-1), active, and after the picture. Strobes before
+before the picture (lines 0 to V_START-1), active, and after the picture. The region after
+the picture lasts until the next frame start strobe, so settings taken there with another
+V_START or pic_height cannot open a second active window in that frame. Strobes before
 the first frame start are ignored and the sync outputs stay low. Lines are counted from the
 frame start strobe. The strobe spacing rule of the section Pixel output of Ports and
 registers applies. A strobe sampled at edge n while the words of the previous line are
@@ -256,8 +261,8 @@ Outcomes at one edge
    * - Strobe in the first cycle after a reset ends
      - Taken if it is a frame start strobe and cfg_valid is high, otherwise ignored.
    * - Settings taken at the edge that samples a frame start strobe
-     - The new settings apply to the whole frame, except the pix_hsync and pix_vsync levels
-       loaded at that edge, which use the settings held before it.
+     - The new settings apply to the whole frame, except the pix_hsync pulse of line 0 and
+       the pix_vsync pulse, which start at that edge with the settings held before it.
    * - Word reaches the FIFO head in the cycle in which it is due
      - Taken.
    * - Word reaches the FIFO head one cycle after it was due
