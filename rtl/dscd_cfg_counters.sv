@@ -51,7 +51,10 @@ module dscd_cfg_counters (
     .q     (request_sync)
   );
 
-  assign open = request_sync ^ acknowledge;
+  // presetn clears request_sync at once but acknowledge only at the next edge, while the
+  // flags from pclk still hold the last request. Gating with p_rst_n keeps that edge from
+  // clearing the live counters or loading the snapshot.
+  assign open = (request_sync ^ acknowledge) & p_rst_n;
 
   always_ff @(posedge clk) begin
     if (!p_rst_n) begin

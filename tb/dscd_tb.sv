@@ -528,12 +528,16 @@ module dscd_tb;
   // COUNTERS
   logic [31:0] counters [8];
 
-  task automatic snapshot();
+  task automatic wait_counters();
     logic [31:0] status;
-    write_register(CTRL, SNAPSHOT);
     status = SNAPSHOT_BUSY;
     while (status & SNAPSHOT_BUSY)
       read_register(STATUS, status);
+  endtask
+
+  task automatic snapshot();
+    write_register(CTRL, SNAPSHOT);
+    wait_counters();
     for (int n = 0; n < 8; n++)
       read_register(12'(CNT_PIXELS + 4 * n), counters[n]);
   endtask
@@ -1171,6 +1175,23 @@ module dscd_tb;
       wait_idle();
       expect_error(32'h0, SOP);
       u_stream.gap_percent = 5;
+    end
+
+    // presetn alone after a clear of the counters must leave the live counters running
+    if (domain == APB) begin
+      write_register(CTRL, SNAPSHOT | CLEAR_COUNTERS);
+      wait_counters();
+      read_register(CNT_PIXELS, counters[0]);
+      if (counters[0] == 0)
+        fail("CNT_PIXELS 0 before the clear");
+      send_picture(id, RGB, CHECK);
+      wait_idle_pixels();
+      $display("presetn after a counter clear at %0t", $realtime);
+      pulse_idle(domain);
+      expect_register(CNT_PIXELS, 32'h0, 32'hFFFF_FFFF);
+      snapshot();
+      if (counters[0] != 32'(case_width[id] * case_height[id]))
+        fail($sformatf("CNT_PIXELS %0d after presetn, expected %0d", counters[0], case_width[id] * case_height[id]));
     end
 
     // each pclk cycle of a commit's crossing; the next picture must be exact

@@ -210,7 +210,9 @@ Runs
        not touch. It must not disturb a single frame. An APB write started in the first
        cycle after the release waits for pready and must take effect, and the registers
        read their reset values while both domains keep their settings. After each reset around a
-       COMMIT the settings are written and committed again.
+       COMMIT the settings are written and committed again. A presetn after SNAPSHOT with
+       CLEAR_COUNTERS and one picture must zero the snapshot and leave the live counters, so
+       the next SNAPSHOT reads the picture's 3,072 pixels.
    * - reset_all
      - fmt8
      - All three resets together, from a random start state, 38 times. Sixteen in successive

@@ -115,7 +115,8 @@ Resets
      - clears the working copy, the requests, the held snapshot, ERROR and IRQ_ENABLE in
        pclk, and in each destination the acknowledge and the request synchronizer
        (p_rst_dsc_n, p_rst_pix_n). Requests and acknowledges therefore agree after the
-       reset, and a destination ignores its request while presetn is active in its domain.
+       reset, and a destination or the counter unit ignores its request while presetn is
+       active in its domain.
        The destination settings and valid flags are untouched, so the running picture and
        frame continue. After presetn no commit has been made.
    * - dsc_rst_n
@@ -166,7 +167,10 @@ edge that sees the request, the snapshot register takes all eight live counters,
 zeroes them, and the acknowledge toggles. With both flags the snapshot holds the counts from
 before the clear. When the acknowledge reaches pclk, the held registers take the snapshot
 (qualified data) and SNAPSHOT_BUSY falls, at the same edge. The handshake works also during
-a dsc reset, since only presetn clears its toggles.
+a dsc reset, since only presetn clears its toggles. presetn clears the request synchronizer
+at once but the acknowledge only at the next dsc_clk edge, while the flags in pclk still
+hold. The request is therefore gated with p_rst_dsc_n, as in the destinations, so presetn
+alone neither zeroes the live counters nor loads the snapshot.
 
 Error events
 ~~~~~~~~~~~~
