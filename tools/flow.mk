@@ -22,8 +22,3 @@ SIMULATE = poppy sim
 # EQUIVALENCE
 # $(EQUIVALENCE) FLOW_DIR NETLIST RTL_FILES.. proves a layout's netlist against the RTL.
 EQUIVALENCE = tools/equivalence.sh
-
-# PATCH SYNTHESIS
-# $(SYNTHESIZE_PATCH) OUT_DIR PATCH.v CELLS_FILE maps a metal-only ECO's logic onto the spare
-# cell types that CELLS_FILE lists, to OUT_DIR/patch_mapped.v.
-SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
