@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route base eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
+.PHONY: all synth floorplan place cts route eco gds views handoff pin-order check-pin-order-bad ci check check-floorplan-bad equivalence early clean FORCE \
   model-tests cases-check unit-stream unit-decoder unit-sequencer unit-extract unit-front unit-parse unit-lines unit-reconstruct \
   unit-control unit-apb occ occ-faults xprop xprop-fault signoff-function check-clock check-clock-bad cells check-cells-bad \
   scan-sim netlist-bench occ-netlist occ-netlist-faults capture-report capture-report-bad check-pin-stubs check-handoff check-handoff-bad \
@@ -35,7 +35,7 @@ endef
 # so a new report script times the layouts again without rebuilding them.
 TIMED_MODES_placed := func capture
 TIMED_MODES_routed := func capture
-TIMED_MODES_spared := func capture shift
+TIMED_MODES_held := func capture shift
 TIMED_MODES_final := func capture shift
 
 $(FLOW)/sums/timing_%.sum: $(FLOW)/%.def flow/report_timing.tcl flow/timing_summary.tcl $(FLOW_COMMON) FORCE
@@ -110,96 +110,65 @@ $(FLOW)/sums/routed.sum: $(FLOW)/clocked.def flow/route.tcl $(FLOW_COMMON) FORCE
 $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/routed.log flow/route.tcl
 
-# RELEASED LAYOUT
-# The released layout is built from the release commit by its own make, in a folder of its
-# own, which in turn builds the layout that release patched. The base stage runs on every call
-# and does nothing while the release build is complete. The release builds in its own
-# build/flow whatever FLOW this make has.
-RELEASE_BASE := 854734d
-BASE_SRC := build/base/src
-BASE_FLOW := $(BASE_SRC)/build/flow
+# REPAIR
+# Setup, hold and slew on the extracted wires of the routed layout, then a hold round in shift
+# alone, which gives the layout that the spares are placed in.
+eco: $(FLOW)/final.odb $(FLOW)/reports/held.timed $(FLOW)/reports/final.timed
 
-eco: $(FLOW)/final.odb $(FLOW)/reports/spared.timed $(FLOW)/reports/final.timed
+$(FLOW)/sums/repaired.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 
-# Release 1.2's make takes release 1.1's files by git archive in its own folder, which inside
-# this checkout is a subfolder of the repository and gives an empty tree, so they are unpacked
-# here, where that make finds them in place.
-RELEASE_BEFORE := ec715cf
-BEFORE_SRC := $(BASE_SRC)/build/base/src
+$(FLOW)/repaired.odb: $(FLOW)/sums/repaired.sum
+	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/repaired.log flow/eco.tcl
 
-base:
-	@mkdir -p $(BASE_SRC)
-	@if [ "$$(cat $(BASE_SRC)/COMMIT 2>/dev/null)" != "$(RELEASE_BASE)" ]; then \
-	  rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && \
-	  git archive $(RELEASE_BASE) | tar -x -C $(BASE_SRC) && echo $(RELEASE_BASE) > $(BASE_SRC)/COMMIT; fi
-	@if [ "$$(cat $(BEFORE_SRC)/COMMIT 2>/dev/null)" != "$(RELEASE_BEFORE)" ]; then \
-	  rm -rf $(BEFORE_SRC) && mkdir -p $(BEFORE_SRC) && \
-	  git archive $(RELEASE_BEFORE) | tar -x -C $(BEFORE_SRC) && echo $(RELEASE_BEFORE) > $(BEFORE_SRC)/COMMIT; fi
-	@[ -f $(BASE_SRC)/Makefile ] && [ -f $(BEFORE_SRC)/Makefile ] || { echo "release $(RELEASE_BASE) or $(RELEASE_BEFORE) did not unpack"; exit 1; }
-	$(MAKE) --no-print-directory -C $(BASE_SRC) THREADS=$(THREADS) FLOW=build/flow eco
+$(FLOW)/sums/held.sum: $(FLOW)/repaired.def flow/eco_hold.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 
-$(BASE_FLOW)/final.def: base ;
+$(FLOW)/held.odb: $(FLOW)/sums/held.sum
+	HOLD_FROM=repaired HOLD_TO=held FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/held.log flow/eco_hold.tcl
 
 # SPARE CELLS
-# Spares in the free sites of the released layout, then the released flow's last hold round.
-$(FLOW)/sums/spares.sum: $(BASE_FLOW)/final.def flow/eco_spares.tcl scripts/spare_leakage.py $(FLOW_COMMON) FORCE
+# Spares in the free sites of the held layout, none of whose cells moves, then the hold round
+# again, which gives the final layout.
+$(FLOW)/sums/spares.sum: $(FLOW)/held.def flow/eco_spares.tcl scripts/spare_leakage.py $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW)/spares.odb: $(FLOW)/sums/spares.sum
 	@mkdir -p $(FLOW)/reports
-	BASE_DIR=$(BASE_FLOW) FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/spares.log flow/eco_spares.tcl
+	SPARES_FROM=held FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/spares.log flow/eco_spares.tcl
 	@cat $(FLOW)/reports/eco_spares.txt
 	python3 scripts/spare_leakage.py $(FLOW)/reports/spares.tsv \
 	  --ties $$(sed -n 's/.*tie cells \([0-9]*\)$$/\1/p' $(FLOW)/reports/eco_spares.txt) > $(FLOW)/reports/spare_leakage.txt
 	@tail -1 $(FLOW)/reports/spare_leakage.txt
 
-$(FLOW)/sums/spared.sum: $(FLOW)/spares.def flow/eco_hold.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/sums/final.sum: $(FLOW)/spares.def flow/eco_hold.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW)/spared.odb: $(FLOW)/sums/spared.sum
-	HOLD_FROM=spares HOLD_TO=spared FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/spared.log flow/eco_hold.tcl
+$(FLOW)/final.odb: $(FLOW)/sums/final.sum
+	HOLD_FROM=spares HOLD_TO=final FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco_hold.tcl
 
-# The spare layout against the released one, with sign-off's frozen check of its own.
-check-spares-frozen: $(FLOW)/spared.odb
+# The final layout against the held one, with sign-off's frozen check of its own.
+check-spares-frozen: $(FLOW)/final.odb
 	signoff run signoff/dscd_spares.toml -D flow=$(FLOW) --only frozen --out $(FLOW)/signoff_spares
 
 # SPARE CHECK
-# Every spare that the ECO did not wire stands where the spare stage put it, its inputs held by
-# tie cells and its outputs driving nothing.
+# Every spare stands where the spare stage put it, its inputs held by tie cells and its outputs
+# driving nothing.
 check-spares: $(FLOW)/final.odb
 	@mkdir -p $(FLOW)/check
-	DESIGN_DB=$(FLOW)/final.odb SPARE_TABLE=$(FLOW)/reports/spares.tsv USED_SPARES=$(FLOW)/reports/eco_metal.txt \
+	DESIGN_DB=$(FLOW)/final.odb SPARE_TABLE=$(FLOW)/reports/spares.tsv \
 	  $(LAYOUT) -log $(FLOW)/check/spares.log scripts/check_spares.tcl > /dev/null || { grep -E "^(FAIL|NOTE|CHECK)|rror" $(FLOW)/check/spares.log | head; exit 1; }
 	@grep -E "^(NOTE|CHECK)" $(FLOW)/check/spares.log
 
-# The check must refuse the spare layout with a spare inverter's input driven by a spare NAND.
-check-spares-bad: $(FLOW)/spared.odb
+# The check must refuse the final layout with a spare inverter's input driven by a spare NAND.
+check-spares-bad: $(FLOW)/final.odb
 	@mkdir -p $(FLOW)/check
-	@if DESIGN_DB=$(FLOW)/spared.odb SPARE_TABLE=$(FLOW)/reports/spares.tsv DESIGN_FAULTS=tests/cases/spares_bad/faults.tcl \
+	@if DESIGN_DB=$(FLOW)/final.odb SPARE_TABLE=$(FLOW)/reports/spares.tsv DESIGN_FAULTS=tests/cases/spares_bad/faults.tcl \
 	  $(LAYOUT) -log $(FLOW)/check/spares_bad.log scripts/check_spares.tcl > /dev/null; \
 	then echo "spare check passed a bad layout"; exit 1; fi
 	@grep -q "^FAIL untied .*/A is on fault_spare_net" $(FLOW)/check/spares_bad.log || { echo "spare check missed the untied input"; exit 1; }
 	@grep -q "^FAIL loaded .*/Y drives 1 pins on fault_spare_net" $(FLOW)/check/spares_bad.log || { echo "spare check missed the loaded output"; exit 1; }
 	@grep "^FAIL" $(FLOW)/check/spares_bad.log
-
-# METAL-ONLY ECO
-# The logic that the changed RTL adds, found against gatesyn's netlist of it, is mapped onto
-# the spare cell types by synthesis and wired to free spares of the spare layout.
-METAL := $(FLOW)/metal
-
-$(FLOW)/sums/final.sum: $(FLOW)/spared.def $(FLOW)/synth/synth.v scripts/eco_metal_patch.py scripts/eco_metal_tcl.py \
-  tools/synth_patch.tcl flow/eco_metal.tcl $(FLOW_COMMON) FORCE
-	$(stamp)
-
-$(FLOW)/final.odb: $(FLOW)/sums/final.sum
-	@mkdir -p $(METAL)
-	python3 scripts/eco_metal_patch.py $(FLOW)/spared.v $(FLOW)/synth/synth.v --spares $(FLOW)/reports/spares.tsv --out $(METAL)
-	awk -F '\t' '!/^#/ && $$2 !~ /^SDFH/ { print $$2 }' $(FLOW)/reports/spares.tsv | sort -u > $(METAL)/spare_cells.txt
-	$(SYNTHESIZE_PATCH) $(METAL) $(METAL)/patch_logic.v $(METAL)/spare_cells.txt > $(METAL)/synth.log 2>&1 || \
-	  { tail -20 $(METAL)/synth.log; exit 1; }
-	python3 scripts/eco_metal_tcl.py $(METAL)/patch_mapped.v $(METAL)/patch.json --out $(METAL)/patch.tcl
-	PATCH_FILE=$(METAL)/patch.tcl FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/final.log flow/eco_metal.tcl
-	@head -3 $(FLOW)/reports/eco_metal.txt
 
 # GDS
 # The layout tool writes no GDS: KLayout streams the final DEF and merges the cells' GDS, by

@@ -1008,8 +1008,9 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 1.3 the base layers hold spare cells, so that a late fix can be made through the
-metal masks alone. They are placed in free sites of the released layout with no released cell
-moved (``flow/eco_spares.tcl``), and a metal-only ECO wires them into the logic.
+metal masks alone. They are placed in the free sites of the layout after its repair and hold
+rounds, with none of its cells moved (``flow/eco_spares.tcl``), and the hold round then runs
+once more. A metal-only ECO can wire them into the logic.
 
 Every spare cluster holds the same 21 cells. The mix follows what the block's own ECO rounds
 used. The hold and slew rounds of the released layouts added buffers only (on h6: 4,440

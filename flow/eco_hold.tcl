@@ -50,7 +50,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/reports/eco_hold_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+detailed_route -output_drc $flow_dir/reports/eco_hold_$env(HOLD_TO)_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $fillers
 check_placement -verbose
 check_supplies

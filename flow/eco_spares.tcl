@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_db $env(BASE_DIR)/final.odb
+read_db $flow_dir/$env(SPARES_FROM).odb
 read_constraints func
 source $platform_dir/setRC.tcl
 
@@ -8,18 +8,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# RELEASED LAYOUT
-# Fill goes and every released cell is locked, so only the spares are placed.
+# STARTING LAYOUT
+# Fill goes and every cell is locked, so only the spares are placed.
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }
-set released {}
+set existing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend released $inst
+    lappend existing $inst
   }
 }
 global_route -start_incremental
@@ -28,7 +28,7 @@ global_route -start_incremental
 # A cell belongs to the unit that its name starts with. Clock, hold and port buffers carry no
 # unit and are left out of the shares.
 set unit_cells [dict create]
-foreach inst $released {
+foreach inst $existing {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^TAPCELL} [$master getName]]} continue
   if {![regexp {^([^.]+)\.} [$inst getName] -> unit]} continue
@@ -183,12 +183,12 @@ foreach cluster $clusters {
 }
 detailed_placement
 check_placement -verbose
-foreach inst $released {
+foreach inst $existing {
   $inst setPlacementStatus PLACED
 }
 
 # ROUTING
-# Only the tie nets are new; no released net changed its pins.
+# Only the tie nets are new, and no other net changed its pins.
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/eco_spares_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 filler_placement $fillers
@@ -226,6 +226,4 @@ foreach item $spares {
 puts $file "largest distance of a spare from its cluster's place [expr {$moved / 1000.0}] um"
 close $file
 
-# The scan chains are those of the released layout, since the spare flops stay off them.
-file copy -force $env(BASE_DIR)/reports/scan_chains.txt $flow_dir/reports/scan_chains.txt
 save_stage spares

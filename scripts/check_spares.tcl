@@ -17,8 +17,8 @@ if {[info exists env(DESIGN_FAULTS)] && $env(DESIGN_FAULTS) ne ""} {
 }
 
 # SPARE TABLE
-# Spares that a metal-only ECO wired into the logic are listed in its record and are not
-# judged as spares.
+# Spares that a metal-only ECO wired into the logic are listed in its record (USED_SPARES) and
+# are not judged as spares. Without that record every spare is judged.
 set used {}
 if {[info exists env(USED_SPARES)] && $env(USED_SPARES) ne ""} {
   foreach line [split [read [open $env(USED_SPARES)]] \n] {
@@ -98,7 +98,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "NOTE [llength $spares] spares in the table, [llength $used] wired by the ECO, $judged judged, $ties tie cells"
+if {[info exists env(USED_SPARES)]} {
+  puts "NOTE [llength $spares] spares in the table, [llength $used] wired by the ECO, $judged judged, $ties tie cells"
+} else {
+  puts "NOTE [llength $spares] spares in the table, $judged judged, $ties tie cells"
+}
 puts "CHECK $failures failures"
 if {$failures} {
   exit 1

@@ -9,14 +9,6 @@ synth = "$flow/synth/synth.v"
 def = "$flow/final.def"
 gds = "$flow/dscd.gds"
 
-# METAL-ONLY ECO
-# The layout is the spare layout with the pixel output's fix wired from its spare cells: the
-# same cells and fill in the same places, and the pins, their order and the outline unchanged.
-# The router takes the touched nets on any of M2 to M7, so no wire layer is held.
-[frozen]
-start = "$flow/spared.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
 # MODES
 [[mode]]
 name = "func"

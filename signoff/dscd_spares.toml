@@ -3,17 +3,17 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
-base = "build/base/src/build/flow"
 
 # SPARE CELLS
-# The released layout with spare cells placed in its free sites: released cells keep their
-# places, and the pins, their order and the outline are unchanged.
+# The final layout is the held layout with spare cells placed in its free sites and a hold
+# round on top: the held layout's cells keep their places, and the pins, their order and the
+# outline are unchanged.
 [files]
-synth = "$base/synth/synth.v"
-def = "$flow/spared.def"
+synth = "$flow/synth/synth.v"
+def = "$flow/final.def"
 
 [frozen]
-start = "$base/final.def"
+start = "$flow/held.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # MODES
