@@ -111,8 +111,8 @@ $(FLOW)/routed.odb: $(FLOW)/sums/routed.sum
 	FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/routed.log flow/route.tcl
 
 # REPAIR
-# Setup, hold and slew on the extracted wires of the routed layout, then a hold round in shift
-# alone, which gives the layout that the spares are placed in.
+# Setup, hold and slew on the extracted wires of the routed layout, then a round of slew on the
+# routed test nets and hold in shift alone, which gives the layout that the spares are placed in.
 eco: $(FLOW)/final.odb $(FLOW)/reports/held.timed $(FLOW)/reports/final.timed
 
 $(FLOW)/sums/repaired.sum: $(FLOW)/routed.def flow/eco.tcl $(FLOW_COMMON) FORCE
@@ -125,7 +125,7 @@ $(FLOW)/sums/held.sum: $(FLOW)/repaired.def flow/eco_hold.tcl $(FLOW_COMMON) FOR
 	$(stamp)
 
 $(FLOW)/held.odb: $(FLOW)/sums/held.sum
-	HOLD_FROM=repaired HOLD_TO=held FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/held.log flow/eco_hold.tcl
+	SLEW_ROUND=1 HOLD_FROM=repaired HOLD_TO=held FLOW_DIR=$(FLOW) $(LAYOUT) -log $(FLOW)/held.log flow/eco_hold.tcl
 
 # SPARE CELLS
 # Spares in the free sites of the held layout, none of whose cells moves, then the hold round

@@ -32,6 +32,17 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 extract_wires $platform_dir/rcx_patterns.rules
+
+# SLEW ON THE ROUTED TEST NETS
+# The repair stage sizes the scan_en tree on estimated wires, and some of its nets come out
+# longer once routed. The round after the repair mends their slew on the extracted wires, with
+# the case analysis of the test ports lifted for the repair alone.
+if {[info exists env(SLEW_ROUND)]} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -min -digits 1
