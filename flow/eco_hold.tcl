@@ -36,10 +36,11 @@ extract_wires $platform_dir/rcx_patterns.rules
 # SLEW ON THE ROUTED TEST NETS
 # The repair stage sizes the scan_en tree on estimated wires, and some of its nets come out
 # longer once routed. The round after the repair mends their slew on the extracted wires, with
-# the case analysis of the test ports lifted for the repair alone.
+# the case analysis of the test ports lifted for the repair alone. Sign-off's extraction reads
+# these long nets up to 6% slower than ours, so the repair keeps a 10% margin.
 if {[info exists env(SLEW_ROUND)]} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  repair_design -slew_margin 10
   set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
 
