@@ -196,22 +196,25 @@ h8 of release 1.2 the flow reads capture at +55.8 ps of setup (pix_clk +565.8 ps
 +11.6 ps of hold, and its whole sign-off run (s6) at +73.1 ps and +11.5 ps, again with every
 endpoint constrained. On layout h10 of release 1.3 the flow reads capture at +55.6 ps of setup
 (pix_clk +565.8 ps) and +11.6 ps of hold, and its whole sign-off run (s8) at +73.1 ps and
-+11.5 ps, with every endpoint constrained. The controllers' own paths read on h10 as in the
-table below, to the digit.
++11.5 ps, with every endpoint constrained. On layout h11 of release 1.4, a new run, the flow
+reads capture at +90.1 ps of setup (pix_clk +600.1 ps) and +11.7 ps of hold with no
+, and its whole sign-off run (s9) at +99.2 ps and +11.6 ps, with every endpoint
+constrained. The controllers' own paths read on h11 as in the table
+below.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
 ==============================================  ==============  ==============
-controller to PLL-side gate enable, setup       +778.9 ps       +1279.0 ps
-controller to PLL-side gate enable, hold        +214.6 ps       +167.8 ps
-mode synchronizer to controller, setup          +993.8 ps       +1414.8 ps
-mode synchronizer to controller, hold           +35.3 ps        +33.6 ps
-controller flop to controller flop, setup       +1045.5 ps      +1459.7 ps
-controller flop to controller flop, hold        +28.7 ps        +29.2 ps
+controller to PLL-side gate enable, setup       +796.1 ps       +1264.9 ps
+controller to PLL-side gate enable, hold        +203.8 ps       +176.0 ps
+mode synchronizer to controller, setup          +988.3 ps       +1416.5 ps
+mode synchronizer to controller, hold           +33.5 ps        +33.4 ps
+controller flop to controller flop, setup       +1039.9 ps      +1462.3 ps
+controller flop to controller flop, hold        +30.7 ps        +30.4 ps
 ==============================================  ==============  ==============
 
 In func the same paths read within 1 ps in setup, and the hold of the synchronizer paths
-falls to +25.9 ps on dsc_clk and +24.9 ps on pix_clk.
+falls to +23.7 ps on dsc_clk and +24.2 ps on pix_clk.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
@@ -263,9 +266,9 @@ measured from its M7 supply pins, and leaves 1% for the chip grid and the packag
 top must keep the drop at our M7 pins within that 1% at the block's power.
 
 Sign-off feeds each rail over its 36 M7 pin shapes with ideal supplies, so its figure is the
-drop of the block's own grid, the share that the block claims. On layout h10 of release 1.3,
-in its whole sign-off run (run record Sign-off of release 1.3, run s8), the figures are those
-of layouts h6 and h8 to the digit shown:
+drop of the block's own grid, the share that the block claims. On layout h11 of release 1.4,
+in its whole sign-off run (run record Release 1.4, run s9), the figures are those of layouts
+h6, h8 and h10 to the digit shown:
 
 =====================================  ===============  ===============
 figure                                 VDD              VSS
@@ -276,14 +279,14 @@ left of the claimed share              0.8 mV           0.6 mV
 =====================================  ===============  ===============
 
 The worst drop on both rails sits at the supply pin of the rate-buffer macro g_dec[1].g_rb[1]
-at (223.9, 15.0) um on the south edge. The block's power in run s8 is 109.34 mW (109.34 mW
-on h8 in run s6, 109.09 mW on h6). Of it, 25.23 mW is cell power at TT from the 8K60
-workload's activity (glitch power left out) and 84.11 mW is the 14 SRAM instances, with
-2.11 mW of leakage in the total. The SRAM figure is what they draw by their Liberty views and the specification's 39.2 mW, so the
-SRAMs count twice and the total is pessimistic. The 1,428 spare cells and their 272 tie cells
-leak 0.93 uW at TT with every input low (the spare stage's report, from the cells' Liberty
+at (223.9, 15.0) um on the south edge. The block's power in run s9 is 109.65 mW (109.34 mW
+on h10 in run s8 and on h8 in run s6, 109.09 mW on h6). Of it, 25.54 mW is cell power at TT from
+the 8K60 workload's activity (glitch power left out) and 84.11 mW is the 14 SRAM instances,
+with 2.15 mW of leakage in the total. The SRAM figure is what they draw by their Liberty views
+and the specification's 39.2 mW, so the SRAMs count twice and the total is pessimistic. The
+1,449 spare cells and their 276 tie cells leak 0.94 uW at TT with every input low (the spare stage's report, from the cells' Liberty
 leakage), and draw nothing else while they are unused. With
-the specification's SRAM figure alone the block draws 64.4 mW. The drop figures rest on the SRAMs' views and stated power, so they are
+the specification's SRAM figure alone the block draws 64.7 mW. The drop figures rest on the SRAMs' views and stated power, so they are
 estimates.
 
 Hand-off views

@@ -650,16 +650,9 @@ cells. The plan's 19,000 cells a decoder did not count the ICH, the above-line s
 the funnel contexts at their real widths, and the back end alone synthesizes to about
 25,000 cells. The outline was fixed at freeze and does not follow the count.
 
-With the settings check of release 1.2 (`Settings outside the supported streams`_) the RTL
-synthesizes to 131,205 cells by sign-off's size check. The release layout is not that
-synthesis placed anew: it is the released layout with the check's 704 cells and 146 flops
-patched in, 1,053 cells added in all with the ECO's buffers.
-
-With the pixel output's fix of release 1.3 the RTL synthesizes to 130,644 cells by the same
-check (run s8). The gap to 131,205 is synthesis's own variation, not the fix, which adds a
-compare of 12 bits and an AND. The layout of release 1.3 is release 1.2's with 1,708 cells
-added: the 1,428 spares, their 272 tie cells and 8 hold buffers (`Spare cells`_). The fix
-takes 11 of the spares and adds no cell.
+With the fixes of release 1.4 the RTL synthesizes to 131,736 cells (25,182 registers) by
+sign-off's size check (run s9). The layout of release 1.4 is a new run from that synthesis on
+the outline fixed at freeze, with the spare cells placed in its free sites (`Spare cells`_).
 
 Throughput figure
 -----------------
@@ -1050,11 +1043,11 @@ the mix keeps the simple gates from which synthesis builds both.
      - one register bit
 
 The clusters are spread over the logic band by each unit's share of the cells. Sixty
-clusters are shared out and rounded, with at least one a unit, which gives 62. A unit's cells are halved along their longer side
+clusters are shared out and rounded, with at least one a unit, which gives 63 on h11. A unit's cells are halved along their longer side
 until each part gets one cluster, which stands at the middle of its part. The units that a
 late fix is most likely to touch get more: two more at the pixel output stage in the
 north-east corner, one more each at the APB registers, beside the demultiplexer and beside
-each decoder. The spare layout h9 holds 68 clusters, 1,428 spares and 272 tie cells:
+each decoder. Layout h11 holds 69 clusters, 1,449 spares and 276 tie cells:
 
 .. list-table::
    :header-rows: 1
@@ -1065,35 +1058,35 @@ each decoder. The spare layout h9 holds 68 clusters, 1,428 spares and 272 tie ce
      - Clusters
      - Flop clock
    * - g_dec[0]
-     - 50,097
+     - 51,197
      - 25
      - dsc_clk
    * - g_dec[1]
-     - 49,781
-     - 24
+     - 51,031
+     - 25
      - dsc_clk
    * - u_reformat
-     - 9,730
+     - 9,775
      - 5
      - dsc_clk
    * - u_cfg_sync
-     - 6,391
+     - 6,322
      - 3
-     - dsc_clk (2), pclk (1)
+     - dsc_clk
    * - u_pix_cdc
-     - 3,601
+     - 3,604
      - 2
      - dsc_clk
    * - u_demux
-     - 3,499
+     - 3,461
      - 3
      - dsc_clk
    * - u_apb
-     - 3,272
+     - 3,298
      - 3
      - pclk
    * - u_pix_out
-     - 1,302
+     - 1,364
      - 3
      - pix_clk
 

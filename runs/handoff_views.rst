@@ -661,3 +661,36 @@ changed), at four threads and with the same final DEF, gave the same 95 HANDOFF 
 The GDS read back with one top cell dscd of 385.560 x 193.860 um and a label for each of the
 413 LEF pins; the LEF macro placed at a top connected its 411 signal pins, and each model
 held 2,384 arc sets, as on h8.
+
+Release 1.4
+-----------
+
+Release 1.4's layout is h11, a new run from the RTL (runs/signoff_release14.rst). The views
+script and the comparison are those of release 1.3. Make wrote the set from h11 on the build
+of cde408b and read it back while sign-off run s9 ran. OpenSTA timed the flow's endpoints in
+every mode, as sets (setup: func 53,401, shift 53,361, capture 53,331; hold: 53,309, 53,333,
+53,239), with 881 unconstrained gate pins in shift. Every hold line passed, and the largest
+hold gain of a model over the netlist was +0.4 ps. The check failed on four setup lines, all
+on port paths::
+
+    HANDOFF FAIL: 4 differences
+      func ff setup worst all: +471.6 against +453.8
+      shift ss setup worst outputs: flow +1014.7, OpenSTA +1023.9..+1077.9
+      shift ss model inputs setup: +1068.1 against +1077.9
+      shift ss model outputs setup: +1068.1 against +1077.9
+
+* In func at FF the worst endpoint of h11 is an output, din_ready, whose path now starts at
+  the dsc reset synchronizer. The flow's +453.8 ps lies inside OpenSTA's reading of the
+  outputs (+443.1 to +471.6 ps, line "func ff setup worst outputs", which passed), but the
+  line for all endpoints compares the two figures with no bracket.
+* In shift at SS the worst output path runs from paddr[10] to prdata[17] through the APB read
+  multiplexer, with both budgets counted from reference pins inside the block. The bracket
+  allows only for the output reference pin's spread, and the flow reads 9.2 ps below it.
+* The shift SS model reads the same feed-through 9.8 ps worse than the flat netlist, over the
+  8 ps tolerance. The model is pessimistic there.
+
+None of the four changes a verdict of the timing (the paths have +454 ps and +1,015 ps of
+setup), but the check does not pass, so ``make signoff`` ends with check-handoff failed. We
+have not changed the check or the views. ``check-handoff-bad`` still refused release 1.0's
+shift SDC, the func model used in shift, and the shift model SDC without budgets
+(scan_in[17] +14.7 ps at SS, +8.2 ps at FF).

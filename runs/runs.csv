@@ -31,3 +31,5 @@ h9,2026-12-25 09:59,7c7854c,854734d (h8) + spare stage of 7c7854c,spare cells,13
 h10,2026-12-25 10:01,7c7854c,854734d (h8) + spares + metal-only ECO of 7c7854c,metal-only ECO,130644,22613,383.4 x 191.7,,55.6,0.0,55.6,0.0,11.6,0,"h9 with the pixel output's fix wired from 11 spares: no cell added, removed, resized or moved, 44 nets with changed pins; the fix's paths +603.5 ps setup, +66.4 ps hold; a first form beside the pixel output failed sign-off's electrical check on two settings bits (6 pins over 320 ps at SS)"
 s7,2026-12-25 12:48,7c7854c (layout h10),7c7854c,whole sign-off,130644,22613,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 7c7854c with no build folder (runs/signoff_release13.rst): SIGNOFF PASS, 29 checks pass, frozen against h9 with base layers kept; the machine was shut down during the own steps after it (hand-off read-back not ended), and its logs were lost; repeated as s8"
 s8,2026-12-25 16:54,7c7854c (layout h10),7c7854c,whole sign-off,130644,22613,383.4 x 191.7,,73.1,0.0,73.1,0.0,11.5,0 (router); 0 judged deck markers,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 7c7854c with no build folder (runs/signoff_release13.rst): SIGNOFF PASS, 29 checks pass, frozen against h9 with base layers kept; own steps, spare checks and hand-off checks pass; power 109.34 mW (estimate); the sign-off of release 1.3"
+h11,2026-12-26 04:00,cde408b,cde408b,new run with spare cells,131736,23021,383.4 x 191.7,55,90.1,0.0,90.1,0.0,11.7,0,"new run from the RTL of release 1.4 (runs/signoff_release14.rst): repair, slew round on the routed test nets with a 10% margin (4 buffers), hold, 69 clusters of 1,449 spares with 276 ties in free sites of the held layout with none of its cells moved, hold again; the first form (50de694, no margin) failed sign-off's electrical check at one scan_en pin, 337.6 ps at SS"
+s9,2026-12-26 07:24,cde408b (layout h11),cde408b,whole sign-off,131736,23021,383.4 x 191.7,,99.2,0.0,99.2,0.0,8.5,0 (router); 0 judged deck markers,"make signoff-full SIGNOFF_FLAGS=--record on the build of cde408b (runs/signoff_release14.rst): SIGNOFF PASS, 28 checks pass, frozen not applicable; own steps pass but for check-handoff (four port-path differences); power 109.65 mW (estimate); the sign-off of release 1.4"

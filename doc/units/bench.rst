@@ -314,6 +314,22 @@ sign-off's mutants:
      - the same report after the trim case
    * - QP bound of range 12 without bit 4 in decoder 1 (mutant)
      - pixel mismatch in row 0 of the range10 frame
+   * - reader of ec03dce, which holds a one-slice stream's last units until the next chunk
+       is listed (fewslices +only=lead, +only=ahead)
+     - lead: the 12 words of row 0 zero, ERROR 00000014; ahead: 276 of 288 words wrong from
+       row 1 on, ERROR 00000014
+   * - reader of ec03dce, which keeps a decoder's last chunk tail held (fewslices
+       +only=unread)
+     - slice 1 of row 1 zero (192 of 768 words wrong), ERROR 00000014
+   * - demultiplexer of ec03dce, whose din_ready falls one dsc_clk edge after dsc_rst_n
+     - reset_dsc: din_ready high during the dsc reset, then the picture after the reset
+       with the start word at the port wrong from row 0, ERROR reads 0000001c
+   * - pixel output of ec03dce, which ends the sync pulses by a compare with the live
+       settings
+     - apb: HSYNC still high at cycle 41 after the strobe of line 6, then DE high on line 7
+       of frame 3, below the picture
+   * - counters of ec03dce, whose handshake opens when presetn clears the request
+     - reset_apb: CNT_PIXELS 0 after presetn alone, expected 3,072
    * - rate model of ec03dce, whose fullness sum wraps past 2^27 - 1
      - formats: 20 of 24 words wrong in both rcmax frames, the first at row 0 word 2
    * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)
@@ -842,6 +858,13 @@ passed with the same counts: slices in 84.8 s (21 frames, 10,904 words compared,
 dropped settings each dropped with no word under DE wrong), errors in 70.6 s (10 frames,
 6,144 words compared). The runs with random start values were not repeated on h8.
 
+On layout h11 of release 1.4 (cde408b), ``make netlist-bench`` with NETLIST_RUNS set to
+fewslices, formats, reset_dsc, apb, reset_apb, slices and errors built the testbench in
+1,785 s with a peak of 3,524 MB. Every run passed with the counts of the RTL: fewslices 14
+frames and 6,360 words (134 s), formats 10 and 5,520 (82 s), reset_dsc 38 and 18,088 (348 s),
+apb 5 and 3,840 (73 s), reset_apb 23 and 17,664 (244 s), slices 23 and 10,952 (129 s), errors
+10 and 6,144 (100 s), no word wrong. These runs hold the tests of release 1.4's six fixes.
+
 Before the dropped settings moved into slices, the bench of 11d3939 had them as a run of
 their own, unsupported. On h7 it passed with 18 frames and 2,288 words compared, in 37.7 s,
 also with random start values. The slices run takes about 60 times as long as on the RTL,
@@ -945,3 +968,9 @@ numbers move. Sign-off runs s5 and s6 caught 29 of 30 and 17 of 20, and their su
 synchronizer without its clear, the line bank's written-word count that no longer counts
 (bit 0 of the constant 1 inverted in its increment), bit 15 of decoder 1's picture line, and
 the above-line queue's entry 12 of decoder 0. None lies in the settings check.
+
+The RTL of release 1.4 moves the numbers again. On commit 2235ae4, with this release's six
+fixes and their tests, ``signoff run signoff/dscd.toml --only lock,design,bench,coverage,mutants``
+passed all five checks: bench 18 of 18, lines 1,892 of 1,899 (99.63%) and branches 745 of 752
+(99.07%), and mutants 29 of 30 and 17 of 20. The survivors 26, 96, 103 and 108 are the same
+four. None lies in the changed logic.

@@ -10,32 +10,92 @@ signed off in three modes: functional, scan shift and at-speed capture.
 
 ![layout](doc/layout.png)
 
-The layout picture shows h10 (final DEF, routed, `make picture` on the build of 3fa4099), the
-layout of release 1.3: the four line banks along the north edge, the four reorder banks at the
+The layout picture shows h11 (final DEF, routed, `make picture` on the build of cde408b), the
+layout of release 1.4: the four line banks along the north edge, the four reorder banks at the
 south-east, the FIFO macros under the decoders, the logic band between the rows, and the output
-stage alone in the north-east corner. h10 is release 1.2's layout h8 with 1,428 spare cells in
-its free sites (h9) and the pixel output's fix wired from 11 of them through the metal layers.
+stage alone in the north-east corner. h11 is a new run from the RTL on the outline fixed at the
+RTL freeze, with 1,449 spare cells in its free sites.
 
 ## Releases
 
 | release | commit | what changed | whole sign-off run |
 |---|---|---|---|
+| 1.4 | cde408b | six RTL faults mended (decoder stops on one-slice streams that read ahead and on an unread chunk tail, the fullness sum's width, din_ready at a dsc reset, sync pulses across a commit, counters at presetn); the layout is a new run from the RTL (h11) with spare cells | s9: `make signoff-full SIGNOFF_FLAGS=--record` on the build of cde408b (SIGNOFF PASS, 28 passed; own steps pass but for check-handoff, which fails on four port-path differences) |
 | 1.3 | 7c7854c | spare cells in the base layers: 1,428 spares in free sites of h8 as h9, no released cell moved; a dropped picture of pic_width 0 now gives blank lines with pix_de low, made as a metal-only ECO that wires 11 spares of h9 (h10), base layers frozen against h9 | s8: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 7c7854c with an empty build folder, frozen judged (SIGNOFF PASS, 29 passed; own steps, spare checks and hand-off checks pass). s7, the same run before it, ended SIGNOFF PASS but its own steps were cut off by a machine shutdown |
 | 1.2 | 854734d | functional ECO: settings that hung release 1.1 now drop the picture with ERROR.DROPPED (ERROR.SLICES widened and renamed) and the next commit decodes with no reset; the settings check is patched into layout h6 as h8, no released cell moved; make signoff also runs the capture record, its bad case and the OCC bad netlists | s6: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 854734d with an empty build folder, frozen judged (SIGNOFF PASS, 29 passed; own steps and hand-off checks pass). s5, at a74c9c2, failed on the ECO's new cells (below) |
 | 1.1 | ec715cf | hand-off only: the shift SDC in a form that OpenSTA times, a timing model for each mode at SS and FF (func also at TT) with the SDC a top adds around it, and `make check-handoff`, which compares the read-back with the flow's final reports; RTL, constraints, layout scripts and sign-off configuration are those of 1.0 | s4: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ec715cf with an empty build folder (SIGNOFF PASS, 28 passed; own steps and hand-off checks pass) |
 | 1.0 | cca4887 | first release | s3: `signoff run ... --record` on h6 rebuilt from 9b925dd (SIGNOFF PASS, 28 passed) |
 
-Earlier releases stay buildable from their commits: `git checkout ec715cf && make` rebuilds
-layout h6 and release 1.1's hand-off set, and `git checkout cca4887 && make` rebuilds h6 and
-release 1.0's hand-off set (func models only, shift SDC with scan_en on its port). Both build
-the same layout, since 1.1 changed only what is written after it. `git checkout 854734d &&
-make` rebuilds h8 and release 1.2's hand-off set: its make runs release 1.1's own make on the
-files of ec715cf (`git archive`, in build/base/src) to get h6, and then patches it. Release
-1.3's `make` chains the same way one level deeper: it unpacks 854734d into build/base/src and
-ec715cf into build/base/src/build/base/src, runs release 1.2's make there to get h8, and then
-adds the spares (h9) and the metal-only fix (h10). A checkout of 1.2 or 1.3 therefore needs the
-repository's history. This machine rebuilt h6 from b9d7285, which differs from cca4887 in
-documents only.
+Earlier releases stay buildable from their commits. Release 1.4's `make` takes the layout
+from the RTL in one run. `git checkout 7c7854c && make` rebuilds release 1.3's h10: it unpacks
+854734d into build/base/src and ec715cf below it, runs release 1.2's make there to get h8 (which
+runs release 1.1's make for h6), and adds the spares (h9) and the metal-only fix (h10), so a
+checkout of 1.2 or 1.3 needs the repository's history. `git checkout ec715cf && make` rebuilds
+h6 and release 1.1's hand-off set, and `git checkout cca4887 && make` h6 and release 1.0's. The
+metal-only ECO's scripts (flow/eco_metal.tcl, scripts/eco_metal_patch.py,
+scripts/eco_metal_tcl.py, tools/synth_patch.tcl) stay in the tree, outside the build and CI,
+and run at commit 7c7854c.
+
+## Release 1.4
+
+**Functional changes.** Six faults of release 1.3's RTL are mended, each with a test in the
+project's own testbench that fails on release 1.3's RTL (ec03dce) and passes on the new RTL
+(testbench notes, sections Runs and Checks seen to fail):
+
+| fault on release 1.3 | mend | test |
+|---|---|---|
+| with one slice per line a slice line that needed words beyond the next chunk stopped the decoder for good (the reader held the stream's last units until the sequencer listed the next chunk, and the list holds two lines) | the reader adds the slice row's next chunk to its stream itself, from the chunk size, up to the row's last chunk | fewslices, cases lead (12 x 4, 24-byte chunks) and ahead (48 x 24, chunks of the average line) |
+| the unread tail of a decoder's last chunk in a picture stayed held, so din_ready stayed low and the next picture never started | when a slice line ends and no listed line continues from it, the reader releases its chunk up to the last unit | fewslices, case unread (two slices of 768 at 24 bpp, 2,304-byte chunks) |
+| the rate model's fullness sum wrapped at 2^27, so rc_model_size near 65,535 gave a wrong QP | fullness less target, its sums and the slice contexts' copy in 29 signed bits, derived from the field ranges | formats, case rcmax (rc_model_size 65,535) |
+| din_ready stayed high at the first dsc_clk edge after dsc_rst_n fell, so a word was counted as taken and lost | din_ready is gated by the synchronized dsc reset, which asserts at once | reset_dsc, a reset 0.1 cycle after a taken word with the next start word at the port |
+| a commit that lowered HSYNC_WIDTH during a pulse stretched it to the next strobe; V_START and VSYNC_LINES changed after the last active line could open a second window or a long vsync | both sync pulses count down the length loaded at their start, vsync starts only at a frame start, and the region after the picture lasts to the frame start | apb, two commits after the last active line |
+| presetn alone cleared the live counters after an odd number of CLEAR_COUNTERS requests | the counters' handshake is taken only out of presetn, as the commit's is | reset_apb, CNT_PIXELS read after presetn alone |
+
+Each change is described where it now stands: the reader in the slice decoder unit (section
+Rate-buffer reads), the rate model's widths in the same unit, din_ready in Ports and
+registers, the sync pulses in the pixel output unit and the counters in the control unit.
+
+**Layout.** The changes reach the decoders, the demultiplexer, the pixel output and the
+counters, too widely for a patch of h10, so h11 is a new run from the RTL with the flow of h6
+on the outline fixed at the RTL freeze: synthesis (131,750 cells by its own count), placement, clock tree,
+routing, the repair stage, a round that mends slew on the routed test nets and hold in shift
+(held), then 69 clusters of 21 spares (1,449 cells with 276 tie cells) in free sites of the held
+layout with none of its cells moved, and the hold round again (final). The flow's figures on h11
+are setup +90.1 ps in func and capture, hold +11.7 ps in every mode and shift setup +912.6 ps,
+with no router violation. Sign-off's frozen check with its own configuration
+(signoff/dscd_spares.toml, `make check-spares-frozen`) finds pins, pin order, outline and
+placement of the held layout unchanged in h11. The spares leak 944 nW at TT. A quick run of
+sign-off's slack and electrical checks on the first form of h11 failed one pin of the scan_en
+tree (337.6 ps at SS against the 320 ps limit, where our extraction read 319.2 ps), so the slew
+round keeps a 10% margin; it buffers 4 nets and leaves the timing unchanged
+(runs/signoff_release14.rst).
+
+**Netlist.** `make netlist-bench NETLIST_RUNS="fewslices formats reset_dsc apb reset_apb slices
+errors"` ran the runs that hold the six new tests, and slices and errors, on h11's routed
+netlist. It built the testbench in 1,785 s and every run passed with the RTL's counts
+(fewslices 14 frames, formats 10, reset_dsc 38, apb 5, reset_apb 23, slices 23, errors 10,
+no word wrong).
+
+**Signed off.** Run s9 is `make signoff-full SIGNOFF_FLAGS=--record` on the build of
+cde408b, which make built from an empty flow folder and brought up to the commit's flow
+scripts stage by stage as they changed (each stage rebuilt when its inputs' content changed),
+with the lock compared
+(runs/signoff_release14.rst). Its sign-off step ended `SIGNOFF PASS dscd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` after 3 h 19 min.
+Equiv, rtl, bench 18 of 18, gatesim 24 of 24, slack 66 of 66 (setup +99.2 ps in func
+and capture at SS, hold +8.5 ps in shift at FF and +11.6 ps in func and capture, shift setup
++918.5 ps), clocks 27 of 27, electrical 19 of 19, drc, lvs, routing, power (109.65 mW, an
+estimate), ir (1.89% and 1.91%, estimates) and mutants (29 of 30 and 17 of 20; survivors 26, 96,
+103, 108, the four known ones, none in the changed logic) passed. Frozen is not applicable,
+since a new run keeps nothing of an earlier layout. Beside it, make ran the project's own steps on the same build: the spares'
+frozen check against the held layout, the spare check and its bad case, scan shift through
+all 32 chains, the clock check, the pin stubs and their bad case, the OCC tests on the RTL and
+on the routed netlist at SS and FF with the bad netlists, the capture record and its bad case
+and the four-state run passed, and `check-handoff-bad` refused its three bad sets.
+`check-handoff` failed on four setup differences of port paths (Known gaps below), so `make
+signoff` as one command would end with that step failed. Run s9's figures are in
+runs/signoff.csv and in the table of targets below. The two items in signoff/pending stand
+unchanged; they do not fail the run, and `signoff run --release`, which admits no open item,
+was not run.
 
 ## Release 1.3
 
@@ -231,28 +291,42 @@ Known gaps and weaknesses:
   line store, a height that is no whole number of slices, 6 or 12 bits a component) decode to
   undefined pixels and leave the block ready for the next commit; only one or two values of
   each were run.
-- The spare cells of h9 serve small fixes only: each of the 68 clusters holds 20 gates and
+- The spare cells of h11 serve small fixes only: each of the 69 clusters holds 20 gates and
   one flop, with no full adder, wide AND-OR gate or delay cell, so a fix that needs an adder,
   a compare of two buses or more than one register bit near one place cannot be made through
   the metal layers. A used spare flop stays off the scan chains, so its faults are not tested
   (specification, section Spare cells). The patch takes the nearest free spare of each type
   to the register it drives, which is not timing-driven.
-- The metal-only patch is found by matching signals on 4,096 biased random patterns. A wrong
-  match would show as a failing equiv check, not as a wrong layout, and uniform patterns alone
-  missed this fix, so a fix that acts only on a rarer state may be missed and reported as no
-  change.
-- In release 1.2's layout h8, kept in h9 and h10, scan chain 5 holds 962 flops against 816 for the longest other
-  chain, since the ECO put all new flops into one segment, so a shift takes 146 cycles more.
-  The patch's placement is not timing-driven, and its clock buffers are placed at the mean of
-  their sinks with no skew target: at SS the new flops' clock arrives 0.8 to 26.2 ps after the
-  latest of the unit's released flops (flow's extraction, no derates).
-- The block synthesizes to 130,644 cells (release 1.3's RTL, by sign-off's size check)
+- The metal-only ECO's scripts (run at 7c7854c) find the patch by matching signals on 4,096
+  biased random patterns. A wrong match would show as a failing equiv check, not as a wrong
+  layout, and uniform patterns alone missed release 1.3's fix, so a fix that acts only on a
+  rarer state may be missed and reported as no change.
+- The scan chains are stitched by location, so their lengths differ: on h11 the 32 chains hold
+  332 to 826 flops, and a shift takes as many cycles as the longest.
+- The block synthesizes to 131,736 cells (release 1.4's RTL, by sign-off's size check)
   against the 50,000 first planned; the planned size is corrected to the measured count in the
   specification.
-- The metal-only ECO of h10 changes routed wires on every metal layer from M1 to M7 (the router
-  takes the touched nets on M2 to M7 and moves neighbouring wires), so the fix needs a new set
-  of all metal and via masks, not of a few upper ones. Routing the changed nets on a few layers
-  with every other net held was not tried.
+- A metal-only fix made with the scripts at 7c7854c changes routed wires on every metal layer
+  (on h10 the router took the touched nets on M2 to M7 and moved neighbouring wires), so it
+  needs a new set of all metal and via masks, not of a few upper ones. Routing the changed nets
+  on a few layers with every other net held was not tried.
+- Our extraction reads some long nets of the scan_en tree up to 6% faster than sign-off's, and
+  the flow's timing reports hold scan_en constant, so slew on the test nets is repaired with a
+  10% margin after routing (run record of release 1.4). Functional nets have no such margin
+  and rest on sign-off's electrical check.
+- The case rcmax drives the fullness sum past 2^27 but keeps every target positive, so the
+  stored fullness less target above 2^27 and negative targets (large bpg offsets) were run only
+  in a probe case outside the bench, which passed on the new RTL.
+- The apb run's checks of a VSYNC_LINES change after the last active line were not seen to fail
+  on release 1.3's RTL on their own, because the earlier HSYNC and window failures of the same
+  commit come first in its report.
+- When the pix domain takes new settings at the edge that samples a frame start, that frame's
+  vsync pulse keeps the old VSYNC_LINES. A frame with no line after its last active line never
+  lets the pix domain take a commit, so COMMIT_BUSY stays 1 until such a line comes (Ports and
+  registers, section Configuration commit).
+- din_ready is now gated by the synchronized dsc reset, so the port's worst path starts at the
+  reset synchronizer. It meets its output budget with +254.6 ps at SS on h11 (flow's
+  extraction), and a top must see that din_ready can fall without a dsc_clk edge.
 - OpenSTA reads an output budget against its reference pin differently from the flow's timer
   (sign-off reads it as OpenSTA does: din_ready +541.0 ps in s4 against the flow's +509.8 ps):
   it takes the pin's late arrival for a setup required time (early for hold), so
@@ -266,47 +340,56 @@ Known gaps and weaknesses:
   delay, and the check fails a model that reads any port's hold more than 1 ps better (run
   record Hand-off views, section Release 1.2). The budget is a bound, so scan_in[19] now
   reads up to 31.5 ps worse than the netlist.
-- With the hand-off shift SDC, OpenSTA lists the clock gate enable pins as unconstrained (877
-  on h10, 874 on h6): they
-  carry scan_en, which has no budget in shift, and the flow holds them constant and does not
-  time them either.
+- With the hand-off shift SDC, OpenSTA lists the clock gate enable pins as unconstrained (881
+  on h11, 877 on h10): they carry scan_en, which has no budget in shift, and the flow holds
+  them constant and does not time them either.
+- `make check-handoff` fails on h11 with four setup differences on port paths, so `make
+  signoff` ends with that step failed (run record Hand-off views, section Release 1.4). The
+  worst func endpoint at FF is now an output (din_ready), which the line for all endpoints
+  compares without the output bracket; the worst shift output path at SS is the APB
+  feed-through from paddr to prdata, which the flow reads 9.2 ps below OpenSTA's bracket; and
+  the shift SS model reads that feed-through 9.8 ps worse than the netlist, over the 8 ps
+  tolerance. The check and the views were not changed.
 - Sign-off's power figure counts the SRAMs by their Liberty views and by the specification's
   milliwatts, so it is pessimistic (integration notes, section Power and IR drop).
 
 ## Targets and results
 
-The table gives release 1.3 on layout h10, signed off in run s8. Figures of run s8 (sign-off
+The table gives release 1.4 on layout h11, signed off in run s9. Figures of run s9 (sign-off
 extraction) where sign-off gives them, otherwise of the flow's own extraction (SS and FF) or
-the project's own steps on the same build, named in the source column. Release 1.2's figures
-(layout h8, run s6) are in runs/signoff_release12.rst and release 1.1's (layout h6, run s4) in
-runs/signoff_release11.rst. runs/runs.csv has every run. Figures that rest on the SRAM macros
-are estimates, because the macros have typical timing views only.
+the project's own steps on the same build, named in the source column. Release 1.3's figures
+(layout h10, run s8) are in runs/signoff_release13.rst, release 1.2's (h8, s6) in
+runs/signoff_release12.rst and release 1.1's (h6, s4) in runs/signoff_release11.rst.
+runs/runs.csv has every run. Figures that rest on the SRAM macros are estimates, because the
+macros have typical timing views only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +73.1 ps (flow +55.6 ps) | s8 slack |
-| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +565.8 ps | flow, capture record in s8's make signoff |
-| hold, all modes, SS, TT and FF | slack >= 0 | +11.5 ps in func, capture and shift | s8 slack |
-| shift setup, SS | 10 ns scan_clk, slack >= 0 | +1000.4 ps | s8 slack |
-| clock skew per domain, SS | <= 80 ps | dsc_clk 53.9, pix_clk 4.8, pclk 4.6 ps | flow, clock check in s8's make signoff; s8 clocks passes |
-| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 334.6 ps, pix_clk 218.6 ps | flow, clock check |
-| SLVT share | <= 28% of cells | 4.2% | flow, clock check |
-| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed, unchanged by both ECOs; 55.9% of the core in the final layout | s8 placement and frozen; clock check |
-| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s8 ir |
-| power | reported | 109.34 mW, pessimistic (estimate); the spares leak 0.93 uW of it at TT | s8 power; spare stage |
-| signal layers | M1 to M7 | M2 to M7, no router violation | s8 routing |
-| DRC | kit deck clean | no judged marker in 156 of 780 windows (draws 2 and 3 were run on h6 only) | s8 drc; s3 drc --seed 2 and 3 |
-| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s8 bench |
-| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s8 bench, workload run |
-| decode latency | <= 10 dsc_clk cycles | 10 in all 16 cases, 80 runs | make unit-decoder |
-| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | make signoff on the s8 build |
-| at-speed capture | setup met at 800 and 594 MHz | +73.1 ps and +565.8 ps, no unconstrained endpoint | s8 slack and constrained, capture record |
-| scan shift through every chain | pass | 32 of 32 chains (321 to 962 flops); the 68 spare flops stand off them | make signoff on the s8 build |
-| four-state: no control output unknown after reset | pass | pass | make signoff on the s8 build |
-| dropped settings, next picture with no reset | each setting that hung release 1.1, and pic_width 0 with blank lines | 9 settings dropped with ERROR.DROPPED, pic_width 0 with pix_de low on every line, next pictures exact | s8 bench and gatesim (slices run); make netlist-bench on h10 |
-| spare cells | in the base layers, no released cell moved | 1,428 spares in 68 clusters; h9 against h8: 1,708 cells added, none removed, resized or moved; h10 uses 11 with no cell changed | check-spares-frozen and s8 frozen; spare check in s8's make signoff |
-| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 26, 95, 101, 106 explained in the bench notes | s8 mutants |
-| cells | about 50,000 first planned, corrected to the measured count | 130,644 synthesized with the fix; h10 is h8 with 1,708 cells added | s8 size; check-spares-frozen |
+| dsc_clk setup, func and capture, SS | 1.25 ns, slack >= 0 | +99.2 ps (flow +90.1 ps) | s9 slack |
+| pix_clk setup, func and capture, SS | 1.6835 ns, slack >= 0 | +600.1 ps | flow, capture record on the s9 build |
+| hold, all modes, SS, TT and FF | slack >= 0 | +8.5 ps (shift, FF); func and capture +11.6 ps | s9 slack |
+| shift setup, SS | 10 ns scan_clk, slack >= 0 | +918.5 ps | s9 slack |
+| clock skew per domain, SS | <= 80 ps | dsc_clk 54.0, pix_clk 9.1, pclk 7.0 ps | flow, clock check on the s9 build; s9 clocks passes |
+| insertion from PLL pin through OCC, SS | <= 350 ps | dsc_clk 318.5 ps, pix_clk 230.1 ps | flow, clock check |
+| SLVT share | <= 28% of cells | 6.7% | flow, clock check |
+| outline, utilization | 2:1, 53% at freeze | die 385.56 x 193.86 um fixed; 56.4% of the core in h11 | s9 placement; clock check |
+| static IR drop per rail | <= 3%, 2% claimed by the block's grid | VDD 1.89%, VSS 1.91% (estimate) | s9 ir |
+| power | reported | 109.65 mW, pessimistic (estimate); the spares leak 0.94 uW of it at TT | s9 power; spare stage |
+| signal layers | M1 to M7 | M2 to M7, no router violation | s9 routing |
+| DRC | kit deck clean | no judged marker in 156 of 780 windows | s9 drc |
+| decode throughput | >= 2.376 Gpix/s | 2.845 Gpix/s | s9 bench |
+| LINE_DELAY and no underflow at 8K60 | exact, none | every line exact, no underflow | s9 bench, workload run |
+| decode latency | <= 10 dsc_clk cycles | 10 in all 24 cases, 120 runs | make unit-decoder on cde408b |
+| OCC pulses | exactly two per capture, no stray pulse | pass on the RTL and on the routed netlist at SS and FF | own steps on the s9 build |
+| at-speed capture | setup met at 800 and 594 MHz | +99.2 ps and +600.1 ps, no unconstrained endpoint | s9 slack and constrained, capture record |
+| scan shift through every chain | pass | 32 of 32 chains (332 to 826 flops); the 69 spare flops stand off them | own steps on the s9 build |
+| four-state: no control output unknown after reset | pass | pass | own steps on the s9 build |
+| dropped settings, next picture with no reset | each setting that hung release 1.1, and pic_width 0 with blank lines | 9 settings dropped with ERROR.DROPPED, pic_width 0 with pix_de low on every line, next pictures exact | s9 bench and gatesim (slices run); make netlist-bench on h11 |
+| release 1.4's six fixes | each test fails on release 1.3's RTL | all six tests pass on the RTL and on h11's netlist | s9 bench and gatesim; make netlist-bench on h11 |
+| spare cells | in the base layers, none of the layout's cells moved | 1,449 spares in 69 clusters; h11 against its held layout: 1,733 cells added, none removed, resized or moved | check-spares-frozen on the s9 build |
+| mutants | sign-off's bars (26 of 30, 14 of 20) | 29 of 30 and 17 of 20 caught, survivors 26, 96, 103, 108 explained in the bench notes | s9 mutants |
+| cells | about 50,000 first planned, corrected to the measured count | 131,736 synthesized | s9 size |
+| hand-off read-back | HANDOFF PASS | fails on four setup differences of port paths (open) | check-handoff on the s9 build |
 
 ## Documents
 
@@ -332,10 +415,10 @@ KLayout and Python 3 with pytest. The ASAP7 kit and its flow scripts are read fr
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, unit tests, OCC and four-state simulations, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence and the early sign-off check |
-| `make` | release 1.2's layout by its own make (which builds release 1.1's), the spare cells, the metal-only ECO, GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
-| `make check-spares` | every spare that the ECO left free stands where the spare stage put it, inputs tied and outputs open; `make check-spares-bad` shows it refusing a spare driven by another, and `make check-spares-frozen` runs sign-off's frozen check of the spare layout against release 1.2's |
+| `make` | the layout from the RTL (synthesis, floorplan, placement with scan stitching, clock tree, routing, repair, the slew and hold round, the spare cells and a last hold round), GDS and the hand-off set (GDS, LEF, netlist, SPEF, and for each mode its SDC, its timing models and the SDC around them) in build/flow/handoff |
+| `make check-spares` | every spare stands where the spare stage put it, inputs tied and outputs open; `make check-spares-bad` shows it refusing a spare driven by another, and `make check-spares-frozen` runs sign-off's frozen check of the final layout against the layout before the spares |
 | `make check-handoff` | reads the hand-off set back as a top would and compares it with the flow's final reports; `make check-handoff-bad` shows it refusing release 1.0's shift views and a shift model SDC without hold budgets |
-| `make netlist-bench` | the top-level testbench around the routed netlist (runs slices and errors, about 20 minutes to build); not part of `make signoff`, whose sign-off run simulates the bench on the netlist itself |
+| `make netlist-bench` | the top-level testbench around the routed netlist (runs slices and errors unless NETLIST_RUNS names others, about 20 minutes to build); not part of `make signoff`, whose sign-off run simulates the bench on the netlist itself |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/dscd.toml` and the project's own checks, the spare and hand-off checks among them; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 
 Open items stand in signoff/pending, each with its figure and reason.
