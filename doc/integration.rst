@@ -198,9 +198,8 @@ endpoint constrained. On layout h10 of release 1.3 the flow reads capture at +55
 (pix_clk +565.8 ps) and +11.6 ps of hold, and its whole sign-off run (s8) at +73.1 ps and
 +11.5 ps, with every endpoint constrained. On layout h11 of release 1.4, a new run, the flow
 reads capture at +90.1 ps of setup (pix_clk +600.1 ps) and +11.7 ps of hold with no
-, and its whole sign-off run (s9) at +99.2 ps and +11.6 ps, with every endpoint
-constrained. The controllers' own paths read on h11 as in the table
-below.
+unconstrained endpoint, and its whole sign-off run (s9) at +99.2 ps and +11.6 ps, with
+every endpoint constrained. The controllers' own paths read on h11 as in the table below.
 
 ==============================================  ==============  ==============
 path                                            dsc_clk OCC     pix_clk OCC
@@ -358,12 +357,15 @@ outputs. For the required time of an output, OpenSTA takes the reference pin's l
 in a setup check and its early arrival in a hold check. The flow's timer takes the early
 arrival for setup and the late for hold, and credits the clock path that the pin shares with
 the launching register. OpenSTA therefore reads an output's slack better than the block was
-closed with, by at most the reference pin's spread (late less early arrival: 46.0 ps at SS
-and 27.0 ps at FF on dsc_clk in func, 47.3 ps at SS in shift). A top that times the block's
-own budgets with OpenSTA should take that much off its output slacks, or rest on the flow's
-figures, which the read-back record lists beside OpenSTA's. Sign-off's slack check reads
-the outputs as OpenSTA does (din_ready +541.0 ps at SS in func in run s4, against +538.4 ps
-in OpenSTA and +509.8 ps in the flow), so the flow's figure is the pessimistic one.
+closed with, by at most the reference pin's spread (late less early arrival on h11: 47.2 ps
+at SS and 28.5 ps at FF on dsc_clk in func, 54.0 ps at SS in shift). Through a path from an
+input to an output, whose two budgets both count from reference pins inside the block,
+OpenSTA can read up to the spreads of both reference pins better (63.2 ps for paddr to prdata
+in shift at SS). A top that times the block's own budgets with OpenSTA should take that much
+off its output slacks, or rest on the flow's figures, which the read-back record lists beside
+OpenSTA's. Sign-off's slack check reads the outputs as OpenSTA does (din_ready +541.0 ps at
+SS in func in run s4, against +538.4 ps in OpenSTA and +509.8 ps in the flow), so the flow's
+figure is the pessimistic one.
 
 Timing the block by its models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,13 +403,14 @@ as a top does for any macro.
 
 Each model was read back at a top and compared with the flat netlist under the same top
 budgets, in its mode, at SS and FF and, for func, at TT (read-back record, section Release
-1.2). The top's port drivers take the block's derate in both readings. No model reads a
-port's hold more than 0.5 ps better than the netlist (the check allows 1 ps), and each
-model's worst port setup lies within 4.7 ps of the netlist's (the check allows 8 ps). The
-models of the three modes differ: on h6 the func model has 2,384 arc sets, the
-capture model 2,381 and the shift model 2,411, with hold arcs from scan_in that the other
-modes' exceptions leave out. Each mode has its own, so the top times each mode with that
-mode's model.
+1.4). The top's port drivers take the block's derate in both readings. No model reads a
+port's hold more than 0.4 ps better than the netlist (the check allows 1 ps), and each
+model's worst port setup lies within 9.8 ps of the netlist's (the check allows 8 ps): the
+shift model at SS reads the feed-through from paddr to prdata 9.8 ps worse than the netlist,
+so it is pessimistic there. The models of the three modes differ: on h6 the func model has
+2,384 arc sets, the capture model 2,381 and the shift model 2,411, with hold arcs from
+scan_in that the other modes' exceptions leave out. Each mode has its own, so the top times
+each mode with that mode's model.
 
 The hand-off also carries these notes, the document dscd pin order and the document Ports
 and registers. The hand-off of layouts h3 and h6 was read back as the top would read it,
