@@ -330,10 +330,10 @@ Known gaps and weaknesses:
 - OpenSTA reads an output budget against its reference pin differently from the flow's timer
   (sign-off reads it as OpenSTA does: din_ready +541.0 ps in s4 against the flow's +509.8 ps):
   it takes the pin's late arrival for a setup required time (early for hold), so
-  a top that times the block's own SDC with OpenSTA reads outputs up to the pin's spread better
-  than the block was closed with (47.3 ps at SS in shift, 46.0 ps in func). The read-back
-  checks the flow's figure against that bracket (integration notes, section Timing the netlist
-  with the SDC).
+  a top that times the block's own SDC with OpenSTA reads outputs better than the block was
+  closed with, by up to the pin's spread and, on a path from an input to an output, by up to
+  both pins' spreads (integration notes, section Timing the netlist with the SDC, which gives
+  the figures of h11). The read-back checks the flow's figure against the single pin's bracket.
 - Release 1.1's shift model reads the scan_in hold up to 14.6 ps better than the flat netlist
   at SS (scan_in[19]); its check compared only the worst input and showed 6.5 ps. Since
   commit 1233dd2 the model SDC gives the top a hold budget of each long input wire's Elmore
