@@ -1100,6 +1100,9 @@ module dscd_tb;
     feed_format = RGB;
     feeding = 1'b1;
 
+    if (domain == APB)
+      expect_settings(id, RGB);
+
     // FIFO full: the decoders are ahead during the first blanking lines
     wait_line(2, 1, line_cycles / 2);
     $display("reset with the pixel FIFO full at %0t", $realtime);
@@ -1207,8 +1210,11 @@ module dscd_tb;
       #(0.7 * k + 0.3);
       $display("reset %0d pclk cycles after COMMIT at %0t", k, $realtime);
       pulse_idle(domain);
-      if (domain == APB)
+      // OUT_FORMAT held YCbCr BT.709 (code 1) ahead of the resets with k even
+      if (domain == APB) begin
+        expect_settings_reset();
         configure(id, format);
+      end
       else
         wait_commit();
       send_picture(id, format, CHECK);
@@ -1243,12 +1249,34 @@ module dscd_tb;
     #200;
   endtask
 
+  // Every settings register reads what write_settings wrote. Each PIX_TIMING field must be
+  // nonzero, so that a field that presetn leaves alone reads wrong afterwards.
+  task automatic expect_settings(input int id, input int format);
+    if (line_delay == 0 || hsync_width == 0 || v_start == 0 || vsync_lines == 0)
+      fail("a PIX_TIMING field is 0 ahead of presetn, so its reset value cannot be seen");
+    for (int n = 0; n < 24; n++)
+      expect_register(12'(4 * n), pps_words[id * 24 + n], 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, format_code(format), 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING0, 32'(line_delay), 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING1, 32'(v_start) << 16 | 32'(hsync_width), 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING2, 32'(vsync_lines), 32'hFFFF_FFFF);
+  endtask
+
+  // PPS0 to PPS23, OUT_FORMAT and PIX_TIMING0 to PIX_TIMING2 read 0 after presetn.
+  task automatic expect_settings_reset();
+    for (int n = 0; n < 24; n++)
+      expect_register(12'(4 * n), 32'h0, 32'hFFFF_FFFF);
+    expect_register(OUT_FORMAT, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING0, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING1, 32'h0, 32'hFFFF_FFFF);
+    expect_register(PIX_TIMING2, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
   // Registers are back at their reset values, and the domains kept their settings.
   task automatic check_apb_after_reset();
     expect_register(IRQ_ENABLE, UNDERFLOW | SOP, 32'hFFFF_FFFF);
     write_register(IRQ_ENABLE, 32'h0);
-    expect_register(12'h000, 32'h0, 32'hFFFF_FFFF);
-    expect_register(OUT_FORMAT, 32'h0, 32'hFFFF_FFFF);
+    expect_settings_reset();
     expect_register(CNT_PIXELS, 32'h0, 32'hFFFF_FFFF);
     expect_register(STATUS, CFG_VALID, 32'hFFFF_FFFF);
     if (irq)

@@ -208,11 +208,15 @@ Runs
      - fmt8
      - The same sequence with presetn alone, but for the frame start, which presetn does
        not touch. It must not disturb a single frame. An APB write started in the first
-       cycle after the release waits for pready and must take effect, and the registers
-       read their reset values while both domains keep their settings. After each reset around a
-       COMMIT the settings are written and committed again. A presetn after SNAPSHOT with
-       CLEAR_COUNTERS and one picture must zero the snapshot and leave the live counters, so
-       the next SNAPSHOT reads the picture's 3,072 pixels.
+       cycle after the release waits for pready and must take effect. Ahead of the first
+       presetn every settings register reads what was written, with each field of
+       PIX_TIMING0 to PIX_TIMING2 nonzero. After it PPS0 to PPS23, OUT_FORMAT,
+       PIX_TIMING0 to PIX_TIMING2 and CNT_PIXELS read 0, while STATUS shows that both
+       domains keep their settings. The settings registers must read 0 after each reset
+       around a COMMIT as well, where OUT_FORMAT held code 1 ahead of every second one.
+       After each of these resets the settings are written and committed again. A presetn
+       after SNAPSHOT with CLEAR_COUNTERS and one picture must zero the snapshot and leave
+       the live counters, so the next SNAPSHOT reads the picture's 3,072 pixels.
    * - reset_all
      - fmt8
      - All three resets together, from a random start state, 38 times. Sixteen in successive
@@ -330,6 +334,14 @@ sign-off's mutants:
        of frame 3, below the picture
    * - counters of ec03dce, whose handshake opens when presetn clears the request
      - reset_apb: CNT_PIXELS 0 after presetn alone, expected 3,072
+   * - APB slave that leaves HSYNC_WIDTH out of the presetn reset, so that the field keeps
+       its value (made by hand)
+     - reset_apb: offset 088 reads 00000010, expected 00000000, after the first presetn
+       and after each of the eight resets around a COMMIT (9 errors)
+   * - the same for OUT_FORMAT, with HSYNC_WIDTH 0 in the run's timing (made by hand)
+     - reset_apb: a PIX_TIMING field is 0 ahead of presetn, then offset 080 reads
+       00000001, expected 00000000, after the four resets around a COMMIT that follow a
+       YCbCr BT.709 setting
    * - rate model of ec03dce, whose fullness sum wraps past 2^27 - 1
      - formats: 20 of 24 words wrong in both rcmax frames, the first at row 0 word 2
    * - decoder 1 moving to the next chunk late at its line ends (mutant of line_need)

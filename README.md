@@ -97,6 +97,18 @@ runs/signoff.csv and in the table of targets below. The two items in signoff/pen
 unchanged; they do not fail the run, and `signoff run --release`, which admits no open item,
 was not run.
 
+## Testbench after release 1.4
+
+The reset_apb run reads every settings register ahead of the first presetn, with each field
+of PIX_TIMING0 to PIX_TIMING2 nonzero, and wants PPS0 to PPS23, OUT_FORMAT and PIX_TIMING0 to
+PIX_TIMING2 to read 0 after that presetn and after each of the eight resets around a COMMIT
+(testbench notes, sections Runs and Checks seen to fail). It fails on a copy of the RTL whose
+HSYNC_WIDTH keeps its value through presetn (9 reports) and on one whose OUT_FORMAT does (4),
+and passes on the RTL, which is release 1.4's. `make signoff-function` with this testbench
+passed bench 18 of 18, coverage (99.63% of lines, 99.07% of branches) and mutants (29 of 30
+and 17 of 20, survivors 26, 96, 103, 108). Run s9 and the figures below ran the testbench of
+cde408b, which read PPS0, OUT_FORMAT and CNT_PIXELS after presetn but no PIX_TIMING register.
+
 ## Release 1.3
 
 **Spare cells.** The base layers now hold spare cells, so that a late fix can go through the
